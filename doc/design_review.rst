@@ -1,0 +1,267 @@
+Kermesite-IODC design review
+============================
+
+The plan of Kermesite-IODC was reviewed before design work by reviewers who
+had only the requirements and the plan, and each reported only faults it could
+show with a failing case. The first review gave items DR-01 to DR-17 and a
+second review gave cases R2-1 to R2-6. Each row gives the case, its severity,
+the fix adopted in the specification or the reason for none, and the test or
+run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - serious
+     - A request evicts V at C4 and rewrites the way at C5. A snoop for V
+       that matches the table before the recall entry exists and reads the
+       set after the rewrite answers RspI while the I/O stack still owns V. A
+       writeback claimed in the snoop's S1 cycle leaves the same gap.
+     - Operations compare their line with the line and victim addresses of
+       the operations of their bank that pass C5 between their match and
+       their decision, and a victim match counts as a recall entry hit.
+     - pipeline model and test ``races``, snoop to the victim at every cycle
+       offset from the evicting request
+     - not yet run
+   * - DR-02
+     - serious
+     - Two requests read one set a cycle apart. The second works from the
+       stale word, takes the same invalid way and overwrites the first
+       allocation, since each write replaces all four ways.
+     - A write slot is reserved when a read wins arbitration, and the
+       operation in C5 forwards its word to the one in C4 on the same set.
+     - pipeline model and test ``races``, same-set requests and snoops 0 to 3
+       cycles apart
+     - not yet run
+   * - DR-03
+     - serious
+     - With pending and recalling states in the state macro an ownership miss
+       costs 3 or 4 bank accesses, over one a cycle in a bank, and a snoop
+       that wins the bank stalls the pipeline, so the rate falls near 0.89.
+     - The macros hold only invalid and owned lines, lines in flight live in
+       the table, and each bank has a queue of four.
+     - test ``workload``, ``inbound_per_cycle`` at least 1.0 with snoops at
+       0.5
+     - not yet run
+   * - DR-04
+     - serious
+     - Two-beat recalls and a completion for each writeback need 4
+       completion beats for 2 requests once the directory is full, halving
+       the rate.
+     - One-beat recall naming the location, grants and commits naming the
+       way, no completion for writebacks and releases.
+     - test ``workload`` with the directory full, printing eviction, recall
+       and Retry counts
+     - not yet run
+   * - DR-05
+     - serious
+     - A registered ``ios_cmp_ready`` cannot decide hold or load at the edge
+       of the transfer, so at most one completion leaves every two cycles.
+     - ``ios_cmp_ready`` selects the next state of the completion register
+       directly, between states prepared for ready high and low.
+     - bench, one completion a cycle with ready high and none lost or
+       repeated under random ready, and placed timing of the path at SS
+     - not yet run
+   * - DR-06
+     - serious
+     - Eight snoops deferred behind posted writes that wait on one home
+       request hold all snoop buffers, and the home needs a snoop to this
+       block to serve that request.
+     - A waiting snoop frees its buffer and credit at once. Since R2-1 a
+       snoop waits only in a recall entry.
+     - message model (deadlock) and test ``races`` with more than 8 snoops
+       waiting on recalls
+     - not yet run
+   * - DR-07
+     - serious
+     - Posted writes linked behind a recall entry fill the pool, dispatch
+       stalls, and the writeback that would end the recall waits behind them
+       in the same queue.
+     - Writebacks and releases have their own queue, served first. A request
+       that matches any entry for its line completes with Retry and is never
+       linked.
+     - message model (deadlock) and test ``races`` with the pool full and a
+       recall outstanding
+     - not yet run
+   * - DR-08
+     - serious
+     - 46 usable entries against an entry life of the round trip plus 7
+       cycles give 0.85 of the rate at a round trip of 47, under the depth
+       of 48.
+     - ``TABLE_DEPTH`` entries serve the round trip itself, with 8 entries
+       for the pipeline cycles and 2 for writebacks on top. The round trip is
+       measured at the ports.
+     - test ``workload`` at a round trip of ``TABLE_DEPTH`` less one
+     - not yet run
+   * - DR-09
+     - minor
+     - Five lines in one set with four still at the home. Pseudo-LRU may
+       recall a line that the I/O stack does not yet own.
+     - Ways with a table entry in flight are pinned, and a request that finds
+       every way pinned completes with Retry. Extended by R2-5.
+     - test ``races`` with five same-set lines in flight
+     - not yet run
+   * - DR-10
+     - minor
+     - Two copies of the snoop address register each drive half of the
+       entries.
+     - Four copies, each driving at most a quarter.
+     - synthesis keeping the copies and placed timing of S1
+     - not yet run
+   * - DR-11
+     - serious
+     - State words are unknown after power-on, so a request can take a random
+       word as an owned way and recall a line never held. A mid-traffic
+       ``clk`` reset leaves stale ways.
+     - All sets are cleared through the BIST write path before the ports open
+       and credits are pulsed. A ``clk`` reset drops every ownership record.
+     - four-state reset simulation and test ``reset_clk`` in mid-traffic
+     - not yet run
+   * - DR-12
+     - serious
+     - Register groups gated by their functional enable never see the
+       synchronous reset, so configuration stays unknown and entries survive
+       a reset.
+     - Every clock gate's enable includes the domain's synchronous reset.
+     - four-state reset simulation and test ``reset_clk`` checks entries and
+       counters cleared
+     - not yet run
+   * - DR-13
+     - serious
+     - Resetting one side of the APB toggle handshake leaves the other side's
+       toggle set, so the last access is replayed or a write is reported done
+       and lost.
+     - Both sides are held in reset while either reset is asserted, and an
+       access during a ``clk`` reset ends with ``apb_slverr``.
+     - tests ``reset_pclk`` and ``reset_clk`` mid-access, each with an access
+       in the first cycle after the reset
+     - not yet run
+   * - DR-14
+     - serious
+     - A ``clk`` reset alone drops captured snoops, leaves the mesh stop with
+       extra credits, zeroes the home request credits for good and lets stale
+       home completions reach reused entries.
+     - ``rst_n`` is a link reset for all three channels, the neighbours clear
+       their side, and credits are pulsed after the clear.
+     - test ``reset_clk`` with neighbour models that follow the link reset
+     - not yet run
+   * - DR-15
+     - serious
+     - A BIST start during traffic overwrites the directory and queued
+       requests and leaves every way invalid.
+     - BIST starts only with traffic disabled and the block empty, else
+       ``apb_slverr``, and the directory is cleared after it. Extended by
+       R2-6.
+     - test ``bist``, a start during traffic gets ``apb_slverr``, then BIST
+       and traffic
+     - not yet run
+   * - DR-16
+     - minor
+     - About 5,000 hold buffers at the 1,004 macro inputs and 2,500 at
+       flip-flops are missing from the area estimate.
+     - 8,500 um2 of standard cells budgeted, core about 244 by 122 um.
+     - placed cell area of the first routed run
+     - not yet run
+   * - DR-17
+     - risk
+     - With about five bumps a rail a light mesh is expected to drop about 3%
+       against the 2.4% budget. Not shown as a failure.
+     - The M8 and M9 meshes are sized from an early drop run on the placed
+       design.
+     - sign-off IR drop check at the first full pass
+     - not yet run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R2-1
+     - serious
+     - Two stacks each own the line that the other's older posted write is
+       waiting for at the home. Each defers the home's snoop behind its own
+       younger, uncommitted write, so neither ownership request completes.
+     - No snoop waits behind a posted write. A snoop on a held line recalls
+       it, and the held write and the younger requests of its stream
+       complete with Retry.
+     - message model (deadlock) and test ``races``, snoop to a line whose posted
+       write waits for commit behind an older write at the home
+     - not yet run
+   * - R2-2
+     - serious
+     - Evictions hold every recall entry, and a snoop on an owned line has no
+       allowed answer. Stalling it blocks a later snoop whose conflict
+       response the home needs, and the filled queues block the writebacks
+       that would free the entries.
+     - RspRetry when no recall entry is free or the recall already has a
+       waiting snoop. Evictions may use only three of a bank's four recall
+       entries.
+     - message model (deadlock) and test ``races``, evictions holding a bank's
+       eviction entries, then snoops to owned lines of that bank
+     - not yet run
+   * - R2-3
+     - serious
+     - A younger posted write that has allocated a way and gone to the home
+       is retried with its stream. The home still grants the line, the way
+       stays owned while the I/O stack holds nothing, and a later recall of
+       that way is never answered.
+     - A retried entry with a way keeps it until CmpGrant and then completes
+       RetryGranted naming the way, so the I/O stack owns the line and can
+       answer a recall.
+     - message model (ownership) and test ``races``, older write retried while
+       a younger one is at the home, then a snoop and an eviction on its way
+     - not yet run
+   * - R2-4
+     - serious
+     - A data write is retried after the flag write of the same stream has
+       passed the port. Retrying only the requests already in the table lets
+       the flag commit first, and nothing marks the reissued data write.
+     - Attribute bit 49 is the restart marker. After a Retry the stream's
+       requests complete with Retry until one arrives with the marker.
+     - message model (order) and test ``races``, data and flag writes with the
+       data write meeting a recall
+     - not yet run
+   * - R2-5
+     - serious
+     - Two misses read one set a cycle apart with three ways pinned. The
+       second picks its victim before the first allocation reaches the table
+       and evicts a line never granted, so two grants name one way.
+     - A way hit or allocated by the older operation on the set in C5 counts
+       as pinned.
+     - pipeline model and test ``races``, same-set misses one cycle apart with
+       three ways pinned
+     - not yet run
+   * - R2-6
+     - serious
+     - BIST starts with traffic disabled and the block empty while a line is
+       still owned, erasing its record. A later snoop is answered RspI while
+       the I/O stack holds the modified line.
+     - BIST also requires that no way is owned, from a count of owned ways,
+       and software drains the I/O stack's lines first.
+     - test ``bist``, start refused with a line owned and accepted after it
+       is written back
+     - not yet run
+
+Model checking
+--------------
+
+The findings of the message and pipeline models are added here when the
+models have run.

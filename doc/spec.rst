@@ -1,0 +1,817 @@
+Kermesite-IODC specification
+============================
+
+Kermesite-IODC is the I/O directory cache for one I/O stack of a multi-socket
+server CPU. The CPU has six I/O stacks, each with one copy of the block
+between its PCIe root ports and its mesh stop. The block keeps the address and
+state of every line that inbound DMA holds in ownership while the line's home
+is the other socket, so that the home directory need not record it. It answers
+the home's snoops for those lines and recalls a line from the I/O stack when a
+snoop or a full directory set needs it. Line data never enters the block.
+
+The block is one flat level, top module ``iodc``, in ASAP7 at 850 MHz. It
+sustains one inbound request a cycle and one snoop every two cycles with
+addresses spread across the banks (64 B a cycle, 54 GB/s). The ports, message
+formats, registers and the outcome of every meeting of requests are given in
+the Kermesite-IODC interface. This document gives the organisation behind them,
+the pipelines, the physical plan and the derivation of the main sizes.
+
+Function
+--------
+
+Directory ways are allocated only when the I/O stack takes a line for
+ownership, by an ownership read or a posted write that misses. Snapshot reads
+never take a way. When a set is full, a way is freed by recalling the line it
+holds from the I/O stack, as in the invalidate-on-overflow eviction of a
+tagged directory (Lilja and Yew, Improving Memory Utilization in Cache
+Coherence Directories, section Hardware support for delayed allocation
+marking). Only invalid and owned lines are held in the directory macros.
+Requests waiting for the home, recalls and writebacks in flight live in the
+transaction table, which every request and snoop matches by full address.
+
+Lines homed at this socket (untracked, by the home map) never use the
+directory. Their requests go straight to the home through the table, which
+keeps their completions in stream order.
+
+Units
+-----
+
+Cell counts are planning estimates until the first synthesis count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 20 10
+
+   * - Module
+     - Function
+     - Memories
+     - Cells (est.)
+   * - ``iodc_txn_table``
+     - main pool of ``TABLE_DEPTH`` + 10 entries, 16 recall entries, inbound
+       and snoop match ports, set-and-way match for pinned ways, stream order
+       links and states, home request and completion pickers, deferred snoop
+       responses
+     - flip-flops
+     - 29,000
+   * - ``iodc_tag_bank`` (4)
+     - bank queue of 4, arbitration with reserved write slots, tag and state
+       read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
+       victim choice among unpinned ways, read-modify-write
+     - ``fakeram_256x128``, ``fakeram7_256x32``
+     - 1,800 each
+   * - ``iodc_req_queue``
+     - general request queue of 64 in both register files, bypass when empty,
+       writeback queue of 8 in flip-flops, served first
+     - 2 ``fakeregfile_64x64``
+     - 2,200
+   * - ``iodc_dispatch``
+     - opcode decode, home map, stream state, bank steering, entry claim
+     -
+     - 2,000
+   * - ``iodc_snoop_if``
+     - snoop buffer of 8, credit return, lookup issue, response queue and
+       response credits
+     -
+     - 2,500
+   * - ``iodc_home_if``
+     - home request register and credit counter, completion buffer of 8 and
+       credit return
+     -
+     - 2,500
+   * - ``iodc_cmp_arb``
+     - completion queue of 4 and completion register
+     -
+     - 1,000
+   * - ``iodc_apb_if``
+     - APB slave on ``pclk``, toggle request and acknowledge handshake into
+       ``clk``
+     -
+     - 600
+   * - ``iodc_regs``
+     - configuration, event counters, error status, BIST control
+     -
+     - 3,500
+   * - ``iodc_mbist``
+     - March C- on all ten macros, directory clear after reset and after a
+       test
+     -
+     - 2,000
+   * - wrappers
+     - ``iodc_sram_256x128``, ``iodc_sram_256x32``, ``iodc_rf_64x64`` with
+       BIST multiplexers, ``iodc_clock_gate``, ``iodc_sync``,
+       ``iodc_reset_sync``
+     -
+     -
+   * - ``iodc``
+     - instances and wiring
+     -
+     -
+
+At a depth of 48 the estimates sum to about 52,500 cells. ``TABLE_DEPTH`` is
+set within 32 to 64 to bring the first synthesized count nearest 48,000.
+TABLE_DEPTH is 48 until the first synthesis count.
+
+Directory
+---------
+
+Bank ``A[1:0]`` holds set ``A[9:2]`` of line ``A`` in four ways, with tag
+``A[39:10]`` (30 bits). Each bank has one tag macro and one state macro,
+addressed by set. The macros have no write mask, so a write replaces the whole
+word.
+
+.. list-table:: Tag word (128 bits)
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Bits
+     - Contents
+   * - ``32w+29`` to ``32w``
+     - tag of way ``w``
+   * - ``32w+30``
+     - even parity of tag bits 14:0
+   * - ``32w+31``
+     - even parity of tag bits 29:15
+
+.. list-table:: State word (32 bits)
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Bits
+     - Contents
+   * - ``7w+1`` to ``7w``
+     - state of way ``w`` (00 invalid, 01 owned, 1x illegal)
+   * - ``7w+6`` to ``7w+2``
+     - owning stream of way ``w``
+   * - 28
+     - pseudo-LRU root (0 picks ways 0 and 1, 1 picks ways 2 and 3)
+   * - 29
+     - pseudo-LRU left (0 picks way 0, 1 picks way 1)
+   * - 30
+     - pseudo-LRU right (0 picks way 2, 1 picks way 3)
+   * - 31
+     - even parity of bits 30:0
+
+An all-zero word is a set with every way invalid and good parity, which is
+what the directory clear writes. An illegal state counts as a state parity
+error and the way is treated as owned.
+
+A request hits when a way is owned and its tag equals the line's tag. An
+ownership miss takes the lowest-numbered invalid way. When no way is invalid
+it takes a victim among the unpinned ways by following the pseudo-LRU tree,
+turning to the other side at any node whose pointed side holds only pinned
+ways. A way is pinned while a table entry for its line is in flight (waiting
+for the home, or holding a hit or a grant for stream order), and while an
+older operation on the same set in C5 hits or allocates it. If every way is
+pinned, or the bank has no eviction recall entry free, the request completes
+with Retry. Every allocation and every hit of a general request sets the tree
+bits on the way's path to point away from it.
+
+At C5 the state macro is written only when the state word changes, and the
+tag macro only when a way is allocated. An allocation writes the way owned
+with its tag and stream in one read-modify-write, and a victim's address,
+location and owning stream move into a recall entry in the same cycle. An
+invalidation writes the state only.
+
+Transaction table
+-----------------
+
+Main pool
+~~~~~~~~~
+
+The main pool has ``TABLE_DEPTH`` + 10 entries, and its index is 7 bits wide.
+Every general request claims an entry at C2 and holds it until its completion
+is issued, Retry and Error included. A general request claims only while at
+least three entries are free, which keeps two for writebacks and releases. A
+writeback or release claims any free entry and holds it until its CmpWbAck.
+A general request that finds fewer than three entries free waits at the head
+of the general queue.
+
+.. list-table:: Main entry states
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - State
+     - Meaning
+     - Left at
+   * - bank
+     - between its claim and its C5
+     - C5
+   * - home
+     - request at the home, which is an ownership miss with its way written
+       owned, a snapshot read miss, a request on an untracked line, or a
+       writeback or release
+     - home completion
+   * - held-old
+     - hit, the I/O stack already holds the line, waiting for stream order
+     - completion issue
+   * - held-new
+     - granted by the home, not yet delivered, waiting for stream order
+     - completion issue
+   * - decided
+     - Done, Retry or Error decided with no line held, waiting for stream
+       order
+     - completion issue
+
+Each entry holds the line address, opcode, stream, attributes, tag, way, its
+state, a retry mark, its stream predecessor and its claim number. Claims are
+numbered in order with 8 bits, and an entry is younger than another when its
+number is later, compared modulo 256. Fewer than 128 entries are live at once,
+so the compare is exact. Each of the 32 streams has a tail pointer and a retrying
+flag.
+
+Completions of one stream are issued in claim order through the predecessor
+links. The completion picker issues one completion a cycle, recalls first, and
+then any entry whose completion is decided and whose predecessor has issued.
+The home picker sends one home request a cycle while a home request credit is
+held.
+
+A retry mark makes an entry complete with Retry. A marked entry still in
+state bank makes no allocation at its C5. An entry that allocates at C5 in
+the cycle it is marked, or is already waiting for the home with an ownership
+request, keeps its way and completes RetryGranted with that way after
+CmpGrant. A marked held-new entry completes RetryGranted. A marked held-old
+entry completes Retry, and the I/O stack keeps the line it already owns. Any
+other marked entry at the home completes Retry after its home completion.
+
+Recall entries
+~~~~~~~~~~~~~~
+
+There are 16 recall entries, four for each bank (entries ``4b`` to ``4b+3``
+for bank ``b``). An eviction uses only entries ``4b`` to ``4b+2``, and a snoop
+recall any of the four. An entry holds the line address, its location (bank,
+set, way), its owning stream and at most one waiting snoop (tag). It is freed
+at the C5 of the writeback or release that answers it, which also sends the
+waiting snoop's response (RspIWb for WbMod, RspIRel for Release).
+
+Match ports
+~~~~~~~~~~~
+
+The inbound match at C2 and the snoop match at S1 compare a registered 40-bit
+address with every valid entry of the main pool and the recall entries in one
+cycle. The result (hit, entry kind, entry index) is registered. The snoop
+address register has four copies, each driving at most a quarter of the
+entries. A third port matches set and way for the bank's pinned mask at C4.
+
+Request outcomes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Condition, in order of priority
+     - Outcome
+   * - C2
+     - reserved opcode
+     - Error
+   * - C2
+     - stream retrying and no restart marker
+     - Retry
+   * - C2
+     - general request on a tracked line matching a recall entry, a
+       writeback entry or another main entry for the line
+     - Retry
+   * - C2
+     - untracked line
+     - home request, then Done after the home completion
+   * - C2
+     - writeback or release of an untracked line
+     - home request only
+   * - C5
+     - writeback or release matching a recall entry
+     - no macro access, recall entry freed, waiting snoop answered, home
+       request
+   * - C5
+     - writeback or release with no recall
+     - owned way invalidated, home request
+   * - C5
+     - hit, RdCur, RdOwn or WrPosted
+     - held-old, then Done, Grant or Commit with the hit way
+   * - C5
+     - miss, RdCur
+     - home request, then Done after CmpData
+   * - C5
+     - miss, RdOwn or WrPosted, way available
+     - way written owned, victim recalled if needed, home request, then
+       Grant or Commit after CmpGrant and stream order
+   * - C5
+     - miss, RdOwn or WrPosted, every way pinned, or a victim needed and no
+       eviction recall entry free
+     - Retry, nothing sent to the home
+
+A Retry or RetryGranted decided for a request of stream ``s`` marks every
+younger claimed entry of ``s`` and sets the stream's retrying flag. The rule
+seen at the port is in the Kermesite-IODC interface, section Retry and restart
+marker.
+
+Snoop decision
+~~~~~~~~~~~~~~
+
+The decision is taken at S3 from the match registered at S1, kept current as
+described below, and the directory read of S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Outcome
+   * - 1
+     - unknown snoop type
+     - RspError
+   * - 2
+     - recall entry for the line, or the line is the victim of an older
+       operation of the bank in C5 or in the two cycles before
+     - the snoop waits in the recall entry and its buffer is freed, or
+       RspRetry if a snoop already waits there
+   * - 3
+     - writeback entry for the line
+     - RspWbPend
+   * - 4
+     - main entry in state home with RdOwn or WrPosted for the line
+     - RspConflict
+   * - 5
+     - held-new entry for the line
+     - way invalidated, the entry and its stream's younger entries marked
+       for retry, RspI
+   * - 6
+     - directory hit, or held-old entry for the line
+     - if a recall entry of the bank is free, way invalidated, recall entry
+       taken with the snoop waiting, recall beat queued, any held-old entry
+       and its stream's younger entries marked for retry, otherwise RspRetry
+   * - 7
+     - otherwise
+     - RspI
+
+For an untracked line only rules 1 to 4 apply, and otherwise the answer is
+RspI. A snoop never waits behind a posted write awaiting commit and never
+waits for the home.
+
+Keeping matches current
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Table effects of a bank operation take place at its C5. A match taken
+earlier (C2 for a request, S1 for a snoop) is kept current until the
+decision at C4 or S3. Operations waiting in a bank queue compare their line
+with the line and victim addresses of every operation of the bank that passes
+C5. At C4 the operation compares with the operation in C5 and with the two
+previous C5 results. A victim or snoop-recall match counts as a recall entry
+hit, and a match with a writeback in C5 counts as a writeback entry hit.
+Entries freed in between are dropped from the registered match.
+
+Pipelines
+---------
+
+Inbound request
+~~~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which the beat transfers at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - port
+     - 0
+     - ``ios_req_valid`` and ``ios_req_ready`` high
+   * - C0
+     - 1
+     - port register, check bits
+   * - C1
+     - 2
+     - general or writeback queue write and head read, or bypass when the
+       queue is empty
+   * - C2
+     - 3
+     - dispatch (writeback queue first), decode, home map, stream state,
+       inbound match, entry claim and claim number, bank steering, C2
+       outcomes
+   * - C3
+     - 4
+     - bank queue, arbitration, tag and state read
+   * - C4
+     - 5
+     - tag compare with forwarding from C5, parity check, hit way, pinned
+       mask, victim
+   * - C5
+     - 6
+     - macro write in the reserved slot, table update, recall entry, the
+       entry's home request or completion becomes eligible for its picker
+
+A writeback that ends a recall passes C3 to C5 without a macro access and
+reserves no slot.
+
+The home picker and the completion picker each take one entry a cycle, the
+completion picker recalls first. The table's own cycles are budgeted, because
+they set the pipeline entries of the main pool (see Sizes and margins). From
+the claim at C2 to the cycle of ``hom_req_valid`` an entry may take at most 4
+cycles when a home request credit is held, so ``hom_req_valid`` is high at
+C6. A recall beat reaches the port at most 4 cycles after the C5 that makes
+it when the completion port is free.
+
+Home completion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - H0
+     - 0
+     - ``hom_cmp_valid`` high
+   * - H1
+     - 1
+     - completion buffer, entry look-up by home tag, checks
+   * - H2
+     - 2
+     - entry update, buffer freed
+   * - H3
+     - 3
+     - ``hom_cmp_crd`` pulse, completion picker moves the completion into the
+       completion queue when the entry is next in its stream, entry freed
+
+From H0 to the release of its entry at H3 a completion may take at most 4
+cycles. The beat then passes the completion queue and the completion
+register to ``ios_cmp_valid``.
+
+Snoop
+~~~~~
+
+Cycles are counted from the cycle in which ``snp_req_valid`` is high at the
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - 1
+     - port register, snoop buffer write or bypass. Bank ``A[1:0]`` starts
+       no request read in this cycle.
+   * - S1
+     - 2
+     - table match from the four address copies, bank request
+   * - S2
+     - 3
+     - tag and state read (bank C3), snoops win arbitration
+   * - S3
+     - 4
+     - bank C4, compare with forwarding, in-flight victim compare, decision
+   * - S4
+     - 5
+     - bank C5, macro write, table update, response into the response queue
+       and the response register
+   * - S5
+     - 6
+     - ``snp_rsp_valid`` high
+
+Bank port
+~~~~~~~~~
+
+The macros are single-port. An operation that reads at C3 in cycle ``t``
+reserves cycle ``t+2`` for its write, whether or not it writes, and no read
+starts in a reserved cycle. Reads can therefore go in pairs, followed by the
+pair's two writes. The only stale read is one made the cycle after an older
+read of the same set, so forwarding is needed only from the operation in C5
+to the one in C4. A snoop in S0 bars its bank from starting a request read,
+so that its S2 read never meets a write reserved by a request. Every tracked
+operation on a line passes its bank, and the order of operations on a line is
+the order in which they read at C3.
+
+Completion register
+~~~~~~~~~~~~~~~~~~~
+
+The completion register drives ``ios_cmp_valid`` and ``ios_cmp_data``, fed by
+a completion queue of four beats. The table moves a completion into the queue
+only while the queue has room, which it knows from a register. The next state
+of the completion register and of the queue's read pointer and count is
+prepared both for ``ios_cmp_ready`` high and for it low, and the pin only
+selects between the two, so no table logic depends on it in the same
+cycle.
+
+Deadlock rules
+--------------
+
+1. A snoop waits for nothing but the I/O stack's answer to a recall, and it
+   holds no snoop buffer while it waits. The home may need a response from
+   this block before it can complete any request, ours included. A snoop held
+   in a buffer behind a home request can use up the buffers (DR-06), and a
+   snoop deferred behind a posted write awaiting commit deadlocks two stacks
+   that each own the line the other's write waits for.
+2. A snoop that cannot start a recall is answered RspRetry, and evictions may
+   use only three of a bank's four recall entries. A snoop that stalled would
+   block every later snoop, including one whose RspConflict the home needs to
+   complete our own request.
+3. A request entry never waits for the I/O stack. A request that matches a
+   recall entry, a writeback entry or another main entry for its line
+   completes with Retry instead of being linked behind it, because linked
+   requests can fill the pool while the writeback that ends the recall waits
+   behind them (DR-07).
+4. Writebacks and releases reach dispatch through their own queue, which is
+   served first, have two main entries kept for them and are never retried.
+   Every recall ends only with one of them.
+5. A retried request retries every younger claimed request of its stream,
+   and the stream retries until the restart marker arrives. Without the
+   marker a posted write sent after the retry could commit ahead of the
+   reissued older one. A retried request whose line the home grants completes
+   RetryGranted, so that no way is left owned by nobody.
+6. The home completes each line independently of this block's pending snoop
+   responses for other lines. Rule 1 makes this possible, since no response of
+   this block waits for the home. The I/O stack accepts completions without
+   waiting for its own requests to be accepted, and sends a writeback or
+   release only for a line with no request of its own outstanding.
+
+Sizes and margins
+-----------------
+
+Table depth
+~~~~~~~~~~~
+
+The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
+8 for the table's own cycles around it and 2 kept for writebacks and
+releases. The round trip ``R`` is counted at the ports, from the cycle of
+``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
+home is held for at most 4 cycles from its claim at C2 until C6, for the
+``R`` cycles of the round trip, and for at most 4 cycles from H0 until it is
+freed at H3, so for ``R + 8`` cycles. The 8 pipeline entries cover the 8
+cycles. An entry freed in one cycle can be claimed in the next, so at one
+claim a cycle ``R + 7`` entries are held when the next claim is made, whether
+the claims come from general requests or from writebacks, which are held no
+longer.
+
+A general request needs three free entries to claim, so the rate holds while
+``TABLE_DEPTH + 10 - (R + 7)`` is at least 3, that is for every ``R`` up to
+``TABLE_DEPTH``. It must hold for every ``R`` below ``TABLE_DEPTH``, and the
+full-load run uses ``R = TABLE_DEPTH - 1``. Then four entries are free at each
+claim, one more than needed, and the spare absorbs a completion that waits a
+cycle behind a recall at the completion picker. A request that completes
+without the home holds its entry for less, unless it waits for an older
+request of its stream, which is freed no later.
+
+Recall entry count
+~~~~~~~~~~~~~~~~~~
+
+A recall entry is held from the C5 that creates it to the C5 of the writeback
+or release that answers it. The recall beat is at the port at most 4 cycles
+after C5, the I/O stack answers within 4 cycles, and the answer reaches its C5
+six cycles after it transfers, so an entry is held for at most 15 cycles.
+
+Every recall is answered by a writeback or release that takes an inbound slot
+of its own, and every eviction is made by a general request that takes
+another. At one inbound request a cycle, evictions therefore come at most
+every two cycles in all, 0.125 a cycle in a bank, and hold about 1.9 of the
+bank's three eviction entries on average. Snoop recalls add at most another
+0.125 a cycle in a bank, and all recalls together come at most 0.1875 a cycle
+in a bank, which holds about 2.8 of its four entries. The fourth entry keeps snoop recalls
+from being starved by evictions. A burst above these rates ends in Retry or
+RspRetry, never in a stall.
+
+Snoop answer
+~~~~~~~~~~~~
+
+A snoop that needs no recall is answered at S5, six cycles after it is at
+the port, which meets the six-cycle limit. This holds without contention,
+that is with the snoop buffer empty of older snoops, no older snoop of the same
+bank having read two cycles before, a response credit held and the response
+queue empty. Requests never delay a snoop, because the snoop wins arbitration
+and bars request reads that would reserve a write in its S2 cycle.
+
+Completion ready path
+~~~~~~~~~~~~~~~~~~~~~
+
+``ios_cmp_ready`` is the one input not captured in a register. Its path runs
+from the pin through one select to the completion register and to the
+completion queue's read pointer and count, about 30 flip-flops. With the 470
+ps south budget and 35 ps of setup uncertainty, 671 ps of the 1.176 ns cycle
+remain for the select, the wire and the flip-flop setup, at the slow corner
+with 5% OCV. A registered ready would carry at most one beat every two
+cycles.
+
+Bank access rate
+~~~~~~~~~~~~~~~~
+
+At full load a bank sees a quarter of the inbound requests (0.25 a cycle) and
+a quarter of the snoops (0.125 a cycle). Each takes a read and a reserved
+write slot, so 0.75 of the slots are used. Each snoop also bars one request
+read start in its S0 cycle, which brings the bank to about 0.875 of its slots.
+A writeback that ends a recall takes no slot. The bank queue of four absorbs
+the short-term spread of addresses.
+
+Credit loops
+~~~~~~~~~~~~
+
+The 8 snoop buffers at one snoop every two cycles allow a credit loop of 16
+cycles, and the block uses 6 of them from the snoop at the port to the pulse
+of its credit. The 8 home completion buffers at up to one completion a cycle
+allow 8 cycles, of which the block uses 3. The saturating counters of 15
+allow 15 cycles from a home request to the reuse of its credit, and 30 for a
+snoop response. The mesh stop's share of each loop must fit the rest for the
+full rate.
+
+Reset and link reset
+--------------------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage ``iodc_reset_sync`` in their own domain. Every other flip-flop takes
+a synchronous reset from the synchronizer output, because ASAP7 scan flops
+have no asynchronous reset. In test mode the synchronizer output follows the
+reset port. Each reset is also synchronized into the other domain, and the APB
+handshake is held in reset on both sides while either reset is asserted.
+
+``rst_n`` is a link reset. After it is released the block goes through this
+sequence:
+
+1. The synchronizer releases the ``clk`` domain after the second rising edge
+   of ``clk`` that samples ``rst_n`` high, which is the second or third edge
+   after the rise. Credit pulses sampled from the next edge on are counted.
+2. ``iodc_mbist`` writes all-zero words to the 256 sets of the eight
+   directory macros, all at once, through the BIST ports of the wrappers.
+3. ``init_done`` rises, ``STATUS.ready`` is 1 and ``ios_req_ready`` rises
+   when traffic is enabled.
+4. Eight credits are pulsed on ``snp_req_crd`` and on ``hom_cmp_crd``, one a
+   cycle.
+
+A ``clk`` reset drops every ownership record, every entry and every queued
+transfer. The neighbours drop their side of the channels with the same reset.
+``presetn`` alone resets only the APB bridge.
+
+BIST
+----
+
+``iodc_mbist`` runs March C- on all ten macros in parallel, on each macro's
+own BIST port, with the elements w0 over all addresses, r0 w1 ascending, r1
+w0 ascending, r0 w1 descending, r1 w0 descending and r0 over all addresses.
+That takes ten operations an address, about 2,560 cycles for the 256-word
+macros and 640 for the register files, which write all their columns under
+BIST. A fail is recorded for each macro with the first failing address and
+its macro. The directory clear follows, then ``init_done`` rises again.
+``done`` and ``pass`` hold until the next start. The start conditions are
+given in the Kermesite-IODC interface, section BIST. They include that no way
+is owned, because the clear would erase the record of a line that the I/O
+stack still owns. The block keeps a count of owned ways for ``owned_zero``.
+
+Clocking and gating
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Contents
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - everything except the APB bridge
+   * - ``pclk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - APB bridge and its half of the handshake
+
+The clocks are asynchronous. Both carry 35 ps setup and 8 ps hold uncertainty
+in every mode. In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode
+``shift``, ``test_mode`` is 1 and ``scan_en`` is timed as a 100 MHz input, so
+that its fanout to the clock gates' test pins is checked.
+
+Every register group sits behind one ``iodc_clock_gate`` whose enable is the
+group's functional enable or the domain's synchronous reset, so that resets
+reach gated registers, and whose test pin is ``scan_en``. Table entries are
+gated by their write enable, pipeline stages by their valid, counters by their
+event and configuration by its write. At least 90% of flip-flops sit behind a
+gate. There is one gating level only, so that the root tree, one gate and the
+leaf tree fit the 350 ps insertion limit across the outline. Unit-level gates
+are added only if the idle measurement needs them.
+
+Macro enables are exactly the access strobes, so no macro is enabled at idle
+or in a cycle without an access. The macros' clock pins hang on the register
+tree, not on a tree of their own, so macros and flip-flops share the 80 ps
+skew limit. The tree is built on M5 to M7 with strong LVT buffers.
+
+LVT is the base flavour, RVT is used where slack allows, and SLVT only in
+repair and on at most 25% of cells. The macros have typical-only timing views,
+so the slow-corner slack of every path through a macro is an estimate.
+
+Scan
+----
+
+The design has full scan with nine chains, eight balanced chains on ``clk``
+and one on ``pclk``, stitched by location after the first global placement.
+Only the reset synchronizers stay off the chains, and no chain ends on a
+synchronizer's first stage. In the RTL ``scan_out`` is wired to ``scan_in``,
+and the chains are made in the layout. The chains shift at 100 MHz.
+
+Floorplan
+---------
+
+The outline follows from the area. About 9,000 scan flip-flops at 0.36 um2
+and 39,000 other cells at 0.09 um2 take 6,800 um2. Hold repair adds three to
+five buffers on each of the 1,004 macro inputs (50 ps of hold on the
+typical-only macro views, derated 10%, at 15 to 20 ps a buffer at FF), about
+5,000 at most, and about 2,500 at flip-flops. With the clock tree and scan,
+8,500 um2 of standard cells are budgeted. The ten macros take 7,490 um2. At
+54% utilization, counting standard cells and macros over the core, the core
+is about 29,600 um2, which at 2:1 is about 244 by 122 um. This outline is an
+estimate until the first routed run sets it, and it is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Object
+     - Size (um)
+     - Place
+   * - Tag macros T0 to T3
+     - 16.72 x 84.0
+     - Flush with the north edge. T0 flush west (MY, pins east), T1 about
+       45 um in (R0, pins west), T2 about 45 um from the east edge (MY, pins
+       east), T3 flush east (R0, pins west). Banks 0 and 1 work between T0
+       and T1, banks 2 and 3 between T2 and T3.
+   * - State macros S0 to S3
+     - 8.36 x 42.0
+     - In their bank region, flush with the south edge, pins toward the bank
+       logic.
+   * - Queue register files Q0, Q1
+     - 8.36 x 28.0
+     - South edge, centre, pins toward the queue logic.
+
+All macro pins are on the west side in R0 (M4), so the orientation is chosen
+only to face the logic. The transaction table fills the centre between T1 and
+T2. The snoop and home logic lies along the north edge of the centre, the
+queue, dispatch and completion logic along its south edge, and the APB bridge
+at the west edge. Traffic between the centre and the bank regions passes
+through the band, about 38 um tall, below the tag macros.
+
+The ``ios_*`` pins, ``clk`` and ``rst_n`` are on the south edge centre, the
+``snp_*`` and ``hom_*`` pins on the north edge centre, and the ``apb_*`` pins,
+``pclk``, ``presetn``, the scan pins and ``test_mode`` on the west edge below
+T0. Signals are routed on M1 to M7.
+
+Power grid and bumps
+--------------------
+
+The grid has M1 and M2 followpins, M5 and M6 straps and M8 and M9 meshes.
+M7 is left to signals and M8 and M9 to power. The M8 and M9 straps are sized
+for the IR budget from an early drop run on the placed design, before routing.
+
+Bumps lie on a 50 um grid offset 25 um from the die's lower-left corner.
+A bump is VDD where its two grid indices sum to an even number and VSS
+elsewhere. On the estimated outline this gives ten bumps.
+
+.. list-table:: Bump map of the estimated outline (x and y in um)
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10
+
+   * - y
+     - x 25
+     - x 75
+     - x 125
+     - x 175
+     - x 225
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Each bump is modelled as feed points at every crossing of its rail's M9
+straps within a 20 um square centred on the bump.
+
+IR budget
+~~~~~~~~~
+
+Static drop is limited to 3% of the supply on each rail at 1.25 times
+full-load power. Drop is proportional to current, so this equals
+2.4% at full-load power, 16.8 mV of the 0.70 V typical supply, and the drop
+is signed off at that figure. The macros are taken at their full access rate
+(4.0 mW for each tag macro, 1.5 mW for each state macro and 1.2 mW for each
+register file, 24.4 mW in all), so every drop figure is an estimate. With
+about five bumps a rail, a light mesh is expected to drop about 3%, above the
+budget, which is why the M8 and M9 meshes are sized from the early drop run.
+
+Power targets
+-------------
+
+Power is measured at TT from the activity of the testbench's workloads: full
+load (a request every cycle and a snoop every other cycle), quarter load and
+idle (clocks running, no traffic). Idle standard-cell power must be at most
+15% of full load and quarter-load standard-cell power at most 40%.

@@ -1,0 +1,24 @@
+module iodc_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      stage2 <= stage1;
+    end
+  end
+
+  // in test mode the reset port drives the domain directly for scan control
+  assign rst = test_mode ? ~arst_n : stage2;
+
+endmodule

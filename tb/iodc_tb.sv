@@ -1,0 +1,1477 @@
+`timescale 1ns/1ps
+
+module iodc_tb;
+  import iodc_tb_pkg::*;
+  import iodc_tb_ref::*;
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        pclk = 0;
+  logic        presetn = 0;
+
+  logic        ios_req_valid = 0;
+  logic        ios_req_ready;
+  logic [71:0] ios_req_data = '0;
+  logic        ios_cmp_valid;
+  logic        ios_cmp_ready = 0;
+  logic [23:0] ios_cmp_data;
+  logic        snp_req_valid = 0;
+  logic [63:0] snp_req_data = '0;
+  logic        snp_req_crd;
+  logic        snp_rsp_valid;
+  logic [23:0] snp_rsp_data;
+  logic        snp_rsp_crd = 0;
+  logic        hom_req_valid;
+  logic [71:0] hom_req_data;
+  logic        hom_req_crd = 0;
+  logic        hom_cmp_valid = 0;
+  logic [23:0] hom_cmp_data = '0;
+  logic        hom_cmp_crd;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  iodc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ios_req_valid (ios_req_valid),
+    .ios_req_ready (ios_req_ready),
+    .ios_req_data  (ios_req_data),
+    .ios_cmp_valid (ios_cmp_valid),
+    .ios_cmp_ready (ios_cmp_ready),
+    .ios_cmp_data  (ios_cmp_data),
+    .snp_req_valid (snp_req_valid),
+    .snp_req_data  (snp_req_data),
+    .snp_req_crd   (snp_req_crd),
+    .snp_rsp_valid (snp_rsp_valid),
+    .snp_rsp_data  (snp_rsp_data),
+    .snp_rsp_crd   (snp_rsp_crd),
+    .hom_req_valid (hom_req_valid),
+    .hom_req_data  (hom_req_data),
+    .hom_req_crd   (hom_req_crd),
+    .hom_cmp_valid (hom_cmp_valid),
+    .hom_cmp_data  (hom_cmp_data),
+    .hom_cmp_crd   (hom_cmp_crd),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_addr      (apb_addr),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  iodc_tb_apb apb (
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr)
+  );
+
+  // clocks; pclk is offset so that the two edges drift apart
+  real clk_period = 1.176;
+  real pclk_period = 5.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.176;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // run state
+  string test = "workload";
+  int unsigned seed = 1;
+  int unsigned home_rt = 47;
+  int unsigned released_at = 0;
+  bit in_reset = 1;
+  int unsigned reset_cycles = 0;
+  bit traffic_off = 0;
+  int unsigned bist_quiet_until = 0;
+  bit quiet_ports = 0;
+  int unsigned cmp_run = 0;
+  int unsigned cmp_run_max = 0;
+  int unsigned snoops_out_max = 0;
+  int unsigned min_checks = 100;
+
+  // neighbours, once a cycle at the falling edge
+  always @(negedge clk) begin
+    bit req_valid;
+    logic [71:0] req_data;
+    bit cmp_ready;
+    bit snoop_valid;
+    logic [63:0] snoop_data;
+    bit response_credit;
+    bit request_credit;
+    bit home_valid;
+    logic [23:0] home_data;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        iodc_tb_stack::reset_state();
+        iodc_tb_mesh::reset_state();
+        iodc_tb_ref::clear();
+        clear_counts();
+        iodc_tb_stack::completion_beats = 0;
+        map_mask = '0;
+        map_match = '0;
+        iodc_tb_mesh::source_id = '0;
+        traffic_off = 0;
+        in_reset = 1;
+        reset_cycles = 0;
+      end
+      reset_cycles++;
+      ios_req_valid <= 0;
+      ios_cmp_ready <= 0;
+      snp_req_valid <= 0;
+      snp_rsp_crd <= 0;
+      hom_req_crd <= 0;
+      hom_cmp_valid <= 0;
+
+      // the synchronous reset has acted after two edges
+      if (reset_cycles > 3)
+        check(ios_req_ready === 0 && ios_cmp_valid === 0 && snp_req_crd === 0 && snp_rsp_valid === 0 &&
+              hom_req_valid === 0 && hom_cmp_crd === 0, "a port is active while rst_n is asserted");
+    end else begin
+      in_reset = 0;
+
+      check(!$isunknown({ios_req_ready, ios_cmp_valid, snp_req_crd, snp_rsp_valid, hom_req_valid, hom_cmp_crd}),
+            "a control output is unknown after reset");
+      if (ios_cmp_valid === 1)
+        check(!$isunknown(ios_cmp_data), "ios_cmp_data unknown while valid");
+      if (snp_rsp_valid === 1)
+        check(!$isunknown(snp_rsp_data), "snp_rsp_data unknown while valid");
+      if (hom_req_valid === 1)
+        check(!$isunknown(hom_req_data), "hom_req_data unknown while valid");
+
+      // reset sequence, traffic disable and BIST keep the port closed
+      if (cycle < released_at + 256)
+        check(ios_req_ready === 0 && snp_req_crd === 0 && hom_cmp_crd === 0,
+              "ready or a credit less than 256 cycles after rst_n rose");
+      if (traffic_off)
+        check(ios_req_ready === 0, "ios_req_ready high while CTRL.traffic_enable is 0");
+      if (cycle < bist_quiet_until)
+        check(ios_req_ready === 0, "ios_req_ready high during BIST");
+      if (quiet_ports)
+        check(ios_cmp_valid === 0 && snp_rsp_valid === 0 && hom_req_valid === 0,
+              "output traffic on an idle block");
+
+      iodc_tb_stack::step(ios_req_ready === 1, ios_cmp_valid === 1, ios_cmp_data, req_valid, req_data, cmp_ready);
+      iodc_tb_mesh::step(snp_req_crd === 1, snp_rsp_valid === 1, snp_rsp_data, hom_req_valid === 1, hom_req_data,
+                         hom_cmp_crd === 1, snoop_valid, snoop_data, response_credit, request_credit, home_valid,
+                         home_data);
+      ios_req_valid <= req_valid;
+      ios_req_data <= req_data;
+      ios_cmp_ready <= cmp_ready;
+      snp_req_valid <= snoop_valid;
+      snp_req_data <= snoop_data;
+      snp_rsp_crd <= response_credit;
+      hom_req_crd <= request_credit;
+      hom_cmp_valid <= home_valid;
+      hom_cmp_data <= home_data;
+
+      if (ios_cmp_valid === 1 && cmp_ready) begin
+        cmp_run++;
+        if (cmp_run > cmp_run_max)
+          cmp_run_max = cmp_run;
+      end else
+        cmp_run = 0;
+      if (iodc_tb_mesh::snoops.num() > snoops_out_max)
+        snoops_out_max = iodc_tb_mesh::snoops.num();
+    end
+  end
+
+  // watchdog
+  initial begin
+    int unsigned limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 200;
+    #(limit_us * 1000.0);
+    $display("BENCH ERROR: watchdog after %0d us (cycle %0d, test %s)", limit_us, cycle, test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic clk_cycles(int unsigned n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // registers
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    bit aborted;
+    apb.access(write, addr, wdata, rdata, slverr, aborted);
+    check(!aborted, $sformatf("APB access to %h aborted", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit slverr;
+    reg_access(1, addr, data, rdata, slverr);
+    check(slverr == expect_error, $sformatf("APB write %h to %h ended with slverr %0d", data, addr, slverr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit slverr;
+    reg_access(0, addr, '0, data, slverr);
+    check(slverr == expect_error, $sformatf("APB read of %h ended with slverr %0d", addr, slverr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    check((data & mask) == (value & mask), $sformatf("%s: register %h reads %h, expected %h under mask %h", what,
+                                                     addr, data, value, mask));
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    bit slverr;
+    for (int i = 0; i < 400; i++) begin
+      reg_access(0, REG_STATUS, '0, status, slverr);
+      if (!slverr && status[STATUS_READY])
+        return;
+    end
+    check(0, "the block never became ready");
+  endtask
+
+  // resets
+  task automatic assert_clk_reset();
+    @(posedge clk);
+    #0.1;
+    rst_n = 0;
+  endtask
+
+  task automatic release_clk_reset();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1;
+    released_at = cycle;
+    iodc_tb_mesh::credit_start = cycle + 3;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    presetn = 0;
+    clk_cycles(8);
+    release_clk_reset();
+    @(posedge pclk);
+    #0.1;
+    presetn = 1;
+    wait_ready();
+    check(iodc_tb_mesh::snoop_credits == SNOOP_BUFFERS && iodc_tb_mesh::home_cmp_credits == HOME_CMP_BUFFERS,
+          $sformatf("initial credits %0d snoop, %0d home completion", iodc_tb_mesh::snoop_credits,
+                    iodc_tb_mesh::home_cmp_credits));
+  endtask
+
+  task automatic set_traffic(bit enable);
+    if (enable) begin
+      traffic_off = 0;
+      reg_write(REG_CTRL, 32'h1);
+    end else begin
+      reg_write(REG_CTRL, 32'h0);
+      clk_cycles(3);
+      traffic_off = 1;
+    end
+  endtask
+
+  // configuration is written with traffic off and the block empty
+  task automatic configure(logic [12:0] source, logic [9:0] mask, logic [9:0] match);
+    set_traffic(0);
+    reg_write(REG_SOURCE_ID, 32'(source));
+    reg_write(REG_HOME_MAP, {6'b0, match, 6'b0, mask});
+    reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'(source), "SOURCE_ID");
+    reg_expect(REG_HOME_MAP, 32'h03FF_03FF, {6'b0, match, 6'b0, mask}, "HOME_MAP");
+    iodc_tb_mesh::source_id = source;
+    map_mask = mask;
+    map_match = match;
+    set_traffic(1);
+  endtask
+
+  // stop new work and wait until every request, snoop and home request has ended
+  task automatic drain(int unsigned limit = 20000);
+    int unsigned quiet;
+    iodc_tb_stack::issue_on = 0;
+    iodc_tb_stack::writeback_on = 0;
+    iodc_tb_mesh::snoop_on = 0;
+    quiet = 0;
+    for (int unsigned i = 0; i < limit && quiet < 24; i++) begin
+      @(posedge clk);
+      if (iodc_tb_stack::outstanding() == 0 && iodc_tb_mesh::outstanding() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    check(iodc_tb_stack::home_records.size() == 0,
+          $sformatf("%0d home requests of general requests were never used by a completion",
+                    iodc_tb_stack::home_records.size()));
+    check(quiet >= 24, $sformatf("traffic did not drain: %0d requests, %0d recall answers, %0d home requests, %0d snoops",
+                                 iodc_tb_stack::instances.num(), iodc_tb_stack::recall_answers.size(),
+                                 iodc_tb_mesh::home_pending.size(), iodc_tb_mesh::snoops.num()));
+    if (quiet < 24 || iodc_tb_stack::home_records.size() != 0)
+      report_stuck();
+    check(iodc_tb_mesh::snoop_credits == SNOOP_BUFFERS,
+          $sformatf("after draining the block returned %0d of %0d snoop credits", iodc_tb_mesh::snoop_credits,
+                    SNOOP_BUFFERS));
+    check(iodc_tb_mesh::home_cmp_credits == HOME_CMP_BUFFERS,
+          $sformatf("after draining the block returned %0d of %0d home completion credits",
+                    iodc_tb_mesh::home_cmp_credits, HOME_CMP_BUFFERS));
+  endtask
+
+  task automatic report_stuck();
+    int shown;
+    shown = 0;
+    foreach (iodc_tb_stack::instances[tag]) begin
+      if (shown < 8)
+        $display("  waiting: tag %h stream %0d %s line %h since cycle %0d", tag,
+                 iodc_tb_stack::instances[tag].stream, opcode_name(iodc_tb_stack::instances[tag].opcode),
+                 iodc_tb_stack::instances[tag].line, iodc_tb_stack::instances[tag].issued);
+      shown++;
+    end
+    foreach (iodc_tb_stack::home_records[i])
+      $display("  home request unused: %s line %h stream %0d attributes %b home tag %h at cycle %0d, answered %0d",
+               opcode_name(iodc_tb_stack::home_records[i].opcode), iodc_tb_stack::home_records[i].line,
+               iodc_tb_stack::home_records[i].stream, iodc_tb_stack::home_records[i].attr,
+               iodc_tb_stack::home_records[i].tag, iodc_tb_stack::home_records[i].arrival,
+               iodc_tb_stack::home_records[i].answered);
+    foreach (iodc_tb_mesh::snoops[tag])
+      $display("  snoop waiting: tag %h line %h since cycle %0d", tag, iodc_tb_mesh::snoops[tag].line,
+               iodc_tb_mesh::snoops[tag].arrival);
+  endtask
+
+  // the block's counters against the bench's own counts, with the block drained
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] evictions;
+    logic [31:0] snoop_recalls;
+    reg_read(REG_CNT_REQUEST, value);
+    check(value == count_inbound, $sformatf("CNT_REQUEST %0d, bench accepted %0d", value, count_inbound));
+    reg_read(REG_CNT_SNOOP, value);
+    check(value == count_snoop, $sformatf("CNT_SNOOP %0d, bench sent %0d", value, count_snoop));
+    reg_read(REG_CNT_EVICTION, evictions);
+    reg_read(REG_CNT_SNOOP_RECALL, snoop_recalls);
+    check(evictions + snoop_recalls == count_recall,
+          $sformatf("CNT_EVICTION %0d and CNT_SNOOP_RECALL %0d, bench saw %0d recalls", evictions, snoop_recalls,
+                    count_recall));
+    check(snoop_recalls <= count_snoop_recall,
+          $sformatf("CNT_SNOOP_RECALL %0d, but only %0d snoops were answered RspIWb or RspIRel", snoop_recalls,
+                    count_snoop_recall));
+    reg_read(REG_CNT_RETRY, value);
+    check(value == count_retry, $sformatf("CNT_RETRY %0d, bench saw %0d", value, count_retry));
+    reg_read(REG_CNT_HOME_REQUEST, value);
+    check(value == count_home_request, $sformatf("CNT_HOME_REQUEST %0d, bench saw %0d", value, count_home_request));
+    reg_read(REG_CNT_DIR_HIT, value);
+    check(value >= count_hit + snoop_recalls,
+          $sformatf("CNT_DIR_HIT %0d, bench saw at least %0d hits (%0d completed without the home, %0d snoop recalls)",
+                    value, count_hit + snoop_recalls, count_hit, snoop_recalls));
+    reg_read(REG_CNT_COMPLETION, value);
+    check(value == iodc_tb_stack::completion_beats,
+          $sformatf("CNT_COMPLETION %0d, bench took %0d beats", value, iodc_tb_stack::completion_beats));
+    reg_expect(REG_STATUS, 32'h31, 32'h11 | (iodc_tb_ref::held_location.num() == 0 ? 32'h20 : 32'h0),
+               "STATUS after draining");
+    reg_expect(REG_ERROR, 32'h1F, 32'h0, "ERROR after draining");
+  endtask
+
+  task automatic finish_run();
+    $display("outcomes: grant/commit %0d, done %0d, retry %0d (%0d first of an episode), error %0d, recall %0d (%0d crossed a writeback)",
+             count_grants(), count_kind[CMP_DONE], count_retry, count_retry_first, count_kind[CMP_ERROR], count_recall,
+             count_recall_crossed);
+    $display("responses: RspI %0d, RspIWb %0d, RspIRel %0d, RspConflict %0d, RspWbPend %0d, RspRetry %0d, RspError %0d",
+             count_response[RSP_I], count_response[RSP_IWB], count_response[RSP_IREL], count_response[RSP_CONFLICT],
+             count_response[RSP_WBPEND], count_response[RSP_RETRY], count_response[RSP_ERROR]);
+    $display("snoop latency: %0d checked against the bound, %0d late under contention, longest answer without recall %0d cycles",
+             count_latency_checked, iodc_tb_mesh::latency_excused, iodc_tb_mesh::latency_max);
+    $display("late answers by contention: %0d snoop pipeline, %0d response credit, %0d response queued, %0d recall answer queued",
+             iodc_tb_mesh::latency_reason[1], iodc_tb_mesh::latency_reason[2], iodc_tb_mesh::latency_reason[4],
+             iodc_tb_mesh::latency_reason[5]);
+    $display("checks %0d, errors %0d, APB accesses %0d", checks, errors, apb.accesses);
+    $display("FIGURE cycles %0d", cycle);
+    if (checks < min_checks)
+      $display("BENCH ERROR: only %0d checks ran, at least %0d expected", checks, min_checks);
+    if (errors == 0 && checks >= min_checks)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int unsigned count_grants();
+    int unsigned n;
+    n = 0;
+    for (int k = 0; k < 8; k++)
+      n += count_kind[k];
+    return n;
+  endfunction
+
+  // stop early once the run has clearly failed
+  always @(posedge clk)
+    if (errors > 40) begin
+      $display("BENCH ERROR: stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // full and quarter load over a directory kept full
+  task automatic load_knobs(bit full);
+    iodc_tb_stack::stream_count = 16;
+    iodc_tb_stack::mix_rdcur = 300;
+    iodc_tb_stack::mix_rdown = 400;
+    iodc_tb_stack::mix_wrposted = 300;
+    iodc_tb_stack::hit_per_mille = 250;
+    iodc_tb_stack::writeback_per_mille = 5;
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+    iodc_tb_stack::recall_delay_max = 0;
+    iodc_tb_stack::pool_sets = 16;
+    iodc_tb_stack::pool_set_base = 8;
+    iodc_tb_stack::pool_set_stride = 13;
+    iodc_tb_stack::pool_tags = 10;
+    iodc_tb_stack::issue_per_mille = full ? 1000 : 250;
+    iodc_tb_mesh::home_round_trip = home_rt;
+    iodc_tb_mesh::snoop_period = full ? 2 : 8;
+    iodc_tb_mesh::snoop_owned_per_mille = 100;
+  endtask
+
+  task automatic test_load(bit full);
+    int unsigned window;
+    int unsigned start_recalls;
+    int unsigned start_snoop_recalls;
+    int unsigned start_retries;
+    int unsigned start_cycle;
+    int unsigned held;
+    real start_ns;
+    real inbound;
+    real snoop_rate;
+    window = 8000;
+    power_on();
+    configure(13'h0A5, '0, '0);
+    load_knobs(full);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(2500);
+
+    // steady-state window
+    held = iodc_tb_ref::held_location.num();
+    $display("window: the I/O stack holds %0d lines of the %0d ways of the sets in use", held, 4 * 16 * 4);
+    if (full)
+      check(held * 10 >= 4 * 16 * 4 * 8, $sformatf("directory not full at the window: the I/O stack holds %0d lines", held));
+    iodc_tb_stack::accepted_window = 0;
+    iodc_tb_mesh::snoops_window = 0;
+    start_recalls = count_recall;
+    start_snoop_recalls = count_snoop_recall;
+    start_retries = count_retry;
+    iodc_tb_stack::ready_low_cycles = 0;
+    start_cycle = cycle;
+    start_ns = $realtime;
+    clk_cycles(window);
+    inbound = real'(iodc_tb_stack::accepted_window) / real'(cycle - start_cycle);
+    snoop_rate = real'(iodc_tb_mesh::snoops_window) / real'(cycle - start_cycle);
+    $display("window: cycles %0d to %0d, %0d requests, %0d snoops, %0d cycles with a request waiting on ready",
+             start_cycle, cycle, iodc_tb_stack::accepted_window, iodc_tb_mesh::snoops_window,
+             iodc_tb_stack::ready_low_cycles);
+    $display("window: %0d recalls, %0d snoop recalls answered, %0d retries, home round trip %0d to %0d",
+             count_recall - start_recalls, count_snoop_recall - start_snoop_recalls, count_retry - start_retries,
+             iodc_tb_mesh::home_round_trip_min, iodc_tb_mesh::home_round_trip_max);
+    check(count_recall - start_recalls > 0, "no recall in the steady-state window");
+    check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
+    if (full) begin
+      check(cmp_run_max >= 8, $sformatf("completions never ran back to back (longest run %0d)", cmp_run_max));
+      $display("FIGURE inbound_per_cycle %0.4f", inbound);
+      $display("FIGURE snoop_per_cycle %0.4f", snoop_rate);
+    end else begin
+      $display("FIGURE quarter_inbound_per_cycle %0.4f", inbound);
+      $display("FIGURE quarter_snoop_per_cycle %0.4f", snoop_rate);
+    end
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    drain();
+    check_counters();
+    begin
+      logic [31:0] evictions;
+      logic [31:0] snoop_recalls;
+      reg_read(REG_CNT_EVICTION, evictions);
+      reg_read(REG_CNT_SNOOP_RECALL, snoop_recalls);
+      $display("FIGURE evictions %0d", evictions);
+      $display("FIGURE snoop_recalls %0d", snoop_recalls);
+      $display("FIGURE retries %0d", count_retry);
+    end
+  endtask
+
+  // clocks running and nothing else
+  task automatic test_idle();
+    real start_ns;
+    power_on();
+    configure(13'h011, '0, '0);
+    clk_cycles(16);
+    quiet_ports = 1;
+    start_ns = $realtime;
+    clk_cycles(6000);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    quiet_ports = 0;
+    check(iodc_tb_mesh::snoop_credit_pulses == SNOOP_BUFFERS && iodc_tb_mesh::home_cmp_credit_pulses == HOME_CMP_BUFFERS,
+          "credit pulses on an idle block");
+    check(count_inbound == 0 && count_home_request == 0, "traffic on an idle block");
+    reg_expect(REG_STATUS, 32'h3F, 32'h31, "STATUS of an idle block");
+    reg_expect(REG_CNT_COMPLETION, 32'hFFFF_FFFF, 32'h0, "CNT_COMPLETION of an idle block");
+    reg_expect(REG_ERROR, 32'h1F, 32'h0, "ERROR of an idle block");
+  endtask
+
+  // rst_n alone in mid-traffic, with an APB access under way
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    bit slverr;
+    logic [39:0] first_line;
+    power_on();
+    configure(13'h1C3, '0, '0);
+    load_knobs(1);
+    iodc_tb_mesh::home_round_trip = 20;
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    clk_cycles(1500 + below(400));
+    check(count_inbound != 0, "no traffic before the reset");
+
+    // an APB write in flight when the reset begins ends with slverr and is lost
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        reg_access(1, REG_SCRATCH, 32'hDEAD_BEEF, rdata, error);
+      end
+      begin
+        @(posedge pclk);
+        assert_clk_reset();
+      end
+    join
+    clk_cycles(3 + below(6));
+
+    // a request, a snoop and an APB access in the first cycle each can take after the reset, with a single
+    // credit granted on each mesh channel at the earliest edge that counts it
+    first_line = make_line(2, 77, 9);
+    iodc_tb_stack::direct(0, OP_RDOWN, first_line);
+    iodc_tb_mesh::direct_snoop(make_line(1, 78, 9), SNP_INV);
+    iodc_tb_mesh::response_credit_limit = 1;
+    iodc_tb_mesh::request_credit_limit = 1;
+    iodc_tb_stack::issue_on = 0;
+    iodc_tb_stack::writeback_on = 0;
+    iodc_tb_mesh::snoop_on = 0;
+    release_clk_reset();
+    fork
+      begin
+        @(negedge pclk);
+        reg_access(0, REG_STATUS, '0, data, slverr);
+        check(slverr, "APB access during the reset sequence did not end with slverr");
+        check(apb.last_wait <= 6, $sformatf("APB access during the reset sequence waited %0d pclk cycles", apb.last_wait));
+      end
+      begin
+        @(posedge clk);
+        #0.1;
+        check(ios_req_valid === 1, "no request in the first cycle after the reset");
+      end
+    join
+    wait_ready();
+    check(cycle >= released_at + 256, "ready less than 256 cycles after rst_n rose");
+    clk_cycles(40);
+    check(iodc_tb_mesh::snoop_credits == SNOOP_BUFFERS && iodc_tb_mesh::home_cmp_credits == HOME_CMP_BUFFERS,
+          "credits after the reset");
+    wait_idle();
+    check(holds(first_line), "the request sent in the first cycle after the reset was not granted");
+    check(count_snoop == 1 && iodc_tb_mesh::snoops.num() == 0, "the snoop sent after the first credit was not answered");
+    iodc_tb_mesh::response_credit_limit = CREDIT_MAX;
+    iodc_tb_mesh::request_credit_limit = CREDIT_MAX;
+
+    // everything was cleared
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_n");
+    reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0, "SOURCE_ID after rst_n");
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after rst_n");
+    reg_expect(REG_CNT_REQUEST, 32'hFFFF_FFFF, 32'h1, "CNT_REQUEST after rst_n");
+
+    // traffic again, with a new source id
+    drain();
+    configure(13'h0F0, '0, '0);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(3000);
+    drain();
+    check_counters();
+  endtask
+
+  // presetn alone in mid-access, with traffic running
+  task automatic test_reset_pclk();
+    logic [31:0] data;
+    logic [31:0] earlier;
+    bit slverr;
+    bit aborted;
+    power_on();
+    configure(13'h0B7, '0, '0);
+    load_knobs(1);
+    iodc_tb_mesh::home_round_trip = 24;
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(800);
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = 32'hA5A5_0000 | round;
+      new_value = 32'h5A5A_0000 | round;
+      reg_write(REG_SCRATCH, old_value);
+      reg_read(REG_CNT_REQUEST, earlier);
+      fork
+        apb.access(1, REG_SCRATCH, new_value, data, slverr, aborted);
+        begin
+          repeat (1 + round) @(posedge pclk);
+          #0.1;
+          presetn = 0;
+        end
+      join
+      check(aborted, "presetn did not interrupt the APB access");
+      repeat (2 + round) @(posedge pclk);
+      #0.1;
+      presetn = 1;
+
+      // an access in the first cycle after the reset waits and completes
+      reg_read(REG_SCRATCH, data);
+      check(data == old_value || data == new_value, $sformatf("SCRATCH reads %h after presetn", data));
+      reg_write(REG_SCRATCH, 32'hC3C3_0000 | round);
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC3C3_0000 | round, "SCRATCH written after presetn");
+      reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after presetn");
+      reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn");
+      reg_read(REG_CNT_REQUEST, data);
+      check(data > earlier, "request counter stopped across presetn");
+      clk_cycles(300);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // BIST refusals, a passing BIST, and traffic after it
+  task automatic test_bist();
+    logic [31:0] data;
+    bit slverr;
+    int unsigned polls;
+    power_on();
+    configure(13'h02D, '0, '0);
+    load_knobs(1);
+    iodc_tb_mesh::home_round_trip = 16;
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(600);
+
+    // refused during traffic, and nothing changes
+    reg_write(REG_CTRL, 32'h3, 1);
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after a refused start");
+    reg_write(REG_CTRL, 32'h2, 1);
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after a refused start");
+    clk_cycles(100);
+
+    // refused with lines owned
+    drain();
+    check(held_location.num() > 0, "the I/O stack holds no line before the owned-line refusal");
+    set_traffic(0);
+    reg_expect(REG_STATUS, 32'h31, 32'h11, "STATUS with traffic off and lines owned");
+    reg_write(REG_CTRL, 32'h2, 1);
+    reg_expect(REG_STATUS, 32'h0E, 32'h0, "STATUS after a refused start");
+
+    // give every line back, then start
+    set_traffic(1);
+    writeback_all();
+    drain();
+    set_traffic(0);
+    reg_expect(REG_STATUS, 32'h31, 32'h31, "STATUS before BIST");
+    reg_write(REG_CTRL, 32'h2);
+    bist_quiet_until = cycle + 1000;
+    iodc_tb_mesh::bist_running = 1;
+
+    // snoops during BIST are answered RspI
+    for (int i = 0; i < 6; i++) begin
+      logic [39:0] line;
+      line = iodc_tb_stack::pool_line();
+      iodc_tb_mesh::direct_snoop(line, 4'(below(3)));
+      clk_cycles(40);
+    end
+    polls = 0;
+    do begin
+      reg_access(0, REG_STATUS, '0, data, slverr);
+      polls++;
+    end while ((slverr || !data[STATUS_READY]) && polls < 2000);
+    iodc_tb_mesh::bist_running = 0;
+    check(polls > 1, "APB accesses did not end with slverr during BIST");
+    check(!slverr && data[STATUS_READY], "BIST never finished");
+    check(data[STATUS_BIST_DONE] && data[STATUS_BIST_PASS] && !data[STATUS_BIST_BUSY],
+          $sformatf("BIST status %h", data));
+    reg_expect(REG_BIST_FAIL, 32'h3FF, 32'h0, "BIST_FAIL");
+    reg_expect(REG_BIST_ADDR, 32'h1000, 32'h0, "BIST_ADDR");
+    check(count_response[RSP_I] >= 6, "snoops during BIST not answered RspI");
+
+    // traffic after BIST
+    set_traffic(1);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(2500);
+    drain();
+    check_counters();
+    reg_expect(REG_STATUS, 32'h0C, 32'h0C, "BIST results after traffic");
+  endtask
+
+  // the I/O stack gives back every line it holds
+  task automatic writeback_all();
+    iodc_tb_stack::issue_on = 0;
+    for (int round = 0; round < 50 && held_location.num() > 0; round++) begin
+      foreach (held_location[line])
+        iodc_tb_stack::queue_writeback(line);
+      clk_cycles(64);
+    end
+    check(held_location.num() == 0, "the I/O stack could not give back its lines");
+  endtask
+
+  // directed work: wait until everything sent has ended, without stopping anything
+  task automatic wait_idle(int unsigned limit = 6000);
+    int unsigned quiet;
+    quiet = 0;
+    for (int unsigned i = 0; i < limit && quiet < 12; i++) begin
+      @(posedge clk);
+      if (iodc_tb_stack::outstanding() == 0 && iodc_tb_mesh::outstanding() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    check(quiet >= 12, "directed traffic did not end");
+    if (quiet < 12)
+      report_stuck();
+  endtask
+
+  task automatic wait_accepted(logic [39:0] line);
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (get(request_out, line) > 0)
+        return;
+    end
+    check(0, $sformatf("request for %h was never accepted", line));
+  endtask
+
+  task automatic own(int stream, logic [39:0] line);
+    iodc_tb_stack::direct(stream, OP_RDOWN, line);
+  endtask
+
+  int unsigned next_set = 20;
+
+  function automatic int fresh_set();
+    next_set = (next_set + 7) % 256;
+    return next_set;
+  endfunction
+
+  function automatic int unsigned retried_granted();
+    return count_kind[8] + count_kind[9] + count_kind[10] + count_kind[11];
+  endfunction
+
+  // misses into an empty set take the lowest invalid way
+  task automatic expect_ways(logic [39:0] line [5], int count);
+    for (int i = 0; i < count; i++)
+      check(holds(line[i]) && held_location[line[i]] == location(line[i], 2'(i)),
+            $sformatf("line %h, allocated into an empty set in order %0d, is not at way %0d", line[i], i, i));
+  endtask
+
+  // a snoop to the victim at each cycle offset from the evicting request
+  task automatic race_victim_snoop(int offset, bit pin);
+    int bank;
+    int set;
+    int base;
+    logic [39:0] line [5];
+    logic [39:0] other;
+    bank = below(4);
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    for (int i = 0; i < 5; i++)
+      line[i] = make_line(bank, set, base + i);
+    other = make_line(bank ^ 1, set, base + 7);
+    for (int i = 0; i < 4; i++)
+      own(0, line[i]);
+    wait_idle();
+    expect_ways(line, 4);
+    if (pin) begin
+      iodc_tb_mesh::slow_extra[other] = 60;
+      iodc_tb_stack::direct(1, OP_RDCUR, other);
+      for (int i = 0; i < 3; i++)
+        iodc_tb_stack::direct(1, OP_RDOWN, line[i]);
+      clk_cycles(12);
+    end
+    if (offset < 0) begin
+      iodc_tb_mesh::direct_snoop(line[3], 4'(below(3)));
+      clk_cycles(-offset);
+      iodc_tb_stack::direct(2, OP_RDOWN, line[4]);
+    end else begin
+      iodc_tb_stack::direct(2, chance(500) ? OP_RDOWN : OP_WRPOSTED, line[4]);
+      wait_accepted(line[4]);
+      clk_cycles(offset);
+      iodc_tb_mesh::direct_snoop(line[3], 4'(below(3)));
+    end
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(other);
+    check(!holds(line[3]), $sformatf("victim race, offset %0d: the snooped line is still held", offset));
+    check(holds(line[4]), $sformatf("victim race, offset %0d: the new line was never granted", offset));
+  endtask
+
+  // two requests to one set, and a snoop, 0 to 3 cycles apart
+  task automatic race_same_set(int spacing, bit full);
+    int bank;
+    int set;
+    int base;
+    logic [39:0] line [4];
+    logic [39:0] first;
+    logic [39:0] second;
+    bank = below(4);
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    if (full) begin
+      for (int i = 0; i < 4; i++) begin
+        line[i] = make_line(bank, set, base + i);
+        own(i, line[i]);
+      end
+      wait_idle();
+    end
+    first = make_line(bank, set, base + 5);
+    second = make_line(bank, set, base + 6);
+    iodc_tb_stack::direct(3, OP_RDOWN, first);
+    wait_accepted(first);
+    clk_cycles(spacing);
+    iodc_tb_stack::direct(4, chance(500) ? OP_RDOWN : OP_WRPOSTED, second);
+    if (full) begin
+      int victim;
+      wait_accepted(second);
+      clk_cycles(spacing);
+      victim = below(4);
+      iodc_tb_mesh::direct_snoop(line[victim], 4'(below(3)));
+    end
+    wait_idle();
+    check(holds(first) && holds(second), $sformatf("same-set race, spacing %0d: a request was never granted", spacing));
+  endtask
+
+  // completions under random and always-high ready
+  task automatic race_completion_port();
+    logic [39:0] line [16];
+    for (int i = 0; i < 16; i++) begin
+      line[i] = make_line(i % 4, fresh_set(), 3 + i);
+      own(i % 8, line[i]);
+    end
+    wait_idle();
+    iodc_tb_stack::cmp_ready_per_mille = 300;
+    for (int i = 0; i < 48; i++)
+      iodc_tb_stack::direct(i % 8, OP_RDCUR, line[below(16)]);
+    wait_idle();
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+    cmp_run_max = 0;
+    for (int i = 0; i < 48; i++)
+      iodc_tb_stack::direct(i % 8, i % 3 == 0 ? OP_RDOWN : OP_RDCUR, line[i % 16]);
+    wait_idle();
+    check(cmp_run_max >= 4, $sformatf("completions with ready high never ran back to back (longest %0d)", cmp_run_max));
+  endtask
+
+  // more snoops waiting on recalls than the block has snoop buffers
+  task automatic race_many_waiting_snoops();
+    logic [39:0] line [12];
+    int unsigned earlier;
+    for (int i = 0; i < 12; i++) begin
+      line[i] = make_line(i % 4, fresh_set(), 11 + i);
+      own(i % 8, line[i]);
+    end
+    wait_idle();
+    earlier = count_response[RSP_IWB] + count_response[RSP_IREL];
+    snoops_out_max = 0;
+    iodc_tb_stack::recall_delay_max = 3;
+    for (int i = 0; i < 12; i++)
+      iodc_tb_mesh::direct_snoop(line[i], 4'(below(3)));
+    wait_idle();
+    iodc_tb_stack::recall_delay_max = 0;
+    check(snoops_out_max > SNOOP_BUFFERS, $sformatf("at most %0d snoops were out at once", snoops_out_max));
+    check(count_response[RSP_IWB] + count_response[RSP_IREL] - earlier == 12,
+          "snoops of owned lines were not all answered with the recall");
+  endtask
+
+  // the pool full of requests while a recall is outstanding
+  task automatic race_pool_full_recall();
+    logic [39:0] victim;
+    int set;
+    int base;
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    victim = make_line(1, set, base);
+    own(0, victim);
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 150;
+    for (int i = 0; i < 80; i++)
+      iodc_tb_stack::direct(i % 8, OP_WRPOSTED, make_line(i % 4, fresh_set(), base + 1 + i));
+    clk_cycles(20);
+    iodc_tb_mesh::direct_snoop(victim, SNP_INV);
+    for (int i = 0; i < 24; i++)
+      iodc_tb_stack::direct(8 + i % 4, OP_WRPOSTED, victim);
+    wait_idle(12000);
+    iodc_tb_mesh::home_round_trip = 30;
+  endtask
+
+  // the I/O stack's release of a line, then its snapshot read of the same line
+  task automatic race_release_then_read();
+    logic [39:0] line;
+    line = make_line(below(4), fresh_set(), 991);
+    own(31, line);
+    wait_idle();
+    iodc_tb_stack::queue_writeback(line);
+    iodc_tb_stack::direct(31, OP_RDCUR, line);
+    wait_idle();
+    check(!holds(line), "the released line is still held");
+  endtask
+
+  // two recalls whose answers wait while the request port is held off
+  task automatic race_recalls_port_full();
+    logic [39:0] held [2];
+    int base;
+    base = 1 + below(1000) * 8;
+    for (int i = 0; i < 2; i++) begin
+      held[i] = make_line(i, fresh_set(), base + i);
+      own(i, held[i]);
+    end
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 150;
+    for (int i = 0; i < 120; i++)
+      iodc_tb_stack::direct(i % 8, OP_RDCUR, make_line(i % 4, 200 + i % 40, base + 10 + i));
+    for (int i = 0; i < 400 && ios_req_ready !== 0; i++)
+      @(posedge clk);
+    check(ios_req_ready === 0, "the request port was not held off by a full table and queue");
+    iodc_tb_mesh::direct_snoop(held[0], SNP_INV);
+    iodc_tb_mesh::direct_snoop(held[1], SNP_DATA);
+    wait_idle(12000);
+    iodc_tb_mesh::home_round_trip = 30;
+    check(!holds(held[0]) && !holds(held[1]), "recalls issued while the request port was held off were not answered");
+  endtask
+
+  // the snoop of a posted write waiting for its commit recalls the line instead of waiting behind it
+  task automatic race_snoop_held_write();
+    logic [39:0] slow;
+    logic [39:0] line;
+    int unsigned recalls;
+    int unsigned retries;
+    slow = make_line(0, fresh_set(), 941);
+    line = make_line(1, fresh_set(), 942);
+    own(25, line);
+    wait_idle();
+    recalls = count_snoop_recall;
+    retries = count_retry;
+    iodc_tb_mesh::slow_extra[slow] = 80;
+    iodc_tb_stack::direct(26, OP_RDCUR, slow);
+    iodc_tb_stack::direct(26, OP_WRPOSTED, line);
+    wait_accepted(line);
+    clk_cycles(20);
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(slow);
+    check(count_snoop_recall == recalls + 1, "the snoop of a line with a posted write waiting for commit did not recall it");
+    check(count_retry > retries, "the posted write waiting for commit was not retried after the recall");
+    check(holds(line), "the posted write was not committed after its reissue");
+  endtask
+
+  // a request or a voluntary writeback dispatched in the cycle in which a snoop recall or an eviction of its line
+  // passes C5, with a snoop of the same bank delaying its read
+  task automatic race_dispatch_meets_recall(int offset);
+    int bank;
+    int set;
+    int base;
+    logic [39:0] line [5];
+    bank = below(4);
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    for (int i = 0; i < 5; i++)
+      line[i] = make_line(bank, set, base + i);
+
+    // a snoop recall of line 0 and a request for it
+    own(27, line[0]);
+    wait_idle();
+    iodc_tb_mesh::direct_snoop(line[0], SNP_INV);
+    clk_cycles(2 + offset);
+    iodc_tb_stack::direct(27, OP_RDOWN, line[0]);
+    clk_cycles(3);
+    iodc_tb_mesh::direct_snoop(make_line(bank, fresh_set(), base + 9), SNP_INV);
+    wait_idle();
+    check(holds(line[0]), $sformatf("dispatch against a snoop recall, offset %0d: the request was never granted", offset));
+
+    // an eviction of the line at way 0 and a voluntary writeback of it
+    for (int i = 1; i < 4; i++)
+      own(27, line[i]);
+    wait_idle();
+    iodc_tb_stack::direct(28, OP_RDOWN, line[4]);
+    wait_accepted(line[4]);
+    clk_cycles(offset);
+    iodc_tb_stack::queue_writeback(line[0]);
+    clk_cycles(3);
+    iodc_tb_mesh::direct_snoop(make_line(bank, fresh_set(), base + 10), SNP_INV);
+    wait_idle();
+    check(holds(line[4]) && !holds(line[0]),
+          $sformatf("eviction against a voluntary writeback, offset %0d: the new line was never granted", offset));
+  endtask
+
+  // a snoop reaching S3 around the cycle in which the home grant of its line is applied
+  task automatic race_snoop_meets_grant(int offset);
+    logic [39:0] line;
+    int unsigned due;
+    line = make_line(below(4), fresh_set(), 951);
+    iodc_tb_mesh::home_round_trip = 20;
+    iodc_tb_stack::direct(29, OP_RDOWN, line);
+    due = 0;
+    for (int i = 0; i < 200 && due == 0; i++) begin
+      @(posedge clk);
+      foreach (iodc_tb_mesh::home_pending[k])
+        if (iodc_tb_mesh::home_pending[k].line == line)
+          due = iodc_tb_mesh::home_pending[k].due;
+    end
+    check(due != 0, "the home request of the line never arrived");
+    while (cycle + 1 < due + offset)
+      @(posedge clk);
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 30;
+  endtask
+
+  // a request already marked for retry is taken back again, while the reissue of an older one is granted
+  task automatic race_second_takeback();
+    logic [39:0] first;
+    logic [39:0] second;
+    int unsigned granted_retries;
+    int unsigned answers;
+    int unsigned since;
+    bit armed;
+    first = make_line(2, fresh_set(), 961);
+    second = make_line(3, fresh_set(), 962);
+    iodc_tb_mesh::home_round_trip = 10;
+    iodc_tb_mesh::slow_extra[second] = 90;
+    granted_retries = retried_granted();
+
+    // the completion port is held and filled, so that the grant of the first line waits in the table
+    iodc_tb_stack::cmp_ready_per_mille = 0;
+    fill_completions(970);
+    iodc_tb_stack::direct(30, OP_RDOWN, first);
+    iodc_tb_stack::direct(30, OP_RDOWN, second);
+    wait_granted(first, 0);
+    clk_cycles(8);
+    answers = count_response[RSP_I];
+    iodc_tb_mesh::direct_snoop(first, SNP_INV);
+    wait_snoops();
+    armed = count_response[RSP_I] == answers + 1;
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+
+    // the reissued first line is granted behind the second, whose grant is then held and taken back
+    since = cycle;
+    wait_granted(first, since);
+    iodc_tb_stack::cmp_ready_per_mille = 0;
+    fill_completions(980);
+    wait_granted(second, 0);
+    clk_cycles(8);
+    answers = count_response[RSP_I];
+    iodc_tb_mesh::direct_snoop(second, SNP_INV);
+    wait_snoops();
+    armed = armed && count_response[RSP_I] == answers + 1;
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(second);
+    iodc_tb_mesh::home_round_trip = 30;
+    if (armed)
+      check(retried_granted() == granted_retries, "a request granted after its restart was completed RetryGranted");
+    else
+      $display("second take-back: a grant was delivered before its snoop, so the exact outcome was not checked");
+    check(holds(first) && holds(second), "the two lines were not granted after their reissue");
+  endtask
+
+  // completions that fill the completion queue while ready is held low
+  task automatic fill_completions(int tag_base);
+    for (int i = 0; i < 8; i++)
+      iodc_tb_stack::direct(i, OP_RDCUR, make_line(i % 4, fresh_set(), tag_base + i));
+    clk_cycles(30);
+  endtask
+
+  task automatic wait_granted(logic [39:0] line, int unsigned since);
+    for (int i = 0; i < 400 && !iodc_tb_stack::home_records_granted(line, since); i++)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_snoops();
+    for (int i = 0; i < 400 && (iodc_tb_mesh::snoops.num() != 0 || iodc_tb_mesh::directed_snoops.size() != 0); i++)
+      @(posedge clk);
+  endtask
+
+  // five lines of one set in flight at once
+  task automatic race_five_in_set();
+    int bank;
+    int set;
+    int base;
+    int unsigned earlier;
+    logic [39:0] line [5];
+    bank = below(4);
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    iodc_tb_mesh::home_round_trip = 40;
+    earlier = count_retry;
+    for (int i = 0; i < 5; i++) begin
+      line[i] = make_line(bank, set, base + i);
+      iodc_tb_stack::direct(10 + i, chance(500) ? OP_RDOWN : OP_WRPOSTED, line[i]);
+    end
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 30;
+    for (int i = 0; i < 4; i++)
+      if (holds(line[i]))
+        check(held_location[line[i]] == location(line[i], 2'(i)),
+              $sformatf("five lines in one set: line %0d was not given the lowest invalid way", i));
+    check(count_retry > earlier, "five lines in flight in one set gave no Retry");
+    check(iodc_tb_ref::set_held[set_index(line[0])] == 4, "the set does not end full");
+    for (int i = 0; i < 5; i++)
+      if (!holds(line[i]))
+        check(i < 4, "five lines in one set: the last line was never granted");
+  endtask
+
+  // a snoop for a posted write granted by the home and waiting for its stream order
+  task automatic race_snoop_held_new();
+    logic [39:0] slow;
+    logic [39:0] posted;
+    int unsigned earlier;
+    slow = make_line(0, fresh_set(), 901);
+    posted = make_line(1, fresh_set(), 902);
+    iodc_tb_mesh::slow_extra[slow] = 70;
+    iodc_tb_mesh::home_round_trip = 10;
+    iodc_tb_stack::direct(15, OP_RDCUR, slow);
+    iodc_tb_stack::direct(15, OP_WRPOSTED, posted);
+    wait_accepted(posted);
+    clk_cycles(30);
+    earlier = count_response[RSP_I];
+    iodc_tb_mesh::direct_snoop(posted, SNP_INV);
+    clk_cycles(12);
+    check(count_response[RSP_I] == earlier + 1, "a snoop for a line granted but not delivered was not answered RspI at once");
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(slow);
+    iodc_tb_mesh::home_round_trip = 30;
+    check(holds(posted), "the posted write was not committed after its reissue");
+  endtask
+
+  // a recall of a line whose request waits for stream order, with a younger request already granted
+  task automatic race_retry_granted();
+    logic [39:0] slow;
+    logic [39:0] held;
+    logic [39:0] young;
+    int unsigned earlier;
+    slow = make_line(2, fresh_set(), 911);
+    held = make_line(3, fresh_set(), 912);
+    young = make_line(0, fresh_set(), 913);
+    own(16, held);
+    wait_idle();
+    iodc_tb_mesh::slow_extra[slow] = 80;
+    iodc_tb_mesh::home_round_trip = 10;
+    earlier = retried_granted();
+    iodc_tb_stack::direct(16, OP_RDCUR, slow);
+    iodc_tb_stack::direct(16, OP_RDOWN, held);
+    iodc_tb_stack::direct(16, OP_RDOWN, young);
+    wait_accepted(young);
+    clk_cycles(30);
+    iodc_tb_mesh::direct_snoop(held, SNP_DATA);
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(slow);
+    iodc_tb_mesh::home_round_trip = 30;
+    check(retried_granted() > earlier, "a granted younger request was not completed RetryGranted");
+    check(holds(young), "the younger request's line is not held after its reissue");
+
+    // the way named by RetryGranted is recalled like any other
+    earlier = count_snoop_recall;
+    iodc_tb_mesh::direct_snoop(young, SNP_INV);
+    wait_idle();
+    check(count_snoop_recall == earlier + 1 && !holds(young), "the line granted by RetryGranted was not recalled");
+  endtask
+
+  // every eviction recall entry of a bank busy, then more misses and snoops in that bank
+  task automatic race_recall_entries_busy();
+    int bank;
+    int base;
+    int set [4];
+    int unsigned retries;
+    int unsigned snoop_retries;
+    bank = below(4);
+    base = 1 + below(1000) * 8;
+    for (int k = 0; k < 4; k++) begin
+      set[k] = fresh_set();
+      for (int i = 0; i < 4; i++)
+        own(k, make_line(bank, set[k], base + i));
+    end
+    wait_idle();
+    retries = count_retry;
+    snoop_retries = count_response[RSP_RETRY];
+    iodc_tb_stack::recall_delay_min = 3;
+    iodc_tb_stack::recall_delay_max = 3;
+    for (int k = 0; k < 4; k++)
+      iodc_tb_stack::direct(20 + k, OP_RDOWN, make_line(bank, set[k], base + 8));
+    clk_cycles(4);
+    for (int k = 0; k < 4; k++)
+      iodc_tb_mesh::direct_snoop(make_line(bank, set[k], base + 3), SNP_INV);
+    wait_idle();
+    iodc_tb_stack::recall_delay_min = 0;
+    iodc_tb_stack::recall_delay_max = seed % 4;
+    check(count_retry > retries, "a fourth eviction in a bank with three eviction recalls out was not retried");
+    check(count_response[RSP_RETRY] > snoop_retries, "snoops with every recall entry of the bank busy got no RspRetry");
+  endtask
+
+  // a data write meets a recall and the flag write behind it must not commit first
+  task automatic race_data_flag();
+    logic [39:0] data;
+    logic [39:0] flag;
+    int unsigned retries;
+    data = make_line(below(4), fresh_set(), 931);
+    flag = make_line(below(4), fresh_set(), 932);
+    own(24, data);
+    wait_idle();
+    retries = count_retry;
+    iodc_tb_stack::recall_delay_min = 3;
+    iodc_tb_mesh::direct_snoop(data, SNP_INV);
+    clk_cycles(6);
+    iodc_tb_stack::direct(24, OP_WRPOSTED, data);
+    iodc_tb_stack::direct(24, OP_WRPOSTED, flag);
+    wait_idle();
+    iodc_tb_stack::recall_delay_min = 0;
+    check(count_retry >= retries + 2, "the data write met the recall, yet it and the flag write were not both retried");
+    check(holds(data) && holds(flag), "the data and flag writes were not committed after their reissue");
+  endtask
+
+  // the restart marker on a stream that is not retrying is ignored
+  task automatic race_marker_idle_stream();
+    logic [39:0] line;
+    line = make_line(below(4), fresh_set(), 921);
+    iodc_tb_stack::direct(17, OP_RDOWN, line, 1);
+    wait_idle();
+    check(holds(line), "a marked request on a stream that is not retrying was not performed");
+  endtask
+
+  task automatic test_races();
+    power_on();
+    configure(13'(below(8192)), '0, '0);
+    iodc_tb_mesh::home_round_trip = 30;
+    iodc_tb_stack::recall_delay_max = seed % 4;
+    if (seed == 2)
+      iodc_tb_stack::cmp_ready_per_mille = 600;
+    for (int offset = -2; offset <= 9; offset++)
+      race_victim_snoop(offset, 1);
+    for (int offset = 0; offset <= 6; offset += 2)
+      race_victim_snoop(offset, 0);
+    for (int spacing = 0; spacing <= 3; spacing++) begin
+      race_same_set(spacing, 0);
+      race_same_set(spacing, 1);
+    end
+    race_completion_port();
+    race_many_waiting_snoops();
+    race_five_in_set();
+    race_snoop_held_new();
+    race_retry_granted();
+    race_marker_idle_stream();
+    race_recall_entries_busy();
+    race_data_flag();
+    race_snoop_held_write();
+    race_second_takeback();
+    for (int offset = -2; offset <= 3; offset++)
+      race_snoop_meets_grant(offset);
+    for (int offset = 0; offset <= 4; offset++)
+      race_dispatch_meets_recall(offset);
+    race_release_then_read();
+    race_recalls_port_full();
+    race_pool_full_recall();
+    drain();
+    check_counters();
+  endtask
+
+  // reserved opcodes, unknown snoops, bad home completions, register errors and untracked lines
+  task automatic test_errors();
+    logic [31:0] data;
+    logic [31:0] saved;
+    logic [39:0] line;
+    int unsigned earlier;
+    power_on();
+    configure(13'h155, '0, '0);
+    iodc_tb_mesh::home_round_trip = 12;
+
+    // register port errors
+    reg_read(12'h001, data, 1);
+    reg_write(12'h002, 32'h1, 1);
+    reg_read(12'h040, data, 1);
+    reg_read(12'hFFC, data, 1);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h3F, 32'h31, "STATUS after a write");
+    reg_write(REG_SCRATCH, 32'h8badf00d);
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h8badf00d, "SCRATCH");
+    for (int k = 0; k < 8; k++) begin
+      logic [11:0] addr;
+      addr = REG_CNT_REQUEST + 12'(4 * k);
+      reg_read(addr, saved);
+      reg_write(addr, 32'h5A00_0000 | (k << 8) | 32'h3C);
+      reg_expect(addr, 32'hFFFF_FFFF, 32'h5A00_0000 | (k << 8) | 32'h3C, "counter load");
+      reg_write(addr, saved);
+    end
+
+    // reserved opcodes
+    for (int k = 5; k < 16; k++)
+      iodc_tb_stack::direct(3, 4'(k), make_line(k % 4, fresh_set(), 40 + k));
+    wait_idle();
+    check(count_error_completion == 11, $sformatf("%0d Error completions for 11 reserved opcodes",
+                                                  count_error_completion));
+    reg_expect(REG_ERROR, 32'h18, 32'h08, "ERROR after reserved opcodes");
+    reg_write(REG_ERROR, 32'h08);
+    reg_expect(REG_ERROR, 32'h1F, 32'h00, "ERROR after clearing");
+
+    // unknown snoop types
+    earlier = count_response[RSP_ERROR];
+    for (int k = 3; k < 16; k++)
+      iodc_tb_mesh::direct_snoop(make_line(k % 4, fresh_set(), 60 + k), 4'(k));
+    wait_idle();
+    check(count_response[RSP_ERROR] - earlier == 13, "unknown snoop types not all answered RspError");
+
+    // home completions that must be dropped
+    for (int k = 0; k < 3; k++) begin
+      iodc_tb_mesh::bad_completions.push_back(k);
+      clk_cycles(20);
+      reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after a bad home completion");
+      reg_write(REG_ERROR, 32'h10);
+    end
+    line = make_line(1, fresh_set(), 77);
+    iodc_tb_mesh::slow_extra[line] = 60;
+    own(5, line);
+    clk_cycles(30);
+    iodc_tb_mesh::bad_completions.push_back(3);
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(line);
+    check(holds(line), "a request whose home completion had a wrong type first was not granted");
+    reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after a wrong completion type");
+    reg_write(REG_ERROR, 32'h10);
+    drain();
+    check_counters();
+
+    // untracked lines: only lines with A[39:30] = 1 use the directory
+    writeback_all();
+    drain();
+    configure(13'h155, 10'h3FF, 10'h001);
+    load_knobs(1);
+    iodc_tb_stack::pool_tag_base = (1 << 20) + 1;
+    iodc_tb_stack::untracked_high = 10'h000;
+    iodc_tb_stack::untracked_per_mille = 300;
+    iodc_tb_mesh::home_round_trip = 20;
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(2000);
+    drain();
+    writeback_all();
+    drain();
+
+    // a match bit outside the mask leaves every line untracked
+    configure(13'h155, 10'h000, 10'h004);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(800);
+    drain();
+    check_counters();
+  endtask
+
+  // everything drawn at random, with heavy contention
+  task automatic test_random();
+    power_on();
+    configure(13'(below(8192)), '0, '0);
+    iodc_tb_stack::stream_count = 1 + below(32);
+    iodc_tb_stack::mix_rdcur = below(500);
+    iodc_tb_stack::mix_rdown = 100 + below(500);
+    iodc_tb_stack::mix_wrposted = below(500);
+    iodc_tb_stack::hit_per_mille = below(500);
+    iodc_tb_stack::writeback_per_mille = below(40);
+    iodc_tb_stack::release_per_mille = below(1001);
+    iodc_tb_stack::cmp_ready_per_mille = 300 + below(701);
+    iodc_tb_stack::recall_delay_max = below(4);
+    iodc_tb_stack::pool_banks = 1 + below(4);
+    iodc_tb_stack::pool_sets = 1 + below(6);
+    iodc_tb_stack::pool_set_base = below(200);
+    iodc_tb_stack::pool_tags = 5 + below(4);
+    iodc_tb_stack::avoid_busy = chance(500);
+    iodc_tb_stack::issue_per_mille = 300 + below(701);
+    iodc_tb_mesh::home_round_trip = 2 + below(70);
+    iodc_tb_mesh::snoop_period = 1 + below(6);
+    iodc_tb_mesh::snoop_owned_per_mille = below(600);
+    iodc_tb_mesh::snoop_one_per_line = chance(500);
+    iodc_tb_mesh::snoop_whole_pool = 1;
+    iodc_tb_mesh::credit_per_mille = 200 + below(801);
+    iodc_tb_mesh::response_credit_limit = 1 + below(15);
+    iodc_tb_mesh::request_credit_limit = 1 + below(15);
+    $display("random: %0d streams, home round trip %0d, pool %0d banks x %0d sets x %0d tags, cmp ready %0d/1000",
+             iodc_tb_stack::stream_count, iodc_tb_mesh::home_round_trip, iodc_tb_stack::pool_banks,
+             iodc_tb_stack::pool_sets, iodc_tb_stack::pool_tags, iodc_tb_stack::cmp_ready_per_mille);
+    $display("random: credits %0d/1000 a cycle, at most %0d response and %0d home request credits, snoop every %0d",
+             iodc_tb_mesh::credit_per_mille, iodc_tb_mesh::response_credit_limit, iodc_tb_mesh::request_credit_limit,
+             iodc_tb_mesh::snoop_period);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(6000);
+    drain(40000);
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("home_rt=%d", home_rt));
+    trace = $test$plusargs("trace");
+    seed_rng(seed);
+    iodc_tb_stack::reset_state();
+    iodc_tb_mesh::reset_state();
+    iodc_tb_ref::clear();
+    clear_counts();
+    clear_tallies();
+    for (int i = 0; i < 6; i++)
+      iodc_tb_mesh::latency_reason[i] = 0;
+    $display("test %s, seed %0d, home round trip %0d, clk %0.3f ns", test, seed, home_rt, clk_period);
+    case (test)
+      "workload": test_load(1);
+      "quarter": test_load(0);
+      "idle": test_idle();
+      "reset_clk": test_reset_clk();
+      "reset_pclk": test_reset_pclk();
+      "bist": test_bist();
+      "races": test_races();
+      "errors": test_errors();
+      "random": test_random();
+      default: check(0, $sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

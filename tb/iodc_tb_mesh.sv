@@ -1,0 +1,468 @@
+package iodc_tb_mesh;
+  import iodc_tb_pkg::*;
+  import iodc_tb_ref::*;
+
+  // knobs set by the test
+  int unsigned home_round_trip = 47;
+  bit snoop_on = 0;
+  int unsigned snoop_period = 2;
+  int unsigned snoop_per_mille = 1000;
+  int unsigned snoop_owned_per_mille = 150;
+  int unsigned snoop_error_per_mille = 0;
+  bit snoop_one_per_line = 1;
+  int unsigned response_credit_limit = CREDIT_MAX;
+  int unsigned request_credit_limit = CREDIT_MAX;
+  int unsigned credit_per_mille = 1000;
+  bit [12:0] source_id = 0;
+  int unsigned slow_extra [logic [39:0]];
+
+  // credits
+  int unsigned snoop_credits = 0;
+  int unsigned home_cmp_credits = 0;
+  int unsigned response_credits = 0;
+  int unsigned request_credits = 0;
+  int unsigned credit_start = 0;
+  int unsigned snoop_credit_pulses = 0;
+  int unsigned home_cmp_credit_pulses = 0;
+
+  // home
+  typedef struct {
+    logic [19:0] tag;
+    logic [39:0] line;
+    logic [3:0] opcode;
+    int unsigned arrival;
+    int unsigned due;
+  } home_request_t;
+  home_request_t home_pending [$];
+  bit home_tag_busy [logic [19:0]];
+  int unsigned home_round_trip_min = 0;
+  int unsigned home_round_trip_max = 0;
+  int unsigned bad_completions_sent = 0;
+  int bad_completions [$];
+
+  // snoops to this block
+  typedef struct {
+    logic [39:0] line;
+    logic [3:0] kind;
+    int unsigned arrival;
+    bit contended;
+    bit recall_expected;
+  } snoop_t;
+  snoop_t snoops [logic [19:0]];
+  bit [19:0] next_snoop_tag = 0;
+  int unsigned last_snoop = 0;
+  int unsigned snoops_window = 0;
+  logic [39:0] resnoop_lines [$];
+  int unsigned resnoop_due [$];
+  logic [39:0] directed_snoops [$];
+  logic [3:0] directed_kinds [$];
+  int unsigned latency_max = 0;
+  int unsigned latency_excused = 0;
+  int unsigned latency_reason [6];
+  bit bist_running = 0;
+  int unsigned last_snoop_read = 0;
+  int unsigned last_bank_read [4];
+  int unsigned zero_credit_last = 0;
+  int unsigned response_cycles [$];
+  int unsigned response_grant_cycles [$];
+  int unsigned recall_response_cycles [$];
+  int response_credits_seen = 0;
+
+  function automatic void reset_state();
+    snoop_credits = 0;
+    home_cmp_credits = 0;
+    response_credits = 0;
+    request_credits = 0;
+    credit_start = 32'hFFFF_FFFF;
+    snoop_credit_pulses = 0;
+    home_cmp_credit_pulses = 0;
+    home_pending.delete();
+    home_tag_busy.delete();
+    home_round_trip_min = 32'hFFFF_FFFF;
+    home_round_trip_max = 0;
+    snoops.delete();
+    directed_snoops.delete();
+    directed_kinds.delete();
+    resnoop_lines.delete();
+    resnoop_due.delete();
+    last_snoop = 0;
+    last_snoop_read = 0;
+    for (int b = 0; b < 4; b++)
+      last_bank_read[b] = 0;
+    zero_credit_last = cycle;
+    response_cycles.delete();
+    response_grant_cycles.delete();
+    recall_response_cycles.delete();
+    response_credits_seen = 0;
+  endfunction
+
+  function automatic int unsigned outstanding();
+    return home_pending.size() + snoops.num() + directed_snoops.size() + resnoop_lines.size();
+  endfunction
+
+  // a test's own snoop, sent at the next chance
+  function automatic void direct_snoop(logic [39:0] line, logic [3:0] kind);
+    directed_snoops.push_back(line);
+    directed_kinds.push_back(kind);
+  endfunction
+
+  function automatic void home_request_arrived(logic [71:0] data);
+    home_request_t request;
+    logic [39:0] line;
+    logic [3:0] opcode;
+    logic [19:0] tag;
+    line = data[39:0];
+    opcode = data[43:40];
+    tag = data[71:52];
+    count_home_request++;
+    note($sformatf("hom_req %s line %h stream %0d tag %h", opcode_name(opcode), line, data[48:44], tag));
+    check(request_credits > 0, "home request sent without a credit");
+    if (request_credits > 0)
+      request_credits--;
+    check(opcode <= OP_RELEASE, $sformatf("home request with opcode %0d", opcode));
+    check(tag[19:7] == source_id, $sformatf("home request tag %h does not carry source id %h", tag, source_id));
+    check(!home_tag_busy.exists(tag), $sformatf("home tag %h used twice while in flight", tag));
+    check(iodc_tb_stack::match_home_request(line, opcode, data[48:44], data[51:49], tag),
+          $sformatf("home request %s line %h stream %0d matches nothing the I/O stack sent", opcode_name(opcode), line,
+                    data[48:44]));
+    if ((opcode == OP_RDOWN || opcode == OP_WRPOSTED) && tracked(line))
+      check(!believed(line), $sformatf("home request %s for line %h, which the home has granted to this block",
+                                       opcode_name(opcode), line));
+    home_tag_busy[tag] = 1;
+    request.tag = tag;
+    request.line = line;
+    request.opcode = opcode;
+    request.arrival = cycle;
+    request.due = cycle + home_round_trip + (slow_extra.exists(line) ? slow_extra[line] : 0);
+    home_pending.push_back(request);
+    if (opcode == OP_WBMOD || opcode == OP_RELEASE) begin
+      writeback_at_home_arrived(line);
+      home_owned.delete(line);
+    end
+  endfunction
+
+  // a grant waits while a snoop of the same line is out, as a home serializes each line
+  function automatic bit home_can_complete(home_request_t request);
+    if (request.due > cycle)
+      return 0;
+    if ((request.opcode == OP_RDOWN || request.opcode == OP_WRPOSTED) && get(snoop_out, request.line) > 0)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void home_complete(output bit valid, output logic [23:0] data);
+    valid = 0;
+    data = '0;
+    if (home_cmp_credits == 0)
+      return;
+
+    if (bad_completions.size() > 0) begin
+      logic [19:0] tag;
+      logic [3:0] kind;
+      int which;
+      which = bad_completions.pop_front();
+      tag = {source_id, 7'(below(128))};
+      kind = HCMP_GRANT;
+      case (which)
+        0: tag[19:7] = source_id ^ 13'(1 + below(8191));
+        1: kind = 4'd3 + 4'(below(13));
+        2: begin
+          while (home_tag_busy.exists(tag))
+            tag[6:0] = tag[6:0] + 1;
+          kind = HCMP_DATA;
+        end
+        default: begin
+          if (home_pending.size() > 0) begin
+            tag = home_pending[0].tag;
+            kind = (home_pending[0].opcode == OP_RDCUR) ? HCMP_GRANT : HCMP_DATA;
+          end else
+            tag[19:7] = ~source_id;
+        end
+      endcase
+      valid = 1;
+      data = {tag, kind};
+      home_cmp_credits--;
+      bad_completions_sent++;
+      return;
+    end
+
+    foreach (home_pending[i]) begin
+      if (home_can_complete(home_pending[i])) begin
+        home_request_t request;
+        int unsigned trip;
+        request = home_pending[i];
+        home_pending.delete(i);
+        home_tag_busy.delete(request.tag);
+        trip = cycle - request.arrival;
+        if (trip < home_round_trip_min)
+          home_round_trip_min = trip;
+        if (trip > home_round_trip_max)
+          home_round_trip_max = trip;
+        valid = 1;
+        home_cmp_credits--;
+        note($sformatf("hom_cmp for %s line %h tag %h", opcode_name(request.opcode), request.line, request.tag));
+        case (request.opcode)
+          OP_RDCUR: begin
+            data = {request.tag, HCMP_DATA};
+            iodc_tb_stack::home_completed(request.tag, request.line, 0);
+          end
+          OP_RDOWN, OP_WRPOSTED: begin
+            data = {request.tag, HCMP_GRANT};
+            if (tracked(request.line))
+              home_owned[request.line] = 1;
+            iodc_tb_stack::home_completed(request.tag, request.line, 1);
+          end
+          default: begin
+            data = {request.tag, HCMP_WBACK};
+            writeback_acknowledged(request.line);
+          end
+        endcase
+        return;
+      end
+    end
+  endfunction
+
+  // a line the I/O stack holds for the share of snoops that recall, else a line of the same sets that the stack
+  // never asks for, unless the test lets the other agent share the whole pool
+  bit snoop_whole_pool = 0;
+
+  function automatic logic [39:0] snoop_target();
+    logic [39:0] line;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      line = iodc_tb_stack::pool_line();
+      if (chance(snoop_owned_per_mille)) begin
+        int where;
+        where = location(line, below(4));
+        if (held_valid[where])
+          line = held_line[where];
+      end else if (!snoop_whole_pool)
+        line[39:10] = 30'(iodc_tb_stack::pool_tag_base + iodc_tb_stack::pool_tags + below(64));
+      if (!snoop_one_per_line || get(snoop_out, line) == 0)
+        return line;
+    end
+    return line;
+  endfunction
+
+  function automatic void send_snoop(output bit valid, output logic [63:0] data);
+    snoop_t snoop;
+    logic [39:0] line;
+    logic [3:0] kind;
+    valid = 0;
+    data = '0;
+    if (snoop_credits == 0)
+      return;
+    if (directed_snoops.size() > 0) begin
+      line = directed_snoops.pop_front();
+      kind = directed_kinds.pop_front();
+    end else if (resnoop_lines.size() > 0 && resnoop_due[0] <= cycle && cycle - last_snoop >= snoop_period) begin
+      line = resnoop_lines.pop_front();
+      void'(resnoop_due.pop_front());
+      kind = 4'(below(3));
+    end else begin
+      if (!snoop_on || cycle - last_snoop < snoop_period || !chance(snoop_per_mille))
+        return;
+      line = snoop_target();
+      kind = chance(snoop_error_per_mille) ? 4'd3 + 4'(below(13)) : 4'(below(3));
+    end
+    while (snoops.exists(next_snoop_tag))
+      next_snoop_tag++;
+    snoop.line = line;
+    snoop.kind = kind;
+    snoop.arrival = cycle;
+    snoop.contended = snoop_contended(line);
+    snoop.recall_expected = holds(line) || recall_pending.exists(line) || get(writeback_to_block, line) > 0;
+    snoops[next_snoop_tag] = snoop;
+    snoop_credits--;
+    last_snoop = cycle;
+    snoops_window++;
+    count_snoop++;
+    snoop_out[line] = get(snoop_out, line) + 1;
+    touch(line);
+    valid = 1;
+    data = {next_snoop_tag, kind, line};
+    note($sformatf("snp_req type %0d line %h tag %h", kind, line, next_snoop_tag));
+    next_snoop_tag++;
+  endfunction
+
+  // the snoop pipeline as the specification times it: snoops read their bank in arrival order, at the earliest
+  // three cycles after arrival, and a read two cycles after an older read of the same bank would meet that
+  // read's write slot, so it waits a cycle
+  function automatic bit snoop_contended(logic [39:0] line);
+    int unsigned read_cycle;
+    read_cycle = cycle + 3;
+    if (read_cycle <= last_snoop_read)
+      read_cycle = last_snoop_read + 1;
+    if (last_bank_read[bank_of(line)] + 2 == read_cycle)
+      read_cycle++;
+    last_snoop_read = read_cycle;
+    last_bank_read[bank_of(line)] = read_cycle;
+    return bist_running || read_cycle > cycle + 3 || (last_snoop != 0 && last_snoop + 1 == cycle);
+  endfunction
+
+  // 0 when nothing excuses a late answer, else the first reason found
+  function automatic int answer_contended(snoop_t snoop);
+    if (snoop.contended)
+      return 1;
+    if (zero_credit_last >= snoop.arrival)
+      return 2;
+    foreach (response_cycles[i])
+      if (response_cycles[i] >= snoop.arrival + 5 && response_cycles[i] < cycle)
+        return 4;
+    foreach (recall_response_cycles[i])
+      if (recall_response_cycles[i] >= snoop.arrival + 3 && recall_response_cycles[i] < cycle)
+        return 5;
+    return 0;
+  endfunction
+
+  function automatic void response_arrived(logic [23:0] data);
+    logic [3:0] kind;
+    logic [19:0] tag;
+    snoop_t snoop;
+    logic [39:0] line;
+    int unsigned since;
+    int unsigned latency;
+    int reason;
+    string what;
+    kind = data[3:0];
+    tag = data[23:4];
+    count_response[kind]++;
+    note($sformatf("snp_rsp %s tag %h", response_name(kind), tag));
+    check(response_credits > 0, "snoop response sent without a credit");
+    if (response_credits > 0)
+      response_credits--;
+    response_credits_seen--;
+    if (!snoops.exists(tag)) begin
+      check(0, $sformatf("snoop response %s with tag %h matches no snoop", response_name(kind), tag));
+      return;
+    end
+    snoop = snoops[tag];
+    snoops.delete(tag);
+    line = snoop.line;
+    snoop_out[line] = get(snoop_out, line) - 1;
+    touch(line);
+    since = snoop.arrival > 40 ? snoop.arrival - 40 : 0;
+    latency = cycle - snoop.arrival;
+    what = $sformatf("%s for snoop type %0d of line %h (arrived cycle %0d)", response_name(kind), snoop.kind, line,
+                     snoop.arrival);
+
+    if (snoop.kind > SNP_CUR) begin
+      check(kind == RSP_ERROR, $sformatf("%s: an unknown snoop type gets RspError", what));
+    end else begin
+      case (kind)
+        RSP_I: begin
+          check(!(believed(line) && (holds(line) || recall_pending.exists(line) ||
+                  get(writeback_to_block, line) > 0)),
+                $sformatf("%s: the I/O stack holds the line and the home believes it", what));
+        end
+        RSP_IWB, RSP_IREL: begin
+          check(tracked(line), $sformatf("%s: an untracked line is never recalled", what));
+          check(last_writeback_opcode.exists(line) && last_writeback_time[line] >= since &&
+                last_writeback_opcode[line] == (kind == RSP_IWB ? OP_WBMOD : OP_RELEASE),
+                $sformatf("%s: the I/O stack gave up the line in no matching way", what));
+          count_snoop_recall++;
+        end
+        RSP_CONFLICT: begin
+          check(get(ownership_out, line) > 0 || recent(ownership_end, line, snoop.arrival),
+                $sformatf("%s: no ownership request of the I/O stack was in flight", what));
+        end
+        RSP_WBPEND: begin
+          check(get(writeback_to_block, line) > 0 || get(writeback_at_home, line) > 0 ||
+                recent(writeback_end, line, snoop.arrival > 8 ? snoop.arrival - 8 : 0),
+                $sformatf("%s: no writeback of the line was in flight", what));
+        end
+        RSP_RETRY: begin
+          check(tracked(line) && (holds(line) || recall_pending.exists(line) ||
+                recent(last_writeback_time, line, since)),
+                $sformatf("%s: the line needed no recall", what));
+        end
+        default: check(0, $sformatf("%s: undefined response type", what));
+      endcase
+    end
+
+    // latency bound for snoops that need no recall
+    if (kind != RSP_IWB && kind != RSP_IREL) begin
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency <= 6)
+        count_latency_checked++;
+      else begin
+        reason = answer_contended(snoop);
+        if (reason == 0) begin
+          count_latency_checked++;
+          check(0, $sformatf("%s: answered %0d cycles after arrival without contention, bound 6", what, latency));
+        end else begin
+          latency_excused++;
+          latency_reason[reason]++;
+        end
+      end
+    end
+
+    // the home's view; it snoops again after RspRetry
+    if (kind == RSP_I || kind == RSP_IWB || kind == RSP_IREL) begin
+      home_owned.delete(line);
+      iodc_tb_stack::revoke_grants(line);
+    end
+    if (kind == RSP_RETRY) begin
+      resnoop_lines.push_back(line);
+      resnoop_due.push_back(cycle + 16 + below(16));
+    end
+  endfunction
+
+  function automatic void step(input bit snp_req_crd, input bit snp_rsp_valid, input logic [23:0] snp_rsp_data,
+                               input bit hom_req_valid, input logic [71:0] hom_req_data, input bit hom_cmp_crd,
+                               output bit snp_req_valid, output logic [63:0] snp_req_data, output bit snp_rsp_crd,
+                               output bit hom_req_crd, output bit hom_cmp_valid, output logic [23:0] hom_cmp_data);
+    // credits returned by the block
+    if (snp_req_crd) begin
+      snoop_credits++;
+      snoop_credit_pulses++;
+      check(snoop_credits <= SNOOP_BUFFERS, "more snoop credits returned than the block has buffers");
+    end
+    if (hom_cmp_crd) begin
+      home_cmp_credits++;
+      home_cmp_credit_pulses++;
+      check(home_cmp_credits <= HOME_CMP_BUFFERS, "more home completion credits returned than the block has buffers");
+    end
+
+    if (snp_rsp_valid) begin
+      response_arrived(snp_rsp_data);
+      response_cycles.push_back(cycle);
+      while (response_cycles.size() > 0 && response_cycles[0] + 64 < cycle)
+        void'(response_cycles.pop_front());
+      if (snp_rsp_data[3:0] == RSP_IWB || snp_rsp_data[3:0] == RSP_IREL)
+        recall_response_cycles.push_back(cycle);
+      while (recall_response_cycles.size() > 0 && recall_response_cycles[0] + 64 < cycle)
+        void'(recall_response_cycles.pop_front());
+    end
+    if (hom_req_valid)
+      home_request_arrived(hom_req_data);
+
+    home_complete(hom_cmp_valid, hom_cmp_data);
+    send_snoop(snp_req_valid, snp_req_data);
+
+    // credits granted to the block
+    snp_rsp_crd = 0;
+    hom_req_crd = 0;
+    if (cycle >= credit_start) begin
+      if (response_credits < response_credit_limit && chance(credit_per_mille)) begin
+        snp_rsp_crd = 1;
+        response_credits++;
+        note("snp_rsp_crd");
+      end
+      if (request_credits < request_credit_limit && chance(credit_per_mille)) begin
+        hom_req_crd = 1;
+        request_credits++;
+      end
+    end
+    // the block counts a credit pulse a few edges after the bench drives it
+    if (snp_rsp_crd)
+      response_grant_cycles.push_back(cycle);
+    while (response_grant_cycles.size() > 0 && response_grant_cycles[0] + 3 <= cycle) begin
+      void'(response_grant_cycles.pop_front());
+      response_credits_seen++;
+    end
+    if (response_credits_seen <= 0)
+      zero_credit_last = cycle;
+  endfunction
+
+endpackage

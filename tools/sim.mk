@@ -1,0 +1,82 @@
+# testbench runs: Poppy (four-state) and Verilator (--binary --timing, as sign-off builds the bench),
+# on the RTL and on a gate-level netlist
+
+SIM_DIR := $(BUILD)/sim
+SIM_TOP := iodc_tb
+SIM_PERIOD_NS := 1.176
+SIM_THREADS := 4
+SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_PYTHON := $(or $(PYTHON),python3)
+
+# sources and runs come from design.json, so that a change of table depth there reaches every run
+sim_design = $(shell $(SIM_PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+SIM_RTL := $(call sim_design,d["files"])
+SIM_BENCH := $(call sim_design,d["bench"]["files"])
+SIM_MACROS := $(sort $(wildcard tb/macros/*.sv))
+
+# one entry a run, named as sign-off names it: the plusargs without their plus signs, joined by commas
+SIM_RUNS := $(call sim_design,[a.replace("+", "").replace(" ", ",") for a in d["bench"]["plusargs"]])
+
+# gate-level netlist for sim-gate
+SIM_NETLIST ?= $(BUILD)/final/iodc.v
+
+# the last line that Verilator's own report does not print must be BENCH PASS
+define sim_judge
+	@pass=0; fail=0; for log in $(1)/*.log; do \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "FAILED $$log: $$last"; fi; \
+	done; echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+endef
+
+.PHONY: sim sim-poppy sim-verilator sim-gate
+
+sim: sim-poppy sim-verilator
+
+$(SIM_DIR)/rtl.f: $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) > $@
+
+sim-poppy: $(SIM_DIR)/rtl.f
+	@rm -rf $(SIM_DIR)/poppy && mkdir -p $(SIM_DIR)/poppy
+	@for run in $(SIM_RUNS); do \
+	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  start=$$(date +%s%N); \
+	  poppy sim -f $(SIM_DIR)/rtl.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps $$plusargs \
+	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/poppy/$$run.log | tail -n 1) ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)"; \
+	done
+	$(call sim_judge,$(SIM_DIR)/poppy)
+
+$(SIM_DIR)/verilator/sim: $(SIM_DIR)/rtl.f
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) -f $(SIM_DIR)/rtl.f \
+	  --Mdir $(SIM_DIR)/verilator/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/verilator/build.log 2>&1
+
+sim-verilator: $(SIM_DIR)/verilator/sim
+	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs
+	@for run in $(SIM_RUNS); do \
+	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  start=$$(date +%s%N); \
+	  $(SIM_DIR)/verilator/sim $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/verilator/runs/$$run.log | tail -n 1) ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)"; \
+	done
+	$(call sim_judge,$(SIM_DIR)/verilator/runs)
+
+# the same runs on a netlist, with the kit's cell models and no timing; the kit ships models for its RVT cells
+# only, so the LVT and SLVT models are made from them by renaming, in the build folder
+sim-gate: $(SIM_NETLIST)
+	@rm -rf $(SIM_DIR)/gate && mkdir -p $(SIM_DIR)/gate/cells
+	@for model in $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_*.v; do \
+	  name=$$(basename $$model); \
+	  cp $$model $(SIM_DIR)/gate/cells/$$name; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SIM_DIR)/gate/cells/$${name%.v}_L.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SIM_DIR)/gate/cells/$${name%.v}_SL.v; \
+	done
+	@printf '%s\n' $(SIM_DIR)/gate/cells/*.v $(SIM_NETLIST) $(SIM_MACROS) $(SIM_BENCH) > $(SIM_DIR)/gate/gate.f
+	@for run in $(SIM_RUNS); do \
+	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  poppy sim -f $(SIM_DIR)/gate/gate.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps -nospecify $$plusargs \
+	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/gate/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/gate/$$run.log | tail -n 1)"; \
+	done
+	$(call sim_judge,$(SIM_DIR)/gate)

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+source flow/platform.tcl
+set_thread_count $threads
+
+read_stage 4_scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a buffer at every switching port, which sign-off asks for
+buffer_ports -inputs -outputs
+
+# global placement, timing driven, from the places of the first one
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+file mkdir $flow_dir/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $flow_dir/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/place_electrical.rpt
+report_failing_paths -format tsv -file $flow_dir/reports/place_failing.tsv
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+write_stage 5_place
+write_verilog $flow_dir/5_place.v

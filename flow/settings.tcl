@@ -1,0 +1,81 @@
+# design
+set design iodc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set netlist $flow_dir/$design.synth.v
+set sdc_func constraints/iodc_func.sdc
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+
+# views
+# SLVT stays out until repair needs it, and then at most a quarter of the cells
+set flavours {L R}
+set repair_flavours {L R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set site asap7sc7p5t
+
+# floorplan
+# The core holds the standard-cell budget and the ten macros at 54% utilization,
+# twice as wide as tall. The budget is the placed cell area at a table depth of 32
+# (9,670 um2 with scan, repair and taps) and 730 um2 for the hold buffers and the
+# clock tree still to come.
+set utilization 0.54
+set aspect_ratio 2.0
+set cell_area_budget 10400.0
+# the placed design still lacks the hold buffers and the clock tree, about two points
+set utilization_tolerance 0.03
+set core_margin 1.08
+set macro_halo 2.0
+# T0 and T3 are flush with the west and east core edges; T1 begins this far from
+# the west edge and T2 ends this far from the east one, with the bank logic between
+set inner_tag_offset 45.0
+# state SRAMs stand this far inside their bank region
+set state_channel 2.0
+# queue register files sit either side of the core centre line
+set queue_gap 20.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_south {ios_*}
+set pins_north {snp_* hom_*}
+set pins_west {apb_* pclk presetn scan_* test_mode}
+set pins_south_centre {clk rst_n}
+
+# tap cells
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set mesh_m8_width 1.6
+set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# early drop estimate
+# Bumps stand on a 50 um grid from 25 um inside the die's corner, VDD where the
+# indices sum to an even number. Cell power comes from a flat activity until the
+# workload's own is read, the SRAMs' from their figures at full access rate.
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_size 20.0
+set supply_volts 0.70
+set ir_activity 0.2
+set ir_limit_pct 2.4
+set sram_power {fakeram_256x128 4.0e-3 fakeram7_256x32 1.5e-3 fakeregfile_64x64 1.2e-3}
+
+# scan
+set scan_chains {clk 8 pclk 1}
+set scan_swaps {DFFHQN SDFH DFFLQN SDFL}
+set sync_first_stage {*.stage1*}
+set scan_band 10.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set top_signal_layer M7

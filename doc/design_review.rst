@@ -3,10 +3,10 @@ Kermesite-IODC design review
 
 The plan of Kermesite-IODC was reviewed before design work by reviewers who
 had only the requirements and the plan, and each reported only faults it could
-show with a failing case. The first review gave items DR-01 to DR-17 and a
-second review gave cases R2-1 to R2-6. Each row gives the case, its severity,
-the fix adopted in the specification or the reason for none, and the test or
-run that covers it.
+show with a failing case. The first review gave items DR-01 to DR-17, a
+second review gave cases R2-1 to R2-6, and the protocol models gave MC-1 to
+MC-9. Each row gives the case, its severity, the fix adopted in the
+specification or the reason for none, and the test or run that covers it.
 
 Plan review
 -----------
@@ -32,7 +32,7 @@ Plan review
        their decision, and a victim match counts as a recall entry hit.
      - pipeline model and test ``races``, snoop to the victim at every cycle
        offset from the evicting request
-     - not yet run
+     - model passed, bench not yet run
    * - DR-02
      - serious
      - Two requests read one set a cycle apart. The second works from the
@@ -40,9 +40,9 @@ Plan review
        allocation, since each write replaces all four ways.
      - A write slot is reserved when a read wins arbitration, and the
        operation in C5 forwards its word to the one in C4 on the same set.
-     - pipeline model and test ``races``, same-set requests and snoops 0 to 3
-       cycles apart
-     - not yet run
+     - pipeline model (probe ``pipe_forward``) and test ``races``, same-set
+       requests and snoops 0 to 3 cycles apart
+     - model passed, bench not yet run
    * - DR-03
      - serious
      - With pending and recalling states in the state macro an ownership miss
@@ -81,7 +81,7 @@ Plan review
        snoop waits only in a recall entry.
      - message model (deadlock) and test ``races`` with more than 8 snoops
        waiting on recalls
-     - not yet run
+     - model passed, bench not yet run
    * - DR-07
      - serious
      - Posted writes linked behind a recall entry fill the pool, dispatch
@@ -92,7 +92,7 @@ Plan review
        linked.
      - message model (deadlock) and test ``races`` with the pool full and a
        recall outstanding
-     - not yet run
+     - model passed, bench not yet run
    * - DR-08
      - serious
      - 46 usable entries against an entry life of the round trip plus 7
@@ -109,8 +109,8 @@ Plan review
        recall a line that the I/O stack does not yet own.
      - Ways with a table entry in flight are pinned, and a request that finds
        every way pinned completes with Retry. Extended by R2-5.
-     - test ``races`` with five same-set lines in flight
-     - not yet run
+     - pipeline model and test ``races`` with five same-set lines in flight
+     - model passed, bench not yet run
    * - DR-10
      - minor
      - Two copies of the snoop address register each drive half of the
@@ -169,9 +169,11 @@ Plan review
      - minor
      - About 5,000 hold buffers at the 1,004 macro inputs and 2,500 at
        flip-flops are missing from the area estimate.
-     - 8,500 um2 of standard cells budgeted, core about 244 by 122 um.
-     - placed cell area of the first routed run
-     - not yet run
+     - 8,500 um2 of standard cells budgeted. Run placed-01 overfilled that
+       core (63.2%), so the outline is now sized from the placed area
+       (Kermesite-IODC specification, section Floorplan).
+     - utilization check of each placed run, and the routed area
+     - placed-04 passes (52.2%), routed area not yet checked
    * - DR-17
      - risk
      - With about five bumps a rail a light mesh is expected to drop about 3%
@@ -202,9 +204,10 @@ Second review
      - No snoop waits behind a posted write. A snoop on a held line recalls
        it, and the held write and the younger requests of its stream
        complete with Retry.
-     - message model (deadlock) and test ``races``, snoop to a line whose posted
-       write waits for commit behind an older write at the home
-     - not yet run
+     - message model (deadlock, probe ``msg_snoop_defer``) and test
+       ``races``, snoop to a line whose posted write waits for commit behind
+       an older write at the home
+     - model passed, bench not yet run
    * - R2-2
      - serious
      - Evictions hold every recall entry, and a snoop on an owned line has no
@@ -216,7 +219,7 @@ Second review
        entries.
      - message model (deadlock) and test ``races``, evictions holding a bank's
        eviction entries, then snoops to owned lines of that bank
-     - not yet run
+     - model passed, bench not yet run
    * - R2-3
      - serious
      - A younger posted write that has allocated a way and gone to the home
@@ -226,9 +229,10 @@ Second review
      - A retried entry with a way keeps it until CmpGrant and then completes
        RetryGranted naming the way, so the I/O stack owns the line and can
        answer a recall.
-     - message model (ownership) and test ``races``, older write retried while
-       a younger one is at the home, then a snoop and an eviction on its way
-     - not yet run
+     - message model (ownership, probe ``msg_retry_granted``) and test
+       ``races``, older write retried while a younger one is at the home,
+       then a snoop and an eviction on its way
+     - model passed, bench not yet run
    * - R2-4
      - serious
      - A data write is retried after the flag write of the same stream has
@@ -236,9 +240,9 @@ Second review
        the flag commit first, and nothing marks the reissued data write.
      - Attribute bit 49 is the restart marker. After a Retry the stream's
        requests complete with Retry until one arrives with the marker.
-     - message model (order) and test ``races``, data and flag writes with the
-       data write meeting a recall
-     - not yet run
+     - message model (order, probe ``msg_restart_marker``) and test
+       ``races``, data and flag writes with the data write meeting a recall
+     - model passed, bench not yet run
    * - R2-5
      - serious
      - Two misses read one set a cycle apart with three ways pinned. The
@@ -246,9 +250,9 @@ Second review
        and evicts a line never granted, so two grants name one way.
      - A way hit or allocated by the older operation on the set in C5 counts
        as pinned.
-     - pipeline model and test ``races``, same-set misses one cycle apart with
-       three ways pinned
-     - not yet run
+     - pipeline model (probe ``pipe_pin_bypass``) and test ``races``,
+       same-set misses one cycle apart with three ways pinned
+     - model passed, bench not yet run
    * - R2-6
      - serious
      - BIST starts with traffic disabled and the block empty while a line is
@@ -263,5 +267,158 @@ Second review
 Model checking
 --------------
 
-The findings of the message and pipeline models are added here when the
-models have run.
+The message model runs the I/O stack, the block, the home and one other agent
+as atomic message steps on one directory set, and checks ownership, data,
+stream order and progress. The pipeline model runs one bank cycle by cycle with
+the table entries it reads and writes, and checks that its stalls, forwarding
+and compares give the answers of the atomic steps. Each row below is a
+counterexample that the models give with one rule of the design turned off.
+The probe named in the row turns that rule off and must fail, and the rule is
+stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - MC-1
+     - serious
+     - A snoop deferred behind a posted write awaiting commit, with the other
+       agent deferring likewise behind its own write, leaves two requesters
+       with no transfer possible.
+     - No deferral (R2-1). The snoop recalls the line and the held write
+       completes Retry.
+     - probe ``msg_snoop_defer``, and a bench test with two requesters in that
+       order expecting the recall, Retry for the write and no hang
+     - model passed, bench not yet run
+   * - MC-2
+     - serious
+     - A recall made at C5 in the cycle in which a request for its line is
+       dispatched, with the request's read delayed by a snoop, is missed,
+       and an ownership request goes to the home for a line still owned. A
+       voluntary writeback meets the same gap and finds no way.
+     - Dispatch compares with the operation in C5 of the same cycle and the
+       bank queue entry keeps the result. The writeback is taken as the
+       recall's answer.
+     - probe ``pipe_c2_watch``, and a bench test with a recall or eviction at
+       C5 in the dispatch cycle and a snoop to another line one cycle
+       later
+     - model passed, bench not yet run
+   * - MC-3
+     - serious
+     - A snoop decides at S3 to take back a granted, undelivered way while the
+       completion picker issues the Grant. The I/O stack then owns the line
+       at a way the directory shows invalid.
+     - The entry locked at S1 is not issued until the snoop's C5, and it
+       completes Retry.
+     - probe ``pipe_hold_held_new``, and a bench test with the grant one or
+       two cycles before the snoop's S3 and ``ios_cmp_ready`` high
+     - model passed, bench not yet run
+   * - MC-4
+     - serious
+     - A request already marked for retry is retried again by a snoop and
+       marks the reissued requests of its stream. The request carrying the
+       restart marker completes RetryGranted and the stream retries for
+       good.
+     - A second retry changes only the entry's own completion, with no
+       marking and no new retrying state.
+     - probe ``msg_retry_once``, and a bench test of that sequence expecting
+       Retry for the old request and Grant for the reissued one
+     - model passed, bench not yet run
+   * - MC-5
+     - serious
+     - Two snoops of one bank captured two cycles apart. The second reads in
+       the write slot of the first, a read and a write in one cycle of a
+       single-port macro.
+     - A snoop is held in S0 for a cycle when a snoop of its bank moved to S1
+       two cycles before.
+     - probe ``pipe_snoop_spacing``, and a bench test with two snoops to one
+       bank two cycles apart, the first to a held line
+     - model passed, bench not yet run
+   * - MC-6
+     - serious
+     - Two snoop recalls a cycle apart both count the last free recall entry
+       of their bank, and the recall entries overflow.
+     - The free count at C4 and S3 leaves out the entry taken by the operation
+       in C5.
+     - probe ``pipe_recall_bypass``, and a bench test with the bank's recall
+       entries one short of full and two snoops to held lines a cycle
+       apart
+     - model passed, bench not yet run
+   * - MC-7
+     - serious
+     - A Recall names a location that the I/O stack gave up with a writeback
+       not yet arrived, and the I/O stack has no valid answer.
+     - The I/O stack drops such a Recall, and the block takes the writeback as
+       its answer.
+     - probe ``msg_stale_recall``, and a bench test with a voluntary WbMod held
+       at the port while an ownership miss evicts its line
+     - model passed, bench not yet run
+   * - MC-8
+     - serious
+     - A request overtakes the I/O stack's own queued release of the same
+       line, hits, and pins the way that the release then finds.
+     - I/O stack obligation to send a writeback or release before any later
+       request for the line.
+     - probe ``msg_writeback_first``, and a check of the testbench's I/O stack
+       with a Release and a RdCur of one line
+     - model passed, bench not yet run
+   * - MC-9
+     - serious
+     - Recall answers wait while ``ios_req_ready`` is low and a second recall
+       needs another, overflowing the I/O stack's writeback buffer.
+     - I/O stack obligation to take every beat while ready is low and to keep
+       room for an answer to every recall entry.
+     - probe ``msg_stack_buffer``, and a bench test with ready held low while
+       two recalls are issued
+     - model passed, bench not yet run
+
+The figures below are those of the run recorded in Protocol models, section
+Running, made with four verifier threads on a loaded machine. Every check
+ended with no error. A second run of ``make model`` gave the same state
+counts, and in a run of ``make model-probes`` each of the thirteen probes
+ended in its counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 18 10
+
+   * - Check
+     - Configuration
+     - States
+     - Time
+   * - ``msg``
+     - one way, two lines, with liveness
+     - 2,591,374
+     - 162 s
+   * - ``msg_2way``
+     - two ways, two lines, safety and stuck states only
+     - 5,015,249
+     - 57 s
+   * - ``pipe``
+     - two ways, three lines, one snoop in flight, bank queue of two
+     - 2,613,707
+     - 52 s
+   * - ``pipe_snoops``
+     - two ways, three lines, two snoops in flight, bank queue of one
+     - 9,620,392
+     - 205 s
+
+The message model holds three main entries, two recall entries, one snoop
+buffer, two streams and one-entry queues. It leaves out untracked lines,
+reserved opcodes and error responses, parity errors, resets and BIST, all but
+one snoop type, more than one set or bank, and more than one snoop outstanding
+for a line. The liveness check of ``msg_2way`` did not finish within the
+300 s limit and was removed from that run. The pipeline model holds one bank
+with one set of two ways, two main entries, one writeback entry and two recall
+entries. It leaves out RdCur and WrPosted as opcodes of their own, more than
+two snoops in flight, stream order, home timing and the pseudo-LRU state.
+Neither model has the RspRetry answer to a held entry that a snoop did not
+lock at S1, because the message model's steps are atomic and the pipeline
+model retries held entries by line, nor the hold of a snoop behind one of the
+same line a cycle earlier.

@@ -4,10 +4,10 @@ Kermesite-IODC integration notes
 Kermesite-IODC is placed six times in the CPU, once for each I/O stack,
 between the stack's root ports to the south and its mesh stop to the north.
 It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
-tall at 54% utilization. The outline is about 244 by 122 um, an estimate
-until the first routed run sets it, and it is frozen at RTL freeze. The ports,
-messages, registers and the neighbours' obligations are given in the
-Kermesite-IODC interface.
+tall at 54% utilization. The die is 259.20 by 130.68 um, a trial outline
+until RTL freeze fixes it (derived in the Kermesite-IODC specification,
+section Floorplan). The ports, messages, registers and the neighbours'
+obligations are given in the Kermesite-IODC interface.
 
 Hand-off views
 --------------
@@ -130,7 +130,8 @@ The block has one supply, VDD, and its ground, VSS. Its grid has M1 and M2
 followpins, M5 and M6 straps, and M8 and M9 meshes that meet the bumps. The
 bumps lie on a 50 um grid over the whole outline, offset 25 um from the die's
 lower-left corner, VDD where the two grid indices sum to an even number and
-VSS elsewhere. On the estimated outline that is ten bumps, five on each rail.
+VSS elsewhere. On the trial outline that is fifteen bumps, eight VDD and seven
+VSS.
 For the drop analysis each bump feeds its rail's M9 straps at every crossing
 within a 20 um square centred on the bump.
 

@@ -427,8 +427,9 @@ type in bits 3:0 and the snoop tag of the snoop it answers in bits 23:4.
      - a writeback or release of the line is in flight to the home
    * - 5
      - RspRetry
-     - no recall could be started, or the line's recall already has a waiting
-       snoop, the home must snoop again later
+     - no recall could be started, the line's recall already has a waiting
+       snoop, or a request hit the line while the snoop was being decided.
+       The home must snoop again later.
    * - 15
      - RspError
      - unknown snoop type
@@ -494,8 +495,8 @@ request it completes in bits 23:4.
 
 A home completion is dropped and sets ``ERROR.home_cmp`` when its type is 3 to
 15, when its source ID or generation differs from the entry's, when its index
-names an entry that is not waiting for the home, or when its type does not match the
-opcode of that entry. Its credit is returned all the same.
+names an entry that is not waiting for the home, or when its type does not
+match the opcode of that entry. Its credit is returned all the same.
 
 Handshakes
 ----------
@@ -537,13 +538,14 @@ gives one credit, so pulses in consecutive cycles give one credit each.
      - out
      - The block owns 8 snoop buffers. When its reset sequence ends it pulses
        8 times in consecutive cycles, then once for each freed buffer. A buffer
-       is freed when its snoop's response enters the response queue or when
-       the snoop moves into a recall entry to wait.
+       is freed in the cycle before its snoop's response appears on
+       ``snp_rsp_valid``, or when the snoop moves into a recall entry to
+       wait.
    * - ``hom_cmp_crd``
      - out
-     - The block owns 8 home completion buffers, with the same initial pulses.
-       A buffer is freed once its completion has been applied to the table or
-       dropped.
+     - The block owns 8 home completion credits, with the same initial
+       pulses, then returns one for each home completion received, dropped
+       ones included.
    * - ``snp_rsp_crd``
      - in
      - Each pulse grants one response credit. ``snp_rsp_valid`` is raised only
@@ -579,10 +581,10 @@ requests meet). The order between Recalls is free.
 Retry and restart marker
 ------------------------
 
-When a general request of stream ``s`` is to complete with Retry or
-RetryGranted, every younger request of ``s`` that the block has already taken
-into its table completes with Retry too, or with RetryGranted when its line was
-allocated and granted by the home. RetryGranted tells the I/O stack that the
+When a general request of stream ``s`` is to complete with Retry, every
+younger request of ``s`` that the block has already taken into its table
+completes with Retry too, or with RetryGranted when its line was allocated and
+granted by the home. RetryGranted tells the I/O stack that the
 line is now owned at the named way, so that no way is left owned by nobody.
 Stream ``s`` then enters the retrying state. Every later general request of
 ``s`` completes with Retry until one arrives with the restart marker (bit 49)
@@ -590,14 +592,19 @@ set. That request clears the state and is processed normally. The marker has no
 effect on a stream that is not retrying. WbMod and Release are not affected by
 the retrying state.
 
-The I/O stack must follow this rule. When it receives the first Retry or
-RetryGranted of an episode, which is the oldest of the episode because
-completions are in stream order, it reissues the stream's requests from that
-request on, in order, and sets the marker on the first reissued request only.
-Every request that it sent after the retried request and before the marker will
-complete with Retry or RetryGranted and belongs to the same episode. A Retry or
-RetryGranted of the request that carried the marker, or of any later one,
-starts a new episode.
+The I/O stack must follow this rule. When it receives the first Retry of an
+episode, which is the oldest of the episode because completions are in stream
+order, it reissues the stream's requests from that request on, in order, and
+sets the marker on the first reissued request only. Every request that it sent
+after the retried request and before the marker will complete with Retry or
+RetryGranted and belongs to the same episode. A Retry of the request that
+carried the marker, or of any later one, starts a new episode.
+
+A request of the episode that is retried again, because a snoop takes back the
+way it was granted or recalls its line, completes Retry instead of
+RetryGranted, and the episode is not extended. RetryGranted therefore never
+completes the first request of an episode or the request that carried the
+marker.
 
 Where requests meet
 -------------------
@@ -632,15 +639,20 @@ operations is free and either outcome is correct.
      - Recall. The response, RspIWb or RspIRel, follows the writeback or
        release. RspRetry if no recall entry is free.
    * - A snoop for a line the I/O stack owns while its request on that line
-       waits for stream order
-     - Recall as above, and that request and the younger requests of its
-       stream complete with Retry or RetryGranted.
+       (a RdCur hit included) waits for stream order
+     - Recall as above. That request completes Retry, and the younger
+       requests of its stream Retry or RetryGranted.
+   * - A snoop for a line that a general request hits in the directory after
+       the snoop's table match and before its decision
+     - RspRetry at once, and nothing changes. The Grant of an older request
+       for the line may still be on its way to the I/O stack when the snoop
+       arrives.
    * - A snoop for a line of an ownership request of this block at the home
      - RspConflict.
    * - A snoop for a line granted by the home and not yet delivered to the I/O
        stack
-     - RspI at once. The way is freed, and the request and the younger
-       requests of its stream complete with Retry or RetryGranted.
+     - RspI at once. The way is freed, the request completes Retry, and the
+       younger requests of its stream Retry or RetryGranted.
    * - A snoop for a line whose recall has no waiting snoop
      - The snoop waits and is answered RspIWb or RspIRel with the writeback or
        release. It holds no snoop buffer while it waits.
@@ -665,6 +677,9 @@ operations is free and either outcome is correct.
        before it received the recall. The I/O stack sends no second answer.
    * - A completion and a recall naming one location
      - The recall leaves first (see Completion order).
+   * - A Recall while ``ios_req_ready`` is low
+     - The Recall is sent all the same. The I/O stack takes it and queues its
+       answer (see Obligations on the neighbours).
    * - Credits at reset
      - See Credits. No transfer crosses a port while the logic behind it is
        in reset.
@@ -684,10 +699,11 @@ Resets
 port and both mesh stop channels. It is asserted asynchronously and released
 through a two-stage synchronizer, so the domain stays in reset until the
 second or third rising edge of ``clk`` after ``rst_n`` rises. ``clk`` must run
-for the reset to take effect. A ``clk`` reset clears the table, both queues, the stream states,
-the credit counters, every configuration register and counter, the BIST
-results and every directory way. Every ownership record is lost. The I/O stack
-and the mesh stop clear their side of all three channels with the same reset
+for the reset to take effect. A ``clk`` reset clears the table, both queues,
+the stream states, the credit counters, every configuration register and
+counter, the BIST results and every directory way. Every ownership record is
+lost. The I/O stack and the mesh stop clear their side of all three channels
+with the same reset
 (credits to zero, transfers in flight dropped, no valid while it is asserted),
 and the I/O stack no longer holds any line in ownership through this block.
 The APB handshake is held in reset on both sides while ``rst_n`` is asserted.
@@ -707,10 +723,11 @@ are not affected. The APB handshake is held in reset on both sides while
 is free. An access that starts while the bridge is still in reset waits with
 ``apb_ready`` low until the reset ends and then completes.
 
-An APB access that the bridge sees while the ``clk`` domain is in reset, in
-its reset sequence, in BIST or in the directory clear after BIST ends at once
-with ``apb_slverr``. An access in progress when a ``clk`` reset begins ends
-the same way, and its write is lost. ``apb_rdata`` has no meaning when
+An APB access that the bridge sees while the ``clk`` domain is in reset or in
+its reset sequence ends at once with ``apb_slverr``. During BIST and the
+directory clear after it, accesses are served as usual. An access in progress
+when a ``clk`` reset begins ends the same way, and its write is lost.
+``apb_rdata`` has no meaning when
 ``apb_slverr`` is high.
 
 Registers
@@ -719,8 +736,9 @@ Registers
 The APB port is an APB slave with wait states (``apb_ready``) and error
 response (``apb_slverr``). Addresses are byte addresses of 32-bit registers.
 An access with ``apb_addr[1:0]`` not zero, or to an address not in the table,
-ends with ``apb_slverr``. A write to a read-only register is ignored and ends
-without error. Unlisted bits read 0 and ignore writes.
+ends with ``apb_slverr``. A write to a read-only register (STATUS, BIST_FAIL,
+BIST_ADDR) ends with ``apb_slverr`` and changes nothing. A write returns
+``apb_rdata`` 0. Unlisted bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +763,8 @@ without error. Unlisted bits read 0 and ignore writes.
    * - 0x00C
      - STATUS
      - RO
-     - [0] ready (reset sequence done), [1] bist_busy, [2] bist_done,
+     - [0] ready (directory usable, 0 from a reset or a BIST start until the
+       clear after it ends), [1] bist_busy, [2] bist_done,
        [3] bist_pass, [4] empty (table and queues), [5] owned_zero (no
        directory way owned)
    * - 0x010
@@ -777,19 +796,19 @@ without error. Unlisted bits read 0 and ignore writes.
    * - 0x028
      - CNT_EVICTION
      - RW
-     - victim recalls
+     - Recall beats issued for victims
    * - 0x02C
      - CNT_SNOOP_RECALL
      - RW
-     - recalls started by snoops
+     - Recall beats issued for snoop recalls
    * - 0x030
      - CNT_RETRY
      - RW
-     - Retry and RetryGranted completions
+     - Retry and RetryGranted completions issued
    * - 0x034
      - CNT_HOME_REQUEST
      - RW
-     - home requests sent
+     - home requests issued
    * - 0x038
      - CNT_DIR_HIT
      - RW
@@ -798,13 +817,19 @@ without error. Unlisted bits read 0 and ignore writes.
    * - 0x03C
      - CNT_COMPLETION
      - RW
-     - completion beats transferred, recalls included
+     - completion beats issued, recalls included
 
 Counters are 32 bits, count up, wrap, and are reset to 0 by ``rst_n``. A
-write loads the written value. The error bits are set by the block and cleared
-by writing 1. A parity error is recorded and the operation continues with the
-word as read. A state field of ``1x`` counts as a state parity error and is
-treated as owned.
+write loads the written value. Issued beats and requests are counted when the
+table hands them to the port logic, so the counts can lead the transfers at
+the ports by what is still queued in the block, and they equal the transfers
+whenever ``STATUS.empty`` is 1. A recall that the I/O stack's own writeback or
+release ends before its beat is issued sends no beat and is counted in neither
+CNT_EVICTION nor CNT_SNOOP_RECALL, so the two add up to the Recall beats sent.
+
+The error bits are set by the block and cleared by writing 1. A parity error
+is recorded and the operation continues with the word as read. A state field
+of ``1x`` counts as a state parity error and is treated as owned.
 
 ``HOME_MAP`` and ``SOURCE_ID`` may be written only while
 ``CTRL.traffic_enable`` is 0, ``STATUS.empty`` is 1 and ``STATUS.owned_zero``
@@ -837,14 +862,20 @@ Obligations on the neighbours
 
 The I/O stack:
 
-- accepts completions without waiting for its own requests to be accepted,
+- accepts every completion beat, Recalls included, without waiting for its
+  own requests to be accepted, also while ``ios_req_ready`` is low,
+- keeps room for 16 answers to Recalls besides its own writebacks and
+  releases,
 - keeps every owned line by bank, set and way,
 - on a Recall takes the line out of that location at once and answers with
   exactly one WbMod or Release carrying the line's address, within 4 cycles of
-  the Recall's transfer for the full rate, unless it has already sent one for
-  that line (see Where requests meet),
+  the Recall's transfer for the full rate,
+- drops a Recall for a location that it has already given up with its own
+  WbMod or Release, which the block takes as the answer (see Where requests
+  meet),
 - sends WbMod or Release only for a line it owns with no request of its own
-  outstanding on that line,
+  outstanding on that line, and sends it before any later request for that
+  line,
 - follows the retry rule, and records the line at the named way on every
   Grant, Commit and RetryGranted,
 - honours ``ios_req_ready``,
@@ -862,8 +893,15 @@ The home, reached through the mesh stop:
   opcode and the home tag unchanged,
 - completes each line independently of this block's pending snoop responses
   for other lines,
+- accepts a writeback or release at any time, also while it serves another
+  request for the line,
 - accepts RspIWb and RspIRel before or after the matching writeback or
   release, whose order across the two channels is free,
+- after RspIWb, RspIRel or RspWbPend completes the other agent's request for
+  the line only once this block's writeback or release of the line has
+  arrived,
+- after RspConflict completes the other agent's request first if it has not
+  yet granted this block's request, and snoops again if it has,
 - snoops again after RspRetry, and expects at most one snoop outstanding to
   this block for each line, although RspRetry covers a second.
 

@@ -36,7 +36,8 @@ keeps their completions in stream order.
 Units
 -----
 
-Cell counts are planning estimates until the first synthesis count.
+The cell counts in the table are the planning estimates at a table depth of
+48.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,8 @@ Cell counts are planning estimates until the first synthesis count.
      -
      - 2,500
    * - ``iodc_home_if``
-     - home request register and credit counter, completion buffer of 8 and
-       credit return
+     - home request queue of 4, home request register and credit counter,
+       completion port register and credit return
      -
      - 2,500
    * - ``iodc_cmp_arb``
@@ -107,9 +108,12 @@ Cell counts are planning estimates until the first synthesis count.
      -
      -
 
-At a depth of 48 the estimates sum to about 52,500 cells. ``TABLE_DEPTH`` is
-set within 32 to 64 to bring the first synthesized count nearest 48,000.
-TABLE_DEPTH is 48 until the first synthesis count.
+The estimates sum to about 52,500 cells. The first synthesis counted 64,410
+cells at a depth of 48, of which the table took about 39,000, and the table
+takes about 30,200 at a depth of 32. Of the accepted depths, 32 to 64, 32 brings
+the count nearest the planned 48,000, so ``TABLE_DEPTH`` is 32. The count at
+that depth is about 57,000 (run placed-04). The consequences for the rate are
+given under Sizes and margins.
 
 Directory
 ---------
@@ -159,18 +163,22 @@ A request hits when a way is owned and its tag equals the line's tag. An
 ownership miss takes the lowest-numbered invalid way. When no way is invalid
 it takes a victim among the unpinned ways by following the pseudo-LRU tree,
 turning to the other side at any node whose pointed side holds only pinned
-ways. A way is pinned while a table entry for its line is in flight (waiting
-for the home, or holding a hit or a grant for stream order), and while an
+ways. A way is pinned while a table entry names it, which is an ownership
+request waiting for the home, or a hit or a grant waiting for stream order. A
+RdCur hit pins its way as an ownership hit does. A way is also pinned while an
 older operation on the same set in C5 hits or allocates it. If every way is
 pinned, or the bank has no eviction recall entry free, the request completes
-with Retry. Every allocation and every hit of a general request sets the tree
-bits on the way's path to point away from it.
+with Retry. The free entries counted at C4 leave out the one that the
+operation in C5 takes in the same cycle. Every allocation and every hit of a
+general request sets the tree bits on the way's path to point away from it.
 
-At C5 the state macro is written only when the state word changes, and the
-tag macro only when a way is allocated. An allocation writes the way owned
-with its tag and stream in one read-modify-write, and a victim's address,
-location and owning stream move into a recall entry in the same cycle. An
-invalidation writes the state only.
+At C5 the state macro is written only when the state word changes, which for
+a hit means when its pseudo-LRU bits change, and the tag macro only when a way
+is allocated. An operation that writes nothing leaves its reserved slot
+unused, and the word in the macro is then the one that C5 forwards. An
+allocation writes the way owned with its tag and stream in one
+read-modify-write, and a victim's address, location and owning stream move
+into a recall entry in the same cycle. An invalidation writes the state only.
 
 Transaction table
 -----------------
@@ -178,11 +186,12 @@ Transaction table
 Main pool
 ~~~~~~~~~
 
-The main pool has ``TABLE_DEPTH`` + 10 entries, and its index is 7 bits wide.
-Every general request claims an entry at C2 and holds it until its completion
-is issued, Retry and Error included. A general request claims only while at
-least three entries are free, which keeps two for writebacks and releases. A
-writeback or release claims any free entry and holds it until its CmpWbAck.
+The main pool has ``TABLE_DEPTH`` + 10 entries, and its index has as many bits
+as that count needs. Every general request claims an entry at C2 and holds it
+until its completion is issued, Retry and Error included. A general request
+claims only while at least three entries are free, which keeps two for
+writebacks and releases. A writeback or release claims any free entry and
+holds it until its CmpWbAck.
 A general request that finds fewer than three entries free waits at the head
 of the general queue.
 
@@ -213,17 +222,27 @@ of the general queue.
      - completion issue
 
 Each entry holds the line address, opcode, stream, attributes, tag, way, its
-state, a retry mark, its stream predecessor and its claim number. Claims are
-numbered in order with 8 bits, and an entry is younger than another when its
-number is later, compared modulo 256. Fewer than 128 entries are live at once,
-so the compare is exact. Each of the 32 streams has a tail pointer and a retrying
-flag.
+state, a retry mark, its stream predecessor, its claim number and a generation
+bit. The generation bit toggles at each claim and travels in the home tag, so
+that a home completion meant for an earlier use of the entry is dropped.
+Claims are numbered in order with 8 bits, and an entry is younger than
+another when its number is later, compared modulo 256. Fewer than 128
+entries are live at once, so the compare is exact. Each of the 32 streams has
+a tail pointer and a retrying flag.
 
 Completions of one stream are issued in claim order through the predecessor
 links. The completion picker issues one completion a cycle, recalls first, and
 then any entry whose completion is decided and whose predecessor has issued.
-The home picker sends one home request a cycle while a home request credit is
-held.
+A main entry that a snoop matches at S1 is locked from the next cycle until
+the snoop's C5, and the completion picker does not issue a locked entry. A
+snoop that decides at S3 to take back a granted way therefore never meets a
+Grant already on its way, and the entry completes Retry. An entry that the
+picker issues in the snoop's S1 cycle is left out of the snoop's match.
+The home picker passes one home request a cycle, with its opcode coded as a
+home opcode, to the home request queue of four, which sends while a home
+request credit is held. Writeback and release
+entries have no completion, take no place in stream order and are never
+marked for retry.
 
 A retry mark makes an entry complete with Retry. A marked entry still in
 state bank makes no allocation at its C5. An entry that allocates at C5 in
@@ -231,7 +250,11 @@ the cycle it is marked, or is already waiting for the home with an ownership
 request, keeps its way and completes RetryGranted with that way after
 CmpGrant. A marked held-new entry completes RetryGranted. A marked held-old
 entry completes Retry, and the I/O stack keeps the line it already owns. Any
-other marked entry at the home completes Retry after its home completion.
+other marked entry at the home completes Retry after its home completion. An
+entry retried by a snoop, which takes back its granted way or recalls its
+line, completes Retry whether or not it was marked before. RetryGranted
+therefore answers only an entry marked because an older request of its stream
+was retried, and never the request whose own retry marks its stream.
 
 Recall entries
 ~~~~~~~~~~~~~~
@@ -283,8 +306,17 @@ Request outcomes
      - no macro access, recall entry freed, waiting snoop answered, home
        request
    * - C5
+     - writeback or release whose line became a recall victim, or was
+       recalled by a snoop, after its C2
+     - taken as the answer to that recall as in the row above, no macro
+       write
+   * - C5
      - writeback or release with no recall
      - owned way invalidated, home request
+   * - C5
+     - general request whose line became a recall victim, or met a recall
+       or writeback, after its C2
+     - Retry
    * - C5
      - hit, RdCur, RdOwn or WrPosted
      - held-old, then Done, Grant or Commit with the hit way
@@ -300,10 +332,14 @@ Request outcomes
        eviction recall entry free
      - Retry, nothing sent to the home
 
-A Retry or RetryGranted decided for a request of stream ``s`` marks every
-younger claimed entry of ``s`` and sets the stream's retrying flag. The rule
-seen at the port is in the Kermesite-IODC interface, section Retry and restart
-marker.
+A request of a retrying stream without the restart marker claims an entry
+like any other and completes Retry in stream order. A Retry decided for a
+request of stream ``s`` that is not yet marked marks every younger general
+entry of ``s`` and sets the stream's retrying flag. A marked request that is
+retried again changes only its own completion. The younger entries and the
+stream's flag stay as they are, because otherwise the requests reissued with
+the restart marker would be retried a second time. The rule seen at the port
+is in the Kermesite-IODC interface, section Retry and restart marker.
 
 Snoop decision
 ~~~~~~~~~~~~~~
@@ -334,32 +370,90 @@ described below, and the directory read of S2.
      - RspConflict
    * - 5
      - held-new entry for the line
-     - way invalidated, the entry and its stream's younger entries marked
-       for retry, RspI
+     - way invalidated, the entry completes Retry and its stream's younger
+       entries are marked for retry, RspI
    * - 6
-     - directory hit, or held-old entry for the line
+     - held-old entry for the line that the snoop did not lock at S1 (a
+       request hit the line between the snoop's S1 and S3)
+     - RspRetry, nothing changes
+   * - 7
+     - directory hit, or held-old entry for the line locked at S1
      - if a recall entry of the bank is free, way invalidated, recall entry
        taken with the snoop waiting, recall beat queued, any held-old entry
-       and its stream's younger entries marked for retry, otherwise RspRetry
-   * - 7
+       completes Retry and its stream's younger entries are marked for retry,
+       otherwise RspRetry
+   * - 8
      - otherwise
      - RspI
 
 For an untracked line only rules 1 to 4 apply, and otherwise the answer is
 RspI. A snoop never waits behind a posted write awaiting commit and never
-waits for the home.
+waits for the home. The free recall entries counted at S3 leave out the one
+that the operation in C5 takes in the same cycle, so that two snoop recalls a
+cycle apart cannot both take the last entry.
 
 Keeping matches current
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Table effects of a bank operation take place at its C5. A match taken
 earlier (C2 for a request, S1 for a snoop) is kept current until the
-decision at C4 or S3. Operations waiting in a bank queue compare their line
-with the line and victim addresses of every operation of the bank that passes
-C5. At C4 the operation compares with the operation in C5 and with the two
-previous C5 results. A victim or snoop-recall match counts as a recall entry
-hit, and a match with a writeback in C5 counts as a writeback entry hit.
-Entries freed in between are dropped from the registered match.
+decision at C4 or S3. Dispatch compares the line at C2 with the line and
+victim of the operation in its bank's C5 in the same cycle, and the bank queue
+entry keeps that result. From the next cycle, operations waiting in a bank
+queue compare their line with the line and victim addresses of every
+operation of the bank that passes C5. At C4 the operation compares with the
+operation in C5 and with the two previous C5 results. A victim or
+snoop-recall match counts as a recall entry hit, and a match with a writeback
+in C5 counts as a writeback entry hit. Entries freed in between are dropped
+from the registered match.
+
+Bank results
+~~~~~~~~~~~~
+
+Each bank hands the table one result a cycle at C5, and the table applies it
+at the end of that cycle. Every result of a snoop also unlocks the entry that
+the snoop locked at S1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Result
+     - Table
+     - Snoop path
+   * - request hit
+     - entry becomes held-old with the hit way
+     -
+   * - request miss, RdCur
+     - entry waits for the home
+     -
+   * - request allocation
+     - entry waits for the home with its way. With a victim, eviction entry
+       ``4b`` to ``4b+2`` takes the victim's address, way and owning stream
+       and its recall beat is queued.
+     -
+   * - request retry
+     - entry completes Retry and marks its stream (see Request outcomes)
+     -
+   * - writeback done
+     - entry waits for CmpWbAck. When it answers a recall, the recall entry
+       is freed and its waiting snoop is answered RspIRel for a Release and
+       RspIWb for a WbMod.
+     - the deferred response is queued
+   * - snoop response
+     -
+     - response queued
+   * - snoop wait
+     - the recall entry stores the snoop's tag as its waiter
+     - buffer freed
+   * - snoop recall
+     - a free recall entry of the bank takes the line, way, owning stream and
+       snoop tag, the recall beat is queued, and a locked held-old entry
+       completes Retry and marks its stream
+     - buffer freed
+   * - snoop take-back
+     - held-new entry completes Retry and marks its stream
+     - RspI queued
 
 Pipelines
 ---------
@@ -407,8 +501,10 @@ A writeback that ends a recall passes C3 to C5 without a macro access and
 reserves no slot.
 
 The home picker and the completion picker each take one entry a cycle, the
-completion picker recalls first. The table's own cycles are budgeted, because
-they set the pipeline entries of the main pool (see Sizes and margins). From
+completion picker recalls first. A home request that finds the home request
+queue empty and a credit held goes straight to the home request register.
+The table's own cycles are budgeted, because they set the pipeline entries of
+the main pool (see Sizes and margins). From
 the claim at C2 to the cycle of ``hom_req_valid`` an entry may take at most 4
 cycles when a home request credit is held, so ``hom_req_valid`` is high at
 C6. A recall beat reaches the port at most 4 cycles after the C5 that makes
@@ -429,18 +525,22 @@ Home completion
      - ``hom_cmp_valid`` high
    * - H1
      - 1
-     - completion buffer, entry look-up by home tag, checks
+     - port register, entry look-up by home tag, checks and entry update.
+       The completion picker may take the entry in this cycle when it is next
+       in its stream.
    * - H2
      - 2
-     - entry update, buffer freed
+     - completion issued to the completion queue, entry freed
    * - H3
      - 3
-     - ``hom_cmp_crd`` pulse, completion picker moves the completion into the
-       completion queue when the entry is next in its stream, entry freed
+     - ``hom_cmp_crd`` pulse
 
-From H0 to the release of its entry at H3 a completion may take at most 4
-cycles. The beat then passes the completion queue and the completion
-register to ``ios_cmp_valid``.
+There is no completion buffer, because the table takes a home completion in
+every cycle. The block still owns 8 home completion credits, and each is
+returned on the cycle after the completion has been applied or dropped. From
+H0 to the release of its entry a completion may take at most 4 cycles. The
+beat then passes the completion queue and the completion register to
+``ios_cmp_valid``.
 
 Snoop
 ~~~~~
@@ -458,7 +558,7 @@ port.
    * - S0
      - 1
      - port register, snoop buffer write or bypass. Bank ``A[1:0]`` starts
-       no request read in this cycle.
+       no request read in the cycle in which the snoop moves to S1.
    * - S1
      - 2
      - table match from the four address copies, bank request
@@ -475,6 +575,14 @@ port.
    * - S5
      - 6
      - ``snp_rsp_valid`` high
+
+A snoop moves from S0 to S1 only while ``init_done`` is 1, so snoops wait in
+their buffers during the directory clear and BIST. A snoop of bank ``b`` also
+waits in S0 for one cycle when a snoop of bank ``b`` moved to S1 two cycles
+before, because that snoop's write slot is the cycle in which this one would
+read, or when the snoop that moved to S1 in the cycle before has the same
+line. Snoops of one bank may read in consecutive cycles, and snoops of one
+line are at least three cycles apart, which the entry lock at S1 needs.
 
 Bank port
 ~~~~~~~~~
@@ -494,11 +602,11 @@ Completion register
 
 The completion register drives ``ios_cmp_valid`` and ``ios_cmp_data``, fed by
 a completion queue of four beats. The table moves a completion into the queue
-only while the queue has room, which it knows from a register. The next state
-of the completion register and of the queue's read pointer and count is
+only while the queue has room, which it knows from a register, and a
+completion that finds the queue empty goes straight to the register. The next
+state of the completion register and of the queue's pointers and count is
 prepared both for ``ios_cmp_ready`` high and for it low, and the pin only
-selects between the two, so no table logic depends on it in the same
-cycle.
+selects between the two, so no table logic depends on it in the same cycle.
 
 Deadlock rules
 --------------
@@ -528,9 +636,18 @@ Deadlock rules
    RetryGranted, so that no way is left owned by nobody.
 6. The home completes each line independently of this block's pending snoop
    responses for other lines. Rule 1 makes this possible, since no response of
-   this block waits for the home. The I/O stack accepts completions without
-   waiting for its own requests to be accepted, and sends a writeback or
-   release only for a line with no request of its own outstanding.
+   this block waits for the home. The I/O stack accepts completions, recalls
+   included, without waiting for its own requests to be accepted, keeps room
+   for an answer to every recall entry, and sends a writeback or release only
+   for a line with no request of its own outstanding.
+7. The general request queue never fills, because the I/O stack keeps fewer
+   general requests outstanding than the queue holds (Kermesite-IODC
+   interface, section Obligations on the neighbours). A full general
+   queue would hold ``ios_req_ready`` low for the writebacks and releases
+   that answer recalls, and two stacks whose requests each wait at the home
+   for a line that the other must give up would then deadlock. In operation
+   ``ios_req_ready`` falls only for the writeback queue, and dispatch may
+   hold a general request for a table entry without blocking writebacks.
 
 Sizes and margins
 -----------------
@@ -544,7 +661,7 @@ releases. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
 home is held for at most 4 cycles from its claim at C2 until C6, for the
 ``R`` cycles of the round trip, and for at most 4 cycles from H0 until it is
-freed at H3, so for ``R + 8`` cycles. The 8 pipeline entries cover the 8
+freed, so for ``R + 8`` cycles. The 8 pipeline entries cover the 8
 cycles. An entry freed in one cycle can be claimed in the next, so at one
 claim a cycle ``R + 7`` entries are held when the next claim is made, whether
 the claims come from general requests or from writebacks, which are held no
@@ -558,6 +675,10 @@ claim, one more than needed, and the spare absorbs a completion that waits a
 cycle behind a recall at the completion picker. A request that completes
 without the home holds its entry for less, unless it waits for an older
 request of its stream, which is freed no later.
+
+``TABLE_DEPTH`` is 32 (see Units), so the main pool has 42 entries, the index
+of the home tag is 6 bits wide, and the full rate holds for home round trips
+below 32 cycles.
 
 Recall entry count
 ~~~~~~~~~~~~~~~~~~
@@ -573,8 +694,9 @@ another. At one inbound request a cycle, evictions therefore come at most
 every two cycles in all, 0.125 a cycle in a bank, and hold about 1.9 of the
 bank's three eviction entries on average. Snoop recalls add at most another
 0.125 a cycle in a bank, and all recalls together come at most 0.1875 a cycle
-in a bank, which holds about 2.8 of its four entries. The fourth entry keeps snoop recalls
-from being starved by evictions. A burst above these rates ends in Retry or
+in a bank, which holds about 2.8 of its four entries. The fourth entry keeps
+snoop recalls from being starved by evictions. A burst above these rates ends
+in Retry or
 RspRetry, never in a stall.
 
 Snoop answer
@@ -583,9 +705,11 @@ Snoop answer
 A snoop that needs no recall is answered at S5, six cycles after it is at
 the port, which meets the six-cycle limit. This holds without contention,
 that is with the snoop buffer empty of older snoops, no older snoop of the same
-bank having read two cycles before, a response credit held and the response
-queue empty. Requests never delay a snoop, because the snoop wins arbitration
-and bars request reads that would reserve a write in its S2 cycle.
+bank having read two cycles before, no snoop of the same line having moved to
+S1 in the cycle before, a response credit held and the response queue empty.
+Requests never delay a snoop, because the snoop wins arbitration and bars
+request reads that would reserve a write in its S2 cycle. The bound does not
+hold during BIST and the clear after it, while snoops wait in their buffers.
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -613,7 +737,7 @@ Credit loops
 
 The 8 snoop buffers at one snoop every two cycles allow a credit loop of 16
 cycles, and the block uses 6 of them from the snoop at the port to the pulse
-of its credit. The 8 home completion buffers at up to one completion a cycle
+of its credit. The 8 home completion credits at up to one completion a cycle
 allow 8 cycles, of which the block uses 3. The saturating counters of 15
 allow 15 cycles from a home request to the reuse of its credit, and 30 for a
 snoop response. The mesh stop's share of each loop must fit the rest for the
@@ -660,6 +784,13 @@ its macro. The directory clear follows, then ``init_done`` rises again.
 given in the Kermesite-IODC interface, section BIST. They include that no way
 is owned, because the clear would erase the record of a line that the I/O
 stack still owns. The block keeps a count of owned ways for ``owned_zero``.
+
+``init_done`` is 0 from the start until the clear after the test ends, so
+``ios_req_ready`` is low and no snoop leaves its buffer. The APB bridge is
+opened by ``seq_done`` of ``iodc_mbist``, which rises at the end of the first
+clear after ``rst_n`` and stays 1 through BIST, so the registers can be read
+while the test runs. The initial credits are pulsed once after ``rst_n``,
+never after a BIST.
 
 Clocking and gating
 -------------------
@@ -716,15 +847,17 @@ and the chains are made in the layout. The chains shift at 100 MHz.
 Floorplan
 ---------
 
-The outline follows from the area. About 9,000 scan flip-flops at 0.36 um2
-and 39,000 other cells at 0.09 um2 take 6,800 um2. Hold repair adds three to
-five buffers on each of the 1,004 macro inputs (50 ps of hold on the
-typical-only macro views, derated 10%, at 15 to 20 ps a buffer at FF), about
-5,000 at most, and about 2,500 at flip-flops. With the clock tree and scan,
-8,500 um2 of standard cells are budgeted. The ten macros take 7,490 um2. At
-54% utilization, counting standard cells and macros over the core, the core
-is about 29,600 um2, which at 2:1 is about 244 by 122 um. This outline is an
-estimate until the first routed run sets it, and it is frozen at RTL freeze.
+The outline follows from the placed area. At a table depth of 32 the placed
+standard cells, with scan flip-flops, repair buffers and taps, take 9,670 um2
+(run placed-03), and 730 um2 are added for the hold buffers and the clock
+tree, 10,400 um2 in all. The plan's first budget of 8,500 um2 counted 9,000
+scan flip-flops where the netlist has about 12,200, and the core of run
+placed-01 was overfilled. The ten macros take 7,491 um2. At 54% utilization,
+counting standard cells and macros over the core, the core needs about
+33,130 um2. At 2:1 in whole rows and sites that is a core of 257.04 by 128.52
+um (476 rows of 4,760 sites), inside a die of 259.20 by 130.68 um with a
+1.08 um margin. This is the trial outline, used from run placed-04 on, and it
+is frozen at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +885,7 @@ only to face the logic. The transaction table fills the centre between T1 and
 T2. The snoop and home logic lies along the north edge of the centre, the
 queue, dispatch and completion logic along its south edge, and the APB bridge
 at the west edge. Traffic between the centre and the bank regions passes
-through the band, about 38 um tall, below the tag macros.
+through the band, about 44 um tall, below the tag macros.
 
 The ``ios_*`` pins, ``clk`` and ``rst_n`` are on the south edge centre, the
 ``snp_*`` and ``hom_*`` pins on the north edge centre, and the ``apb_*`` pins,
@@ -768,9 +901,10 @@ for the IR budget from an early drop run on the placed design, before routing.
 
 Bumps lie on a 50 um grid offset 25 um from the die's lower-left corner.
 A bump is VDD where its two grid indices sum to an even number and VSS
-elsewhere. On the estimated outline this gives ten bumps.
+elsewhere. On the trial outline this gives fifteen bumps, eight VDD and seven
+VSS.
 
-.. list-table:: Bump map of the estimated outline (x and y in um)
+.. list-table:: Bump map of the trial outline (x and y in um)
    :header-rows: 1
    :widths: 10 10 10 10 10 10
 
@@ -780,6 +914,12 @@ elsewhere. On the estimated outline this gives ten bumps.
      - x 125
      - x 175
      - x 225
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
    * - 75
      - VSS
      - VDD
@@ -805,8 +945,8 @@ full-load power. Drop is proportional to current, so this equals
 is signed off at that figure. The macros are taken at their full access rate
 (4.0 mW for each tag macro, 1.5 mW for each state macro and 1.2 mW for each
 register file, 24.4 mW in all), so every drop figure is an estimate. With
-about five bumps a rail, a light mesh is expected to drop about 3%, above the
-budget, which is why the M8 and M9 meshes are sized from the early drop run.
+seven or eight bumps a rail a light mesh can exceed the budget, which is why
+the M8 and M9 meshes are sized from the early drop run.
 
 Power targets
 -------------

@@ -11,7 +11,6 @@ package iodc_pkg;
   localparam int RECALLS_PER_BANK = 4;
   localparam int NUM_RECALLS = 16;
   localparam int IDX_W = 7;
-  localparam int SEQ_W = 8;
 
   // inbound opcodes
   localparam logic [3:0] OP_RDCUR = 4'd0;

@@ -44,7 +44,8 @@ module iodc_tag_bank
   output logic                        evt_dir_hit
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   // snoop match as it is kept current between S1 and the decision
   typedef struct packed {
@@ -179,9 +180,9 @@ module iodc_tag_bank
   logic [QUEUE_DEPTH-1:0]   queue_retry;
   logic [QUEUE_DEPTH-1:0]   queue_to_recall;
   logic [1:0]               queue_recall [QUEUE_DEPTH];
-  logic [1:0]               write_ptr;
-  logic [1:0]               read_ptr;
-  logic [2:0]               queue_count;
+  logic [PTR_W-1:0]         write_ptr;
+  logic [PTR_W-1:0]         read_ptr;
+  logic [PTR_W:0]           queue_count;
 
   logic [QUEUE_DEPTH-1:0]   queue_watch_hit;
   logic [QUEUE_DEPTH-1:0]   queue_load;
@@ -189,7 +190,7 @@ module iodc_tag_bank
   logic                     queue_state_clk;
   logic                     queue_state_enable;
   logic [QUEUE_DEPTH-1:0]   queue_slot_open;
-  logic [2:0]               queue_count_left;
+  logic [PTR_W:0]           queue_count_left;
 
   // snoop in S2
   logic                     snoop_valid;
@@ -317,14 +318,14 @@ module iodc_tag_bank
   // bank queue pointers
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_slot_open[i] = space & (write_ptr == i[1:0]);
-      queue_load[i] = op_valid & (write_ptr == i[1:0]);
+      queue_slot_open[i] = space & (write_ptr == i[PTR_W-1:0]);
+      queue_load[i] = op_valid & (write_ptr == i[PTR_W-1:0]);
     end
   end
 
   // op_valid comes late from dispatch, so the free slot is clocked whenever a queue head waits at dispatch
   // and op_valid is left to the last select of the pointers
-  assign queue_count_left = queue_count - {2'd0, head_go};
+  assign queue_count_left = queue_count - {{PTR_W{1'b0}}, head_go};
   assign queue_state_enable = op_offer | head_go | (|queue_watch_hit) | rst;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
@@ -356,9 +357,9 @@ module iodc_tag_bank
       queue_valid <= '0;
       queue_retry <= '0;
       queue_to_recall <= '0;
-      write_ptr <= 2'd0;
-      read_ptr <= 2'd0;
-      queue_count <= 3'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      queue_count <= '0;
       space <= 1'b1;
     end else begin
       // flags are cleared when their slot empties, so that the late op_valid only sets valid bits
@@ -370,7 +371,7 @@ module iodc_tag_bank
           queue_to_recall[i] <= 1'b1;
           queue_recall[i] <= c5_event.recall;
         end
-        if (head_go & (read_ptr == i[1:0])) begin
+        if (head_go & (read_ptr == i[PTR_W-1:0])) begin
           queue_valid[i] <= 1'b0;
           queue_retry[i] <= 1'b0;
           queue_to_recall[i] <= 1'b0;
@@ -380,13 +381,13 @@ module iodc_tag_bank
         end
       end
       if (op_valid) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (head_go) begin
-        read_ptr <= read_ptr + 2'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      queue_count <= op_valid ? queue_count_left + 3'd1 : queue_count_left;
-      space <= op_valid ? (queue_count_left != 3'(QUEUE_DEPTH - 1)) : (queue_count_left != 3'(QUEUE_DEPTH));
+      queue_count <= op_valid ? queue_count_left + 1'b1 : queue_count_left;
+      space <= op_valid ? (queue_count_left != (PTR_W+1)'(QUEUE_DEPTH - 1)) : (queue_count_left != (PTR_W+1)'(QUEUE_DEPTH));
     end
   end
 

@@ -196,9 +196,9 @@ module iodc_txn_entry
   end
 
   // picker requests; an entry that its home completion makes ready at the end of this cycle may be picked now,
-  // since the pick is only acted on in the next cycle, when the entry's state is read again
+  // since the pick is only acted on in the next cycle, when the entry's state and lock are read again
   assign cmp_eligible = valid_q & ~is_wb_q & ((phase_q == PH_DONE) | held) & ~prev_valid_q & ~lock_q;
-  assign cmp_soon = hcmp_apply & ~is_wb_q & ~prev_valid_q & ~lock_q;
+  assign cmp_soon = hcmp_apply & ~is_wb_q & ~prev_valid_q;
   assign home_eligible = wait_home & ~home_sent_q;
 
   // next state

@@ -71,7 +71,7 @@ module iodc_txn_table
   output logic [2:0]                          evt_snoop_recall
 );
 
-  localparam int N_MAIN = TABLE_DEPTH + 10;
+  localparam int N_MAIN = TABLE_DEPTH + 14;
   localparam int NUM_STREAMS = 1 << STREAM_W;
   localparam int INDEX_W = $clog2(N_MAIN);
   localparam int COUNT_W = INDEX_W + 1;

@@ -48,14 +48,14 @@ The cell counts in the table are the planning estimates at a table depth of
      - Memories
      - Cells (est.)
    * - ``iodc_txn_table``
-     - main pool of ``TABLE_DEPTH`` + 10 entries, 16 recall entries, inbound
+     - main pool of ``TABLE_DEPTH`` + 14 entries, 16 recall entries, inbound
        and snoop match ports, set-and-way match for pinned ways, stream order
        links and states, home request and completion pickers, deferred snoop
        responses
      - flip-flops
      - 29,000
    * - ``iodc_tag_bank`` (4)
-     - bank queue of 4, arbitration with reserved write slots, tag and state
+     - bank queue of 8, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
@@ -186,7 +186,7 @@ Transaction table
 Main pool
 ~~~~~~~~~
 
-The main pool has ``TABLE_DEPTH`` + 10 entries, and its index has as many bits
+The main pool has ``TABLE_DEPTH`` + 14 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
 claims only while at least three entries are free, which keeps two for
@@ -656,27 +656,25 @@ Table depth
 ~~~~~~~~~~~
 
 The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
-8 for the table's own cycles around it and 2 kept for writebacks and
+12 for the table's own cycles around it and 2 kept for writebacks and
 releases. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
-home is held for at most 4 cycles from its claim at C2 until C6, for the
-``R`` cycles of the round trip, and for at most 4 cycles from H0 until it is
-freed, so for ``R + 8`` cycles. The 8 pipeline entries cover the 8
-cycles. An entry freed in one cycle can be claimed in the next, so at one
-claim a cycle ``R + 7`` entries are held when the next claim is made, whether
-the claims come from general requests or from writebacks, which are held no
-longer.
+home is held from its claim at C2 until C6 (4 cycles when its bank queue is
+empty, more while older operations of the bank drain), for the ``R`` cycles of
+the round trip, and from H0 until it is freed (at most 4 cycles, more when
+the completion waits behind an older completion of its stream or a recall
+beat). An entry freed in one cycle can be claimed in the next.
 
 A general request needs three free entries to claim, so the rate holds while
-``TABLE_DEPTH + 10 - (R + 7)`` is at least 3, that is for every ``R`` up to
-``TABLE_DEPTH``. It must hold for every ``R`` below ``TABLE_DEPTH``, and the
-full-load run uses ``R = TABLE_DEPTH - 1``. Then four entries are free at each
-claim, one more than needed, and the spare absorbs a completion that waits a
-cycle behind a recall at the completion picker. A request that completes
-without the home holds its entry for less, unless it waits for an older
-request of its stream, which is freed no later.
+an entry lives at most ``R + 12`` cycles at ``R = TABLE_DEPTH - 1``. The first
+count with 8 entries for the table's own cycles and 4-deep bank queues gave
+0.988 requests a cycle in the full-load run, and 0.997 with 12 entries; the
+remaining stalls were dispatch waiting for a full bank queue, so the bank
+queues hold 8 operations. With both, the full-load run holds one request a
+cycle (see the run records). It must hold for every ``R`` below
+``TABLE_DEPTH``, and the full-load run uses ``R = TABLE_DEPTH - 1``.
 
-``TABLE_DEPTH`` is 32 (see Units), so the main pool has 42 entries, the index
+``TABLE_DEPTH`` is 32 (see Units), so the main pool has 46 entries, the index
 of the home tag is 6 bits wide, and the full rate holds for home round trips
 below 32 cycles.
 
@@ -729,7 +727,7 @@ At full load a bank sees a quarter of the inbound requests (0.25 a cycle) and
 a quarter of the snoops (0.125 a cycle). Each takes a read and a reserved
 write slot, so 0.75 of the slots are used. Each snoop also bars one request
 read start in its S0 cycle, which brings the bank to about 0.875 of its slots.
-A writeback that ends a recall takes no slot. The bank queue of four absorbs
+A writeback that ends a recall takes no slot. The bank queue of eight absorbs
 the short-term spread of addresses.
 
 Credit loops

@@ -74,13 +74,14 @@ set_output_delay {*}$on_pclk -max 2000 $apb_out
 set_output_delay {*}$on_pclk -min 0 $apb_out
 
 # clk and pclk crossings
-# The two clocks stay asynchronous in shift mode, and the APB toggle handshake keeps
-# its functional bound of one clk period between the held data and the toggle.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The clocks stay asynchronous in shift mode. Each crossing is bounded by one shift
+# period, because the APB handshake is idle while the chains shift and scan_en,
+# timed against both clocks, reaches the other domain's flops through the same bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # hold between asynchronous clocks means nothing, the bound above stays
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# toggle handshake from the APB bridge into clk, reasoned as above
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# pclk into clk, reasoned as above
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # hold between asynchronous clocks means nothing, the bound above stays
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -48,10 +48,15 @@ set y0 [microns [$core yMin]]
 set x1 [microns [$core xMax]]
 set y1 [microns [$core yMax]]
 
+# macro rows on the M4 pitch from the origin, so that the macros' M4 pins lie on tracks
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set tag_height_dbu [[[lindex $tags 0] getMaster] getHeight]
+set south_y [microns [expr {(([$core yMin] + $m4_pitch - 1) / $m4_pitch) * $m4_pitch}]]
+set north_y [microns [expr {(([$core yMax] - $tag_height_dbu) / $m4_pitch) * $m4_pitch}]]
+
 # tag SRAMs along the north edge, pins facing their bank region
 set tag_width [microns [[[lindex $tags 0] getMaster] getWidth]]
-set tag_height [microns [[[lindex $tags 0] getMaster] getHeight]]
-set tag_y [expr {$y1 - $tag_height}]
+set tag_y $north_y
 set bank_region_width [expr {$inner_tag_offset - $tag_width}]
 set region_west [expr {$x0 + $tag_width}]
 set region_east [expr {$x1 - $tag_width - $bank_region_width}]
@@ -62,16 +67,16 @@ place_macro -macro_name [[lindex $tags 3] getName] -location [list [expr {$x1 - 
 
 # state SRAMs on the south edge of each bank region, pins towards its middle
 set state_width [microns [[[lindex $states 0] getMaster] getWidth]]
-place_macro -macro_name [[lindex $states 0] getName] -location [list [expr {$region_west + $state_channel}] $y0] -orientation MY -exact
-place_macro -macro_name [[lindex $states 1] getName] -location [list [expr {$region_west + $bank_region_width - $state_channel - $state_width}] $y0] -orientation R0 -exact
-place_macro -macro_name [[lindex $states 2] getName] -location [list [expr {$region_east + $state_channel}] $y0] -orientation MY -exact
-place_macro -macro_name [[lindex $states 3] getName] -location [list [expr {$region_east + $bank_region_width - $state_channel - $state_width}] $y0] -orientation R0 -exact
+place_macro -macro_name [[lindex $states 0] getName] -location [list [expr {$region_west + $state_channel}] $south_y] -orientation MY -exact
+place_macro -macro_name [[lindex $states 1] getName] -location [list [expr {$region_west + $bank_region_width - $state_channel - $state_width}] $south_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $states 2] getName] -location [list [expr {$region_east + $state_channel}] $south_y] -orientation MY -exact
+place_macro -macro_name [[lindex $states 3] getName] -location [list [expr {$region_east + $bank_region_width - $state_channel - $state_width}] $south_y] -orientation R0 -exact
 
 # queue register files either side of the centre line, pins towards it
 set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
 set centre [expr {($x0 + $x1) / 2}]
-place_macro -macro_name [[lindex $queues 0] getName] -location [list [expr {$centre - $queue_gap / 2 - $queue_width}] $y0] -orientation MY -exact
-place_macro -macro_name [[lindex $queues 1] getName] -location [list [expr {$centre + $queue_gap / 2}] $y0] -orientation R0 -exact
+place_macro -macro_name [[lindex $queues 0] getName] -location [list [expr {$centre - $queue_gap / 2 - $queue_width}] $south_y] -orientation MY -exact
+place_macro -macro_name [[lindex $queues 1] getName] -location [list [expr {$centre + $queue_gap / 2}] $south_y] -orientation R0 -exact
 
 foreach inst [concat $tags $states $queues] {
     $inst setPlacementStatus FIRM

@@ -34,6 +34,13 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc near {a b} { return [expr {abs($a - $b) <= $::tolerance_um}] }
 
+# a macro row may stand up to one M4 pitch inside the core edge, so that the macros' M4 pins lie on tracks
+proc on_row {edge at} {
+    set tech [[ord::get_db] getTech]
+    set pitch [expr {[[$tech findLayer M4] getPitch] / double([$tech getDbUnitsPerMicron])}]
+    return [expr {abs($at - $edge) <= $pitch + $::tolerance_um}]
+}
+
 set core [$block getCoreArea]
 set x0 [um [$core xMin]]
 set y0 [um [$core yMin]]
@@ -101,23 +108,23 @@ if {[llength $all_macros] == 10} {
     set bank_region_width [expr {$inner_tag_offset - $tag_width}]
     set region_west [expr {$x0 + $tag_width}]
     set region_east [expr {$x1 - $tag_width - $bank_region_width}]
-    expect_macro $t0 MY "flush north and west" [expr {[near [lindex [box $t0] 3] $y1] && [near [lindex [box $t0] 0] $x0]}]
+    expect_macro $t0 MY "flush north and west" [expr {[on_row $y1 [lindex [box $t0] 3]] && [near [lindex [box $t0] 0] $x0]}]
     expect_macro $t1 R0 "flush north, $inner_tag_offset um from the west edge" \
-        [expr {[near [lindex [box $t1] 3] $y1] && [near [lindex [box $t1] 0] [expr {$region_west + $bank_region_width}]]}]
+        [expr {[on_row $y1 [lindex [box $t1] 3]] && [near [lindex [box $t1] 0] [expr {$region_west + $bank_region_width}]]}]
     expect_macro $t2 MY "flush north, $inner_tag_offset um from the east edge" \
-        [expr {[near [lindex [box $t2] 3] $y1] && [near [lindex [box $t2] 2] $region_east]}]
-    expect_macro $t3 R0 "flush north and east" [expr {[near [lindex [box $t3] 3] $y1] && [near [lindex [box $t3] 2] $x1]}]
+        [expr {[on_row $y1 [lindex [box $t2] 3]] && [near [lindex [box $t2] 2] $region_east]}]
+    expect_macro $t3 R0 "flush north and east" [expr {[on_row $y1 [lindex [box $t3] 3]] && [near [lindex [box $t3] 2] $x1]}]
     foreach {inst orient west east} [list $s0 MY $region_west [expr {$region_west + $bank_region_width}] \
                                           $s1 R0 $region_west [expr {$region_west + $bank_region_width}] \
                                           $s2 MY $region_east [expr {$region_east + $bank_region_width}] \
                                           $s3 R0 $region_east [expr {$region_east + $bank_region_width}]] {
         lassign [box $inst] ax0 ay0 ax1 ay1
         expect_macro $inst $orient [format "flush south inside its bank region %.2f to %.2f" $west $east] \
-            [expr {[near $ay0 $y0] && $ax0 >= $west && $ax1 <= $east}]
+            [expr {[on_row $y0 $ay0] && $ax0 >= $west && $ax1 <= $east}]
     }
     set centre [expr {($x0 + $x1) / 2}]
-    expect_macro $q0 MY "flush south, west of the centre line" [expr {[near [lindex [box $q0] 1] $y0] && [lindex [box $q0] 2] <= $centre}]
-    expect_macro $q1 R0 "flush south, east of the centre line" [expr {[near [lindex [box $q1] 1] $y0] && [lindex [box $q1] 0] >= $centre}]
+    expect_macro $q0 MY "flush south, west of the centre line" [expr {[on_row $y0 [lindex [box $q0] 1]] && [lindex [box $q0] 2] <= $centre}]
+    expect_macro $q1 R0 "flush south, east of the centre line" [expr {[on_row $y0 [lindex [box $q1] 1]] && [lindex [box $q1] 0] >= $centre}]
 
     # no overlap, inside the core
     foreach a $all_macros {

@@ -1,11 +1,11 @@
 Kermesite-IODC design review
 ============================
 
-The plan of Kermesite-IODC was reviewed before design work by reviewers who
-had only the requirements and the plan, and each reported only faults it could
-show with a failing case. The first review gave items DR-01 to DR-17, a
-second review gave cases R2-1 to R2-6, and the protocol models gave MC-1 to
-MC-9. Each row gives the case, its severity, the fix adopted in the
+The plan of Kermesite-IODC was reviewed before design work from the
+requirements and the plan alone, and each finding came with a failing case.
+The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
+R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
+CH-5. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 
 Plan review
@@ -422,3 +422,72 @@ Neither model has the RspRetry answer to a held entry that a snoop did not
 lock at S1, because the message model's steps are atomic and the pipeline
 model retries held entries by line, nor the hold of a snoop behind one of the
 same line a cycle earlier.
+
+Changes after the first runs
+----------------------------
+
+These changes to the plan came from the specification work, the first
+synthesis and the first bench runs. Each was checked against the same failing
+case as a review finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - CH-1
+     - serious
+     - Writebacks and general requests share ``ios_req_ready``. With the
+       general queue full, a stack whose requests wait at the home for lines
+       that a second stack must recall cannot accept the writebacks that
+       answer the second stack's recalls, and the two stacks deadlock.
+     - The I/O stack keeps at most 60 general requests outstanding, so the
+       64-entry general queue never fills and ready falls only for the
+       writeback queue.
+     - bench, every run (the stack model keeps the bound; an RTL assertion
+       fires on a general queue overflow)
+     - see the bench state in the README
+   * - CH-2
+     - minor
+     - Home opcodes equal to the inbound ones leave ``hom_req_data[43]``
+       constant, RspError 6 leaves ``snp_rsp_data[3]`` constant, and a 7-bit
+       index leaves the top index bit constant below 64 entries. Sign-off
+       fails constant outputs.
+     - Home opcodes coded apart, RspError 15, and a home tag of source ID,
+       generation bit and an index as wide as the pool needs.
+     - sign-off structure check on the final netlist
+     - not yet run
+   * - CH-3
+     - serious
+     - The first synthesis counted 64,410 cells at ``TABLE_DEPTH`` 48, far
+       above the planned 48,000, and the plan's 8,500 um2 cell budget
+       overfilled the core (63% in run placed-01).
+     - ``TABLE_DEPTH`` 32, the lowest accepted depth, and a cell budget of
+       10,400 um2 for the outline.
+     - runs placed-01 to placed-05, floorplan check
+     - passed (placed runs)
+   * - CH-4
+     - serious
+     - With ``TABLE_DEPTH`` + 10 entries and bank queues of 4, the full-load
+       run reached 0.988 requests a cycle. Entries lived longer than the
+       round trip plus 8 cycles, and dispatch waited for full bank queues.
+     - Main pool of ``TABLE_DEPTH`` + 14 and bank queues of 8.
+     - test ``workload``, ``FIGURE inbound_per_cycle``
+     - see the bench state in the README
+   * - CH-5
+     - minor
+     - A snoop in every cycle, all to one bank, bars that bank's request
+       reads (a snoop in S0 stops a request read), so writebacks that answer
+       recalls wait in the bank queue and general requests wait up to about
+       1,500 cycles. It drains when the snoops thin.
+     - None. At the specified rate of one snoop every two cycles spread over
+       the banks it does not arise, and the specification gives snoops
+       priority. Listed as a weakness.
+     - a random bench seed outside the twelve runs
+     - open, weakness
+

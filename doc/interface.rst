@@ -738,7 +738,10 @@ response (``apb_slverr``). Addresses are byte addresses of 32-bit registers.
 An access with ``apb_addr[1:0]`` not zero, or to an address not in the table,
 ends with ``apb_slverr``. A write to a read-only register (STATUS, BIST_FAIL,
 BIST_ADDR) ends with ``apb_slverr`` and changes nothing. A write returns
-``apb_rdata`` 0. Unlisted bits read 0 and ignore writes.
+``apb_rdata`` 0. ``apb_rdata`` is 0 after a ``presetn`` reset and holds the
+value of the last completed access (its read data, or 0 for a write or an
+error) until the next access completes. Unlisted bits read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1

@@ -77,8 +77,6 @@ module iodc_mbist (
 
   assign start_accept = start & init_done;
 
-  // the reset sequence is over once the first clear has ended; BIST keeps it so
-  assign seq_done = init_done | busy;
   assign running = clearing | testing;
 
   // memory ports
@@ -180,6 +178,7 @@ module iodc_mbist (
       write <= 1'b0;
       addr <= 8'h00;
       init_done <= 1'b0;
+      seq_done <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
@@ -194,6 +193,9 @@ module iodc_mbist (
       write <= write_next;
       addr <= addr_next;
       init_done <= init_done_next;
+      // The reset sequence is over once the first clear has ended, and BIST keeps it so.
+      // It is a register of its own because the other clock samples it.
+      seq_done <= init_done_next | busy_next;
       busy <= busy_next;
       done <= done_next;
       pass <= pass_next;

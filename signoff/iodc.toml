@@ -1,10 +1,15 @@
 include = "signoff/iodc.limits.toml"
 design = "design.json"
 
+# build folders of the placement and of the final views
+[vars]
+flow = "build/flow"
+final = "build/final"
+
 [files]
-synth = "build/flow/iodc.synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/iodc.synth.v"
+def = "$final/iodc.def"
+gds = "$final/iodc.gds"
 
 # modes
 [[mode]]
@@ -69,4 +74,44 @@ output_ns = [0.0, 2.0]
 
 # activity for power comes from the bench's full-load run
 [power]
-workload = "test=workload"
+workload = "test=workload,home_rt=31"
+
+# clock-domain crossings
+# in test mode the reset ports drive both domains directly, bypassing the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes the reset ports straight to the domains for scan control; the tester moves them only while the scan clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously, released through a two-stage reset synchronizer in clk, and in pclk for the APB handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asserted asynchronously, released through a two-stage reset synchronizer in pclk, and in clk for the APB handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.req_toggle", "u_apb_if.ack_toggle"]
+gated_by = ["u_apb_if.handshake_rst", "u_apb_if.clk_handshake_rst"]
+reason = "request and acknowledge toggles of the APB handshake; each synchronizer is cleared by the handshake reset, which either reset asserts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.seq_done"]
+gated_by = ["u_apb_if.link_rst"]
+reason = "the end of the clk reset sequence, read by the APB bridge to answer at once while the clk domain is not ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.hold_write", "u_apb_if.hold_addr", "u_apb_if.hold_wdata"]
+reason = "the APB request is held from the request toggle until its acknowledge; the clk side takes it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.rsp_hold_rdata", "u_apb_if.rsp_hold_slverr"]
+reason = "the response is held from the acknowledge toggle until the next request; the pclk side takes it when the synchronized toggle changes"

@@ -111,7 +111,7 @@ module iodc_tb;
   // run state
   string test = "workload";
   int unsigned seed = 1;
-  int unsigned home_rt = 47;
+  int unsigned home_rt = TABLE_DEPTH - 1;
   int unsigned released_at = 0;
   bit in_reset = 1;
   int unsigned reset_cycles = 0;
@@ -122,6 +122,9 @@ module iodc_tb;
   int unsigned cmp_run_max = 0;
   int unsigned snoops_out_max = 0;
   int unsigned min_checks = 100;
+  int unsigned ready_check_from = 32'hFFFF_FFFF;
+  int unsigned writeback_busy_until = 0;
+  int unsigned ready_checked = 0;
 
   // neighbours, once a cycle at the falling edge
   always @(negedge clk) begin
@@ -149,6 +152,7 @@ module iodc_tb;
         in_reset = 1;
         reset_cycles = 0;
       end
+      ready_check_from = 32'hFFFF_FFFF;
       reset_cycles++;
       ios_req_valid <= 0;
       ios_cmp_ready <= 0;
@@ -185,10 +189,23 @@ module iodc_tb;
         check(ios_cmp_valid === 0 && snp_rsp_valid === 0 && hom_req_valid === 0,
               "output traffic on an idle block");
 
+      // with the general requests kept within the limit, ready falls only for the writeback queue
+      if (writebacks_in_block > 2)
+        writeback_busy_until = cycle + 4;
+      if (!traffic_off && cycle >= ready_check_from && cycle >= writeback_busy_until && cycle >= bist_quiet_until &&
+          iodc_tb_stack::instances.num() <= GENERAL_LIMIT) begin
+        ready_checked++;
+        check(ios_req_ready === 1,
+              $sformatf("ios_req_ready low with traffic enabled, %0d general requests outstanding and %0d writebacks in the block",
+                        iodc_tb_stack::instances.num(), writebacks_in_block));
+      end
+
       iodc_tb_stack::step(ios_req_ready === 1, ios_cmp_valid === 1, ios_cmp_data, req_valid, req_data, cmp_ready);
       iodc_tb_mesh::step(snp_req_crd === 1, snp_rsp_valid === 1, snp_rsp_data, hom_req_valid === 1, hom_req_data,
                          hom_cmp_crd === 1, snoop_valid, snoop_data, response_credit, request_credit, home_valid,
                          home_data);
+      if (writebacks_in_block > 2)
+        writeback_busy_until = cycle + 4;
       ios_req_valid <= req_valid;
       ios_req_data <= req_data;
       ios_cmp_ready <= cmp_ready;
@@ -238,6 +255,8 @@ module iodc_tb;
     bit slverr;
     reg_access(1, addr, data, rdata, slverr);
     check(slverr == expect_error, $sformatf("APB write %h to %h ended with slverr %0d", data, addr, slverr));
+    if (!slverr)
+      check(rdata == 0, $sformatf("APB write %h to %h returned rdata %h", data, addr, rdata));
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
@@ -259,8 +278,11 @@ module iodc_tb;
     bit slverr;
     for (int i = 0; i < 400; i++) begin
       reg_access(0, REG_STATUS, '0, status, slverr);
-      if (!slverr && status[STATUS_READY])
+      if (!slverr && status[STATUS_READY]) begin
+        if (!traffic_off)
+          ready_check_from = cycle + 16;
         return;
+      end
     end
     check(0, "the block never became ready");
   endtask
@@ -298,7 +320,9 @@ module iodc_tb;
     if (enable) begin
       traffic_off = 0;
       reg_write(REG_CTRL, 32'h1);
+      ready_check_from = cycle + 16;
     end else begin
+      ready_check_from = 32'hFFFF_FFFF;
       reg_write(REG_CTRL, 32'h0);
       clk_cycles(3);
       traffic_off = 1;
@@ -414,6 +438,14 @@ module iodc_tb;
     $display("late answers by contention: %0d snoop pipeline, %0d response credit, %0d response queued, %0d recall answer queued",
              iodc_tb_mesh::latency_reason[1], iodc_tb_mesh::latency_reason[2], iodc_tb_mesh::latency_reason[4],
              iodc_tb_mesh::latency_reason[5]);
+    $display("snoops sent while another snoop of the same line was unanswered: %0d", iodc_tb_mesh::same_line_snoops);
+    $display("I/O stack: at most %0d general requests outstanding, held back %0d cycles at the limit of %0d",
+             iodc_tb_stack::general_out_max, iodc_tb_stack::limit_hold_cycles, GENERAL_LIMIT);
+    $display("general request life at the ports: %0d requests, mean %0.1f, longest %0d, %0d of %0d cycles or more",
+             iodc_tb_stack::life_count,
+             real'(iodc_tb_stack::life_sum) / real'(iodc_tb_stack::life_count > 0 ? iodc_tb_stack::life_count : 1),
+             iodc_tb_stack::life_max, iodc_tb_stack::life_over_limit, GENERAL_LIMIT);
+    $display("ios_req_ready required high in %0d cycles", ready_checked);
     $display("checks %0d, errors %0d, APB accesses %0d", checks, errors, apb.accesses);
     $display("FIGURE cycles %0d", cycle);
     if (checks < min_checks)
@@ -455,6 +487,7 @@ module iodc_tb;
     iodc_tb_stack::pool_set_base = 8;
     iodc_tb_stack::pool_set_stride = 13;
     iodc_tb_stack::pool_tags = 10;
+    iodc_tb_stack::pool_tag_base = 30'h1555_5550;
     iodc_tb_stack::issue_per_mille = full ? 1000 : 250;
     iodc_tb_mesh::home_round_trip = home_rt;
     iodc_tb_mesh::snoop_period = full ? 2 : 8;
@@ -467,6 +500,8 @@ module iodc_tb;
     int unsigned start_snoop_recalls;
     int unsigned start_retries;
     int unsigned start_cycle;
+    int unsigned start_holds;
+    int unsigned start_idle;
     int unsigned held;
     real start_ns;
     real inbound;
@@ -491,6 +526,8 @@ module iodc_tb;
     start_snoop_recalls = count_snoop_recall;
     start_retries = count_retry;
     iodc_tb_stack::ready_low_cycles = 0;
+    start_holds = iodc_tb_stack::limit_hold_cycles;
+    start_idle = iodc_tb_stack::offer_idle_cycles;
     start_cycle = cycle;
     start_ns = $realtime;
     clk_cycles(window);
@@ -502,6 +539,8 @@ module iodc_tb;
     $display("window: %0d recalls, %0d snoop recalls answered, %0d retries, home round trip %0d to %0d",
              count_recall - start_recalls, count_snoop_recall - start_snoop_recalls, count_retry - start_retries,
              iodc_tb_mesh::home_round_trip_min, iodc_tb_mesh::home_round_trip_max);
+    $display("window: %0d cycles with the I/O stack held back at %0d general requests outstanding, %0d with no request offered",
+             iodc_tb_stack::limit_hold_cycles - start_holds, GENERAL_LIMIT, iodc_tb_stack::offer_idle_cycles - start_idle);
     check(count_recall - start_recalls > 0, "no recall in the steady-state window");
     check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
     if (full) begin
@@ -674,6 +713,22 @@ module iodc_tb;
       check(data > earlier, "request counter stopped across presetn");
       clk_cycles(300);
     end
+
+    // in test mode each reset synchronizer passes its reset port straight through, so with both resets high
+    // the block works as before, and presetn still resets only the bridge
+    test_mode = 1;
+    reg_write(REG_SCRATCH, 32'h7E57_0001);
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH in test mode");
+    @(posedge pclk);
+    #0.1;
+    presetn = 0;
+    repeat (2) @(posedge pclk);
+    #0.1;
+    presetn = 1;
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH after presetn in test mode");
+    reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn in test mode");
+    clk_cycles(200);
+    test_mode = 0;
     drain();
     check_counters();
   endtask
@@ -683,6 +738,11 @@ module iodc_tb;
     logic [31:0] data;
     bit slverr;
     int unsigned polls;
+    int unsigned errors_seen;
+    int unsigned last_busy;
+    int unsigned earlier;
+    bit busy_seen;
+    logic [39:0] bist_lines [6];
     power_on();
     configure(13'h02D, '0, '0);
     load_knobs(1);
@@ -714,29 +774,49 @@ module iodc_tb;
     set_traffic(0);
     reg_expect(REG_STATUS, 32'h31, 32'h31, "STATUS before BIST");
     reg_write(REG_CTRL, 32'h2);
-    bist_quiet_until = cycle + 1000;
+    bist_quiet_until = 32'hFFFF_FFFF;
     iodc_tb_mesh::bist_running = 1;
+    earlier = count_response[RSP_I];
 
-    // snoops during BIST are answered RspI
+    // snoops during BIST wait in their buffers, and STATUS is served while it runs
     for (int i = 0; i < 6; i++) begin
-      logic [39:0] line;
-      line = iodc_tb_stack::pool_line();
-      iodc_tb_mesh::direct_snoop(line, 4'(below(3)));
-      clk_cycles(40);
+      bist_lines[i] = make_line(i % 4, fresh_set(), 700 + i);
+      iodc_tb_mesh::direct_snoop(bist_lines[i], 4'(below(3)));
     end
     polls = 0;
+    busy_seen = 0;
+    errors_seen = 0;
+    last_busy = cycle;
     do begin
       reg_access(0, REG_STATUS, '0, data, slverr);
       polls++;
+      if (slverr)
+        errors_seen++;
+      else if (!data[STATUS_READY]) begin
+        last_busy = cycle;
+        if (data[STATUS_BIST_BUSY])
+          busy_seen = 1;
+      end
     end while ((slverr || !data[STATUS_READY]) && polls < 2000);
     iodc_tb_mesh::bist_running = 0;
-    check(polls > 1, "APB accesses did not end with slverr during BIST");
+    check(errors_seen == 0, $sformatf("%0d STATUS reads ended with slverr during BIST", errors_seen));
+    check(busy_seen, "STATUS.bist_busy was never seen during BIST");
     check(!slverr && data[STATUS_READY], "BIST never finished");
     check(data[STATUS_BIST_DONE] && data[STATUS_BIST_PASS] && !data[STATUS_BIST_BUSY],
           $sformatf("BIST status %h", data));
     reg_expect(REG_BIST_FAIL, 32'h3FF, 32'h0, "BIST_FAIL");
     reg_expect(REG_BIST_ADDR, 32'h1000, 32'h0, "BIST_ADDR");
-    check(count_response[RSP_I] >= 6, "snoops during BIST not answered RspI");
+    bist_quiet_until = 0;
+    wait_idle();
+    check(count_response[RSP_I] - earlier == 6,
+          $sformatf("%0d of the 6 snoops sent during BIST answered RspI", count_response[RSP_I] - earlier));
+
+    // a STATUS read reflects the block a few synchronizer cycles before it ends
+    for (int i = 0; i < 6; i++)
+      check(iodc_tb_mesh::answered_at.exists(bist_lines[i]) && iodc_tb_mesh::answered_at[bist_lines[i]] + 40 > last_busy,
+            $sformatf("snoop of line %h sent during BIST was answered at cycle %0d, before STATUS read not ready at cycle %0d",
+                      bist_lines[i], iodc_tb_mesh::answered_at.exists(bist_lines[i]) ?
+                      iodc_tb_mesh::answered_at[bist_lines[i]] : 0, last_busy));
 
     // traffic after BIST
     set_traffic(1);
@@ -956,27 +1036,53 @@ module iodc_tb;
     check(!holds(line), "the released line is still held");
   endtask
 
-  // two recalls whose answers wait while the request port is held off
+  // two recalls whose answers must pass a table full of slow requests and the I/O stack at its limit, with one
+  // home request credit so that home requests queue in the block; then more voluntary writebacks than the
+  // writeback queue holds, which must wait for table entries with ios_req_ready low
   task automatic race_recalls_port_full();
-    logic [39:0] held [2];
+    logic [39:0] held [12];
     int base;
+    int unsigned holds_before;
+    int unsigned ready_low_before;
+    int unsigned sent;
     base = 1 + below(1000) * 8;
-    for (int i = 0; i < 2; i++) begin
-      held[i] = make_line(i, fresh_set(), base + i);
-      own(i, held[i]);
+    for (int i = 0; i < 12; i++) begin
+      held[i] = make_line(i % 4, fresh_set(), base + i);
+      own(i % 8, held[i]);
     end
     wait_idle();
     iodc_tb_mesh::home_round_trip = 150;
+    iodc_tb_mesh::request_credit_limit = 1;
+    holds_before = iodc_tb_stack::limit_hold_cycles;
     for (int i = 0; i < 120; i++)
-      iodc_tb_stack::direct(i % 8, OP_RDCUR, make_line(i % 4, 200 + i % 40, base + 10 + i));
-    for (int i = 0; i < 400 && ios_req_ready !== 0; i++)
+      iodc_tb_stack::direct(i % 8, OP_RDCUR, make_line(i % 4, 200 + i % 40, base + 20 + i));
+    for (int i = 0; i < 400 && iodc_tb_stack::instances.num() < GENERAL_LIMIT; i++)
       @(posedge clk);
-    check(ios_req_ready === 0, "the request port was not held off by a full table and queue");
+    clk_cycles(8);
+    check(iodc_tb_stack::limit_hold_cycles > holds_before,
+          "the I/O stack never reached its limit of outstanding general requests");
+    sent = cycle;
+    iodc_tb_mesh::answered_at.delete(held[0]);
+    iodc_tb_mesh::answered_at.delete(held[1]);
     iodc_tb_mesh::direct_snoop(held[0], SNP_INV);
     iodc_tb_mesh::direct_snoop(held[1], SNP_DATA);
+    for (int i = 0; i < 100 && !(iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1]));
+         i++)
+      @(posedge clk);
+    check(iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1]) &&
+          !holds(held[0]) && !holds(held[1]),
+          $sformatf("recalls sent at cycle %0d with the table full were not answered within 100 cycles", sent));
+    ready_low_before = iodc_tb_stack::ready_low_cycles;
+    for (int i = 2; i < 12; i++)
+      iodc_tb_stack::queue_writeback(held[i]);
+    clk_cycles(40);
+    check(iodc_tb_stack::ready_low_cycles > ready_low_before,
+          "ten writebacks with no table entry free for them never held ios_req_ready low");
+    iodc_tb_mesh::request_credit_limit = CREDIT_MAX;
     wait_idle(12000);
     iodc_tb_mesh::home_round_trip = 30;
-    check(!holds(held[0]) && !holds(held[1]), "recalls issued while the request port was held off were not answered");
+    for (int i = 0; i < 12; i++)
+      check(!holds(held[i]), $sformatf("line %h is still held after its writeback", held[i]));
   endtask
 
   // the snoop of a posted write waiting for its commit recalls the line instead of waiting behind it
@@ -1063,6 +1169,45 @@ module iodc_tb;
     iodc_tb_mesh::direct_snoop(line, SNP_INV);
     wait_idle();
     iodc_tb_mesh::home_round_trip = 30;
+  endtask
+
+  // a snoop of a granted line around the cycle in which the older request of its stream completes, so that the
+  // take-back meets the completion picker releasing the grant
+  task automatic race_snoop_meets_picker(int offset);
+    logic [39:0] slow;
+    logic [39:0] line;
+    int unsigned due;
+    int unsigned taken_back;
+    int unsigned recalled;
+    string outcome;
+    slow = make_line(below(4), fresh_set(), 980 + 2 * (offset + 4));
+    line = make_line(below(4), fresh_set(), 981 + 2 * (offset + 4));
+    iodc_tb_mesh::home_round_trip = 10;
+    iodc_tb_mesh::slow_extra[slow] = 40;
+    taken_back = count_response[RSP_I];
+    recalled = count_response[RSP_IWB] + count_response[RSP_IREL];
+    iodc_tb_stack::direct(18, OP_RDCUR, slow);
+    iodc_tb_stack::direct(18, chance(500) ? OP_RDOWN : OP_WRPOSTED, line);
+    due = 0;
+    for (int i = 0; i < 200 && due == 0; i++) begin
+      @(posedge clk);
+      foreach (iodc_tb_mesh::home_pending[k])
+        if (iodc_tb_mesh::home_pending[k].line == slow)
+          due = iodc_tb_mesh::home_pending[k].due;
+    end
+    check(due != 0, "the home request of the slow read never arrived");
+    while (cycle + 1 < due + offset)
+      @(posedge clk);
+    iodc_tb_mesh::direct_snoop(line, 4'(below(3)));
+    wait_idle();
+    iodc_tb_mesh::slow_extra.delete(slow);
+    iodc_tb_mesh::home_round_trip = 30;
+    outcome = "other answer";
+    if (count_response[RSP_I] != taken_back)
+      outcome = "taken back";
+    else if (count_response[RSP_IWB] + count_response[RSP_IREL] != recalled)
+      outcome = "recalled";
+    $display("snoop meets the release of a grant, offset %0d: %s", offset, outcome);
   endtask
 
   // a request already marked for retry is taken back again, while the reissue of an older one is granted
@@ -1268,6 +1413,35 @@ module iodc_tb;
     check(holds(data) && holds(flag), "the data and flag writes were not committed after their reissue");
   endtask
 
+  // a Retry decided in a bank (every way pinned) retries its own stream only: the neighbour stream, whose number
+  // differs in the lowest bit, reads quiet lines in another bank meanwhile and must not be retried
+  task automatic race_bank_retry_own_stream(int stream, int bank);
+    logic [39:0] line [5];
+    int neighbour;
+    int set;
+    int base;
+    int unsigned neighbour_epoch;
+    neighbour = stream ^ 1;
+    set = fresh_set();
+    base = 1 + below(1000) * 8;
+    for (int i = 0; i < 5; i++)
+      line[i] = make_line(bank, set, base + i);
+    iodc_tb_mesh::home_round_trip = 24;
+    for (int i = 0; i < 4; i++)
+      own((stream + 2) % 32, line[i]);
+    clk_cycles(12);
+    neighbour_epoch = iodc_tb_stack::epoch[neighbour];
+    iodc_tb_stack::direct(stream, OP_RDOWN, line[4]);
+    clk_cycles(8);
+    iodc_tb_stack::direct(neighbour, OP_RDCUR, make_line((bank + 2) % 4, fresh_set(), base + 5));
+    clk_cycles(4);
+    iodc_tb_stack::direct(neighbour, OP_RDCUR, make_line((bank + 2) % 4, fresh_set(), base + 6));
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 30;
+    check(iodc_tb_stack::epoch[neighbour] == neighbour_epoch,
+          $sformatf("a Retry of stream %0d in bank %0d retried stream %0d too", stream, bank, neighbour));
+  endtask
+
   // the restart marker on a stream that is not retrying is ignored
   task automatic race_marker_idle_stream();
     logic [39:0] line;
@@ -1298,12 +1472,17 @@ module iodc_tb;
     race_snoop_held_new();
     race_retry_granted();
     race_marker_idle_stream();
+    for (int stream = 0; stream < 32; stream++)
+      for (int bank = 0; bank < 4; bank++)
+        race_bank_retry_own_stream(stream, bank);
     race_recall_entries_busy();
     race_data_flag();
     race_snoop_held_write();
     race_second_takeback();
     for (int offset = -2; offset <= 3; offset++)
       race_snoop_meets_grant(offset);
+    for (int offset = -4; offset <= 4; offset++)
+      race_snoop_meets_picker(offset);
     for (int offset = 0; offset <= 4; offset++)
       race_dispatch_meets_recall(offset);
     race_release_then_read();
@@ -1328,8 +1507,13 @@ module iodc_tb;
     reg_write(12'h002, 32'h1, 1);
     reg_read(12'h040, data, 1);
     reg_read(12'hFFC, data, 1);
-    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    // read-only registers refuse writes and keep their value
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, 1);
     reg_expect(REG_STATUS, 32'h3F, 32'h31, "STATUS after a write");
+    reg_write(REG_BIST_FAIL, 32'hFFFF_FFFF, 1);
+    reg_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after a write");
+    reg_write(REG_BIST_ADDR, 32'hFFFF_FFFF, 1);
+    reg_expect(REG_BIST_ADDR, 32'hFFFF_FFFF, 32'h0, "BIST_ADDR after a write");
     reg_write(REG_SCRATCH, 32'h8badf00d);
     reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h8badf00d, "SCRATCH");
     for (int k = 0; k < 8; k++) begin
@@ -1365,16 +1549,21 @@ module iodc_tb;
       reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after a bad home completion");
       reg_write(REG_ERROR, 32'h10);
     end
-    line = make_line(1, fresh_set(), 77);
-    iodc_tb_mesh::slow_extra[line] = 60;
-    own(5, line);
-    clk_cycles(30);
-    iodc_tb_mesh::bad_completions.push_back(3);
-    wait_idle();
-    iodc_tb_mesh::slow_extra.delete(line);
-    check(holds(line), "a request whose home completion had a wrong type first was not granted");
-    reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after a wrong completion type");
-    reg_write(REG_ERROR, 32'h10);
+    for (int k = 3; k < 5; k++) begin
+      line = make_line(1, fresh_set(), 77 + k);
+      iodc_tb_mesh::slow_extra[line] = 60;
+      own(5, line);
+      clk_cycles(30);
+      check(iodc_tb_mesh::home_pending.size() == 1, "the home holds no single request to answer wrongly");
+      iodc_tb_mesh::bad_completions.push_back(k);
+      wait_idle();
+      iodc_tb_mesh::slow_extra.delete(line);
+      check(holds(line), $sformatf("a request whose home completion had %s first was not granted",
+                                   k == 3 ? "a wrong type" : "the other generation"));
+      reg_expect(REG_ERROR, 32'h1F, 32'h10, k == 3 ? "ERROR after a wrong completion type" :
+                 "ERROR after a completion of the other generation");
+      reg_write(REG_ERROR, 32'h10);
+    end
     drain();
     check_counters();
 
@@ -1409,6 +1598,8 @@ module iodc_tb;
     power_on();
     configure(13'(below(8192)), '0, '0);
     iodc_tb_stack::stream_count = 1 + below(32);
+    iodc_tb_stack::stream_base = below(32);
+    iodc_tb_stack::pool_tag_base = 1 + below(1 << 29);
     iodc_tb_stack::mix_rdcur = below(500);
     iodc_tb_stack::mix_rdown = 100 + below(500);
     iodc_tb_stack::mix_wrposted = below(500);
@@ -1431,9 +1622,10 @@ module iodc_tb;
     iodc_tb_mesh::credit_per_mille = 200 + below(801);
     iodc_tb_mesh::response_credit_limit = 1 + below(15);
     iodc_tb_mesh::request_credit_limit = 1 + below(15);
-    $display("random: %0d streams, home round trip %0d, pool %0d banks x %0d sets x %0d tags, cmp ready %0d/1000",
-             iodc_tb_stack::stream_count, iodc_tb_mesh::home_round_trip, iodc_tb_stack::pool_banks,
-             iodc_tb_stack::pool_sets, iodc_tb_stack::pool_tags, iodc_tb_stack::cmp_ready_per_mille);
+    $display("random: %0d streams from %0d, home round trip %0d, pool %0d banks x %0d sets x %0d tags from %h, cmp ready %0d/1000",
+             iodc_tb_stack::stream_count, iodc_tb_stack::stream_base, iodc_tb_mesh::home_round_trip,
+             iodc_tb_stack::pool_banks, iodc_tb_stack::pool_sets, iodc_tb_stack::pool_tags,
+             iodc_tb_stack::pool_tag_base, iodc_tb_stack::cmp_ready_per_mille);
     $display("random: credits %0d/1000 a cycle, at most %0d response and %0d home request credits, snoop every %0d",
              iodc_tb_mesh::credit_per_mille, iodc_tb_mesh::response_credit_limit, iodc_tb_mesh::request_credit_limit,
              iodc_tb_mesh::snoop_period);
@@ -1451,13 +1643,11 @@ module iodc_tb;
     void'($value$plusargs("home_rt=%d", home_rt));
     trace = $test$plusargs("trace");
     seed_rng(seed);
+
+    // the tallies start at their declared zero; Verilator folds a clear made here into the final report
     iodc_tb_stack::reset_state();
     iodc_tb_mesh::reset_state();
     iodc_tb_ref::clear();
-    clear_counts();
-    clear_tallies();
-    for (int i = 0; i < 6; i++)
-      iodc_tb_mesh::latency_reason[i] = 0;
     $display("test %s, seed %0d, home round trip %0d, clk %0.3f ns", test, seed, home_rt, clk_period);
     case (test)
       "workload": test_load(1);

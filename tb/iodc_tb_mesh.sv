@@ -62,11 +62,15 @@ package iodc_tb_mesh;
   bit bist_running = 0;
   int unsigned last_snoop_read = 0;
   int unsigned last_bank_read [4];
+  int unsigned previous_bank_read [4];
+  int unsigned same_line_snoops = 0;
+  logic [39:0] last_read_line = '0;
   int unsigned zero_credit_last = 0;
   int unsigned response_cycles [$];
   int unsigned response_grant_cycles [$];
   int unsigned recall_response_cycles [$];
   int response_credits_seen = 0;
+  int unsigned answered_at [logic [39:0]];
 
   function automatic void reset_state();
     snoop_credits = 0;
@@ -87,13 +91,16 @@ package iodc_tb_mesh;
     resnoop_due.delete();
     last_snoop = 0;
     last_snoop_read = 0;
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
       last_bank_read[b] = 0;
+      previous_bank_read[b] = 0;
+    end
     zero_credit_last = cycle;
     response_cycles.delete();
     response_grant_cycles.delete();
     recall_response_cycles.delete();
     response_credits_seen = 0;
+    answered_at.delete();
   endfunction
 
   function automatic int unsigned outstanding();
@@ -112,22 +119,27 @@ package iodc_tb_mesh;
     logic [3:0] opcode;
     logic [19:0] tag;
     line = data[39:0];
-    opcode = data[43:40];
+    opcode = home_opcode_of(data[43:40]);
     tag = data[71:52];
     count_home_request++;
     note($sformatf("hom_req %s line %h stream %0d tag %h", opcode_name(opcode), line, data[48:44], tag));
     check(request_credits > 0, "home request sent without a credit");
     if (request_credits > 0)
       request_credits--;
-    check(opcode <= OP_RELEASE, $sformatf("home request with opcode %0d", opcode));
-    check(tag[19:7] == source_id, $sformatf("home request tag %h does not carry source id %h", tag, source_id));
+    check(opcode != 4'hF, $sformatf("home request with code %b, which is no home opcode", data[43:40]));
+    check((tag & home_tag_source_mask()) == home_tag_source(source_id),
+          $sformatf("home request tag %h does not carry source id %h in its high bits", tag, source_id));
+    check(int'(tag[TAG_INDEX_BITS-1:0]) < MAIN_ENTRIES,
+          $sformatf("home request tag %h names entry %0d of %0d", tag, tag[TAG_INDEX_BITS-1:0], MAIN_ENTRIES));
     check(!home_tag_busy.exists(tag), $sformatf("home tag %h used twice while in flight", tag));
     check(iodc_tb_stack::match_home_request(line, opcode, data[48:44], data[51:49], tag),
           $sformatf("home request %s line %h stream %0d matches nothing the I/O stack sent", opcode_name(opcode), line,
                     data[48:44]));
+    // an RspI that gives the line back may still wait for a response credit, and the two channels are not ordered
     if ((opcode == OP_RDOWN || opcode == OP_WRPOSTED) && tracked(line))
-      check(!believed(line), $sformatf("home request %s for line %h, which the home has granted to this block",
-                                       opcode_name(opcode), line));
+      check(!believed(line) || get(snoop_out, line) > 0,
+            $sformatf("home request %s for line %h, which the home has granted to this block", opcode_name(opcode),
+                      line));
     home_tag_busy[tag] = 1;
     request.tag = tag;
     request.line = line;
@@ -161,22 +173,32 @@ package iodc_tb_mesh;
       logic [3:0] kind;
       int which;
       which = bad_completions.pop_front();
-      tag = {source_id, 7'(below(128))};
+      tag = home_tag_source(source_id) | 20'(below(1 << (TAG_INDEX_BITS + 1)));
       kind = HCMP_GRANT;
       case (which)
-        0: tag[19:7] = source_id ^ 13'(1 + below(8191));
+        0: tag = home_tag_source(source_id ^ 13'(1 + below((1 << TAG_SOURCE_BITS) - 1))) |
+                 (tag & ~home_tag_source_mask());
         1: kind = 4'd3 + 4'(below(13));
         2: begin
           while (home_tag_busy.exists(tag))
-            tag[6:0] = tag[6:0] + 1;
+            tag = home_tag_source(source_id) | ((tag + 1) & ~home_tag_source_mask());
           kind = HCMP_DATA;
         end
-        default: begin
+        3: begin
+          // a request at the home, answered with the wrong type
           if (home_pending.size() > 0) begin
             tag = home_pending[0].tag;
             kind = (home_pending[0].opcode == OP_RDCUR) ? HCMP_GRANT : HCMP_DATA;
           end else
-            tag[19:7] = ~source_id;
+            tag = home_tag_source(~source_id) | (tag & ~home_tag_source_mask());
+        end
+        default: begin
+          // a request at the home, answered with the right type and the other generation
+          if (home_pending.size() > 0) begin
+            tag = home_pending[0].tag ^ (20'd1 << TAG_INDEX_BITS);
+            kind = (home_pending[0].opcode == OP_RDCUR) ? HCMP_DATA : HCMP_GRANT;
+          end else
+            tag = home_tag_source(~source_id) | (tag & ~home_tag_source_mask());
         end
       endcase
       valid = 1;
@@ -280,22 +302,34 @@ package iodc_tb_mesh;
     touch(line);
     valid = 1;
     data = {next_snoop_tag, kind, line};
-    note($sformatf("snp_req type %0d line %h tag %h", kind, line, next_snoop_tag));
+    if (snoop.contended)
+      note($sformatf("snp_req type %0d line %h tag %h (contended)", kind, line, next_snoop_tag));
+    else
+      note($sformatf("snp_req type %0d line %h tag %h", kind, line, next_snoop_tag));
     next_snoop_tag++;
   endfunction
 
   // the snoop pipeline as the specification times it: snoops read their bank in arrival order, at the earliest
-  // three cycles after arrival, and a read two cycles after an older read of the same bank would meet that
-  // read's write slot, so it waits a cycle
+  // three cycles after arrival, and a read two cycles after any older read of the same bank would meet that
+  // read's write slot, so it waits; two reads of a bank can be consecutive, so both are kept. A snoop of the
+  // line that read in the cycle before waits a cycle as well.
   function automatic bit snoop_contended(logic [39:0] line);
     int unsigned read_cycle;
+    int bank;
+    bank = bank_of(line);
     read_cycle = cycle + 3;
     if (read_cycle <= last_snoop_read)
       read_cycle = last_snoop_read + 1;
-    if (last_bank_read[bank_of(line)] + 2 == read_cycle)
+    while (last_bank_read[bank] + 2 == read_cycle || previous_bank_read[bank] + 2 == read_cycle ||
+           (last_snoop_read + 1 == read_cycle && last_read_line == line))
       read_cycle++;
     last_snoop_read = read_cycle;
-    last_bank_read[bank_of(line)] = read_cycle;
+    last_read_line = line;
+    note($sformatf("snoop of line %h expected to read its bank at cycle %0d", line, read_cycle));
+    previous_bank_read[bank] = last_bank_read[bank];
+    last_bank_read[bank] = read_cycle;
+    if (get(snoop_out, line) > 0)
+      same_line_snoops++;
     return bist_running || read_cycle > cycle + 3 || (last_snoop != 0 && last_snoop + 1 == cycle);
   endfunction
 
@@ -330,7 +364,6 @@ package iodc_tb_mesh;
     check(response_credits > 0, "snoop response sent without a credit");
     if (response_credits > 0)
       response_credits--;
-    response_credits_seen--;
     if (!snoops.exists(tag)) begin
       check(0, $sformatf("snoop response %s with tag %h matches no snoop", response_name(kind), tag));
       return;
@@ -338,6 +371,7 @@ package iodc_tb_mesh;
     snoop = snoops[tag];
     snoops.delete(tag);
     line = snoop.line;
+    answered_at[line] = cycle;
     snoop_out[line] = get(snoop_out, line) - 1;
     touch(line);
     since = snoop.arrival > 40 ? snoop.arrival - 40 : 0;
@@ -371,8 +405,9 @@ package iodc_tb_mesh;
                 $sformatf("%s: no writeback of the line was in flight", what));
         end
         RSP_RETRY: begin
-          check(tracked(line) && (holds(line) || recall_pending.exists(line) ||
-                recent(last_writeback_time, line, since)),
+          check(tracked(line) && (snoop.recall_expected || holds(line) || recall_pending.exists(line) ||
+                get(writeback_to_block, line) > 0 || recent(last_writeback_time, line, since) ||
+                (believed(line) && get(ownership_out, line) > 0)),
                 $sformatf("%s: the line needed no recall", what));
         end
         default: check(0, $sformatf("%s: undefined response type", what));
@@ -397,12 +432,14 @@ package iodc_tb_mesh;
       end
     end
 
-    // the home's view; it snoops again after RspRetry
+    // the home's view
     if (kind == RSP_I || kind == RSP_IWB || kind == RSP_IREL) begin
       home_owned.delete(line);
       iodc_tb_stack::revoke_grants(line);
     end
-    if (kind == RSP_RETRY) begin
+
+    // the home snoops again after RspRetry, and after RspConflict when it had already granted the line here
+    if (kind == RSP_RETRY || (kind == RSP_CONFLICT && believed(line))) begin
       resnoop_lines.push_back(line);
       resnoop_due.push_back(cycle + 16 + below(16));
     end
@@ -452,15 +489,15 @@ package iodc_tb_mesh;
       if (request_credits < request_credit_limit && chance(credit_per_mille)) begin
         hom_req_crd = 1;
         request_credits++;
+        note("hom_req_crd");
       end
     end
     // the block counts a credit pulse a few edges after the bench drives it
     if (snp_rsp_crd)
       response_grant_cycles.push_back(cycle);
-    while (response_grant_cycles.size() > 0 && response_grant_cycles[0] + 3 <= cycle) begin
+    while (response_grant_cycles.size() > 0 && response_grant_cycles[0] + 3 <= cycle)
       void'(response_grant_cycles.pop_front());
-      response_credits_seen++;
-    end
+    response_credits_seen = int'(response_credits) - response_grant_cycles.size();
     if (response_credits_seen <= 0)
       zero_credit_last = cycle;
   endfunction

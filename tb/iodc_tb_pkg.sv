@@ -26,7 +26,14 @@ package iodc_tb_pkg;
   localparam logic [3:0] RSP_CONFLICT = 4'd3;
   localparam logic [3:0] RSP_WBPEND = 4'd4;
   localparam logic [3:0] RSP_RETRY = 4'd5;
-  localparam logic [3:0] RSP_ERROR = 4'd6;
+  localparam logic [3:0] RSP_ERROR = 4'd15;
+
+  // home request opcodes, coded apart from the inbound ones
+  localparam logic [3:0] HOP_RDCUR = 4'b0001;
+  localparam logic [3:0] HOP_RDOWN = 4'b0010;
+  localparam logic [3:0] HOP_RDOWN_WR = 4'b0100;
+  localparam logic [3:0] HOP_WBMOD = 4'b1000;
+  localparam logic [3:0] HOP_RELEASE = 4'b1001;
 
   // home completion types
   localparam logic [3:0] HCMP_GRANT = 4'd0;
@@ -60,6 +67,15 @@ package iodc_tb_pkg;
 
   localparam int ERROR_OPCODE = 3;
   localparam int ERROR_HOME_CMP = 4;
+
+  // home tag {source id, generation, entry index}; the index covers TABLE_DEPTH + 14 main entries
+  localparam int TABLE_DEPTH = 32;
+  localparam int MAIN_ENTRIES = TABLE_DEPTH + 14;
+  localparam int TAG_INDEX_BITS = $clog2(MAIN_ENTRIES);
+  localparam int TAG_SOURCE_BITS = 19 - TAG_INDEX_BITS;
+
+  // general requests the I/O stack may keep outstanding
+  localparam int GENERAL_LIMIT = 60;
 
   // credits the block owns, and the most the mesh stop may grant
   localparam int SNOOP_BUFFERS = 8;
@@ -155,6 +171,26 @@ package iodc_tb_pkg;
       OP_RELEASE: return "Release";
       default: return $sformatf("op%0d", opcode);
     endcase
+  endfunction
+
+  // inbound opcode that a home request code stands for, or 4'hF for a code that is never sent
+  function automatic logic [3:0] home_opcode_of(logic [3:0] code);
+    case (code)
+      HOP_RDCUR: return OP_RDCUR;
+      HOP_RDOWN: return OP_RDOWN;
+      HOP_RDOWN_WR: return OP_WRPOSTED;
+      HOP_WBMOD: return OP_WBMOD;
+      HOP_RELEASE: return OP_RELEASE;
+      default: return 4'hF;
+    endcase
+  endfunction
+
+  function automatic logic [19:0] home_tag_source(logic [12:0] source_id);
+    return 20'(source_id) << (TAG_INDEX_BITS + 1);
+  endfunction
+
+  function automatic logic [19:0] home_tag_source_mask();
+    return 20'hFFFFF << (TAG_INDEX_BITS + 1);
   endfunction
 
   function automatic string completion_name(logic [3:0] kind);

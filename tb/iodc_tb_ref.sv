@@ -47,6 +47,7 @@ package iodc_tb_ref;
   int unsigned count_kind [16];
   int unsigned count_response [16];
   int unsigned count_latency_checked = 0;
+  int unsigned writebacks_in_block = 0;
 
   function automatic void clear();
     for (int i = 0; i < 4096; i++) begin
@@ -75,17 +76,7 @@ package iodc_tb_ref;
     recall_time.delete();
     snoop_out.delete();
     line_touched.delete();
-  endfunction
-
-  // outcome tallies run over the whole simulation
-  function automatic void clear_tallies();
-    for (int i = 0; i < 16; i++) begin
-      count_kind[i] = 0;
-      count_response[i] = 0;
-    end
-    count_latency_checked = 0;
-    count_recall_crossed = 0;
-    count_retry_first = 0;
+    writebacks_in_block = 0;
   endfunction
 
   function automatic void clear_counts();
@@ -202,6 +193,7 @@ package iodc_tb_ref;
     count_inbound++;
     count_writeback++;
     writeback_to_block[line] = get(writeback_to_block, line) + 1;
+    writebacks_in_block++;
     last_writeback_opcode[line] = opcode;
     last_writeback_time[line] = cycle;
     if (recall_pending.exists(line))
@@ -211,6 +203,8 @@ package iodc_tb_ref;
 
   function automatic void writeback_at_home_arrived(logic [39:0] line);
     writeback_to_block[line] = get(writeback_to_block, line) - 1;
+    if (writebacks_in_block > 0)
+      writebacks_in_block--;
     writeback_at_home[line] = get(writeback_at_home, line) + 1;
     touch(line);
   endfunction

@@ -10,6 +10,7 @@ package iodc_tb_stack;
   bit issue_on = 0;
   bit writeback_on = 0;
   int unsigned stream_count = 8;
+  int unsigned stream_base = 0;
   int unsigned mix_rdcur = 300;
   int unsigned mix_rdown = 400;
   int unsigned mix_wrposted = 300;
@@ -100,6 +101,13 @@ package iodc_tb_stack;
   int unsigned accepted_total = 0;
   int unsigned accepted_window = 0;
   int unsigned ready_low_cycles = 0;
+  int unsigned limit_hold_cycles = 0;
+  int unsigned offer_idle_cycles = 0;
+  int unsigned life_count = 0;
+  longint unsigned life_sum = 0;
+  int unsigned life_max = 0;
+  int unsigned life_over_limit = 0;
+  int unsigned general_out_max = 0;
 
   function automatic void reset_state();
     for (int s = 0; s < STREAMS; s++) begin
@@ -264,7 +272,7 @@ package iodc_tb_stack;
         where = held_location[line];
         port_writeback.line = line;
         port_writeback.opcode = chance(release_per_mille) ? OP_RELEASE : OP_WBMOD;
-        port_writeback.stream = 5'(below(stream_count));
+        port_writeback.stream = 5'((stream_base + below(stream_count)) % STREAMS);
         port_writeback.recall = 0;
         given_up_valid[where] = 1;
         given_up_time[where] = 0;
@@ -281,6 +289,13 @@ package iodc_tb_stack;
 
     if (!chance(issue_per_mille))
       return;
+
+    // the obligation on general requests outstanding, from the port transfer to the completion's transfer
+    if (instances.num() >= GENERAL_LIMIT) begin
+      if (has_general_work())
+        limit_hold_cycles++;
+      return;
+    end
 
     // streams with requests to resend or directed requests go first, oldest first
     begin
@@ -303,13 +318,32 @@ package iodc_tb_stack;
       start = below(stream_count);
       for (int k = 0; k < stream_count; k++) begin
         int s;
-        s = (start + k) % stream_count;
+        s = (stream_base + (start + k) % stream_count) % STREAMS;
         if (stream_can_issue(s)) begin
           issue_from(s);
           return;
         end
       end
     end
+  endfunction
+
+  // general request life at the ports, from the request's transfer to its completion's
+  function automatic void note_life(int unsigned life);
+    life_count++;
+    life_sum += life;
+    if (life > life_max)
+      life_max = life;
+    if (life >= GENERAL_LIMIT)
+      life_over_limit++;
+  endfunction
+
+  function automatic bit has_general_work();
+    if (issue_on)
+      return 1;
+    for (int s = 0; s < STREAMS; s++)
+      if (issue_index[s] != program_end[s] && stream_can_issue(s))
+        return 1;
+    return 0;
   endfunction
 
   function automatic void queue_writeback(logic [39:0] line);
@@ -360,6 +394,10 @@ package iodc_tb_stack;
       inst.issued = cycle;
       inst.tracked = tracked(port_data[39:0]);
       instances[port_data[71:52]] = inst;
+      if (instances.num() > general_out_max)
+        general_out_max = instances.num();
+      check(instances.num() <= GENERAL_LIMIT, $sformatf("the I/O stack has %0d general requests outstanding",
+                                                        instances.num()));
       stream_tags[s].push_back(port_data[71:52]);
       issue_index[s]++;
       need_marker[s] = 0;
@@ -544,6 +582,7 @@ package iodc_tb_stack;
         break;
       end
     instances.delete(tag);
+    note_life(cycle - inst.issued);
     cause = retry_has_cause(inst.line, inst.issued);
     request_completed(inst.line, inst.opcode);
     doomed = inst.epoch != epoch[s];
@@ -565,6 +604,8 @@ package iodc_tb_stack;
     // retry-granted: the line is ours even though the request was not performed
     if (kind[3:2] == CMP_RETRY_GRANTED) begin
       check(ownership && inst.tracked, $sformatf("%s: only a tracked ownership request can end so", what));
+      check(doomed, $sformatf("%s: RetryGranted for the first request of an episode or the one with the marker",
+                              what));
       check(record >= 0, $sformatf("%s: the home never granted this request", what));
       take_at(inst.line, kind[1:0], s, what);
       if (!doomed)
@@ -643,6 +684,8 @@ package iodc_tb_stack;
       choose_request();
     req_valid = port_valid;
     req_data = port_data;
+    if (!port_valid)
+      offer_idle_cycles++;
     if (port_valid && !req_ready)
       ready_low_cycles++;
     if (port_valid && req_ready)

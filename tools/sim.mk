@@ -1,10 +1,11 @@
 # testbench runs: Poppy (four-state) and Verilator (--binary --timing, as sign-off builds the bench),
 # on the RTL and on a gate-level netlist
 
-SIM_DIR := $(BUILD)/sim
+SIM_DIR := $(BUILD)/tb2
 SIM_TOP := iodc_tb
 SIM_PERIOD_NS := 1.176
 SIM_THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_PYTHON := $(or $(PYTHON),python3)
 
@@ -20,12 +21,25 @@ SIM_RUNS := $(call sim_design,[a.replace("+", "").replace(" ", ",") for a in d["
 # gate-level netlist for sim-gate
 SIM_NETLIST ?= $(BUILD)/final/iodc.v
 
-# the last line that Verilator's own report does not print must be BENCH PASS
+# a run passes when the simulator exits 0, reports no error or failed assertion, and the last line that
+# Verilator's own report does not print is BENCH PASS
 define sim_judge
 	@pass=0; fail=0; for log in $(1)/*.log; do \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "FAILED $$log: $$last"; fi; \
+	  if [ "$$last" = "BENCH PASS" ] && grep -q '^- exit 0$$' $$log && \
+	     ! grep -qiE 'BENCH FAIL|assertion failed|%Error' $$log; then pass=$$((pass+1)); \
+	  else fail=$$((fail+1)); echo "FAILED $$log: $$last"; fi; \
 	done; echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+endef
+
+# one run: its log, its exit status as a last report line, and its time
+define sim_run
+	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  start=$$(date +%s%N); \
+	  $(1) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(2)/$$run.log 2>&1; \
+	  echo "- exit $$?" >> $(2)/$$run.log; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + took)); \
+	  echo "$$run: $$(grep -v '^- ' $(2)/$$run.log | tail -n 1) ($$took ms)";
 endef
 
 .PHONY: sim sim-poppy sim-verilator sim-gate
@@ -38,28 +52,22 @@ $(SIM_DIR)/rtl.f: $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
 
 sim-poppy: $(SIM_DIR)/rtl.f
 	@rm -rf $(SIM_DIR)/poppy && mkdir -p $(SIM_DIR)/poppy
-	@for run in $(SIM_RUNS); do \
-	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
-	  start=$$(date +%s%N); \
-	  poppy sim -f $(SIM_DIR)/rtl.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps $$plusargs \
-	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy/$$run.log 2>&1; \
-	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/poppy/$$run.log | tail -n 1) ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)"; \
-	done
+	@total=0; for run in $(SIM_RUNS); do \
+	  $(call sim_run,poppy sim -f $(SIM_DIR)/rtl.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps,$(SIM_DIR)/poppy) \
+	done; echo "all runs: $$total ms"
 	$(call sim_judge,$(SIM_DIR)/poppy)
 
 $(SIM_DIR)/verilator/sim: $(SIM_DIR)/rtl.f
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) -f $(SIM_DIR)/rtl.f \
-	  --Mdir $(SIM_DIR)/verilator/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/verilator/build.log 2>&1
+	  --Mdir $(SIM_DIR)/verilator/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/verilator/build.log 2>&1 || \
+	  (tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1)
 
 sim-verilator: $(SIM_DIR)/verilator/sim
 	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs
-	@for run in $(SIM_RUNS); do \
-	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
-	  start=$$(date +%s%N); \
-	  $(SIM_DIR)/verilator/sim $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/verilator/runs/$$run.log 2>&1; \
-	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/verilator/runs/$$run.log | tail -n 1) ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)"; \
-	done
+	@total=0; for run in $(SIM_RUNS); do \
+	  $(call sim_run,$(SIM_DIR)/verilator/sim,$(SIM_DIR)/verilator/runs) \
+	done; echo "all runs: $$total ms"
 	$(call sim_judge,$(SIM_DIR)/verilator/runs)
 
 # the same runs on a netlist, with the kit's cell models and no timing; the kit ships models for its RVT cells
@@ -73,10 +81,7 @@ sim-gate: $(SIM_NETLIST)
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SIM_DIR)/gate/cells/$${name%.v}_SL.v; \
 	done
 	@printf '%s\n' $(SIM_DIR)/gate/cells/*.v $(SIM_NETLIST) $(SIM_MACROS) $(SIM_BENCH) > $(SIM_DIR)/gate/gate.f
-	@for run in $(SIM_RUNS); do \
-	  plusargs=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
-	  poppy sim -f $(SIM_DIR)/gate/gate.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps -nospecify $$plusargs \
-	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/gate/$$run.log 2>&1; \
-	  echo "$$run: $$(grep -v '^- ' $(SIM_DIR)/gate/$$run.log | tail -n 1)"; \
-	done
+	@total=0; for run in $(SIM_RUNS); do \
+	  $(call sim_run,poppy sim -f $(SIM_DIR)/gate/gate.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps -nospecify,$(SIM_DIR)/gate) \
+	done; echo "all runs: $$total ms"
 	$(call sim_judge,$(SIM_DIR)/gate)

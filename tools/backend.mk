@@ -1,0 +1,211 @@
+# layout after placement: laypnr on flow/*.tcl for the clock tree, routing, the
+# ECO and the hand-off views; KLayout merges the GDS
+
+FINAL_DIR ?= $(BUILD)/final
+PYTHON_EXE ?= /opt/eda/bin/python3
+KLAYOUT ?= klayout
+export FINAL_DIR
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BACKEND_SCRIPTS := scripts/timing_summary.tcl scripts/clock_sinks.tcl
+FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(TOP)_$(corner).lib $(FINAL_DIR)/$(TOP)_$(corner).spef) \
+	$(FINAL_DIR)/$(TOP).lef
+
+.PHONY: cts route eco final views gds
+
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/8_eco.odb
+final: $(FINAL_GDS) views
+views: $(VIEW_FILES)
+gds: $(FINAL_GDS)
+
+$(eval $(call stage,6_cts,cts,$(PLACED_ODB) $(BACKEND_SCRIPTS)))
+$(eval $(call stage,7_route,route,$(FLOW_DIR)/6_cts.odb $(BACKEND_SCRIPTS) tools/route_clock_layers.tcl))
+$(FLOW_DIR)/7_route.odb: export ROUTE_HOOK := tools/route_clock_layers.tcl
+$(eval $(call stage,8_eco,eco,$(FLOW_DIR)/7_route.odb $(BACKEND_SCRIPTS)))
+
+# database, DEF, netlist, constraints by mode and the final reports
+$(FINAL_ODB): flow/final.tcl $(FLOW_DIR)/8_eco.odb $(BACKEND_SCRIPTS) constraints/iodc_shift.sdc $(FLOW_COMMON)
+	mkdir -p $(FINAL_DIR) $(FLOW_DIR)/logs
+	$(LAYPNR) -exit flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final.log; exit 1)
+	grep "^final " $(FLOW_DIR)/logs/final.log
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
+
+# timing views, one laypnr session a corner
+view_corner = $(word $(2),slow typical fast)
+define view
+$(FINAL_DIR)/$(TOP)_$(1).lib $(FINAL_DIR)/$(TOP)_$(1).spef &: $(FINAL_ODB) flow/views.tcl scripts/corner_libraries.tcl
+	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(LAYPNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1)
+endef
+$(eval $(call view,ss,1))
+$(eval $(call view,tt,2))
+$(eval $(call view,ff,3))
+$(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_tt.lib
+
+# GDS merge
+# The kit has no layout for the fakeram and fakeregfile macros, so their cells
+# stay empty in the merged GDS. ASAP7 draws pins on datatype 251, so no copy of
+# pin shapes between datatypes is needed.
+GDS_CELL_FILES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+$(FINAL_DIR)/klayout.lyt:
+	mkdir -p $(FINAL_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(GDS_LEF_FILES) --reference-dir $(FINAL_DIR)
+
+$(FINAL_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+		-rd in_files="$(GDS_CELL_FILES)" -rd seal_file="" -rd out_file=$(FINAL_DIR)/partial_$(TOP).gds \
+		-rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| (grep -v INFO $(FLOW_DIR)/logs/gds.log | tail -20; exit 1)
+	mv $(FINAL_DIR)/partial_$(TOP).gds $@
+
+# own checks on the final layout and netlist, each with a planted fault that it must fail
+CHECK_DIR := $(BUILD)/backend/checks
+POPPY ?= poppy
+POPPY_THREADS ?= 4
+CHECK_PYTHON := /usr/bin/python3 -B
+CHECK_RUN = $(LAYPNR) -exit
+SIM_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+BENCH_FILES = $(SIM_MACROS) $(SIM_BENCH)
+
+.PHONY: checks checks-bad check-clock check-clock-bad check-gating check-gating-bad check-vt check-vt-bad \
+	check-utilization check-utilization-bad check-power check-power-bad check-sram check-sram-bad \
+	check-scan check-scan-bad check-reset check-reset-bad
+
+checks: check-clock check-gating check-vt check-utilization check-power check-sram check-scan check-reset
+checks-bad: check-clock-bad check-gating-bad check-vt-bad check-utilization-bad check-power-bad check-sram-bad \
+	check-scan-bad check-reset-bad
+
+# fail the check on a planted fault, and show the lines that name it
+define expect_failure
+	! ($(1)) > $(CHECK_DIR)/$(2).log 2>&1 || (cat $(CHECK_DIR)/$(2).log; echo "$(2): not caught"; exit 1)
+	grep "FAIL" $(CHECK_DIR)/$(2).log
+endef
+
+# clock insertion and skew at the slow corner
+check-clock: $(FINAL_ODB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) scripts/check_clock.tcl > $(CHECK_DIR)/clock.log 2>&1 \
+		|| (grep "FAIL\|^clock\|^insertion\|^skew" $(CHECK_DIR)/clock.log; exit 1)
+	grep "PASS\|^insertion\|^skew" $(CHECK_DIR)/clock.log
+check-clock-bad: $(FINAL_ODB)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_RUN) tests/cases/clock_bad.tcl > $(CHECK_DIR)/clock_plant.log 2>&1
+	$(call expect_failure,env CHECK_ODB=$(FINAL_DIR)/bad/clock_bad.odb $(LAYPNR) -exit scripts/check_clock.tcl,clock_bad)
+
+# gated flip-flops and SLVT share, from the final netlist
+check-gating: $(FINAL_NETLIST)
+	$(CHECK_PYTHON) scripts/check_gating.py $(FINAL_NETLIST)
+check-gating-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_gating.py tests/cases/gating_bad.v,gating_bad)
+check-vt: $(FINAL_NETLIST)
+	$(CHECK_PYTHON) scripts/check_vt.py $(FINAL_NETLIST)
+check-vt-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_vt.py tests/cases/vt_bad.v,vt_bad)
+
+# utilization of the final layout
+check-utilization: $(FINAL_ODB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) scripts/check_utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1 \
+		|| (grep "FAIL\|^utilization" $(CHECK_DIR)/utilization.log; exit 1)
+	grep "PASS\|area_um2" $(CHECK_DIR)/utilization.log
+check-utilization-bad: $(FINAL_ODB)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_RUN) tests/cases/utilization_bad.tcl > $(CHECK_DIR)/utilization_plant.log 2>&1
+	$(call expect_failure,env CHECK_ODB=$(FINAL_DIR)/bad/utilization_bad.odb $(LAYPNR) -exit scripts/check_utilization.tcl,utilization_bad)
+
+# netlist runs of the bench: the cell models in every flavour, the window of
+# each run from its RTL run, then the netlist run with an SRAM trace and the
+# activity of that window
+$(CHECK_DIR)/cells.v: scripts/cell_models.py
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/cell_models.py $@ $(SIM_CELL_MODELS)
+$(CHECK_DIR)/sram_monitor.sv $(CHECK_DIR)/sram_macros.txt &: $(FINAL_NETLIST) scripts/sram_monitor.py
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/sram_monitor.py $(FINAL_NETLIST) $(CHECK_DIR)/sram_monitor.sv $(CHECK_DIR)/sram_macros.txt
+$(CHECK_DIR)/gate.f: $(CHECK_DIR)/cells.v $(FINAL_NETLIST) $(BENCH_FILES)
+	printf '%s\n' $(abspath $(CHECK_DIR)/cells.v $(FINAL_NETLIST) $(BENCH_FILES) $(CHECK_DIR)/sram_monitor.sv) > $@
+
+# the bench's own plusargs for its full-load, quarter-load and idle runs
+comma := ,
+bench_run = $(subst $(comma), +,+$(firstword $(filter test=$(1)$(comma)% test=$(1),$(SIM_RUNS))))
+WORKLOAD_full = $(call bench_run,workload)
+WORKLOAD_quarter = $(call bench_run,quarter)
+WORKLOAD_idle = $(call bench_run,idle)
+define workload
+$(CHECK_DIR)/$(1)/window.txt: $(SIM_DIR)/rtl.f
+	mkdir -p $(CHECK_DIR)/$(1)
+	$(POPPY) sim --threads $(POPPY_THREADS) -f $(SIM_DIR)/rtl.f --top iodc_tb --seed 1 --timescale 1ns/1ps $(WORKLOAD_$(1)) +period_ns=1.176 \
+		> $(CHECK_DIR)/$(1)/rtl.log 2>&1 || (tail -5 $(CHECK_DIR)/$(1)/rtl.log; exit 1)
+	test "$$$$(grep -v '^- ' $(CHECK_DIR)/$(1)/rtl.log | tail -n 1)" = "BENCH PASS"
+	grep "^FIGURE window_start_ns\|^FIGURE window_end_ns" $(CHECK_DIR)/$(1)/rtl.log > $$@
+	test $$$$(wc -l < $$@) -eq 2
+$(CHECK_DIR)/$(1)/activity.saif $(CHECK_DIR)/$(1)/sram_trace.txt &: $(CHECK_DIR)/$(1)/window.txt $(CHECK_DIR)/gate.f \
+		$(CHECK_DIR)/sram_monitor.sv
+	start=$$$$(awk '/window_start_ns/ {printf "%d", $$$$3 * 1000}' $(CHECK_DIR)/$(1)/window.txt); \
+	end=$$$$(awk '/window_end_ns/ {printf "%d", $$$$3 * 1000 + 1000}' $(CHECK_DIR)/$(1)/window.txt); \
+	cd $(CHECK_DIR)/$(1) && $(POPPY) sim --threads $(POPPY_THREADS) -f ../gate.f --top iodc_tb --top sram_monitor --seed 1 --timescale 1ns/1ps \
+		-nospecify $(WORKLOAD_$(1)) +period_ns=1.176 --activity activity.saif --activity-scope iodc_tb.dut \
+		--activity-from $$$$start -timeout $$$$end > gate.log 2>&1; true
+	! grep -q "BENCH ERROR\|BENCH FAIL\|error:" $(CHECK_DIR)/$(1)/gate.log || (grep -m5 "BENCH\|error" $(CHECK_DIR)/$(1)/gate.log; exit 1)
+	grep "^FIGURE window_start_ns\|^FIGURE window_end_ns" $(CHECK_DIR)/$(1)/gate.log | diff - $(CHECK_DIR)/$(1)/window.txt
+$(CHECK_DIR)/$(1)/power.log: $(CHECK_DIR)/$(1)/activity.saif $(FINAL_ODB) scripts/power_report.tcl scripts/saif_pins.py
+	$(CHECK_PYTHON) scripts/saif_pins.py $(FINAL_NETLIST) $(CHECK_DIR)/$(1)/activity.saif $(CHECK_DIR)/$(1)/pins.saif
+	CHECK_ODB=$(FINAL_ODB) CHECK_ACTIVITY=$(CHECK_DIR)/$(1)/pins.saif CHECK_REPORT=$(CHECK_DIR)/$(1)/power.txt \
+		$(LAYPNR) -exit scripts/power_report.tcl > $$@.partial 2>&1 || (tail -5 $$@.partial; exit 1)
+	mv $$@.partial $$@
+endef
+$(eval $(call workload,full))
+$(eval $(call workload,quarter))
+$(eval $(call workload,idle))
+
+# standard-cell power at the typical corner against full load
+check-power: $(CHECK_DIR)/full/power.log $(CHECK_DIR)/quarter/power.log $(CHECK_DIR)/idle/power.log
+	$(CHECK_PYTHON) scripts/check_power.py $^
+check-power-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_power.py $(addprefix tests/cases/power_bad/,full.log quarter.log idle.log),power_bad)
+
+# SRAM enables against accesses in the three netlist runs
+check-sram: $(foreach run,full quarter idle,$(CHECK_DIR)/$(run)/sram_trace.txt) $(CHECK_DIR)/sram_macros.txt
+	$(CHECK_PYTHON) scripts/check_sram_enables.py $(CHECK_DIR)/full/sram_trace.txt $(CHECK_DIR)/sram_macros.txt
+	$(CHECK_PYTHON) scripts/check_sram_enables.py $(CHECK_DIR)/quarter/sram_trace.txt $(CHECK_DIR)/sram_macros.txt
+	$(CHECK_PYTHON) scripts/check_sram_enables.py --idle $(CHECK_DIR)/idle/sram_trace.txt $(CHECK_DIR)/sram_macros.txt
+check-sram-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_sram_enables.py tests/cases/sram_bad_trace.txt tests/cases/sram_bad_macros.txt,sram_bad)
+
+# scan shift through every chain of a netlist, in shift mode at 100 MHz
+scan_shift = $(CHECK_PYTHON) scripts/scan_chains.py $(1) $(2).plusargs && \
+	$(POPPY) sim --threads $(POPPY_THREADS) $(CHECK_DIR)/cells.v $(1) $(SIM_MACROS) scripts/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
+		--timescale 1ns/1ps -nospecify -f $(2).plusargs
+check-scan: $(FINAL_NETLIST) $(CHECK_DIR)/cells.v scripts/scan_shift_tb.sv
+	$(call scan_shift,$(FINAL_NETLIST),$(CHECK_DIR)/scan) > $(CHECK_DIR)/scan.log 2>&1 \
+		|| (grep "FAIL\|rror" $(CHECK_DIR)/scan.log | head; exit 1)
+	grep "^chain\|PASS" $(CHECK_DIR)/scan.log
+check-scan-bad: $(FINAL_ODB) $(CHECK_DIR)/cells.v
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_RUN) tests/cases/scan_bad.tcl > $(CHECK_DIR)/scan_plant.log 2>&1
+	$(call expect_failure,$(call scan_shift,$(FINAL_DIR)/bad/scan_bad.v,$(CHECK_DIR)/scan_bad),scan_bad)
+
+# four-state reset of the final netlist: no control output unknown
+check-reset: $(FINAL_NETLIST) $(CHECK_DIR)/cells.v scripts/reset_x_tb.sv
+	$(POPPY) sim --threads $(POPPY_THREADS) $(CHECK_DIR)/cells.v $(FINAL_NETLIST) $(SIM_MACROS) scripts/reset_x_tb.sv --top reset_x_tb \
+		--timescale 1ns/1ps -nospecify > $(CHECK_DIR)/reset.log 2>&1 || (grep "FAIL" $(CHECK_DIR)/reset.log | head; exit 1)
+	grep "RESET" $(CHECK_DIR)/reset.log
+check-reset-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(POPPY) sim --threads $(POPPY_THREADS) tests/cases/reset_bad.sv scripts/reset_x_tb.sv --top reset_x_tb --timescale 1ns/1ps,reset_bad)

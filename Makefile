@@ -15,6 +15,7 @@ help:
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/backend.mk
 include model/model.mk
 
 # sign-off groups that need only the sources

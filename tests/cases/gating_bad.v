@@ -1,0 +1,20 @@
+module gating_bad (clk, en, d, q);
+  input clk;
+  input en;
+  input [9:0] d;
+  output [9:0] q;
+  wire gclk;
+  wire clk_buffered;
+  ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(en), .SE(1'b0), .GCLK(gclk));
+  BUFx4_ASAP7_75t_L tree (.A(clk), .Y(clk_buffered));
+  DFFHQNx1_ASAP7_75t_L flop0 (.CLK(gclk), .D(d[0]), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_L flop1 (.CLK(gclk), .D(d[1]), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_L flop2 (.CLK(gclk), .D(d[2]), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_L flop3 (.CLK(gclk), .D(d[3]), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_L flop4 (.CLK(gclk), .D(d[4]), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_L flop5 (.CLK(gclk), .D(d[5]), .QN(q[5]));
+  DFFHQNx1_ASAP7_75t_L flop6 (.CLK(clk_buffered), .D(d[6]), .QN(q[6]));
+  DFFHQNx1_ASAP7_75t_L flop7 (.CLK(clk_buffered), .D(d[7]), .QN(q[7]));
+  SDFHx1_ASAP7_75t_L flop8 (.CLK(clk), .D(d[8]), .SE(1'b0), .SI(1'b0), .QN(q[8]));
+  DFFHQNx1_ASAP7_75t_L flop9 (.CLK(clk), .D(d[9]), .QN(q[9]));
+endmodule

@@ -740,7 +740,9 @@ ends with ``apb_slverr``. A write to a read-only register (STATUS, BIST_FAIL,
 BIST_ADDR) ends with ``apb_slverr`` and changes nothing. A write returns
 ``apb_rdata`` 0. ``apb_rdata`` is 0 after a ``presetn`` reset and holds the
 value of the last completed access (its read data, or 0 for a write or an
-error) until the next access completes. Unlisted bits read 0 and ignore
+error) until the next access completes. An access that the bridge ends at once
+with ``apb_slverr`` because the ``clk`` domain is in reset or in its reset
+sequence leaves ``apb_rdata`` unchanged. Unlisted bits read 0 and ignore
 writes.
 
 .. list-table::

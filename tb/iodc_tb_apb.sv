@@ -68,4 +68,38 @@ module iodc_tb_apb (
     accesses++;
   endtask
 
+  // apb_rdata once a presetn reset has acted: 0, then the read data of the last completed read, or 0 after a
+  // write or an error. It has no meaning while apb_slverr is high, so that cycle is not judged.
+  bit reset_edge = 0;
+  bit access_phase = 0;
+  bit rdata_known = 0;
+  logic [31:0] rdata_held = '0;
+
+  always @(posedge pclk) begin
+    reset_edge = !presetn;
+    access_phase = apb_sel && apb_enable;
+  end
+
+  always @(negedge pclk) begin
+    if (reset_edge) begin
+      rdata_known = 1;
+      rdata_held = '0;
+    end
+    if (rdata_known) begin
+      if (access_phase && apb_ready === 1) begin
+        if (apb_slverr === 1) begin
+          rdata_held = '0;
+        end else if (apb_write) begin
+          check(apb_rdata === 32'd0, $sformatf("APB write to %h completes with apb_rdata %h", apb_addr, apb_rdata));
+          rdata_held = '0;
+        end else begin
+          check(!$isunknown(apb_rdata), $sformatf("APB read of %h completes with apb_rdata %h", apb_addr, apb_rdata));
+          rdata_held = apb_rdata;
+        end
+      end else begin
+        check(apb_rdata === rdata_held, $sformatf("apb_rdata %h between accesses, expected %h", apb_rdata, rdata_held));
+      end
+    end
+  end
+
 endmodule

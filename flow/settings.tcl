@@ -16,12 +16,12 @@ set site asap7sc7p5t
 
 # floorplan
 # The core holds the standard-cell budget and the ten macros at 54% utilization,
-# twice as wide as tall. The budget is the placed cell area at a table depth of 32
-# (9,670 um2 with scan, repair and taps) and 730 um2 for the hold buffers and the
-# clock tree still to come.
+# twice as wide as tall. The budget is the routed cell area at a table depth of 32
+# with 8-deep bank queues (11,400 um2 with scan, repair, taps, hold buffers and the
+# clock tree, run route-04), so that the finished layout sits at 54%.
 set utilization 0.54
 set aspect_ratio 2.0
-set cell_area_budget 10400.0
+set cell_area_budget 11400.0
 # the placed design still lacks the hold buffers and the clock tree, about two points
 set utilization_tolerance 0.03
 set core_margin 1.08

@@ -20,7 +20,7 @@ include model/model.mk
 
 # sign-off groups that need only the sources
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed layout
 early: place

@@ -1,0 +1,14 @@
+run,netlist,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow_tracks,drc,area_um2,utilization_pct,synth_cells,placed_instances,floorplan_check,early_signoff,equivalence
+placed-01,RTL of 05:38 (TABLE_DEPTH 48),placed,65.9,0.0,6.6,39,not run,18657,63.2,64410,79308,fail (utilization),fail (sdc),not run
+placed-02,RTL of 05:53 (TABLE_DEPTH 48),placed,58.9,0.0,10.6,6,not run,18565,51.8,64869,77657,pass,partial (all early checks pass),not run
+placed-03,RTL of 06:16 (TABLE_DEPTH 32),placed,65.7,0.0,10.0,2,not run,17165,47.9,56685,67535,fail (utilization),not run,not run
+placed-04,RTL 6e2e6fe1 (TABLE_DEPTH 32),placed,56.3,0.0,8.6,15,not run,17253,52.2,57031,68314,pass,partial (all early checks pass),equivalent
+cts-01,RTL of 05:38 (TABLE_DEPTH 48),clock tree,52.8,0.0,10.0,not run,not run,,,64410,,not run,not run,not run
+cts-02,RTL of 05:38 (TABLE_DEPTH 48),clock tree,49.2,0.0,6.0,not run,not run,,,64410,,not run,not run,not run
+route-01,RTL of 05:38 (TABLE_DEPTH 48),global route,,,,overflow (142% gcell),not run,,,64410,,not run,not run,not run
+route-02,RTL of 06:19 (TABLE_DEPTH 32),routed and ECO,27.6,0.0,10.0,0,0,17901,49.9,57031,,not run,not run,not run
+eco-01,RTL of 06:19 (TABLE_DEPTH 32),ECO (both modes),27.7,0.0,9.7,0,0,,,57031,,not run,not run,not run
+placed-05,RTL b2e32b4a (TABLE_DEPTH 32),placed,66.6,0.0,9.7,2,not run,17207,52.1,57052,66718,pass,partial (all early checks pass),equivalent
+power-01,RTL of 07:13 (TABLE_DEPTH 32),final and checks,42.5,0.0,9.5,0,0,,53.6,55246,,not run,not run,not run
+route-03,RTL of 07:13 (TABLE_DEPTH 32),final (clock layers),35.0,0.0,9.5,0,0,,,55246,,not run,not run,not run
+final-01,RTL of 08:55 (TABLE_DEPTH 32),final views,45.7,0.0,9.4,0,0,18947,57.4,61973,,not run,not run,not run

@@ -7,6 +7,9 @@ The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
 CH-5. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
+A state names what was run: the two Murphi models (``make model``), the
+bench's twelve runs in Verilator and the four-state simulator, the own
+netlist checks of run final-02, and the whole sign-off run signoff-01.
 
 Plan review
 -----------
@@ -32,7 +35,7 @@ Plan review
        their decision, and a victim match counts as a recall entry hit.
      - pipeline model and test ``races``, snoop to the victim at every cycle
        offset from the evicting request
-     - model passed, bench not yet run
+     - model and bench passed
    * - DR-02
      - serious
      - Two requests read one set a cycle apart. The second works from the
@@ -42,7 +45,7 @@ Plan review
        operation in C5 forwards its word to the one in C4 on the same set.
      - pipeline model (probe ``pipe_forward``) and test ``races``, same-set
        requests and snoops 0 to 3 cycles apart
-     - model passed, bench not yet run
+     - model and bench passed
    * - DR-03
      - serious
      - With pending and recalling states in the state macro an ownership miss
@@ -52,7 +55,7 @@ Plan review
        the table, and each bank has a queue of four.
      - test ``workload``, ``inbound_per_cycle`` at least 1.0 with snoops at
        0.5
-     - not yet run
+     - bench passed
    * - DR-04
      - serious
      - Two-beat recalls and a completion for each writeback need 4
@@ -62,7 +65,7 @@ Plan review
        way, no completion for writebacks and releases.
      - test ``workload`` with the directory full, printing eviction, recall
        and Retry counts
-     - not yet run
+     - bench passed
    * - DR-05
      - serious
      - A registered ``ios_cmp_ready`` cannot decide hold or load at the edge
@@ -71,7 +74,7 @@ Plan review
        directly, between states prepared for ready high and low.
      - bench, one completion a cycle with ready high and none lost or
        repeated under random ready, and placed timing of the path at SS
-     - not yet run
+     - bench and sign-off slack passed
    * - DR-06
      - serious
      - Eight snoops deferred behind posted writes that wait on one home
@@ -81,7 +84,7 @@ Plan review
        snoop waits only in a recall entry.
      - message model (deadlock) and test ``races`` with more than 8 snoops
        waiting on recalls
-     - model passed, bench not yet run
+     - model and bench passed
    * - DR-07
      - serious
      - Posted writes linked behind a recall entry fill the pool, dispatch
@@ -92,7 +95,7 @@ Plan review
        linked.
      - message model (deadlock) and test ``races`` with the pool full and a
        recall outstanding
-     - model passed, bench not yet run
+     - model and bench passed
    * - DR-08
      - serious
      - 46 usable entries against an entry life of the round trip plus 7
@@ -102,7 +105,7 @@ Plan review
        for the pipeline cycles and 2 for writebacks on top. The round trip is
        measured at the ports.
      - test ``workload`` at a round trip of ``TABLE_DEPTH`` less one
-     - not yet run
+     - bench passed
    * - DR-09
      - minor
      - Five lines in one set with four still at the home. Pseudo-LRU may
@@ -110,14 +113,14 @@ Plan review
      - Ways with a table entry in flight are pinned, and a request that finds
        every way pinned completes with Retry. Extended by R2-5.
      - pipeline model and test ``races`` with five same-set lines in flight
-     - model passed, bench not yet run
+     - model and bench passed
    * - DR-10
      - minor
      - Two copies of the snoop address register each drive half of the
        entries.
      - Four copies, each driving at most a quarter.
      - synthesis keeping the copies and placed timing of S1
-     - not yet run
+     - sign-off slack passed
    * - DR-11
      - serious
      - State words are unknown after power-on, so a request can take a random
@@ -126,7 +129,7 @@ Plan review
      - All sets are cleared through the BIST write path before the ports open
        and credits are pulsed. A ``clk`` reset drops every ownership record.
      - four-state reset simulation and test ``reset_clk`` in mid-traffic
-     - not yet run
+     - bench and reset simulation passed
    * - DR-12
      - serious
      - Register groups gated by their functional enable never see the
@@ -135,7 +138,7 @@ Plan review
      - Every clock gate's enable includes the domain's synchronous reset.
      - four-state reset simulation and test ``reset_clk`` checks entries and
        counters cleared
-     - not yet run
+     - bench and reset simulation passed
    * - DR-13
      - serious
      - Resetting one side of the APB toggle handshake leaves the other side's
@@ -145,7 +148,7 @@ Plan review
        access during a ``clk`` reset ends with ``apb_slverr``.
      - tests ``reset_pclk`` and ``reset_clk`` mid-access, each with an access
        in the first cycle after the reset
-     - not yet run
+     - bench passed
    * - DR-14
      - serious
      - A ``clk`` reset alone drops captured snoops, leaves the mesh stop with
@@ -154,7 +157,7 @@ Plan review
      - ``rst_n`` is a link reset for all three channels, the neighbours clear
        their side, and credits are pulsed after the clear.
      - test ``reset_clk`` with neighbour models that follow the link reset
-     - not yet run
+     - bench passed
    * - DR-15
      - serious
      - A BIST start during traffic overwrites the directory and queued
@@ -164,7 +167,7 @@ Plan review
        R2-6.
      - test ``bist``, a start during traffic gets ``apb_slverr``, then BIST
        and traffic
-     - not yet run
+     - bench passed
    * - DR-16
      - minor
      - About 5,000 hold buffers at the 1,004 macro inputs and 2,500 at
@@ -173,7 +176,7 @@ Plan review
        core (63.2%), so the outline is now sized from the placed area
        (Kermesite-IODC specification, section Floorplan).
      - utilization check of each placed run, and the routed area
-     - placed-04 passes (52.2%), routed area not yet checked
+     - passed, 54.1% in run final-02
    * - DR-17
      - risk
      - With about five bumps a rail a light mesh is expected to drop about 3%
@@ -181,7 +184,7 @@ Plan review
      - The M8 and M9 meshes are sized from an early drop run on the placed
        design.
      - sign-off IR drop check at the first full pass
-     - not yet run
+     - estimate 1.73% (irdrop-04), sign-off drop not yet run
 
 Second review
 -------------
@@ -207,7 +210,7 @@ Second review
      - message model (deadlock, probe ``msg_snoop_defer``) and test
        ``races``, snoop to a line whose posted write waits for commit behind
        an older write at the home
-     - model passed, bench not yet run
+     - model and bench passed
    * - R2-2
      - serious
      - Evictions hold every recall entry, and a snoop on an owned line has no
@@ -219,7 +222,7 @@ Second review
        entries.
      - message model (deadlock) and test ``races``, evictions holding a bank's
        eviction entries, then snoops to owned lines of that bank
-     - model passed, bench not yet run
+     - model and bench passed
    * - R2-3
      - serious
      - A younger posted write that has allocated a way and gone to the home
@@ -232,7 +235,7 @@ Second review
      - message model (ownership, probe ``msg_retry_granted``) and test
        ``races``, older write retried while a younger one is at the home,
        then a snoop and an eviction on its way
-     - model passed, bench not yet run
+     - model and bench passed
    * - R2-4
      - serious
      - A data write is retried after the flag write of the same stream has
@@ -242,7 +245,7 @@ Second review
        requests complete with Retry until one arrives with the marker.
      - message model (order, probe ``msg_restart_marker``) and test
        ``races``, data and flag writes with the data write meeting a recall
-     - model passed, bench not yet run
+     - model and bench passed
    * - R2-5
      - serious
      - Two misses read one set a cycle apart with three ways pinned. The
@@ -252,7 +255,7 @@ Second review
        as pinned.
      - pipeline model (probe ``pipe_pin_bypass``) and test ``races``,
        same-set misses one cycle apart with three ways pinned
-     - model passed, bench not yet run
+     - model and bench passed
    * - R2-6
      - serious
      - BIST starts with traffic disabled and the block empty while a line is
@@ -262,7 +265,7 @@ Second review
        and software drains the I/O stack's lines first.
      - test ``bist``, start refused with a line owned and accepted after it
        is written back
-     - not yet run
+     - bench passed
 
 Model checking
 --------------
@@ -295,7 +298,7 @@ stated in the specification.
        completes Retry.
      - probe ``msg_snoop_defer``, and a bench test with two requesters in that
        order expecting the recall, Retry for the write and no hang
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-2
      - serious
      - A recall made at C5 in the cycle in which a request for its line is
@@ -308,7 +311,7 @@ stated in the specification.
      - probe ``pipe_c2_watch``, and a bench test with a recall or eviction at
        C5 in the dispatch cycle and a snoop to another line one cycle
        later
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-3
      - serious
      - A snoop decides at S3 to take back a granted, undelivered way while the
@@ -318,7 +321,7 @@ stated in the specification.
        completes Retry.
      - probe ``pipe_hold_held_new``, and a bench test with the grant one or
        two cycles before the snoop's S3 and ``ios_cmp_ready`` high
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-4
      - serious
      - A request already marked for retry is retried again by a snoop and
@@ -329,7 +332,7 @@ stated in the specification.
        marking and no new retrying state.
      - probe ``msg_retry_once``, and a bench test of that sequence expecting
        Retry for the old request and Grant for the reissued one
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-5
      - serious
      - Two snoops of one bank captured two cycles apart. The second reads in
@@ -339,7 +342,7 @@ stated in the specification.
        two cycles before.
      - probe ``pipe_snoop_spacing``, and a bench test with two snoops to one
        bank two cycles apart, the first to a held line
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-6
      - serious
      - Two snoop recalls a cycle apart both count the last free recall entry
@@ -349,7 +352,7 @@ stated in the specification.
      - probe ``pipe_recall_bypass``, and a bench test with the bank's recall
        entries one short of full and two snoops to held lines a cycle
        apart
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-7
      - serious
      - A Recall names a location that the I/O stack gave up with a writeback
@@ -358,7 +361,7 @@ stated in the specification.
        its answer.
      - probe ``msg_stale_recall``, and a bench test with a voluntary WbMod held
        at the port while an ownership miss evicts its line
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-8
      - serious
      - A request overtakes the I/O stack's own queued release of the same
@@ -367,7 +370,7 @@ stated in the specification.
        request for the line.
      - probe ``msg_writeback_first``, and a check of the testbench's I/O stack
        with a Release and a RdCur of one line
-     - model passed, bench not yet run
+     - model and bench passed
    * - MC-9
      - serious
      - Recall answers wait while ``ios_req_ready`` is low and a second recall
@@ -376,7 +379,7 @@ stated in the specification.
        room for an answer to every recall entry.
      - probe ``msg_stack_buffer``, and a bench test with ready held low while
        two recalls are issued
-     - model passed, bench not yet run
+     - model and bench passed
 
 The figures below are those of the run recorded in Protocol models, section
 Running, made with four verifier threads on a loaded machine. Every check
@@ -451,7 +454,7 @@ case as a review finding.
        writeback queue.
      - bench, every run (the stack model keeps the bound; an RTL assertion
        fires on a general queue overflow)
-     - see the bench state in the README
+     - bench passed
    * - CH-2
      - minor
      - Home opcodes equal to the inbound ones leave ``hom_req_data[43]``
@@ -461,7 +464,7 @@ case as a review finding.
      - Home opcodes coded apart, RspError 15, and a home tag of source ID,
        generation bit and an index as wide as the pool needs.
      - sign-off structure check on the final netlist
-     - not yet run
+     - sign-off structure passed
    * - CH-3
      - serious
      - The first synthesis counted 64,410 cells at ``TABLE_DEPTH`` 48, far
@@ -478,7 +481,7 @@ case as a review finding.
        round trip plus 8 cycles, and dispatch waited for full bank queues.
      - Main pool of ``TABLE_DEPTH`` + 14 and bank queues of 8.
      - test ``workload``, ``FIGURE inbound_per_cycle``
-     - see the bench state in the README
+     - bench passed (1.000)
    * - CH-5
      - minor
      - A snoop in every cycle, all to one bank, bars that bank's request

@@ -127,7 +127,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 # The tree's own skew is held to half the 80 ps limit, which leaves the rest to
-# the macros' lead and to routing.
+# the macros' advance and to routing.
 set clock_tree_skew 40
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -93,6 +93,7 @@ module iodc_tb;
   // clocks; pclk is offset so that the two edges drift apart
   real clk_period = 1.176;
   real pclk_period = 5.0;
+  real pclk_offset = 1.37;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -101,7 +102,7 @@ module iodc_tb;
   end
 
   initial begin
-    #1.37;
+    #(pclk_offset);
     forever #(pclk_period / 2.0) pclk = ~pclk;
   end
 
@@ -668,6 +669,35 @@ module iodc_tb;
     check_counters();
   endtask
 
+  // presetn alone between accesses, two pclk cycles long
+  task automatic pulse_presetn_before_clk();
+    realtime next_clk;
+    realtime next_pclk;
+    int unsigned tries = 0;
+
+    // presetn falls where the next pclk edge comes before the next clk edge, at least 0.1 ns from both. The
+    // bridge then meets its reset while the clk-side response register still holds the last read data, which
+    // the reset clears only at that clk edge, so apb_rdata must be cleared by the bridge reset itself.
+    forever begin
+      @(posedge clk);
+      next_clk = $realtime + clk_period;
+      #0.1;
+      next_pclk = pclk_offset + pclk_period / 2.0
+                  + pclk_period * $ceil(($realtime - pclk_offset - pclk_period / 2.0) / pclk_period);
+      if (next_pclk >= $realtime + 0.1 && next_clk >= next_pclk + 0.1)
+        break;
+      tries++;
+      if (tries == 100) begin
+        check(0, "no pclk edge found ahead of a clk edge");
+        break;
+      end
+    end
+    presetn = 0;
+    repeat (2) @(posedge pclk);
+    #0.1;
+    presetn = 1;
+  endtask
+
   // presetn alone in mid-access, with traffic running
   task automatic test_reset_pclk();
     logic [31:0] data;
@@ -707,6 +737,7 @@ module iodc_tb;
       check(data == old_value || data == new_value, $sformatf("SCRATCH reads %h after presetn", data));
       reg_write(REG_SCRATCH, 32'hC3C3_0000 | round);
       reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC3C3_0000 | round, "SCRATCH written after presetn");
+      pulse_presetn_before_clk();
       reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after presetn");
       reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn");
       reg_read(REG_CNT_REQUEST, data);
@@ -719,6 +750,8 @@ module iodc_tb;
     test_mode = 1;
     reg_write(REG_SCRATCH, 32'h7E57_0001);
     reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH in test mode");
+    pulse_presetn_before_clk();
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH after a short presetn in test mode");
     @(posedge pclk);
     #0.1;
     presetn = 0;

@@ -14,3 +14,4 @@ route-03,RTL of 07:13 (TABLE_DEPTH 32),final (clock layers),35.0,0.0,9.5,0,0,,,5
 final-01,RTL of 08:55 (TABLE_DEPTH 32),final views,45.7,0.0,9.4,0,0,18947,57.4,61973,,not run,not run,not run
 signoff-01,RTL ef9cb3f (TABLE_DEPTH 32; pool + 14; bank queues of 8),whole sign-off,56.0,0.0,8.8,0,309 (sign-off DRC),18947,57.4,61963,,pass,,equivalent (sign-off equiv and rtl)
 final-02,RTL adea97d (outline from routed area),final views and own checks,33.5,0.0,9.5,0,0,18938,54.1,61927,,pass,,not run
+signoff-02,RTL adea97d (layout of final-02),sign-off power and drop,,,,,,,,61927,,,,

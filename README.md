@@ -29,17 +29,15 @@ Closed:
 - Murphi message and pipeline models, passing, with probes that show each rule is needed (`make model`);
 - full RTL at `TABLE_DEPTH` 32 (62,000 synthesized cells, against 48,000 planned), and a self-checking
   bench of twelve runs that passes in Verilator and the four-state simulator, with line and branch
-  coverage passing;
+  coverage and the mutant bars passing (26 of 30, and 19 of 20 in control logic);
 - constraints by mode, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS
   and hand-off views, each a scripted stage (`make final`);
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
   enables, scan shift through nine chains and the four-state reset, each shown failing on a bad case.
 
 Open (each in `signoff/pending`):
-- mutants: 25 of 30 caught, 26 needed;
 - crossings: the raw resets reach clock-gate enables through the reset synchronizers' asynchronous set;
 - DRC: 309 markers on the power grid's M5 to M8 via stacks;
-- static IR drop and power in the sign-off command: measured only by the early estimate so far;
 - record: no clean whole run recorded yet.
 
 ## Targets
@@ -58,9 +56,10 @@ Open (each in `signoff/pending`):
 | Idle standard-cell power | 15% of full load | 9.8% | final-02 |
 | Quarter-load standard-cell power | 40% of full load | 38.3% | final-02 |
 | SRAM enables | none at idle, none without an access | none found | final-02 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.73% VDD, 1.82% VSS (estimate, placed design, assumed activity) | irdrop-04 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.75% (12.2 mV) at 67.5 mW, estimate | signoff-02 |
 | DRC | no class beyond a stock block's | 309 markers in two classes | signoff-01 |
 | LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-01 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | CI source checks |
 | Cells | 48,000 planned, 96,000 ceiling | 61,973 synthesized | final-02 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they and every

@@ -5,7 +5,7 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
-CH-5. Each row gives the case, its severity, the fix adopted in the
+CH-6. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
@@ -493,4 +493,18 @@ case as a review finding.
        priority. Listed as a weakness.
      - a random bench seed outside the twelve runs
      - open, weakness
+   * - CH-6
+     - serious
+     - Sign-off's crossing check of run signoff-01 (and a later run on the
+       layout of commit adea97d) failed the reset scheme: the raw resets
+       reached the clock-gate enables through the asynchronous set of the
+       reset synchronizers' second stage, which is no flip-flop path.
+     - Each reset synchronizer ends in a plain register, which alone drives
+       its domain's synchronous resets and clock-gate enables. Reset takes
+       effect one clock edge later and is released one edge later; the
+       specification's and interface's reset timing and the bench's
+       ``apb_rdata`` check follow.
+     - sign-off ``crossings`` on the final layout; tests ``reset_clk`` and
+       ``reset_pclk``
+     - bench passed; crossings to be run on the next layout
 

@@ -696,9 +696,12 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and is a link reset for the I/O stack
-port and both mesh stop channels. It is asserted asynchronously and released
-through a two-stage synchronizer, so the domain stays in reset until the
-second or third rising edge of ``clk`` after ``rst_n`` rises. ``clk`` must run
+port and both mesh stop channels. It is caught asynchronously, takes effect
+from the first rising edge of ``clk`` after ``rst_n`` falls, and is released
+through a two-stage synchronizer and one more register, so the domain stays
+in reset until the third or fourth rising edge of ``clk`` after ``rst_n``
+rises. A low pulse on ``rst_n`` shorter than a ``clk`` period still resets
+the domain. ``clk`` must run
 for the reset to take effect. A ``clk`` reset clears the table, both queues,
 the stream states, the credit counters, every configuration register and
 counter, the BIST results and every directory way. Every ownership record is
@@ -716,8 +719,12 @@ credit appears earlier than 256 cycles after ``rst_n`` rises. A request can
 transfer in the first cycle in which ``ios_req_ready`` is high, and a snoop or
 home completion in the first cycle after its first credit pulse.
 
-``presetn`` resets only the APB bridge. Configuration, counters and traffic
-are not affected. The APB handshake is held in reset on both sides while
+``presetn`` resets only the APB bridge. Like ``rst_n`` it is caught
+asynchronously, the bridge is in reset from the first rising edge of ``pclk``
+after ``presetn`` falls, and its outputs (``apb_ready``, ``apb_slverr``,
+``apb_rdata``) take their reset values at the ``pclk`` edge after that. In
+test mode ``presetn`` drives the bridge reset directly, and they take them at
+the first edge. Configuration, counters and traffic are not affected. The APB handshake is held in reset on both sides while
 ``presetn`` is asserted, so no access is replayed. An access that
 ``presetn`` interrupts takes effect at most once, and whether it took effect
 is free. An access that starts while the bridge is still in reset waits with

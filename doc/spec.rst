@@ -744,18 +744,22 @@ full rate.
 Reset and link reset
 --------------------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-two-stage ``iodc_reset_sync`` in their own domain. Every other flip-flop takes
-a synchronous reset from the synchronizer output, because ASAP7 scan flops
-have no asynchronous reset. In test mode the synchronizer output follows the
+``rst_n`` and ``presetn`` are caught asynchronously and released through a
+two-stage ``iodc_reset_sync`` in their own domain, which ends in a plain
+register clocked in that domain. Every other flip-flop takes a synchronous
+reset from that register, because ASAP7 scan flops have no asynchronous
+reset, and no clock-gate enable lies behind the synchronizer's asynchronous
+set. A domain is therefore in reset from the first rising edge of its clock
+after its reset port falls, and its registers take their reset values at the
+edge after that; a reset pulse shorter than a clock period still acts. In test mode the synchronizer output follows the
 reset port. Each reset is also synchronized into the other domain, and the APB
 handshake is held in reset on both sides while either reset is asserted.
 
 ``rst_n`` is a link reset. After it is released the block goes through this
 sequence:
 
-1. The synchronizer releases the ``clk`` domain after the second rising edge
-   of ``clk`` that samples ``rst_n`` high, which is the second or third edge
+1. The synchronizer releases the ``clk`` domain after the third rising edge
+   of ``clk`` that samples ``rst_n`` high, which is the third or fourth edge
    after the rise. Credit pulses sampled from the next edge on are counted.
 2. ``iodc_mbist`` writes all-zero words to the 256 sets of the eight
    directory macros, all at once, through the BIST ports of the wrappers.

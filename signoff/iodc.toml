@@ -87,12 +87,12 @@ reason = "test mode takes the reset ports straight to the domains for scan contr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously, released through a two-stage reset synchronizer in clk, and in pclk for the APB handshake"
+reason = "caught asynchronously, released through a two-stage reset synchronizer in clk, and in pclk for the APB handshake; each synchronizer ends in a plain register, which alone drives the domain's synchronous resets and clock-gate enables"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "asserted asynchronously, released through a two-stage reset synchronizer in pclk, and in clk for the APB handshake"
+reason = "caught asynchronously, released through a two-stage reset synchronizer in pclk, and in clk for the APB handshake; each synchronizer ends in a plain register, which alone drives the domain's synchronous resets and clock-gate enables"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -80,6 +80,7 @@ module iodc_tb;
   iodc_tb_apb apb (
     .pclk       (pclk),
     .presetn    (presetn),
+    .test_mode  (test_mode),
     .apb_sel    (apb_sel),
     .apb_enable (apb_enable),
     .apb_write  (apb_write),

@@ -1,6 +1,7 @@
 module iodc_tb_apb (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_mode,
   output logic        apb_sel,
   output logic        apb_enable,
   output logic        apb_write,
@@ -69,14 +70,18 @@ module iodc_tb_apb (
   endtask
 
   // apb_rdata once a presetn reset has acted: 0, then the read data of the last completed read, or 0 after a
-  // write or an error. It has no meaning while apb_slverr is high, so that cycle is not judged.
+  // write or an error. It has no meaning while apb_slverr is high, so that cycle is not judged. The bridge is
+  // in reset from the first pclk edge that sees presetn low, so its registers take their reset values at the
+  // edge after that; in test mode presetn drives the bridge reset directly, and they take them at that edge.
   bit reset_edge = 0;
+  bit reset_seen = 0;
   bit access_phase = 0;
   bit rdata_known = 0;
   logic [31:0] rdata_held = '0;
 
   always @(posedge pclk) begin
-    reset_edge = !presetn;
+    reset_edge = test_mode ? !presetn : reset_seen;
+    reset_seen = !presetn;
     access_phase = apb_sel && apb_enable;
   end
 

@@ -29,5 +29,26 @@ early: place
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
+# bump feed points of the final layout, spliced into the sign-off configuration
+BUMP_SOURCES = BUMP_DEF=$(FINAL_DEF) BUMP_OUT=$(1) $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
+.PHONY: sources check-sources check-sources-bad
+sources: $(FINAL_DEF) scripts/bump_sources.tcl
+	$(call BUMP_SOURCES,$(FINAL_DIR)/sources.toml) > $(FLOW_DIR)/logs/sources.log 2>&1 \
+		|| (tail -5 $(FLOW_DIR)/logs/sources.log; exit 1)
+	grep "^bump sources" $(FLOW_DIR)/logs/sources.log
+	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(SIGNOFF_CONFIG)
+
+# the configuration's feed points against the layout; the planted fault drops one point
+check-sources: $(FINAL_DEF) scripts/bump_sources.tcl
+	mkdir -p $(CHECK_DIR)
+	$(call BUMP_SOURCES,$(CHECK_DIR)/sources.toml) > $(CHECK_DIR)/sources.log 2>&1 \
+		|| (tail -5 $(CHECK_DIR)/sources.log; exit 1)
+	$(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(SIGNOFF_CONFIG)
+check-sources-bad: check-sources
+	sed '0,/^    \["M9"/{/^    \["M9"/d}' $(SIGNOFF_CONFIG) > $(CHECK_DIR)/sources_bad.toml
+	! $(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(CHECK_DIR)/sources_bad.toml
+checks: check-sources
+checks-bad: check-sources-bad
+
 clean:
 	rm -rf $(BUILD)/*

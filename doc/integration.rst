@@ -127,13 +127,14 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS. Its grid has M1 and M2
-followpins, M5 and M6 straps, and M8 and M9 meshes that meet the bumps. The
+followpins, M5 and M6 straps, thin M7 straps between the signal tracks, and
+M8 and M9 meshes that meet the bumps. The
 bumps lie on a 50 um grid over the whole outline, offset 25 um from the die's
 lower-left corner, VDD where the two grid indices sum to an even number and
 VSS elsewhere. On the trial outline that is fifteen bumps, eight VDD and seven
 VSS.
 For the drop analysis each bump feeds its rail's M9 straps at every crossing
-within a 20 um square centred on the bump.
+with the rail's M8 straps within a 20 um square centred on the bump.
 
 The block's static drop is limited to 3% of the supply on each rail at 1.25
 times full-load power, which is 2.4% at full-load power, measured from the

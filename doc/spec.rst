@@ -897,9 +897,18 @@ T0. Signals are routed on M1 to M7.
 Power grid and bumps
 --------------------
 
-The grid has M1 and M2 followpins, M5 and M6 straps and M8 and M9 meshes.
-M7 is left to signals and M8 and M9 to power. The M8 and M9 straps are sized
-for the IR budget from an early drop run on the placed design, before routing.
+The grid has M1 and M2 followpins, M5 and M6 straps, thin M7 straps and M8
+and M9 meshes. M8 and M9 carry power only. M7 carries signals between its power
+straps: 0.544 um wide, one of each rail every 10.8 um, about a tenth of the
+layer's tracks. They join the M6 straps to the M8 mesh. The first grid joined
+M5 to M8 by via stacks instead, and the landing pads of those stacks broke the
+DRC deck's maximum M6 width and its V7 enclosure, so the plan's M7 left wholly
+to signals gave way to these straps.
+
+Each rail has an M8 strap every 5.4 um and an M9 strap every 5.6 um, all 1.6
+um wide, so that a bump's 20 um square holds about a dozen crossings of its
+rail's straps. The straps were sized for the IR budget from an early drop run
+on the placed design, before routing.
 
 Bumps lie on a 50 um grid offset 25 um from the die's lower-left corner.
 A bump is VDD where its two grid indices sum to an even number and VSS
@@ -936,7 +945,9 @@ VSS.
      - VDD
 
 Each bump is modelled as feed points at every crossing of its rail's M9
-straps within a 20 um square centred on the bump.
+straps with its M8 straps within a 20 um square centred on the bump. The
+sign-off configuration lists these points; they are generated from the final
+layout, and a check compares them with it.
 
 IR budget
 ~~~~~~~~~

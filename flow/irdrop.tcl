@@ -20,17 +20,14 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# bumps as square sources
-set die [[block] getDieArea]
-set width [microns [$die xMax]]
-set height [microns [$die yMax]]
-foreach {net volts parity} [list VDD $supply_volts 0 VSS 0.0 1] {
+# each bump feeds the crossings of its rail's M8 and M9 straps within its square,
+# as the sign-off configuration's feed points do; a source is the crossing itself
+source scripts/bump_sources.tcl
+set crossing [dict get $mesh_m9 width]
+foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set file [open $reports/irdrop_$net.vsrc w]
-    for {set i 0} {$bump_offset + $i * $bump_pitch < $width} {incr i} {
-        for {set j 0} {$bump_offset + $j * $bump_pitch < $height} {incr j} {
-            if {($i + $j) % 2 != $parity} continue
-            puts $file [join [list [expr {$bump_offset + $i * $bump_pitch}] [expr {$bump_offset + $j * $bump_pitch}] $bump_size $volts] ,]
-        }
+    foreach point [bump_crossings $net] {
+        puts $file [join [list {*}$point $crossing $volts] ,]
     }
     close $file
     analyze_power_grid -net $net -corner typical -vsrc $reports/irdrop_$net.vsrc -voltage_file $reports/irdrop_$net.csv

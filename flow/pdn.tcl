@@ -20,14 +20,14 @@ dict with strap_m6 {
     add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+dict with strap_m7 {
+    add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
 # M8 and M9 meshes
-# M8 runs parallel to M6, so its bands lie in the gaps between the M6 pairs and
-# reach down to the M5 straps by via stacks; VDD and VSS bands take alternate gaps.
-set m6_pair [expr {[dict get $strap_m6 width] * 2 + [dict get $strap_m6 spacing]}]
-set m6_pitch [dict get $strap_m6 pitch]
-set m8_offset [expr {[dict get $strap_m6 offset] + $m6_pair + ($m6_pitch - $m6_pair - $mesh_m8_width) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing [expr {$m6_pitch - $mesh_m8_width}] \
-    -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
+dict with mesh_m8 {
+    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 dict with mesh_m9 {
     add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
@@ -35,8 +35,8 @@ dict with mesh_m9 {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen's default cut arrays break the deck's V6 spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # macros: their M4 supply stripes meet the M5 straps

@@ -49,9 +49,17 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set mesh_m8_width 1.6
-set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
-set cut_pitch_m5_m8 0.078
+# M7 straps join the M6 pairs to the M8 mesh, so that no via stack runs from M5 to
+# M8 (its landing pads broke the deck's M6 width and V7 enclosure rules); 0.544 um
+# is a width of the M7 width table, an odd multiple of the minimum width
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
+# M8 and M9 carry no signals. Each rail has a strap every 5.4 and 5.6 um, so that
+# a 20 um bump square holds about a dozen crossings of its M8 and M9 straps
+set mesh_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
+set mesh_m9 {width 1.6 spacing 1.2 pitch 5.6 offset 2.0}
+# pdngen's default cut arrays break the deck's V6, V7 and V8 spacing
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

@@ -29,6 +29,16 @@ early: place
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
+# a small picture of the final layout
+FINAL_IMAGE := runs/iodc_final.png
+.PHONY: final-picture
+final-picture: $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/final_large.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/logs/final_picture.log; exit 1)
+	convert $(FINAL_DIR)/final_large.png -resize 720x -colors 32 $(FINAL_IMAGE)
+
 # bump feed points of the final layout, spliced into the sign-off configuration
 BUMP_SOURCES = BUMP_DEF=$(FINAL_DEF) BUMP_OUT=$(1) $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 .PHONY: sources check-sources check-sources-bad

@@ -127,8 +127,8 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS. Its grid has M1 and M2
-followpins, M5 and M6 straps, thin M7 straps between the signal tracks, and
-M8 and M9 meshes that meet the bumps. The
+followpins, M5 and M6 straps (denser over the SRAMs), thin M7 straps between
+the signal tracks, and M8 and M9 meshes that meet the bumps. The
 bumps lie on a 50 um grid over the whole outline, offset 25 um from the die's
 lower-left corner, VDD where the two grid indices sum to an even number and
 VSS elsewhere. On the trial outline that is fifteen bumps, eight VDD and seven

@@ -910,6 +910,15 @@ um wide, so that a bump's 20 um square holds about a dozen crossings of its
 rail's straps. The straps were sized for the IR budget from an early drop run
 on the placed design, before routing.
 
+The SRAMs draw most of the power in small footprints: a register file draws
+about 5.9 mW (its Liberty power under full load and the figure below) on 8.4
+by 28 um, about thirteen times the block's mean density. Over each macro and its halo
+the grid therefore has its own M5 straps, one of each rail every 2.16 um, on
+the macro's M4 supply stripes, and its own M6 straps, one of each rail every
+2.7 um, which meet the M7 straps. With the core straps alone, a register
+file's current crossed to M6 through a few vias of one M5 strap, and sign-off
+measured a drop of 2.75% there.
+
 Bumps lie on a 50 um grid offset 25 um from the die's lower-left corner.
 A bump is VDD where its two grid indices sum to an even number and VSS
 elsewhere. On the trial outline this gives fifteen bumps, eight VDD and seven

@@ -39,10 +39,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# macros: their M4 supply stripes meet the M5 straps
+# macros: the SRAMs draw most of the power in small footprints, so over each
+# macro its own dense M5 straps meet its M4 supply stripes, and its own dense M6
+# straps carry the current to the M7 straps
 define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+dict with macro_m5 {
+    add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+dict with macro_m6 {
+    add_pdn_stripe -grid macros -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen -failed_via_report $flow_dir/reports/pdn_failed_vias.rpt
 

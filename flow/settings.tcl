@@ -57,6 +57,9 @@ set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
 # a 20 um bump square holds about a dozen crossings of its M8 and M9 straps
 set mesh_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set mesh_m9 {width 1.6 spacing 1.2 pitch 5.6 offset 2.0}
+# over the macros and their halo: a register file draws about 8 mA on 8.4 by 28 um
+set macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+set macro_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.5}
 # pdngen's default cut arrays break the deck's V6, V7 and V8 spacing
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
@@ -67,14 +70,16 @@ set m9_resistance 8.9e-3
 # early drop estimate
 # Bumps stand on a 50 um grid from 25 um inside the die's corner, VDD where the
 # indices sum to an even number. Cell power comes from a flat activity until the
-# workload's own is read, the SRAMs' from their figures at full access rate.
+# workload's own is read. An SRAM draws its specification figure at full access
+# rate on top of its Liberty power under the full-load workload, as sign-off
+# counts it: 2.42, 2.43 and 4.71 mW of Liberty power in run signoff-03.
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_size 20.0
 set supply_volts 0.70
 set ir_activity 0.2
 set ir_limit_pct 2.4
-set sram_power {fakeram_256x128 4.0e-3 fakeram7_256x32 1.5e-3 fakeregfile_64x64 1.2e-3}
+set sram_power {fakeram_256x128 6.42e-3 fakeram7_256x32 3.93e-3 fakeregfile_64x64 5.91e-3}
 
 # scan
 set scan_chains {clk 8 pclk 1}

@@ -5,11 +5,12 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
-CH-6. Each row gives the case, its severity, the fix adopted in the
+CH-8. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
-netlist checks of run final-02, and the whole sign-off run signoff-01.
+netlist checks of run final-04, and the whole sign-off runs signoff-01 to
+signoff-04.
 
 Plan review
 -----------
@@ -176,7 +177,7 @@ Plan review
        core (63.2%), so the outline is now sized from the placed area
        (Kermesite-IODC specification, section Floorplan).
      - utilization check of each placed run, and the routed area
-     - passed, 54.1% in run final-02
+     - passed, 53.9% in run final-04
    * - DR-17
      - risk
      - With about five bumps a rail a light mesh is expected to drop about 3%
@@ -184,7 +185,8 @@ Plan review
      - The M8 and M9 meshes are sized from an early drop run on the placed
        design.
      - sign-off IR drop check at the first full pass
-     - passed, 1.75% in run signoff-02 (estimate)
+     - passed, 1.59% in run signoff-04 with the bumps' feed points
+       (estimate); 2.75% failed in run signoff-03 (row CH-8)
 
 Second review
 -------------
@@ -506,5 +508,28 @@ case as a review finding.
        ``apb_rdata`` check follow.
      - sign-off ``crossings`` on the final layout; tests ``reset_clk`` and
        ``reset_pclk``
-     - bench passed; crossings to be run on the next layout
+     - bench passed; sign-off crossings passed in runs signoff-03 and
+       signoff-04
+   * - CH-7
+     - serious
+     - Sign-off's DRC of run signoff-01 found 309 markers (maximum M6 width,
+       V7 enclosure) on the grid's via stacks from M5 to the 1.6 um M8
+       straps, whose M6 and M7 landing pads the deck does not allow.
+     - M7 straps of 0.544 um, one of each rail every 10.8 um, join the M6
+       straps to M8, and no stack runs from M5 to M8. M7 is no longer left
+       wholly to signals; the straps take about a tenth of its tracks.
+     - sign-off ``drc`` on the final layout, in three draws of windows
+     - passed in runs signoff-03 and signoff-04, and two further draws
+   * - CH-8
+     - serious
+     - Sign-off's drop check of run signoff-03, fed at the bumps' crossings,
+       failed on VSS (2.75% against 2.4%) at a register file's supply pin:
+       an SRAM draws its Liberty power on top of the specification's figure
+       (5.9 mW on 8.4 by 28 um for a register file), and the current reached
+       M6 through the vias of one M5 strap.
+     - Over each macro the grid has its own M5 straps every 2.16 um and M6
+       straps every 2.7 um; the early drop run counts the SRAMs' Liberty
+       power as sign-off does.
+     - sign-off ``ir`` on the final layout; early drop run ``make irdrop``
+     - passed, 1.59% in run signoff-04 (estimate)
 

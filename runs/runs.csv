@@ -15,3 +15,7 @@ final-01,RTL of 08:55 (TABLE_DEPTH 32),final views,45.7,0.0,9.4,0,0,18947,57.4,6
 signoff-01,RTL ef9cb3f (TABLE_DEPTH 32; pool + 14; bank queues of 8),whole sign-off,56.0,0.0,8.8,0,309 (sign-off DRC),18947,57.4,61963,,pass,,equivalent (sign-off equiv and rtl)
 final-02,RTL adea97d (outline from routed area),final views and own checks,33.5,0.0,9.5,0,0,18938,54.1,61927,,pass,,not run
 signoff-02,RTL adea97d (layout of final-02),sign-off power and drop,,,,,,,,61927,,,,
+final-03,RTL 18fdfa3 (plain last stage in the reset synchronizers; grid with M7 straps),final views and own checks,31.7,0.0,10.0,0,0,18891,54.0,62388,,pass,,equivalent
+signoff-03,RTL 18fdfa3 (layout of final-03),whole sign-off,42.6,0.0,9.4,0,0 (sign-off DRC; IR 2.75% failed),18891,54.0,62378,,pass,,equivalent (sign-off equiv and rtl)
+final-04,RTL 18fdfa3 (grid with own straps over the macros),final views and own checks,47.3,0.0,10.0,0,0,18865,53.9,62388,,pass,partial (all early checks pass),equivalent
+signoff-04,RTL 18fdfa3 (layout of final-04),whole sign-off,54.4,0.0,8.3,0,0 (sign-off DRC in three draws),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

@@ -18,53 +18,62 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The figures below come from the layout runs of commit adea97d (RTL and flow as committed there;
-later commits change documents, records and the bench only), and from the bench at this commit. The
-design is **not signed off**: the sign-off command's verdict is FAIL on its last whole run
-([runs/signoff-01.rst](runs/signoff-01.rst)), and every miss stands in [signoff/pending](signoff/pending).
-RTL freeze has not been declared.
+The layout figures below come from run final-04 and the whole sign-off run signoff-04 on it, built from
+the RTL of commit 18fdfa3 and the flow of commit c2a992c; later commits change documents, records, CI and
+the sign-off configuration's pending list only. **RTL freeze** is declared at commit 18fdfa3: the RTL in
+`rtl/` is frozen as it stands there, and a later change needs a reason from a report, a review row or a
+failing test. The frozen outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by
+132.30 um at 53.9% utilization.
+
+The design is **not signed off**. Run signoff-04 passed 27 checks; its verdict was FAIL only because the
+DRC pending row no longer matched a failure, and that row is gone. The remaining open item is the
+sign-off record ([signoff/pending](signoff/pending)).
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`);
 - Murphi message and pipeline models, passing, with probes that show each rule is needed (`make model`);
-- full RTL at `TABLE_DEPTH` 32 (62,000 synthesized cells, against 48,000 planned), and a self-checking
+- full RTL at `TABLE_DEPTH` 32 (62,388 synthesized cells, against 48,000 planned), and a self-checking
   bench of twelve runs that passes in Verilator and the four-state simulator, with line and branch
-  coverage and the mutant bars passing (26 of 30, and 19 of 20 in control logic);
+  coverage and the mutant bars passing (26 of 30, and 18 of 20 in control logic);
 - constraints by mode, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS
   and hand-off views, each a scripted stage (`make final`);
+- reset crossings (plain last stage in each reset synchronizer), DRC (M7 straps in place of the M5 to M8
+  via stacks) and static drop at the bumps' feed points (own straps over the macros), each passing in
+  sign-off;
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
-  enables, scan shift through nine chains and the four-state reset, each shown failing on a bad case.
+  enables, scan shift through nine chains, the four-state reset and the bumps' feed points, each shown
+  failing on a bad case (`make checks checks-bad`).
 
-Open (each in `signoff/pending`):
-- crossings: the raw resets reach clock-gate enables through the reset synchronizers' asynchronous set;
-- DRC: 309 markers on the power grid's M5 to M8 via stacks;
-- record: no clean whole run recorded yet.
+Open:
+- record: the first whole run without unlisted failures is to be recorded (`runs/signoff.csv`);
+- weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | setup +33.5 ps, hold +9.5 ps at FF (flow, extracted); sign-off slack 42 of 42 items | final-02, signoff-01 |
+| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-04 |
 | Sustained inbound rate | 1.0 a cycle | 1.000 | bench `workload` |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench assertion) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 334.0 ps | final-02 |
-| Clock skew on `clk`, macros included | 80 ps | 73.9 ps | final-02 |
-| Utilization | 54% | 54.1% (core 264.60 x 132.30 um) | final-02 |
-| SLVT share | 25% | 0% | final-02 |
-| Flip-flops behind clock gates | 90% | 99.9% | final-02 |
-| Idle standard-cell power | 15% of full load | 9.8% | final-02 |
-| Quarter-load standard-cell power | 40% of full load | 38.3% | final-02 |
-| SRAM enables | none at idle, none without an access | none found | final-02 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.75% (12.2 mV) at 67.5 mW, estimate | signoff-02 |
-| DRC | no class beyond a stock block's | 309 markers in two classes | signoff-01 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-01 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | CI source checks |
-| Cells | 48,000 planned, 96,000 ceiling | 61,973 synthesized | final-02 |
+| Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | final-04 |
+| Clock skew on `clk`, macros included | 80 ps | 62.2 ps | final-04 |
+| Utilization | 54% | 53.9% (core 264.60 x 132.30 um) | final-04 |
+| SLVT share | 25% | 0% | final-04 |
+| Flip-flops behind clock gates | 90% | 99.9% | final-04 |
+| Idle standard-cell power | 15% of full load | 8.5% | final-04 |
+| Quarter-load standard-cell power | 40% of full load | 36.6% | final-04 |
+| SRAM enables | none at idle, none without an access | none found | final-04 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-04 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-04 |
+| DRC | no class beyond a stock block's | no marker in three draws of 76 of 378 windows | signoff-04 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-04 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff-04 |
+| Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | final-04 |
 
-Power figures are standard-cell power at TT from the bench's runs on the final netlist; they and every
-path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run records are in
-[runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
+Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
+drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run
+records are in [runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
 
 ## Building
 
@@ -81,10 +90,15 @@ needs Rumur (Debian package `rumur`).
 | `make eqcheck-place` | equivalence of the placed netlist with the RTL |
 | `make cts route eco final views` | clock tree, routing, ECO, GDS and hand-off views (`build/final/`) |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make irdrop` | early static drop of the placed design, fed at the bumps' crossings |
+| `make checks checks-bad` | the own checks on the final layout and netlist, and each on its planted fault |
+| `make sources` | the bumps' feed points of the final layout, written into the sign-off configuration |
+| `make final-picture` | the layout picture above |
 | `make signoff` | the whole sign-off run |
 
 `.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants), the flow
-through placement, the equivalence check, the early sign-off on the placed DEF and the floorplan checks.
+through placement, the equivalence check, the early sign-off on the placed DEF, the floorplan checks, the
+layout to GDS and hand-off views, and the own checks with their planted faults.
 
 ## Layout of the repository
 

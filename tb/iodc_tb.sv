@@ -1485,6 +1485,44 @@ module iodc_tb;
     check(holds(line), "a marked request on a stream that is not retrying was not performed");
   endtask
 
+  // the reissue with the restart marker is taken into a nearly full table and must be performed; the first Retry
+  // waits behind a slow read of its stream, so that the line is quiet for longer than the cause window when the
+  // reissue arrives
+  task automatic race_restart_full_table(int busy);
+    logic [39:0] slow;
+    logic [39:0] line;
+    logic [39:0] filler [40];
+    int base;
+    int unsigned retries;
+    int unsigned episodes;
+    base = 1 + below(1000) * 8;
+    slow = make_line(below(4), fresh_set(), base + 60);
+    line = make_line(below(4), fresh_set(), base + 61);
+
+    // table entries held at the home
+    for (int i = 0; i < busy; i++) begin
+      filler[i] = make_line(i % 4, fresh_set(), base + i);
+      iodc_tb_mesh::slow_extra[filler[i]] = 320;
+      iodc_tb_stack::direct(i % 8, OP_RDCUR, filler[i]);
+    end
+    iodc_tb_mesh::slow_extra[slow] = 120;
+    retries = count_retry;
+    episodes = iodc_tb_stack::epoch[25];
+
+    // a Retry behind the slow read, then the reissue with the marker
+    iodc_tb_stack::direct(25, OP_RDCUR, slow);
+    iodc_tb_stack::direct(26, OP_RDOWN, line);
+    wait_accepted(line);
+    iodc_tb_stack::direct(25, OP_RDCUR, line);
+    wait_idle();
+    for (int i = 0; i < busy; i++)
+      iodc_tb_mesh::slow_extra.delete(filler[i]);
+    iodc_tb_mesh::slow_extra.delete(slow);
+    check(count_retry == retries + 1 && iodc_tb_stack::epoch[25] == episodes + 1,
+          $sformatf("the request with the restart marker, taken with %0d table entries busy, was retried", busy));
+    check(holds(line), "the line read again after the restart is not held");
+  endtask
+
   task automatic test_races();
     power_on();
     configure(13'(below(8192)), '0, '0);
@@ -1506,6 +1544,8 @@ module iodc_tb;
     race_snoop_held_new();
     race_retry_granted();
     race_marker_idle_stream();
+    for (int busy = 36; busy <= 40; busy += 2)
+      race_restart_full_table(busy);
     for (int stream = 0; stream < 32; stream++)
       for (int bank = 0; bank < 4; bank++)
         race_bank_retry_own_stream(stream, bank);

@@ -5,7 +5,7 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
-CH-8. Each row gives the case, its severity, the fix adopted in the
+CH-10. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
@@ -532,4 +532,28 @@ case as a review finding.
        power as sign-off does.
      - sign-off ``ir`` on the final layout; early drop run ``make irdrop``
      - passed, 1.59% in run signoff-04 (estimate)
+   * - CH-9
+     - minor
+     - Working through a surviving mutant (a tag write forced on, number 21
+       of the sign-off draw) showed that a request read starts in the cycle
+       an older operation reserved for a write it does not make, while the
+       bank port rule said that no read starts in a reserved cycle.
+     - The rule now says what the RTL does: a request read keeps off every
+       cycle in which an operation writes and can start in the cycle of one
+       that does not write. A snoop read still keeps off every cycle that
+       may be written. The stale-read argument is unchanged, since a cycle
+       without a write changes no word.
+     - tests ``workload`` and ``races``; the mutant stays a listed miss
+     - bench passed
+   * - CH-10
+     - minor
+     - The specification orders neither deferred snoop responses (RspIWb,
+       RspIRel) against immediate ones nor bounds how long one kind waits
+       behind the other. The RTL takes the two kinds in turn, but a design
+       that always preferred one kind would pass the bench (mutant 104 of
+       the sign-off draw survives).
+     - None. The order is left free, and the 6-cycle snoop answer holds
+       with the response queue empty.
+     - none
+     - open, weakness
 

@@ -588,9 +588,11 @@ Bank port
 ~~~~~~~~~
 
 The macros are single-port. An operation that reads at C3 in cycle ``t``
-reserves cycle ``t+2`` for its write, whether or not it writes, and no read
-starts in a reserved cycle. Reads can therefore go in pairs, followed by the
-pair's two writes. The only stale read is one made the cycle after an older
+writes, if at all, in cycle ``t+2``. A request read never starts in a cycle
+in which an operation writes, and it can start in the cycle of an operation
+that does not write. A snoop read keeps off every cycle that an older
+operation may write, whether or not it writes. Reads can therefore go in
+pairs, followed by the pair's two writes. The only stale read is one made the cycle after an older
 read of the same set, so forwarding is needed only from the operation in C5
 to the one in C4. A snoop in S0 bars its bank from starting a request read,
 so that its S2 read never meets a write reserved by a request. Every tracked

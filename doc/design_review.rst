@@ -10,7 +10,7 @@ specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
 netlist checks of run final-04, and the whole sign-off runs signoff-01 to
-signoff-04.
+signoff-06.
 
 Plan review
 -----------
@@ -531,7 +531,7 @@ case as a review finding.
        straps every 2.7 um; the early drop run counts the SRAMs' Liberty
        power as sign-off does.
      - sign-off ``ir`` on the final layout; early drop run ``make irdrop``
-     - passed, 1.59% in run signoff-04 (estimate)
+     - passed, 1.59% in runs signoff-04 and signoff-06 (estimate)
    * - CH-9
      - minor
      - Working through a surviving mutant (a tag write forced on, number 21

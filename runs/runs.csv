@@ -19,3 +19,5 @@ final-03,RTL 18fdfa3 (plain last stage in the reset synchronizers; grid with M7 
 signoff-03,RTL 18fdfa3 (layout of final-03),whole sign-off,42.6,0.0,9.4,0,0 (sign-off DRC; IR 2.75% failed),18891,54.0,62378,,pass,,equivalent (sign-off equiv and rtl)
 final-04,RTL 18fdfa3 (grid with own straps over the macros),final views and own checks,47.3,0.0,10.0,0,0,18865,53.9,62388,,pass,partial (all early checks pass),equivalent
 signoff-04,RTL 18fdfa3 (layout of final-04),whole sign-off,54.4,0.0,8.3,0,0 (sign-off DRC in three draws),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+signoff-05,RTL 18fdfa3 (layout of final-04),whole sign-off with --record,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+signoff-06,RTL 18fdfa3 (layout of final-04; bench 221123b),whole sign-off: SIGNOFF PASS,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

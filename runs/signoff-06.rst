@@ -41,3 +41,7 @@ are not failures stay as the command printed them: activity without cell
 delays leaves glitch power out, the SRAM timing and power views are typical
 only, one set of RC rules serves both corners, and LVS traced the metal to the
 cells' pins with the SRAMs as black boxes, since the kit has no LVS deck.
+
+A further whole run with ``--release``, which applies the release bars and
+allows nothing open, on the same layout and bench also ended in SIGNOFF PASS
+with the same 29 checks.

@@ -26,7 +26,8 @@ test. The frozen outline is a die of 266.76 by 134.46 um (35,869 um2) with a cor
 at 53.9% utilization.
 
 The sign-off command's verdict on run signoff-06 is **SIGNOFF PASS** (29 checks passed, five not
-applicable), with nothing on the pending list ([runs/signoff-06.rst](runs/signoff-06.rst)). Its power,
+applicable), with nothing on the pending list, and a run with the release bars passed as well
+([runs/signoff-06.rst](runs/signoff-06.rst)). Its power,
 drop and every SRAM path rest on typical-only SRAM views, so those figures are estimates.
 
 Closed:

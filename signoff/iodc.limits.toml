@@ -95,3 +95,9 @@ min = 1.0
 [[goal]]
 figure = "bench_snoop_per_cycle"
 min = 0.5
+
+# outline frozen with the RTL: die 266.76 by 134.46 um, core at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35868
+max = 35869

@@ -16,7 +16,7 @@ PLACED_DEF := $(FLOW_DIR)/5_place.def
 PLACED_NETLIST := $(FLOW_DIR)/5_place.v
 PLACED_IMAGE := runs/iodc_placed.png
 
-.PHONY: synth floorplan tapcell pdn scan place place-reports irdrop picture check-floorplan check-floorplan-bad eqcheck-place
+.PHONY: synth floorplan tapcell pdn scan place place-reports irdrop picture check-floorplan check-floorplan-bad equivalence-place
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -89,7 +89,7 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)))
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 comma := ,
-eqcheck-place: $(PLACED_ODB)
+equivalence-place: $(PLACED_ODB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \

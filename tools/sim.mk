@@ -42,15 +42,15 @@ define sim_run
 	  echo "$$run: $$(grep -v '^- ' $(2)/$$run.log | tail -n 1) ($$took ms)";
 endef
 
-.PHONY: sim sim-poppy sim-verilator sim-gate
+.PHONY: sim sim-fourstate sim-verilator sim-gate
 
-sim: sim-poppy sim-verilator
+sim: sim-fourstate sim-verilator
 
 $(SIM_DIR)/rtl.f: $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) > $@
 
-sim-poppy: $(SIM_DIR)/rtl.f
+sim-fourstate: $(SIM_DIR)/rtl.f
 	@rm -rf $(SIM_DIR)/poppy && mkdir -p $(SIM_DIR)/poppy
 	@total=0; for run in $(SIM_RUNS); do \
 	  $(call sim_run,poppy sim -f $(SIM_DIR)/rtl.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps,$(SIM_DIR)/poppy) \

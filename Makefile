@@ -6,12 +6,12 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/iodc.toml
 
 .PHONY: all help model sim synth floorplan place cts route eco final views signoff ci-signoff early \
-        check-floorplan check-floorplan-bad eqcheck-place ci clean
+        check-floorplan check-floorplan-bad equivalence-place clean
 
 all: place
 
 help:
-	@echo "targets: model sim synth floorplan place cts route eco final views signoff ci"
+	@echo "targets: model sim synth floorplan place cts route eco final views checks signoff"
 
 include tools/sim.mk
 include tools/flow.mk
@@ -19,15 +19,29 @@ include tools/backend.mk
 include model/model.mk
 
 # sign-off groups that need only the sources
+SIGNOFF_CORES ?= $(shell nproc)
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed layout
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Every stage from the sources to GDS and views, then the sign-off command and
+# the own checks. All of them run whatever one of them gives, and the target
+# fails when any fails.
+SIGNOFF_OUT ?= $(BUILD)/signoff/iodc
+SIGNOFF_ARGS ?=
+OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad
+signoff: final
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D final=$(FINAL_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		|| failed="sign-off"; \
+	for target in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
+	done; \
+	echo "make signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # a small picture of the final layout
 FINAL_IMAGE := runs/iodc_final.png

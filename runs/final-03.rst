@@ -5,7 +5,7 @@ final-03: reset synchronizers with a plain last stage, and the grid with M7 stra
 (reset synchronizers ending in a plain register; 62,388 synthesized cells) with
 the grid of commit 48fae53: M7 straps of 0.544 um joining M6 to M8, and M8 and
 M9 straps of 1.6 um with one of each rail every 5.4 and 5.6 um (run irdrop-05).
-``make checks``, ``make checks-bad`` and ``make eqcheck-place`` ran on its
+``make checks``, ``make checks-bad`` and ``make equivalence-place`` ran on its
 result, ``make check-floorplan`` on its placement. The whole sign-off command
 ran on it as run signoff-03.
 
@@ -24,10 +24,11 @@ ran on it as run signoff-03.
     SCAN PASS: 9 chains flushed
     RESET PASS: control outputs known from cycle 16 of reset to cycle 800
     PASS sources: 198 feed points in signoff/iodc.toml match the layout
-    eqcheck: EQUIVALENT (placed netlist against the RTL, scan_en = 0)
     check_floorplan: all passed   (chain 8 now ends at the APB link reset's plain third stage)
 
-Each own check also failed on its planted fault (``make checks-bad``). The
+The equivalence check proved the placed netlist equal to the RTL in
+functional mode (``scan_en`` held at 0, scan outputs left out), every output
+and register agreeing. Each own check also failed on its planted fault (``make checks-bad``). The
 outline is that of run final-02: die 266.76 by 134.46 um, core 264.60 by
 132.30 um. Power figures are standard-cell power at TT over the bench's window
 on the final netlist and rest on typical-only SRAM views, so they are

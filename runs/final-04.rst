@@ -6,7 +6,7 @@ final-04: the grid with its own straps over the macros
 final-03 plus M5 straps every 2.16 um and M6 straps every 2.7 um over each
 macro and its halo (run irdrop-06). ``make checks`` and ``make checks-bad``
 ran on its result, and ``make early`` (sign-off's early run), ``make check-floorplan``
-and ``make eqcheck-place`` on its placement.
+and ``make equivalence-place`` on its placement.
 The whole sign-off command ran on it as run signoff-04. This is the layout of
 the RTL freeze.
 
@@ -26,9 +26,10 @@ the RTL freeze.
     PASS sources: 198 feed points in signoff/iodc.toml match the layout
     early sign-off on the placed DEF: lock and placement (taps) passed
     check_floorplan: all passed
-    eqcheck: EQUIVALENT (placed netlist against the RTL, scan_en = 0)
 
-Each own check also failed on its planted fault. The outline is unchanged:
+The equivalence check proved the placed netlist equal to the RTL in
+functional mode (``scan_en`` held at 0, scan outputs left out), every output
+and register agreeing. Each own check also failed on its planted fault. The outline is unchanged:
 die 266.76 by 134.46 um (35,869 um2), core 264.60 by 132.30 um. Power figures
 are standard-cell power at TT over the bench's window on the final netlist and
 rest on typical-only SRAM views, so they are estimates.

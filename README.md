@@ -91,18 +91,19 @@ needs Rumur (Debian package `rumur`).
 | `make sim` | the twelve bench runs in the four-state simulator and in Verilator |
 | `make model` | the two Murphi models (outside CI, about ten minutes) |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement (`build/flow/`) |
-| `make eqcheck-place` | equivalence of the placed netlist with the RTL |
+| `make equivalence-place` | equivalence of the placed netlist with the RTL |
 | `make cts route eco final views` | clock tree, routing, ECO, GDS and hand-off views (`build/final/`) |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make irdrop` | early static drop of the placed design, fed at the bumps' crossings |
 | `make checks checks-bad` | the own checks on the final layout and netlist, and each on its planted fault |
 | `make sources` | the bumps' feed points of the final layout, written into the sign-off configuration |
 | `make final-picture` | the layout picture above |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`); fails when any of them fails |
 
-`.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants), the flow
-through placement, the equivalence check, the early sign-off on the placed DEF, the floorplan checks, the
-layout to GDS and hand-off views, and the own checks with their planted faults.
+`.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants) on four
+cores beside the flow through placement, then the equivalence check, the early sign-off on the placed DEF and
+the floorplan checks with their planted faults. The layout to GDS and views and the own checks on it run in
+`make signoff`.
 
 ## Layout of the repository
 

@@ -36,6 +36,17 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 		|| (tail -20 $(FLOW_DIR)/logs/synth.log; exit 1)
 	grep -h "FLOW-040\|cells" $(FLOW_DIR)/logs/synth.log | tail -3
 
+# the same synthesis with the units kept, for the cell count of each unit
+UNIT_MODULES := iodc_txn_table iodc_tag_bank iodc_req_queue iodc_dispatch iodc_snoop_if iodc_home_if iodc_cmp_arb \
+	iodc_apb_if iodc_regs iodc_mbist
+.PHONY: unit-cells
+unit-cells: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+	mkdir -p $(FLOW_DIR)/units/logs
+	SYNTH_KEEP_UNITS="$(UNIT_MODULES)" $(GATESYN) tools/synth.tcl $(FLOW_DIR)/units $(FUNC_SDC) $(TOP) $(RTL_FILES) \
+		> $(FLOW_DIR)/units/logs/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/units/logs/synth.log; exit 1)
+	grep -h "^synth_cells" $(FLOW_DIR)/units/logs/synth.log
+	awk '/^=== / {module = $$2} / cells$$/ {print module, $$1}' $(FLOW_DIR)/units/reports/synth_cell_usage.rpt
+
 # one laypnr session a stage, each from the database of the stage before
 define stage
 $(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)

@@ -36,6 +36,11 @@ set_reset_inputs {rst_n presetn}
 
 read_rtl -top $top $rtl_files
 
+# units kept apart, with optimization across their borders, for the cell count of each
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy -across $::env(SYNTH_KEEP_UNITS)
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # instantiated clock gates stay, also where an enable is constant

@@ -4,9 +4,10 @@ Kermesite-IODC integration notes
 Kermesite-IODC is placed six times in the CPU, once for each I/O stack,
 between the stack's root ports to the south and its mesh stop to the north.
 It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
-tall at 54% utilization. The die is 259.20 by 130.68 um, a trial outline
-until RTL freeze fixes it (derived in the Kermesite-IODC specification,
-section Floorplan). The ports, messages, registers and the neighbours'
+tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
+core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
+the Kermesite-IODC specification, section Floorplan), and the routed block
+of run final-04 fills 53.9% of the core. The ports, messages, registers and the neighbours'
 obligations are given in the Kermesite-IODC interface.
 
 Hand-off views
@@ -131,8 +132,8 @@ followpins, M5 and M6 straps (denser over the SRAMs), thin M7 straps between
 the signal tracks, and M8 and M9 meshes that meet the bumps. The
 bumps lie on a 50 um grid over the whole outline, offset 25 um from the die's
 lower-left corner, VDD where the two grid indices sum to an even number and
-VSS elsewhere. On the trial outline that is fifteen bumps, eight VDD and seven
-VSS.
+VSS elsewhere. On the frozen outline that is fifteen bumps, eight VDD and
+seven VSS.
 For the drop analysis each bump feeds its rail's M9 straps at every crossing
 with the rail's M8 straps within a 20 um square centred on the bump.
 

@@ -36,17 +36,22 @@ keeps their completions in stream order.
 Units
 -----
 
-The cell counts in the table are the planning estimates at a table depth of
-48.
+The plan estimated each unit at a table depth of 48. The synthesized column
+gives the cells of each unit at the chosen depth of 32, from a synthesis with
+the units kept apart and optimized across their borders (run units-01,
+``make unit-cells``). That synthesis counts 64,560 cells in all, 3.5% more
+than the flat synthesis of the layout (62,388 cells, run final-04), so the
+unit figures are slightly high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 20 10
+   :widths: 16 46 16 10 12
 
    * - Module
      - Function
      - Memories
-     - Cells (est.)
+     - Planned (depth 48)
+     - Synthesized (depth 32)
    * - ``iodc_txn_table``
      - main pool of ``TABLE_DEPTH`` + 14 entries, 16 recall entries, inbound
        and snoop match ports, set-and-way match for pinned ways, stream order
@@ -54,66 +59,86 @@ The cell counts in the table are the planning estimates at a table depth of
        responses
      - flip-flops
      - 29,000
+     - 33,654
    * - ``iodc_tag_bank`` (4)
      - bank queue of 8, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
      - 1,800 each
+     - 4,897 to 4,972 each
    * - ``iodc_req_queue``
      - general request queue of 64 in both register files, bypass when empty,
        writeback queue of 8 in flip-flops, served first
      - 2 ``fakeregfile_64x64``
      - 2,200
+     - 2,525
    * - ``iodc_dispatch``
      - opcode decode, home map, stream state, bank steering, entry claim
      -
      - 2,000
+     - 767
    * - ``iodc_snoop_if``
      - snoop buffer of 8, credit return, lookup issue, response queue and
        response credits
      -
      - 2,500
+     - 3,603
    * - ``iodc_home_if``
      - home request queue of 4, home request register and credit counter,
        completion port register and credit return
      -
      - 2,500
+     - 892
    * - ``iodc_cmp_arb``
      - completion queue of 4 and completion register
      -
      - 1,000
+     - 308
    * - ``iodc_apb_if``
      - APB slave on ``pclk``, toggle request and acknowledge handshake into
        ``clk``
      -
      - 600
+     - 516
    * - ``iodc_regs``
      - configuration, event counters, error status, BIST control
      -
      - 3,500
+     - 1,683
    * - ``iodc_mbist``
      - March C- on all ten macros, directory clear after reset and after a
        test
      -
      - 2,000
+     - 785
    * - wrappers
      - ``iodc_sram_256x128``, ``iodc_sram_256x32``, ``iodc_rf_64x64`` with
        BIST multiplexers, ``iodc_clock_gate``, ``iodc_sync``,
        ``iodc_reset_sync``
      -
      -
+     - in their units
    * - ``iodc``
      - instances and wiring
      -
      -
+     - 96
 
-The estimates sum to about 52,500 cells. The first synthesis counted 64,410
-cells at a depth of 48, of which the table took about 39,000, and the table
-takes about 30,200 at a depth of 32. Of the accepted depths, 32 to 64, 32 brings
-the count nearest the planned 48,000, so ``TABLE_DEPTH`` is 32. The count at
-that depth is about 57,000 (run placed-04). The consequences for the rate are
-given under Sizes and margins.
+The estimates summed to about 52,500 cells. The first synthesis counted
+64,410 cells at a depth of 48 (run placed-01), of which the table took about
+39,000. Of the accepted depths, 32 to 64, 32 brings the count nearest the
+planned 48,000, so ``TABLE_DEPTH`` is 32. The design then grew to its present
+62,388 cells (run final-04), because the full-load run
+reached only 0.988 requests a cycle with a pool of ``TABLE_DEPTH`` + 10 entries
+and bank queues of 4 (review row CH-4). Entries live longer than the home
+round trip plus 8 cycles, and dispatch waited for full bank queues. The pool
+now has ``TABLE_DEPTH`` + 14 entries, which took the table to 33,654 cells
+with the units kept apart, and each bank queue holds 8 whole requests, which with same-set forwarding
+makes each bank about 4,900 cells where the plan had 1,800. The control units
+(dispatch, home port, completion port, registers, BIST) came out at a third to
+a half of their estimates. The consequences for the rate are given under
+Sizes and margins.
 
 Directory
 ---------
@@ -851,17 +876,22 @@ and the chains are made in the layout. The chains shift at 100 MHz.
 Floorplan
 ---------
 
-The outline follows from the placed area. At a table depth of 32 the placed
-standard cells, with scan flip-flops, repair buffers and taps, take 9,670 um2
-(run placed-03), and 730 um2 are added for the hold buffers and the clock
-tree, 10,400 um2 in all. The plan's first budget of 8,500 um2 counted 9,000
-scan flip-flops where the netlist has about 12,200, and the core of run
-placed-01 was overfilled. The ten macros take 7,491 um2. At 54% utilization,
-counting standard cells and macros over the core, the core needs about
-33,130 um2. At 2:1 in whole rows and sites that is a core of 257.04 by 128.52
-um (476 rows of 4,760 sites), inside a die of 259.20 by 130.68 um with a
-1.08 um margin. This is the trial outline, used from run placed-04 on, and it
-is frozen at RTL freeze.
+The outline follows from the routed area. At a table depth of 32 the
+standard cells of the routed block, with scan flip-flops, repair and hold
+buffers, the clock tree and taps, take about 11,400 um2 (run final-01). The
+ten macros take 7,491 um2. At 54% utilization, counting standard cells and
+macros over the core, the core needs about 34,980 um2. At 2:1 in whole rows
+and sites that is a core of 264.60 by 132.30 um (490 rows of 4,900 sites),
+inside a die of 266.76 by 134.46 um (35,869 um2) with a 1.08 um margin. This
+outline is frozen with the RTL, and the routed block of run final-04 fills
+53.9% of its core.
+
+The first budgets were too small. The plan's 8,500 um2 counted 9,000 scan
+flip-flops where the netlist has about 12,200, so the core of run placed-01
+was overfilled. The next outline, 259.20 by 130.68 um, was sized from the
+placed area (9,670 um2, run placed-03) with 730 um2 for the tree and hold
+buffers, and the routed block reached 57.4% in it (run final-01), because
+the tree and about 2,400 hold buffers took 2.6 points after placement.
 
 .. list-table::
    :header-rows: 1
@@ -913,20 +943,20 @@ rail's straps. The straps were sized for the IR budget from an early drop run
 on the placed design, before routing.
 
 The SRAMs draw most of the power in small footprints: a register file draws
-about 5.9 mW (its Liberty power under full load and the figure below) on 8.4
-by 28 um, about thirteen times the block's mean density. Over each macro and its halo
-the grid therefore has its own M5 straps, one of each rail every 2.16 um, on
-the macro's M4 supply stripes, and its own M6 straps, one of each rail every
-2.7 um, which meet the M7 straps. With the core straps alone, a register
-file's current crossed to M6 through a few vias of one M5 strap, and sign-off
-measured a drop of 2.75% there.
+about 5.9 mW (its Liberty power under full load and the figure below, run
+irdrop-06) on 8.4 by 28 um, about thirteen times the block's mean density.
+Over each macro and its halo the grid therefore has its own M5 straps, one of
+each rail every 2.16 um, on the macro's M4 supply stripes, and its own M6
+straps, one of each rail every 2.7 um, which meet the M7 straps. With the core
+straps alone, a register file's current crossed to M6 through a few vias of
+one M5 strap, and sign-off measured a drop of 2.75% there.
 
 Bumps lie on a 50 um grid offset 25 um from the die's lower-left corner.
 A bump is VDD where its two grid indices sum to an even number and VSS
-elsewhere. On the trial outline this gives fifteen bumps, eight VDD and seven
-VSS.
+elsewhere. On the frozen outline this gives fifteen bumps, eight VDD and
+seven VSS.
 
-.. list-table:: Bump map of the trial outline (x and y in um)
+.. list-table:: Bump map of the frozen outline (x and y in um)
    :header-rows: 1
    :widths: 10 10 10 10 10 10
 

@@ -90,6 +90,7 @@ needs Rumur (Debian package `rumur`).
 |---|---|
 | `make sim` | the twelve bench runs in the four-state simulator and in Verilator |
 | `make model` | the two Murphi models (outside CI, about ten minutes) |
+| `make unit-cells` | synthesis with the units kept apart, for the cell count of each unit |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement (`build/flow/`) |
 | `make equivalence-place` | equivalence of the placed netlist with the RTL |
 | `make cts route eco final views` | clock tree, routing, ECO, GDS and hand-off views (`build/final/`) |

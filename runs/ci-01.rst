@@ -1,0 +1,27 @@
+ci-01: continuous integration with the source checks beside the flow
+=====================================================================
+
+The continuous integration script used to run its nine steps one after the
+other, the layout to GDS and views and the own checks included, in 22 to 30
+minutes. It now starts the sign-off command's source checks (lock, design,
+bench, coverage, mutants) on four cores in the background and runs the flow
+through placement, the equivalence check, the early sign-off and the
+floorplan checks beside them. The layout to GDS and views and the own checks
+moved to ``make signoff``, which runs them on every sign-off (run signoff-07).
+
+``.ci/run`` then ran from a fresh clone of commit 1aa276b with an empty home
+folder, on this machine while a whole ``make signoff`` and bench runs took
+most of its cores::
+
+    === place: pass (79 s)
+    === equivalence: pass (35 s)
+    === early: pass (631 s)
+    === floorplan: pass (66 s)
+    === floorplan-bad: pass (69 s)
+    === sources: pass (1014 s)
+    6 passed, 0 failed
+    real    16m54.778s
+
+The source checks set the time: the mutant check alone took 1,011 s on four
+cores. The early sign-off took 631 s here, against about 270 s on an idle
+machine (run placed-04), so the flow side ends well before the source checks.

@@ -441,6 +441,12 @@ module iodc_tb;
              iodc_tb_mesh::latency_reason[1], iodc_tb_mesh::latency_reason[2], iodc_tb_mesh::latency_reason[4],
              iodc_tb_mesh::latency_reason[5]);
     $display("snoops sent while another snoop of the same line was unanswered: %0d", iodc_tb_mesh::same_line_snoops);
+    $display("response order: %0d immediate responses waited, %0d of them while deferred ones went; %0d deferred responses waited, %0d of them while immediate ones went",
+             iodc_tb_mesh::immediate_waits, iodc_tb_mesh::order_immediate_judged, iodc_tb_mesh::deferred_waits,
+             iodc_tb_mesh::order_deferred_judged);
+    $display("snapshot read misses: %0d held to %0d cycles, %0d of them behind snapshot misses of their bank, longest %0d",
+             iodc_tb_mesh::snapshot_judged, iodc_tb_mesh::SNAPSHOT_MISS_CYCLES, iodc_tb_mesh::snapshot_after_read,
+             iodc_tb_mesh::snapshot_latency_max);
     $display("I/O stack: at most %0d general requests outstanding, held back %0d cycles at the limit of %0d",
              iodc_tb_stack::general_out_max, iodc_tb_stack::limit_hold_cycles, GENERAL_LIMIT);
     $display("general request life at the ports: %0d requests, mean %0.1f, longest %0d, %0d of %0d cycles or more",
@@ -1037,6 +1043,62 @@ module iodc_tb;
           "snoops of owned lines were not all answered with the recall");
   endtask
 
+  // Response credits are held back until deferred and immediate responses both wait, then given one a cycle.
+  // The block holds the credits it was granted, so snoops of quiet lines use them up first.
+  task automatic race_response_order(int deferred, int immediate);
+    logic [39:0] owned [4];
+    int unsigned earlier;
+    for (int i = 0; i < deferred; i++) begin
+      owned[i] = make_line(i % 4, fresh_set(), 50000 + i);
+      own(i, owned[i]);
+    end
+    wait_idle();
+    iodc_tb_mesh::hold_response_credits = 1;
+    for (int i = 0; i < 40 && iodc_tb_mesh::response_credits > 0; i++) begin
+      iodc_tb_mesh::direct_snoop(make_line(i % 4, fresh_set(), 50100 + i), SNP_INV);
+      wait_snoops();
+    end
+    check(iodc_tb_mesh::response_credits == 0, "the block kept response credits after the snoops that used them");
+    earlier = iodc_tb_mesh::order_immediate_judged + iodc_tb_mesh::order_deferred_judged;
+    for (int i = 0; i < 4; i++) begin
+      if (i < deferred)
+        iodc_tb_mesh::direct_snoop(owned[i], 4'(below(3)));
+      if (i < immediate)
+        iodc_tb_mesh::direct_snoop(make_line(i % 4, fresh_set(), 50200 + i), 4'(below(3)));
+    end
+    clk_cycles(60);
+    iodc_tb_mesh::hold_response_credits = 0;
+    wait_idle();
+    check(iodc_tb_mesh::order_immediate_judged + iodc_tb_mesh::order_deferred_judged > earlier,
+          $sformatf("%0d deferred and %0d immediate responses held back together were never judged for order",
+                    deferred, immediate));
+  endtask
+
+  // Snapshot read misses in one bank, the later one two cycles after a lookup that writes nothing, and three in
+  // consecutive cycles. An ownership miss that writes shows the delay that the rule excludes.
+  task automatic race_bank_port(int bank);
+    logic [39:0] line [3];
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int i = 0; i < 3; i++)
+        line[i] = make_line(bank, fresh_set(), 40000 + 3 * pattern + i);
+      wait_idle();
+      clk_cycles(16);
+      iodc_tb_stack::direct(0, pattern == 2 ? OP_RDOWN : OP_RDCUR, line[0]);
+      if (pattern == 1) begin
+        iodc_tb_stack::direct(0, OP_RDCUR, line[1]);
+        iodc_tb_stack::direct(0, OP_RDCUR, line[2]);
+      end else begin
+        wait_accepted(line[0]);
+        clk_cycles(1);
+        iodc_tb_stack::direct(0, OP_RDCUR, line[2]);
+      end
+      wait_idle();
+      if (pattern == 2)
+        $display("bank port: bank %0d, a snapshot read miss two cycles after an allocation sent its home request after %0d cycles",
+                 bank, iodc_tb_mesh::snapshot_last_latency);
+    end
+  endtask
+
   // the pool full of requests while a recall is outstanding
   task automatic race_pool_full_recall();
     logic [39:0] victim;
@@ -1560,6 +1622,11 @@ module iodc_tb;
     for (int offset = 0; offset <= 4; offset++)
       race_dispatch_meets_recall(offset);
     race_release_then_read();
+    for (int bank = 0; bank < 4; bank++)
+      race_bank_port(bank);
+    race_response_order(3, 3);
+    race_response_order(4, 2);
+    race_response_order(2, 4);
     race_recalls_port_full();
     race_pool_full_recall();
     drain();

@@ -45,6 +45,8 @@ package iodc_tb_mesh;
     logic [39:0] line;
     logic [3:0] kind;
     int unsigned arrival;
+    int unsigned read;
+    bit known;
     bit contended;
     bit recall_expected;
   } snoop_t;
@@ -71,6 +73,37 @@ package iodc_tb_mesh;
   int unsigned recall_response_cycles [$];
   int response_credits_seen = 0;
   int unsigned answered_at [logic [39:0]];
+
+  // response order: the decision cycle of each snoop is known from the snoop pipeline unless BIST held it
+  typedef struct {
+    int unsigned at;
+    bit deferred;
+    bit waited;
+  } response_t;
+  response_t responses [$];
+  int unsigned unknown_snoops = 0;
+  int unsigned unknown_last = 0;
+  int unsigned last_immediate_decision = 0;
+  int unsigned writeback_home_at [logic [39:0]];
+  int unsigned order_immediate_judged = 0;
+  int unsigned order_deferred_judged = 0;
+  int unsigned deferred_waits = 0;
+  int unsigned immediate_waits = 0;
+  bit hold_response_credits = 0;
+
+  // snoop reads of each bank, for the request latency rule
+  int unsigned bank_snoop_reads [4][$];
+
+  // snapshot read misses
+  localparam int unsigned SNAPSHOT_MISS_CYCLES = 7;
+  int unsigned snapshot_judged = 0;
+  int unsigned snapshot_after_read = 0;
+  int unsigned snapshot_latency_max = 0;
+  int unsigned snapshot_last_latency = 0;
+
+  // home request credits as the block counts them
+  int unsigned request_grant_cycles [$];
+  int unsigned zero_request_credit_last = 0;
 
   function automatic void reset_state();
     snoop_credits = 0;
@@ -101,6 +134,15 @@ package iodc_tb_mesh;
     recall_response_cycles.delete();
     response_credits_seen = 0;
     answered_at.delete();
+    responses.delete();
+    unknown_snoops = 0;
+    unknown_last = cycle;
+    last_immediate_decision = 0;
+    writeback_home_at.delete();
+    for (int b = 0; b < 4; b++)
+      bank_snoop_reads[b].delete();
+    request_grant_cycles.delete();
+    zero_request_credit_last = cycle;
   endfunction
 
   function automatic int unsigned outstanding();
@@ -150,7 +192,53 @@ package iodc_tb_mesh;
     if (opcode == OP_WBMOD || opcode == OP_RELEASE) begin
       writeback_at_home_arrived(line);
       home_owned.delete(line);
+      writeback_home_at[line] = cycle;
     end
+    if (opcode == OP_RDCUR && tracked(line))
+      snapshot_miss_latency(line, data[48:44], data[51:49]);
+  endfunction
+
+  // A snapshot read miss meets no contention when it is quiet at the port, no snoop of its bank reads within
+  // eight cycles after it, the block holds a home request credit throughout, and any snapshot read of its bank
+  // in the two cycles before it missed without contention too.
+  function automatic void snapshot_miss_latency(logic [39:0] line, logic [4:0] stream, logic [2:0] attr);
+    logic [19:0] tag;
+    iodc_tb_stack::snapshot_t record;
+    int unsigned latency;
+    bit clear;
+    if (!iodc_tb_stack::snapshot_home(line, stream, attr, tag))
+      return;
+    record = iodc_tb_stack::snapshots[tag];
+    latency = cycle - record.issued;
+    snapshot_last_latency = latency;
+    if (latency > snapshot_latency_max)
+      snapshot_latency_max = latency;
+    check(latency >= SNAPSHOT_MISS_CYCLES,
+          $sformatf("RdCur of line %h sent its home request %0d cycles after its transfer, sooner than %0d", line,
+                    latency, SNAPSHOT_MISS_CYCLES));
+    clear = record.quiet && zero_request_credit_last < record.issued && unknown_last < record.issued;
+    foreach (bank_snoop_reads[bank_of(line)][i])
+      if (bank_snoop_reads[bank_of(line)][i] >= record.issued && bank_snoop_reads[bank_of(line)][i] <= record.issued + 8)
+        clear = 0;
+    for (int i = 0; i < record.chain; i++) begin
+      logic [19:0] earlier;
+      earlier = record.earlier_tag[i];
+      if (!iodc_tb_stack::snapshots.exists(earlier))
+        clear = 0;
+      else if (iodc_tb_stack::snapshots[earlier].issued != record.earlier_issued[i] ||
+               iodc_tb_stack::snapshots[earlier].home_at == 0 || !iodc_tb_stack::snapshots[earlier].clear)
+        clear = 0;
+    end
+    if (clear) begin
+      snapshot_judged++;
+      if (record.chain > 0)
+        snapshot_after_read++;
+      check(latency == SNAPSHOT_MISS_CYCLES,
+            $sformatf("RdCur of line %h missed without contention (%0d snapshot misses of its bank just before) and sent its home request %0d cycles after its transfer, not %0d",
+                      line, record.chain, latency, SNAPSHOT_MISS_CYCLES));
+    end
+    iodc_tb_stack::snapshots[tag].home_at = cycle;
+    iodc_tb_stack::snapshots[tag].clear = clear;
   endfunction
 
   // a grant waits while a snoop of the same line is out, as a home serializes each line
@@ -291,7 +379,10 @@ package iodc_tb_mesh;
     snoop.line = line;
     snoop.kind = kind;
     snoop.arrival = cycle;
-    snoop.contended = snoop_contended(line);
+    snoop.contended = snoop_contended(line, snoop.read);
+    snoop.known = !bist_running && unknown_snoops == 0;
+    if (!snoop.known)
+      unknown_snoops++;
     snoop.recall_expected = holds(line) || recall_pending.exists(line) || get(writeback_to_block, line) > 0;
     snoops[next_snoop_tag] = snoop;
     snoop_credits--;
@@ -313,8 +404,7 @@ package iodc_tb_mesh;
   // three cycles after arrival, and a read two cycles after any older read of the same bank would meet that
   // read's write slot, so it waits; two reads of a bank can be consecutive, so both are kept. A snoop of the
   // line that read in the cycle before waits a cycle as well.
-  function automatic bit snoop_contended(logic [39:0] line);
-    int unsigned read_cycle;
+  function automatic bit snoop_contended(logic [39:0] line, output int unsigned read_cycle);
     int bank;
     bank = bank_of(line);
     read_cycle = cycle + 3;
@@ -328,6 +418,9 @@ package iodc_tb_mesh;
     note($sformatf("snoop of line %h expected to read its bank at cycle %0d", line, read_cycle));
     previous_bank_read[bank] = last_bank_read[bank];
     last_bank_read[bank] = read_cycle;
+    bank_snoop_reads[bank].push_back(read_cycle);
+    while (bank_snoop_reads[bank].size() > 0 && bank_snoop_reads[bank][0] + 64 < cycle)
+      void'(bank_snoop_reads[bank].pop_front());
     if (get(snoop_out, line) > 0)
       same_line_snoops++;
     return bist_running || read_cycle > cycle + 3 || (last_snoop != 0 && last_snoop + 1 == cycle);
@@ -346,6 +439,69 @@ package iodc_tb_mesh;
       if (recall_response_cycles[i] >= snoop.arrival + 3 && recall_response_cycles[i] < cycle)
         return 5;
     return 0;
+  endfunction
+
+  // A snoop is decided two cycles after its bank read, and its immediate response is ready then. A deferred
+  // response is ready by the cycle of its writeback's home request at the latest.
+  function automatic void judge_order(snoop_t snoop, bit deferred, string what);
+    response_t current;
+    bit crossed;
+    int unsigned oldest;
+    current.at = cycle;
+    current.deferred = deferred;
+    current.waited = 0;
+    crossed = 0;
+    if (!deferred && snoop.known) begin
+      int unsigned decided;
+      decided = snoop.read + 2;
+      check(cycle > decided, $sformatf("%s: sent before the cycle after its decision at cycle %0d", what, decided));
+      check(decided > last_immediate_decision,
+            $sformatf("%s: decided at cycle %0d and sent after an immediate response decided at cycle %0d", what,
+                      decided, last_immediate_decision));
+      last_immediate_decision = decided;
+      current.waited = cycle > decided + 1;
+      if (current.waited) begin
+        immediate_waits++;
+        for (int i = 0; i < responses.size(); i++)
+          if (responses[i].deferred && responses[i].at > decided)
+            crossed = 1;
+        for (int i = 1; i < responses.size(); i++)
+          if (responses[i - 1].deferred && responses[i].deferred && responses[i - 1].at > decided) begin
+            check(0, $sformatf("%s: waited from cycle %0d while deferred responses went at cycles %0d and %0d in a row",
+                               what, decided + 1, responses[i - 1].at, responses[i].at));
+            break;
+          end
+        if (crossed)
+          order_immediate_judged++;
+      end
+    end
+    if (deferred && writeback_home_at.exists(snoop.line)) begin
+      int unsigned ready;
+      ready = writeback_home_at[snoop.line];
+      if (ready >= snoop.arrival && cycle > ready + 1) begin
+        deferred_waits++;
+        for (int i = 0; i < responses.size(); i++)
+          if (!responses[i].deferred && responses[i].at > ready)
+            crossed = 1;
+        for (int i = 1; i < responses.size(); i++)
+          if (responses[i - 1].waited && !responses[i].deferred && responses[i].at > ready) begin
+            check(0, $sformatf("%s: ready by cycle %0d, but an immediate response that had waited (cycle %0d) was followed by another (cycle %0d)",
+                               what, ready, responses[i - 1].at, responses[i].at));
+            break;
+          end
+        if (crossed)
+          order_deferred_judged++;
+      end
+    end
+    responses.push_back(current);
+
+    // no later response can wait from before the oldest snoop still unanswered
+    oldest = cycle;
+    foreach (snoops[tag])
+      if (snoops[tag].arrival < oldest)
+        oldest = snoops[tag].arrival;
+    while (responses.size() > 0 && responses[0].at < oldest)
+      void'(responses.pop_front());
   endfunction
 
   function automatic void response_arrived(logic [23:0] data);
@@ -432,6 +588,10 @@ package iodc_tb_mesh;
       end
     end
 
+    judge_order(snoop, kind == RSP_IWB || kind == RSP_IREL, what);
+    if (!snoop.known)
+      unknown_snoops--;
+
     // the home's view
     if (kind == RSP_I || kind == RSP_IWB || kind == RSP_IREL) begin
       home_owned.delete(line);
@@ -481,7 +641,7 @@ package iodc_tb_mesh;
     snp_rsp_crd = 0;
     hom_req_crd = 0;
     if (cycle >= credit_start) begin
-      if (response_credits < response_credit_limit && chance(credit_per_mille)) begin
+      if (!hold_response_credits && response_credits < response_credit_limit && chance(credit_per_mille)) begin
         snp_rsp_crd = 1;
         response_credits++;
         note("snp_rsp_crd");
@@ -500,6 +660,14 @@ package iodc_tb_mesh;
     response_credits_seen = int'(response_credits) - response_grant_cycles.size();
     if (response_credits_seen <= 0)
       zero_credit_last = cycle;
+    if (hom_req_crd)
+      request_grant_cycles.push_back(cycle);
+    while (request_grant_cycles.size() > 0 && request_grant_cycles[0] + 3 <= cycle)
+      void'(request_grant_cycles.pop_front());
+    if (int'(request_credits) - int'(request_grant_cycles.size()) <= 0)
+      zero_request_credit_last = cycle;
+    if (bist_running || unknown_snoops > 0)
+      unknown_last = cycle;
   endfunction
 
 endpackage

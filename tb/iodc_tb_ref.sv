@@ -48,6 +48,7 @@ package iodc_tb_ref;
   int unsigned count_response [16];
   int unsigned count_latency_checked = 0;
   int unsigned writebacks_in_block = 0;
+  int unsigned writebacks_at_home = 0;
 
   function automatic void clear();
     for (int i = 0; i < 4096; i++) begin
@@ -77,6 +78,7 @@ package iodc_tb_ref;
     snoop_out.delete();
     line_touched.delete();
     writebacks_in_block = 0;
+    writebacks_at_home = 0;
   endfunction
 
   function automatic void clear_counts();
@@ -206,11 +208,14 @@ package iodc_tb_ref;
     if (writebacks_in_block > 0)
       writebacks_in_block--;
     writeback_at_home[line] = get(writeback_at_home, line) + 1;
+    writebacks_at_home++;
     touch(line);
   endfunction
 
   function automatic void writeback_acknowledged(logic [39:0] line);
     writeback_at_home[line] = get(writeback_at_home, line) - 1;
+    if (writebacks_at_home > 0)
+      writebacks_at_home--;
     writeback_end[line] = cycle;
     touch(line);
   endfunction

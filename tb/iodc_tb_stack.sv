@@ -109,6 +109,25 @@ package iodc_tb_stack;
   int unsigned life_over_limit = 0;
   int unsigned general_out_max = 0;
 
+  // snapshot reads of tracked lines, for the latency from a miss to its home request
+  typedef struct {
+    int unsigned issued;
+    logic [39:0] line;
+    logic [4:0] stream;
+    logic [2:0] attr;
+    bit quiet;
+    int unsigned chain;
+    logic [19:0] earlier_tag [2];
+    int unsigned earlier_issued [2];
+    int unsigned home_at;
+    bit clear;
+  } snapshot_t;
+  snapshot_t snapshots [logic [19:0]];
+  int unsigned beat_at [$];
+  logic [19:0] beat_tag [$];
+  logic [39:0] beat_line [$];
+  bit beat_snapshot [$];
+
   function automatic void reset_state();
     for (int s = 0; s < STREAMS; s++) begin
       program_end[s] = 0;
@@ -131,6 +150,11 @@ package iodc_tb_stack;
     recent_writeback.delete();
     port_valid = 0;
     port_is_writeback = 0;
+    snapshots.delete();
+    beat_at.delete();
+    beat_tag.delete();
+    beat_line.delete();
+    beat_snapshot.delete();
   endfunction
 
   function automatic int unsigned outstanding();
@@ -370,6 +394,78 @@ package iodc_tb_stack;
     return -1;
   endfunction
 
+  // a request has passed its bank once it has completed or its home request has been seen
+  function automatic bit passed_bank(instance_t inst);
+    foreach (home_records[i])
+      if (same_request(inst, home_records[i].line, home_records[i].opcode, 5'(home_records[i].stream),
+                       home_records[i].attr) && home_records[i].arrival > inst.issued)
+        return 1;
+    return 0;
+  endfunction
+
+  // A snapshot read is quiet when everything sent before it has passed its bank, except snapshot reads of the
+  // same bank in the two cycles before, and the table has room. Those reads are kept so that the latency
+  // check can ask whether they missed without contention too.
+  function automatic void note_snapshot(logic [19:0] tag, instance_t inst);
+    snapshot_t record;
+    record.issued = cycle;
+    record.line = inst.line;
+    record.stream = 5'(inst.stream);
+    record.attr = inst.attr;
+    record.quiet = writebacks_in_block == 0 &&
+                   instances.num() + writebacks_at_home <= MAIN_ENTRIES - 6;
+    record.chain = 0;
+    record.home_at = 0;
+    record.clear = 0;
+    foreach (beat_at[i])
+      if (beat_at[i] + 2 >= cycle) begin
+        if (!beat_snapshot[i] || bank_of(beat_line[i]) != bank_of(inst.line) || record.chain == 2)
+          record.quiet = 0;
+        else begin
+          record.earlier_tag[record.chain] = beat_tag[i];
+          record.earlier_issued[record.chain] = beat_at[i];
+          record.chain++;
+        end
+      end
+    foreach (instances[other])
+      if (instances[other].issued + 2 < cycle && !passed_bank(instances[other]))
+        record.quiet = 0;
+    snapshots[tag] = record;
+  endfunction
+
+  function automatic void note_beat(logic [19:0] tag, logic [39:0] line, bit snapshot);
+    beat_at.push_back(cycle);
+    beat_tag.push_back(tag);
+    beat_line.push_back(line);
+    beat_snapshot.push_back(snapshot);
+    while (beat_at.size() > 0 && beat_at[0] + 2 < cycle) begin
+      void'(beat_at.pop_front());
+      void'(beat_tag.pop_front());
+      void'(beat_line.pop_front());
+      void'(beat_snapshot.pop_front());
+    end
+  endfunction
+
+  // the snapshot read whose home request this is: the oldest of that line, stream and attributes still waiting
+  function automatic bit snapshot_home(logic [39:0] line, logic [4:0] stream, logic [2:0] attr,
+                                       output logic [19:0] tag);
+    int unsigned oldest;
+    bit found;
+    found = 0;
+    oldest = 0;
+    tag = '0;
+    // nested tests, because a read of an absent key of an associative array may create it
+    foreach (snapshots[t])
+      if (snapshots[t].home_at == 0 && snapshots[t].line == line && snapshots[t].stream == stream &&
+          snapshots[t].attr == attr && instances.exists(t))
+        if (instances[t].issued == snapshots[t].issued && (!found || snapshots[t].issued < oldest)) begin
+          tag = t;
+          oldest = snapshots[t].issued;
+          found = 1;
+        end
+    return found;
+  endfunction
+
   function automatic void accept_request();
     note($sformatf("ios_req %s line %h stream %0d attr %b tag %h", opcode_name(port_data[43:40]), port_data[39:0],
                    port_data[48:44], port_data[51:49], port_data[71:52]));
@@ -381,6 +477,7 @@ package iodc_tb_stack;
       if (!port_writeback.recall && holds_given_up(port_writeback.line))
         given_up_time[given_up_where(port_writeback.line)] = cycle;
       sent_writebacks.push_back(port_writeback);
+      note_beat('0, port_writeback.line, 0);
     end else begin
       instance_t inst;
       int s;
@@ -402,6 +499,9 @@ package iodc_tb_stack;
       issue_index[s]++;
       need_marker[s] = 0;
       request_accepted(inst.line, inst.opcode);
+      if (inst.opcode == OP_RDCUR && inst.tracked)
+        note_snapshot(port_data[71:52], inst);
+      note_beat(port_data[71:52], inst.line, inst.opcode == OP_RDCUR && inst.tracked);
       next_free_tag();
     end
     port_valid = 0;
@@ -582,6 +682,7 @@ package iodc_tb_stack;
         break;
       end
     instances.delete(tag);
+    snapshots.delete(tag);
     note_life(cycle - inst.issued);
     cause = retry_has_cause(inst.line, inst.issued);
     request_completed(inst.line, inst.opcode);

@@ -5,7 +5,7 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
-CH-10. Each row gives the case, its severity, the fix adopted in the
+CH-11. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
@@ -543,7 +543,8 @@ case as a review finding.
        that does not write. A snoop read still keeps off every cycle that
        may be written. The stale-read argument is unchanged, since a cycle
        without a write changes no word.
-     - tests ``workload`` and ``races``; the mutant stays a listed miss
+     - tests ``workload`` and ``races``; the mutant is caught by the check
+       of row CH-11
      - bench passed
    * - CH-10
      - minor
@@ -552,8 +553,23 @@ case as a review finding.
        behind the other. The RTL takes the two kinds in turn, but a design
        that always preferred one kind would pass the bench (mutant 104 of
        the sign-off draw survives).
-     - None. The order is left free, and the 6-cycle snoop answer holds
-       with the response queue empty.
-     - none
-     - open, weakness
+     - The interface states when each kind is ready and two rules on how
+       they pass each other: no two deferred responses in a row while an
+       immediate one waits, and a deferred one next after an immediate
+       response that waited, while a deferred one waits. The order is
+       otherwise free. The bench checks both rules on every response.
+     - bench check of the response order in every run; test ``races``,
+       credits held back while both kinds wait
+     - bench passed; mutant 104 caught
+   * - CH-11
+     - minor
+     - A tag write forced on after a RdCur miss (mutant 21 of the sign-off
+       draw) delays the next request read of the bank by a cycle and passes
+       the bench, because no latency of a request was fixed.
+     - The interface fixes the latency of a RdCur miss to its home request
+       at 7 cycles without contention, including behind RdCur misses of
+       its bank one or two cycles before, which write nothing.
+     - bench check of the snapshot read latency; test ``races``, the bank
+       port rule in every bank
+     - bench passed; mutant 21 caught
 

@@ -578,6 +578,34 @@ stack by a Grant, Commit or RetryGranted and has had no Recall since. The I/O
 stack may already have sent a writeback or release for that line (see Where
 requests meet). The order between Recalls is free.
 
+Snoop response order
+--------------------
+
+Every snoop gets one response. The response register sends at most one a
+cycle and only with a response credit. Responses are of two kinds:
+
+- An immediate response (RspI, RspConflict, RspWbPend, RspRetry, RspError) is
+  ready in the cycle in which its snoop is decided (see Latency).
+- A deferred response (RspIWb, RspIRel) is ready two cycles after the
+  writeback or release that ends the recall has passed its bank. That is no
+  later than the cycle in which the home request of that writeback or
+  release (HomeWbMod or HomeRelease) is valid on ``hom_req_valid``.
+
+A response leaves no earlier than the cycle after it is ready, and a ready
+response that has not left waits. Immediate responses leave in the order of
+their decisions. The order between the two kinds is free within two rules:
+
+1. While an immediate response waits, no two deferred responses leave one
+   after the other.
+2. While a deferred response waits, the response that follows an immediate
+   response that itself waited is a deferred one.
+
+An immediate response is therefore passed by at most one more deferred
+response than the number of immediate responses it waits behind. A deferred
+response can be passed by immediate responses that leave in the cycle after
+their decision, one for each cycle in which a snoop is decided, and then by
+at most one more. Cycles without a response credit add to both waits.
+
 Retry and restart marker
 ------------------------
 
@@ -605,6 +633,62 @@ way it was granted or recalls its line, completes Retry instead of
 RetryGranted, and the episode is not extended. RetryGranted therefore never
 completes the first request of an episode or the request that carried the
 marker.
+
+Latency
+-------
+
+Where nothing competes with an operation, its latency at the ports is fixed.
+Cycles are counted from the cycle in which the beat transfers to the cycle in
+which the result is valid at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 8 32
+
+   * - From
+     - To
+     - Cycles
+     - Without contention
+   * - ``snp_req_valid`` of a snoop whose response is immediate
+     - ``snp_rsp_valid`` with its response
+     - 6
+     - The snoop is decided five cycles after it arrives, a response credit is
+       held, and no other response waits.
+   * - transfer of a RdCur of a tracked line that misses
+     - ``hom_req_valid`` with its HomeRdCur
+     - 7
+     - See the list below.
+
+Snoops are decided in the order of arrival, at most one a cycle. A snoop is
+decided five cycles after it arrives unless one of the following applies, in
+which case its decision moves one cycle later and the conditions are applied
+again:
+
+- an older snoop is decided in that cycle or later,
+- a snoop of the same bank is decided two cycles before that cycle,
+- a snoop of the same line is decided in the cycle before.
+
+Snoops are not decided while ``STATUS.ready`` is 0, during BIST and the
+directory clear after it, and the 6 cycles do not apply then.
+
+A RdCur of a tracked line that misses never sends its home request sooner
+than 7 cycles after its transfer, and sends it after exactly 7 when all of
+these hold:
+
+- Every request and writeback sent before it has completed at the port or
+  has had its home request sent, except RdCur requests of the same bank sent
+  one or two cycles before it, which themselves missed without contention.
+- At most 40 general requests and writebacks are outstanding together, a
+  writeback counting until the home's CmpWbAck.
+- No snoop of its bank is decided from 2 to 10 cycles after its transfer.
+- The block holds a home request credit in every cycle from the transfer to
+  the home request.
+
+A lookup that writes nothing (a RdCur miss, a Retry, or a hit that leaves the
+pseudo-LRU bits as they were) leaves its write cycle to the next request read
+of its bank, so a RdCur miss one or two cycles behind such a lookup keeps the
+7 cycles. A lookup that writes the directory holds off a request read in its
+write cycle, and the request then takes longer.
 
 Where requests meet
 -------------------
@@ -666,6 +750,8 @@ operations is free and either outcome is correct.
        recall, and the answer is RspIWb or RspIRel.
    * - A snoop for a line of a snapshot read at the home
      - RspI.
+   * - An immediate and a deferred snoop response ready together
+     - Either leaves first, within the rules of Snoop response order.
    * - A snoop for an untracked line
      - RspConflict or RspWbPend against requests and writebacks of this block
        in flight, else RspI.

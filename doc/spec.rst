@@ -589,8 +589,8 @@ Bank port
 
 The macros are single-port. An operation that reads at C3 in cycle ``t``
 writes, if at all, in cycle ``t+2``. A request read never starts in a cycle
-in which an operation writes, and it can start in the cycle of an operation
-that does not write. A snoop read keeps off every cycle that an older
+in which an operation writes, and it starts in the cycle of an operation that
+does not write when nothing else holds it back. A snoop read keeps off every cycle that an older
 operation may write, whether or not it writes. Reads can therefore go in
 pairs, followed by the pair's two writes. The only stale read is one made the cycle after an older
 read of the same set, so forwarding is needed only from the operation in C5
@@ -710,6 +710,15 @@ S1 in the cycle before, a response credit held and the response queue empty.
 Requests never delay a snoop, because the snoop wins arbitration and bars
 request reads that would reserve a write in its S2 cycle. The bound does not
 hold during BIST and the clear after it, while snoops wait in their buffers.
+
+Immediate responses and deferred ones (RspIWb, RspIRel) wait in queues of
+eight each in ``iodc_snoop_if``. When a response of each kind is ready, the
+response register takes the kind that it did not last take from a queue. An
+immediate response that goes to the register without waiting in its queue is
+not counted as a turn, so a deferred response can wait through a run of such
+responses, one for each cycle in which a snoop is decided. The rules
+seen at the port are in the Kermesite-IODC interface, section Snoop response
+order.
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ Kermesite-IODC design review
 The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
-R2-6, the protocol models gave MC-1 to MC-9, and the first runs gave CH-1 to
-CH-11. Each row gives the case, its severity, the fix adopted in the
+R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
+CH-11, and the review of the first full pass gave FP-1 to FP-5. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
@@ -573,3 +573,75 @@ case as a review finding.
        port rule in every bank
      - bench passed; mutant 21 caught
 
+First full pass
+---------------
+
+The first full pass reached SIGNOFF PASS on the layout of run final-04 (run
+signoff-06). Its review found the following, each fixed at its cause with the
+RTL left as frozen at commit 18fdfa3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - FP-1
+     - serious
+     - ``make signoff`` only ran the sign-off command. From a clean
+       checkout it stopped on the missing final layout, and none of the own
+       checks ran, so a whole sign-off could not be rebuilt from the
+       repository.
+     - The target builds every stage to GDS and the views (ECO included),
+       runs the command, then the own checks with their planted faults and
+       the floorplan check with its planted faults, and fails when any of
+       them fails.
+     - runs signoff-07 and signoff-08, each from a fresh clone into an
+       empty build folder
+     - passed
+   * - FP-2
+     - minor
+     - Two mutants of the sign-off draw survived because the interface left
+       gaps: the order of deferred and immediate snoop responses (mutant
+       104) and the latency of a request read behind a lookup that writes
+       nothing (mutant 21).
+     - Rules and latencies stated in the interface and checked by the
+       bench (rows CH-10 and CH-11). Mutants 2, 4 and 24 stay argued
+       equivalent in the bench notes.
+     - sign-off mutant check, 27 of 30 and 20 of 20 in control logic
+     - passed
+   * - FP-3
+     - minor
+     - Make targets named after the equivalence tool and the four-state
+       simulator, and that tool's verdict lines quoted in four run records,
+       tied files outside the tool folder to one tool.
+     - Targets ``equivalence-place`` and ``sim-fourstate``. The verdict lines
+       are kept with the tools' log excerpts, and the run records say in
+       plain words what the check proved.
+     - a search of the tree for the four tools' names outside the tool
+       folder, which finds none
+     - passed
+   * - FP-4
+     - minor
+     - The integration notes gave the trial outline of 259.20 by 130.68 um,
+       and the specification gave unit estimates at a depth of 48 and a
+       count of about 57,000 cells from an earlier pool and queue size.
+     - The frozen outline with its derivation from the routed area, and a
+       unit table with the synthesized count of each unit at a depth of 32
+       beside the plan's estimate, with the reason for the growth.
+     - run units-01 (``make unit-cells``), run final-04
+     - done
+   * - FP-5
+     - minor
+     - Continuous integration ran its nine steps in series and took 22 to
+       30 minutes, against an aim of 20.
+     - The sign-off command's source checks run on four cores beside the
+       flow through placement, the equivalence check, the early sign-off
+       and the floorplan checks. The final layout and the own checks run in
+       ``make signoff``.
+     - run ci-01 (16 min 55 s on a loaded machine)
+     - passed

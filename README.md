@@ -18,48 +18,49 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The layout figures below come from run final-04 and the whole sign-off run signoff-06 on it, built from
-the RTL of commit 18fdfa3 and the flow of commit c2a992c, with the bench of commit 221123b; later commits
-change documents and run records only. **RTL freeze** is declared at commit 18fdfa3: the RTL in `rtl/` is
-frozen as it stands there, and a later change needs a reason from a report, a review row or a failing
+The design is signed off. `make signoff` ran from a fresh clone of commit 8e03a43 into an empty build
+folder (run signoff-08): it rebuilt every stage from the RTL to GDS and views, and the sign-off command gave
+**SIGNOFF PASS** (29 checks passed, five not applicable, nothing pending) with the frozen outline as a goal
+in the locked limits, and every own check passed and failed on its planted fault. The layout is the same as
+that of run final-04, built from the RTL of commit 18fdfa3 and the flow of commit c2a992c. **RTL freeze**
+is declared at commit 18fdfa3: a later RTL change needs a reason from a report, a review row or a failing
 test. The frozen outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um
-at 53.9% utilization.
-
-The sign-off command's verdict on run signoff-06 is **SIGNOFF PASS** (29 checks passed, five not
-applicable), with nothing on the pending list, and a run with the release bars passed as well
-([runs/signoff-06.rst](runs/signoff-06.rst)). Its power,
-drop and every SRAM path rest on typical-only SRAM views, so those figures are estimates.
+at 53.9% utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
+estimates. The record is in [runs/signoff-08.rst](runs/signoff-08.rst).
 
 Closed:
-- specification, interface, review table and integration notes (`doc/`);
+- specification, interface, review table and integration notes (`doc/`), with the synthesized cell count
+  of each unit (run units-01);
 - Murphi message and pipeline models, passing, with probes that show each rule is needed (`make model`);
 - full RTL at `TABLE_DEPTH` 32 (62,388 synthesized cells, against 48,000 planned), and a self-checking
   bench of twelve runs that passes in Verilator and the four-state simulator, with line and branch
-  coverage (99.3% of lines, 98.6% of branches) and the mutant bars passing (26 of 30, and 19 of 20 in
+  coverage (99.3% of lines, 98.6% of branches) and the mutant bars passing (27 of 30, and 20 of 20 in
   control logic);
+- the order of immediate and deferred snoop responses and the latency of a snapshot read miss, stated in
+  the interface and checked by the bench (review rows CH-10 and CH-11);
 - constraints by mode, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS
   and hand-off views, each a scripted stage (`make final`);
-- reset crossings (plain last stage in each reset synchronizer), DRC (M7 straps in place of the M5 to M8
-  via stacks) and static drop at the bumps' feed points (own straps over the macros), each passing in
-  sign-off;
+- reset crossings, DRC and static drop at the bumps' feed points, each passing in sign-off;
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
   enables, scan shift through nine chains, the four-state reset and the bumps' feed points, each shown
-  failing on a bad case (`make checks checks-bad`);
-- the sign-off record of the main figures (`runs/signoff.csv`, run signoff-05).
+  failing on a bad case, all run by `make signoff`;
+- continuous integration with the source checks beside the flow (run ci-01).
 
 Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);
-- weakness CH-10 (the order of deferred and immediate snoop responses is not specified, so mutant 104
-  survives), and the other survivors listed in [tb/README.rst](tb/README.rst).
+- mutants 2, 4 and 24 survive and are argued equivalent in [tb/README.rst](tb/README.rst); the argument
+  rests on invariants checked by assertions in the bench's runs, not on a proof;
+- sign-off's DRC draws 76 of the 378 windows a run; three draws have passed, and the whole die has not been
+  checked in one run.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-06 |
+| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-08 |
 | Sustained inbound rate | 1.0 a cycle | 1.000 | bench `workload` |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
-| Snoop answer without recall or contention | 6 cycles | held in every run (bench assertion) | bench |
+| Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
 | Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | final-04 |
 | Clock skew on `clk`, macros included | 80 ps | 62.2 ps | final-04 |
 | Utilization | 54% | 53.9% (core 264.60 x 132.30 um) | final-04 |
@@ -68,12 +69,13 @@ Open:
 | Idle standard-cell power | 15% of full load | 8.5% | final-04 |
 | Quarter-load standard-cell power | 40% of full load | 36.6% | final-04 |
 | SRAM enables | none at idle, none without an access | none found | final-04 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-06 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-06 |
-| DRC | no class beyond a stock block's | no marker in three draws of 76 of 378 windows | signoff-04, signoff-06 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-06 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | signoff-06 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-08 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-08 |
+| DRC | no class beyond a stock block's | no marker in three draws of 76 of 378 windows | signoff-04, signoff-08 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-08 |
 | Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | final-04 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-08 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
 drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run

@@ -643,5 +643,6 @@ RTL left as frozen at commit 18fdfa3.
        flow through placement, the equivalence check, the early sign-off
        and the floorplan checks. The final layout and the own checks run in
        ``make signoff``.
-     - run ci-01 (16 min 55 s on a loaded machine)
+     - runs ci-01 and ci-02 (16 min 55 s and 10 min 8 s, each on a
+       machine shared with other runs)
      - passed

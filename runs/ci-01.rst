@@ -25,3 +25,19 @@ most of its cores::
 The source checks set the time: the mutant check alone took 1,011 s on four
 cores. The early sign-off took 631 s here, against about 270 s on an idle
 machine (run placed-04), so the flow side ends well before the source checks.
+
+A second run (ci-02) on commit 8e03a43, with the bench's new checks of the
+snoop response order and the snapshot read latency, passed all six steps in
+10 min 8 s, beside the flow stages of a ``make signoff``::
+
+    === place: pass (113 s)
+    === equivalence: pass (31 s)
+    === early: pass (375 s)
+    === floorplan: pass (27 s)
+    === floorplan-bad: pass (29 s)
+    === sources: pass (608 s)
+    6 passed, 0 failed
+    real    10m7.768s
+
+Its mutant check found the same three survivors as the sign-off runs (2, 4
+and 24), and the bench figures equal those of the record.

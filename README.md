@@ -44,7 +44,8 @@ Closed:
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
   enables, scan shift through nine chains, the four-state reset and the bumps' feed points, each shown
   failing on a bad case, all run by `make signoff`;
-- continuous integration with the source checks beside the flow (run ci-01).
+- continuous integration with the source checks beside the flow, about 10 to 17 minutes (runs ci-01,
+  ci-02).
 
 Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);

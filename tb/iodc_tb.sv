@@ -445,8 +445,15 @@ module iodc_tb;
              iodc_tb_mesh::immediate_waits, iodc_tb_mesh::order_immediate_judged, iodc_tb_mesh::deferred_waits,
              iodc_tb_mesh::order_deferred_judged);
     $display("snapshot read misses: %0d held to %0d cycles, %0d of them behind snapshot misses of their bank, longest %0d",
-             iodc_tb_mesh::snapshot_judged, iodc_tb_mesh::SNAPSHOT_MISS_CYCLES, iodc_tb_mesh::snapshot_after_read,
+             iodc_tb_mesh::snapshot_judged, iodc_tb_mesh::MISS_CYCLES, iodc_tb_mesh::snapshot_after_read,
              iodc_tb_mesh::snapshot_latency_max);
+    $display("ownership misses: %0d held to %0d cycles, longest %0d; writebacks and releases: %0d held to %0d cycles (%0d of them recall answers), longest %0d",
+             iodc_tb_mesh::ownership_judged, iodc_tb_mesh::MISS_CYCLES, iodc_tb_mesh::ownership_latency_max,
+             iodc_tb_mesh::writeback_judged, iodc_tb_mesh::WRITEBACK_CYCLES, iodc_tb_mesh::writeback_recall_judged,
+             iodc_tb_mesh::writeback_latency_max);
+    $display("completions: %0d directory hits held to %0d cycles, longest %0d; %0d after the home held to %0d cycles, longest %0d",
+             iodc_tb_mesh::hit_judged, iodc_tb_mesh::HIT_CYCLES, iodc_tb_mesh::hit_latency_max,
+             iodc_tb_mesh::home_cmp_judged, iodc_tb_mesh::HOME_CMP_CYCLES, iodc_tb_mesh::home_cmp_latency_max);
     $display("I/O stack: at most %0d general requests outstanding, held back %0d cycles at the limit of %0d",
              iodc_tb_stack::general_out_max, iodc_tb_stack::limit_hold_cycles, GENERAL_LIMIT);
     $display("general request life at the ports: %0d requests, mean %0.1f, longest %0d, %0d of %0d cycles or more",
@@ -1099,6 +1106,44 @@ module iodc_tb;
     end
   endtask
 
+  // Hits of each opcode on an idle block, and a hit two cycles behind a snapshot read miss of its bank from
+  // another stream, so that stream order does not hold it. Then the lines are given up one at a time.
+  task automatic race_hit_latency(int bank);
+    logic [39:0] line [3];
+    logic [39:0] missed;
+    int unsigned earlier;
+    int unsigned voluntary;
+    for (int i = 0; i < 3; i++) begin
+      line[i] = make_line(bank, fresh_set(), 42000 + i);
+      own(0, line[i]);
+    end
+    wait_idle();
+    earlier = iodc_tb_mesh::hit_judged;
+    for (int i = 0; i < 3; i++) begin
+      clk_cycles(16);
+      iodc_tb_stack::direct(1, i == 0 ? OP_RDCUR : (i == 1 ? OP_RDOWN : OP_WRPOSTED), line[i]);
+      wait_idle();
+    end
+    missed = make_line(bank, fresh_set(), 42010);
+    clk_cycles(16);
+    iodc_tb_stack::direct(1, OP_RDCUR, missed);
+    wait_accepted(missed);
+    clk_cycles(1);
+    iodc_tb_stack::direct(2, OP_RDCUR, line[below(3)]);
+    wait_idle();
+    check(iodc_tb_mesh::hit_judged - earlier == 4,
+          $sformatf("bank %0d: %0d of 4 directed hits were judged for latency", bank, iodc_tb_mesh::hit_judged - earlier));
+    voluntary = iodc_tb_mesh::writeback_judged - iodc_tb_mesh::writeback_recall_judged;
+    for (int i = 0; i < 3; i++) begin
+      clk_cycles(16);
+      iodc_tb_stack::queue_writeback(line[i]);
+      wait_idle();
+    end
+    check(iodc_tb_mesh::writeback_judged - iodc_tb_mesh::writeback_recall_judged - voluntary == 3,
+          $sformatf("bank %0d: %0d of 3 directed writebacks and releases were judged for latency", bank,
+                    iodc_tb_mesh::writeback_judged - iodc_tb_mesh::writeback_recall_judged - voluntary));
+  endtask
+
   // the pool full of requests while a recall is outstanding
   task automatic race_pool_full_recall();
     logic [39:0] victim;
@@ -1624,6 +1669,8 @@ module iodc_tb;
     race_release_then_read();
     for (int bank = 0; bank < 4; bank++)
       race_bank_port(bank);
+    for (int bank = 0; bank < 4; bank++)
+      race_hit_latency(bank);
     race_response_order(3, 3);
     race_response_order(4, 2);
     race_response_order(2, 4);

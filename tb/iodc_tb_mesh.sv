@@ -94,12 +94,24 @@ package iodc_tb_mesh;
   // snoop reads of each bank, for the request latency rule
   int unsigned bank_snoop_reads [4][$];
 
-  // snapshot read misses
-  localparam int unsigned SNAPSHOT_MISS_CYCLES = 7;
+  // request latencies without contention
+  localparam int unsigned MISS_CYCLES = 7;
+  localparam int unsigned WRITEBACK_CYCLES = 7;
+  localparam int unsigned HIT_CYCLES = 8;
+  localparam int unsigned HOME_CMP_CYCLES = 3;
   int unsigned snapshot_judged = 0;
   int unsigned snapshot_after_read = 0;
   int unsigned snapshot_latency_max = 0;
   int unsigned snapshot_last_latency = 0;
+  int unsigned ownership_judged = 0;
+  int unsigned ownership_latency_max = 0;
+  int unsigned writeback_judged = 0;
+  int unsigned writeback_recall_judged = 0;
+  int unsigned writeback_latency_max = 0;
+  int unsigned hit_judged = 0;
+  int unsigned hit_latency_max = 0;
+  int unsigned home_cmp_judged = 0;
+  int unsigned home_cmp_latency_max = 0;
 
   // home request credits as the block counts them
   int unsigned request_grant_cycles [$];
@@ -194,51 +206,144 @@ package iodc_tb_mesh;
       home_owned.delete(line);
       writeback_home_at[line] = cycle;
     end
-    if (opcode == OP_RDCUR && tracked(line))
-      snapshot_miss_latency(line, data[48:44], data[51:49]);
+    if (opcode <= OP_WRPOSTED && tracked(line))
+      miss_latency(line, opcode, data[48:44], data[51:49]);
+    if ((opcode == OP_WBMOD || opcode == OP_RELEASE) && tracked(line))
+      writeback_latency(line, opcode);
   endfunction
 
-  // A snapshot read miss meets no contention when it is quiet at the port, no snoop of its bank reads within
-  // eight cycles after it, the block holds a home request credit throughout, and any snapshot read of its bank
-  // in the two cycles before it missed without contention too.
-  function automatic void snapshot_miss_latency(logic [39:0] line, logic [4:0] stream, logic [2:0] attr);
-    logic [19:0] tag;
-    iodc_tb_stack::snapshot_t record;
-    int unsigned latency;
-    bit clear;
-    if (!iodc_tb_stack::snapshot_home(line, stream, attr, tag))
-      return;
-    record = iodc_tb_stack::snapshots[tag];
-    latency = cycle - record.issued;
-    snapshot_last_latency = latency;
-    if (latency > snapshot_latency_max)
-      snapshot_latency_max = latency;
-    check(latency >= SNAPSHOT_MISS_CYCLES,
-          $sformatf("RdCur of line %h sent its home request %0d cycles after its transfer, sooner than %0d", line,
-                    latency, SNAPSHOT_MISS_CYCLES));
-    clear = record.quiet && zero_request_credit_last < record.issued && unknown_last < record.issued;
+  // No snoop of the bank reads from the request's transfer to eight cycles after it, and none is held by BIST.
+  function automatic bit bank_clear(logic [39:0] line, int unsigned issued);
+    if (unknown_last >= issued)
+      return 0;
     foreach (bank_snoop_reads[bank_of(line)][i])
-      if (bank_snoop_reads[bank_of(line)][i] >= record.issued && bank_snoop_reads[bank_of(line)][i] <= record.issued + 8)
-        clear = 0;
+      if (bank_snoop_reads[bank_of(line)][i] >= issued && bank_snoop_reads[bank_of(line)][i] <= issued + 8)
+        return 0;
+    return 1;
+  endfunction
+
+  // the snapshot reads of the bank just before must have missed without contention too
+  function automatic bit chain_clear(iodc_tb_stack::lookup_t record);
     for (int i = 0; i < record.chain; i++) begin
       logic [19:0] earlier;
       earlier = record.earlier_tag[i];
-      if (!iodc_tb_stack::snapshots.exists(earlier))
-        clear = 0;
-      else if (iodc_tb_stack::snapshots[earlier].issued != record.earlier_issued[i] ||
-               iodc_tb_stack::snapshots[earlier].home_at == 0 || !iodc_tb_stack::snapshots[earlier].clear)
-        clear = 0;
+      if (!iodc_tb_stack::lookups.exists(earlier))
+        return 0;
+      if (iodc_tb_stack::lookups[earlier].issued != record.earlier_issued[i] ||
+          iodc_tb_stack::lookups[earlier].home_at == 0 || !iodc_tb_stack::lookups[earlier].clear)
+        return 0;
     end
+    return 1;
+  endfunction
+
+  // A miss meets no contention when it is quiet at the port, no snoop of its bank reads within eight cycles
+  // after it, the block holds a home request credit throughout, and any snapshot read of its bank in the two
+  // cycles before it missed without contention too.
+  function automatic void miss_latency(logic [39:0] line, logic [3:0] opcode, logic [4:0] stream,
+                                       logic [2:0] attr);
+    logic [19:0] tag;
+    iodc_tb_stack::lookup_t record;
+    int unsigned latency;
+    bit clear;
+    if (!iodc_tb_stack::lookup_home(line, opcode, stream, attr, tag))
+      return;
+    record = iodc_tb_stack::lookups[tag];
+    latency = cycle - record.issued;
+    if (opcode == OP_RDCUR) begin
+      snapshot_last_latency = latency;
+      if (latency > snapshot_latency_max)
+        snapshot_latency_max = latency;
+    end else if (latency > ownership_latency_max)
+      ownership_latency_max = latency;
+    check(latency >= MISS_CYCLES,
+          $sformatf("%s of line %h sent its home request %0d cycles after its transfer, sooner than %0d",
+                    opcode_name(opcode), line, latency, MISS_CYCLES));
+    clear = record.quiet && zero_request_credit_last < record.issued && bank_clear(line, record.issued) &&
+            chain_clear(record);
     if (clear) begin
-      snapshot_judged++;
-      if (record.chain > 0)
-        snapshot_after_read++;
-      check(latency == SNAPSHOT_MISS_CYCLES,
-            $sformatf("RdCur of line %h missed without contention (%0d snapshot misses of its bank just before) and sent its home request %0d cycles after its transfer, not %0d",
-                      line, record.chain, latency, SNAPSHOT_MISS_CYCLES));
+      if (opcode == OP_RDCUR) begin
+        snapshot_judged++;
+        if (record.chain > 0)
+          snapshot_after_read++;
+      end else
+        ownership_judged++;
+      check(latency == MISS_CYCLES,
+            $sformatf("%s of line %h missed without contention (%0d snapshot misses of its bank just before) and sent its home request %0d cycles after its transfer, not %0d",
+                      opcode_name(opcode), line, record.chain, latency, MISS_CYCLES));
     end
-    iodc_tb_stack::snapshots[tag].home_at = cycle;
-    iodc_tb_stack::snapshots[tag].clear = clear;
+    iodc_tb_stack::lookups[tag].home_at = cycle;
+    iodc_tb_stack::lookups[tag].clear = clear;
+  endfunction
+
+  // a writeback or release of a tracked line, from its transfer to its home request
+  function automatic void writeback_latency(logic [39:0] line, logic [3:0] opcode);
+    iodc_tb_stack::writeback_t sent;
+    int unsigned latency;
+    sent = iodc_tb_stack::writeback_matched;
+    latency = cycle - sent.lookup.issued;
+    if (latency > writeback_latency_max)
+      writeback_latency_max = latency;
+    check(latency >= WRITEBACK_CYCLES,
+          $sformatf("%s of line %h sent its home request %0d cycles after its transfer, sooner than %0d",
+                    opcode_name(opcode), line, latency, WRITEBACK_CYCLES));
+    if (sent.lookup.quiet && zero_request_credit_last < sent.lookup.issued && bank_clear(line, sent.lookup.issued) &&
+        chain_clear(sent.lookup)) begin
+      writeback_judged++;
+      if (sent.recall)
+        writeback_recall_judged++;
+      check(latency == WRITEBACK_CYCLES,
+            $sformatf("%s of line %h (%s) met no contention and sent its home request %0d cycles after its transfer, not %0d",
+                      opcode_name(opcode), line, sent.recall ? "recall answer" : "voluntary", latency,
+                      WRITEBACK_CYCLES));
+    end
+  endfunction
+
+  // A completion meets no contention when no other beat is valid on ios_cmp_valid from the request's transfer
+  // (or the home completion) until its own. A hit must also have been quiet at the port with its bank free of
+  // snoops, and a completion after the home must meet no snoop of its line.
+  function automatic void judge_completions();
+    while (iodc_tb_stack::finished.size() > 0) begin
+      iodc_tb_stack::finished_t done;
+      int unsigned latency;
+      done = iodc_tb_stack::finished.pop_front();
+      if (done.hit) begin
+        latency = done.valid_from - done.issued;
+        if (latency > hit_latency_max)
+          hit_latency_max = latency;
+        check(latency >= HIT_CYCLES,
+              $sformatf("%s: a directory hit valid on ios_cmp_valid %0d cycles after the request's transfer, sooner than %0d",
+                        done.what, latency, HIT_CYCLES));
+        if (done.looked_up && done.lookup.quiet && done.idle_before < done.issued &&
+            bank_clear(done.line, done.issued) && chain_clear(done.lookup)) begin
+          hit_judged++;
+          check(latency == HIT_CYCLES,
+                $sformatf("%s: a directory hit without contention, valid on ios_cmp_valid %0d cycles after the request's transfer, not %0d",
+                          done.what, latency, HIT_CYCLES));
+        end
+      end else if (done.home_done != 0) begin
+        latency = done.valid_from - done.home_done;
+        if (latency > home_cmp_latency_max)
+          home_cmp_latency_max = latency;
+        check(latency >= HOME_CMP_CYCLES,
+              $sformatf("%s: valid on ios_cmp_valid %0d cycles after its home completion, sooner than %0d", done.what,
+                        latency, HOME_CMP_CYCLES));
+        if (done.idle_before < done.home_done && !snooped_since(done.line, done.home_done > 8 ? done.home_done - 8 : 0)) begin
+          home_cmp_judged++;
+          check(latency == HOME_CMP_CYCLES,
+                $sformatf("%s: valid on ios_cmp_valid %0d cycles after its home completion without contention, not %0d",
+                          done.what, latency, HOME_CMP_CYCLES));
+        end
+      end
+    end
+  endfunction
+
+  // a snoop of the line outstanding, or answered, since the given cycle
+  function automatic bit snooped_since(logic [39:0] line, int unsigned since);
+    if (get(snoop_out, line) > 0)
+      return 1;
+    if (answered_at.exists(line) && answered_at[line] >= since)
+      return 1;
+    return 0;
   endfunction
 
   // a grant waits while a snoop of the same line is out, as a home serializes each line
@@ -609,6 +714,8 @@ package iodc_tb_mesh;
                                input bit hom_req_valid, input logic [71:0] hom_req_data, input bit hom_cmp_crd,
                                output bit snp_req_valid, output logic [63:0] snp_req_data, output bit snp_rsp_crd,
                                output bit hom_req_crd, output bit hom_cmp_valid, output logic [23:0] hom_cmp_data);
+    judge_completions();
+
     // credits returned by the block
     if (snp_req_crd) begin
       snoop_credits++;

@@ -69,10 +69,26 @@ package iodc_tb_stack;
     logic [19:0] tag;
     int unsigned arrival;
     bit answered;
+    int unsigned answered_at;
     bit granted;
     bit revoked;
   } home_record_t;
   home_record_t home_records [$];
+
+  // general requests of tracked lines, for the latency from their lookup to the home request or completion
+  typedef struct {
+    int unsigned issued;
+    logic [39:0] line;
+    logic [3:0] opcode;
+    logic [4:0] stream;
+    logic [2:0] attr;
+    bit quiet;
+    int unsigned chain;
+    logic [19:0] earlier_tag [2];
+    int unsigned earlier_issued [2];
+    int unsigned home_at;
+    bit clear;
+  } lookup_t;
 
   // writebacks waiting for the port: recall answers first, in arrival order
   typedef struct {
@@ -82,6 +98,7 @@ package iodc_tb_stack;
     int unsigned due;
     bit recall;
     logic [2:0] attr;
+    lookup_t lookup;
   } writeback_t;
   writeback_t recall_answers [$];
   logic [39:0] forced_writebacks [$];
@@ -109,24 +126,32 @@ package iodc_tb_stack;
   int unsigned life_over_limit = 0;
   int unsigned general_out_max = 0;
 
-  // snapshot reads of tracked lines, for the latency from a miss to its home request
-  typedef struct {
-    int unsigned issued;
-    logic [39:0] line;
-    logic [4:0] stream;
-    logic [2:0] attr;
-    bit quiet;
-    int unsigned chain;
-    logic [19:0] earlier_tag [2];
-    int unsigned earlier_issued [2];
-    int unsigned home_at;
-    bit clear;
-  } snapshot_t;
-  snapshot_t snapshots [logic [19:0]];
+  lookup_t lookups [logic [19:0]];
   int unsigned beat_at [$];
   logic [19:0] beat_tag [$];
   logic [39:0] beat_line [$];
   bit beat_snapshot [$];
+  writeback_t writeback_matched;
+
+  // completions performed without a retry, judged for latency by the mesh stop, which sees the snoops
+  typedef struct {
+    string what;
+    logic [39:0] line;
+    bit hit;
+    bit looked_up;
+    lookup_t lookup;
+    int unsigned issued;
+    int unsigned home_done;
+    int unsigned valid_from;
+    int unsigned idle_before;
+  } finished_t;
+  finished_t finished [$];
+
+  // the completion register as seen at the port
+  bit cmp_waiting = 0;
+  int unsigned cmp_valid_from = 0;
+  int unsigned cmp_idle_before = 0;
+  int unsigned cmp_last_valid = 0;
 
   function automatic void reset_state();
     for (int s = 0; s < STREAMS; s++) begin
@@ -150,7 +175,10 @@ package iodc_tb_stack;
     recent_writeback.delete();
     port_valid = 0;
     port_is_writeback = 0;
-    snapshots.delete();
+    lookups.delete();
+    finished.delete();
+    cmp_waiting = 0;
+    cmp_last_valid = 0;
     beat_at.delete();
     beat_tag.delete();
     beat_line.delete();
@@ -403,15 +431,13 @@ package iodc_tb_stack;
     return 0;
   endfunction
 
-  // A snapshot read is quiet when everything sent before it has passed its bank, except snapshot reads of the
-  // same bank in the two cycles before, and the table has room. Those reads are kept so that the latency
-  // check can ask whether they missed without contention too.
-  function automatic void note_snapshot(logic [19:0] tag, instance_t inst);
-    snapshot_t record;
+  // A request is quiet when everything sent before it has passed its bank, except snapshot reads of the same
+  // bank in the two cycles before, and the table has room. Those reads are kept so that the latency checks can
+  // ask whether they missed without contention too.
+  function automatic lookup_t quiet_record(logic [39:0] line);
+    lookup_t record;
     record.issued = cycle;
-    record.line = inst.line;
-    record.stream = 5'(inst.stream);
-    record.attr = inst.attr;
+    record.line = line;
     record.quiet = writebacks_in_block == 0 &&
                    instances.num() + writebacks_at_home <= MAIN_ENTRIES - 6;
     record.chain = 0;
@@ -419,7 +445,7 @@ package iodc_tb_stack;
     record.clear = 0;
     foreach (beat_at[i])
       if (beat_at[i] + 2 >= cycle) begin
-        if (!beat_snapshot[i] || bank_of(beat_line[i]) != bank_of(inst.line) || record.chain == 2)
+        if (!beat_snapshot[i] || bank_of(beat_line[i]) != bank_of(line) || record.chain == 2)
           record.quiet = 0;
         else begin
           record.earlier_tag[record.chain] = beat_tag[i];
@@ -430,7 +456,16 @@ package iodc_tb_stack;
     foreach (instances[other])
       if (instances[other].issued + 2 < cycle && !passed_bank(instances[other]))
         record.quiet = 0;
-    snapshots[tag] = record;
+    return record;
+  endfunction
+
+  function automatic void note_lookup(logic [19:0] tag, instance_t inst);
+    lookup_t record;
+    record = quiet_record(inst.line);
+    record.opcode = inst.opcode;
+    record.stream = 5'(inst.stream);
+    record.attr = inst.attr;
+    lookups[tag] = record;
   endfunction
 
   function automatic void note_beat(logic [19:0] tag, logic [39:0] line, bit snapshot);
@@ -446,21 +481,21 @@ package iodc_tb_stack;
     end
   endfunction
 
-  // the snapshot read whose home request this is: the oldest of that line, stream and attributes still waiting
-  function automatic bit snapshot_home(logic [39:0] line, logic [4:0] stream, logic [2:0] attr,
-                                       output logic [19:0] tag);
+  // the lookup whose home request this is: the oldest of that line, opcode, stream and attributes still waiting
+  function automatic bit lookup_home(logic [39:0] line, logic [3:0] opcode, logic [4:0] stream, logic [2:0] attr,
+                                     output logic [19:0] tag);
     int unsigned oldest;
     bit found;
     found = 0;
     oldest = 0;
     tag = '0;
     // nested tests, because a read of an absent key of an associative array may create it
-    foreach (snapshots[t])
-      if (snapshots[t].home_at == 0 && snapshots[t].line == line && snapshots[t].stream == stream &&
-          snapshots[t].attr == attr && instances.exists(t))
-        if (instances[t].issued == snapshots[t].issued && (!found || snapshots[t].issued < oldest)) begin
+    foreach (lookups[t])
+      if (lookups[t].home_at == 0 && lookups[t].line == line && lookups[t].opcode == opcode &&
+          lookups[t].stream == stream && lookups[t].attr == attr && instances.exists(t))
+        if (instances[t].issued == lookups[t].issued && (!found || lookups[t].issued < oldest)) begin
           tag = t;
-          oldest = snapshots[t].issued;
+          oldest = lookups[t].issued;
           found = 1;
         end
     return found;
@@ -472,6 +507,7 @@ package iodc_tb_stack;
     accepted_total++;
     accepted_window++;
     if (port_is_writeback) begin
+      port_writeback.lookup = quiet_record(port_writeback.line);
       writeback_accepted(port_writeback.line, port_writeback.opcode);
       recent_writeback[port_writeback.line] = cycle;
       if (!port_writeback.recall && holds_given_up(port_writeback.line))
@@ -499,8 +535,8 @@ package iodc_tb_stack;
       issue_index[s]++;
       need_marker[s] = 0;
       request_accepted(inst.line, inst.opcode);
-      if (inst.opcode == OP_RDCUR && inst.tracked)
-        note_snapshot(port_data[71:52], inst);
+      if (inst.opcode <= OP_WRPOSTED && inst.tracked)
+        note_lookup(port_data[71:52], inst);
       note_beat(port_data[71:52], inst.line, inst.opcode == OP_RDCUR && inst.tracked);
       next_free_tag();
     end
@@ -517,6 +553,7 @@ package iodc_tb_stack;
                 $sformatf("home %s for %h carries stream %0d attributes %b, the I/O stack sent stream %0d attributes %b",
                           opcode_name(opcode), line, stream, passed, sent_writebacks[i].stream,
                           sent_writebacks[i].attr));
+          writeback_matched = sent_writebacks[i];
           sent_writebacks.delete(i);
           return 1;
         end
@@ -532,6 +569,7 @@ package iodc_tb_stack;
         record.tag = home_tag;
         record.arrival = cycle;
         record.answered = 0;
+        record.answered_at = 0;
         record.granted = 0;
         record.revoked = 0;
         home_records.push_back(record);
@@ -549,6 +587,7 @@ package iodc_tb_stack;
     foreach (home_records[i])
       if (!home_records[i].answered && home_records[i].tag == home_tag && home_records[i].line == line) begin
         home_records[i].answered = 1;
+        home_records[i].answered_at = cycle;
         home_records[i].granted = granted;
         return;
       end
@@ -657,6 +696,7 @@ package iodc_tb_stack;
     bit cause;
     int record;
     string what;
+    finished_t done;
     kind = data[3:0];
     tag = data[23:4];
     count_kind[kind]++;
@@ -682,7 +722,18 @@ package iodc_tb_stack;
         break;
       end
     instances.delete(tag);
-    snapshots.delete(tag);
+    done.what = what;
+    done.line = inst.line;
+    done.hit = 0;
+    done.looked_up = lookups.exists(tag);
+    if (done.looked_up) begin
+      done.lookup = lookups[tag];
+      lookups.delete(tag);
+    end
+    done.issued = inst.issued;
+    done.home_done = 0;
+    done.valid_from = cmp_valid_from;
+    done.idle_before = cmp_idle_before;
     note_life(cycle - inst.issued);
     cause = retry_has_cause(inst.line, inst.issued);
     request_completed(inst.line, inst.opcode);
@@ -699,8 +750,10 @@ package iodc_tb_stack;
       record = own_record(inst, 1);
     else if (kind == CMP_DONE)
       record = own_record(inst, 0);
-    if (record >= 0)
+    if (record >= 0) begin
+      done.home_done = home_records[record].answered_at;
       home_records.delete(record);
+    end
 
     // retry-granted: the line is ours even though the request was not performed
     if (kind[3:2] == CMP_RETRY_GRANTED) begin
@@ -743,6 +796,7 @@ package iodc_tb_stack;
     if (!inst.tracked) begin
       check(kind == CMP_DONE, $sformatf("%s: an untracked line ends in Done", what));
       check(record >= 0, $sformatf("%s: untracked request done before its home completion", what));
+      finished.push_back(done);
       settle_records(inst, what);
       return;
     end
@@ -755,6 +809,8 @@ package iodc_tb_stack;
                                             what));
           count_hit++;
         end
+        done.hit = record < 0;
+        finished.push_back(done);
       end
       OP_RDOWN, OP_WRPOSTED: begin
         check(kind[3:2] == (inst.opcode == OP_RDOWN ? CMP_GRANT : CMP_COMMIT),
@@ -766,6 +822,8 @@ package iodc_tb_stack;
         end
         if (kind[3] == 0)
           take_at(inst.line, kind[1:0], s, what);
+        done.hit = record < 0;
+        finished.push_back(done);
       end
       default: ;
     endcase
@@ -776,6 +834,13 @@ package iodc_tb_stack;
   function automatic void step(input bit req_ready, input bit cmp_valid, input logic [23:0] cmp_data,
                                output bit req_valid, output logic [71:0] req_data, output bit cmp_ready);
     cmp_ready = chance(cmp_ready_per_mille);
+    if (cmp_valid && !cmp_waiting) begin
+      cmp_valid_from = cycle;
+      cmp_idle_before = cmp_last_valid;
+    end
+    if (cmp_valid)
+      cmp_last_valid = cycle;
+    cmp_waiting = cmp_valid && !cmp_ready;
     if (cmp_valid && cmp_ready) begin
       count_completion_beat();
       completion_arrived(cmp_data);

@@ -654,10 +654,31 @@ which the result is valid at the port.
      - 6
      - The snoop is decided five cycles after it arrives, a response credit is
        held, and no other response waits.
-   * - transfer of a RdCur of a tracked line that misses
-     - ``hom_req_valid`` with its HomeRdCur
+   * - transfer of a RdCur, RdOwn or WrPosted of a tracked line that misses
+     - ``hom_req_valid`` with its HomeRdCur, HomeRdOwn or HomeRdOwnWr
      - 7
-     - See the list below.
+     - The request passes its bank without contention, and the block holds a
+       home request credit in every cycle from the transfer to the home
+       request.
+   * - transfer of a WbMod or Release of a tracked line
+     - ``hom_req_valid`` with its HomeWbMod or HomeRelease
+     - 7
+     - As for a miss. A recall answer and a voluntary writeback take the same
+       time.
+   * - transfer of a RdCur, RdOwn or WrPosted of a tracked line that hits
+     - ``ios_cmp_valid`` with its Done, Grant or Commit
+     - 8
+     - The request passes its bank without contention, and ``ios_cmp_valid``
+       is low in every cycle from the transfer to the cycle before its
+       completion.
+   * - ``hom_cmp_valid`` with the CmpData or CmpGrant of a request that is not
+       retried
+     - ``ios_cmp_valid`` with its Done, Grant or Commit
+     - 3
+     - ``ios_cmp_valid`` is low in every cycle from the home completion to the
+       cycle before the request's completion, and no snoop of the line is
+       outstanding in any cycle from 8 cycles before the home completion until
+       the request's completion transfers.
 
 Snoops are decided in the order of arrival, at most one a cycle. A snoop is
 decided five cycles after it arrives unless one of the following applies, in
@@ -671,9 +692,8 @@ again:
 Snoops are not decided while ``STATUS.ready`` is 0, during BIST and the
 directory clear after it, and the 6 cycles do not apply then.
 
-A RdCur of a tracked line that misses never sends its home request sooner
-than 7 cycles after its transfer, and sends it after exactly 7 when all of
-these hold:
+A request of a tracked line (a general request, WbMod or Release) passes its
+bank without contention when all of these hold:
 
 - Every request and writeback sent before it has completed at the port or
   has had its home request sent, except RdCur requests of the same bank sent
@@ -681,14 +701,21 @@ these hold:
 - At most 40 general requests and writebacks are outstanding together, a
   writeback counting until the home's CmpWbAck.
 - No snoop of its bank is decided from 2 to 10 cycles after its transfer.
-- The block holds a home request credit in every cycle from the transfer to
-  the home request.
+
+Under contention the request latencies in the table are lower bounds. A miss,
+WbMod or Release never sends its home request sooner than 7 cycles after its
+transfer, a hit never completes sooner than 8 cycles after it, and a request
+performed at the home never completes sooner than 3 cycles after its home
+completion.
 
 A lookup that writes nothing (a RdCur miss, a Retry, or a hit that leaves the
 pseudo-LRU bits as they were) leaves its write cycle to the next request read
-of its bank, so a RdCur miss one or two cycles behind such a lookup keeps the
-7 cycles. A lookup that writes the directory holds off a request read in its
+of its bank, so a request one or two cycles behind such a lookup keeps its
+latency. A lookup that writes the directory holds off a request read in its
 write cycle, and the request then takes longer.
+
+The latencies of Retry, Error and Recall beats, of deferred snoop responses,
+and from a request of an untracked line to its home request are not fixed.
 
 Where requests meet
 -------------------

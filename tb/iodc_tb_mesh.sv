@@ -172,6 +172,7 @@ package iodc_tb_mesh;
     logic [39:0] line;
     logic [3:0] opcode;
     logic [19:0] tag;
+    bit matched;
     line = data[39:0];
     opcode = home_opcode_of(data[43:40]);
     tag = data[71:52];
@@ -186,9 +187,9 @@ package iodc_tb_mesh;
     check(int'(tag[TAG_INDEX_BITS-1:0]) < MAIN_ENTRIES,
           $sformatf("home request tag %h names entry %0d of %0d", tag, tag[TAG_INDEX_BITS-1:0], MAIN_ENTRIES));
     check(!home_tag_busy.exists(tag), $sformatf("home tag %h used twice while in flight", tag));
-    check(iodc_tb_stack::match_home_request(line, opcode, data[48:44], data[51:49], tag),
-          $sformatf("home request %s line %h stream %0d matches nothing the I/O stack sent", opcode_name(opcode), line,
-                    data[48:44]));
+    matched = iodc_tb_stack::match_home_request(line, opcode, data[48:44], data[51:49], tag);
+    check(matched, $sformatf("home request %s line %h stream %0d matches nothing the I/O stack sent", opcode_name(opcode),
+                             line, data[48:44]));
     // an RspI that gives the line back may still wait for a response credit, and the two channels are not ordered
     if ((opcode == OP_RDOWN || opcode == OP_WRPOSTED) && tracked(line))
       check(!believed(line) || get(snoop_out, line) > 0,
@@ -208,7 +209,7 @@ package iodc_tb_mesh;
     end
     if (opcode <= OP_WRPOSTED && tracked(line))
       miss_latency(line, opcode, data[48:44], data[51:49]);
-    if ((opcode == OP_WBMOD || opcode == OP_RELEASE) && tracked(line))
+    if ((opcode == OP_WBMOD || opcode == OP_RELEASE) && tracked(line) && matched)
       writeback_latency(line, opcode);
   endfunction
 

@@ -5,7 +5,7 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
-CH-11, and the review of the first full pass gave FP-1 to FP-5. Each row gives the case, its severity, the fix adopted in the
+CH-12, and the review of the first full pass gave FP-1 to FP-5. Each row gives the case, its severity, the fix adopted in the
 specification or the reason for none, and the test or run that covers it.
 A state names what was run: the two Murphi models (``make model``), the
 bench's twelve runs in Verilator and the four-state simulator, the own
@@ -572,6 +572,22 @@ case as a review finding.
      - bench check of the snapshot read latency; test ``races``, the bank
        port rule in every bank
      - bench passed; mutant 21 caught
+   * - CH-12
+     - minor
+     - A directory hit that completes a cycle late passes the bench, and so
+       does an ownership miss, writeback or release that sends its home
+       request a cycle late, or a completion a cycle late after its home
+       completion, because only the RdCur miss and the snoop answer had a
+       fixed latency.
+     - The interface fixes these latencies without contention: 7 cycles from
+       an ownership miss, writeback or release of a tracked line to its home
+       request, 8 from a hit to its completion and 3 from a home completion
+       to the completion it causes. The conditions of a lookup without
+       contention are stated once for every request.
+     - bench checks of the request latencies in every run; test ``races``,
+       hits and voluntary writebacks alone in every bank
+     - bench passed; each check seen to fail with one cycle added in a copy
+       of the RTL
 
 First full pass
 ---------------

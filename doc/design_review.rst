@@ -5,12 +5,12 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
-CH-12, and the review of the first full pass gave FP-1 to FP-5. Each row gives the case, its severity, the fix adopted in the
-specification or the reason for none, and the test or run that covers it.
-A state names what was run: the two Murphi models (``make model``), the
-bench's twelve runs in Verilator and the four-state simulator, the own
-netlist checks of run final-04, and the whole sign-off runs signoff-01 to
-signoff-06.
+CH-12, and the review of the first full pass gave FP-1 to FP-5. Each row gives
+the case, its severity, the fix adopted in the specification or the reason for
+none, and the test or run that covers it. A state names what was run: the two
+Murphi models (``make model``), the bench's twelve runs in Verilator and the
+four-state simulator, the own netlist checks of run final-04, and the whole
+sign-off runs signoff-01 to signoff-09.
 
 Plan review
 -----------
@@ -616,7 +616,7 @@ RTL left as frozen at commit 18fdfa3.
        runs the command, then the own checks with their planted faults and
        the floorplan check with its planted faults, and fails when any of
        them fails.
-     - runs signoff-07 and signoff-08, each from a fresh clone into an
+     - runs signoff-07 to signoff-09, each from a fresh clone into an
        empty build folder
      - passed
    * - FP-2
@@ -626,8 +626,9 @@ RTL left as frozen at commit 18fdfa3.
        104) and the latency of a request read behind a lookup that writes
        nothing (mutant 21).
      - Rules and latencies stated in the interface and checked by the
-       bench (rows CH-10 and CH-11). Mutants 2, 4 and 24 stay argued
-       equivalent in the bench notes.
+       bench (rows CH-10 and CH-11), and the other latencies that the
+       pipeline fixes without contention with them (row CH-12). Mutants 2,
+       4 and 24 stay argued equivalent in the bench notes.
      - sign-off mutant check, 27 of 30 and 20 of 20 in control logic
      - passed
    * - FP-3

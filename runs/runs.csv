@@ -26,3 +26,4 @@ signoff-07,RTL 18fdfa3 (make signoff from a fresh clone of 2fe15f5; outline goal
 ci-01,RTL 18fdfa3 (CI of 1aa276b from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
 ci-02,RTL 18fdfa3 (CI of 8e03a43 from a fresh clone; bench with the response order and latency checks),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
 signoff-08,RTL 18fdfa3 (make signoff from a fresh clone of 8e03a43; outline goal; bench with response order and latency checks),make signoff: SIGNOFF PASS and own checks (closing run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+drc-draws,RTL 18fdfa3 (layout of final-04),sign-off DRC in eight draws (default and seeds 11 to 17),,,,,0 (sign-off DRC),,,,,,,

@@ -41,3 +41,8 @@ snoop response order and the snapshot read latency, passed all six steps in
 
 Its mutant check found the same three survivors as the sign-off runs (2, 4
 and 24), and the bench figures equal those of the record.
+
+A third run (ci-03) on commit bcf4469, with the bench's checks of every fixed
+request latency, passed all six steps in 13 min 51 s beside the sign-off
+command of run signoff-09 (place 135 s, equivalence 44 s, early 573 s,
+floorplan 35 s and 37 s, sources 831 s).

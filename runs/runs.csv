@@ -25,5 +25,7 @@ units-01,RTL 18fdfa3 (TABLE_DEPTH 32; units kept apart),synthesis for unit count
 signoff-07,RTL 18fdfa3 (make signoff from a fresh clone of 2fe15f5; outline goal in),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 ci-01,RTL 18fdfa3 (CI of 1aa276b from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
 ci-02,RTL 18fdfa3 (CI of 8e03a43 from a fresh clone; bench with the response order and latency checks),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
-signoff-08,RTL 18fdfa3 (make signoff from a fresh clone of 8e03a43; outline goal; bench with response order and latency checks),make signoff: SIGNOFF PASS and own checks (closing run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+signoff-08,RTL 18fdfa3 (make signoff from a fresh clone of 8e03a43; outline goal; bench with response order and latency checks),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 drc-draws,RTL 18fdfa3 (layout of final-04),sign-off DRC in eight draws (default and seeds 11 to 17),,,,,0 (sign-off DRC),,,,,,,
+ci-03,RTL 18fdfa3 (CI of bcf4469 from a fresh clone; bench with the request latency checks),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
+signoff-09,RTL 18fdfa3 (make signoff from a fresh clone of bbb7f2a; outline goal; bench with the response order and every fixed latency checked),make signoff: SIGNOFF PASS and own checks (closing run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

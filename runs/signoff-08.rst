@@ -1,5 +1,5 @@
-signoff-08: closing sign-off with the outline goal and the new bench checks
-===========================================================================
+signoff-08: sign-off with the outline goal and the snoop response checks
+========================================================================
 
 ``make signoff`` ran from a fresh clone of commit 8e03a43 into an empty build
 folder, with an empty home folder. The RTL is that of commit 18fdfa3 and the

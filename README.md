@@ -18,15 +18,16 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is signed off. `make signoff` ran from a fresh clone of commit 8e03a43 into an empty build
-folder (run signoff-08): it rebuilt every stage from the RTL to GDS and views, and the sign-off command gave
+The design is signed off. `make signoff` ran from a fresh clone of commit bbb7f2a into an empty build
+folder (run signoff-09): it rebuilt every stage from the RTL to GDS and views, and the sign-off command gave
 **SIGNOFF PASS** (29 checks passed, five not applicable, nothing pending) with the frozen outline as a goal
 in the locked limits, and every own check passed and failed on its planted fault. The layout is the same as
 that of run final-04, built from the RTL of commit 18fdfa3 and the flow of commit c2a992c. **RTL freeze**
 is declared at commit 18fdfa3: a later RTL change needs a reason from a report, a review row or a failing
 test. The frozen outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um
 at 53.9% utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
-estimates. The record is in [runs/signoff-08.rst](runs/signoff-08.rst).
+estimates. The records are [runs/signoff-09.rst](runs/signoff-09.rst) and, with the worst paths and the
+figures against the first full pass, [runs/signoff-08.rst](runs/signoff-08.rst).
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`), with the synthesized cell count
@@ -36,8 +37,9 @@ Closed:
   bench of twelve runs that passes in Verilator and the four-state simulator, with line and branch
   coverage (99.3% of lines, 98.6% of branches) and the mutant bars passing (27 of 30, and 20 of 20 in
   control logic);
-- the order of immediate and deferred snoop responses and the latency of a snapshot read miss, stated in
-  the interface and checked by the bench (review rows CH-10 and CH-11);
+- the order of immediate and deferred snoop responses, and the latencies that the pipeline fixes without
+  contention (snoop answer, miss or writeback to its home request, hit to its completion, home completion to
+  the completion), stated in the interface and checked by the bench (review rows CH-10 to CH-12);
 - constraints by mode, synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS
   and hand-off views, each a scripted stage (`make final`);
 - reset crossings, DRC and static drop at the bumps' feed points, each passing in sign-off;
@@ -51,14 +53,14 @@ Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);
 - mutants 2, 4 and 24 survive and are argued equivalent in [tb/README.rst](tb/README.rst); the argument
   rests on invariants checked by assertions in the bench's runs, not on a proof;
-- sign-off's DRC draws 76 of the 378 windows a run; three draws have passed, and the whole die has not been
-  checked in one run.
+- sign-off's DRC draws 76 of the 378 windows a run; eight draws have passed on this layout, and the whole
+  die has not been checked in one run.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-08 |
+| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-09 |
 | Sustained inbound rate | 1.0 a cycle | 1.000 | bench `workload` |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
@@ -70,13 +72,13 @@ Open:
 | Idle standard-cell power | 15% of full load | 8.5% | final-04 |
 | Quarter-load standard-cell power | 40% of full load | 36.6% | final-04 |
 | SRAM enables | none at idle, none without an access | none found | final-04 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-08 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-08 |
-| DRC | no class beyond a stock block's | no marker in three draws of 76 of 378 windows | signoff-04, signoff-08 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-08 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-08 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-09 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-09 |
+| DRC | no class beyond a stock block's | no marker in eight draws of 76 of 378 windows | signoff-09, drc-draws |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-09 |
 | Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | final-04 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-08 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-09 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
 drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run

@@ -18,16 +18,16 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is signed off. `make signoff` ran from a fresh clone of commit bbb7f2a into an empty build
-folder (run signoff-09): it rebuilt every stage from the RTL to GDS and views, and the sign-off command gave
-**SIGNOFF PASS** (29 checks passed, five not applicable, nothing pending) with the frozen outline as a goal
-in the locked limits, and every own check passed and failed on its planted fault. The layout is the same as
-that of run final-04, built from the RTL of commit 18fdfa3 and the flow of commit c2a992c. **RTL freeze**
-is declared at commit 18fdfa3: a later RTL change needs a reason from a report, a review row or a failing
-test. The frozen outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um
-at 53.9% utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
-estimates. The records are [runs/signoff-09.rst](runs/signoff-09.rst) and, with the worst paths and the
-figures against the first full pass, [runs/signoff-08.rst](runs/signoff-08.rst).
+The design is signed off. `make signoff` ran from a fresh clone of commit bbb7f2a into an empty build folder
+(run signoff-09; later commits change documents and run records only): it rebuilt every stage from the RTL
+to GDS and views, and the sign-off command gave **SIGNOFF PASS** (29 checks passed, five not applicable,
+nothing pending) with the frozen outline as a goal in the locked limits, and every own check passed and
+failed on its planted fault. The layout is the same as that of run final-04, built from the RTL of commit
+18fdfa3 and the flow of commit c2a992c. **RTL freeze** is declared at commit 18fdfa3: a later RTL change
+needs a reason from a report, a review row or a failing test. The frozen outline is a die of 266.76 by
+134.46 um (35,869 um2) with a core of 264.60 by 132.30 um at 53.9% utilization. Power, drop and every SRAM
+path rest on typical-only SRAM views, so those figures are estimates. Its record, with the
+worst paths and the figures against the first full pass, is [runs/signoff-09.rst](runs/signoff-09.rst).
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`), with the synthesized cell count
@@ -46,8 +46,8 @@ Closed:
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
   enables, scan shift through nine chains, the four-state reset and the bumps' feed points, each shown
   failing on a bad case, all run by `make signoff`;
-- continuous integration with the source checks beside the flow, about 10 to 17 minutes (runs ci-01,
-  ci-02).
+- continuous integration with the source checks beside the flow, 10 to 17 minutes on a shared machine
+  (runs ci-01 to ci-03).
 
 Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);

@@ -81,11 +81,11 @@ BENCH_FILES = $(SIM_MACROS) $(SIM_BENCH)
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-gating check-gating-bad check-vt check-vt-bad \
 	check-utilization check-utilization-bad check-power check-power-bad check-sram check-sram-bad \
-	check-scan check-scan-bad check-reset check-reset-bad
+	check-scan check-scan-bad check-reset check-reset-bad check-bist check-bist-bad
 
-checks: check-clock check-gating check-vt check-utilization check-power check-sram check-scan check-reset
+checks: check-clock check-gating check-vt check-utilization check-power check-sram check-scan check-reset check-bist
 checks-bad: check-clock-bad check-gating-bad check-vt-bad check-utilization-bad check-power-bad check-sram-bad \
-	check-scan-bad check-reset-bad
+	check-scan-bad check-reset-bad check-bist-bad
 
 # fail the check on a planted fault, and show the lines that name it
 define expect_failure
@@ -200,6 +200,33 @@ check-scan-bad: $(FINAL_ODB) $(CHECK_DIR)/cells.v
 	mkdir -p $(CHECK_DIR)
 	$(CHECK_RUN) tests/cases/scan_bad.tcl > $(CHECK_DIR)/scan_plant.log 2>&1
 	$(call expect_failure,$(call scan_shift,$(FINAL_DIR)/bad/scan_bad.v,$(CHECK_DIR)/scan_bad),scan_bad)
+
+# the bench's BIST run on the final netlist, and on a copy whose tag SRAM model
+# reads bit 0 of its last word stuck at 0, a word that the run's traffic leaves alone
+check-bist: $(CHECK_DIR)/gate.f
+	mkdir -p $(CHECK_DIR)/bist
+	cd $(CHECK_DIR)/bist && $(POPPY) sim --threads $(POPPY_THREADS) -f ../gate.f --top iodc_tb --top sram_monitor --seed 1 \
+		--timescale 1ns/1ps -nospecify $(call bench_run,bist) +period_ns=1.176 > bist.log 2>&1 \
+		|| (grep -m5 "BENCH\|rror" bist.log; exit 1)
+	test "$$(grep -v '^- ' $(CHECK_DIR)/bist/bist.log | tail -n 1)" = "BENCH PASS"
+	grep "^test\|^checks\|BENCH PASS" $(CHECK_DIR)/bist/bist.log
+check-bist-bad: $(CHECK_DIR)/gate.f
+	mkdir -p $(CHECK_DIR)/bist_bad
+	sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] \& ~{127'"'"'b0, \&addr_in};/' tb/macros/fakeram_256x128.sv \
+		> $(CHECK_DIR)/bist_bad/fakeram_256x128.sv
+	! cmp -s tb/macros/fakeram_256x128.sv $(CHECK_DIR)/bist_bad/fakeram_256x128.sv
+	sed 's|.*/tb/macros/fakeram_256x128.sv$$|$(abspath $(CHECK_DIR))/bist_bad/fakeram_256x128.sv|' $(CHECK_DIR)/gate.f > $(CHECK_DIR)/bist_bad/gate.f
+	$(call expect_failure,cd $(CHECK_DIR)/bist_bad && $(POPPY) sim --threads $(POPPY_THREADS) -f gate.f --top iodc_tb --top sram_monitor \
+		--seed 1 --timescale 1ns/1ps -nospecify $(call bench_run,bist) +period_ns=1.176 > run.log 2>&1; \
+		tail -n 3 run.log; test "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS",bist_bad)
+
+# mean clock arrival at the registers, and the timing model's ports against the budgets
+$(FINAL_DIR)/port_timing.txt: $(FINAL_ODB) $(FINAL_DIR)/$(TOP)_ss.lib scripts/clock_arrival.tcl scripts/port_timing.py
+	CHECK_ODB=$(FINAL_ODB) $(LAYPNR) -exit scripts/clock_arrival.tcl > $(FINAL_DIR)/clock_arrival.log 2>&1 \
+		|| (tail -5 $(FINAL_DIR)/clock_arrival.log; exit 1)
+	$(CHECK_PYTHON) scripts/port_timing.py $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/clock_arrival.log > $@.partial
+	mv $@.partial $@
+	cat $@
 
 # four-state reset of the final netlist: no control output unknown
 check-reset: $(FINAL_NETLIST) $(CHECK_DIR)/cells.v scripts/reset_x_tb.sv

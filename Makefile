@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/iodc.toml
 all: place
 
 help:
-	@echo "targets: model sim synth floorplan place cts route eco final views checks signoff"
+	@echo "targets: model sim synth floorplan place cts route eco final views handoff checks signoff"
 
 include tools/sim.mk
 include tools/flow.mk
@@ -27,13 +27,22 @@ ci-signoff:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# hand-off views: GDS, netlist, LEF, Liberty and SPEF by corner, SDC by mode, and
+# the timing model's ports against the budgets
+HANDOFF_FILES = $(FINAL_GDS) $(FINAL_NETLIST) $(VIEW_FILES) $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc \
+	$(FINAL_DIR)/port_timing.txt
+$(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc: $(FINAL_ODB)
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
 # Every stage from the sources to GDS and views, then the sign-off command and
 # the own checks. All of them run whatever one of them gives, and the target
 # fails when any fails.
 SIGNOFF_OUT ?= $(BUILD)/signoff/iodc
 SIGNOFF_ARGS ?=
 OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad
-signoff: final
+signoff: final handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D final=$(FINAL_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		|| failed="sign-off"; \

@@ -37,17 +37,25 @@ $(FINAL_ODB): flow/final.tcl $(FLOW_DIR)/8_eco.odb $(BACKEND_SCRIPTS) constraint
 	grep "^final " $(FLOW_DIR)/logs/final.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 
-# timing views, one laypnr session a corner
+# Parasitics and the abstract come from laypnr, one session a corner. Its
+# write_timing_model left the clock tree's latency out of the clock-to-output
+# arcs (306 ps for hom_req_data[18], against 588 ps from the clock pin in flat
+# timing), so OpenROAD writes the timing models from the final DEF and each
+# corner's SPEF, also one session a corner.
 view_corner = $(word $(2),slow typical fast)
 define view
-$(FINAL_DIR)/$(TOP)_$(1).lib $(FINAL_DIR)/$(TOP)_$(1).spef &: $(FINAL_ODB) flow/views.tcl scripts/corner_libraries.tcl
+$(FINAL_DIR)/$(TOP)_$(1).spef: $(FINAL_ODB) flow/views.tcl scripts/corner_libraries.tcl
 	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(LAYPNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1)
+$(FINAL_DIR)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef flow/timing_model.tcl scripts/corner_libraries.tcl $(FUNC_SDC)
+	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(OPENROAD) -no_init -exit flow/timing_model.tcl \
+		> $(FLOW_DIR)/logs/timing_model_$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/timing_model_$(1).log; exit 1)
+	test -s $$@
 endef
 $(eval $(call view,ss,1))
 $(eval $(call view,tt,2))
 $(eval $(call view,ff,3))
-$(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_tt.lib
+$(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_tt.spef
 
 # GDS merge
 # The kit has no layout for the fakeram and fakeregfile macros, so their cells

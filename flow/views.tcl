@@ -6,28 +6,15 @@ set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build
 set corner $::env(VIEW_CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 
-# One corner a session, or the fast view takes the slow corner's
-# clock-to-output and hides hold misses at the level above.
+# parasitics of one corner a session
 read_corner_libraries $corner
 read_db $final_dir/$design.odb
-
-# The timing model would count the clock port's driving cell into every arc, so
-# it is written from a copy of the constraints without set_driving_cell.
-set plain_sdc $final_dir/views_${design}_func.sdc
-set source [open $sdc_func]
-set copy [open $plain_sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match {set_driving_cell *} [string trim $line]]} { puts $copy $line }
-}
-close $source
-close $copy
 set ::clock_tree_built 1
-read_sdc $plain_sdc
+read_sdc $sdc_func
 source $platform/setRC.tcl
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/${design}_$suffix.spef
-write_timing_model -library_name ${design}_$suffix $final_dir/${design}_$suffix.lib
 if {$corner eq "typical"} {
     write_abstract_lef $final_dir/$design.lef
 }

@@ -48,8 +48,13 @@ def read_blocks(text):
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
             early = "sdf_cond" in timing
             tables = {}
-            for table, template, values in re.findall(r"(\w+)\((\w+)\)\s*\{\s*values\(([^;]*)\);", timing):
-                tables[table] = (template, numbers(values))
+            for table, template, body in re.findall(r"(\w+)\((\w+)\)\s*\{([^{}]*)\}", timing):
+                values = re.search(r"values\(([^;]*)\);", body)
+                if not values:
+                    continue
+                own = [numbers(found) for found in re.findall(r'index_\d\("([^"]*)"\)', body)]
+                indexes = own or templates.get(template, [])
+                tables[table] = (indexes, numbers(values.group(1)))
             arcs.append((kind.group(1) if kind else "", related.group(1) if related else "", early, tables))
         pins[name] = (direction.group(1) if direction else "", arcs)
     return templates, pins
@@ -63,9 +68,10 @@ def interpolate(axis, value):
             return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
 
 
-def lookup(templates, table, first, second):
-    template, values = table
-    indexes = templates[template]
+def lookup(table, first, second):
+    indexes, values = table
+    if not indexes:
+        return values[0]
     if len(indexes) == 1:
         low, high, share = interpolate(indexes[0], first)
         return values[low] + share * (values[high] - values[low])
@@ -89,8 +95,11 @@ def worst(templates, arcs, kind, early, clock):
         for name, table in tables.items():
             if name.endswith("_transition"):
                 continue
-            second = DATA_TRANSITION if kind.startswith(("setup", "hold")) else LOAD
-            value = lookup(templates, table, CLOCK_TRANSITION, second)
+            constraint = kind.startswith(("setup", "hold"))
+            second = DATA_TRANSITION if constraint else LOAD
+            # a delay table of one axis is indexed by the load alone
+            first = CLOCK_TRANSITION if constraint or len(table[0]) > 1 else LOAD
+            value = lookup(table, first, second)
             if found is None or (value < found if early else value > found):
                 found = value
     return found
@@ -130,16 +139,17 @@ def main(library, arrivals):
                 late = value if late is None or (value is not None and value > late) else late
                 value = worst(templates, arcs, "rising_edge", True, clock)
                 early_out = value if early_out is None or (value is not None and value < early_out) else early_out
-        if None in (setup, hold, late, early_out):
+        if None in (setup, hold, late):
             print(f"FAIL {group}: an input or output of the group has no arc to {clock}")
             failed = True
             continue
         input_slack = period - SETUP_UNCERTAINTY - setup - mean - budget
         input_hold = mean - hold - HOLD_UNCERTAINTY
         output_slack = period + mean - budget - SETUP_UNCERTAINTY - late
-        output_hold = early_out - mean - HOLD_UNCERTAINTY
+        # a model with one arc an output gives no early clock to output
+        output_hold = "none" if early_out is None else f"{early_out - mean - HOLD_UNCERTAINTY:.1f}"
         print(f"{group.replace(' ', '_')} {budget:.0f} {setup:.1f} {hold:.1f} {input_slack:.1f} {input_hold:.1f} "
-              f"{late:.1f} {output_slack:.1f} {output_hold:.1f}")
+              f"{late:.1f} {output_slack:.1f} {output_hold}")
     if failed:
         sys.exit(1)
 

@@ -5,12 +5,12 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
-CH-12, and the review of the first full pass gave FP-1 to FP-5. Each row gives
+CH-13, and the review of the first full pass gave FP-1 to FP-5. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-09.
+sign-off runs signoff-01 to signoff-10.
 
 Plan review
 -----------
@@ -588,6 +588,20 @@ case as a review finding.
        hits and voluntary writebacks alone in every bank
      - bench passed; each check seen to fail with one cycle added in a copy
        of the RTL
+   * - CH-13
+     - serious
+     - The hand-off timing models, written by the layout tool, left the clock
+       tree's latency out of the clock-to-output arcs. A chip-level timing of
+       the SS model read 306 ps from ``clk`` to ``hom_req_data[18]``, where
+       the block's flat timing has 588 ps, so the chip would see every
+       output about 280 ps early.
+     - The models are written in a timing session of their own from the
+       final DEF and each corner's SPEF. They now agree with the flat timing
+       within 16 ps at the inputs and are 58 to 72 ps optimistic at the
+       outputs, and they give no output hold figure, so the integration
+       notes ask for flat timing of the outputs and of hold.
+     - run views-01, ``make handoff`` (port timing against the budgets)
+     - fixed; output margin listed
 
 First full pass
 ---------------

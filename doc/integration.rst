@@ -13,31 +13,142 @@ obligations are given in the Kermesite-IODC interface.
 Hand-off views
 --------------
 
+``make handoff`` builds every view from the final database into
+``build/final/``, and ``make signoff`` builds them as part of its run. The
+figures below come from the release run signoff-10.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 30 18 30
 
-   * - View
-     - Contents
-   * - GDS
-     - layout of the routed block with the standard cells merged
-   * - LEF
-     - abstract with the outline, signal pins on their edges, VDD and VSS
-       pins on the M9 mesh, and obstructions on every layer over the core
-   * - Liberty
-     - timing model of the ports at the slow, typical and fast corners in
-       mode ``func``
-   * - Netlist
-     - gate-level Verilog of the routed block with its scan chains
-   * - SPEF
-     - extracted parasitics of the routed block for each corner
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``, arranged by clock and
-       interface
+   * - File
+     - View
+     - Corner and mode
+     - Built from
+   * - ``iodc.gds``
+     - layout of the routed block with the standard cells merged; the SRAM
+       cells are empty, because the kit has no layout for them
+     - all
+     - final DEF and the kit's cell GDS
+   * - ``iodc.v``
+     - gate-level netlist of the routed block with its nine scan chains,
+       without tap and filler cells
+     - all
+     - final database
+   * - ``iodc.lef``
+     - abstract with the outline, signal pins on their edges (M5 on the
+       south and north edges, M4 on the west edge), VDD and VSS pins on the
+       M9 straps, and obstructions on every layer over the core
+     - all
+     - final database
+   * - ``iodc_ss.lib``, ``iodc_tt.lib``, ``iodc_ff.lib``
+     - timing model of the ports, each written in a session of its own
+     - SS, TT, FF; ``func``
+     - final DEF, the SPEF of that corner, ``func`` constraints without the
+       driving cells
+   * - ``iodc_ss.spef``, ``iodc_tt.spef``, ``iodc_ff.spef``
+     - extracted parasitics of the routed block
+     - SS, TT, FF
+     - final database and the kit's extraction rules
+   * - ``iodc_func.sdc``, ``iodc_shift.sdc``
+     - constraints as sign-off reads them after the clock tree, with
+       propagated clocks
+     - ``func``, ``shift``
+     - ``constraints/`` applied to the final database
+   * - ``port_timing.txt``
+     - the SS model's port timing against the port budgets (below)
+     - SS; ``func``
+     - ``iodc_ss.lib`` and the mean register clock arrival of the final
+       database
+
+There is no timing model in mode ``shift``. Scan shift runs at 100 MHz, its
+paths had at least 7,163 ps of setup slack in sign-off's own timing of the
+flat layout (run signoff-09), and the chip times its scan chains flat from
+the netlist and SPEF.
 
 The macros have abstract and typical-only timing views. Slow-corner timing
 through them is derated by 10% instead of 5%, and every figure in the
 Liberty model or a timing report that rests on them is an estimate.
+
+Timing model against the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SS model was read at 20 ps clock and data transition and a 5 fF load.
+Port budgets count from the mean clock arrival at the block's registers,
+296.4 ps for ``clk`` and 128.0 ps for ``pclk`` at SS, with 35 ps setup and 8
+ps hold uncertainty. Times are in ps, and each figure is the worst of its
+group. The last two columns give the worst slack of the same ports in
+sign-off's timing of the flat layout at SS (run signoff-09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 9 11 11 11 11 9 9
+
+   * - Ports
+     - Budget
+     - Setup
+     - Hold
+     - Input slack
+     - Input hold slack
+     - Clock to output
+     - Output slack
+     - Flat input slack
+     - Flat output slack
+   * - ``ios_*``
+     - 470
+     - 150.9
+     - 192.8
+     - 223.7
+     - 95.6
+     - 544.5
+     - 422.9
+     - 208.4
+     - 356.8
+   * - ``snp_*``
+     - 640
+     - 21.3
+     - 200.4
+     - 183.3
+     - 88.0
+     - 528.7
+     - 268.7
+     - 180.0
+     - 197.5
+   * - ``hom_*``
+     - 640
+     - 78.2
+     - 152.1
+     - 126.4
+     - 136.3
+     - 533.6
+     - 263.8
+     - 116.4
+     - 192.3
+   * - ``apb_*``
+     - 2,000
+     - 48.4
+     - 33.4
+     - 2,788.6
+     - 86.6
+     - 277.4
+     - 2,815.6
+     - 2,789.3
+     - 2,757.4
+
+At the inputs the model and the flat timing agree within 16 ps. At the
+outputs the model is 58 to 72 ps more optimistic than the flat timing, which
+times the budget from one register's clock pin with the capture clock
+derated early and includes the clock port's driver. The model has one
+clock-to-output arc for each output, the late one, so it gives no figure for
+hold at the outputs. The chip should therefore time the block's outputs, and
+hold at every port, flat from the netlist and the SPEF of each corner, or
+keep 75 ps of margin on the model's output figures.
+
+The first models, written by the layout tool, left the clock tree's latency
+out of the clock-to-output arcs: a chip-level timing run read 306 ps from
+``clk`` to ``hom_req_data[18]``, where the flat timing has 588 ps from the
+clock pin. The models are now written by a timing session of their own from
+the final DEF and the SPEF of the corner.
 
 Clocks and budgets
 ------------------
@@ -137,6 +248,35 @@ seven VSS.
 For the drop analysis each bump feeds its rail's M9 straps at every crossing
 with the rail's M8 straps within a 20 um square centred on the bump.
 
+Standard-cell power at TT was measured on the final netlist over the window
+of each of the bench's load runs (release run signoff-10). The figures leave
+out the SRAMs and rest on their typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard-cell power
+     - Share of full load
+     - Limit
+   * - full load (a request every cycle, a snoop every other)
+     - 15.48 mW
+     - 100%
+     -
+   * - quarter load
+     - 5.67 mW
+     - 36.6%
+     - 40%
+   * - idle (clocks running, no traffic)
+     - 1.32 mW
+     - 8.5%
+     - 15%
+
+Sign-off's power analysis of the full-load run gives 67.3 mW for the whole
+block, SRAMs included at their Liberty power and the specification's access
+figures, and a static drop of 1.59% on VSS and 1.23% on VDD at that power,
+against 2.4% (run signoff-09). Both are estimates.
+
 The block's static drop is limited to 3% of the supply on each rail at 1.25
 times full-load power, which is 2.4% at full-load power, measured from the
 bump feed points. Drop in the bumps and the package is outside this figure
@@ -161,3 +301,42 @@ synchronous reset. After ``rst_n`` rises the block clears its directory for
 ``presetn`` resets only the APB bridge and may be asserted alone at any
 time. With ``test_mode`` at 1 the reset ports drive the block's synchronous
 resets directly, past the synchronizers, so that the tester controls them.
+
+Scan and test
+-------------
+
+The block has full scan in nine chains, stitched by location in layout.
+``scan_en`` selects shift and enables every clock gate, and ``test_mode`` at
+1 puts the block's resets under the reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Polarity at ``scan_out``
+   * - 0 and 4
+     - ``clk``
+     - 1,683 each
+     - inverted
+   * - 1 to 3, 5 to 7
+     - ``clk``
+     - 1,684 each
+     - true
+   * - 8
+     - ``pclk``
+     - 90
+     - true
+
+Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 and
+``scan_en`` at 1, and the scan ports have a 2.0 ns budget in mode ``shift``.
+Chains 0 and 4 shift out inverted. Every chain was flushed on the final
+netlist (own scan shift check, run signoff-10). In mode ``func`` both
+``test_mode`` and ``scan_en`` must be held at 0.
+
+The BIST controller runs a March C- over all ten SRAMs when software starts
+it (see the Kermesite-IODC interface, section BIST). The bench's BIST test
+passed on the final netlist (run signoff-10, ``make check-bist``), and the
+same test on a copy whose tag SRAM model reads one bit stuck at 0 ended with
+``BIST_FAIL`` naming all four tag macros and ``BIST_ADDR`` at address 255.

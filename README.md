@@ -16,18 +16,19 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The design is signed off. `make signoff` ran from a fresh clone of commit bbb7f2a into an empty build folder
-(run signoff-09; later commits change documents and run records only): it rebuilt every stage from the RTL
-to GDS and views, and the sign-off command gave **SIGNOFF PASS** (29 checks passed, five not applicable,
-nothing pending) with the frozen outline as a goal in the locked limits, and every own check passed and
-failed on its planted fault. The layout is the same as that of run final-04, built from the RTL of commit
-18fdfa3 and the flow of commit c2a992c. **RTL freeze** is declared at commit 18fdfa3: a later RTL change
-needs a reason from a report, a review row or a failing test. The frozen outline is a die of 266.76 by
-134.46 um (35,869 um2) with a core of 264.60 by 132.30 um at 53.9% utilization. Power, drop and every SRAM
-path rest on typical-only SRAM views, so those figures are estimates. Its record, with the
-worst paths and the figures against the first full pass, is [runs/signoff-09.rst](runs/signoff-09.rst).
+Release 1.0 is tagged `v1.0`. Its design, flow and bench are those of commit b0fc4e1, from which the release
+run signoff-10 was built: `make signoff` from a fresh clone into an empty build folder rebuilt every stage
+from the RTL to GDS and the hand-off views, the sign-off command gave **SIGNOFF PASS** (29 checks passed,
+five not applicable, nothing pending) with the frozen outline as a goal in the locked limits, and every own
+check passed and failed on its planted fault. Every figure below comes from that run, and the commits after
+b0fc4e1 up to the tag change documents and run records only. The layout is the same as that of run
+final-04, built from the RTL of commit 18fdfa3 (**RTL freeze**) and the flow of commit c2a992c. The frozen
+outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um at 53.9%
+utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
+estimates. The record, with the worst paths, is [runs/signoff-10.rst](runs/signoff-10.rst), and the hand-off
+views are described in [doc/integration.rst](doc/integration.rst).
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`), with the synthesized cell count
@@ -44,8 +45,10 @@ Closed:
   and hand-off views, each a scripted stage (`make final`);
 - reset crossings, DRC and static drop at the bumps' feed points, each passing in sign-off;
 - own checks of clock insertion and skew, gating share, SLVT share, utilization, power ratios, SRAM
-  enables, scan shift through nine chains, the four-state reset and the bumps' feed points, each shown
-  failing on a bad case, all run by `make signoff`;
+  enables, scan shift through nine chains, the four-state reset, BIST on the final netlist and the bumps'
+  feed points, each shown failing on a bad case, all run by `make signoff`;
+- hand-off views built by `make handoff`: GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC by
+  mode;
 - continuous integration with the source checks beside the flow, 10 to 17 minutes on a shared machine
   (runs ci-01 to ci-03).
 
@@ -54,31 +57,37 @@ Open:
 - mutants 2, 4 and 24 survive and are argued equivalent in [tb/README.rst](tb/README.rst); the argument
   rests on invariants checked by assertions in the bench's runs, not on a proof;
 - sign-off's DRC draws 76 of the 378 windows a run; eight draws have passed on this layout, and the whole
-  die has not been checked in one run.
+  die has not been checked in one run;
+- the Liberty models agree with the block's flat timing within 16 ps at the inputs but are 58 to 72 ps
+  optimistic at the outputs, and give no output hold figure, so the chip should time the outputs and hold
+  flat from the netlist and SPEF or keep 75 ps of margin (integration notes); the layout tool's own models
+  left the clock tree's latency out and were replaced by models written from the DEF and SPEF;
+- there is no timing model in mode `shift`; scan shift is timed flat.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | final-04, signoff-09 |
+| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | signoff-10 |
 | Sustained inbound rate | 1.0 a cycle | 1.000 | bench `workload` |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | final-04 |
-| Clock skew on `clk`, macros included | 80 ps | 62.2 ps | final-04 |
-| Utilization | 54% | 53.9% (core 264.60 x 132.30 um) | final-04 |
-| SLVT share | 25% | 0% | final-04 |
-| Flip-flops behind clock gates | 90% | 99.9% | final-04 |
-| Idle standard-cell power | 15% of full load | 8.5% | final-04 |
-| Quarter-load standard-cell power | 40% of full load | 36.6% | final-04 |
-| SRAM enables | none at idle, none without an access | none found | final-04 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-09 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-09 |
-| DRC | no class beyond a stock block's | no marker in eight draws of 76 of 378 windows | signoff-09, drc-draws |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-09 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-09 |
-| Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | final-04 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-09 |
+| Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | signoff-10 |
+| Clock skew on `clk`, macros included | 80 ps | 62.2 ps | signoff-10 |
+| Utilization | 54% | 53.9% (core 264.60 x 132.30 um) | signoff-10 |
+| SLVT share | 25% | 0% | signoff-10 |
+| Flip-flops behind clock gates | 90% | 99.9% | signoff-10 |
+| Idle standard-cell power | 15% of full load | 8.5% (1.32 of 15.48 mW; estimate) | signoff-10 |
+| Quarter-load standard-cell power | 40% of full load | 36.6% (5.67 of 15.48 mW; estimate) | signoff-10 |
+| SRAM enables | none at idle, none without an access | none found | signoff-10 |
+| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-10 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-10 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-10 |
+| DRC | no class beyond a stock block's | no marker in eight draws of 76 of 378 windows | signoff-10, drc-draws |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-10 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-10 |
+| Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | signoff-10 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-10 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
 drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run

@@ -28,7 +28,9 @@ final-04, built from the RTL of commit 18fdfa3 (**RTL freeze**) and the flow of 
 outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um at 53.9%
 utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
 estimates. The record, with the worst paths, is [runs/signoff-10.rst](runs/signoff-10.rst), and the hand-off
-views are described in [doc/integration.rst](doc/integration.rst).
+views are described in [doc/integration.rst](doc/integration.rst). Not part of the release run: the Murphi
+models (`make model`, run outside CI and sign-off), a DRC of the whole die in one run, and a timing model in
+mode `shift`.
 
 Closed:
 - specification, interface, review table and integration notes (`doc/`), with the synthesized cell count

@@ -46,3 +46,8 @@ A third run (ci-03) on commit bcf4469, with the bench's checks of every fixed
 request latency, passed all six steps in 13 min 51 s beside the sign-off
 command of run signoff-09 (place 135 s, equivalence 44 s, early 573 s,
 floorplan 35 s and 37 s, sources 831 s).
+
+A fourth run (ci-04) on commit c2b6989, which differs from the release tag only
+by this record, passed all six
+steps in 8 min 28 s on a machine with no other work (place 55 s, equivalence
+24 s, early 308 s, floorplan 24 s and 30 s, sources 508 s).

@@ -31,3 +31,4 @@ ci-03,RTL 18fdfa3 (CI of bcf4469 from a fresh clone; bench with the request late
 signoff-09,RTL 18fdfa3 (make signoff from a fresh clone of bbb7f2a; outline goal; bench with the response order and every fixed latency checked),make signoff: SIGNOFF PASS and own checks (closing run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 views-01,RTL 18fdfa3 (layout of signoff-09),timing models from the DEF and SPEF; port timing against the budgets,,,,,,,,,,,,
 signoff-10,RTL 18fdfa3 (make signoff from a fresh clone of b0fc4e1; release 1.0),make signoff: SIGNOFF PASS and own checks with BIST and hand-off views (release run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this record),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent

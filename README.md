@@ -51,8 +51,8 @@ Closed:
   feed points, each shown failing on a bad case, all run by `make signoff`;
 - hand-off views built by `make handoff`: GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC by
   mode;
-- continuous integration with the source checks beside the flow, 10 to 17 minutes on a shared machine
-  (runs ci-01 to ci-03).
+- continuous integration with the source checks beside the flow, 8.5 minutes on an idle machine and 10
+  to 17 on a shared one (runs ci-01 to ci-04).
 
 Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);

@@ -9,8 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_PYTHON := $(or $(PYTHON),python3)
 
-# sources and runs come from design.json, so that a change of table depth there reaches every run
-sim_design = $(shell $(SIM_PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# sources and runs come from design.json, so that a change of table depth there reaches every run;
+# SIM_DESIGN names the patched copy of an ECO
+SIM_DESIGN ?= design.json
+sim_design = $(shell $(SIM_PYTHON) -c 'import json; d = json.load(open("$(SIM_DESIGN)")); print(" ".join($(1)))')
 SIM_RTL := $(call sim_design,d["files"])
 SIM_BENCH := $(call sim_design,d["bench"]["files"])
 SIM_MACROS := $(sort $(wildcard tb/macros/*.sv))

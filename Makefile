@@ -83,5 +83,29 @@ check-sources-bad: check-sources
 checks: check-sources
 checks-bad: check-sources-bad
 
+# Functional ECO 1 (request slot): the RTL and bench patches applied to a copy of
+# the frozen sources, with a design file that names the copy. The release bench
+# copy takes the bench patch alone, so that the new test runs on the release RTL.
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RELEASE_SRC := $(ECO_DIR)/release_bench
+ECO_RTL_PATCH := eco/snoop_slot_rtl.patch
+ECO_BENCH_PATCH := eco/snoop_slot_bench.patch
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(1)/\1/#' $(1)/design.json
+	! grep -q '"rtl/\|"tb/' $(1)/design.json
+endef
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json $(ECO_RELEASE_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_SOURCES)
+	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+$(ECO_RELEASE_SRC)/design.json: $(ECO_BENCH_PATCH) $(ECO_SOURCES)
+	$(call eco_copy,$(ECO_RELEASE_SRC),$(ECO_BENCH_PATCH))
+
 clean:
 	rm -rf $(BUILD)/*

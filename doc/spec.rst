@@ -609,6 +609,14 @@ read, or when the snoop that moved to S1 in the cycle before has the same
 line. Snoops of one bank may read in consecutive cycles, and snoops of one
 line are at least three cycles apart, which the entry lock at S1 needs.
 
+Snoops of a bank that move to S1 within five cycles of each other form a run.
+After the fourth snoop of a run, the bank takes no snoop to S1 for five
+cycles (the request slot), and the next snoop starts a new run. Each bank
+keeps its run count (2 bits), the cycles since its last snoop moved (3 bits)
+and the cycles left in its slot (3 bits) in ``iodc_snoop_if``, behind a clock
+gate of its own, 32 flip-flops in all. The slot and the run's end bound the
+wait of a request read behind snoops (see Request slot).
+
 Bank port
 ~~~~~~~~~
 
@@ -744,6 +752,36 @@ not counted as a turn, so a deferred response can wait through a run of such
 responses, one for each cycle in which a snoop is decided. The rules
 seen at the port are in the Kermesite-IODC interface, section Snoop response
 order.
+
+Request slot
+~~~~~~~~~~~~
+
+Without the request slot, snoops of one bank that move to S1 in pairs (two
+in consecutive cycles, then two cycles off, the most that the rule for write
+slots allows) bar every request read of that bank. Each snoop bars the cycle
+in which it moves to S1, its S2 read two cycles later, and its write two
+cycles after that, so the pairs leave no cycle free. Eight snoop buffers
+freed six cycles after arrival let the mesh stop keep this up, and a request
+then waited until the snoops thinned (about 1,500 cycles in a random run).
+
+A request read at the head of a bank queue can start in cycle ``c`` when no
+snoop of the bank moves to S1 in ``c``, none moved in ``c - 2``, and no
+operation that read in ``c - 2`` writes in ``c``. A run ends when no snoop of
+the bank moves for five cycles, and the fifth of those cycles is then free.
+A run that reaches four snoops opens the slot, and its fifth cycle is free.
+Enumerating the 34 states of a bank's run count, cycles since the last move,
+slot count and the last four cycles' moves, with every snoop writing and the
+operation ahead of the head writing in the head's second cycle, gives at most
+14 cycles held off before a free cycle (``model/request_slot.py``, run by
+``make model``). The head's read therefore starts within 14 cycles of the
+cycle in which it could first have read.
+
+A snoop whose move to S1 falls in a slot waits at most five cycles more. At
+the specified load of one snoop every two cycles spread over four banks, a
+bank sees a snoop every 8 cycles on average, and a run of four within five
+cycles of each other is rare, so the 6-cycle answer holds in nearly every
+case. At a steady snoop every cycle to one bank, the bank takes four snoops
+in 11 cycles, 0.36 a cycle, and the credits hold the mesh stop to that.
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

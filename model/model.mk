@@ -8,11 +8,18 @@ model_probes := msg_snoop_defer msg_restart_marker msg_retry_granted msg_retry_o
 	msg_stale_recall msg_writeback_first msg_stack_buffer pipe_pin_bypass pipe_forward pipe_c2_watch \
 	pipe_hold_held_new pipe_snoop_spacing pipe_recall_bypass
 
-.PHONY: model model-probes model-clean
+.PHONY: model model-probes model-clean request-slot request-slot-probe
 
-model: $(model_checks:%=$(MODEL_BUILD)/%.pass)
+model: $(model_checks:%=$(MODEL_BUILD)/%.pass) request-slot
 
-model-probes: $(model_probes:%=$(MODEL_BUILD)/%.fail)
+model-probes: $(model_probes:%=$(MODEL_BUILD)/%.fail) request-slot-probe
+
+# the request slot's bound on a request read's wait behind snoops, and the same
+# search without the slot, which must find no bound
+request-slot:
+	$(PYTHON) model/request_slot.py
+request-slot-probe:
+	! $(PYTHON) model/request_slot.py --slot 0
 
 model-clean:
 	rm -rf $(MODEL_BUILD)

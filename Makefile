@@ -4,6 +4,8 @@
 PYTHON ?= /usr/bin/python3
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/iodc.toml
+# the part that release 1.0 and its ECO share, bump feed points included
+COMMON_CONFIG := signoff/iodc_common.toml
 
 .PHONY: all help model sim synth floorplan place cts route eco final views signoff ci-signoff early \
         check-floorplan check-floorplan-bad equivalence-place clean
@@ -69,16 +71,16 @@ sources: $(FINAL_DEF) scripts/bump_sources.tcl
 	$(call BUMP_SOURCES,$(FINAL_DIR)/sources.toml) > $(FLOW_DIR)/logs/sources.log 2>&1 \
 		|| (tail -5 $(FLOW_DIR)/logs/sources.log; exit 1)
 	grep "^bump sources" $(FLOW_DIR)/logs/sources.log
-	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(COMMON_CONFIG)
 
 # the configuration's feed points against the layout; the planted fault drops one point
 check-sources: $(FINAL_DEF) scripts/bump_sources.tcl
 	mkdir -p $(CHECK_DIR)
 	$(call BUMP_SOURCES,$(CHECK_DIR)/sources.toml) > $(CHECK_DIR)/sources.log 2>&1 \
 		|| (tail -5 $(CHECK_DIR)/sources.log; exit 1)
-	$(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(COMMON_CONFIG)
 check-sources-bad: check-sources
-	sed '0,/^    \["M9"/{/^    \["M9"/d}' $(SIGNOFF_CONFIG) > $(CHECK_DIR)/sources_bad.toml
+	sed '0,/^    \["M9"/{/^    \["M9"/d}' $(COMMON_CONFIG) > $(CHECK_DIR)/sources_bad.toml
 	! $(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(CHECK_DIR)/sources_bad.toml
 checks: check-sources
 checks-bad: check-sources-bad
@@ -106,6 +108,44 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_SOURCES)
 	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
 $(ECO_RELEASE_SRC)/design.json: $(ECO_BENCH_PATCH) $(ECO_SOURCES)
 	$(call eco_copy,$(ECO_RELEASE_SRC),$(ECO_BENCH_PATCH))
+
+include tools/eco.mk
+
+# the database edits: the resynthesized RTL against the release's routed netlist
+$(ECO_EDITS): scripts/eco_patch.py scripts/netlist.py $(ECO_SYNTH) $(FINAL_NETLIST) $(FINAL_DEF)
+	mkdir -p $(ECO_DIR)/patch
+	$(PYTHON) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_SYNTH) --def $(FINAL_DEF) --liberty $(SLOW_LIBS) \
+		--tcl $@.partial --report $(ECO_DIR)/patch/report.txt > $(ECO_DIR)/patch/patch.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/patch/patch.log; exit 1)
+	mv $@.partial $@
+	grep -v "^added\|^unused" $(ECO_DIR)/patch/report.txt
+
+# the ECO's final database, GDS and hand-off views by the release's own rules
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) CHECK_DIR=$(ECO_DIR)/checks \
+	SIM_DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(ECO_DIR)/tb -o $(ECO_FLOW)/8_eco.odb
+.PHONY: eco eco-final eco-signoff
+eco: $(ECO_FLOW)/8_eco.odb
+eco-final: $(ECO_FLOW)/8_eco.odb
+	$(ECO_MAKE) final handoff
+
+# The release's database, the ECO on it, its sign-off under its own configuration,
+# and every own check on the ECO's layout, each with its planted fault. The new
+# bench test must also fail on the release RTL.
+ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
+ECO_CHECKS := eco-equivalence eco-bench-release eco-check-floorplan eco-check-floorplan-bad
+eco-signoff: eco-final
+	@failed=""; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D release=$(FINAL_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		|| failed="sign-off"; \
+	for target in checks checks-bad; do \
+		$(ECO_MAKE) -k $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
+	done; \
+	echo "make eco-signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -690,13 +690,14 @@ again:
 - a snoop of the same line is decided in the cycle before,
 - the bank's request slot is open in that cycle.
 
-Snoops of one bank that are decided within five cycles of each other form a
-run: a snoop decided at most five cycles after the bank's last decision
-extends the run, and one decided later starts a new run. When the fourth
-snoop of a run is decided in cycle ``d``, the bank's request slot is open from
-``d + 1`` to ``d + 5``, and the next snoop of the bank starts a new run. The
-slot leaves the bank's oldest request a cycle in which no snoop reads and no
-snoop write is reserved (see Request wait behind snoops).
+A bank opens its request slot only for a request that waits for its bank read.
+While the oldest request of a bank is held off from its read, the snoops of
+that bank that are decided within five cycles of each other form a run. When
+the third snoop of a run is decided in cycle ``d``, the slot is open from
+``d + 1`` to ``d + 5``, or until the cycle after the request reads, whichever
+ends first. A run ends after five cycles without a decision of the bank, and
+it starts again for each request. With no request of the bank waiting, the
+slot never opens and snoops are timed as before.
 
 Snoops are not decided while ``STATUS.ready`` is 0, during BIST and the
 directory clear after it, and the 6 cycles do not apply then.
@@ -716,12 +717,13 @@ Request wait behind snoops
 
 Snoops win a bank's read port, but no snoop traffic that the credits allow
 can hold off a request read for long. A request of a tracked line that meets
-no contention other than snoops of its bank starts its bank read at most 14
+no contention other than snoops of its bank starts its bank read at most 12
 cycles later than it would without them, whatever the snoop rate. A hit then
-completes at most 22 cycles after its transfer, and a miss, WbMod or Release
-sends its home request at most 21 cycles after it. A request behind other
+completes at most 20 cycles after its transfer, and a miss, WbMod or Release
+sends its home request at most 19 cycles after it. A request behind other
 requests of its bank waits for them as well, and each read at the head of
-the bank's queue waits at most 14 cycles for snoops.
+the bank's queue waits at most 12 cycles for snoops. A snoop that meets the
+slot is decided at most five cycles later than the other rules give.
 
 Under contention the request latencies in the table are lower bounds. A miss,
 WbMod or Release never sends its home request sooner than 7 cycles after its

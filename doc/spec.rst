@@ -609,13 +609,17 @@ read, or when the snoop that moved to S1 in the cycle before has the same
 line. Snoops of one bank may read in consecutive cycles, and snoops of one
 line are at least three cycles apart, which the entry lock at S1 needs.
 
-Snoops of a bank that move to S1 within five cycles of each other form a run.
-After the fourth snoop of a run, the bank takes no snoop to S1 for five
-cycles (the request slot), and the next snoop starts a new run. Each bank
-keeps its run count (2 bits), the cycles since its last snoop moved (3 bits)
-and the cycles left in its slot (3 bits) in ``iodc_snoop_if``, behind a clock
-gate of its own, 32 flip-flops in all. The slot and the run's end bound the
-wait of a request read behind snoops (see Request slot).
+While a bank's queue head is held off from its read, the snoops of that bank
+that move to S1 within five cycles of each other form a run. After the third
+snoop of a run, the bank takes no snoop to S1 for five cycles or until the
+head has read (the request slot). The bank reports a held head from a
+register (``read_held``, set when the head needs a read and does not start
+it), and the snoop interface keeps for each bank its run count (2 bits), the
+cycles since the run's last snoop moved (3 bits) and the cycles left in the
+slot (3 bits), all cleared while the head is not held. These 36 flip-flops
+sit behind a clock gate for each bank and for each register, and are on the
+scan chains. The slot bounds the wait of a request read behind snoops (see
+Request slot).
 
 Bank port
 ~~~~~~~~~
@@ -766,22 +770,26 @@ then waited until the snoops thinned (about 1,500 cycles in a random run).
 
 A request read at the head of a bank queue can start in cycle ``c`` when no
 snoop of the bank moves to S1 in ``c``, none moved in ``c - 2``, and no
-operation that read in ``c - 2`` writes in ``c``. A run ends when no snoop of
-the bank moves for five cycles, and the fifth of those cycles is then free.
-A run that reaches four snoops opens the slot, and its fifth cycle is free.
-Enumerating the 34 states of a bank's run count, cycles since the last move,
-slot count and the last four cycles' moves, with every snoop writing and the
-operation ahead of the head writing in the head's second cycle, gives at most
-14 cycles held off before a free cycle (``model/request_slot.py``, run by
-``make model``). The head's read therefore starts within 14 cycles of the
-cycle in which it could first have read.
+operation that read in ``c - 2`` writes in ``c``. While the head is held, a
+run ends when no snoop of the bank moves for five cycles, and the fifth of
+those cycles is then free. A run that reaches three snoops opens the slot,
+and its fifth cycle is free. The runs count from the head's second cycle,
+because ``read_held`` is a register. Enumerating every pattern of earlier
+moves and every run state, with every snoop writing and the operation ahead
+of the head writing in the head's second cycle, gives at most 12 cycles held
+off before a free cycle (``model/request_slot.py``, run by ``make model``; the
+same search without the slot finds no bound, and with runs of four gives 17).
+The head's read therefore starts within 12 cycles of the cycle in which it
+could first have read.
 
-A snoop whose move to S1 falls in a slot waits at most five cycles more. At
-the specified load of one snoop every two cycles spread over four banks, a
-bank sees a snoop every 8 cycles on average, and a run of four within five
-cycles of each other is rare, so the 6-cycle answer holds in nearly every
-case. At a steady snoop every cycle to one bank, the bank takes four snoops
-in 11 cycles, 0.36 a cycle, and the credits hold the mesh stop to that.
+A snoop waits for the slot only when a request of its bank has already been
+held off through three snoops of that bank, and then for at most five
+cycles. Snoops behind it wait as well, because snoops move to S1 in order.
+With no request waiting at a bank's head, the slot never opens, so the
+6-cycle answer and the snoop rate are those of the release. An earlier form
+of the slot opened after any run of four snoops of a bank, waiting request or
+not. At the specified load it delayed 8.8% of snoops by 2 to 8 cycles and
+cost up to 3% of the snoop rate (review row CH-14).
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2,13 +2,15 @@
 """Longest wait of a bank's request read behind snoops, over every snoop pattern.
 
 A bank's snoops move to S1 under the rules of iodc_snoop_if: never two cycles
-after another snoop of the bank, runs of snoops within five cycles of each
-other, and a slot of five cycles after the fourth snoop of a run. The head of
-the bank queue reads in the first cycle in which no snoop of the bank moves,
-none moved two cycles before, and no operation that read two cycles before
-writes. Every snoop is taken to write, and the operation ahead of the head
-writes in the head's second cycle. The search starts from every state that
-the rules reach from reset.
+after another snoop of the bank, and, while the bank's queue head is held off
+from its read, runs of snoops within five cycles of each other with a slot of
+five cycles after the third snoop of a run. The head reads in the first cycle
+in which no snoop of the bank moves, none moved two cycles before, and no
+operation that read two cycles before writes. Every snoop is taken to write,
+and the operation ahead of the head writes in the head's second cycle. The
+bank tells the snoop interface from a register that its head is held, so the
+runs count from the head's second cycle, and the search starts from every
+pattern of earlier moves.
 """
 
 import argparse
@@ -16,10 +18,11 @@ import functools
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--run", type=int, default=4, help="snoops in a run before the slot")
+parser.add_argument("--run", type=int, default=3, help="snoops in a run before the slot")
 parser.add_argument("--gap", type=int, default=5, help="most cycles between snoops of one run")
 parser.add_argument("--slot", type=int, default=5, help="cycles of the slot, 0 for none")
-parser.add_argument("--bound", type=int, default=14, help="the specified bound")
+parser.add_argument("--bound", type=int, default=12, help="the specified bound")
+parser.add_argument("--lag", type=int, default=1, help="cycles before the runs count")
 parser.add_argument("--horizon", type=int, default=200)
 arguments = parser.parse_args()
 sys.setrecursionlimit(10000)
@@ -79,11 +82,15 @@ def held(state, cycle):
             continue
         if cycle >= arguments.horizon:
             return arguments.horizon
-        longest = max(longest, 1 + held(step(state, moved), cycle + 1))
+        after = step(state, moved)
+        if cycle < arguments.lag:
+            after = (0, 0, 0, after[3])
+        longest = max(longest, 1 + held(after, cycle + 1))
     return longest
 
 
-worst = max(held(state, 0) for state in reached)
+histories = sorted({state[3] for state in reached})
+worst = max(held((0, 0, 0, history), 0) for history in histories)
 print(f"states {len(reached)}")
 if worst >= arguments.horizon:
     print(f"request read held off for {arguments.horizon} cycles or more (bound {arguments.bound})")

@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/platform.tcl
 set_thread_count $threads
 
-read_stage 5_place
+# the placed design, or the stage that PLANT_STAGE names
+read_stage [expr {[info exists ::env(PLANT_STAGE)] ? $::env(PLANT_STAGE) : "5_place"}]
 set planted {}
 
 # a tag SRAM turned away from its bank region

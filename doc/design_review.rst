@@ -469,7 +469,7 @@ case as a review finding.
      - sign-off structure passed
    * - CH-3
      - serious
-     - The first synthesis counted 64,410 cells at ``TABLE_DEPTH`` 48, far
+     - The first synthesis counted 64,400 standard cells at ``TABLE_DEPTH`` 48, far
        above the planned 48,000, and the plan's 8,500 um2 cell budget
        overfilled the core (63% in run placed-01).
      - ``TABLE_DEPTH`` 32, the lowest accepted depth, and a cell budget of

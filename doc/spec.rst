@@ -39,9 +39,13 @@ Units
 The plan estimated each unit at a table depth of 48. The synthesized column
 gives the cells of each unit at the chosen depth of 32, from a synthesis with
 the units kept apart and optimized across their borders (run units-01,
-``make unit-cells``). That synthesis counts 64,560 cells in all, 3.5% more
-than the flat synthesis of the layout (62,388 cells, run final-04), so the
-unit figures are slightly high.
+``make unit-cells``). That synthesis counts 64,550 cells in all, 3.5% more
+than the flat synthesis of the layout, so the unit figures are slightly high.
+Cell counts here are standard cells, as sign-off counts them: the flat
+synthesis of the layout has 62,378 (run final-04), and the ten macros come on
+top. The synthesis log's own count, 62,388, includes the macros, as do the
+figures in the run records up to run final-04; the run table gives standard
+cells throughout.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +130,10 @@ unit figures are slightly high.
      - 96
 
 The estimates summed to about 52,500 cells. The first synthesis counted
-64,410 cells at a depth of 48 (run placed-01), of which the table took about
+64,400 standard cells at a depth of 48 (run placed-01), of which the table took about
 39,000. Of the accepted depths, 32 to 64, 32 brings the count nearest the
 planned 48,000, so ``TABLE_DEPTH`` is 32. The design then grew to its present
-62,388 cells (run final-04), because the full-load run
+62,378 standard cells (run final-04), because the full-load run
 reached only 0.988 requests a cycle with a pool of ``TABLE_DEPTH`` + 10 entries
 and bank queues of 4 (review row CH-4). Entries live longer than the home
 round trip plus 8 cycles, and dispatch waited for full bank queues. The pool

@@ -2,7 +2,7 @@ final-03: reset synchronizers with a plain last stage, and the grid with M7 stra
 =================================================================================
 
 ``make final`` ran from an empty build folder on the RTL of commit 18fdfa3
-(reset synchronizers ending in a plain register; 62,388 synthesized cells) with
+(reset synchronizers ending in a plain register; 62,378 synthesized standard cells and ten macros) with
 the grid of commit 48fae53: M7 straps of 0.544 um joining M6 to M8, and M8 and
 M9 straps of 1.6 um with one of each rail every 5.4 and 5.6 um (run irdrop-05).
 ``make checks``, ``make checks-bad`` and ``make equivalence-place`` ran on its

@@ -2,7 +2,7 @@ final-04: the grid with its own straps over the macros
 ======================================================
 
 ``make final`` ran in a build folder of its own on the RTL of commit 18fdfa3
-(62,388 synthesized cells) with the grid of commit c2a992c: the grid of run
+(62,378 synthesized standard cells and ten macros) with the grid of commit c2a992c: the grid of run
 final-03 plus M5 straps every 2.16 um and M6 straps every 2.7 um over each
 macro and its halo (run irdrop-06). ``make checks`` and ``make checks-bad``
 ran on its result, and ``make early`` (sign-off's early run), ``make check-floorplan``

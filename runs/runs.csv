@@ -1,34 +1,34 @@
 run,netlist,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow_tracks,drc,area_um2,utilization_pct,synth_cells,placed_instances,floorplan_check,early_signoff,equivalence
-placed-01,RTL of 05:38 (TABLE_DEPTH 48),placed,65.9,0.0,6.6,39,not run,18657,63.2,64410,79308,fail (utilization),fail (sdc),not run
-placed-02,RTL of 05:53 (TABLE_DEPTH 48),placed,58.9,0.0,10.6,6,not run,18565,51.8,64869,77657,pass,partial (all early checks pass),not run
-placed-03,RTL of 06:16 (TABLE_DEPTH 32),placed,65.7,0.0,10.0,2,not run,17165,47.9,56685,67535,fail (utilization),not run,not run
-placed-04,RTL 6e2e6fe1 (TABLE_DEPTH 32),placed,56.3,0.0,8.6,15,not run,17253,52.2,57031,68314,pass,partial (all early checks pass),equivalent
-cts-01,RTL of 05:38 (TABLE_DEPTH 48),clock tree,52.8,0.0,10.0,not run,not run,,,64410,,not run,not run,not run
-cts-02,RTL of 05:38 (TABLE_DEPTH 48),clock tree,49.2,0.0,6.0,not run,not run,,,64410,,not run,not run,not run
-route-01,RTL of 05:38 (TABLE_DEPTH 48),global route,,,,overflow (142% gcell),not run,,,64410,,not run,not run,not run
-route-02,RTL of 06:19 (TABLE_DEPTH 32),routed and ECO,27.6,0.0,10.0,0,0,17901,49.9,57031,,not run,not run,not run
-eco-01,RTL of 06:19 (TABLE_DEPTH 32),ECO (both modes),27.7,0.0,9.7,0,0,,,57031,,not run,not run,not run
-placed-05,RTL b2e32b4a (TABLE_DEPTH 32),placed,66.6,0.0,9.7,2,not run,17207,52.1,57052,66718,pass,partial (all early checks pass),equivalent
-power-01,RTL of 07:13 (TABLE_DEPTH 32),final and checks,42.5,0.0,9.5,0,0,,53.6,55246,,not run,not run,not run
-route-03,RTL of 07:13 (TABLE_DEPTH 32),final (clock layers),35.0,0.0,9.5,0,0,,,55246,,not run,not run,not run
-final-01,RTL of 08:55 (TABLE_DEPTH 32),final views,45.7,0.0,9.4,0,0,18947,57.4,61973,,not run,not run,not run
-signoff-01,RTL ef9cb3f (TABLE_DEPTH 32; pool + 14; bank queues of 8),whole sign-off,56.0,0.0,8.8,0,309 (sign-off DRC),18947,57.4,61963,,pass,,equivalent (sign-off equiv and rtl)
-final-02,RTL adea97d (outline from routed area),final views and own checks,33.5,0.0,9.5,0,0,18938,54.1,61927,,pass,,not run
-signoff-02,RTL adea97d (layout of final-02),sign-off power and drop,,,,,,,,61927,,,,
-final-03,RTL 18fdfa3 (plain last stage in the reset synchronizers; grid with M7 straps),final views and own checks,31.7,0.0,10.0,0,0,18891,54.0,62388,,pass,,equivalent
+placed-01,RTL of 05:38 (TABLE_DEPTH 48),placed,65.9,0.0,6.6,39,not run,18657,63.2,64400,79308,fail (utilization),fail (sdc),not run
+placed-02,RTL of 05:53 (TABLE_DEPTH 48),placed,58.9,0.0,10.6,6,not run,18565,51.8,64859,77657,pass,partial (all early checks pass),not run
+placed-03,RTL of 06:16 (TABLE_DEPTH 32),placed,65.7,0.0,10.0,2,not run,17165,47.9,56675,67535,fail (utilization),not run,not run
+placed-04,RTL 6e2e6fe1 (TABLE_DEPTH 32),placed,56.3,0.0,8.6,15,not run,17253,52.2,57021,68314,pass,partial (all early checks pass),equivalent
+cts-01,RTL of 05:38 (TABLE_DEPTH 48),clock tree,52.8,0.0,10.0,not run,not run,,,64400,,not run,not run,not run
+cts-02,RTL of 05:38 (TABLE_DEPTH 48),clock tree,49.2,0.0,6.0,not run,not run,,,64400,,not run,not run,not run
+route-01,RTL of 05:38 (TABLE_DEPTH 48),global route,,,,overflow (142% gcell),not run,,,64400,,not run,not run,not run
+route-02,RTL of 06:19 (TABLE_DEPTH 32),routed and ECO,27.6,0.0,10.0,0,0,17901,49.9,57021,,not run,not run,not run
+eco-01,RTL of 06:19 (TABLE_DEPTH 32),ECO (both modes),27.7,0.0,9.7,0,0,,,57021,,not run,not run,not run
+placed-05,RTL b2e32b4a (TABLE_DEPTH 32),placed,66.6,0.0,9.7,2,not run,17207,52.1,57042,66718,pass,partial (all early checks pass),equivalent
+power-01,RTL of 07:13 (TABLE_DEPTH 32),final and checks,42.5,0.0,9.5,0,0,,53.6,55236,,not run,not run,not run
+route-03,RTL of 07:13 (TABLE_DEPTH 32),final (clock layers),35.0,0.0,9.5,0,0,,,55236,,not run,not run,not run
+final-01,RTL of 08:55 (TABLE_DEPTH 32),final views,45.7,0.0,9.4,0,0,18947,57.4,61963,,not run,not run,not run
+signoff-01,RTL ef9cb3f (TABLE_DEPTH 32; pool + 14; bank queues of 8),whole sign-off,56.0,0.0,8.8,0,309 (sign-off DRC),18947,57.4,61953,,pass,,equivalent (sign-off equiv and rtl)
+final-02,RTL adea97d (outline from routed area),final views and own checks,33.5,0.0,9.5,0,0,18938,54.1,61917,,pass,,not run
+signoff-02,RTL adea97d (layout of final-02),sign-off power and drop,,,,,,,,61917,,,,
+final-03,RTL 18fdfa3 (plain last stage in the reset synchronizers; grid with M7 straps),final views and own checks,31.7,0.0,10.0,0,0,18891,54.0,62378,,pass,,equivalent
 signoff-03,RTL 18fdfa3 (layout of final-03),whole sign-off,42.6,0.0,9.4,0,0 (sign-off DRC; IR 2.75% failed),18891,54.0,62378,,pass,,equivalent (sign-off equiv and rtl)
-final-04,RTL 18fdfa3 (grid with own straps over the macros),final views and own checks,47.3,0.0,10.0,0,0,18865,53.9,62388,,pass,partial (all early checks pass),equivalent
+final-04,RTL 18fdfa3 (grid with own straps over the macros),final views and own checks,47.3,0.0,10.0,0,0,18865,53.9,62378,,pass,partial (all early checks pass),equivalent
 signoff-04,RTL 18fdfa3 (layout of final-04),whole sign-off,54.4,0.0,8.3,0,0 (sign-off DRC in three draws),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 signoff-05,RTL 18fdfa3 (layout of final-04),whole sign-off with --record,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 signoff-06,RTL 18fdfa3 (layout of final-04; bench 221123b),whole sign-off: SIGNOFF PASS,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
-units-01,RTL 18fdfa3 (TABLE_DEPTH 32; units kept apart),synthesis for unit counts,,,,,,,,64560,,,,
+units-01,RTL 18fdfa3 (TABLE_DEPTH 32; units kept apart),synthesis for unit counts,,,,,,,,64550,,,,
 signoff-07,RTL 18fdfa3 (make signoff from a fresh clone of 2fe15f5; outline goal in),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
-ci-01,RTL 18fdfa3 (CI of 1aa276b from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
-ci-02,RTL 18fdfa3 (CI of 8e03a43 from a fresh clone; bench with the response order and latency checks),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
+ci-01,RTL 18fdfa3 (CI of 1aa276b from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
+ci-02,RTL 18fdfa3 (CI of 8e03a43 from a fresh clone; bench with the response order and latency checks),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-08,RTL 18fdfa3 (make signoff from a fresh clone of 8e03a43; outline goal; bench with response order and latency checks),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 drc-draws,RTL 18fdfa3 (layout of final-04),sign-off DRC in eight draws (default and seeds 11 to 17),,,,,0 (sign-off DRC),,,,,,,
-ci-03,RTL 18fdfa3 (CI of bcf4469 from a fresh clone; bench with the request latency checks),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
+ci-03,RTL 18fdfa3 (CI of bcf4469 from a fresh clone; bench with the request latency checks),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-09,RTL 18fdfa3 (make signoff from a fresh clone of bbb7f2a; outline goal; bench with the response order and every fixed latency checked),make signoff: SIGNOFF PASS and own checks (closing run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 views-01,RTL 18fdfa3 (layout of signoff-09),timing models from the DEF and SPEF; port timing against the budgets,,,,,,,,,,,,
 signoff-10,RTL 18fdfa3 (make signoff from a fresh clone of b0fc4e1; release 1.0),make signoff: SIGNOFF PASS and own checks with BIST and hand-off views (release run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
-ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this record),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
+ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this record),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent

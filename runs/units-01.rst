@@ -5,8 +5,8 @@ units-01: cells of each unit at the chosen table depth
 32) with the ten units of the specification kept apart and optimized across
 their borders, so that the cell count of each unit could replace the plan's
 estimates at a depth of 48. The netlist is only counted. The flat synthesis of
-the layout (run final-04) has 62,388 cells; with the units kept there are
-64,560, 3.5% more, because logic is no longer merged across the borders.
+the layout (run final-04) has 62,388 cells with the ten macros (62,378
+standard cells); with the units kept there are 64,560, 3.5% more, because logic is no longer merged across the borders.
 
 ::
 

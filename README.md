@@ -36,7 +36,7 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`), with the synthesized cell count
   of each unit (run units-01);
 - Murphi message and pipeline models, passing, with probes that show each rule is needed (`make model`);
-- full RTL at `TABLE_DEPTH` 32 (62,388 synthesized cells, against 48,000 planned), and a self-checking
+- full RTL at `TABLE_DEPTH` 32 (62,378 synthesized standard cells and ten macros, against 48,000 planned), and a self-checking
   bench of twelve runs that passes in Verilator and the four-state simulator, with line and branch
   coverage (99.3% of lines, 98.6% of branches) and the mutant bars passing (27 of 30, and 20 of 20 in
   control logic);
@@ -88,7 +88,7 @@ Open:
 | DRC | no class beyond a stock block's | no marker in eight draws of 76 of 378 windows | signoff-10, drc-draws |
 | LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-10 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-10 |
-| Cells | 48,000 planned, 96,000 ceiling | 62,388 synthesized | signoff-10 |
+| Cells | 48,000 planned, 96,000 ceiling | 62,378 synthesized standard cells | signoff-10 |
 | Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-10 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static

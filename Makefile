@@ -93,6 +93,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASE_SRC := $(ECO_DIR)/release_bench
 ECO_RTL_PATCH := eco/snoop_slot_rtl.patch
 ECO_BENCH_PATCH := eco/snoop_slot_bench.patch
+ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
 ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 define eco_copy
 	rm -rf $(1)
@@ -114,11 +115,16 @@ include tools/eco.mk
 # the database edits: the resynthesized RTL against the release's routed netlist
 $(ECO_EDITS): scripts/eco_patch.py scripts/netlist.py $(ECO_SYNTH) $(FINAL_NETLIST) $(FINAL_DEF)
 	mkdir -p $(ECO_DIR)/patch
-	$(PYTHON) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_SYNTH) --def $(FINAL_DEF) --liberty $(SLOW_LIBS) \
+	PYTHONHASHSEED=0 $(PYTHON) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_SYNTH) --def $(FINAL_DEF) --liberty $(SLOW_LIBS) \
 		--tcl $@.partial --report $(ECO_DIR)/patch/report.txt > $(ECO_DIR)/patch/patch.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/patch/patch.log; exit 1)
 	mv $@.partial $@
 	grep -v "^added\|^unused" $(ECO_DIR)/patch/report.txt
+
+# the removed cells as the [frozen] exceptions of the ECO's sign-off configuration
+.PHONY: eco-frozen
+eco-frozen: $(ECO_EDITS)
+	$(PYTHON) scripts/splice_removed.py $(ECO_DIR)/patch/report.txt $(ECO_SIGNOFF_CONFIG)
 
 # the ECO's final database, GDS and hand-off views by the release's own rules
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) CHECK_DIR=$(ECO_DIR)/checks \
@@ -131,7 +137,6 @@ eco-final: $(ECO_FLOW)/8_eco.odb
 # The release's database, the ECO on it, its sign-off under its own configuration,
 # and every own check on the ECO's layout, each with its planted fault. The new
 # bench test must also fail on the release RTL.
-ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO_CHECKS := eco-equivalence eco-bench-release eco-check-floorplan eco-check-floorplan-bad
 eco-signoff: eco-final

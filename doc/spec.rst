@@ -747,9 +747,11 @@ A snoop that needs no recall is answered at S5, six cycles after it is at
 the port, which meets the six-cycle limit. This holds without contention,
 that is with the snoop buffer empty of older snoops, no older snoop of the same
 bank having read two cycles before, no snoop of the same line having moved to
-S1 in the cycle before, a response credit held and the response queue empty.
-Requests never delay a snoop, because the snoop wins arbitration and bars
-request reads that would reserve a write in its S2 cycle. The bound does not
+S1 in the cycle before, no request slot of its bank open, a response credit
+held and the response queue empty. A request delays a snoop only through the
+request slot, when it has been held off through three snoops of its bank
+(see Request slot). Otherwise the snoop wins arbitration and bars request
+reads that would reserve a write in its S2 cycle. The bound does not
 hold during BIST and the clear after it, while snoops wait in their buffers.
 
 Immediate responses and deferred ones (RspIWb, RspIRel) wait in queues of
@@ -793,7 +795,7 @@ With no request waiting at a bank's head, the slot never opens, so the
 6-cycle answer and the snoop rate are those of the release. An earlier form
 of the slot opened after any run of four snoops of a bank, waiting request or
 not. At the specified load it delayed 8.8% of snoops by 2 to 8 cycles and
-cost up to 3% of the snoop rate (review row CH-14).
+cost up to 3% of the snoop rate (review row EC-1).
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -820,8 +822,10 @@ Credit loops
 ~~~~~~~~~~~~
 
 The 8 snoop buffers at one snoop every two cycles allow a credit loop of 16
-cycles, and the block uses 6 of them from the snoop at the port to the pulse
-of its credit. The 8 home completion credits at up to one completion a cycle
+cycles, and the block uses 7 of them from the snoop at the port to the pulse
+of its credit, so the mesh stop may take at most 8 from the pulse to the
+snoop that uses the credit. A directed run of the release RTL held 0.4999
+snoops a cycle at 8 cycles and 0.462 at 9 (review row EC-3). The 8 home completion credits at up to one completion a cycle
 allow 8 cycles, of which the block uses 3. The saturating counters of 15
 allow 15 cycles from a home request to the reuse of its credit, and 30 for a
 snoop response. The mesh stop's share of each loop must fit the rest for the

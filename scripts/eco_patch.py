@@ -257,9 +257,26 @@ new = Netlist(arguments.new)
 leaf_values = {}
 
 
+# A quarter of the patterns is uniform. The others favour zeros or ones at every
+# leaf, so that wide compares and other rare events come true often enough to
+# tell nets apart that differ only there.
+DENSITIES = (None, 1 / 32, 31 / 32, 1 / 4)
+SEGMENT = WIDTH // len(DENSITIES)
+
+
 def leaf(key):
     if key not in leaf_values:
-        leaf_values[key] = random.getrandbits(WIDTH)
+        value = 0
+        for index, density in enumerate(DENSITIES):
+            if density is None:
+                bits = random.getrandbits(SEGMENT)
+            else:
+                bits = 0
+                for bit in range(SEGMENT):
+                    if random.random() < density:
+                        bits |= 1 << bit
+            value |= bits << (index * SEGMENT)
+        leaf_values[key] = value
     return leaf_values[key]
 
 
@@ -598,7 +615,7 @@ for round_number in range(12):
         break
     changed_nets = {old_points[point] for point in remaining if point in old_points}
     candidates = []
-    for net in depends:
+    for net in sorted(depends):
         value = reset_values.get(net)
         if net in tried or value in (0, MASK) or value not in old_by_value or new.cells[new.drivers[net][0]][3]:
             continue
@@ -615,7 +632,7 @@ for round_number in range(12):
             candidates.append((-cover, copy_cost(net, set()), net, roots))
     if not candidates:
         break
-    candidates.sort(key=lambda item: item[:2])
+    candidates.sort(key=lambda item: item[:3])
     chosen = None
     for negative_cover, cost, net, roots in candidates[:4]:
         tried.add(net)
@@ -832,6 +849,8 @@ with open(arguments.report, "w") as stream:
     stream.write(f"nets_touched {len(touched)}\n")
     for point in changed:
         stream.write(f"changed {point[0]} {point[1]}\n")
+    for name in sorted(dead):
+        stream.write(f"removed {name}\n")
     for name in sorted(added_set):
         stream.write(f"{'added' if name in new_cells else 'unused'} {name}\n")
 print(open(arguments.report).read().split("changed ")[0], end="")

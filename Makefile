@@ -85,3 +85,52 @@ checks-bad: check-sources-bad
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The outputs of the timing models beside the block's flat timing (run views-02).
+# For each corner: flat timing of the outputs from the final DEF, the corner's
+# SPEF and the functional constraints; a model written with the edges that
+# sign-off's driving cells give the inputs; the release model and that one, each
+# timed as a chip times it; and the report. It times what FINAL_DIR holds and
+# builds nothing there, so that it runs on any layout, and OUTPUT_TIMING_DIR takes
+# its files elsewhere when FINAL_DIR must stay untouched.
+STA ?= sta
+OUTPUT_TIMING_DIR ?= $(FINAL_DIR)
+OUTPUT_WORK = $(OUTPUT_TIMING_DIR)/output_timing
+OUTPUT_CORNERS ?= ss tt ff
+output_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+OUTPUT_FLAT_SCRIPTS := scripts/output_timing.tcl scripts/path_terms.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
+define output_timing_corner
+$(OUTPUT_WORK)/flat_$(1).txt: $(OUTPUT_FLAT_SCRIPTS)
+	mkdir -p $(OUTPUT_WORK)
+	test -s $(FINAL_DEF) && test -s $(FINAL_DIR)/$(TOP)_$(1).spef
+	FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$(call output_corner,$(1)) OUTPUT_RESULT=$$@.partial \
+		$(OPENROAD) -no_init -exit scripts/output_timing.tcl > $(OUTPUT_WORK)/flat_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/flat_$(1).log; exit 1)
+	! grep -q "STA-16[45][0-9]" $(OUTPUT_WORK)/flat_$(1).log || (echo "the SPEF does not fit the DEF"; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib: $(OUTPUT_WORK)/flat_$(1).txt flow/timing_model_edges.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
+	FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$(call output_corner,$(1)) MODEL_PORT_EDGES=$$< MODEL_LIB=$$@.partial \
+		$(OPENROAD) -no_init -exit flow/timing_model_edges.tcl > $(OUTPUT_WORK)/model_edges_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/model_edges_$(1).log; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/chip_release_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt scripts/output_model.tcl
+	test -s $(FINAL_DIR)/$(TOP)_$(1).lib && test -s $(FINAL_NETLIST)
+	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(FINAL_DIR)/$(TOP)_$(1).lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
+		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_release_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/chip_release_$(1).log; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/chip_edges_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt $(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib scripts/output_model.tcl
+	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
+		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_edges_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/chip_edges_$(1).log; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach corner,$(OUTPUT_CORNERS),$(eval $(call output_timing_corner,$(corner))))
+output_report_arg = $(1):$(OUTPUT_WORK)/flat_$(1).txt:release=$(OUTPUT_WORK)/chip_release_$(1).txt:$(FINAL_DIR)/$(TOP)_$(1).lib,edges=$(OUTPUT_WORK)/chip_edges_$(1).txt:$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib
+$(OUTPUT_TIMING_DIR)/output_timing.txt: scripts/output_report.py scripts/port_timing.py \
+		$(foreach corner,$(OUTPUT_CORNERS),$(OUTPUT_WORK)/chip_release_$(corner).txt $(OUTPUT_WORK)/chip_edges_$(corner).txt)
+	$(PYTHON) -B scripts/output_report.py $@.partial $(foreach corner,$(OUTPUT_CORNERS),$(call output_report_arg,$(corner))) > /dev/null
+	mv $@.partial $@
+	cat $@
+.PHONY: output-timing
+output-timing: $(OUTPUT_TIMING_DIR)/output_timing.txt

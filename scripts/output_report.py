@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+# The outputs of the block's timing models beside its flat timing, from the
+# results of scripts/output_timing.tcl (flat) and scripts/output_model.tcl
+# (the model as a chip times it), corner by corner: the terms of one output's
+# path, the chip's view of every group against flat timing, and each group's
+# earliest clock to output at FF for hold at the chip's receivers.
+#
+# usage: output_report.py OUT CORNER:FLAT:MODEL_NAME=CHIP:LIB[,MODEL_NAME=CHIP:LIB...] ...
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from port_timing import read_blocks, lookup  # noqa: E402
+
+LOAD = 5.0
+CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
+GROUPS = ["south", "north_snoop", "north_home", "west_APB"]
+GROUP_PORTS = {"south": "ios_*", "north_snoop": "snp_*", "north_home": "hom_*", "west_APB": "apb_*"}
+
+
+def read_flat(path):
+    flat = {"terms": {}, "groups": {}, "edges": {}, "ports": [], "means": {}, "references": {}}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "ports":
+            flat["ports"] = words[1:]
+        elif words[0] == "term" and len(words) == 6:
+            _, state, kind, port, key, value = words
+            flat["terms"].setdefault((state, kind, port), {})[key] = value
+        elif words[0] == "term" and len(words) == 5:
+            _, state, kind, port, key = words
+            flat["terms"].setdefault((state, kind, port), {})[key] = ""
+        elif words[0] == "group" and words[3] == "output":
+            _, group, kind, _, port, arrival, _, driver, _, slack, _, start = words[:12]
+            flat["groups"][(group, kind, "output")] = {
+                "port": port, "arrival": float(arrival), "driver": float(driver), "slack": float(slack), "start": start}
+        elif words[0] == "group" and words[3] == "input":
+            flat["groups"][(words[1], words[2], "input")] = {"slack": float(words[5])}
+        elif words[0] == "clock_edge":
+            flat["edges"][(words[1], words[2], words[3])] = (float(words[4]), float(words[5]))
+        elif words[0] == "mean_arrival":
+            flat["means"][words[1]] = float(words[2])
+        elif words[0] == "reference_pin":
+            flat["references"][words[1]] = words[2]
+    return flat
+
+
+def read_chip(path):
+    chip = {"ports": {}, "groups": {}}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "port":
+            _, state, kind, port, _, arrival, _, slack = words
+            chip["ports"][(state, kind, port)] = (float(arrival), float(slack))
+        elif words[0] == "group" and words[4] == "output":
+            _, state, group, kind, _, port, arrival, _, slack = words
+            chip["groups"][(state, group, kind, "output")] = {"port": port, "arrival": float(arrival), "slack": float(slack)}
+        elif words[0] == "group" and words[4] == "input":
+            chip["groups"][(words[1], words[2], words[3], "input")] = {"slack": float(words[6])}
+    return chip
+
+
+def table_arcs(library):
+    """Each output's clock-to-output arc read at 5 fF, as scripts/port_timing.py reads it."""
+    _, pins = read_blocks(open(library).read())
+    arcs = {}
+    for name, (direction, timing) in pins.items():
+        if direction != "output":
+            continue
+        for kind, related, early, tables in timing:
+            if kind != "rising_edge" or early:
+                continue
+            for table in ("cell_rise", "cell_fall"):
+                if table in tables:
+                    arcs[(name, table)] = lookup(tables[table], LOAD, LOAD)
+    return arcs
+
+
+def value(terms, key):
+    return float(terms[key])
+
+
+def port_section(corner, flat, models, port, lines):
+    states = ["flat", "driven", "derated", "model"]
+    terms = {state: flat["terms"][(state, "max", port)] for state in states}
+    edge = terms["flat"]["edge"]
+    table = "cell_rise" if edge == "^" else "cell_fall"
+    name = CORNER_NAMES[corner]
+    clock = "pclk" if port.startswith("apb_") else "clk"
+    clock_edge = flat["edges"][("driven", clock, "rise")][0]
+    lines.append(f"{port} at {name}, latest path, {'rise' if edge == '^' else 'fall'} at the port, in ps from the {clock} port's edge")
+    lines.append(f"  launching register {terms['flat']['launch_pin']}, reference register {terms['flat']['ref_pin']}")
+    header = f"  {'term':38s} {'flat':>9s} {'no derate':>10s} {'no driver':>10s} {'neither':>9s}"
+    lines.append(header)
+    rows = [
+        ("clock port driving cell (BUFx2)", "driver"),
+        ("clock tree cells to the register", "clock_cells"),
+        ("clock tree nets to the register", "clock_nets"),
+        ("clock latency at the register", "launch_latency"),
+        ("clock to Q", "clock_to_q"),
+        ("data cells", "data_cells"),
+        ("data nets", "data_nets"),
+        ("arrival at the port", "arrival"),
+        ("reference register's clock latency", "ref_latency"),
+        ("setup uncertainty", "uncertainty"),
+        ("output delay (budget)", "external"),
+        ("required", "required"),
+        ("slack", "slack"),
+    ]
+    for label, key in rows:
+        cells = " ".join(f"{value(terms[state], key):>{9 if state in ('flat', 'model') else 10}.1f}" for state in states)
+        lines.append(f"  {label:38s} {cells}")
+    lines.append(f"  (flat: the constraints as they are; no derate: derates at 1; no driver: no driving cells;")
+    lines.append(f"   neither: the conditions the model is written in; the clock port's edge is"
+                 f" {clock_edge:.1f} ps with the driving cell, 0 ps without)")
+    flat_arrival = value(terms["flat"], "arrival")
+    driven = value(terms["driven"], "arrival")
+    ideal = value(terms["model"], "arrival")
+    driver = value(terms["driven"], "driver")
+    for label, (chip, library) in models.items():
+        arcs = table_arcs(library)
+        at_load = arcs[(port, table)]
+        worst = max(arcs[(port, "cell_rise")], arcs[(port, "cell_fall")])
+        chip_arc = chip["ports"][("arc", "max", port)][0]
+        chip_view = chip["ports"][("chip", "max", port)][0]
+        lines.append(f"  model {label}:")
+        lines.append(f"    arc read at 5 fF, as port_timing.py reads it    {at_load:8.1f}"
+                     f"   (worst of rise and fall {worst:.1f})")
+        lines.append(f"    arc at 5 fF and the pin's own load, as a chip   {chip_arc:8.1f}")
+        lines.append(f"    arc x 1.05                                       {chip_arc * 1.05:8.1f}")
+        lines.append(f"    chip: its BUFx2 on clk, 5% derates               {chip_view:8.1f}"
+                     f"   flat - chip {flat_arrival - chip_view:6.1f}")
+        lines.append(f"    flat - arc at 5 fF                              {flat_arrival - at_load:8.1f}, of which")
+        lines.append(f"      derate (flat - no derate)                     {flat_arrival - driven:8.1f}")
+        lines.append(f"      clock port driving cell's delay               {driver:8.1f}")
+        lines.append(f"      its edge on the clock tree (no derate - driver - neither)"
+                     f" {driven - driver - ideal:6.1f}")
+        lines.append(f"      model's arc against neither                   {ideal - chip_arc:8.1f}")
+        lines.append(f"      pin's own load left out of the reading        {chip_arc - at_load:8.1f}")
+    lines.append("")
+
+
+def group_section(corner, flat, models, lines):
+    name = CORNER_NAMES[corner]
+    lines.append(f"Worst slack of each group at {name}: flat timing against the model as a chip times it"
+                 " (its BUFx2 drivers, 5% derates, budgets from the flat reference register)")
+    lines.append(f"  {'group':12s} {'model':9s} {'out setup':>19s} {'out hold':>19s} {'in setup':>19s} {'in hold':>19s}")
+    lines.append(f"  {'':12s} {'':9s}" + "   flat  model  diff" * 4)
+    for label, (chip, _) in models.items():
+        for group in GROUPS:
+            cells = []
+            for kind, side in (("max", "output"), ("min", "output"), ("max", "input"), ("min", "input")):
+                f = flat["groups"][(group, kind, side)]["slack"]
+                m = chip["groups"][("chip", group, kind, side)]["slack"]
+                cells.append(f"{f:7.1f}{m:7.1f}{m - f:6.1f}")
+            lines.append(f"  {group:12s} {label:9s} " + "".join(cells))
+    lines.append("  (diff: model less flat; positive means the model is optimistic)")
+    lines.append("")
+
+
+def hold_section(corner, flat, models, lines):
+    name = CORNER_NAMES[corner]
+    lines.append(f"Earliest clock to output of each group at {name} (hold at the chip's receivers), in ps from the clock port's edge")
+    labels = list(models)
+    head = f"  {'group':12s} {'output':18s} {'flat':>7s} {'driver':>7s} {'from pin':>8s}"
+    for label in labels:
+        head += f" {'arc ' + label:>13s} {'chip':>7s}"
+    lines.append(head)
+    for group in GROUPS:
+        f = flat["groups"][(group, "min", "output")]
+        row = f"  {group:12s} {f['port']:18s} {f['arrival']:7.1f} {f['driver']:7.1f} {f['arrival'] - f['driver']:8.1f}"
+        for label in labels:
+            chip = models[label][0]
+            arc = chip["groups"][("arc", group, "min", "output")]
+            view = chip["groups"][("chip", group, "min", "output")]
+            row += f" {arc['arrival']:13.1f} {view['arrival']:7.1f}"
+        lines.append(row)
+    lines.append("  (flat: earliest arrival over every output of the group, early derates, the BUFx2 on the clock port;")
+    lines.append("   from pin: less that cell's delay; arc: the model's smallest arc of the group at 5 fF and the pin's own load;")
+    lines.append("   chip: the model with the chip's BUFx2 on the clock and early derate 0.95)")
+    lines.append("")
+
+
+def main(out, specs):
+    lines = []
+    for spec in specs:
+        corner, flat_path, rest = spec.split(":", 2)
+        flat = read_flat(flat_path)
+        models = {}
+        for item in rest.split(","):
+            label, paths = item.split("=", 1)
+            chip_path, library = paths.split(":", 1)
+            models[label] = (read_chip(chip_path), library)
+        name = CORNER_NAMES[corner]
+        lines.append(f"== {name}: flat {flat_path}")
+        for clock, pin in sorted(flat["references"].items()):
+            lines.append(f"reference register of {clock}: {pin}")
+        for clock, mean in sorted(flat["means"].items()):
+            lines.append(f"mean register clock arrival of {clock} in flat timing: {mean:.1f} ps")
+        for clock in ("clk", "pclk"):
+            rise = flat["edges"][("driven", clock, "rise")]
+            fall = flat["edges"][("driven", clock, "fall")]
+            lines.append(f"edge of the BUFx2 at {clock}: rise {rise[0]:.1f}, fall {fall[0]:.1f} ps (late)")
+        lines.append("")
+        for port in flat["ports"]:
+            port_section(corner, flat, models, port, lines)
+        group_section(corner, flat, models, lines)
+        hold_section(corner, flat, models, lines)
+    text = "\n".join(lines) + "\n"
+    with open(out, "w") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 3:
+        sys.exit(__doc__ or "usage: output_report.py OUT CORNER:FLAT:NAME=CHIP:LIB[,...] ...")
+    main(sys.argv[1], sys.argv[2:])

@@ -11,7 +11,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from port_timing import read_blocks, lookup  # noqa: E402
+from port_timing import GROUPS as PORT_GROUPS, SETUP_UNCERTAINTY, read_blocks, lookup  # noqa: E402
+from port_timing import worst as port_worst  # noqa: E402
 
 LOAD = 5.0
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
@@ -128,20 +129,23 @@ def port_section(corner, flat, models, port, lines):
         worst = max(arcs[(port, "cell_rise")], arcs[(port, "cell_fall")])
         chip_arc = chip["ports"][("arc", "max", port)][0]
         chip_view = chip["ports"][("chip", "max", port)][0]
-        lines.append(f"  model {label}:")
-        lines.append(f"    arc read at 5 fF, as port_timing.py reads it    {at_load:8.1f}"
+        # the release model is written at an ideal edge, the edges model at the driving cell's
+        with_edges = label == "edges"
+        reference = driven - driver if with_edges else ideal
+        lines.append(f"  model {label} ({'written with the BUFx2 edges' if with_edges else 'written at ideal edges'}):")
+        lines.append(f"    arc read at 5 fF, as port_timing.py reads it     {at_load:8.1f}"
                      f"   (worst of rise and fall {worst:.1f})")
-        lines.append(f"    arc at 5 fF and the pin's own load, as a chip   {chip_arc:8.1f}")
-        lines.append(f"    arc x 1.05                                       {chip_arc * 1.05:8.1f}")
-        lines.append(f"    chip: its BUFx2 on clk, 5% derates               {chip_view:8.1f}"
+        lines.append(f"    arc at 5 fF and the pin's own load, as a chip    {chip_arc:8.1f}")
+        lines.append(f"    arc x 1.05, the chip's late derate               {chip_arc * 1.05:8.1f}")
+        lines.append(f"    and the chip's own BUFx2 on the clock, derated   {chip_view - chip_arc * 1.05:8.1f}")
+        lines.append(f"    chip's arrival                                   {chip_view:8.1f}"
                      f"   flat - chip {flat_arrival - chip_view:6.1f}")
-        lines.append(f"    flat - arc at 5 fF                              {flat_arrival - at_load:8.1f}, of which")
-        lines.append(f"      derate (flat - no derate)                     {flat_arrival - driven:8.1f}")
-        lines.append(f"      clock port driving cell's delay               {driver:8.1f}")
-        lines.append(f"      its edge on the clock tree (no derate - driver - neither)"
-                     f" {driven - driver - ideal:6.1f}")
-        lines.append(f"      model's arc against neither                   {ideal - chip_arc:8.1f}")
-        lines.append(f"      pin's own load left out of the reading        {chip_arc - at_load:8.1f}")
+        lines.append(f"    flat - arc at 5 fF                               {flat_arrival - at_load:8.1f}, of which")
+        lines.append(f"      derate 5% (flat - no derate)                   {flat_arrival - driven:8.1f}")
+        lines.append(f"      clock port driving cell's delay                {driver:8.1f}")
+        lines.append(f"      that cell's edge on the clock tree             {0.0 if with_edges else driven - driver - ideal:8.1f}")
+        lines.append(f"      model's arc against flat at its conditions     {reference - chip_arc:8.1f}")
+        lines.append(f"      pin's own load, left out of the 5 fF reading   {chip_arc - at_load:8.1f}")
     lines.append("")
 
 
@@ -160,6 +164,37 @@ def group_section(corner, flat, models, lines):
                 cells.append(f"{f:7.1f}{m:7.1f}{m - f:6.1f}")
             lines.append(f"  {group:12s} {label:9s} " + "".join(cells))
     lines.append("  (diff: model less flat; positive means the model is optimistic)")
+    lines.append("")
+
+
+def port_timing_section(corner, flat, models, lines):
+    """The models' group slacks as scripts/port_timing.py computes them, beside flat timing."""
+    name = CORNER_NAMES[corner]
+    lines.append(f"The same groups at {name} as scripts/port_timing.py reads a model (20 ps edges, 5 fF, no derate,"
+                 f" budgets from the mean register arrival of flat timing)")
+    lines.append(f"  {'group':12s} {'model':9s} {'out setup':>19s} {'in setup':>19s}")
+    lines.append(f"  {'':12s} {'':9s}" + "   flat  model  diff" * 2)
+    for label, (_, library) in models.items():
+        _, pins = read_blocks(open(library).read())
+        for group, prefix, clock, period, budget in PORT_GROUPS:
+            key = group.replace(" ", "_")
+            mean = flat["means"][clock]
+            setup = late = None
+            for pin, (direction, arcs) in pins.items():
+                if not pin.startswith(prefix):
+                    continue
+                if direction == "input":
+                    found = port_worst(None, arcs, "setup_rising", False, clock)
+                    setup = found if setup is None or (found is not None and found > setup) else setup
+                elif direction == "output":
+                    found = port_worst(None, arcs, "rising_edge", False, clock)
+                    late = found if late is None or (found is not None and found > late) else late
+            out_model = period + mean - budget - SETUP_UNCERTAINTY - late
+            in_model = period - SETUP_UNCERTAINTY - setup - mean - budget
+            out_flat = flat["groups"][(key, "max", "output")]["slack"]
+            in_flat = flat["groups"][(key, "max", "input")]["slack"]
+            lines.append(f"  {key:12s} {label:9s} {out_flat:7.1f}{out_model:7.1f}{out_model - out_flat:6.1f}"
+                         f"{in_flat:7.1f}{in_model:7.1f}{in_model - in_flat:6.1f}")
     lines.append("")
 
 
@@ -210,6 +245,7 @@ def main(out, specs):
         for port in flat["ports"]:
             port_section(corner, flat, models, port, lines)
         group_section(corner, flat, models, lines)
+        port_timing_section(corner, flat, models, lines)
         hold_section(corner, flat, models, lines)
     text = "\n".join(lines) + "\n"
     with open(out, "w") as handle:

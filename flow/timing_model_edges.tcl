@@ -4,16 +4,18 @@
 #
 # The release writer leaves the driving cells out, so that the BUFx2 of the
 # functional constraints is not counted into every arc, and so its ports see
-# ideal edges of 0 ps. In flat timing that BUFx2 gives clk an edge of about
-# 60 ps at SS, which slows the first buffers of the clock tree; the model's
-# arcs have no clock transition axis, so a chip cannot put that back. Here the
+# ideal edges of 0 ps. In flat timing that BUFx2 gives clk an edge of 60.9 ps
+# at SS, which makes the clock tree 15.8 ps slower to hom_req_data[18]'s
+# register; the model's arcs have no clock transition axis, so a chip cannot
+# put that back, and timed with its own drivers and derates the release models
+# read the outputs 17 to 18 ps early at SS, 10 to 11 at TT, 6 to 7 at FF. Here the
 # inputs keep no driving cell, whose delay the chip's own drivers stand for, but
 # each gets with set_input_transition the edge that its driving cell gives it in
 # flat timing of the same corner, as scripts/output_timing.tcl measures it (its
 # input_edge lines).
 #
 # write_timing_model sets the constraints' derates aside while it times the
-# block, so the arcs stay underated and the chip derates them itself.
+# block, so the arcs carry no derate and the chip derates them itself.
 #
 # FINAL_DIR, VIEW_CORNER, MODEL_PORT_EDGES (the flat result of the corner) and
 # MODEL_LIB (the library to write) name the inputs and the output.

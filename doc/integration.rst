@@ -42,7 +42,9 @@ figures below come from the release run signoff-10.
      - all
      - final database
    * - ``iodc_ss.lib``, ``iodc_tt.lib``, ``iodc_ff.lib``
-     - timing model of the ports, each written in a session of its own
+     - timing model of the ports, each written in a session of its own;
+       its arcs carry no OCV derate, no uncertainty and no driver, and each
+       output has one clock-to-output arc, from its latest path
      - SS, TT, FF; ``func``
      - final DEF, the SPEF of that corner, ``func`` constraints without the
        driving cells
@@ -135,14 +137,131 @@ sign-off's timing of the flat layout at SS (run signoff-09).
      - 2,789.3
      - 2,757.4
 
-At the inputs the model and the flat timing agree within 16 ps. At the
-outputs the model is 58 to 72 ps more optimistic than the flat timing, which
-times the budget from one register's clock pin with the capture clock
-derated early and includes the clock port's driver. The model has one
-clock-to-output arc for each output, the late one, so it gives no figure for
-hold at the outputs. The chip should therefore time the block's outputs, and
-hold at every port, flat from the netlist and the SPEF of each corner, or
-keep 75 ps of margin on the model's output figures.
+This reading of the model cannot be set beside flat timing at the outputs.
+The budget's mean arrival includes the clock port's BUFx2, but the arcs
+leave it out; the arcs leave out the 5% derate; and the table is read at
+5 fF, without the output pin's own load, which a chip adds. For
+``hom_req_data[18]`` at SS these are 26.3, 29.3 and 9.2 ps of the 81.8 ps
+between the arc so read (533.6 ps) and the flat arrival (615.3 ps), run
+views-02. The chip applies the first two itself and reads the third; of the
+rest, 15.8 ps is the clock edge (below) and 1.1 ps the model's own error.
+
+Timing the models at chip level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip applies to the model what its arcs leave out: its own cell
+derates on the model's instance (late 1.05, early 0.95), its own clock tree
+to ``clk`` and ``pclk``, and the uncertainty (35 ps setup, 8 ps hold). So
+timed, with a BUFx2 on each port as sign-off assumes, the release models
+still read the outputs early. They were written at ideal edges and their
+arcs have no clock transition axis, while the BUFx2's edge (60.9 ps on
+``clk`` at SS) slows the block's clock tree by 15.8 ps to
+``hom_req_data[18]``'s register. The table gives each group's worst slack
+in the chip's timing of the model less that of flat timing, in ps; positive
+means the model is optimistic (``make output-timing``, run views-02, flat
+timing by OpenROAD from the final DEF and SPEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Ports
+     - Output setup, SS
+     - Output setup, TT
+     - Output setup, FF
+     - Output hold, FF
+     - Input setup, SS
+     - Input hold, FF
+   * - ``ios_*``
+     - 17.2
+     - 10.6
+     - 6.4
+     - 11.1
+     - 31.4
+     - 8.3
+   * - ``snp_*``
+     - 17.8
+     - 11.2
+     - 7.0
+     - 7.2
+     - 15.7
+     - 6.2
+   * - ``hom_*``
+     - 17.8
+     - 11.3
+     - 7.0
+     - 5.8
+     - 19.4
+     - 10.8
+   * - ``apb_*``
+     - 17.4
+     - 10.3
+     - 5.9
+     - 0.7
+     - 7.8
+     - 4.8
+
+The chip should keep 18 ps at SS, 12 ps at TT and 7 ps at FF on the
+release models' output setup. Models written with the edges that sign-off's
+driving cells give every input (``flow/timing_model_edges.tcl``, after
+release 1.0) agree with flat timing within 1 ps at the outputs of every
+group and corner. At the inputs neither model agrees: their setup and hold
+arcs carry no derate, which a chip's cell delay derate does not reach, so
+the chip should keep 32 ps at SS and 17 ps at FF on input setup, and 24 ps
+at SS and 12 ps at FF on input hold, or time the inputs flat.
+
+Hold at the outputs
+~~~~~~~~~~~~~~~~~~~
+
+The model's one arc for each output comes from the output's latest path, so
+it gives no figure for hold. The chip should time hold at its receivers
+from the earliest clock to output of flat timing at FF, with the early
+derate, over every output of each group. The figures are in ps from the
+clock port's edge with sign-off's BUFx2 on it; the chip counts from its own
+clock arrival at the pin, which leaves out that cell's delay. The model's
+smallest arc of the group, at 5 fF and the pin's own load, and the chip's
+early arrival from it (its BUFx2, derate 0.95) read later, optimistic for
+hold (run views-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 12 12 12 12
+
+   * - Ports
+     - Earliest output
+     - Flat, from the port
+     - BUFx2
+     - Flat, from the pin
+     - Model's smallest arc
+     - Chip from the model
+   * - ``ios_*``
+     - ``ios_cmp_data[1]``
+     - 231.0
+     - 10.7
+     - 220.4
+     - 243.6
+     - 242.6
+   * - ``snp_*``
+     - ``snp_req_crd``
+     - 210.6
+     - 10.7
+     - 199.9
+     - 218.0
+     - 218.3
+   * - ``hom_*``
+     - ``hom_req_data[67]``
+     - 223.4
+     - 10.7
+     - 212.8
+     - 230.1
+     - 229.7
+   * - ``apb_*``
+     - ``apb_rdata[14]``
+     - 125.0
+     - 11.6
+     - 113.3
+     - 120.0
+     - 125.9
 
 The first models, written by the layout tool, left the clock tree's latency
 out of the clock-to-output arcs: a chip-level timing run read 306 ps from

@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/iodc.toml
 all: place
 
 help:
-	@echo "targets: model sim synth floorplan place cts route eco final views handoff checks signoff"
+	@echo "targets: model sim synth floorplan place cts route eco final views handoff output-timing checks signoff"
 
 include tools/sim.mk
 include tools/flow.mk

@@ -32,3 +32,4 @@ signoff-09,RTL 18fdfa3 (make signoff from a fresh clone of bbb7f2a; outline goal
 views-01,RTL 18fdfa3 (layout of signoff-09),timing models from the DEF and SPEF; port timing against the budgets,,,,,,,,,,,,
 signoff-10,RTL 18fdfa3 (make signoff from a fresh clone of b0fc4e1; release 1.0),make signoff: SIGNOFF PASS and own checks with BIST and hand-off views (release run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this record),CI: source checks beside the flow through placement,,,,,,,,62388,,pass,pass,equivalent
+views-02,RTL 18fdfa3 (layout of signoff-10; release 1.0),the models' outputs beside flat timing term by term; models with sign-off's edges; earliest clock to output at FF,,,,,,,,,,,,

@@ -78,9 +78,11 @@ Timing model against the port budgets
 The SS model was read at 20 ps clock and data transition and a 5 fF load.
 Port budgets count from the mean clock arrival at the block's registers,
 296.4 ps for ``clk`` and 128.0 ps for ``pclk`` at SS, with 35 ps setup and 8
-ps hold uncertainty. Times are in ps, and each figure is the worst of its
-group. The last two columns give the worst slack of the same ports in
-sign-off's timing of the flat layout at SS (run signoff-09).
+ps hold uncertainty. Both figures count from the clock port's edge through
+the BUFx2 that sign-off assumes there, 27.7 ps of ``clk``'s and 29.9 ps of
+``pclk``'s at SS (run views-02). Times are in ps, and each figure is the
+worst of its group. The last two columns give the worst slack of the same
+ports in sign-off's timing of the flat layout at SS (run signoff-09).
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,12 @@ leave it out; the arcs leave out the 5% derate; and the table is read at
 between the arc so read (533.6 ps) and the flat arrival (615.3 ps), run
 views-02. The chip applies the first two itself and reads the third; of the
 rest, 15.8 ps is the clock edge (below) and 1.1 ps the model's own error.
+
+The first models, written by the layout tool, left the clock tree's latency
+out of the clock-to-output arcs: a chip-level timing run read 306 ps from
+``clk`` to ``hom_req_data[18]``, where the flat timing has 588 ps from the
+clock pin. The models are now written by a timing session of their own from
+the final DEF and the SPEF of the corner.
 
 Timing the models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,12 +270,6 @@ hold (run views-02).
      - 113.3
      - 120.0
      - 125.9
-
-The first models, written by the layout tool, left the clock tree's latency
-out of the clock-to-output arcs: a chip-level timing run read 306 ps from
-``clk`` to ``hom_req_data[18]``, where the flat timing has 588 ps from the
-clock pin. The models are now written by a timing session of their own from
-the final DEF and the SPEF of the corner.
 
 Clocks and budgets
 ------------------

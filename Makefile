@@ -132,7 +132,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FIN
 .PHONY: eco eco-final eco-signoff
 eco: $(ECO_FLOW)/8_eco.odb
 eco-final: $(ECO_FLOW)/8_eco.odb
-	$(ECO_MAKE) final handoff
+	$(ECO_MAKE) final handoff output-timing
 
 # The release's database, the ECO on it, its sign-off under its own configuration,
 # and every own check on the ECO's layout, each with its planted fault. The new

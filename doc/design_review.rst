@@ -5,7 +5,8 @@ The plan of Kermesite-IODC was reviewed before design work from the
 requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
-CH-13, and the review of the first full pass gave FP-1 to FP-5. Each row gives
+CH-13, the review of the first full pass gave FP-1 to FP-5, the review of
+release 1.0 gave RV-1 and RV-2, and the review of ECO 1 gave EC-1 to EC-4. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -485,16 +486,17 @@ case as a review finding.
      - test ``workload``, ``FIGURE inbound_per_cycle``
      - bench passed (1.000)
    * - CH-5
-     - minor
-     - A snoop in every cycle, all to one bank, bars that bank's request
-       reads (a snoop in S0 stops a request read), so writebacks that answer
-       recalls wait in the bank queue and general requests wait up to about
-       1,500 cycles. It drains when the snoops thin.
-     - None. At the specified rate of one snoop every two cycles spread over
-       the banks it does not arise, and the specification gives snoops
-       priority. Listed as a weakness.
-     - a random bench seed outside the twelve runs
-     - open, weakness
+     - serious
+     - A snoop in every cycle that the credits allow, all to one bank, bars
+       that bank's request reads (a snoop in S0 stops a request read), so
+       writebacks that answer recalls wait in the bank queue and general
+       requests wait up to about 1,500 cycles. It drains when the snoops
+       thin, but no credit-legal traffic may starve a request.
+     - Listed as a weakness in release 1.0. Fixed by ECO 1: the request slot
+       bounds a request read's wait behind snoops to 12 cycles (rows EC-1
+       to EC-4).
+     - ECO 1 bench test of the flooded bank, ``make model``
+     - fixed in release 1.1
    * - CH-6
      - serious
      - Sign-off's crossing check of run signoff-01 (and a later run on the
@@ -677,3 +679,128 @@ RTL left as frozen at commit 18fdfa3.
      - runs ci-01 and ci-02 (16 min 55 s and 10 min 8 s, each on a
        machine shared with other runs)
      - passed
+
+Release 1.0 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - RV-1
+     - serious
+     - The hand-off models' output arcs read 58 to 72 ps below the block's
+       flat timing, and no figure was given for hold at the outputs. At
+       ``hom_req_data[18]`` (SS) the arc read 533.6 ps against a flat
+       arrival of 615.3 ps. Of the 81.8 ps, the 5% derate (29.3 ps) and the
+       clock port's driving cell (26.3 ps) are the chip's own, and the pin's
+       load (9.2 ps) was left out by the port timing's reading. The other
+       15.8 ps is a fault of the model. It is written with ideal edges at its
+       inputs, while in flat timing the driving cell gives ``clk`` a 60.9 ps
+       edge that slows the clock tree, and the arcs have no clock transition
+       axis. A chip timing the release model with its own drivers and
+       derates sees the outputs 17 to 18 ps early at SS.
+     - A model writer that gives each input the edge of its driving cell in
+       flat timing agrees with flat timing within 1 ps at every output, at
+       SS, TT and FF. The ECO's hand-off uses it. The release models stay
+       as released, with the margins and the earliest clock to output of
+       each group at FF given in the integration notes. Inputs read 5 to
+       31 ps optimistic in a chip's timing with either model, because
+       setup and hold arcs carry no derate. The notes give the margin.
+     - run views-02 (``make output-timing``)
+     - fixed in release 1.1; input margin listed
+   * - RV-2
+     - minor
+     - The README and the specification gave 62,388 synthesized cells and
+       sign-off reported 62,378.
+     - The synthesis log's count includes the ten macros. Every document
+       now gives standard cells (62,378), as sign-off counts them.
+     - README, specification, run table
+     - fixed
+
+ECO 1 review
+------------
+
+ECO 1 adds the request slot to release 1.0 as a functional ECO on its routed
+database (row CH-5). Its first form opened the slot after any run of four
+snoops of a bank. The review of that form, made from the requirements, the
+specification and the RTL patch alone, worked the failing case and the
+limits through it with a directed bench of its own and an enumeration of the
+bound. It found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - EC-1
+     - serious
+     - The slot opened with no request waiting. Five SnpInv of bank 0, three
+       cycles apart, to lines not owned, with nothing else in the block: the
+       fifth moved to S1 three cycles late and was answered in 9 cycles, and
+       the next snoop of another bank behind it in 9. At the specified load
+       (a snoop every two cycles over four banks), 8.8% of snoops took 8 to
+       14 cycles, against at most 7 in the release. With the mesh stop's
+       credit turnaround at 8 cycles the snoop rate fell to 0.483, and to
+       0.470 with snoops alternating between two banks.
+     - The runs count only while the bank's queue head is held off from
+       its read, taken from a register in the bank (``read_held``), and the
+       slot opens after the third snoop of a run. With no request waiting
+       the slot never opens, and snoop timing is that of the release. The
+       enumeration gives a bound of 12 cycles.
+     - ``make model`` (request slot search), sign-off bench runs
+     - fixed
+   * - EC-2
+     - minor
+     - The specification's Snoop answer section still listed the release's
+       conditions for the 6-cycle answer, and Request slot called runs of
+       four rare, which they are not at the specified load.
+     - Snoop answer names the open slot as contention, and Request slot
+       gives the conditions under which a snoop can meet it.
+     - specification
+     - fixed
+   * - EC-3
+     - note
+     - In the release, a snoop's credit pulse comes 7 cycles after the snoop
+       at the port (arrival in cycle 276, pulse in 283), where the
+       specification's Credit loops said 6. The release held 0.4999 snoops a
+       cycle at a credit turnaround of 8 cycles in the mesh stop, 0.462 at 9
+       and 0.444 at 10.
+     - Credit loops gives 7 cycles and a share of at most 8 cycles for the
+       mesh stop.
+     - specification
+     - fixed
+   * - EC-4
+     - note
+     - The bench patch of the change was still empty when it was reviewed,
+       so nothing tested the slot or the bound, and a mutant that removed
+       the slot would have survived.
+     - The bench patch adds the directed test with the worst request wait
+       and the slot to the bench's model of snoop timing.
+     - sign-off bench and mutant checks on the ECO
+     - fixed
+
+Cases that showed no fault: the failing case itself (with the release RTL,
+no probe request of the flooded bank completed in 20,000 cycles; with the
+first form, hits took at most 18 cycles and misses 16, and the longest head
+wait was 12 cycles); the derivation's assumptions against the bank's
+arbitration; the completion of a hit against recall beats; the bank queue
+full with dispatch stalled; the recall entries full (1,936 RspRetry of 2,905
+snoops, heads waited at most 9 cycles); a reset of the clk domain with a run
+or a slot in progress, and the first cycle after it; BIST and the directory
+clear after reset; snoop response order and the spacing of snoops of one
+line; and the scan and clock gating of the new registers. A snoop and a
+request to one set or line in the same or adjacent cycles around a slot was
+argued, not simulated: the slot only removes snoop moves, so every pattern
+that a bank sees is one that the release rules already allow.

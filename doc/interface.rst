@@ -688,14 +688,14 @@ again:
 - an older snoop is decided in that cycle or later,
 - a snoop of the same bank is decided two cycles before that cycle,
 - a snoop of the same line is decided in the cycle before,
-- the bank's request slot is open in that cycle.
+- a request slot of any bank is open in that cycle.
 
 A bank opens its request slot only for a request that waits for its bank read.
 While the oldest request of a bank is held off from its read, the snoops of
 that bank that are decided within five cycles of each other form a run. When
 the third snoop of a run is decided in cycle ``d``, the slot is open from
 ``d + 1`` to ``d + 5``, or until the cycle after the request reads, whichever
-ends first. A run ends after five cycles without a decision of the bank, and
+ends first, and no snoop of any bank is decided while it is open. A run ends after five cycles without a decision of the bank, and
 it starts again for each request. With no request of the bank waiting, the
 slot never opens and snoops are timed as before.
 
@@ -723,7 +723,8 @@ completes at most 20 cycles after its transfer, and a miss, WbMod or Release
 sends its home request at most 19 cycles after it. A request behind other
 requests of its bank waits for them as well, and each read at the head of
 the bank's queue waits at most 12 cycles for snoops. A snoop that meets the
-slot is decided at most five cycles later than the other rules give.
+slot is decided at most five cycles later than the other rules give, and
+the snoops behind it follow in order.
 
 Under contention the request latencies in the table are lower bounds. A miss,
 WbMod or Release never sends its home request sooner than 7 cycles after its

@@ -615,14 +615,20 @@ line are at least three cycles apart, which the entry lock at S1 needs.
 
 While a bank's queue head is held off from its read, the snoops of that bank
 that move to S1 within five cycles of each other form a run. After the third
-snoop of a run, the bank takes no snoop to S1 for five cycles or until the
-head has read (the request slot). The bank reports a held head from a
+snoop of a run, no snoop of any bank moves to S1 for five cycles or until
+the head has read (the request slot). The slot stops every bank, so that the
+issue of a snoop waits on the slot registers alone (``slot_any``) rather than
+on a select by the candidate's bank, which would lie on the path from the
+snoop buffer through S0 to the bank's SRAM enable. The bank reports a held head from a
 register (``read_held``, set when the head needs a read and does not start
 it), and the snoop interface keeps for each bank its run count (2 bits), the
 cycles since the run's last snoop moved (3 bits) and the cycles left in the
-slot (3 bits), all cleared while the head is not held. These 36 flip-flops
-sit behind a clock gate for each bank and for each register, and are on the
-scan chains. The slot bounds the wait of a request read behind snoops (see
+slot (3 bits), all cleared while the head is not held. The 36 new
+flip-flops are on the scan chains, and each group sits behind a clock gate of
+its own, one in each bank for ``read_held`` and one for each bank's run state
+in the snoop interface. The run state's clock gate takes its enable from
+``read_held`` and the run registers, off the path through the snoop's
+issue. The slot bounds the wait of a request read behind snoops (see
 Request slot).
 
 Bank port
@@ -794,8 +800,9 @@ cycles. Snoops behind it wait as well, because snoops move to S1 in order.
 With no request waiting at a bank's head, the slot never opens, so the
 6-cycle answer and the snoop rate are those of the release. An earlier form
 of the slot opened after any run of four snoops of a bank, waiting request or
-not. At the specified load it delayed 8.8% of snoops by 2 to 8 cycles and
-cost up to 3% of the snoop rate (review row EC-1).
+not. At the specified load it answered 8.8% of snoops in 8 to 14 cycles, and
+with the mesh stop's credit turnaround at 8 cycles it held only 0.483 snoops a
+cycle (review row EC-1).
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

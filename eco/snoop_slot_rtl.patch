@@ -38,80 +38,104 @@ diff -ruN a/rtl/iodc_snoop_if.sv b/rtl/iodc_snoop_if.sv
  
    input  c5_event_e [NUM_BANKS-1:0]    c5_kind,
    input  logic [NUM_BANKS-1:0][TAG_W-1:0] c5_snp_tag,
-@@ -101,6 +102,9 @@
+@@ -101,6 +102,10 @@
    logic                 history_clk;
    logic                 s1_clk;
  
-+  // request slots of each bank
++  // request slots
 +  logic [NUM_BANKS-1:0] slot_open;
++  logic                 slot_any;
 +
    // responses
    logic                 immediate_valid;
    response_t            immediate;
-@@ -237,7 +241,8 @@
+@@ -237,7 +242,8 @@
    // and the table's lock of an entry is set and cleared in order
    assign issue = init_done & candidate_valid &
                   ~(snp_s1_valid & (snp_s1_op.addr == candidate.addr)) &
 -                 ~(s2_valid & (s2_bank == candidate_bank));
 +                 ~(s2_valid & (s2_bank == candidate_bank)) &
-+                 ~slot_open[candidate_bank];
++                 ~slot_any;
  
    assign fifo_pop = issue & (fifo_count != 4'd0);
    assign fifo_push = port_seen & ((fifo_count != 4'd0) | ~issue);
-@@ -290,6 +295,57 @@
+@@ -290,6 +296,80 @@
      end
    end
  
 +  // While a bank's queue head is held off from its read, the snoops of that bank that move to S1
-+  // within five cycles of each other form a run. After the third of a run the bank takes no snoop
-+  // for five cycles or until the head reads, which leaves the head a cycle with no snoop read and no
-+  // reserved write, so snoops at the full credit rate cannot starve it.
++  // within five cycles of each other form a run. After the third of a run no snoop moves for five
++  // cycles or until the head reads, which leaves the head a cycle with no snoop read and no reserved
++  // write, so snoops at the full credit rate cannot starve it. The slot stops every bank's snoops,
++  // so that issue takes it from registers alone rather than through the candidate's bank, and the
++  // clock gates take their enables from registers, off the path through issue.
 +  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_run
 +    logic       moved;
 +    logic [1:0] run_count;
 +    logic [2:0] run_age;
 +    logic [2:0] slot_left;
++    logic [1:0] count_next;
++    logic [2:0] age_next;
++    logic [2:0] left_next;
 +    logic       run_clk;
 +
 +    assign moved = snp_s0_notice[b] & read_held[b];
 +    assign slot_open[b] = slot_left != 3'd0;
 +
++    always_comb begin
++      count_next = run_count;
++      age_next = run_age;
++      left_next = slot_left;
++      if (~read_held[b]) begin
++        count_next = '0;
++        age_next = '0;
++        left_next = '0;
++      end else begin
++        if (slot_open[b]) begin
++          left_next = slot_left - 3'd1;
++        end
++        if (moved) begin
++          age_next = '0;
++          if ((run_count != 2'd0) & (run_age <= 3'd4)) begin
++            count_next = run_count + 2'd1;
++            if (run_count == 2'd2) begin
++              count_next = '0;
++              left_next = 3'd5;
++            end
++          end else begin
++            count_next = 2'd1;
++          end
++        end else if (run_count != 2'd0) begin
++          if (run_age == 3'd4) begin
++            count_next = '0;
++          end
++          age_next = run_age + 3'd1;
++        end
++      end
++    end
++
++
 +    iodc_clock_gate u_gate_run (
 +      .clk         (clk),
-+      .enable      (moved | (run_count != 2'd0) | slot_open[b] | rst),
++      .enable      (read_held[b] | (run_count != 2'd0) | slot_open[b] | rst),
 +      .test_enable (scan_en),
 +      .gclk        (run_clk)
 +    );
 +
 +    always_ff @(posedge run_clk) begin
-+      if (rst | ~read_held[b]) begin
++      if (rst) begin
 +        run_count <= '0;
 +        run_age <= '0;
 +        slot_left <= '0;
 +      end else begin
-+        if (slot_open[b]) begin
-+          slot_left <= slot_left - 3'd1;
-+        end
-+        if (moved) begin
-+          run_age <= '0;
-+          if ((run_count != 2'd0) & (run_age <= 3'd4)) begin
-+            run_count <= run_count + 2'd1;
-+            if (run_count == 2'd2) begin
-+              run_count <= '0;
-+              slot_left <= 3'd5;
-+            end
-+          end else begin
-+            run_count <= 2'd1;
-+          end
-+        end else if (run_count != 2'd0) begin
-+          if (run_age == 3'd4) begin
-+            run_count <= '0;
-+          end
-+          run_age <= run_age + 3'd1;
-+        end
++        run_count <= count_next;
++        run_age <= age_next;
++        slot_left <= left_next;
 +      end
 +    end
 +  end
++
++  assign slot_any = |slot_open;
 +
    // the snoop that reads its bank in this cycle
    iodc_clock_gate u_gate_history (

@@ -27,6 +27,7 @@ parser.add_argument("--tcl", required=True, help="database edits to write")
 parser.add_argument("--report", required=True)
 parser.add_argument("--prefix", default="eco1")
 parser.add_argument("--patterns", type=int, default=4096)
+parser.add_argument("--uniform", action="store_true", help="uniform patterns only, without the ones that favour zeros or ones")
 parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_{vt}")
 arguments = parser.parse_args()
 
@@ -260,7 +261,7 @@ leaf_values = {}
 # A quarter of the patterns is uniform. The others favour zeros or ones at every
 # leaf, so that wide compares and other rare events come true often enough to
 # tell nets apart that differ only there.
-DENSITIES = (None, 1 / 32, 31 / 32, 1 / 4)
+DENSITIES = (None,) if arguments.uniform else (None, 1 / 32, 31 / 32, 1 / 4)
 SEGMENT = WIDTH // len(DENSITIES)
 
 
@@ -324,7 +325,26 @@ def simulate(netlist, forced=None, forced_nets=None):
 
 
 print("simulating", flush=True)
-old_values = simulate(old)
+# Registers of either netlist alone whose data input is a constant hold that
+# constant once loaded (synthesis keeps some that the other netlist lost), so
+# they are simulated as constants and never count as changes.
+def constant_fixpoint(netlist, others):
+    constants = {}
+    for name, (master, connections, outputs, box) in netlist.cells.items():
+        if name not in others.cells and master.startswith(("DFF", "SDF")) and "QN" in connections:
+            constants[("cell", name, "QN")] = MASK
+    while True:
+        values = simulate(netlist, constants)
+        dropped = [key for key in constants if values.get(netlist.cells[key[1]][1].get("D")) != 0]
+        for key in dropped:
+            del constants[key]
+        if not dropped:
+            return constants
+
+
+old_constant_registers = constant_fixpoint(old, new)
+old_values = simulate(old, old_constant_registers)
+print(f"registers of the routed netlist alone that hold a constant: {len(old_constant_registers)}", flush=True)
 
 # Registers of the new netlist alone whose data input is a constant hold that
 # constant once loaded (synthesis keeps some that the routed netlist lost), so
@@ -343,6 +363,15 @@ while True:
 new_values = simulate(new, constant_registers)
 print(f"registers of the new netlist that hold a constant: {len(constant_registers)}", flush=True)
 
+# a second draw, on which every gated form of a rectified net must hold as well
+first_draw = dict(leaf_values)
+random.seed(3)
+leaf_values.clear()
+old_values_second = simulate(old, old_constant_registers)
+new_values_second = simulate(new, constant_registers)
+leaf_values.clear()
+leaf_values.update(first_draw)
+
 # positions in the routed layout, for the choice between equal nets and for placement
 positions = {}
 with open(arguments.def_file) as stream:
@@ -358,12 +387,12 @@ with open(arguments.def_file) as stream:
             if match:
                 positions[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
 
-# A constant under random values may be a rare event (a wide compare), so constants
-# are taken only from tie cells.
+# A constant under random values may be a rare event (a wide compare), so no net
+# that looks constant is taken from the routed design, and tie cells are copied.
 old_by_value = {}
 for net, value in old_values.items():
     if net in old.drivers or net in old.ports:
-        if value in (0, MASK) and not (net in old.drivers and old.cells[old.drivers[net][0]][0].startswith("TIE")):
+        if value in (0, MASK):
             continue
         old_by_value.setdefault(value, []).append(net)
 
@@ -423,7 +452,8 @@ for point, net in sorted(new_points.items()):
 added_cells = [name for name, cell in new.cells.items() if cell[3] and name not in old.cells
                and ("cell", name, "QN") not in constant_registers]
 removed_boxes = [name for name, cell in old.cells.items() if cell[3] and name not in new.cells
-                 and not cell[0].startswith(("TIE", "BUF", "INV", "HB", "DLL", "CKINV"))]
+                 and not cell[0].startswith(("TIE", "BUF", "INV", "HB", "DLL", "CKINV"))
+                 and ("cell", name, "QN") not in old_constant_registers]
 print(f"points: {len(new_points)}, changed {len(changed)}, new registers and gates {len(added_cells)}", flush=True)
 if removed_boxes:
     sys.exit(f"FAIL registers of the routed netlist missing from the new one: {removed_boxes[:10]}")
@@ -446,8 +476,12 @@ def resolve(net, anchor):
     value = new_values.get(net)
     if net in reused:
         return reused[net]
+    candidates = []
     if value is not None and value in old_by_value and net not in new_nets:
-        candidates = old_by_value[value]
+        second = new_values_second.get(net)
+        candidates = [candidate for candidate in old_by_value[value]
+                      if candidate.startswith(arguments.prefix + "_") or old_values_second.get(candidate) == second]
+    if candidates:
         choice = min(candidates[:64], key=lambda candidate: distance(net_position(old, candidate), anchor))
         reused[net] = choice
         return choice
@@ -638,7 +672,7 @@ for round_number in range(12):
         tried.add(net)
         forced_nets = {root: new_values[target] for root, target in accepted.items()}
         forced_nets.update({root: new_values[net] for root in roots})
-        trial = simulate(old, forced_nets=forced_nets)
+        trial = simulate(old, old_constant_registers, forced_nets=forced_nets)
         differ = [point for point in remaining if point in old_points
                   and new_values.get(new_points[point], 0) != trial.get(old_points[point], 0)]
         worse = [point for point, old_net in old_points.items() if point not in remaining and point in new_points
@@ -673,19 +707,38 @@ if accepted:
         del old.drivers[root]
         moves.append((driver, pin, root, moved))
         old_by_value.setdefault(old_values[root], []).append(moved)
+    # Where the new net is the routed one gated by a net of the change (an AND or
+    # an OR with it), one gate does, and the routed logic ahead of it stays.
+    gates = (("AND2x2_ASAP7_75t_R", lambda first, second: first & second),
+             ("OR2x2_ASAP7_75t_R", lambda first, second: first | second))
     for driver, pin, root, moved in moves:
         target = accepted[root]
         anchor = positions.get(driver)
-        name, output_pin = new.drivers[target]
-        master, connections, outputs, box = new.cells[name]
+        factors = []
+        for gate, combine in gates:
+            for net in sorted(depends):
+                if net == target:
+                    continue
+                if combine(old_values[root], new_values[net]) != new_values[target]:
+                    continue
+                if combine(old_values_second[root], new_values_second[net]) != new_values_second[target]:
+                    continue
+                factors.append((copy_cost(net, set()), net, gate))
         cell = fresh("g")
-        inputs = {input_pin: resolve(connections[input_pin], anchor) for input_pin in cell_inputs(master)}
-        new_cells[cell] = (master, inputs, {output_pin: root}, anchor)
+        if factors:
+            cost, factor, gate = min(factors)
+            print(f"rectify {root} as {gate} of its routed value and {factor} ({cost} cells)", flush=True)
+            new_cells[cell] = (gate, {"A": moved, "B": resolve(factor, anchor)}, {"Y": root}, anchor)
+        else:
+            name, output_pin = new.drivers[target]
+            master, connections, outputs, box = new.cells[name]
+            inputs = {input_pin: resolve(connections[input_pin], anchor) for input_pin in cell_inputs(master)}
+            new_cells[cell] = (master, inputs, {output_pin: root}, anchor)
         new_nets.setdefault(target, root)
     for name, (master, inputs, outputs, anchor) in new_cells.items():
         if name not in old.cells:
             connect_cell(old, name, master, {**inputs, **outputs}, outputs)
-    old_values = simulate(old)
+    old_values = simulate(old, old_constant_registers)
     changed = [point for point, net in sorted(new_points.items())
                if (point[0] == "port" or point[0] in old.cells) and point in old_points
                and new_values.get(net, 0) != old_values.get(old_points[point], 0)]
@@ -699,6 +752,26 @@ for point in changed:
         sys.exit(f"FAIL output port {pin} changed; the patch does not rewire ports")
     anchor = positions.get(owner)
     rewired.append((owner, pin, old_points[point], resolve(net, anchor)))
+
+# The patched netlist against the new one at every point, new registers and
+# clock gates included, on values drawn afresh, so that a net taken from the
+# routed design by a chance match shows.
+for owner, pin, before, after in rewired:
+    old.cells[owner][1][pin] = after
+for name, (master, inputs, outputs, anchor) in new_cells.items():
+    if name not in old.cells:
+        connect_cell(old, name, master, {**inputs, **outputs}, outputs)
+random.seed(2)
+leaf_values.clear()
+check_old = simulate(old, old_constant_registers)
+check_new = simulate(new, constant_registers)
+patched_points = points(old)
+unchecked = [point for point in new_points if point not in patched_points]
+wrong = [point for point, net in sorted(new_points.items()) if point in patched_points
+         and check_new.get(net, 0) != check_old.get(patched_points[point], 0)]
+print(f"check on fresh values: {len(new_points) - len(unchecked)} points compared, {len(wrong)} differ", flush=True)
+if wrong:
+    sys.exit(f"FAIL the patched netlist differs from the new one at {len(wrong)} points: {wrong[:5]}")
 
 # scan: the new registers join the chain of the nearest scan flop of their unit
 new_flops = sorted(name for name, cell in new_cells.items() if cell[0].startswith("SDF"))
@@ -795,6 +868,11 @@ def brace(name):
     return "{" + name + "}"
 
 
+def db_name(name):
+    """An instance name as the database keeps names read from Verilog, brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 touched = set()
 lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]
 lines.append("# nets")
@@ -812,9 +890,9 @@ lines.append("")
 lines.append("# cells, at the mean of what they connect to")
 for name, (master, inputs, outputs, anchor) in sorted(new_cells.items()):
     x, y = anchor if anchor else (0, 0)
-    lines.append(f"eco_cell {brace(name)} {master} {int(x)} {int(y)}")
+    lines.append(f"eco_cell {brace(db_name(name))} {master} {int(x)} {int(y)}")
     for pin, net in sorted({**inputs, **outputs}.items()):
-        lines.append(f"eco_connect {brace(name)} {pin} {brace(net)}")
+        lines.append(f"eco_connect {brace(db_name(name))} {pin} {brace(net)}")
         touched.add(net)
 lines.append("")
 lines.append("# rewired pins")
@@ -833,7 +911,7 @@ lines.append("set eco_touched_nets {")
 for net in sorted(touched):
     lines.append(f"    {brace(net)}")
 lines.append("}")
-lines.append(f"set eco_new_cells {{{' '.join(brace(name) for name in sorted(new_cells))}}}")
+lines.append(f"set eco_new_cells {{{' '.join(brace(db_name(name)) for name in sorted(new_cells))}}}")
 with open(arguments.tcl, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 

@@ -4,6 +4,8 @@
 PYTHON ?= /usr/bin/python3
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/iodc.toml
+# the part that release 1.0 and its ECO share, bump feed points included
+COMMON_CONFIG := signoff/iodc_common.toml
 
 .PHONY: all help model sim synth floorplan place cts route eco final views signoff ci-signoff early \
         check-floorplan check-floorplan-bad equivalence-place clean
@@ -11,7 +13,7 @@ SIGNOFF_CONFIG := signoff/iodc.toml
 all: place
 
 help:
-	@echo "targets: model sim synth floorplan place cts route eco final views handoff checks signoff"
+	@echo "targets: model sim synth floorplan place cts route eco final views handoff output-timing checks signoff"
 
 include tools/sim.mk
 include tools/flow.mk
@@ -69,16 +71,16 @@ sources: $(FINAL_DEF) scripts/bump_sources.tcl
 	$(call BUMP_SOURCES,$(FINAL_DIR)/sources.toml) > $(FLOW_DIR)/logs/sources.log 2>&1 \
 		|| (tail -5 $(FLOW_DIR)/logs/sources.log; exit 1)
 	grep "^bump sources" $(FLOW_DIR)/logs/sources.log
-	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(COMMON_CONFIG)
 
 # the configuration's feed points against the layout; the planted fault drops one point
 check-sources: $(FINAL_DEF) scripts/bump_sources.tcl
 	mkdir -p $(CHECK_DIR)
 	$(call BUMP_SOURCES,$(CHECK_DIR)/sources.toml) > $(CHECK_DIR)/sources.log 2>&1 \
 		|| (tail -5 $(CHECK_DIR)/sources.log; exit 1)
-	$(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(COMMON_CONFIG)
 check-sources-bad: check-sources
-	sed '0,/^    \["M9"/{/^    \["M9"/d}' $(SIGNOFF_CONFIG) > $(CHECK_DIR)/sources_bad.toml
+	sed '0,/^    \["M9"/{/^    \["M9"/d}' $(COMMON_CONFIG) > $(CHECK_DIR)/sources_bad.toml
 	! $(PYTHON) scripts/splice_sources.py check $(CHECK_DIR)/sources.toml $(CHECK_DIR)/sources_bad.toml
 checks: check-sources
 checks-bad: check-sources-bad
@@ -91,6 +93,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASE_SRC := $(ECO_DIR)/release_bench
 ECO_RTL_PATCH := eco/snoop_slot_rtl.patch
 ECO_BENCH_PATCH := eco/snoop_slot_bench.patch
+ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
 ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 define eco_copy
 	rm -rf $(1)
@@ -107,5 +110,96 @@ $(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_SOURCES)
 $(ECO_RELEASE_SRC)/design.json: $(ECO_BENCH_PATCH) $(ECO_SOURCES)
 	$(call eco_copy,$(ECO_RELEASE_SRC),$(ECO_BENCH_PATCH))
 
+include tools/eco.mk
+
+# the database edits: the resynthesized RTL against the release's routed netlist
+$(ECO_EDITS): scripts/eco_patch.py scripts/netlist.py $(ECO_SYNTH) $(FINAL_NETLIST) $(FINAL_DEF)
+	mkdir -p $(ECO_DIR)/patch
+	PYTHONHASHSEED=0 $(PYTHON) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_SYNTH) --def $(FINAL_DEF) --liberty $(SLOW_LIBS) \
+		--tcl $@.partial --report $(ECO_DIR)/patch/report.txt > $(ECO_DIR)/patch/patch.log 2>&1 \
+		|| (tail -20 $(ECO_DIR)/patch/patch.log; exit 1)
+	mv $@.partial $@
+	grep -v "^added\|^unused" $(ECO_DIR)/patch/report.txt
+
+# the removed cells as the [frozen] exceptions of the ECO's sign-off configuration
+.PHONY: eco-frozen
+eco-frozen: $(ECO_EDITS)
+	$(PYTHON) scripts/splice_removed.py $(ECO_DIR)/patch/report.txt $(ECO_SIGNOFF_CONFIG)
+
+# the ECO's final database, GDS and hand-off views by the release's own rules
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) CHECK_DIR=$(ECO_DIR)/checks \
+	SIM_DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(ECO_DIR)/tb -o $(ECO_FLOW)/8_eco.odb
+.PHONY: eco eco-final eco-signoff
+eco: $(ECO_FLOW)/8_eco.odb
+eco-final: $(ECO_FLOW)/8_eco.odb
+	$(ECO_MAKE) final handoff
+
+# The release's database, the ECO on it, its sign-off under its own configuration,
+# and every own check on the ECO's layout, each with its planted fault. The new
+# bench test must also fail on the release RTL.
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
+ECO_CHECKS := eco-equivalence eco-bench-release eco-check-floorplan eco-check-floorplan-bad
+eco-signoff: eco-final
+	@failed=""; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D release=$(FINAL_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		|| failed="sign-off"; \
+	for target in checks checks-bad; do \
+		$(ECO_MAKE) -k $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
+	done; \
+	echo "make eco-signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
 clean:
 	rm -rf $(BUILD)/*
+
+# The outputs of the timing models beside the block's flat timing (run views-02).
+# For each corner: flat timing of the outputs from the final DEF, the corner's
+# SPEF and the functional constraints; a model written with the edges that
+# sign-off's driving cells give the inputs; the release model and that one, each
+# timed as a chip times it; and the report. It times what FINAL_DIR holds and
+# builds nothing there, so that it runs on any layout, and OUTPUT_TIMING_DIR takes
+# its files elsewhere when FINAL_DIR must stay untouched.
+STA ?= sta
+OUTPUT_TIMING_DIR ?= $(FINAL_DIR)
+OUTPUT_WORK = $(OUTPUT_TIMING_DIR)/output_timing
+OUTPUT_CORNERS ?= ss tt ff
+output_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+OUTPUT_FLAT_SCRIPTS := scripts/output_timing.tcl scripts/path_terms.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
+define output_timing_corner
+$(OUTPUT_WORK)/flat_$(1).txt: $(OUTPUT_FLAT_SCRIPTS)
+	mkdir -p $(OUTPUT_WORK)
+	test -s $(FINAL_DEF) && test -s $(FINAL_DIR)/$(TOP)_$(1).spef
+	FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$(call output_corner,$(1)) OUTPUT_RESULT=$$@.partial \
+		$(OPENROAD) -no_init -exit scripts/output_timing.tcl > $(OUTPUT_WORK)/flat_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/flat_$(1).log; exit 1)
+	! grep -q "STA-16[45][0-9]" $(OUTPUT_WORK)/flat_$(1).log || (echo "the SPEF does not fit the DEF"; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib: $(OUTPUT_WORK)/flat_$(1).txt flow/timing_model_edges.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
+	FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$(call output_corner,$(1)) MODEL_PORT_EDGES=$$< MODEL_LIB=$$@.partial \
+		$(OPENROAD) -no_init -exit flow/timing_model_edges.tcl > $(OUTPUT_WORK)/model_edges_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/model_edges_$(1).log; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/chip_release_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt scripts/output_model.tcl
+	test -s $(FINAL_DIR)/$(TOP)_$(1).lib && test -s $(FINAL_NETLIST)
+	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(FINAL_DIR)/$(TOP)_$(1).lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
+		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_release_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/chip_release_$(1).log; exit 1)
+	mv $$@.partial $$@
+$(OUTPUT_WORK)/chip_edges_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt $(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib scripts/output_model.tcl
+	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
+		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_edges_$(1).log 2>&1 \
+		|| (tail -20 $(OUTPUT_WORK)/chip_edges_$(1).log; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach corner,$(OUTPUT_CORNERS),$(eval $(call output_timing_corner,$(corner))))
+output_report_arg = $(1):$(OUTPUT_WORK)/flat_$(1).txt:release=$(OUTPUT_WORK)/chip_release_$(1).txt:$(FINAL_DIR)/$(TOP)_$(1).lib,edges=$(OUTPUT_WORK)/chip_edges_$(1).txt:$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib
+$(OUTPUT_TIMING_DIR)/output_timing.txt: scripts/output_report.py scripts/port_timing.py \
+		$(foreach corner,$(OUTPUT_CORNERS),$(OUTPUT_WORK)/chip_release_$(corner).txt $(OUTPUT_WORK)/chip_edges_$(corner).txt)
+	$(PYTHON) -B scripts/output_report.py $@.partial $(foreach corner,$(OUTPUT_CORNERS),$(call output_report_arg,$(corner))) > /dev/null
+	mv $@.partial $@
+	cat $@
+.PHONY: output-timing
+output-timing: $(OUTPUT_TIMING_DIR)/output_timing.txt

@@ -39,9 +39,13 @@ Units
 The plan estimated each unit at a table depth of 48. The synthesized column
 gives the cells of each unit at the chosen depth of 32, from a synthesis with
 the units kept apart and optimized across their borders (run units-01,
-``make unit-cells``). That synthesis counts 64,560 cells in all, 3.5% more
-than the flat synthesis of the layout (62,388 cells, run final-04), so the
-unit figures are slightly high.
+``make unit-cells``). That synthesis counts 64,550 cells in all, 3.5% more
+than the flat synthesis of the layout, so the unit figures are slightly high.
+Cell counts here are standard cells, as sign-off counts them: the flat
+synthesis of the layout has 62,378 (run final-04), and the ten macros come on
+top. The synthesis log's own count, 62,388, includes the macros, as do the
+figures in the run records up to run final-04; the run table gives standard
+cells throughout.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +130,10 @@ unit figures are slightly high.
      - 96
 
 The estimates summed to about 52,500 cells. The first synthesis counted
-64,410 cells at a depth of 48 (run placed-01), of which the table took about
+64,400 standard cells at a depth of 48 (run placed-01), of which the table took about
 39,000. Of the accepted depths, 32 to 64, 32 brings the count nearest the
 planned 48,000, so ``TABLE_DEPTH`` is 32. The design then grew to its present
-62,388 cells (run final-04), because the full-load run
+62,378 standard cells (run final-04), because the full-load run
 reached only 0.988 requests a cycle with a pool of ``TABLE_DEPTH`` + 10 entries
 and bank queues of 4 (review row CH-4). Entries live longer than the home
 round trip plus 8 cycles, and dispatch waited for full bank queues. The pool
@@ -609,13 +613,17 @@ read, or when the snoop that moved to S1 in the cycle before has the same
 line. Snoops of one bank may read in consecutive cycles, and snoops of one
 line are at least three cycles apart, which the entry lock at S1 needs.
 
-Snoops of a bank that move to S1 within five cycles of each other form a run.
-After the fourth snoop of a run, the bank takes no snoop to S1 for five
-cycles (the request slot), and the next snoop starts a new run. Each bank
-keeps its run count (2 bits), the cycles since its last snoop moved (3 bits)
-and the cycles left in its slot (3 bits) in ``iodc_snoop_if``, behind a clock
-gate of its own, 32 flip-flops in all. The slot and the run's end bound the
-wait of a request read behind snoops (see Request slot).
+While a bank's queue head is held off from its read, the snoops of that bank
+that move to S1 within five cycles of each other form a run. After the third
+snoop of a run, the bank takes no snoop to S1 for five cycles or until the
+head has read (the request slot). The bank reports a held head from a
+register (``read_held``, set when the head needs a read and does not start
+it), and the snoop interface keeps for each bank its run count (2 bits), the
+cycles since the run's last snoop moved (3 bits) and the cycles left in the
+slot (3 bits), all cleared while the head is not held. These 36 flip-flops
+sit behind a clock gate for each bank and for each register, and are on the
+scan chains. The slot bounds the wait of a request read behind snoops (see
+Request slot).
 
 Bank port
 ~~~~~~~~~
@@ -739,9 +747,11 @@ A snoop that needs no recall is answered at S5, six cycles after it is at
 the port, which meets the six-cycle limit. This holds without contention,
 that is with the snoop buffer empty of older snoops, no older snoop of the same
 bank having read two cycles before, no snoop of the same line having moved to
-S1 in the cycle before, a response credit held and the response queue empty.
-Requests never delay a snoop, because the snoop wins arbitration and bars
-request reads that would reserve a write in its S2 cycle. The bound does not
+S1 in the cycle before, no request slot of its bank open, a response credit
+held and the response queue empty. A request delays a snoop only through the
+request slot, when it has been held off through three snoops of its bank
+(see Request slot). Otherwise the snoop wins arbitration and bars request
+reads that would reserve a write in its S2 cycle. The bound does not
 hold during BIST and the clear after it, while snoops wait in their buffers.
 
 Immediate responses and deferred ones (RspIWb, RspIRel) wait in queues of
@@ -766,22 +776,26 @@ then waited until the snoops thinned (about 1,500 cycles in a random run).
 
 A request read at the head of a bank queue can start in cycle ``c`` when no
 snoop of the bank moves to S1 in ``c``, none moved in ``c - 2``, and no
-operation that read in ``c - 2`` writes in ``c``. A run ends when no snoop of
-the bank moves for five cycles, and the fifth of those cycles is then free.
-A run that reaches four snoops opens the slot, and its fifth cycle is free.
-Enumerating the 34 states of a bank's run count, cycles since the last move,
-slot count and the last four cycles' moves, with every snoop writing and the
-operation ahead of the head writing in the head's second cycle, gives at most
-14 cycles held off before a free cycle (``model/request_slot.py``, run by
-``make model``). The head's read therefore starts within 14 cycles of the
-cycle in which it could first have read.
+operation that read in ``c - 2`` writes in ``c``. While the head is held, a
+run ends when no snoop of the bank moves for five cycles, and the fifth of
+those cycles is then free. A run that reaches three snoops opens the slot,
+and its fifth cycle is free. The runs count from the head's second cycle,
+because ``read_held`` is a register. Enumerating every pattern of earlier
+moves and every run state, with every snoop writing and the operation ahead
+of the head writing in the head's second cycle, gives at most 12 cycles held
+off before a free cycle (``model/request_slot.py``, run by ``make model``; the
+same search without the slot finds no bound, and with runs of four gives 17).
+The head's read therefore starts within 12 cycles of the cycle in which it
+could first have read.
 
-A snoop whose move to S1 falls in a slot waits at most five cycles more. At
-the specified load of one snoop every two cycles spread over four banks, a
-bank sees a snoop every 8 cycles on average, and a run of four within five
-cycles of each other is rare, so the 6-cycle answer holds in nearly every
-case. At a steady snoop every cycle to one bank, the bank takes four snoops
-in 11 cycles, 0.36 a cycle, and the credits hold the mesh stop to that.
+A snoop waits for the slot only when a request of its bank has already been
+held off through three snoops of that bank, and then for at most five
+cycles. Snoops behind it wait as well, because snoops move to S1 in order.
+With no request waiting at a bank's head, the slot never opens, so the
+6-cycle answer and the snoop rate are those of the release. An earlier form
+of the slot opened after any run of four snoops of a bank, waiting request or
+not. At the specified load it delayed 8.8% of snoops by 2 to 8 cycles and
+cost up to 3% of the snoop rate (review row EC-1).
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +822,10 @@ Credit loops
 ~~~~~~~~~~~~
 
 The 8 snoop buffers at one snoop every two cycles allow a credit loop of 16
-cycles, and the block uses 6 of them from the snoop at the port to the pulse
-of its credit. The 8 home completion credits at up to one completion a cycle
+cycles, and the block uses 7 of them from the snoop at the port to the pulse
+of its credit, so the mesh stop may take at most 8 from the pulse to the
+snoop that uses the credit. A directed run of the release RTL held 0.4999
+snoops a cycle at 8 cycles and 0.462 at 9 (review row EC-3). The 8 home completion credits at up to one completion a cycle
 allow 8 cycles, of which the block uses 3. The saturating counters of 15
 allow 15 cycles from a home request to the reuse of its credit, and 30 for a
 snoop response. The mesh stop's share of each loop must fit the rest for the

@@ -692,12 +692,18 @@ again:
 
 A bank opens its request slot only for a request that waits for its bank read.
 While the oldest request of a bank is held off from its read, the snoops of
-that bank that are decided within five cycles of each other form a run. When
+that bank that are decided within five cycles of each other form a run. The
+bank reports a held request from a register, so a run counts only snoops
+decided from the request's second cycle at the head of the bank's queue. When
 the third snoop of a run is decided in cycle ``d``, the slot is open from
-``d + 1`` to ``d + 5``, or until the cycle after the request reads, whichever
-ends first, and no snoop of any bank is decided while it is open. A run ends after five cycles without a decision of the bank, and
-it starts again for each request. With no request of the bank waiting, the
-slot never opens and snoops are timed as before.
+``d + 1`` to ``d + 5``, and no snoop of any bank is decided while it is open.
+The slot closes early once the request has read its bank. A run ends after
+five cycles without a decision of the bank, and it starts again for each
+request. With no request of the bank waiting, the slot never opens and snoops
+are timed as before. The bank read and the head of the queue are not seen at
+the ports, so under load the cycle in which a slot opens is known only within
+a range. With one request of the bank in flight and nothing else competing,
+it follows from the request's transfer and the latencies above.
 
 Snoops are not decided while ``STATUS.ready`` is 0, during BIST and the
 directory clear after it, and the 6 cycles do not apply then.

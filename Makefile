@@ -139,16 +139,22 @@ eco-final: $(ECO_FLOW)/8_eco.odb
 # bench test must also fail on the release RTL.
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO_CHECKS := eco-equivalence eco-bench-release eco-check-floorplan eco-check-floorplan-bad
-eco-signoff: eco-final
+.PHONY: eco-checks
+eco-checks: eco-final
 	@failed=""; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D release=$(FINAL_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-		|| failed="sign-off"; \
 	for target in checks checks-bad; do \
 		$(ECO_MAKE) -k $$target || failed="$$failed $$target"; \
 	done; \
 	for target in $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
 	done; \
+	echo "make eco-checks: failed:$${failed:- none}"; \
+	test -z "$$failed"
+eco-signoff: eco-final
+	@failed=""; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D release=$(FINAL_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		|| failed="sign-off"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	echo "make eco-signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

@@ -93,7 +93,7 @@ detailed_placement
 # the fast corner, so the chain links into those need hold buffers. Untouched
 # nets are held too, so that hold padding stays on the new nets, whose wires
 # are only estimated here.
-set eco_setup_margin 20
+set eco_setup_margin 40
 set eco_hold_margin 20
 set touched_nets [dict create]
 foreach name $eco_touched_nets { dict set touched_nets $name 1 }

@@ -29,6 +29,7 @@ parser.add_argument("--prefix", default="eco1")
 parser.add_argument("--patterns", type=int, default=4096)
 parser.add_argument("--uniform", action="store_true", help="uniform patterns only, without the ones that favour zeros or ones")
 parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_{vt}")
+parser.add_argument("--clock-gate-size", default="ICGx2")
 arguments = parser.parse_args()
 
 WIDTH = arguments.patterns
@@ -555,6 +556,9 @@ def add_box(name):
     cell_master = master
     if master.startswith("DFF"):
         cell_master = arguments.scan_flop.format(vt=vt_of(master))
+    elif master.startswith("ICGx1_"):
+        # a new gate drives its registers with no tree behind it, so it gets the drive of one
+        cell_master = master.replace("ICGx1_", arguments.clock_gate_size + "_")
     inputs = {}
     new_cells[name] = (cell_master, inputs, output_nets, anchor)
     clock_net, scan_net = nearest_clock_net(anchor, module)
@@ -744,7 +748,25 @@ if accepted:
                and new_values.get(net, 0) != old_values.get(old_points[point], 0)]
     print(f"rectified {len(accepted)} routed nets: {len(changed)} points differ", flush=True)
 
-rewired = []
+# Registers of the routed netlist alone that hold a constant go: their loads are
+# tied to the constant and the scan chain steps over them, as in the new netlist.
+tied = []
+for key in sorted(old_constant_registers):
+    name = key[1]
+    master, connections, outputs, box = old.cells[name]
+    output = connections["QN"]
+    tie = fresh("g")
+    tie_net = fresh("n")
+    new_nets[("tie", name)] = tie_net
+    new_cells[tie] = ("TIEHIx1_ASAP7_75t_" + vt_of(master), {}, {"H": tie_net}, positions.get(name))
+    for load, pin in old.loads.get(output, []):
+        if pin == "SI":
+            tied.append((load, pin, output, connections.get("SI")))
+        else:
+            tied.append((load, pin, output, tie_net))
+    print(f"register {name} holds a constant: removed, {len(old.loads.get(output, []))} loads moved", flush=True)
+
+rewired = list(tied)
 for point in changed:
     owner, pin = point
     net = new_points[point]
@@ -791,7 +813,8 @@ for unit, flops in sorted(by_unit.items()):
             continue
         net = connections.get("QN")
         followers = si_loads.get(net, [])
-        if len(followers) != 1:
+        if len(followers) != 1 or ("cell", name, "QN") in old_constant_registers \
+                or ("cell", followers[0], "QN") in old_constant_registers:
             continue
         gap = distance(positions[name], anchor)
         if best is None or gap < best[0]:
@@ -816,8 +839,14 @@ for cell in new_cells.values():
         load_count[net] = load_count.get(net, 0) + 1
 for owner, pin, before, after in rewired + chain_edits:
     load_count[after] = load_count.get(after, 0) + 1
-dead = []
-queue = [before for owner, pin, before, after in rewired + chain_edits if load_count.get(before, 0) <= 0]
+dead = [key[1] for key in sorted(old_constant_registers)]
+for name in dead:
+    for pin, source in old.cells[name][1].items():
+        if pin not in old.cells[name][2]:
+            load_count[source] = load_count.get(source, 0) - 1
+queue = [source for name in dead for pin, source in old.cells[name][1].items()
+         if pin not in old.cells[name][2] and load_count.get(source, 0) <= 0]
+queue += [before for owner, pin, before, after in rewired + chain_edits if load_count.get(before, 0) <= 0]
 queue += [moved for driver, pin, root, moved in moves if load_count.get(moved, 0) <= 0]
 while queue:
     net = queue.pop()

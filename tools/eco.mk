@@ -7,7 +7,7 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_DIR)/final
 ECO_EDITS := $(ECO_DIR)/patch/edits.tcl
 
-$(ECO_SYNTH): tools/synth.tcl $(ECO_SRC)/design.json $(FUNC_SDC)
+$(ECO_SYNTH): tools/synth.tcl $(ECO_RTL_PATCH) $(RTL_FILES) $(FUNC_SDC) | $(ECO_SRC)/design.json
 	mkdir -p $(ECO_DIR)/synth/logs
 	$(GATESYN) tools/synth.tcl $(ECO_DIR)/synth $(FUNC_SDC) $(TOP) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/logs/synth.log 2>&1 \
 		|| (tail -20 $(ECO_DIR)/synth/logs/synth.log; exit 1)

@@ -676,9 +676,13 @@ which the result is valid at the port.
      - ``ios_cmp_valid`` with its Done, Grant or Commit
      - 3
      - ``ios_cmp_valid`` is low in every cycle from the home completion to the
-       cycle before the request's completion, and no snoop of the line is
+       cycle before the request's completion, no snoop of the line is
        outstanding in any cycle from 8 cycles before the home completion until
-       the request's completion transfers.
+       the request's completion transfers, and no snoop arrives in the two
+       cycles before the home completion whose line is that of another
+       request still to complete. Such a snoop can lock that request's table
+       entry in the cycle in which it takes the completion pick, and the pick
+       then holds it for a cycle.
 
 Snoops are decided in the order of arrival, at most one a cycle. A snoop is
 decided five cycles after it arrives unless one of the following applies, in

@@ -804,6 +804,47 @@ not. At the specified load it answered 8.8% of snoops in 8 to 14 cycles, and
 with the mesh stop's credit turnaround at 8 cycles it held only 0.483 snoops a
 cycle (review row EC-1).
 
+ECO 1 on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request slot came after the RTL freeze, so release 1.1 adds it to the
+routed database of release 1.0 as a functional ECO. The frozen RTL, bench,
+constraints and flow stay as they are, and ``make signoff`` still rebuilds
+release 1.0. The RTL and bench changes are patches in ``eco/``, applied to a
+copy of the sources. The patched RTL is synthesized with the release's
+script, and the patch to the database is computed from the two netlists
+(``scripts/eco_patch.py``).
+
+Both netlists are simulated on the same random values of their registers,
+macros and ports, with a quarter of the values drawn uniform and the rest
+favouring zeros or ones, so that wide compares come true. A net of the new
+netlist that behaves exactly as a routed net, on this draw and on a second
+one, is taken from the routed design. Only the issue of a snoop changes
+function among the routed nets, so the patch rectifies the one routed net
+that computes it. Its old driver moves to a net of its own, and an OR of that
+net with six new cells that compute the slot drives the routed net, so the
+routed logic behind it keeps its sizes and buffers. The new registers and
+clock gates, with their next-state logic, are copied from the new netlist.
+The routed netlist holds one register that the new synthesis leaves out
+(``rsp_def_fifo[0][2]``, which only ever loads a constant and whose value no
+output uses); it is removed, its loads are tied to its constant, and its scan
+chain steps over it. Every point of the patched netlist is then compared with
+the new netlist on a third draw, and equivalence is proved by sign-off.
+
+The change itself fixes the ECO's size, which the sign-off configuration of
+the ECO holds as goals:
+
+- cells moved: none, because every cell of the release is locked while the
+  new cells are legalized;
+- cells added: at most 300. The patch adds 36 flip-flops, 8 clock gates, 201
+  cells of their next-state logic and of the slot, the rectifying gate and a
+  tie cell (247), and repair of the new cells and hold buffers on the new
+  registers' scan links may add up to a fifth more;
+- cells removed: at most 5, the constant register and the logic that fed it
+  alone;
+- nets rerouted: at most 600, the nets of the added and removed cells and the
+  rectified net, with room for the router's changes around them.
+
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -51,3 +51,9 @@ A fourth run (ci-04) on commit c2b6989, which differs from the release tag only
 by this record, passed all six
 steps in 8 min 28 s on a machine with no other work (place 55 s, equivalence
 24 s, early 308 s, floorplan 24 s and 30 s, sources 508 s).
+
+A fifth run (ci-05) on commit faaeae7, with the sign-off configuration split
+into the release's own part and the part it shares with ECO 1, and the ECO's
+make targets in place, passed all six steps in 11 min 37 s beside other runs
+(place 111 s, equivalence 38 s, early 466 s, floorplan 28 s and 27 s,
+sources 697 s).

@@ -33,3 +33,5 @@ views-01,RTL 18fdfa3 (layout of signoff-09),timing models from the DEF and SPEF;
 signoff-10,RTL 18fdfa3 (make signoff from a fresh clone of b0fc4e1; release 1.0),make signoff: SIGNOFF PASS and own checks with BIST and hand-off views (release run),54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this record),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 views-02,RTL 18fdfa3 (layout of signoff-10; release 1.0),the models' outputs beside flat timing term by term; models with sign-off's edges; earliest clock to output at FF,,,,,,,,,,,,
+ci-05,RTL 18fdfa3 (CI of faaeae7 from a fresh clone; configuration split for ECO 1),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
+signoff-11,RTL 18fdfa3 (make signoff from a fresh clone of 2c25974; release 1.0 beside ECO 1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

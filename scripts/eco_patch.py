@@ -525,13 +525,18 @@ def unit_of(name):
 
 
 def nearest_clock_net(anchor, module):
-    """The clock net of the nearest clock gate of the same unit, which the tree already reaches."""
+    """The clock net of the nearest clock gate of the same unit that drives its registers
+    directly, as the new gates will, so that the tree has balanced it for that."""
     best = None
     for name, (master, connections, outputs, box) in old.cells.items():
-        if master.startswith("ICG") and name.startswith(module) and name in positions:
-            gap = distance(positions[name], anchor)
-            if best is None or gap < best[0]:
-                best = (gap, connections["CLK"], connections["SE"])
+        if not (master.startswith("ICG") and name.startswith(module) and name in positions):
+            continue
+        loads = old.loads.get(connections.get("GCLK"), [])
+        if not loads or len(loads) > 16 or any(not old.cells[load][0].startswith("SDF") for load, pin in loads):
+            continue
+        gap = distance(positions[name], anchor)
+        if best is None or gap < best[0]:
+            best = (gap, connections["CLK"], connections["SE"])
     if best is None:
         sys.exit(f"FAIL no clock gate of {module} in the routed design")
     return best[1], best[2]
@@ -556,8 +561,8 @@ def add_box(name):
     cell_master = master
     if master.startswith("DFF"):
         cell_master = arguments.scan_flop.format(vt=vt_of(master))
-    elif master.startswith("ICGx1_"):
-        # a new gate drives its registers with no tree behind it, so it gets the drive of one
+    elif master.startswith("ICGx1_") and len(new.loads.get(connections.get("GCLK"), [])) > 2:
+        # a new gate drives its registers with no tree behind it, so one with several gets more drive
         cell_master = master.replace("ICGx1_", arguments.clock_gate_size + "_")
     inputs = {}
     new_cells[name] = (cell_master, inputs, output_nets, anchor)
@@ -887,6 +892,14 @@ for round_number in range(20):
                     position = cell_position.get(member) or positions.get(member)
                     if position:
                         points.append(position)
+        if points:
+            cell_position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+# a new clock gate sits among its registers, so that its output wire stays short
+for name, (master, inputs, outputs, anchor) in new_cells.items():
+    if master.startswith("ICG"):
+        members = [member for member in net_members.get(outputs.get("GCLK"), []) if member != name]
+        points = [cell_position.get(member) or positions.get(member) for member in members]
+        points = [point for point in points if point]
         if points:
             cell_position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 for name, cell in new_cells.items():

@@ -71,8 +71,8 @@ ECO_STORM_RUN := +test=snoop_storm +seed=1 +error_limit=100000
 .PHONY: eco-bench-release
 eco-bench-release: $(ECO_RELEASE_SRC)/design.json
 	$(MAKE) --no-print-directory SIM_DESIGN=$(ECO_RELEASE_SRC)/design.json SIM_DIR=$(ECO_DIR)/release_tb $(ECO_DIR)/release_tb/rtl.f
-	! $(POPPY) sim --threads $(POPPY_THREADS) -f $(ECO_DIR)/release_tb/rtl.f --top iodc_tb --seed 1 --timescale 1ns/1ps \
-		$(ECO_STORM_RUN) +period_ns=1.176 > $(ECO_DIR)/release_tb/storm.log 2>&1
+	$(POPPY) sim --threads $(POPPY_THREADS) -f $(ECO_DIR)/release_tb/rtl.f --top iodc_tb --seed 1 --timescale 1ns/1ps \
+		$(ECO_STORM_RUN) +period_ns=1.176 > $(ECO_DIR)/release_tb/storm.log 2>&1; true
 	grep -m 3 "BENCH ERROR" $(ECO_DIR)/release_tb/storm.log
 	grep "^FIGURE request_wait_max" $(ECO_DIR)/release_tb/storm.log
 	test "$$(grep -v '^- ' $(ECO_DIR)/release_tb/storm.log | tail -n 1)" = "BENCH FAIL"

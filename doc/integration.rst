@@ -10,6 +10,35 @@ the Kermesite-IODC specification, section Floorplan), and the routed block
 of run final-04 fills 53.9% of the core. The ports, messages, registers and the neighbours'
 obligations are given in the Kermesite-IODC interface.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the request slot (Kermesite-IODC
+specification, section Request slot), made on the routed database of release
+1.0. Outline, pins, pin order and the placement of every cell of release 1.0
+are kept, so the LEF abstract, the pin positions and the power grid are those
+of release 1.0. ``make eco-final`` builds the release's database, the ECO and
+every view of it into ``build/eco/final/``, by the rules of release 1.0 that
+the next section describes, and ``make eco-signoff`` signs it off. The
+figures of release 1.1 come from the ECO's sign-off run eco1-01.
+
+What the chip sees differently:
+
+- Snoops of every bank wait while a request slot is open, for at most five
+  cycles, and a slot opens only for a request that has waited for its bank
+  read through three snoops of its bank (Kermesite-IODC interface, section
+  Latency). A request read waits at most 12 cycles behind snoops, where it
+  could wait without bound in release 1.0.
+- 36 flip-flops are added to the scan chains, so chain lengths differ from
+  release 1.0's (the scan check reads them from the netlist), and one
+  register that only ever held a constant is gone from its chain.
+- The timing models to use are ``output_timing/iodc_ss_edges.lib``,
+  ``iodc_tt_edges.lib`` and ``iodc_ff_edges.lib``, written with the edges
+  that the driving cells give the inputs in flat timing (run views-02).
+  Their outputs agree with the block's flat timing within 1 ps when the chip
+  applies its own drivers, derates and uncertainty. ``iodc_ss.lib`` and its
+  siblings are written as in release 1.0 and are kept for comparison.
+
 Hand-off views
 --------------
 

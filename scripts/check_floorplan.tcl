@@ -219,13 +219,24 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level} { lappend high_wires [$net getName] }
-        }
+}
+
+# routed signal wires, read from the DEF's NETS section, since the database's
+# wire encoding has no shape list in Tcl
+set stream [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $stream line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net_name $name }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $line] {
+        set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+        if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > $level} { lappend high_wires $net_name }
     }
 }
+close $stream
 result [expr {[llength $high_wires] == 0}] routing_layers "signal wires above $target_signal_top: [lrange [lsort -unique $high_wires] 0 4]"
 set missing {}
 foreach layer $target_supply {

@@ -800,35 +800,84 @@ print(f"check on fresh values: {len(new_points) - len(unchecked)} points compare
 if wrong:
     sys.exit(f"FAIL the patched netlist differs from the new one at {len(wrong)} points: {wrong[:5]}")
 
-# scan: the new registers join the chain of the nearest scan flop of their unit
+# scan: the new registers are shared out over the clk chains so that the chains stay
+# within one flop of each other, each share joining its chain at the link nearest to it
 new_flops = sorted(name for name, cell in new_cells.items() if cell[0].startswith("SDF"))
 chain_edits = []
 si_loads = {}
 for name, (master, connections, outputs, box) in old.cells.items():
     if master.startswith("SDF") and connections.get("SI"):
         si_loads.setdefault(connections["SI"], []).append(name)
-by_unit = {}
-for flop in new_flops:
-    by_unit.setdefault(unit_of(flop), []).append(flop)
-for unit, flops in sorted(by_unit.items()):
-    anchor = new_cells[flops[0]][3]
+
+
+def next_flop(net, depth=0):
+    for load, pin in old.loads.get(net, []):
+        master = old.cells[load][0]
+        if pin == "SI" and master.startswith("SDF"):
+            return load
+    for load, pin in old.loads.get(net, []):
+        master, connections, outputs, box = old.cells[load]
+        if depth < 16 and master.startswith(("BUF", "INV", "HB", "CKINV")) and "Y" in connections:
+            found = next_flop(connections["Y"], depth + 1)
+            if found:
+                return found
+    return None
+
+
+chains = []
+for port in sorted((port for port in old.ports if port.startswith("scan_in[")), key=lambda p: int(p[8:-1])):
+    order = []
+    net = port
+    while True:
+        flop = next_flop(net)
+        if flop is None or flop in order:
+            break
+        order.append(flop)
+        net = old.cells[flop][1]["QN"]
+    chains.append(order)
+longest = max(len(order) for order in chains)
+clk_chains = [order for order in chains if len(order) > longest // 2]
+lengths = [len(order) - sum(1 for flop in order if ("cell", flop, "QN") in old_constant_registers) for order in clk_chains]
+total = sum(lengths) + len(new_flops)
+base, extra = divmod(total, len(clk_chains))
+ranking = sorted(range(len(clk_chains)), key=lambda index: -lengths[index])
+targets = [0] * len(clk_chains)
+for rank, index in enumerate(ranking):
+    targets[index] = base + (1 if rank < extra else 0)
+shares = [targets[index] - lengths[index] for index in range(len(clk_chains))]
+if any(share < 0 for share in shares):
+    sys.exit(f"FAIL the chains ({lengths}) cannot take {len(new_flops)} registers within one flop of each other")
+print(f"scan: chains of {lengths} take {shares} new registers", flush=True)
+
+unassigned = list(new_flops)
+for index, order in enumerate(clk_chains):
+    if not shares[index]:
+        continue
+    placed_flops = [positions[flop] for flop in order if flop in positions]
+    def gap_to_chain(flop):
+        anchor = new_cells[flop][3]
+        return min(distance(anchor, point) for point in placed_flops[::8])
+    unassigned.sort(key=gap_to_chain)
+    group = sorted(unassigned[:shares[index]])
+    unassigned = unassigned[shares[index]:]
+    centre = (sum(new_cells[flop][3][0] for flop in group) / len(group),
+              sum(new_cells[flop][3][1] for flop in group) / len(group))
     best = None
-    for name, (master, connections, outputs, box) in old.cells.items():
-        if not master.startswith("SDF") or name not in positions or not name.startswith(unit):
+    for position, flop in enumerate(order[:-1]):
+        net = old.cells[flop][1].get("QN")
+        follower = order[position + 1]
+        if si_loads.get(net, []) != [follower] or flop not in positions:
             continue
-        net = connections.get("QN")
-        followers = si_loads.get(net, [])
-        if len(followers) != 1 or ("cell", name, "QN") in old_constant_registers \
-                or ("cell", followers[0], "QN") in old_constant_registers:
+        if ("cell", flop, "QN") in old_constant_registers or ("cell", follower, "QN") in old_constant_registers:
             continue
-        gap = distance(positions[name], anchor)
+        gap = distance(positions[flop], centre)
         if best is None or gap < best[0]:
-            best = (gap, name, net, followers[0])
+            best = (gap, flop, net, follower)
     if best is None:
-        sys.exit(f"FAIL no chain link in {unit} for the new registers")
+        sys.exit(f"FAIL no direct link in chain {index} for the new registers")
     _, first, net, follower = best
     previous = net
-    for flop in flops:
+    for flop in group:
         new_cells[flop][1]["SI"] = previous
         previous = new_cells[flop][2]["QN"]
     chain_edits.append((follower, "SI", net, previous))

@@ -6,7 +6,8 @@ requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
 CH-13, the review of the first full pass gave FP-1 to FP-5, the review of
-release 1.0 gave RV-1 and RV-2, and the review of ECO 1 gave EC-1 to EC-4. Each row gives
+release 1.0 gave RV-1 and RV-2, and the review, bench and sign-off of ECO 1
+gave EC-1 to EC-8. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -790,6 +791,58 @@ bound. It found the following.
        and the slot to the bench's model of snoop timing.
      - sign-off bench and mutant checks on the ECO
      - fixed
+
+   * - EC-5
+     - note
+     - The bench's model of snoop timing had no slot, so the runs
+       ``workload`` and ``reset_clk`` failed on the patched RTL, and no run
+       flooded one bank with requests waiting.
+     - The model opens the slot for a head request that it can time and
+       keeps an earliest and a latest decision otherwise, a slot of any
+       bank stops every bank's snoops, every request that meets only
+       snoops of its bank is held to 12 cycles, and the snoop storm ends
+       each ``races`` run (worst wait 8 cycles; 2,007 on the release RTL).
+     - sign-off bench, coverage and mutants on the ECO; ``make
+       eco-bench-release``
+     - passed
+   * - EC-6
+     - minor
+     - Whether a slot opens depends on a held head request, which the
+       ports do not show, so under load 11 to 19% of snoop decisions are
+       judged within a range of up to 4 cycles, and the slot's constants
+       (the third snoop of a run, five cycles of slot, five of run gap)
+       show in no run.
+     - None in this release. A directed case with probe snoops of another
+       bank during a slot, and an exact check of the response time where
+       the model times the decision exactly, would show the constants.
+     - bench notes, Limits of the bench
+     - open
+   * - EC-7
+     - minor
+     - In release 1.0 and 1.1 alike, a home completion's request completed
+       in 4 cycles instead of 3 when a snoop of another request's line,
+       arriving just before the home completion, locked that request's
+       entry as it took the completion pick (bench run ``random`` seed 2 of
+       the ECO, whose snoop timing first met the case).
+     - The interface adds the case to the conditions of the 3-cycle
+       latency, and the bench exempts exactly those completions (7 in that
+       run, 2 in each ``races`` run).
+     - sign-off bench on the ECO
+     - fixed in the interface
+   * - EC-8
+     - serious
+     - The full-load run sustained 0.9994 requests a cycle on ECO 1,
+       against 1.0 (sign-off goal of run eco1-01). A slot stops every
+       bank's snoops for up to five cycles, and the snoops that bunch up
+       behind it hold off reads in the other banks until bank queues fill.
+     - Open. The slot stops every bank so that the snoop's issue waits on
+       registers alone (sign-off setup 57.0 ps). A slot for its own bank
+       left at best 3.1 ps of setup in the flow's timing of the ECO's
+       trials, against 48.5 ps, on the path through S0 to the SRAM
+       enables. A per-bank slot with that path retimed, or a run of
+       four (bound 17 cycles), are the next attempts.
+     - sign-off goal ``bench_inbound_per_cycle``, ``signoff/pending``
+     - open
 
 Cases that showed no fault: the failing case itself (with the release RTL,
 no probe request of the flooded bank completed in 20,000 cycles; with the

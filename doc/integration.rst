@@ -20,7 +20,9 @@ are kept, so the LEF abstract, the pin positions and the power grid are those
 of release 1.0. ``make eco-final`` builds the release's database, the ECO and
 every view of it into ``build/eco/final/``, by the rules of release 1.0 that
 the next section describes, and ``make eco-signoff`` signs it off. The
-figures of release 1.1 come from the ECO's sign-off run eco1-01.
+figures of release 1.1 come from the ECO's sign-off run eco1-01. Release 1.1
+is not signed off: its full-load run sustained 0.9994 requests a cycle
+against 1.0 (review row EC-8), and every other check passed.
 
 What the chip sees differently:
 
@@ -35,9 +37,16 @@ What the chip sees differently:
 - The timing models to use are ``output_timing/iodc_ss_edges.lib``,
   ``iodc_tt_edges.lib`` and ``iodc_ff_edges.lib``, written with the edges
   that the driving cells give the inputs in flat timing (run views-02).
-  Their outputs agree with the block's flat timing within 1 ps when the chip
-  applies its own drivers, derates and uncertainty. ``iodc_ss.lib`` and its
-  siblings are written as in release 1.0 and are kept for comparison.
+  Timed as a chip times them, with its own drivers, derates and
+  uncertainty, their output setup agrees with the block's flat timing
+  within 1 ps at SS, TT and FF on the ECO layout (``make output-timing``
+  on ``build/eco/final``). Output hold reads up to 32 ps optimistic at SS
+  and 17 ps at FF, and inputs up to 30 ps at SS, because each output has
+  one arc from its latest path and setup and hold arcs carry no derate:
+  time hold flat, or from the earliest clock to output of each group
+  (below), and keep the input margins below. ``iodc_ss.lib`` and its
+  siblings are written as in release 1.0, and read the outputs 17 to 18 ps
+  early at SS.
 
 Hand-off views
 --------------

@@ -16,6 +16,61 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1 (not signed off)
+
+Release 1.1 is release 1.0 with ECO 1, the request slot, made as a functional ECO on the routed database of
+release 1.0 (review row CH-5): no snoop traffic that the credits allow can now hold off a request read for
+more than 12 cycles, where release 1.0 let a snoop every cycle to one bank starve that bank's requests
+(2,007 cycles in the bench's snoop storm on the release RTL, 8 on the ECO). `make eco-signoff` rebuilds
+release 1.0's database from a fresh clone, applies the RTL and bench patches of `eco/` to a copy of the
+frozen sources, makes the ECO on the routed database (`flow/eco_snoop_slot.tcl`, with the edits computed by
+`scripts/eco_patch.py`), signs it off under its own configuration (`signoff/iodc_eco1.toml`: the same
+locked limits, a `[frozen]` table that starts from the release's final DEF and keeps its outline, pins, pin
+order and placement, and the ECO's goals), and runs every own check on the ECO layout, each also on its
+planted fault. Release 1.0 still builds and signs off with `make signoff` (run signoff-11).
+
+**ECO 1 is not signed off, and `v1.1` is not tagged.** Its sign-off run eco1-01 passed 28 checks and failed
+one goal: the full-load run sustained 0.9994 requests a cycle against the locked 1.0. The slot stops every
+bank's snoops for up to five cycles, and the snoops that bunch up behind it hold off reads in the other
+banks. The item stands in `signoff/pending` with that figure, so the configuration gives SIGNOFF OPEN. Every
+other figure below comes from run eco1-01 on the layout built from commit d4fb3f8; the record is
+[runs/eco1-01.rst](runs/eco1-01.rst).
+
+![ECO layout](runs/iodc_eco1_final.png)
+
+| Target | Limit | Release 1.1 (ECO 1) | Release 1.0 |
+|---|---|---|---|
+| Request read behind snoops | bounded (12 cycles, interface) | 8 cycles worst in the storm; 12 by enumeration | unbounded (2,007 in the storm) |
+| Sustained inbound rate | 1.0 a cycle | **0.9994 (missed, pending)** | 1.000 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | 0.500 |
+| Sign-off setup, hold | not negative | 57.0 ps at SS, 6.4 ps at FF | 54.4 ps, 8.3 ps |
+| Clock insertion, skew on `clk` | 350 ps, 80 ps | 320.8 ps, 67.9 ps | 315.0 ps, 62.2 ps |
+| Utilization | 54% | 54.0% | 53.9% |
+| Idle, quarter-load power | 15%, 40% of full | 8.7%, 36.9% (1.34, 5.71 of 15.48 mW; estimate) | 8.5%, 36.6% |
+| Static IR drop | 2.4% at full load | 1.59% at 67.3 mW (estimate) | 1.59% |
+| Mutants, coverage | 85% of 30, 70% of 20 | 27 of 30, 20 of 20; 99.3% lines, 98.7% branches | 27 of 30, 20 of 20 |
+| ECO size (specification's bounds) | 300 added, 5 removed, none moved, 600 nets | 294 added, 2 removed, none moved, 493 nets rerouted | |
+| Outline, pins, placement of release 1.0 | kept | kept (`[frozen]`, 6 of 6) | |
+
+Closed by ECO 1:
+- weakness CH-5: the request slot bounds a request read's wait behind snoops to 12 cycles (enumerated by
+  `make model`; the bench's storm reaches 8); the review of its first form (rows EC-1 to EC-4) found that it
+  delayed snoops with no request waiting, and the slot now opens only for a held request;
+- hand-off timing models (review row RV-1): the outputs of the release models were 58 to 72 ps below flat
+  timing as read, 17 to 18 ps early at SS in a chip's own timing; models written with the edges of the
+  inputs' driving cells (`make output-timing`, run views-02) agree within 1 ps, and the earliest clock to
+  output of each group at FF is given for hold at the receivers;
+- the cell count (review row RV-2): 62,378 synthesized standard cells in release 1.0, 62,678 in the
+  resynthesized RTL of ECO 1; the synthesis log's own count adds the ten macros.
+
+Open in ECO 1:
+- the sustained inbound rate, 0.9994 a cycle against 1.0 (above, review row EC-8);
+- the bench cannot see when a slot opens under load (review row EC-6), so 11 to 19% of snoop decisions are
+  judged within a range of up to 4 cycles; the slot's constants show in no run;
+- release 1.0's home completion could take 4 cycles instead of 3 when a snoop locks an older entry as it
+  takes the completion pick; the interface now states the case (found by the ECO's bench, run random seed 2);
+- the open items of release 1.0 below, except CH-5 and the timing models.
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its design, flow and bench are those of commit b0fc4e1, from which the release
@@ -116,6 +171,11 @@ needs Rumur (Debian package `rumur`).
 | `make sources` | the bumps' feed points of the final layout, written into the sign-off configuration |
 | `make final-picture` | the layout picture above |
 | `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`); fails when any of them fails |
+| `make output-timing` | the timing models' outputs beside flat timing, and models written with the inputs' edges, for the layout in `FINAL_DIR` |
+| `make eco-src` | the ECO 1 patches applied to a copy of the sources (`build/eco/src`), and the bench patch alone to another (`build/eco/release_bench`) |
+| `make eco eco-final` | the ECO on the release's routed database, then its GDS and hand-off views (`build/eco/final/`) |
+| `make eco-checks` | every own check on the ECO layout with its planted fault, the ECO's equivalence, and the snoop storm on the release RTL, which must fail |
+| `make eco-signoff` | release 1.0's database, the ECO, the sign-off command under `signoff/iodc_eco1.toml`, then `eco-checks`; fails when any of them fails |
 
 `.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants) on four
 cores beside the flow through placement, then the equivalence check, the early sign-off on the placed DEF and
@@ -126,13 +186,14 @@ the floorplan checks with their planted faults. The layout to GDS and views and 
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.0, one module per file, frozen |
+| `eco/` | the RTL and bench patches of ECO 1 |
 | `tb/` | the testbench, its neighbour models and reference model; `tb/macros/` the SRAM models |
-| `model/` | the Murphi protocol and pipeline models |
+| `model/` | the Murphi protocol and pipeline models, and the search for the request slot's bound |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the tools: make includes, synthesis script, versions |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1 with their common part, the locked limits and the pending list |
 | `runs/` | the table of runs, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, review table, integration notes |

@@ -58,8 +58,9 @@ Closed by ECO 1:
   delayed snoops with no request waiting, and the slot now opens only for a held request;
 - hand-off timing models (review row RV-1): the outputs of the release models were 58 to 72 ps below flat
   timing as read, 17 to 18 ps early at SS in a chip's own timing; models written with the edges of the
-  inputs' driving cells (`make output-timing`, run views-02) agree within 1 ps, and the earliest clock to
-  output of each group at FF is given for hold at the receivers;
+  inputs' driving cells (`make output-timing`, run views-02) agree within 1 ps at output setup, on release
+  1.0 and on the ECO; output hold and the inputs stay up to 32 ps optimistic, so the integration notes give
+  the earliest clock to output of each group at FF and the margins to keep;
 - the cell count (review row RV-2): 62,378 synthesized standard cells in release 1.0, 62,678 in the
   resynthesized RTL of ECO 1; the synthesis log's own count adds the ten macros.
 

@@ -57,3 +57,7 @@ into the release's own part and the part it shares with ECO 1, and the ECO's
 make targets in place, passed all six steps in 11 min 37 s beside other runs
 (place 111 s, equivalence 38 s, early 466 s, floorplan 28 s and 27 s,
 sources 697 s).
+
+A sixth run (ci-06) on commit cd10f35, with ECO 1 and its sign-off record in
+place, passed all six steps in 8 min 13 s (place 67 s, equivalence 27 s,
+early 281 s, floorplan 22 s and 24 s, sources 493 s).

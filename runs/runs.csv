@@ -36,3 +36,4 @@ views-02,RTL 18fdfa3 (layout of signoff-10; release 1.0),the models' outputs bes
 ci-05,RTL 18fdfa3 (CI of faaeae7 from a fresh clone; configuration split for ECO 1),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-11,RTL 18fdfa3 (make signoff from a fresh clone of 2c25974; release 1.0 beside ECO 1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
 eco1-01,RTL 18fdfa3 with eco/snoop_slot_rtl.patch (ECO 1 on the routed database of release 1.0; layout of d4fb3f8),ECO to GDS; ECO sign-off: SIGNOFF FAIL on one goal (inbound 0.9994 a cycle) and own checks,57.0,0.0,6.4,0,0 (sign-off DRC),18902,54.0,62678,,pass,,equivalent (sign-off equiv and rtl; eqcheck)
+ci-06,RTL 18fdfa3 (CI of cd10f35 from a fresh clone; ECO 1 in place),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent

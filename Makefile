@@ -112,6 +112,14 @@ $(ECO_RELEASE_SRC)/design.json: $(ECO_BENCH_PATCH) $(ECO_SOURCES)
 
 include tools/eco.mk
 
+# the full-load run over 40 seeds on the release RTL and on the ECO RTL, both under
+# the ECO bench, with the dispatch stalls that set the inbound rate
+.PHONY: workload-seeds
+workload-seeds: $(ECO_SRC)/design.json $(ECO_RELEASE_SRC)/design.json
+	$(PYTHON) scripts/workload_seeds.py --design release=$(ECO_RELEASE_SRC)/design.json \
+		--design eco1=$(ECO_SRC)/design.json --probe scripts/dispatch_probe.sv \
+		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(ECO_DIR)/seeds --threads $(SIM_THREADS)
+
 # the database edits: the resynthesized RTL against the release's routed netlist
 $(ECO_EDITS): scripts/eco_patch.py scripts/netlist.py $(ECO_SYNTH) $(FINAL_NETLIST) $(FINAL_DEF)
 	mkdir -p $(ECO_DIR)/patch

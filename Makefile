@@ -91,7 +91,7 @@ checks-bad: check-sources-bad
 ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RELEASE_SRC := $(ECO_DIR)/release_bench
-ECO_RTL_PATCH := eco/snoop_slot_rtl.patch
+ECO_RTL_PATCH := eco/snoop_slot_rtl.patch eco/writeback_keep_rtl.patch
 ECO_BENCH_PATCH := eco/snoop_slot_bench.patch
 ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
 ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json

@@ -218,11 +218,13 @@ Main pool
 The main pool has ``TABLE_DEPTH`` + 14 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
-claims only while at least three entries are free, which keeps two for
-writebacks and releases. A writeback or release claims any free entry and
-holds it until its CmpWbAck.
-A general request that finds fewer than three entries free waits at the head
-of the general queue.
+claims only while at least two entries are free, which keeps one for
+writebacks and releases, the number that the message model checks for
+deadlock. A writeback or release claims any free entry and holds it until its
+CmpWbAck. A general request that finds fewer than two entries free waits at
+the head of the general queue. Release 1.0 kept two entries, and a general
+request there needs three free; ECO 1 changed it for the full rate (see Table
+depth).
 
 .. list-table:: Main entry states
    :header-rows: 1
@@ -532,6 +534,10 @@ reserves no slot.
 The home picker and the completion picker each take one entry a cycle, the
 completion picker recalls first. A home request that finds the home request
 queue empty and a credit held goes straight to the home request register.
+Entries that reach the home picker in the same cycle go one a cycle, the
+lowest bank's straight to the register, so a request whose read a snoop held
+off can send its home request a cycle after a younger request of another
+bank. The order between them is free.
 The table's own cycles are budgeted, because they set the pipeline entries of
 the main pool (see Sizes and margins). From
 the claim at C2 to the cycle of ``hom_req_valid`` an entry may take at most 4
@@ -808,42 +814,48 @@ ECO 1 on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request slot came after the RTL freeze, so release 1.1 adds it to the
-routed database of release 1.0 as a functional ECO. The frozen RTL, bench,
-constraints and flow stay as they are, and ``make signoff`` still rebuilds
-release 1.0. The RTL and bench changes are patches in ``eco/``, applied to a
-copy of the sources. The patched RTL is synthesized with the release's
-script, and the patch to the database is computed from the two netlists
-(``scripts/eco_patch.py``).
+routed database of release 1.0 as a functional ECO, together with the one
+kept entry of the main pool that the full rate needs (see Table depth). The
+frozen RTL, bench, constraints and flow stay as they are, and ``make
+signoff`` still rebuilds release 1.0. The RTL and bench changes are patches
+in ``eco/``, applied to a copy of the sources. The patched RTL is
+synthesized with the release's script, and the patch to the database is
+computed from the two netlists (``scripts/eco_patch.py``).
 
 Both netlists are simulated on the same random values of their registers,
 macros and ports, with a quarter of the values drawn uniform and the rest
 favouring zeros or ones, so that wide compares come true. A net of the new
 netlist that behaves exactly as a routed net, on this draw and on a second
-one, is taken from the routed design. Only the issue of a snoop changes
-function among the routed nets, so the patch rectifies the one routed net
-that computes it. Its old driver moves to a net of its own, and an OR of that
-net with six new cells that compute the slot drives the routed net, so the
-routed logic behind it keeps its sizes and buffers. The new registers and
-clock gates, with their next-state logic, are copied from the new netlist.
-The routed netlist holds one register that the new synthesis leaves out
-(``rsp_def_fifo[0][2]``, which only ever loads a constant and whose value no
-output uses); it is removed, its loads are tied to its constant, and its scan
-chain steps over it. Every point of the patched netlist is then compared with
-the new netlist on a third draw, and equivalence is proved by sign-off.
+one, is taken from the routed design. Among the routed nets only the issue
+of a snoop changes function, so the patch rectifies the one routed net that
+computes it. Its old driver moves to a net of its own, and an OR of that net
+with six new cells that compute the slot drives the routed net, so the
+routed logic behind it keeps its sizes and buffers. Among the routed
+registers only the claim register of general requests (``claim_ok_req_q``)
+changes its next state. Its D pin takes a new OR of the free count's upper
+bits, and the two routed gates that formed the old threshold, which then
+drive nothing, are removed. The new registers and clock gates, with their
+next-state logic, are copied from the new netlist. A register of the routed
+netlist that only ever holds a constant and that the new synthesis leaves
+out would be removed, its loads tied to the constant and its scan chain
+stepped over it. The first form of the patch had one (run eco1-01), and the
+present one has none. Every point of the patched netlist is then compared
+with the new netlist on a third draw, and equivalence is proved by sign-off
+and by the equivalence checker.
 
 The change itself fixes the ECO's size, which the sign-off configuration of
 the ECO holds as goals:
 
 - cells moved: none, because every cell of the release is locked while the
   new cells are legalized;
-- cells added: at most 300. The patch adds 36 flip-flops, 8 clock gates, 201
-  cells of their next-state logic and of the slot, the rectifying gate and a
-  tie cell (247), and repair of the new cells and hold buffers on the new
-  registers' scan links may add up to a fifth more;
-- cells removed: at most 5, the constant register and the logic that fed it
-  alone;
+- cells added: at most 300. The patch adds 36 flip-flops, 8 clock gates, 194
+  cells of their next-state logic and of the slot, 7 for the rectified issue
+  and one for the claim threshold (246), and repair of the new cells and
+  hold buffers on the new registers' scan links may add up to a fifth more;
+- cells removed: at most 5, the gates that fed a changed routed net or
+  register alone;
 - nets rerouted: at most 600, the nets of the added and removed cells and the
-  rectified net, with room for the router's changes around them.
+  rectified nets, with room for the router's changes around them.
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

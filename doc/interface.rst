@@ -741,6 +741,10 @@ WbMod or Release never sends its home request sooner than 7 cycles after its
 transfer, a hit never completes sooner than 8 cycles after it, and a request
 performed at the home never completes sooner than 3 cycles after its home
 completion.
+A miss, WbMod or Release whose bank read a snoop held off can reach the home
+request port in the same cycle as a younger request of another bank, and one
+of the two then sends its home request a cycle later. The order between
+requests for different lines is free.
 
 A lookup that writes nothing (a RdCur miss, a Retry, or a hit that leaves the
 pseudo-LRU bits as they were) leaves its write cycle to the next request read

@@ -6,8 +6,8 @@ requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
 CH-13, the review of the first full pass gave FP-1 to FP-5, the review of
-release 1.0 gave RV-1 and RV-2, and the review, bench and sign-off of ECO 1
-gave EC-1 to EC-8. Each row gives
+release 1.0 gave RV-1 to RV-3, and the review, bench and sign-off of ECO 1
+gave EC-1 to EC-10. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -724,6 +724,23 @@ Release 1.0 review
        now gives standard cells (62,378), as sign-off counts them.
      - README, specification, run table
      - fixed
+   * - RV-3
+     - serious
+     - Release 1.0 holds the full-load rate in its bench run, seed 1, by
+       margin alone. Over 40 seeds it held one request a cycle in 24, lowest
+       0.9980 (run seeds-01). Dispatch has no cycle to spare at the full
+       rate, so every wait for entries since reset stays in the general
+       queue, and runs with more than about 28 held the stack back at its
+       limit. The pool was sized on that one seed (row CH-4).
+     - ECO 1 leaves one entry for writebacks instead of two (row EC-8). The
+       rate still rests on the length of the run. Dispatch still waits
+       7 to 25 cycles a run, the deepest general queue of the 40 runs held
+       26 requests of the about 27 it has room for, and a long enough run
+       would fill it. A larger pool, or a dispatch that moves a writeback
+       beside a general request, would remove the limit. Both change the
+       table beyond an ECO and are left to a later release.
+     - ``make workload-seeds``
+     - listed
 
 ECO 1 review
 ------------
@@ -831,18 +848,57 @@ bound. It found the following.
      - fixed in the interface
    * - EC-8
      - serious
-     - The full-load run sustained 0.9994 requests a cycle on ECO 1,
-       against 1.0 (sign-off goal of run eco1-01). A slot stops every
-       bank's snoops for up to five cycles, and the snoops that bunch up
-       behind it hold off reads in the other banks until bank queues fill.
-     - Open. The slot stops every bank so that the snoop's issue waits on
-       registers alone (sign-off setup 57.0 ps). A slot for its own bank
-       left at best 3.1 ps of setup in the flow's timing of the ECO's
-       trials, against 48.5 ps, on the path through S0 to the SRAM
-       enables. A per-bank slot with that path retimed, or a run of
-       four (bound 17 cycles), are the next attempts.
-     - sign-off goal ``bench_inbound_per_cycle``, ``signoff/pending``
-     - open
+     - The full-load run of the first form sustained 0.9994 requests a
+       cycle, against 1.0 (sign-off goal of run eco1-01). The slot was not
+       the cause. Dispatch moves one operation a cycle and the I/O stack
+       offers one a cycle, so each cycle in which a general request waits
+       for the table's three free entries adds a request to the general
+       queue for good. The stack's limit of 60 outstanding leaves room for
+       about 27, and at seed 1 the first form waited 31 cycles and held the
+       stack back 5. Over 40 seeds release 1.0 held the rate in 24 and the
+       first form in 29 (run seeds-01).
+     - A general request claims while two entries are free, leaving one for
+       writebacks and releases, the number the message model checks for
+       deadlock (release 1.0 left two). Dispatch then waited 7 to 25 cycles a
+       run, and the rate held in 40 of 40 seeds (run seeds-02). The change
+       was chosen on the cause and on seeds 2 to 40; seed 1, the sign-off's
+       run, was first run after it was fixed. The cost is row EC-10.
+     - sign-off goal ``bench_inbound_per_cycle``; ``make workload-seeds``
+     - fixed in release 1.1; margin in row RV-3
+   * - EC-9
+     - minor
+     - The ECO bench failed ``workload`` at seeds 7, 9, 11, 12, 18 and 24
+       of 40, on the release RTL as well, with one home request a cycle
+       later than its read gave ("RdCur miss of line 5555554125 read its
+       bank at cycle 521 by the snoop model, 1 cycles late, and sent its
+       home request 9 cycles after its transfer, not 8"). A snoop had held
+       its read off, so its bank result reached the home picker with that
+       of a younger request in another bank, and the picker passes one a
+       cycle. The bench's model had left that out.
+     - The bench judges such a home request exactly against the first cycle
+       from its read in which no other home request is sent, and the
+       specification and interface state the free order. None of the 12
+       runs meets the case, so only ``workload`` seeds outside them judge
+       it, and a planted extra cycle at the picker is caught by seeds 7 and
+       18 alone.
+     - ``make workload-seeds`` (runs seeds-01, seeds-02); bench notes
+     - fixed in the bench; gap listed
+   * - EC-10
+     - minor
+     - With one entry kept, the second of two snoop recalls behind a table
+       full of general requests is answered only after the first general
+       completion: 98 cycles after the snoop at a home round trip of 150
+       (``races`` seeds 1 to 3), against 17 to 20 in release 1.0. The test's
+       limit of 100 cycles passes by 2, and a round trip of 160 fails it.
+       The same test's ten writebacks no longer met a full table, because
+       general completions freed entries as they arrived.
+     - The delay is the cost of the full rate and is kept. No deadlock
+       follows, because the kept entry always frees (message model with one
+       entry kept). The test now holds the home's completions and fills the
+       kept entry, so that the ten writebacks meet a full table, and it fails
+       with ``ios_req_ready`` blind to the writeback queue.
+     - test ``races``
+     - listed
 
 Cases that showed no fault: the failing case itself (with the release RTL,
 no probe request of the flooded bank completed in 20,000 cycles; with the

@@ -682,8 +682,8 @@ Deadlock rules
    requests can fill the pool while the writeback that ends the recall waits
    behind them (DR-07).
 4. Writebacks and releases reach dispatch through their own queue, which is
-   served first, have two main entries kept for them and are never retried.
-   Every recall ends only with one of them.
+   served first, have one main entry kept for them (two in release 1.0) and
+   are never retried. Every recall ends only with one of them.
 5. A retried request retries every younger claimed request of its stream,
    and the stream retries until the restart marker arrives. Without the
    marker a posted write sent after the retry could commit ahead of the
@@ -711,8 +711,9 @@ Table depth
 ~~~~~~~~~~~
 
 The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
-12 for the table's own cycles around it and 2 kept for writebacks and
-releases. The round trip ``R`` is counted at the ports, from the cycle of
+12 for the table's own cycles around it and 2 for writebacks and releases,
+of which ECO 1 keeps one for them alone and lets general requests take the
+other. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
 home is held from its claim at C2 until C6 (4 cycles when its bank queue is
 empty, more while older operations of the bank drain), for the ``R`` cycles of
@@ -720,18 +721,32 @@ the round trip, and from H0 until it is freed (at most 4 cycles, more when
 the completion waits behind an older completion of its stream or a recall
 beat). An entry freed in one cycle can be claimed in the next.
 
-A general request needs three free entries to claim, so the rate holds while
-an entry lives at most ``R + 12`` cycles at ``R = TABLE_DEPTH - 1``. The first
+A general request needs two free entries to claim (three in release 1.0), so
+the rate holds while an entry lives at most ``R + 12`` cycles at
+``R = TABLE_DEPTH - 1``, on average over a run (see below). The first
 count with 8 entries for the table's own cycles and 4-deep bank queues gave
 0.988 requests a cycle in the full-load run, and 0.997 with 12 entries; the
 remaining stalls were dispatch waiting for a full bank queue, so the bank
-queues hold 8 operations. With both, the full-load run holds one request a
-cycle (see the run records). It must hold for every ``R`` below
+queues hold 8 operations. With both, the full-load run of release 1.0 held
+one request a cycle at its seed (see the run records). It must hold for every ``R`` below
 ``TABLE_DEPTH``, and the full-load run uses ``R = TABLE_DEPTH - 1``.
 
 ``TABLE_DEPTH`` is 32 (see Units), so the main pool has 46 entries, the index
 of the home tag is 6 bits wide, and the full rate holds for home round trips
 below 32 cycles.
+
+Dispatch moves one operation a cycle, writebacks first, and at the full rate
+the I/O stack offers one a cycle, so dispatch has no cycle to spare. Each
+cycle in which a general request waits for entries adds one request to the
+general queue for good. With about 33 of the stack's 60 outstanding general
+requests past dispatch, the queue has room for about 27, and a run that waits
+longer than that since reset holds the stack back at its limit. Release 1.0,
+with two entries kept, waited 14 to 43 cycles in the full-load run and held
+the rate at 24 of 40 seeds, seed 1 among them (run seeds-01). With one entry
+kept (ECO 1) it waits 7 to 25 cycles and holds the rate at all 40, with a
+general queue of at most 26 (run seeds-02). The margin rests on the length of
+the run. A pool larger by a few entries, or a dispatch that can move a
+writeback beside a general request, would remove it.
 
 Recall entry count
 ~~~~~~~~~~~~~~~~~~

@@ -14,15 +14,15 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with ECO 1, the request slot (Kermesite-IODC
-specification, section Request slot), made on the routed database of release
+specification, section Request slot) and one table entry kept for writebacks
+instead of two (section Main pool), made on the routed database of release
 1.0. Outline, pins, pin order and the placement of every cell of release 1.0
 are kept, so the LEF abstract, the pin positions and the power grid are those
 of release 1.0. ``make eco-final`` builds the release's database, the ECO and
 every view of it into ``build/eco/final/``, by the rules of release 1.0 that
 the next section describes, and ``make eco-signoff`` signs it off. The
-figures of release 1.1 come from the ECO's sign-off run eco1-01. Release 1.1
-is not signed off: its full-load run sustained 0.9994 requests a cycle
-against 1.0 (review row EC-8), and every other check passed.
+figures of release 1.1 come from the ECO's sign-off run eco1-03, made from a
+fresh clone.
 
 What the chip sees differently:
 
@@ -31,9 +31,14 @@ What the chip sees differently:
   read through three snoops of its bank (Kermesite-IODC interface, section
   Latency). A request read waits at most 12 cycles behind snoops, where it
   could wait without bound in release 1.0.
+- A general request claims a table entry while two are free, where
+  release 1.0 needed three. With the table full of general requests, only
+  the first writeback or release finds an entry kept for it, and a second
+  recall answer waits for a general completion (review row EC-10). In
+  return the full-load rate holds in 40 of 40 seeds, against 24 of 40 in
+  release 1.0 (run seeds-02).
 - 36 flip-flops are added to the scan chains, so chain lengths differ from
-  release 1.0's (the scan check reads them from the netlist), and one
-  register that only ever held a constant is gone from its chain.
+  release 1.0's (the scan check reads them from the netlist).
 - The timing models to use are ``output_timing/iodc_ss_edges.lib``,
   ``iodc_tt_edges.lib`` and ``iodc_ff_edges.lib``, written with the edges
   that the driving cells give the inputs in flat timing (run views-02).

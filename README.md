@@ -16,60 +16,83 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1, the request slot, made as a functional ECO on the routed database of
-release 1.0 (review row CH-5): no snoop traffic that the credits allow can now hold off a request read for
-more than 12 cycles, where release 1.0 let a snoop every cycle to one bank starve that bank's requests
-(2,007 cycles in the bench's snoop storm on the release RTL, 8 on the ECO). `make eco-signoff` rebuilds
-release 1.0's database from a fresh clone, applies the RTL and bench patches of `eco/` to a copy of the
-frozen sources, makes the ECO on the routed database (`flow/eco_snoop_slot.tcl`, with the edits computed by
-`scripts/eco_patch.py`), signs it off under its own configuration (`signoff/iodc_eco1.toml`: the same
-locked limits, a `[frozen]` table that starts from the release's final DEF and keeps its outline, pins, pin
-order and placement, and the ECO's goals), and runs every own check on the ECO layout, each also on its
-planted fault. Release 1.0 still builds and signs off with `make signoff` (run signoff-11).
+Release 1.1 is release 1.0 with ECO 1, made as a functional ECO on the routed database of release 1.0. It
+carries two changes:
+- the request slot (review row CH-5): no snoop traffic that the credits allow can now hold off a request
+  read for more than 12 cycles, where release 1.0 let a snoop every cycle to one bank starve that bank's
+  requests (2,007 cycles in the bench's snoop storm on the release RTL, 8 on the ECO);
+- one table entry kept for writebacks and releases instead of two, as the message model checks (review row
+  EC-8): release 1.0 held the full-load rate only at some seeds (24 of 40, run seeds-01), because dispatch
+  has no cycle to spare at the full rate, and ECO 1 holds it at all 40 (run seeds-02).
 
-**ECO 1 is not signed off, and `v1.1` is not tagged.** Its sign-off run eco1-01 passed 28 checks and failed
-one goal: the full-load run sustained 0.9994 requests a cycle against the locked 1.0. The slot stops every
-bank's snoops for up to five cycles, and the snoops that bunch up behind it hold off reads in the other
-banks. The item stands in `signoff/pending` with that figure, so the configuration gives SIGNOFF OPEN. Every
-other figure below comes from run eco1-01 on the layout built from commit d4fb3f8; the record is
-[runs/eco1-01.rst](runs/eco1-01.rst).
+`make eco-signoff` rebuilds release 1.0's database from a fresh clone, applies the RTL and bench patches of
+`eco/` to a copy of the frozen sources, makes the ECO on the routed database (`flow/eco_snoop_slot.tcl`,
+with the edits computed by `scripts/eco_patch.py`), signs it off under its own configuration
+(`signoff/iodc_eco1.toml`: the same locked limits, a `[frozen]` table that starts from the release's final
+DEF and keeps its outline, pins, pin order and placement, and the ECO's goals), and runs every own check on
+the ECO layout, each also on its planted fault. Release 1.0 still builds and signs off with `make signoff`
+(run signoff-11); its sources are unchanged since.
+
+**ECO 1 is signed off and tagged `v1.1`.** `make eco-signoff` in a fresh clone (run eco1-03) built every
+stage from commit eb55e56 and, at commit eaa9354, which only removes the first form's pending row, gave
+**SIGNOFF PASS** (29 checks passed, nothing pending), and every own check passed and failed on its planted
+fault. Every figure below comes from that run, on the layout built from commit eb55e56; the record is
+[runs/eco1-03.rst](runs/eco1-03.rst). Power, drop and every SRAM path rest on typical-only
+SRAM views, so those figures are estimates.
 
 ![ECO layout](runs/iodc_eco1_final.png)
 
 | Target | Limit | Release 1.1 (ECO 1) | Release 1.0 |
 |---|---|---|---|
 | Request read behind snoops | bounded (12 cycles, interface) | 8 cycles worst in the storm; 12 by enumeration | unbounded (2,007 in the storm) |
-| Sustained inbound rate | 1.0 a cycle | **0.9994 (missed, pending)** | 1.000 |
+| Sustained inbound rate | 1.0 a cycle | 1.000; 40 of 40 seeds (seeds-02) | 1.000; 24 of 40 seeds |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | 0.500 |
-| Sign-off setup, hold | not negative | 57.0 ps at SS, 6.4 ps at FF | 54.4 ps, 8.3 ps |
-| Clock insertion, skew on `clk` | 350 ps, 80 ps | 320.8 ps, 67.9 ps | 315.0 ps, 62.2 ps |
+| Sign-off setup, hold | not negative | 34.4 ps at SS, 7.2 ps at FF | 54.4 ps, 8.3 ps |
+| Clock insertion, skew on `clk` | 350 ps, 80 ps | 318.7 ps, 65.8 ps | 315.0 ps, 62.2 ps |
 | Utilization | 54% | 54.0% | 53.9% |
-| Idle, quarter-load power | 15%, 40% of full | 8.7%, 36.9% (1.34, 5.71 of 15.48 mW; estimate) | 8.5%, 36.6% |
+| Idle, quarter-load power | 15%, 40% of full | 8.6%, 36.6% (1.34, 5.70 of 15.58 mW; estimate) | 8.5%, 36.6% |
 | Static IR drop | 2.4% at full load | 1.59% at 67.3 mW (estimate) | 1.59% |
-| Mutants, coverage | 85% of 30, 70% of 20 | 27 of 30, 20 of 20; 99.3% lines, 98.7% branches | 27 of 30, 20 of 20 |
-| ECO size (specification's bounds) | 300 added, 5 removed, none moved, 600 nets | 294 added, 2 removed, none moved, 493 nets rerouted | |
+| Mutants, coverage | 85% of 30, 70% of 20 | 27 of 30, 20 of 20; 99.5% lines, 98.9% branches | 27 of 30, 20 of 20 |
+| ECO size (specification's bounds) | 300 added, 5 removed, none moved, 600 nets | 269 added, 2 removed, none moved, 471 nets rerouted | |
 | Outline, pins, placement of release 1.0 | kept | kept (`[frozen]`, 6 of 6) | |
+
+The setup slack fell from 54.4 ps to 34.4 ps. The worst path is the snoop's issue through the slot's OR to
+the enables of the tag SRAMs, on new cells placed among locked ones; it was -15.7 ps after placement and the
+ECO stage's repair of the new cells brought it back.
 
 Closed by ECO 1:
 - weakness CH-5: the request slot bounds a request read's wait behind snoops to 12 cycles (enumerated by
   `make model`; the bench's storm reaches 8); the review of its first form (rows EC-1 to EC-4) found that it
   delayed snoops with no request waiting, and the slot now opens only for a held request;
+- the full-load rate (rows EC-8 and RV-3): the first form of ECO 1 sustained 0.9994 requests a cycle (run
+  eco1-01). The cause was not the slot but the waits of dispatch for table entries, which stay in the
+  general queue because dispatch has no cycle to spare; one kept entry instead of two cut them from 11 to
+  36 to 7 to 25 a run. The change was chosen on the cause and on seeds 2 to 40, and seed 1, the sign-off's
+  run, was first run after it;
 - hand-off timing models (review row RV-1): the outputs of the release models were 58 to 72 ps below flat
   timing as read, 17 to 18 ps early at SS in a chip's own timing; models written with the edges of the
   inputs' driving cells (`make output-timing`, run views-02) agree within 1 ps at output setup, on release
   1.0 and on the ECO; output hold and the inputs stay up to 32 ps optimistic, so the integration notes give
   the earliest clock to output of each group at FF and the margins to keep;
-- the cell count (review row RV-2): 62,378 synthesized standard cells in release 1.0, 62,678 in the
-  resynthesized RTL of ECO 1; the synthesis log's own count adds the ten macros.
+- the cell count (review row RV-2): 62,378 synthesized standard cells in release 1.0, 62,668 in the
+  resynthesized RTL of ECO 1; the synthesis log's own count adds the ten macros;
+- a fault of the ECO bench (row EC-9): a home request delayed by a snoop may go behind a younger one that
+  reached the home picker in the same cycle; the bench now allows it and the interface states it.
 
-Open in ECO 1:
-- the sustained inbound rate, 0.9994 a cycle against 1.0 (above, review row EC-8);
+Open in release 1.1:
+- the full-load rate rests on the length of the run (row RV-3): dispatch still waits 7 to 25 cycles a run
+  for entries, and the deepest general queue in 40 seeds held 26 of the about 27 requests it has room for;
+  a few more pool entries or a dispatch that moves a writeback beside a general request would remove the
+  limit, which is a change of the table beyond an ECO;
+- with one entry kept, the second of two recall answers behind a table full of general requests waits for
+  a general completion, 98 cycles at a home round trip of 150 against the bench's 100 (row EC-10);
 - the bench cannot see when a slot opens under load (review row EC-6), so 11 to 19% of snoop decisions are
-  judged within a range of up to 4 cycles; the slot's constants show in no run;
+  judged within a range of up to 4 cycles; the slot's constants show in no run; and none of the twelve runs
+  meets two home requests at the picker at once, which only `make workload-seeds` judges (row EC-9);
 - release 1.0's home completion could take 4 cycles instead of 3 when a snoop locks an older entry as it
-  takes the completion pick; the interface now states the case (found by the ECO's bench, run random seed 2);
+  takes the completion pick; the interface now states the case (row EC-7);
 - the open items of release 1.0 below, except CH-5 and the timing models.
 
 ## Release 1.0
@@ -112,6 +135,8 @@ Closed:
 
 Open:
 - weakness CH-5 of the review table (a snoop every cycle to one bank starves that bank's requests);
+- the full-load rate holds at the bench's seed, but in only 24 of 40 seeds (review row RV-3, run
+  seeds-01, found after the release);
 - mutants 2, 4 and 24 survive and are argued equivalent in [tb/README.rst](tb/README.rst); the argument
   rests on invariants checked by assertions in the bench's runs, not on a proof;
 - sign-off's DRC draws 76 of the 378 windows a run; eight draws have passed on this layout, and the whole
@@ -127,7 +152,7 @@ Open:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | signoff-10 |
-| Sustained inbound rate | 1.0 a cycle | 1.000 | bench `workload` |
+| Sustained inbound rate | 1.0 a cycle | 1.000 (24 of 40 seeds, seeds-01) | bench `workload` |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
 | Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | signoff-10 |
@@ -177,6 +202,7 @@ needs Rumur (Debian package `rumur`).
 | `make eco eco-final` | the ECO on the release's routed database, then its GDS and hand-off views (`build/eco/final/`) |
 | `make eco-checks` | every own check on the ECO layout with its planted fault, the ECO's equivalence, and the snoop storm on the release RTL, which must fail |
 | `make eco-signoff` | release 1.0's database, the ECO, the sign-off command under `signoff/iodc_eco1.toml`, then `eco-checks`; fails when any of them fails |
+| `make workload-seeds` | the full-load run over 40 seeds on the release and ECO RTL under the ECO bench, with the dispatch probe (`build/eco/seeds/`, outside CI) |
 
 `.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants) on four
 cores beside the flow through placement, then the equivalence check, the early sign-off on the placed DEF and

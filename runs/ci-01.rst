@@ -61,3 +61,8 @@ sources 697 s).
 A sixth run (ci-06) on commit cd10f35, with ECO 1 and its sign-off record in
 place, passed all six steps in 8 min 13 s (place 67 s, equivalence 27 s,
 early 281 s, floorplan 22 s and 24 s, sources 493 s).
+
+A seventh run (ci-07) on commit 100048b, with both ECO 1 patches, the seed
+study's make target and release 1.1's records in place, passed all six steps
+in 9 min 45 s beside the release's sign-off run in another clone (place 63 s,
+equivalence 32 s, early 356 s, floorplan 25 s and 29 s, sources 586 s).

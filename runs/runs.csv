@@ -42,3 +42,4 @@ eco1-02,RTL 18fdfa3 with both ECO 1 patches (ECO on the routed database of relea
 seeds-02,RTL 18fdfa3 and ECO 1 with one kept entry under the ECO bench (commit eb55e56),full-load run over 40 seeds with the dispatch probe: release 24 and ECO 1 40 of 40 at 1.0,,,,,,,,,,,,
 eco1-03,RTL 18fdfa3 with both ECO 1 patches (make eco-signoff from a fresh clone: built at eb55e56; signed off at eaa9354),ECO sign-off: SIGNOFF PASS and every own check with its planted fault,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,pass,,equivalent (sign-off equiv and rtl; eqcheck)
 ci-07,RTL 18fdfa3 (CI of 100048b from a fresh clone; both ECO 1 patches in place),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
+signoff-12,RTL 18fdfa3 (make signoff at 100048b in the clone of eco1-03; release 1.0 beside release 1.1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

@@ -33,7 +33,7 @@ with the edits computed by `scripts/eco_patch.py`), signs it off under its own c
 (`signoff/iodc_eco1.toml`: the same locked limits, a `[frozen]` table that starts from the release's final
 DEF and keeps its outline, pins, pin order and placement, and the ECO's goals), and runs every own check on
 the ECO layout, each also on its planted fault. Release 1.0 still builds and signs off with `make signoff`
-(run signoff-11); its sources are unchanged since.
+(runs signoff-11 and signoff-12, the second at commit 100048b); its sources are unchanged.
 
 **ECO 1 is signed off and tagged `v1.1`.** `make eco-signoff` in a fresh clone (run eco1-03) built every
 stage from commit eb55e56 and, at commit eaa9354, which only removes the first form's pending row, gave

@@ -136,7 +136,7 @@ eco-signoff``), each also failing on its planted fault::
     checks 75284, errors 0, APB accesses 132   (BIST on the ECO netlist)
     PASS sources: 198 feed points in signoff/iodc_common.toml match the layout
     check_floorplan: all passed                 (clk chains of 1,688 and 1,689 flops)
-    Verdict: EQUIVALENT (exit 0)                 (ECO netlist against the patched RTL)
+    make eco-equivalence: equivalent            (ECO netlist against the patched RTL; verdict in tools/log_excerpts.rst)
     FIGURE request_wait_max 2007                (snoop storm on the release RTL: BENCH FAIL)
     make eco-signoff: failed: none
 

@@ -35,11 +35,11 @@ ci-04,RTL 18fdfa3 (CI of c2b6989 from a fresh clone; the release but for this re
 views-02,RTL 18fdfa3 (layout of signoff-10; release 1.0),the models' outputs beside flat timing term by term; models with sign-off's edges; earliest clock to output at FF,,,,,,,,,,,,
 ci-05,RTL 18fdfa3 (CI of faaeae7 from a fresh clone; configuration split for ECO 1),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-11,RTL 18fdfa3 (make signoff from a fresh clone of 2c25974; release 1.0 beside ECO 1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
-eco1-01,RTL 18fdfa3 with eco/snoop_slot_rtl.patch (ECO 1 on the routed database of release 1.0; layout of d4fb3f8),ECO to GDS; ECO sign-off: SIGNOFF FAIL on one goal (inbound 0.9994 a cycle) and own checks,57.0,0.0,6.4,0,0 (sign-off DRC),18902,54.0,62678,,pass,,equivalent (sign-off equiv and rtl; eqcheck)
+eco1-01,RTL 18fdfa3 with eco/snoop_slot_rtl.patch (ECO 1 on the routed database of release 1.0; layout of d4fb3f8),ECO to GDS; ECO sign-off: SIGNOFF FAIL on one goal (inbound 0.9994 a cycle) and own checks,57.0,0.0,6.4,0,0 (sign-off DRC),18902,54.0,62678,,pass,,equivalent (sign-off equiv and rtl; equivalence checker)
 ci-06,RTL 18fdfa3 (CI of cd10f35 from a fresh clone; ECO 1 in place),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 seeds-01,RTL 18fdfa3 and its ECO 1 first form under the ECO bench (commit 8d95266),full-load run over 40 seeds with the dispatch probe: release 24 and first form 29 of 40 at 1.0,,,,,,,,,,,,
-eco1-02,RTL 18fdfa3 with both ECO 1 patches (ECO on the routed database of release 1.0; layout of eb55e56),ECO to GDS; ECO sign-off with --record: every check passed but goals on the stale pending row,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,,,equivalent (sign-off equiv and rtl; eqcheck)
+eco1-02,RTL 18fdfa3 with both ECO 1 patches (ECO on the routed database of release 1.0; layout of eb55e56),ECO to GDS; ECO sign-off with --record: every check passed but goals on the stale pending row,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,,,equivalent (sign-off equiv and rtl; equivalence checker)
 seeds-02,RTL 18fdfa3 and ECO 1 with one kept entry under the ECO bench (commit eb55e56),full-load run over 40 seeds with the dispatch probe: release 24 and ECO 1 40 of 40 at 1.0,,,,,,,,,,,,
-eco1-03,RTL 18fdfa3 with both ECO 1 patches (make eco-signoff from a fresh clone: built at eb55e56; signed off at eaa9354),ECO sign-off: SIGNOFF PASS and every own check with its planted fault,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,pass,,equivalent (sign-off equiv and rtl; eqcheck)
+eco1-03,RTL 18fdfa3 with both ECO 1 patches (make eco-signoff from a fresh clone: built at eb55e56; signed off at eaa9354),ECO sign-off: SIGNOFF PASS and every own check with its planted fault,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,pass,,equivalent (sign-off equiv and rtl; equivalence checker)
 ci-07,RTL 18fdfa3 (CI of 100048b from a fresh clone; both ECO 1 patches in place),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-12,RTL 18fdfa3 (make signoff at 100048b in the clone of eco1-03; release 1.0 beside release 1.1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)

@@ -4,7 +4,7 @@
 PYTHON ?= /usr/bin/python3
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/iodc.toml
-# the part that release 1.0 and its ECO share, bump feed points included
+# the shared part of the configuration, bump feed points included
 COMMON_CONFIG := signoff/iodc_common.toml
 
 .PHONY: all help model sim synth floorplan place cts route eco final views signoff ci-signoff early \
@@ -85,86 +85,12 @@ check-sources-bad: check-sources
 checks: check-sources
 checks-bad: check-sources-bad
 
-# Functional ECO 1 (request slot): the RTL and bench patches applied to a copy of
-# the frozen sources, with a design file that names the copy. The release bench
-# copy takes the bench patch alone, so that the new test runs on the release RTL.
-ECO_DIR ?= $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_RELEASE_SRC := $(ECO_DIR)/release_bench
-ECO_RTL_PATCH := eco/snoop_slot_rtl.patch eco/writeback_keep_rtl.patch
-ECO_BENCH_PATCH := eco/snoop_slot_bench.patch
-ECO_SIGNOFF_CONFIG := signoff/iodc_eco1.toml
-ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
-define eco_copy
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp -r rtl tb design.json $(1)/
-	for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb)/#"$(1)/\1/#' $(1)/design.json
-	! grep -q '"rtl/\|"tb/' $(1)/design.json
-endef
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json $(ECO_RELEASE_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_SOURCES)
-	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
-$(ECO_RELEASE_SRC)/design.json: $(ECO_BENCH_PATCH) $(ECO_SOURCES)
-	$(call eco_copy,$(ECO_RELEASE_SRC),$(ECO_BENCH_PATCH))
-
-include tools/eco.mk
-
-# the full-load run over 40 seeds on the release RTL and on the ECO RTL, both under
-# the ECO bench, with the dispatch stalls that set the inbound rate
+# the full-load run over 40 seeds, with the dispatch probe bound in
+SEEDS_DIR ?= $(BUILD)/seeds
 .PHONY: workload-seeds
-workload-seeds: $(ECO_SRC)/design.json $(ECO_RELEASE_SRC)/design.json
-	$(PYTHON) scripts/workload_seeds.py --design release=$(ECO_RELEASE_SRC)/design.json \
-		--design eco1=$(ECO_SRC)/design.json --probe scripts/dispatch_probe.sv \
-		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(ECO_DIR)/seeds --threads $(SIM_THREADS)
-
-# the database edits: the resynthesized RTL against the release's routed netlist
-$(ECO_EDITS): scripts/eco_patch.py scripts/netlist.py $(ECO_SYNTH) $(FINAL_NETLIST) $(FINAL_DEF)
-	mkdir -p $(ECO_DIR)/patch
-	PYTHONHASHSEED=0 $(PYTHON) scripts/eco_patch.py --old $(FINAL_NETLIST) --new $(ECO_SYNTH) --def $(FINAL_DEF) --liberty $(SLOW_LIBS) \
-		--tcl $@.partial --report $(ECO_DIR)/patch/report.txt > $(ECO_DIR)/patch/patch.log 2>&1 \
-		|| (tail -20 $(ECO_DIR)/patch/patch.log; exit 1)
-	mv $@.partial $@
-	grep -v "^added\|^unused" $(ECO_DIR)/patch/report.txt
-
-# the removed cells as the [frozen] exceptions of the ECO's sign-off configuration
-.PHONY: eco-frozen
-eco-frozen: $(ECO_EDITS)
-	$(PYTHON) scripts/splice_removed.py $(ECO_DIR)/patch/report.txt $(ECO_SIGNOFF_CONFIG)
-
-# the ECO's final database, GDS and hand-off views by the release's own rules
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FINAL_DIR=$(ECO_FINAL) CHECK_DIR=$(ECO_DIR)/checks \
-	SIM_DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(ECO_DIR)/tb -o $(ECO_FLOW)/8_eco.odb
-.PHONY: eco eco-final eco-signoff
-eco: $(ECO_FLOW)/8_eco.odb
-eco-final: $(ECO_FLOW)/8_eco.odb
-	$(ECO_MAKE) final handoff output-timing
-
-# The release's database, the ECO on it, its sign-off under its own configuration,
-# and every own check on the ECO's layout, each with its planted fault. The new
-# bench test must also fail on the release RTL.
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
-ECO_CHECKS := eco-equivalence eco-bench-release eco-check-floorplan eco-check-floorplan-bad
-.PHONY: eco-checks
-eco-checks: eco-final
-	@failed=""; \
-	for target in checks checks-bad; do \
-		$(ECO_MAKE) -k $$target || failed="$$failed $$target"; \
-	done; \
-	for target in $(ECO_CHECKS); do \
-		$(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
-	done; \
-	echo "make eco-checks: failed:$${failed:- none}"; \
-	test -z "$$failed"
-eco-signoff: eco-final
-	@failed=""; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D release=$(FINAL_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-		|| failed="sign-off"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	echo "make eco-signoff: failed:$${failed:- none}"; \
-	test -z "$$failed"
+workload-seeds: design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/dispatch_probe.sv scripts/workload_seeds.py
+	$(PYTHON) scripts/workload_seeds.py --design release2=design.json --probe scripts/dispatch_probe.sv \
+		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(SEEDS_DIR) --threads $(SIM_THREADS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -515,6 +515,14 @@ or writeback, could be left without room for the beat. The general queue holds
 A full general queue would block the writebacks that answer recalls, and with
 two stacks each waiting on the other's recalls that is a deadlock.
 
+General requests leave two main entries of the table free, so that two
+writebacks or releases can claim entries while general requests fill the
+table. A further writeback or release then waits in the writeback queue
+until a main entry is freed by a completion or a CmpWbAck, and ready falls
+while that queue could be left without room. A general request never waits
+behind a writeback at dispatch, except for one cycle when both need the same
+bank queue.
+
 ``ios_cmp_valid`` and ``ios_cmp_data`` come from the completion register. Once
 ``ios_cmp_valid`` is high, valid and data hold until the beat transfers.
 ``ios_cmp_ready`` drives the load enable of that register directly, without a
@@ -588,8 +596,9 @@ cycle and only with a response credit. Responses are of two kinds:
   ready in the cycle in which its snoop is decided (see Latency).
 - A deferred response (RspIWb, RspIRel) is ready two cycles after the
   writeback or release that ends the recall has passed its bank. That is no
-  later than the cycle in which the home request of that writeback or
-  release (HomeWbMod or HomeRelease) is valid on ``hom_req_valid``.
+  later than the cycle after the first one in which the home request of that
+  writeback or release (HomeWbMod or HomeRelease) is valid on
+  ``hom_req_valid``.
 
 A response leaves no earlier than the cycle after it is ready, and a ready
 response that has not left waits. Immediate responses leave in the order of
@@ -895,7 +904,7 @@ The APB port is an APB slave with wait states (``apb_ready``) and error
 response (``apb_slverr``). Addresses are byte addresses of 32-bit registers.
 An access with ``apb_addr[1:0]`` not zero, or to an address not in the table,
 ends with ``apb_slverr``. A write to a read-only register (STATUS, BIST_FAIL,
-BIST_ADDR) ends with ``apb_slverr`` and changes nothing. A write returns
+BIST_ADDR, GQ_PEAK) ends with ``apb_slverr`` and changes nothing. A write returns
 ``apb_rdata`` 0. ``apb_rdata`` is 0 after a ``presetn`` reset and holds the
 value of the last completed access (its read data, or 0 for a write or an
 error) until the next access completes. An access that the bridge ends at once
@@ -981,6 +990,11 @@ writes.
      - CNT_COMPLETION
      - RW
      - completion beats issued, recalls included
+   * - 0x040
+     - GQ_PEAK
+     - RO
+     - [6:0] the most general requests held in the general queue at once
+       since the ``clk`` reset (reset 0)
 
 Counters are 32 bits, count up, wrap, and are reset to 0 by ``rst_n``. A
 write loads the written value. Issued beats and requests are counted when the

@@ -218,13 +218,22 @@ Main pool
 The main pool has ``TABLE_DEPTH`` + 14 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
-claims only while at least two entries are free, which keeps one for
-writebacks and releases, the number that the message model checks for
-deadlock. A writeback or release claims any free entry and holds it until its
-CmpWbAck. A general request that finds fewer than two entries free waits at
-the head of the general queue. Release 1.0 kept two entries, and a general
-request there needs three free; ECO 1 changed it for the full rate (see Table
-depth).
+claims only while at least three entries are free, which keeps two for
+writebacks and releases. A writeback or release claims any free entry and
+holds it until its CmpWbAck. A general request that finds fewer than three
+entries free waits at the head of the general queue.
+
+Dispatch takes the heads of both queues in one cycle, so a writeback or
+release and a general request can claim together. The general request takes
+the lowest free entry and the writeback the highest. Both are found one cycle
+ahead, and they differ whenever both may claim, since a general request
+claims only with three entries free. When both heads need the same bank
+queue, the writeback enters it and the general request waits a cycle. A
+tracked line has one bank, so a general request for the line of the
+writeback beside it always waits a cycle and then finds the writeback's entry
+in the inbound match, as in earlier releases. Releases 1.0 and
+1.1 moved one operation a cycle, writebacks first, and release 1.1 kept one
+entry where 2.0 keeps two (see Table depth).
 
 .. list-table:: Main entry states
    :header-rows: 1
@@ -513,9 +522,9 @@ Cycles are counted from the cycle in which the beat transfers at the port.
        queue is empty
    * - C2
      - 3
-     - dispatch (writeback queue first), decode, home map, stream state,
-       inbound match, entry claim and claim number, bank steering, C2
-       outcomes
+     - dispatch of a general request and a writeback or release, decode,
+       home map, stream state, inbound match, entry claims and claim
+       number, bank steering, C2 outcomes
    * - C3
      - 4
      - bank queue, arbitration, tag and state read
@@ -681,9 +690,10 @@ Deadlock rules
    completes with Retry instead of being linked behind it, because linked
    requests can fill the pool while the writeback that ends the recall waits
    behind them (DR-07).
-4. Writebacks and releases reach dispatch through their own queue, which is
-   served first, have one main entry kept for them (two in release 1.0) and
-   are never retried. Every recall ends only with one of them.
+4. Writebacks and releases reach dispatch through their own queue, which
+   dispatch serves in every cycle beside the general queue, have two main
+   entries kept for them (one in release 1.1) and are never retried. Every
+   recall ends only with one of them.
 5. A retried request retries every younger claimed request of its stream,
    and the stream retries until the restart marker arrives. Without the
    marker a posted write sent after the retry could commit ahead of the
@@ -711,42 +721,78 @@ Table depth
 ~~~~~~~~~~~
 
 The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
-12 for the table's own cycles around it and 2 for writebacks and releases,
-of which ECO 1 keeps one for them alone and lets general requests take the
-other. The round trip ``R`` is counted at the ports, from the cycle of
+12 for the table's own cycles around it and 2 kept for writebacks and
+releases. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
 home is held from its claim at C2 until C6 (4 cycles when its bank queue is
 empty, more while older operations of the bank drain), for the ``R`` cycles of
 the round trip, and from H0 until it is freed (at most 4 cycles, more when
 the completion waits behind an older completion of its stream or a recall
-beat). An entry freed in one cycle can be claimed in the next.
-
-A general request needs two free entries to claim (three in release 1.0), so
-the rate holds while an entry lives at most ``R + 12`` cycles at
-``R = TABLE_DEPTH - 1``, on average over a run (see below). The first
+beat). An entry freed in one cycle can be claimed in the next. The first
 count with 8 entries for the table's own cycles and 4-deep bank queues gave
 0.988 requests a cycle in the full-load run, and 0.997 with 12 entries; the
 remaining stalls were dispatch waiting for a full bank queue, so the bank
-queues hold 8 operations. With both, the full-load run of release 1.0 held
-one request a cycle at its seed (see the run records). It must hold for every ``R`` below
-``TABLE_DEPTH``, and the full-load run uses ``R = TABLE_DEPTH - 1``.
+queues hold 8 operations.
 
 ``TABLE_DEPTH`` is 32 (see Units), so the main pool has 46 entries, the index
 of the home tag is 6 bits wide, and the full rate holds for home round trips
 below 32 cycles.
 
-Dispatch moves one operation a cycle, writebacks first, and at the full rate
-the I/O stack offers one a cycle, so dispatch has no cycle to spare. Each
-cycle in which a general request waits for entries adds one request to the
-general queue for good. With about 33 of the stack's 60 outstanding general
-requests past dispatch, the queue has room for about 27, and a run that waits
-longer than that since reset holds the stack back at its limit. Release 1.0,
-with two entries kept, waited 14 to 43 cycles in the full-load run and held
-the rate at 24 of 40 seeds, seed 1 among them (run seeds-01). With one entry
-kept (ECO 1) it waits 7 to 25 cycles and holds the rate at all 40, with a
-general queue of at most 26 (run seeds-02). The margin rests on the length of
-the run. A pool larger by a few entries, or a dispatch that can move a
-writeback beside a general request, would remove it.
+General queue at the full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the full rate the I/O stack transfers one request a cycle. The general
+queue (the register files, their read stage and the head buffer) grows by one
+in a cycle in which a general request transfers and the head of the queue is
+held, and shrinks by one in a cycle in which the head leaves and none
+transfers. The head is held for one of three causes:
+
+(a) fewer than three main entries are free;
+
+(b) its line is tracked and its bank queue is full;
+
+(c) the writeback or release dispatched beside it takes the same bank queue.
+
+Every writeback or release takes a port cycle in which no general request
+transfers, and cause (c) arises only in a cycle in which a writeback leaves,
+so over any interval the general queue grows by at most the holds of causes
+(a) and (b), less the writebacks and releases whose cycle was not lost to a
+hold, less the cycles in which the stack sent nothing. Releases 1.0 and 1.1
+moved one operation a cycle, so in them a writeback's cycle served the
+writeback and every hold added one request to the queue for good. That
+limited the full rate to runs of some thousands of cycles (review row RV-3).
+
+Cause (a) needs at least 44 live entries. An entry lives at most ``L``
+cycles, ``L = R + 12`` when neither its bank queue nor the completion port
+delays it, and at most ``L`` claims plus the requests waiting at dispatch
+``L`` cycles earlier can fall within any ``L`` cycles, because requests
+transfer one a cycle. With ``R`` at most 31, ``L`` is at most 43, so the pool
+holds a general request only when requests were already waiting at dispatch,
+or when some entry lived longer than ``R + 12``. Starting from an empty
+queue, cause (a) therefore follows only from cause (b) or from an entry
+delayed past its budget: a bank queue that drains slowly behind snoops (at
+most 12 cycles for each read, see Request slot), a completion that waits
+behind recall beats or an older completion of its stream, or a home request
+that waits for a credit. Cause (b) needs more than 8 operations waiting for
+one bank, which addresses spread across the banks reach only in bursts.
+
+Each hold of cause (a) or (b) is drained by a later writeback or release
+whose cycle is not lost to cause (c). In a mix whose ownership requests miss
+in a full directory, every allocation evicts a line, and its recall is
+answered by a writeback or release, so writebacks come at the rate of
+allocations. A mix with no allocations at all (snapshot reads, hits and
+untracked lines only) has no writebacks to drain a hold. Its entries do not
+wait for recall beats, so only cause (b) and bank or stream delays could hold
+it, and the general queue then keeps what they add. The figures of the
+full-load run and of the seed study are in the run records named by the
+README.
+
+The I/O stack is held back when it has 60 general requests outstanding,
+counted from the transfer at the port to the completion's transfer. At the
+full rate, with ``R`` at 31, about 33 of them are past dispatch (in the
+table, the home request queue or the completion queue), so the general
+queue has room for about 27 before the stack is held back. The deepest
+general queue since reset is readable in register GQ_PEAK.
 
 Recall entry count
 ~~~~~~~~~~~~~~~~~~
@@ -825,52 +871,19 @@ not. At the specified load it answered 8.8% of snoops in 8 to 14 cycles, and
 with the mesh stop's credit turnaround at 8 cycles it held only 0.483 snoops a
 cycle (review row EC-1).
 
-ECO 1 on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-The request slot came after the RTL freeze, so release 1.1 adds it to the
-routed database of release 1.0 as a functional ECO, together with the one
-kept entry of the main pool that the full rate needs (see Table depth). The
-frozen RTL, bench, constraints and flow stay as they are, and ``make
-signoff`` still rebuilds release 1.0. The RTL and bench changes are patches
-in ``eco/``, applied to a copy of the sources. The patched RTL is
-synthesized with the release's script, and the patch to the database is
-computed from the two netlists (``scripts/eco_patch.py``).
-
-Both netlists are simulated on the same random values of their registers,
-macros and ports, with a quarter of the values drawn uniform and the rest
-favouring zeros or ones, so that wide compares come true. A net of the new
-netlist that behaves exactly as a routed net, on this draw and on a second
-one, is taken from the routed design. Among the routed nets only the issue
-of a snoop changes function, so the patch rectifies the one routed net that
-computes it. Its old driver moves to a net of its own, and an OR of that net
-with six new cells that compute the slot drives the routed net, so the
-routed logic behind it keeps its sizes and buffers. Among the routed
-registers only the claim register of general requests (``claim_ok_req_q``)
-changes its next state. Its D pin takes a new OR of the free count's upper
-bits, and the two routed gates that formed the old threshold, which then
-drive nothing, are removed. The new registers and clock gates, with their
-next-state logic, are copied from the new netlist. A register of the routed
-netlist that only ever holds a constant and that the new synthesis leaves
-out would be removed, its loads tied to the constant and its scan chain
-stepped over it. The first form of the patch had one (run eco1-01), and the
-present one has none. Every point of the patched netlist is then compared
-with the new netlist on a third draw, and equivalence is proved by sign-off
-and by the equivalence checker.
-
-The change itself fixes the ECO's size, which the sign-off configuration of
-the ECO holds as goals:
-
-- cells moved: none, because every cell of the release is locked while the
-  new cells are legalized;
-- cells added: at most 300. The patch adds 36 flip-flops, 8 clock gates, 194
-  cells of their next-state logic and of the slot, 7 for the rectified issue
-  and one for the claim threshold (246), and repair of the new cells and
-  hold buffers on the new registers' scan links may add up to a fifth more;
-- cells removed: at most 5, the gates that fed a changed routed net or
-  register alone;
-- nets rerouted: at most 600, the nets of the added and removed cells and the
-  rectified nets, with room for the router's changes around them.
+The request slot came after the RTL freeze of release 1.0, so release 1.1
+added it to the routed database of release 1.0 as a functional ECO, together
+with one kept entry of the main pool instead of two, which held the full rate
+over the bench's window. Release 2.0 takes the slot into the RTL and replaces
+the change of the kept entry by the dispatch of a writeback beside a general
+request (see General queue at the full rate), with two entries kept again.
+In release 1.1 the worst path ran from the snoop buffer's count through the
+slot's OR of the four banks to the tag SRAMs' enables. In release 2.0 the
+snoop interface takes the slot from one register, which is set from the next
+state of the four banks' runs and so equals their OR in every cycle.
 
 Completion ready path
 ~~~~~~~~~~~~~~~~~~~~~

@@ -112,6 +112,7 @@ module iodc
   req_t                                wq_req;
   logic                                wq_pop;
   logic                                req_queue_empty;
+  logic [6:0]                          gq_peak;
 
   // dispatch to table
   logic [ADDR_W-1:0]                   c2_addr;
@@ -126,15 +127,22 @@ module iodc
   logic [IDX_W-1:0]                    claim_index;
   logic                                claim_valid;
   req_t                                claim_req;
-  logic                                claim_is_wb;
-  logic                                claim_tracked;
   claim_outcome_e                      claim_outcome;
   logic                                claim_restart;
+  logic [ADDR_W-1:0]                   wb_c2_addr;
+  logic                                wb_hit_recall;
+  logic [3:0]                          wb_recall_idx;
+  logic [IDX_W-1:0]                    wb_claim_index;
+  logic                                wb_claim_valid;
+  req_t                                wb_claim_req;
+  logic                                wb_claim_tracked;
 
   // banks
   logic [NUM_BANKS-1:0]                bank_space;
   logic [NUM_BANKS-1:0]                bank_op_valid;
   bank_op_t                            bank_op;
+  logic [NUM_BANKS-1:0]                wb_op_valid;
+  bank_op_t                            wb_op;
   c5_event_t [NUM_BANKS-1:0]           c5_event;
   logic [NUM_BANKS-1:0]                pin_valid;
   logic [NUM_BANKS-1:0][SET_W-1:0]     pin_set;
@@ -151,6 +159,7 @@ module iodc
   logic [NUM_BANKS-1:0]                snp_s1_bank_valid;
   snoop_op_t                           snp_s1_op;
   logic [NUM_BANKS-1:0]                snp_s0_notice;
+  logic [NUM_BANKS-1:0]                bank_read_held;
   snp_match_t                          snp_s1_match;
   c5_event_e [NUM_BANKS-1:0]           c5_kind;
   logic [NUM_BANKS-1:0][TAG_W-1:0]     c5_snp_tag;
@@ -256,6 +265,7 @@ module iodc
     .evt_home_request   (evt_home_request),
     .evt_dir_hit        (evt_dir_hit),
     .evt_completion     (evt_completion),
+    .gq_peak            (gq_peak),
     .scan_en            (scan_en)
   );
 
@@ -316,6 +326,7 @@ module iodc
     .bist_rf_raddr      (bist_rf_raddr),
     .rf_rdata           (bist_rf_rdata),
     .empty              (req_queue_empty),
+    .gq_peak            (gq_peak),
     .err_queue_parity   (err_queue_parity),
     .evt_request        (evt_request)
   );
@@ -340,19 +351,26 @@ module iodc
     .c2_hit_recall      (c2_hit_recall),
     .c2_recall_idx      (c2_recall_idx),
     .c2_stream_retrying (c2_stream_retrying),
+    .wb_c2_addr         (wb_c2_addr),
+    .wb_hit_recall      (wb_hit_recall),
+    .wb_recall_idx      (wb_recall_idx),
     .claim_ok_req       (claim_ok_req),
     .claim_ok_wb        (claim_ok_wb),
     .claim_index        (claim_index),
+    .wb_claim_index     (wb_claim_index),
     .claim_valid        (claim_valid),
     .claim_req          (claim_req),
-    .claim_is_wb        (claim_is_wb),
-    .claim_tracked      (claim_tracked),
     .claim_outcome      (claim_outcome),
     .claim_restart      (claim_restart),
+    .wb_claim_valid     (wb_claim_valid),
+    .wb_claim_req       (wb_claim_req),
+    .wb_claim_tracked   (wb_claim_tracked),
     .bank_space         (bank_space),
     .c5_event           (c5_event),
     .bank_op_valid      (bank_op_valid),
     .bank_op            (bank_op),
+    .wb_op_valid        (wb_op_valid),
+    .wb_op              (wb_op),
     .err_opcode         (err_opcode)
   );
 
@@ -370,15 +388,20 @@ module iodc
     .c2_hit_recall      (c2_hit_recall),
     .c2_recall_idx      (c2_recall_idx),
     .c2_stream_retrying (c2_stream_retrying),
+    .wb_c2_addr         (wb_c2_addr),
+    .wb_hit_recall      (wb_hit_recall),
+    .wb_recall_idx      (wb_recall_idx),
     .claim_ok_req       (claim_ok_req),
     .claim_ok_wb        (claim_ok_wb),
     .claim_index        (claim_index),
+    .wb_claim_index     (wb_claim_index),
     .claim_valid        (claim_valid),
     .claim_req          (claim_req),
-    .claim_is_wb        (claim_is_wb),
-    .claim_tracked      (claim_tracked),
     .claim_outcome      (claim_outcome),
     .claim_restart      (claim_restart),
+    .wb_claim_valid     (wb_claim_valid),
+    .wb_claim_req       (wb_claim_req),
+    .wb_claim_tracked   (wb_claim_tracked),
     .snp_s1_valid       (snp_s1_valid),
     .snp_s1_addr        (snp_s1_addr),
     .snp_s1_match       (snp_s1_match),
@@ -419,8 +442,8 @@ module iodc
       .cfg_home_mask    (cfg_home_mask),
       .cfg_home_match   (cfg_home_match),
       .op_offer         (gq_valid | wq_valid),
-      .op_valid         (bank_op_valid[b]),
-      .op               (bank_op),
+      .op_valid         (bank_op_valid[b] | wb_op_valid[b]),
+      .op               (wb_op_valid[b] ? wb_op : bank_op),
       .space            (bank_space[b]),
       .snp_s0_notice    (snp_s0_notice[b]),
       .snp_s1_valid     (snp_s1_bank_valid[b]),
@@ -445,7 +468,8 @@ module iodc
       .err_tag_parity   (bank_tag_parity[b]),
       .err_state_parity (bank_state_parity[b]),
       .owned_zero       (bank_owned_zero[b]),
-      .evt_dir_hit      (bank_dir_hit[b])
+      .evt_dir_hit      (bank_dir_hit[b]),
+      .read_held        (bank_read_held[b])
     );
 
     assign c5_kind[b] = c5_event[b].kind;
@@ -470,6 +494,7 @@ module iodc
     .snp_s1_bank_valid (snp_s1_bank_valid),
     .snp_s1_op         (snp_s1_op),
     .snp_s0_notice     (snp_s0_notice),
+    .read_held         (bank_read_held),
     .c5_kind           (c5_kind),
     .c5_snp_tag        (c5_snp_tag),
     .c5_rsp_type       (c5_rsp_type),

@@ -16,7 +16,7 @@ module iodc_dispatch
   input  req_t                        wq_req,
   output logic                        wq_pop,
 
-  // table match
+  // table match of the general head
   output logic [ADDR_W-1:0]           c2_addr,
   output logic [STREAM_W-1:0]         c2_stream,
   input  logic                        c2_hit_main,
@@ -25,31 +25,37 @@ module iodc_dispatch
   input  logic [3:0]                  c2_recall_idx,
   input  logic                        c2_stream_retrying,
 
-  // table claim
+  // recall match of the writeback head
+  output logic [ADDR_W-1:0]           wb_c2_addr,
+  input  logic                        wb_hit_recall,
+  input  logic [3:0]                  wb_recall_idx,
+
+  // table claims
   input  logic                        claim_ok_req,
   input  logic                        claim_ok_wb,
   input  logic [IDX_W-1:0]            claim_index,
+  input  logic [IDX_W-1:0]            wb_claim_index,
   output logic                        claim_valid,
   output req_t                        claim_req,
-  output logic                        claim_is_wb,
-  output logic                        claim_tracked,
   output claim_outcome_e              claim_outcome,
   output logic                        claim_restart,
+  output logic                        wb_claim_valid,
+  output req_t                        wb_claim_req,
+  output logic                        wb_claim_tracked,
 
   // banks
   input  logic [NUM_BANKS-1:0]        bank_space,
   input  c5_event_t [NUM_BANKS-1:0]   c5_event,
   output logic [NUM_BANKS-1:0]        bank_op_valid,
   output bank_op_t                    bank_op,
+  output logic [NUM_BANKS-1:0]        wb_op_valid,
+  output bank_op_t                    wb_op,
 
   output logic                        err_opcode
 );
 
-  logic                   take_wb;
-  logic                   head_valid;
-  req_t                   head;
-  logic [1:0]             bank;
   logic                   tracked;
+  logic [1:0]             bank;
   logic                   reserved_opcode;
   logic                   marker;
   logic                   c5_victim_hit;
@@ -57,47 +63,94 @@ module iodc_dispatch
   logic                   line_busy;
   logic                   recall_hit;
   logic [1:0]             recall_index;
+  logic                   bank_taken;
   logic                   room;
+
+  logic                   wb_tracked;
+  logic [1:0]             wb_bank;
+  logic                   wb_c5_hit;
+  logic [1:0]             wb_c5_recall;
+  logic                   wb_recall;
+  logic [1:0]             wb_recall_index;
+  logic                   wb_room;
+
   logic                   err_opcode_q;
   logic                   err_gclk;
 
-  // writebacks and releases go first
-  assign take_wb = wq_valid;
-  assign head_valid = wq_valid | gq_valid;
-  assign head = take_wb ? wq_req : gq_req;
-  assign bank = head.addr[1:0];
-  assign tracked = ((head.addr[ADDR_W-1:30] & cfg_home_mask) == cfg_home_match);
-  assign reserved_opcode = ~take_wb & (head.opcode > OP_WRPOSTED);
-  assign marker = head.attr[0];
+  // A writeback or release and a general request can be dispatched in the same cycle, so that the
+  // general queue drains again after a wait. The writeback is the older of the two and goes first
+  // when both need one bank queue. A tracked line has one bank, so a general request for the line
+  // of the writeback beside it always waits a cycle and then matches the writeback's entry.
 
-  assign c2_addr = head.addr;
-  assign c2_stream = head.stream;
+  // writeback head
+  assign wb_tracked = ((wq_req.addr[ADDR_W-1:30] & cfg_home_mask) == cfg_home_match);
+  assign wb_bank = wq_req.addr[1:0];
+  assign wb_c2_addr = wq_req.addr;
+
+  // general head
+  assign tracked = ((gq_req.addr[ADDR_W-1:30] & cfg_home_mask) == cfg_home_match);
+  assign bank = gq_req.addr[1:0];
+  assign reserved_opcode = gq_req.opcode > OP_WRPOSTED;
+  assign marker = gq_req.attr[0];
+  assign c2_addr = gq_req.addr;
+  assign c2_stream = gq_req.stream;
 
   // a recall made in C5 in this cycle reaches the table only in the next one, so its line is compared here
   always_comb begin
     c5_victim_hit = 1'b0;
     c5_victim_recall = '0;
+    wb_c5_hit = 1'b0;
+    wb_c5_recall = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid & (c5_event[b].victim == head.addr)) begin
+      if ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid & (c5_event[b].victim == gq_req.addr)) begin
         c5_victim_hit = 1'b1;
         c5_victim_recall = c5_event[b].recall;
       end
-      if ((c5_event[b].kind == EV_SNP_RECALL) & (c5_event[b].line == head.addr)) begin
+      if ((c5_event[b].kind == EV_SNP_RECALL) & (c5_event[b].line == gq_req.addr)) begin
         c5_victim_hit = 1'b1;
         c5_victim_recall = c5_event[b].recall;
+      end
+      if ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid & (c5_event[b].victim == wq_req.addr)) begin
+        wb_c5_hit = 1'b1;
+        wb_c5_recall = c5_event[b].recall;
+      end
+      if ((c5_event[b].kind == EV_SNP_RECALL) & (c5_event[b].line == wq_req.addr)) begin
+        wb_c5_hit = 1'b1;
+        wb_c5_recall = c5_event[b].recall;
       end
     end
   end
 
+  // writebacks and releases are never retried
+  assign wb_recall = wb_hit_recall | wb_c5_hit;
+  assign wb_recall_index = wb_hit_recall ? wb_recall_idx[1:0] : wb_c5_recall;
+  assign wb_room = claim_ok_wb & (~wb_tracked | bank_space[wb_bank]);
+  assign wb_claim_valid = wq_valid & wb_room;
+  assign wb_claim_req = wq_req;
+  assign wb_claim_tracked = wb_tracked;
+  assign wq_pop = wb_claim_valid;
+
+  always_comb begin
+    wb_op_valid = '0;
+    wb_op_valid[wb_bank] = wb_claim_valid & wb_tracked;
+  end
+
+  always_comb begin
+    wb_op.addr = wq_req.addr;
+    wb_op.opcode = wq_req.opcode;
+    wb_op.stream = wq_req.stream;
+    wb_op.entry = wb_claim_index;
+    wb_op.recall = wb_recall_index;
+    wb_op.kind = wb_recall ? BOP_WB_RECALL : BOP_WB_VOL;
+  end
+
+  // general request; every one takes an entry, whatever its outcome, so that it completes in stream order
   assign recall_hit = c2_hit_recall | c5_victim_hit;
   assign recall_index = c2_hit_recall ? c2_recall_idx[1:0] : c5_victim_recall;
   assign line_busy = c2_hit_main | c2_hit_wb | recall_hit;
 
-  // every general request takes an entry, whatever its outcome, so that it completes in stream order
   always_comb begin
-    if (take_wb) begin
-      claim_outcome = tracked ? CL_BANK : CL_HOME;
-    end else if (reserved_opcode | gq_parity_err) begin
+    if (reserved_opcode | gq_parity_err) begin
       claim_outcome = CL_ERROR;
     end else if (c2_stream_retrying & ~marker) begin
       claim_outcome = CL_RETRY;
@@ -110,16 +163,14 @@ module iodc_dispatch
     end
   end
 
-  // the bank queue is asked for room whenever the line is tracked, so that the claim does not wait for the match
-  assign room = (take_wb ? claim_ok_wb : claim_ok_req) & (~tracked | bank_space[bank]);
-  assign claim_valid = head_valid & room;
-  assign claim_req = head;
-  assign claim_is_wb = take_wb;
-  assign claim_tracked = tracked;
-  assign claim_restart = ~take_wb & marker & c2_stream_retrying & ~reserved_opcode & ~gq_parity_err;
-
-  assign wq_pop = claim_valid & take_wb;
-  assign gq_pop = claim_valid & ~take_wb;
+  // the bank queue is asked for room whenever the line is tracked, so that the claim does not wait for the match;
+  // a writeback that takes the same bank queue in this cycle holds the general request to the next one
+  assign bank_taken = wb_claim_valid & wb_tracked & (wb_bank == bank);
+  assign room = claim_ok_req & (~tracked | (bank_space[bank] & ~bank_taken));
+  assign claim_valid = gq_valid & room;
+  assign claim_req = gq_req;
+  assign claim_restart = marker & c2_stream_retrying & ~reserved_opcode & ~gq_parity_err;
+  assign gq_pop = claim_valid;
 
   always_comb begin
     bank_op_valid = '0;
@@ -127,18 +178,12 @@ module iodc_dispatch
   end
 
   always_comb begin
-    bank_op.addr = head.addr;
-    bank_op.opcode = head.opcode;
-    bank_op.stream = head.stream;
+    bank_op.addr = gq_req.addr;
+    bank_op.opcode = gq_req.opcode;
+    bank_op.stream = gq_req.stream;
     bank_op.entry = claim_index;
     bank_op.recall = recall_index;
-    if (~take_wb) begin
-      bank_op.kind = BOP_LOOKUP;
-    end else if (recall_hit) begin
-      bank_op.kind = BOP_WB_RECALL;
-    end else begin
-      bank_op.kind = BOP_WB_VOL;
-    end
+    bank_op.kind = BOP_LOOKUP;
   end
 
   // reserved opcode flag
@@ -165,8 +210,17 @@ module iodc_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen && head_valid && c2_hit_recall) begin
-      assert (c2_recall_idx[3:2] == bank);
+    end else if (reset_seen) begin
+      if (gq_valid && c2_hit_recall) begin
+        assert (c2_recall_idx[3:2] == bank);
+      end
+      if (wq_valid && wb_hit_recall) begin
+        assert (wb_recall_idx[3:2] == wb_bank);
+      end
+      if (claim_valid && wb_claim_valid) begin
+        assert (claim_index != wb_claim_index);
+      end
+      assert ((bank_op_valid & wb_op_valid) == '0);
     end
   end
 `endif

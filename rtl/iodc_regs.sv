@@ -36,6 +36,7 @@ module iodc_regs (
   input  logic [2:0]  evt_home_request,
   input  logic [2:0]  evt_dir_hit,
   input  logic [2:0]  evt_completion,
+  input  logic [6:0]  gq_peak,
   input  logic        scan_en
 );
 
@@ -51,6 +52,7 @@ module iodc_regs (
   localparam logic [9:0] BIST_ADDR = 10'h006;
   localparam logic [9:0] SCRATCH = 10'h007;
   localparam logic [9:0] COUNTER_BASE = 10'h008;
+  localparam logic [9:0] GQ_PEAK = 10'h010;
 
   logic [9:0]  word;
   logic        aligned;
@@ -63,6 +65,7 @@ module iodc_regs (
   logic        hit_bist_addr;
   logic        hit_scratch;
   logic        hit_counter;
+  logic        hit_gq_peak;
   logic        mapped;
   logic        read_only;
   logic        bist_request;
@@ -108,9 +111,10 @@ module iodc_regs (
   assign hit_bist_addr = aligned & (word == BIST_ADDR);
   assign hit_scratch = aligned & (word == SCRATCH);
   assign hit_counter = aligned & (word[9:3] == COUNTER_BASE[9:3]);
+  assign hit_gq_peak = aligned & (word == GQ_PEAK);
   assign mapped = hit_ctrl | hit_home_map | hit_source_id | hit_status | hit_error | hit_bist_fail
-                | hit_bist_addr | hit_scratch | hit_counter;
-  assign read_only = hit_status | hit_bist_fail | hit_bist_addr;
+                | hit_bist_addr | hit_scratch | hit_counter | hit_gq_peak;
+  assign read_only = hit_status | hit_bist_fail | hit_bist_addr | hit_gq_peak;
 
   // a test may start only on an idle, empty block that holds no line, and the
   // same write must leave traffic disabled
@@ -291,6 +295,9 @@ module iodc_regs (
     end
     if (hit_counter) begin
       read_data = counter[word[2:0]];
+    end
+    if (hit_gq_peak) begin
+      read_data[6:0] = gq_peak;
     end
   end
 

@@ -29,6 +29,7 @@ module iodc_req_queue
   output logic [2*64-1:0]   rf_rdata,
 
   output logic              empty,
+  output logic [6:0]        gq_peak,
   output logic              err_queue_parity,
   output logic [2:0]        evt_request
 );
@@ -94,6 +95,10 @@ module iodc_req_queue
 
   logic              ready_next;
   logic              ready_clk;
+
+  // deepest general queue
+  logic [6:0]        gq_depth;
+  logic              peak_clk;
 
   function automatic logic [8:0] byte_parity(req_t value);
     logic [71:0] bits;
@@ -311,6 +316,24 @@ module iodc_req_queue
       ios_req_ready <= 1'b0;
     end else begin
       ios_req_ready <= ready_next;
+    end
+  end
+
+  // deepest general queue since reset, for the APB port
+  assign gq_depth = rf_count + {6'd0, read_pending} + {5'd0, buffer_count};
+
+  iodc_clock_gate u_gate_peak (
+    .clk         (clk),
+    .enable      ((gq_depth > gq_peak) | rst),
+    .test_enable (scan_en),
+    .gclk        (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (rst) begin
+      gq_peak <= '0;
+    end else begin
+      gq_peak <= gq_depth;
     end
   end
 

@@ -18,6 +18,7 @@ module iodc_snoop_if
   output logic [NUM_BANKS-1:0]         snp_s1_bank_valid,
   output snoop_op_t                    snp_s1_op,
   output logic [NUM_BANKS-1:0]         snp_s0_notice,
+  input  logic [NUM_BANKS-1:0]         read_held,
 
   input  c5_event_e [NUM_BANKS-1:0]    c5_kind,
   input  logic [NUM_BANKS-1:0][TAG_W-1:0] c5_snp_tag,
@@ -100,6 +101,13 @@ module iodc_snoop_if
   logic [1:0]           s2_bank;
   logic                 history_clk;
   logic                 s1_clk;
+
+  // request slots
+  logic [NUM_BANKS-1:0] slot_open;
+  logic [NUM_BANKS-1:0] slot_next;
+  logic                 slot_any;
+  logic                 slot_any_next;
+  logic                 slot_clk;
 
   // responses
   logic                 immediate_valid;
@@ -237,7 +245,8 @@ module iodc_snoop_if
   // and the table's lock of an entry is set and cleared in order
   assign issue = init_done & candidate_valid &
                  ~(snp_s1_valid & (snp_s1_op.addr == candidate.addr)) &
-                 ~(s2_valid & (s2_bank == candidate_bank));
+                 ~(s2_valid & (s2_bank == candidate_bank)) &
+                 ~slot_any;
 
   assign fifo_pop = issue & (fifo_count != 4'd0);
   assign fifo_push = port_seen & ((fifo_count != 4'd0) | ~issue);
@@ -287,6 +296,98 @@ module iodc_snoop_if
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       snp_s0_notice[b] = issue & (candidate_bank == b[1:0]);
+    end
+  end
+
+  // While a bank's queue head is held off from its read, the snoops of that bank that move to S1
+  // within five cycles of each other form a run. After the third of a run no snoop moves for five
+  // cycles or until the head reads, which leaves the head a cycle with no snoop read and no reserved
+  // write, so snoops at the full credit rate cannot starve it. The slot stops every bank's snoops,
+  // so that issue takes it from registers alone rather than through the candidate's bank, and the
+  // clock gates take their enables from registers, off the path through issue.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_run
+    logic       moved;
+    logic [1:0] run_count;
+    logic [2:0] run_age;
+    logic [2:0] slot_left;
+    logic [1:0] count_next;
+    logic [2:0] age_next;
+    logic [2:0] left_next;
+    logic       run_clk;
+
+    assign moved = snp_s0_notice[b] & read_held[b];
+    assign slot_open[b] = slot_left != 3'd0;
+    assign slot_next[b] = left_next != 3'd0;
+
+    always_comb begin
+      count_next = run_count;
+      age_next = run_age;
+      left_next = slot_left;
+      if (~read_held[b]) begin
+        count_next = '0;
+        age_next = '0;
+        left_next = '0;
+      end else begin
+        if (slot_open[b]) begin
+          left_next = slot_left - 3'd1;
+        end
+        if (moved) begin
+          age_next = '0;
+          if ((run_count != 2'd0) & (run_age <= 3'd4)) begin
+            count_next = run_count + 2'd1;
+            if (run_count == 2'd2) begin
+              count_next = '0;
+              left_next = 3'd5;
+            end
+          end else begin
+            count_next = 2'd1;
+          end
+        end else if (run_count != 2'd0) begin
+          if (run_age == 3'd4) begin
+            count_next = '0;
+          end
+          age_next = run_age + 3'd1;
+        end
+      end
+    end
+
+
+    iodc_clock_gate u_gate_run (
+      .clk         (clk),
+      .enable      (read_held[b] | (run_count != 2'd0) | slot_open[b] | rst),
+      .test_enable (scan_en),
+      .gclk        (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      if (rst) begin
+        run_count <= '0;
+        run_age <= '0;
+        slot_left <= '0;
+      end else begin
+        run_count <= count_next;
+        run_age <= age_next;
+        slot_left <= left_next;
+      end
+    end
+  end
+
+  // issue takes the slot from one register, set from the runs' next state, to keep the
+  // OR of the banks off the path from the snoop buffer to the tag SRAMs
+  assign slot_any_next = |slot_next;
+
+  iodc_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      ((slot_any_next != slot_any) | rst),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (rst) begin
+      slot_any <= 1'b0;
+    end else begin
+      slot_any <= slot_any_next;
     end
   end
 
@@ -471,6 +572,7 @@ module iodc_snoop_if
     if (!rst) begin
       assert (!(port_seen && buffer_free == '0));
       assert (!(imm_push && imm_count == 4'(RSP_DEPTH)));
+      assert (slot_any == (|slot_open));
     end
   end
 `endif

@@ -41,7 +41,8 @@ module iodc_tag_bank
   output logic                        err_tag_parity,
   output logic                        err_state_parity,
   output logic                        owned_zero,
-  output logic                        evt_dir_hit
+  output logic                        evt_dir_hit,
+  output logic                        read_held
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -216,6 +217,7 @@ module iodc_tag_bank
   logic [SET_W-1:0]         c3_set;
   logic                     head_watch_hit;
   stage_t                   c4_next;
+  logic                     held_clk;
 
   // C4
   stage_t                   c4;
@@ -314,6 +316,22 @@ module iodc_tag_bank
   assign c3_valid = snoop_valid | head_go;
   assign c3_read = snoop_valid ? (snoop_op.type_ok & snoop_tracked) : (head_go & head_needs_read);
   assign c3_set = snoop_valid ? snoop_op.addr[9:2] : head_op.addr[9:2];
+
+  // the queue head waits for its read, for the request slots of the snoop interface
+  iodc_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (head_valid | read_held | rst),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (rst) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= head_valid & head_needs_read & ~head_go;
+    end
+  end
 
   // bank queue pointers
   always_comb begin

@@ -10,8 +10,10 @@ module iodc_txn_entry
   // claim at C2
   input  logic                                claim_hit,
   input  req_t                                claim_req,
-  input  logic                                claim_is_wb,
   input  claim_outcome_e                      claim_outcome,
+  input  logic                                wb_claim_hit,
+  input  req_t                                wb_claim_req,
+  input  logic                                wb_claim_tracked,
   input  logic                                claim_restart,
   input  logic [INDEX_W-1:0]                  claim_prev,
   input  logic                                claim_prev_valid,
@@ -126,17 +128,20 @@ module iodc_txn_entry
   logic                 pinning;
   logic [SET_W-1:0]     own_pin_set;
   logic [1:0]           own_bank;
+  logic                 claimed;
 
   // request fields, written once at claim
+  assign claimed = claim_hit | wb_claim_hit;
+
   iodc_clock_gate u_payload_gate (
     .clk         (clk),
-    .enable      (claim_hit | rst),
+    .enable      (claimed | rst),
     .test_enable (scan_en),
     .gclk        (payload_gclk)
   );
 
   always_ff @(posedge payload_gclk) begin
-    req_q <= claim_req;
+    req_q <= wb_claim_hit ? wb_claim_req : claim_req;
   end
 
   // a home completion names the claim it answers, so one for an earlier use of the entry is dropped
@@ -203,7 +208,7 @@ module iodc_txn_entry
 
   // next state
   assign event_hit = event_dir_hit | event_read_miss | event_alloc | event_retry | event_wb_done | event_drop_new | event_snoop_recall;
-  assign state_we = rst | claim_hit | event_hit | unlock_hit | hcmp_apply | cmp_issue | inherit | marked | lock_set | home_issue;
+  assign state_we = rst | claimed | event_hit | unlock_hit | hcmp_apply | cmp_issue | inherit | marked | lock_set | home_issue;
 
   always_comb begin
     valid_d = valid_q;
@@ -220,9 +225,23 @@ module iodc_txn_entry
     home_sent_d = home_sent_q;
     restart_d = restart_q;
 
-    if (claim_hit) begin
+    if (wb_claim_hit) begin
       valid_d = 1'b1;
-      is_wb_d = claim_is_wb;
+      is_wb_d = 1'b1;
+      way_d = 2'd0;
+      way_valid_d = 1'b0;
+      retry_d = 1'b0;
+      granted_d = 1'b0;
+      error_d = 1'b0;
+      prev_d = '0;
+      prev_valid_d = 1'b0;
+      lock_d = 1'b0;
+      home_sent_d = 1'b0;
+      restart_d = 1'b0;
+      phase_d = wb_claim_tracked ? PH_CLAIMED : PH_WAIT_HOME;
+    end else if (claim_hit) begin
+      valid_d = 1'b1;
+      is_wb_d = 1'b0;
       way_d = 2'd0;
       way_valid_d = 1'b0;
       retry_d = (claim_outcome == CL_RETRY);

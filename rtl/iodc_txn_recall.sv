@@ -18,12 +18,14 @@ module iodc_txn_recall
   input  logic                  rsp_issue,
 
   input  logic [ADDR_W-1:0]     c2_addr,
+  input  logic [ADDR_W-1:0]     wb_addr,
   input  logic [ADDR_W-1:0]     snp_addr,
 
   output logic                  valid,
   output logic                  beat_eligible,
   output logic                  rsp_eligible,
   output logic                  c2_hit,
+  output logic                  wb_hit,
   output logic                  snp_hit,
   output logic                  waiter,
   output logic [ADDR_W-1:0]     addr,
@@ -77,6 +79,7 @@ module iodc_txn_recall
   // once the writeback has arrived only the waiting response is left, so the line no longer matches
   assign visible = valid_q & ~rsp_pending_q;
   assign c2_hit = visible & (addr_q == c2_addr);
+  assign wb_hit = visible & (addr_q == wb_addr);
   assign snp_hit = visible & (addr_q == snp_addr);
   assign beat_eligible = visible & ~beat_sent_q;
   assign rsp_eligible = valid_q & rsp_pending_q;

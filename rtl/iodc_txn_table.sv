@@ -16,17 +16,22 @@ module iodc_txn_table
   output logic                                c2_hit_recall,
   output logic [3:0]                          c2_recall_idx,
   output logic                                c2_stream_retrying,
+  input  logic [ADDR_W-1:0]                   wb_c2_addr,
+  output logic                                wb_hit_recall,
+  output logic [3:0]                          wb_recall_idx,
 
-  // claim at C2
+  // claims at C2, a general request and a writeback or release
   output logic                                claim_ok_req,
   output logic                                claim_ok_wb,
   output logic [IDX_W-1:0]                    claim_index,
+  output logic [IDX_W-1:0]                    wb_claim_index,
   input  logic                                claim_valid,
   input  req_t                                claim_req,
-  input  logic                                claim_is_wb,
-  input  logic                                claim_tracked,
   input  claim_outcome_e                      claim_outcome,
   input  logic                                claim_restart,
+  input  logic                                wb_claim_valid,
+  input  req_t                                wb_claim_req,
+  input  logic                                wb_claim_tracked,
 
   // snoop match at S1
   input  logic                                snp_s1_valid,
@@ -102,6 +107,7 @@ module iodc_txn_table
   logic [NUM_BANKS-1:0][NUM_WAYS-1:0]         pin_hit [N_MAIN];
 
   logic [N_MAIN-1:0]                          claim_hit;
+  logic [N_MAIN-1:0]                          wb_claim_hit;
   logic [N_MAIN-1:0]                          event_dir_hit;
   logic [N_MAIN-1:0]                          event_read_miss;
   logic [N_MAIN-1:0]                          event_alloc;
@@ -120,6 +126,7 @@ module iodc_txn_table
   logic [NUM_RECALLS-1:0]                     rec_beat_eligible;
   logic [NUM_RECALLS-1:0]                     rec_rsp_eligible;
   logic [NUM_RECALLS-1:0]                     rec_c2_hit;
+  logic [NUM_RECALLS-1:0]                     rec_wb_hit;
   logic [NUM_RECALLS-1:0]                     rec_snp_hit;
   logic [NUM_RECALLS-1:0]                     rec_waiter;
   logic [ADDR_W-1:0]                          rec_addr [NUM_RECALLS];
@@ -177,16 +184,17 @@ module iodc_txn_table
   logic [COUNT_W-1:0]                         free_count_d;
   logic [INDEX_W-1:0]                         claim_index_q;
   logic [INDEX_W-1:0]                         claim_index_d;
+  logic [INDEX_W-1:0]                         wb_index_q;
+  logic [INDEX_W-1:0]                         wb_index_d;
   logic                                       claim_ok_req_q;
   logic                                       claim_ok_wb_q;
   logic [N_MAIN-1:0]                          free_now;
   logic [N_MAIN-1:0]                          free_after;
-  logic [N_MAIN-1:0]                          free_now_prefix;
-  logic [N_MAIN-1:0]                          free_after_prefix;
-  logic [N_MAIN-1:0]                          free_now_lowest;
-  logic [N_MAIN-1:0]                          free_after_lowest;
-  logic [INDEX_W-1:0]                         free_now_index;
-  logic [INDEX_W-1:0]                         free_after_index;
+  logic [N_MAIN-1:0]                          free_reversed;
+  logic [N_MAIN-1:0]                          free_low_prefix;
+  logic [N_MAIN-1:0]                          free_high_prefix;
+  logic [N_MAIN-1:0]                          free_lowest;
+  logic [N_MAIN-1:0]                          free_highest;
   logic                                       any_wb_free;
   logic                                       free_we;
   logic                                       free_gclk;
@@ -332,7 +340,7 @@ module iodc_txn_table
   end
 
   // claim
-  assign general_claim = claim_valid & ~claim_is_wb;
+  assign general_claim = claim_valid;
   assign restart_claim = general_claim & claim_restart;
 
   // a restart marks every older entry of its stream for retry in the next cycle, off the claim path; those
@@ -358,6 +366,7 @@ module iodc_txn_table
   always_comb begin
     for (int i = 0; i < N_MAIN; i++) begin
       claim_hit[i] = claim_valid & (claim_index_q == INDEX_W'(i));
+      wb_claim_hit[i] = wb_claim_valid & (wb_index_q == INDEX_W'(i));
     end
   end
 
@@ -370,7 +379,7 @@ module iodc_txn_table
   end
 
   assign claim_prev = tail_idx_q[claim_req.stream];
-  assign claim_prev_valid = ~claim_is_wb & tail_valid_q[claim_req.stream] & ~tail_issuing[claim_req.stream];
+  assign claim_prev_valid = tail_valid_q[claim_req.stream] & ~tail_issuing[claim_req.stream];
 
   // tail of each stream
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_tail
@@ -507,8 +516,10 @@ module iodc_txn_table
       .scan_en          (scan_en),
       .claim_hit        (claim_hit[i]),
       .claim_req        (claim_req),
-      .claim_is_wb      (claim_is_wb),
       .claim_outcome    (claim_outcome),
+      .wb_claim_hit     (wb_claim_hit[i]),
+      .wb_claim_req     (wb_claim_req),
+      .wb_claim_tracked (wb_claim_tracked),
       .claim_restart    (claim_restart),
       .claim_prev       (claim_prev),
       .claim_prev_valid (claim_prev_valid),
@@ -592,11 +603,13 @@ module iodc_txn_table
       .beat_issue    (rec_beat_issue[r]),
       .rsp_issue     (rec_rsp_issue[r]),
       .c2_addr       (c2_addr),
+      .wb_addr       (wb_c2_addr),
       .snp_addr      (snp_s1_addr[BANK]),
       .valid         (rec_valid[r]),
       .beat_eligible (rec_beat_eligible[r]),
       .rsp_eligible  (rec_rsp_eligible[r]),
       .c2_hit        (rec_c2_hit[r]),
+      .wb_hit        (rec_wb_hit[r]),
       .snp_hit       (rec_snp_hit[r]),
       .waiter        (rec_waiter[r]),
       .addr          (rec_addr[r]),
@@ -615,11 +628,15 @@ module iodc_txn_table
   assign c2_hit_wb = |c2_wb;
   assign c2_hit_recall = |rec_c2_hit;
 
+  assign wb_hit_recall = |rec_wb_hit;
+
   // at most one recall entry holds a line, so the index is an or of the hits
   always_comb begin
     c2_recall_idx = '0;
+    wb_recall_idx = '0;
     for (int r = 0; r < NUM_RECALLS; r++) begin
       c2_recall_idx = c2_recall_idx | ({4{rec_c2_hit[r]}} & 4'(r));
+      wb_recall_idx = wb_recall_idx | ({4{rec_wb_hit[r]}} & 4'(r));
     end
   end
 
@@ -662,43 +679,49 @@ module iodc_txn_table
     end
   end
 
-  // free entries are counted and found one cycle ahead; both candidates are formed without this cycle's claim,
-  // which only selects between them
+  // free entries are counted and found one cycle ahead; a general request takes the lowest free entry
+  // and a writeback the highest, which differ whenever both may claim
   assign any_wb_free = |wb_free;
   assign free_now = ~entry_valid | cmp_issue | wb_free;
+  assign free_after = free_now & ~claim_hit & ~wb_claim_hit;
 
   always_comb begin
     for (int i = 0; i < N_MAIN; i++) begin
-      free_after[i] = free_now[i] & (claim_index_q != INDEX_W'(i));
+      free_reversed[i] = free_after[N_MAIN-1-i];
     end
   end
 
-  iodc_txn_prefix_or #(.N(N_MAIN)) u_free_now_prefix (
-    .in  (free_now),
-    .out (free_now_prefix)
-  );
-
-  iodc_txn_prefix_or #(.N(N_MAIN)) u_free_after_prefix (
+  iodc_txn_prefix_or #(.N(N_MAIN)) u_free_low_prefix (
     .in  (free_after),
-    .out (free_after_prefix)
+    .out (free_low_prefix)
   );
 
-  assign free_now_lowest = free_now & ~{free_now_prefix[N_MAIN-2:0], 1'b0};
-  assign free_after_lowest = free_after & ~{free_after_prefix[N_MAIN-2:0], 1'b0};
+  iodc_txn_prefix_or #(.N(N_MAIN)) u_free_high_prefix (
+    .in  (free_reversed),
+    .out (free_high_prefix)
+  );
+
+  assign free_lowest = free_after & ~{free_low_prefix[N_MAIN-2:0], 1'b0};
 
   always_comb begin
-    free_now_index = '0;
-    free_after_index = '0;
-    for (int i = 0; i < N_MAIN; i++) begin
-      free_now_index = free_now_index | ({INDEX_W{free_now_lowest[i]}} & INDEX_W'(i));
-      free_after_index = free_after_index | ({INDEX_W{free_after_lowest[i]}} & INDEX_W'(i));
+    free_highest[N_MAIN-1] = free_after[N_MAIN-1];
+    for (int i = 0; i < N_MAIN - 1; i++) begin
+      free_highest[i] = free_after[i] & ~free_high_prefix[N_MAIN-2-i];
     end
   end
 
-  assign claim_index_d = claim_valid ? free_after_index : free_now_index;
+  always_comb begin
+    claim_index_d = '0;
+    wb_index_d = '0;
+    for (int i = 0; i < N_MAIN; i++) begin
+      claim_index_d = claim_index_d | ({INDEX_W{free_lowest[i]}} & INDEX_W'(i));
+      wb_index_d = wb_index_d | ({INDEX_W{free_highest[i]}} & INDEX_W'(i));
+    end
+  end
 
-  assign free_count_d = free_count_q + COUNT_W'(issue_valid) + COUNT_W'(any_wb_free) - COUNT_W'(claim_valid);
-  assign free_we = rst | claim_valid | issue_valid | any_wb_free;
+  assign free_count_d = free_count_q + COUNT_W'(issue_valid) + COUNT_W'(any_wb_free)
+                      - COUNT_W'(claim_valid) - COUNT_W'(wb_claim_valid);
+  assign free_we = rst | claim_valid | wb_claim_valid | issue_valid | any_wb_free;
 
   iodc_clock_gate u_free_gate (
     .clk         (clk),
@@ -707,21 +730,25 @@ module iodc_txn_table
     .gclk        (free_gclk)
   );
 
+  // a general request leaves two entries free, which only writebacks and releases take
   always_ff @(posedge free_gclk) begin
     if (rst) begin
       free_count_q <= COUNT_W'(N_MAIN);
       claim_index_q <= '0;
+      wb_index_q <= INDEX_W'(N_MAIN - 1);
       claim_ok_req_q <= 1'b1;
       claim_ok_wb_q <= 1'b1;
     end else begin
       free_count_q <= free_count_d;
       claim_index_q <= claim_index_d;
+      wb_index_q <= wb_index_d;
       claim_ok_req_q <= (free_count_d >= COUNT_W'(3));
       claim_ok_wb_q <= (free_count_d != '0);
     end
   end
 
   assign claim_index = IDX_W'(claim_index_q);
+  assign wb_claim_index = IDX_W'(wb_index_q);
   assign claim_ok_req = claim_ok_req_q;
   assign claim_ok_wb = claim_ok_wb_q;
 
@@ -1028,12 +1055,19 @@ module iodc_txn_table
     end else if (reset_seen) begin
       if (claim_valid) begin
         assert (!(|(entry_valid & claim_hit)));
-        assert (claim_tracked || claim_outcome != CL_BANK);
+      end
+      if (wb_claim_valid) begin
+        assert (!(|(entry_valid & wb_claim_hit)));
+      end
+      if (claim_valid && wb_claim_valid) begin
+        assert (claim_index_q != wb_index_q);
       end
       assert ($onehot0(rec_snp_hit));
       assert ($onehot0(snp_general));
       assert ($onehot0(rec_c2_hit));
-      assert ((claim_valid ? free_after_prefix[N_MAIN-1] : free_now_prefix[N_MAIN-1]) == (free_count_d != '0));
+      assert ($onehot0(rec_wb_hit));
+      assert (free_low_prefix[N_MAIN-1] == (free_count_d != '0));
+      assert ((free_count_d >= COUNT_W'(2)) == (claim_index_d != wb_index_d));
     end
   end
 `endif

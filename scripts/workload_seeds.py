@@ -22,8 +22,10 @@ arguments = parser.parse_args()
 
 PATTERNS = {
     "inbound": re.compile(r"^FIGURE inbound_per_cycle ([0-9.]+)$"),
-    "held": re.compile(r"^window: (\d+) cycles with the I/O stack held back"),
-    "probe": re.compile(r"^PROBE dispatch_stalls pool (\d+) bank (\d+) writeback (\d+) general_queue_max (\d+)$"),
+    "held": re.compile(r"^FIGURE held_cycles (\d+)$"),
+    "queue": re.compile(r"^FIGURE general_queue_max (\d+)$"),
+    "probe": re.compile(r"^PROBE dispatch_holds pool (\d+) bank (\d+) shared_bank (\d+) writeback (\d+) "
+                        r"writebacks (\d+) general_queue_max (\d+)$"),
     "errors": re.compile(r"^checks \d+, errors (\d+)"),
 }
 
@@ -66,10 +68,11 @@ def run(name, simulator, seed):
     missing = [key for key in PATTERNS if key not in found]
     if status or missing or verdict is None:
         sys.exit(f"{name} seed {seed}: exit {status}, missing {missing or 'verdict'} in {log_path}")
-    pool, bank, writeback, queue = found["probe"]
+    pool, bank, shared, writeback, writebacks, depth = found["probe"]
     return {"design": name, "seed": seed, "inbound": found["inbound"][0], "held": found["held"][0],
-            "pool_stalls": pool, "bank_stalls": bank, "writeback_stalls": writeback,
-            "general_queue_max": queue, "bench_errors": found["errors"][0], "verdict": verdict}
+            "general_queue_max": found["queue"][0], "probe_queue_max": depth, "pool_holds": pool,
+            "bank_holds": bank, "shared_bank_holds": shared, "writeback_holds": writeback,
+            "writebacks": writebacks, "bench_errors": found["errors"][0], "verdict": verdict}
 
 
 os.makedirs(arguments.out, exist_ok=True)
@@ -77,10 +80,10 @@ designs = [entry.split("=", 1) for entry in arguments.design]
 with concurrent.futures.ThreadPoolExecutor(len(designs)) as pool:
     simulators = list(pool.map(lambda design: build(*design), designs))
 
-rows = []
-for (name, _), simulator in zip(designs, simulators):
-    for seed in range(1, arguments.seeds + 1):
-        rows.append(run(name, simulator, seed))
+jobs = [(name, simulator, seed) for (name, _), simulator in zip(designs, simulators)
+        for seed in range(1, arguments.seeds + 1)]
+with concurrent.futures.ThreadPoolExecutor(arguments.threads) as pool:
+    rows = list(pool.map(lambda job: run(*job), jobs))
 
 columns = list(rows[0])
 with open(os.path.join(arguments.out, "seeds.csv"), "w") as handle:
@@ -94,7 +97,10 @@ for entry in arguments.design:
     rates = [float(row["inbound"]) for row in mine]
     full = [row["seed"] for row in mine if float(row["inbound"]) >= 1.0]
     failed = [row["seed"] for row in mine if row["verdict"] != "PASS"]
-    stalls = [int(row["pool_stalls"]) for row in mine]
+    holds = [int(row["pool_holds"]) + int(row["bank_holds"]) for row in mine]
+    depths = [int(row["general_queue_max"]) for row in mine]
+    held = [row["seed"] for row in mine if int(row["held"]) > 0]
     print(f"{name}: {len(full)} of {len(mine)} seeds at 1.0, mean {sum(rates) / len(rates):.5f}, "
-          f"lowest {min(rates):.4f}, pool stalls {min(stalls)} to {max(stalls)}, "
+          f"lowest {min(rates):.4f}, pool and bank holds {min(holds)} to {max(holds)}, "
+          f"deepest general queue {min(depths)} to {max(depths)}, stack held back at seeds {held or 'none'}, "
           f"seed 1 {mine[0]['inbound']}, bench failed at seeds {failed or 'none'}")

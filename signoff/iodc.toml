@@ -11,3 +11,14 @@ synth = "$flow/iodc.synth.v"
 def = "$final/iodc.def"
 gds = "$final/iodc.gds"
 
+
+# The full-load run holds the I/O stack back at its limit in no cycle, and its
+# deepest general queue stays within the room that the specification gives it at
+# a round trip of 31 cycles (Table depth, General queue at the full rate).
+[[goal]]
+figure = "bench_held_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_general_queue_max"
+max = 27

@@ -124,6 +124,7 @@ module iodc_tb;
   int unsigned cmp_run_max = 0;
   int unsigned snoops_out_max = 0;
   int unsigned min_checks = 100;
+  int unsigned error_limit = 40;
   int unsigned ready_check_from = 32'hFFFF_FFFF;
   int unsigned writeback_busy_until = 0;
   int unsigned ready_checked = 0;
@@ -441,6 +442,11 @@ module iodc_tb;
              iodc_tb_mesh::latency_reason[1], iodc_tb_mesh::latency_reason[2], iodc_tb_mesh::latency_reason[4],
              iodc_tb_mesh::latency_reason[5]);
     $display("snoops sent while another snoop of the same line was unanswered: %0d", iodc_tb_mesh::same_line_snoops);
+    $display("snoops delayed by the request slot: %0d, by %0d cycles in all, and %0d more that it may have delayed",
+             iodc_tb_mesh::slot_delayed, iodc_tb_mesh::slot_delay_cycles, iodc_tb_mesh::slot_maybe_delayed);
+    $display("snoop model: %0d immediate responses with the decision timed exactly, %0d within a range (widest %0d cycles); %0d request reads timed, %0d of them judged, %0d of those behind another home request",
+             iodc_tb_mesh::decisions_exact, iodc_tb_mesh::decisions_ranged, iodc_tb_mesh::decision_range_max,
+             iodc_tb_mesh::timed_reads, iodc_tb_mesh::timed_judged, iodc_tb_mesh::timed_displaced);
     $display("response order: %0d immediate responses waited, %0d of them while deferred ones went; %0d deferred responses waited, %0d of them while immediate ones went",
              iodc_tb_mesh::immediate_waits, iodc_tb_mesh::order_immediate_judged, iodc_tb_mesh::deferred_waits,
              iodc_tb_mesh::order_deferred_judged);
@@ -454,6 +460,11 @@ module iodc_tb;
     $display("completions: %0d directory hits held to %0d cycles, longest %0d; %0d after the home held to %0d cycles, longest %0d",
              iodc_tb_mesh::hit_judged, iodc_tb_mesh::HIT_CYCLES, iodc_tb_mesh::hit_latency_max,
              iodc_tb_mesh::home_cmp_judged, iodc_tb_mesh::HOME_CMP_CYCLES, iodc_tb_mesh::home_cmp_latency_max);
+    $display("completions after the home not held to %0d cycles because a snoop of another request's line arrived in the two cycles before: %0d",
+             iodc_tb_mesh::HOME_CMP_CYCLES, iodc_tb_mesh::home_cmp_exempted);
+    $display("request wait behind snoops: %0d hits, %0d misses and %0d writebacks and releases held to %0d cycles, %0d of them waited, longest %0d",
+             iodc_tb_mesh::wait_judged[0], iodc_tb_mesh::wait_judged[1], iodc_tb_mesh::wait_judged[2],
+             iodc_tb_mesh::SNOOP_WAIT_MAX, iodc_tb_mesh::wait_snooped, iodc_tb_mesh::request_wait_max);
     $display("I/O stack: at most %0d general requests outstanding, held back %0d cycles at the limit of %0d",
              iodc_tb_stack::general_out_max, iodc_tb_stack::limit_hold_cycles, GENERAL_LIMIT);
     $display("general request life at the ports: %0d requests, mean %0.1f, longest %0d, %0d of %0d cycles or more",
@@ -482,7 +493,7 @@ module iodc_tb;
 
   // stop early once the run has clearly failed
   always @(posedge clk)
-    if (errors > 40) begin
+    if (errors > error_limit) begin
       $display("BENCH ERROR: stopping after %0d errors", errors);
       $display("BENCH FAIL");
       $finish;
@@ -1178,17 +1189,25 @@ module iodc_tb;
   endtask
 
   // two recalls whose answers must pass a table full of slow requests and the I/O stack at its limit, with one
-  // home request credit so that home requests queue in the block; then more voluntary writebacks than the
-  // writeback queue holds, which must wait for table entries with ios_req_ready low
+  // home request credit so that home requests queue in the block; then, with the home holding its completions
+  // and the entries kept for writebacks taken, more voluntary writebacks than the writeback queue holds, which
+  // must wait for table entries with ios_req_ready low
   task automatic race_recalls_port_full();
-    logic [39:0] held [12];
+    logic [39:0] held [14];
+    int sets [12];
     int base;
     int unsigned holds_before;
     int unsigned ready_low_before;
     int unsigned sent;
+    int unsigned hold_until;
+    int unsigned at_home;
+    int unsigned quiet;
+    int next_filler;
     base = 1 + below(1000) * 8;
-    for (int i = 0; i < 12; i++) begin
-      held[i] = make_line(i % 4, fresh_set(), base + i);
+    for (int i = 0; i < 14; i++) begin
+      if (i < 12)
+        sets[i] = fresh_set();
+      held[i] = make_line(i % 4, sets[i % 12], base + i);
       own(i % 8, held[i]);
     end
     wait_idle();
@@ -1213,16 +1232,51 @@ module iodc_tb;
     check(iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1]) &&
           !holds(held[0]) && !holds(held[1]),
           $sformatf("recalls sent at cycle %0d with the table full were not answered within 100 cycles", sent));
+
+    // The home holds every completion from here, because general requests completing at the 150-cycle round trip
+    // would free entries for the writebacks as they arrive. Credits go back to the limit so that every claimed
+    // entry has its request at the home.
+    hold_until = cycle + 600;
+    foreach (iodc_tb_mesh::home_pending[k])
+      if (iodc_tb_mesh::home_pending[k].due < hold_until)
+        iodc_tb_mesh::home_pending[k].due = hold_until;
+    iodc_tb_mesh::home_round_trip = 600;
+    iodc_tb_mesh::request_credit_limit = CREDIT_MAX;
+    at_home = iodc_tb_mesh::home_pending.size();
+    quiet = 0;
+    for (int i = 0; i < 200 && quiet < 24; i++) begin
+      @(posedge clk);
+      quiet = (iodc_tb_mesh::home_pending.size() == at_home) ? quiet + 1 : 0;
+      at_home = iodc_tb_mesh::home_pending.size();
+    end
+
+    // fill the entries kept for writebacks
+    next_filler = 12;
+    while (next_filler < 14 && iodc_tb_mesh::home_pending.size() < MAIN_ENTRIES) begin
+      at_home = iodc_tb_mesh::home_pending.size();
+      iodc_tb_stack::queue_writeback(held[next_filler]);
+      next_filler++;
+      for (int i = 0; i < 40 && iodc_tb_mesh::home_pending.size() == at_home; i++)
+        @(posedge clk);
+    end
+    check(iodc_tb_mesh::home_pending.size() == MAIN_ENTRIES,
+          $sformatf("the table was not full before the ten writebacks: %0d of %0d entries at the home",
+                    iodc_tb_mesh::home_pending.size(), MAIN_ENTRIES));
+
     ready_low_before = iodc_tb_stack::ready_low_cycles;
     for (int i = 2; i < 12; i++)
       iodc_tb_stack::queue_writeback(held[i]);
     clk_cycles(40);
+    check(iodc_tb_mesh::home_pending.size() == MAIN_ENTRIES,
+          "an entry was freed or claimed while the home held its completions");
     check(iodc_tb_stack::ready_low_cycles > ready_low_before,
           "ten writebacks with no table entry free for them never held ios_req_ready low");
-    iodc_tb_mesh::request_credit_limit = CREDIT_MAX;
+    iodc_tb_mesh::home_round_trip = 150;
+    for (int i = next_filler; i < 14; i++)
+      iodc_tb_stack::queue_writeback(held[i]);
     wait_idle(12000);
     iodc_tb_mesh::home_round_trip = 30;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 14; i++)
       check(!holds(held[i]), $sformatf("line %h is still held after its writeback", held[i]));
   endtask
 
@@ -1630,6 +1684,278 @@ module iodc_tb;
     check(holds(line), "the line read again after the restart is not held");
   endtask
 
+  // snoop storm
+  int unsigned storm_end = 0;
+
+  task automatic storm_tick();
+    @(negedge clk);
+    #0.1;
+    if (cycle >= storm_end)
+      iodc_tb_mesh::snoop_on = 0;
+  endtask
+
+  function automatic bit storm_quiet();
+    if (iodc_tb_stack::outstanding() != 0 || writebacks_in_block != 0 || recall_pending.num() != 0)
+      return 0;
+    foreach (iodc_tb_mesh::snoops[tag])
+      if (iodc_tb_mesh::snoops[tag].recall_expected)
+        return 0;
+    return 1;
+  endfunction
+
+  // a request has met no contention but snoops so far
+  function automatic bit storm_alone(int kind, logic [39:0] line, int unsigned issued);
+    iodc_tb_stack::lookup_t record;
+    bit found;
+    found = 0;
+    if (kind == 2) begin
+      foreach (iodc_tb_stack::sent_writebacks[i])
+        if (iodc_tb_stack::sent_writebacks[i].line == line) begin
+          record = iodc_tb_stack::sent_writebacks[i].lookup;
+          found = 1;
+        end
+    end else begin
+      foreach (iodc_tb_stack::lookups[tag])
+        if (iodc_tb_stack::lookups[tag].line == line && iodc_tb_stack::lookups[tag].issued == issued) begin
+          record = iodc_tb_stack::lookups[tag];
+          found = 1;
+        end
+    end
+    if (!found || !record.quiet || record.chain != 0)
+      return 0;
+    if (kind == 0)
+      return iodc_tb_stack::cmp_last_valid < issued;
+    return iodc_tb_mesh::zero_request_credit_last < issued;
+  endfunction
+
+  // One request of the storm's bank on an otherwise idle block: a hit (kind 0), a miss (1) or a voluntary
+  // writeback or release (2). A hit must complete and the others send their home request within 12 cycles of
+  // their uncontended latency, and the request is flagged as soon as it is later than that.
+  task automatic storm_request(int kind, logic [3:0] opcode, logic [39:0] line, inout int unsigned wait_max,
+                               inout int unsigned judged);
+    int unsigned issued;
+    int unsigned bound;
+    int unsigned judged_before;
+    int unsigned retries;
+    bit passed;
+    bit late;
+    string what;
+    if (kind == 2)
+      what = "writeback or release";
+    else if (kind == 1)
+      what = {opcode_name(opcode), " miss"};
+    else
+      what = {opcode_name(opcode), " hit"};
+    judged_before = iodc_tb_mesh::wait_judged[kind];
+    retries = count_retry;
+
+    // Sent only while no recall is on its way, so that no recall answer overtakes it and the snoop model can
+    // time its bank read.
+    for (int i = 0; i < 2000 && !storm_quiet(); i++)
+      storm_tick();
+    if (kind == 2)
+      iodc_tb_stack::queue_writeback(line);
+    else
+      iodc_tb_stack::direct(1, opcode, line);
+
+    issued = 0;
+    for (int i = 0; i < 400 && issued == 0; i++) begin
+      storm_tick();
+      if (kind == 2 ? get(writeback_to_block, line) > 0 : get(request_out, line) > 0)
+        issued = cycle;
+    end
+    check(issued != 0, $sformatf("snoop storm: %s of line %h was never accepted", what, line));
+    if (issued == 0)
+      return;
+
+    bound = (kind == 0 ? iodc_tb_mesh::HIT_CYCLES : iodc_tb_mesh::MISS_CYCLES) + iodc_tb_mesh::SNOOP_WAIT_MAX;
+    passed = 0;
+    late = 0;
+    for (int i = 0; i < 8000 && !passed; i++) begin
+      if (kind == 0)
+        passed = get(request_out, line) == 0;
+      else
+        passed = iodc_tb_mesh::home_request_at.exists(line) && iodc_tb_mesh::home_request_at[line] >= issued;
+      if (!passed && !late && cycle > issued + bound && storm_alone(kind, line, issued)) begin
+        late = 1;
+        check(0, $sformatf("snoop storm: %s of line %h met no contention but snoops of its bank and is still waiting %0d cycles after its transfer (bound %0d)",
+                           what, line, cycle - issued, bound));
+      end
+      if (!passed)
+        storm_tick();
+    end
+    check(passed, $sformatf("snoop storm: %s of line %h never passed its bank", what, line));
+
+    // the rest of the request and any recall answer, before the next
+    for (int i = 0; i < 8000 && (iodc_tb_stack::outstanding() != 0 || writebacks_in_block != 0); i++)
+      storm_tick();
+    check(count_retry == retries, $sformatf("snoop storm: %s of line %h was retried", what, line));
+    if (iodc_tb_mesh::wait_judged[kind] != judged_before) begin
+      judged++;
+      if (iodc_tb_mesh::request_wait_last > wait_max)
+        wait_max = iodc_tb_mesh::request_wait_last;
+    end
+  endtask
+
+  // A snoop in every cycle that the credits allow, all to one bank, while requests of that bank are sent one
+  // at a time: hits, misses and voluntary writebacks of lines the storm leaves alone, and the answers to the
+  // recalls of the sixteen owned lines that the storm snoops.
+  task automatic snoop_storm();
+    int bank;
+    int recall_set [4];
+    int hit_set [2];
+    int unsigned tag_base;
+    logic [39:0] hit_line [8];
+    logic [39:0] taken [$];
+    int unsigned misses;
+    int unsigned start;
+    int unsigned snoops_before;
+    int unsigned slot_before;
+    int unsigned recalls_before;
+    int unsigned wait_max;
+    int unsigned judged [3];
+    int unsigned saved_round_trip;
+    int unsigned saved_ready;
+    int unsigned saved_owned;
+    int unsigned saved_period;
+    int unsigned saved_rate;
+    int unsigned saved_sets;
+    int unsigned saved_set_base;
+    int unsigned saved_stride;
+    int unsigned saved_tags;
+    int unsigned saved_tag_base;
+    bit saved_whole_pool;
+    bit saved_one_per_line;
+
+    // Every line is given back first. writeback_all queues a line again in each round until it goes, and the
+    // stale entries left behind would hold the storm's writebacks back, one cycle each.
+    writeback_all();
+    wait_idle();
+    iodc_tb_stack::forced_writebacks.delete();
+    bank = int'(seed % 4);
+    tag_base = 30'h0260_0000 + below(1024) * 1024;
+    for (int i = 0; i < 4; i++)
+      recall_set[i] = fresh_set();
+    for (int i = 0; i < 2; i++)
+      hit_set[i] = fresh_set();
+    for (int i = 0; i < 4; i++)
+      for (int way = 0; way < 4; way++)
+        own(0, make_line(bank, recall_set[i], tag_base + way));
+    for (int i = 0; i < 8; i++) begin
+      hit_line[i] = make_line(bank, hit_set[i / 4], tag_base + 100 + i);
+      own(0, hit_line[i]);
+    end
+    wait_idle();
+
+    // storm knobs: the pool is the four recall sets, so that quiet snoops go to other tags of those sets
+    saved_round_trip = iodc_tb_mesh::home_round_trip;
+    saved_ready = iodc_tb_stack::cmp_ready_per_mille;
+    saved_owned = iodc_tb_mesh::snoop_owned_per_mille;
+    saved_period = iodc_tb_mesh::snoop_period;
+    saved_rate = iodc_tb_mesh::snoop_per_mille;
+    saved_whole_pool = iodc_tb_mesh::snoop_whole_pool;
+    saved_one_per_line = iodc_tb_mesh::snoop_one_per_line;
+    saved_sets = iodc_tb_stack::pool_sets;
+    saved_set_base = iodc_tb_stack::pool_set_base;
+    saved_stride = iodc_tb_stack::pool_set_stride;
+    saved_tags = iodc_tb_stack::pool_tags;
+    saved_tag_base = iodc_tb_stack::pool_tag_base;
+    iodc_tb_mesh::home_round_trip = 12;
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+    iodc_tb_stack::pool_sets = 4;
+    iodc_tb_stack::pool_set_base = recall_set[0];
+    iodc_tb_stack::pool_set_stride = 7;
+    iodc_tb_stack::pool_tags = 4;
+    iodc_tb_stack::pool_tag_base = tag_base;
+    iodc_tb_mesh::snoop_bank = bank;
+    iodc_tb_mesh::snoop_owned_per_mille = 0;
+    iodc_tb_mesh::snoop_period = 1;
+    iodc_tb_mesh::snoop_per_mille = 1000;
+    iodc_tb_mesh::snoop_whole_pool = 0;
+    iodc_tb_mesh::snoop_one_per_line = 1;
+
+    snoops_before = count_snoop;
+    slot_before = iodc_tb_mesh::slot_delayed;
+    recalls_before = count_snoop_recall;
+    wait_max = 0;
+    for (int k = 0; k < 3; k++)
+      judged[k] = 0;
+    misses = 0;
+    start = cycle;
+    storm_end = cycle + 2000;
+    iodc_tb_mesh::snoop_on = 1;
+
+    // requests from the storm's first cycle on, a few cycles apart so that they meet it at every phase
+    while (cycle + 60 < storm_end) begin
+      int pick;
+      pick = below(7);
+      if (pick == 6 && taken.size() == 0)
+        pick = below(3);
+      if (pick < 3)
+        storm_request(0, pick == 0 ? OP_RDCUR : (pick == 1 ? OP_RDOWN : OP_WRPOSTED), hit_line[below(8)], wait_max,
+                      judged[0]);
+      else if (pick < 6) begin
+        logic [39:0] line;
+        line = make_line(bank, fresh_set(), tag_base + 200 + misses);
+        misses++;
+        storm_request(1, pick == 3 ? OP_RDCUR : (pick == 4 ? OP_RDOWN : OP_WRPOSTED), line, wait_max, judged[1]);
+        if (pick != 3)
+          taken.push_back(line);
+      end else begin
+        int which;
+        which = below(taken.size());
+        storm_request(2, OP_WBMOD, taken[which], wait_max, judged[2]);
+        taken.delete(which);
+      end
+
+      // Recalls start once the first request has passed. Their beats on the completion port would excuse a hit
+      // from the bound, and a block that holds requests off for good is caught by the first one.
+      iodc_tb_mesh::snoop_owned_per_mille = 25;
+      repeat (below(4))
+        storm_tick();
+    end
+    while (cycle < storm_end)
+      storm_tick();
+    wait_idle();
+    $display("snoop storm: bank %0d, %0d snoops in %0d cycles (%0d delayed by the request slot), %0d recalls answered",
+             bank, count_snoop - snoops_before, storm_end - start, iodc_tb_mesh::slot_delayed - slot_before,
+             count_snoop_recall - recalls_before);
+    $display("snoop storm: %0d hits, %0d misses and %0d writebacks and releases judged for their wait, longest %0d cycles",
+             judged[0], judged[1], judged[2], wait_max);
+    $display("FIGURE request_wait_max %0d", wait_max);
+    $display("FIGURE snoop_storm_snoops %0d", count_snoop - snoops_before);
+    $display("FIGURE snoop_storm_slot_delayed %0d", iodc_tb_mesh::slot_delayed - slot_before);
+    check((count_snoop - snoops_before) * 4 >= storm_end - start,
+          $sformatf("snoop storm: only %0d snoops in %0d cycles", count_snoop - snoops_before, storm_end - start));
+    check(judged[0] >= 10 && judged[1] >= 10 && judged[2] >= 3,
+          $sformatf("snoop storm: too few requests judged (%0d hits, %0d misses, %0d writebacks and releases)",
+                    judged[0], judged[1], judged[2]));
+    check(wait_max > 0, "snoop storm: no request waited behind the snoops");
+
+    iodc_tb_mesh::snoop_bank = -1;
+    iodc_tb_mesh::home_round_trip = saved_round_trip;
+    iodc_tb_stack::cmp_ready_per_mille = saved_ready;
+    iodc_tb_mesh::snoop_owned_per_mille = saved_owned;
+    iodc_tb_mesh::snoop_period = saved_period;
+    iodc_tb_mesh::snoop_per_mille = saved_rate;
+    iodc_tb_mesh::snoop_whole_pool = saved_whole_pool;
+    iodc_tb_mesh::snoop_one_per_line = saved_one_per_line;
+    iodc_tb_stack::pool_sets = saved_sets;
+    iodc_tb_stack::pool_set_base = saved_set_base;
+    iodc_tb_stack::pool_set_stride = saved_stride;
+    iodc_tb_stack::pool_tags = saved_tags;
+    iodc_tb_stack::pool_tag_base = saved_tag_base;
+  endtask
+
+  task automatic test_snoop_storm();
+    power_on();
+    configure(13'(below(8192)), '0, '0);
+    iodc_tb_stack::recall_delay_max = seed % 4;
+    snoop_storm();
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_races();
     power_on();
     configure(13'(below(8192)), '0, '0);
@@ -1676,6 +2002,7 @@ module iodc_tb;
     race_response_order(2, 4);
     race_recalls_port_full();
     race_pool_full_recall();
+    snoop_storm();
     drain();
     check_counters();
   endtask
@@ -1829,6 +2156,7 @@ module iodc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("home_rt=%d", home_rt));
+    void'($value$plusargs("error_limit=%d", error_limit));
     trace = $test$plusargs("trace");
     seed_rng(seed);
 
@@ -1845,6 +2173,7 @@ module iodc_tb;
       "reset_pclk": test_reset_pclk();
       "bist": test_bist();
       "races": test_races();
+      "snoop_storm": test_snoop_storm();
       "errors": test_errors();
       "random": test_random();
       default: check(0, $sformatf("unknown test %s", test));

@@ -10,6 +10,7 @@ package iodc_tb_mesh;
   int unsigned snoop_owned_per_mille = 150;
   int unsigned snoop_error_per_mille = 0;
   bit snoop_one_per_line = 1;
+  int snoop_bank = -1;
   int unsigned response_credit_limit = CREDIT_MAX;
   int unsigned request_credit_limit = CREDIT_MAX;
   int unsigned credit_per_mille = 1000;
@@ -45,7 +46,9 @@ package iodc_tb_mesh;
     logic [39:0] line;
     logic [3:0] kind;
     int unsigned arrival;
-    int unsigned read;
+    int unsigned serial;
+    int unsigned low;
+    int unsigned high;
     bit known;
     bit contended;
     bit recall_expected;
@@ -62,11 +65,7 @@ package iodc_tb_mesh;
   int unsigned latency_excused = 0;
   int unsigned latency_reason [6];
   bit bist_running = 0;
-  int unsigned last_snoop_read = 0;
-  int unsigned last_bank_read [4];
-  int unsigned previous_bank_read [4];
   int unsigned same_line_snoops = 0;
-  logic [39:0] last_read_line = '0;
   int unsigned zero_credit_last = 0;
   int unsigned response_cycles [$];
   int unsigned response_grant_cycles [$];
@@ -91,8 +90,65 @@ package iodc_tb_mesh;
   int unsigned immediate_waits = 0;
   bit hold_response_credits = 0;
 
-  // snoop reads of each bank, for the request latency rule
-  int unsigned bank_snoop_reads [4][$];
+  // The snoop model keeps each snoop's move to S1, in arrival order, as the earliest and the latest cycle that
+  // the rules allow. The two are equal wherever the ports fix the state of the snoop's bank; they differ where
+  // the request slot may or may not have been open, because the bank's head request can't be timed.
+  typedef struct {
+    logic [19:0] tag;
+    int bank;
+    logic [39:0] line;
+    int unsigned arrival;
+    int unsigned low;
+    int unsigned high;
+    int writes;
+    bit slot_held;
+    bit slot_maybe;
+  } move_t;
+  move_t moves [$];
+  int unsigned move_base = 1;
+  int unsigned next_serial = 1;
+  int unsigned low_next = 1;
+  int unsigned high_next = 1;
+  bit model_stale = 0;
+  int unsigned slot_delayed = 0;
+  int unsigned slot_delay_cycles = 0;
+  int unsigned slot_maybe_delayed = 0;
+  int unsigned decisions_exact = 0;
+  int unsigned decisions_ranged = 0;
+  int unsigned decision_range_max = 0;
+
+  // runs of each bank while its head is held: exact, or only the chain of snoops that could form one
+  int held_now [4];
+  bit bank_exact [4];
+  int unsigned run_count [4];
+  int unsigned run_age [4];
+  int unsigned run_last [4];
+  int unsigned slot_left [4];
+  int unsigned chain_count [4];
+  int unsigned chain_end [4];
+
+  // requests that may read their bank: timed from the transfer when nothing else is in flight, else known to
+  // have passed only by their result
+  typedef struct {
+    int unsigned issued;
+    logic [19:0] tag;
+    logic [39:0] line;
+    bit timed;
+    bit writeback;
+    int unsigned read;
+  } bank_request_t;
+  bank_request_t bank_requests [4][$];
+  int unsigned timed_read [logic [19:0]];
+  int unsigned timed_issued [logic [19:0]];
+  int unsigned timed_writeback_read [logic [39:0]];
+  int unsigned timed_writeback_issued [logic [39:0]];
+  int unsigned timed_judged = 0;
+  int unsigned timed_reads = 0;
+  int unsigned timed_displaced = 0;
+
+  // cycles in which a home request was sent, for the timed requests that another one displaced
+  localparam int unsigned HOME_SENT_HISTORY = 256;
+  bit home_sent_in [int unsigned];
 
   // request latencies without contention
   localparam int unsigned MISS_CYCLES = 7;
@@ -111,7 +167,22 @@ package iodc_tb_mesh;
   int unsigned hit_judged = 0;
   int unsigned hit_latency_max = 0;
   int unsigned home_cmp_judged = 0;
+  int unsigned home_cmp_exempted = 0;
   int unsigned home_cmp_latency_max = 0;
+
+  // snoops of a line that a request still has to complete, by arrival cycle
+  localparam int unsigned LOCK_HISTORY = 65536;
+  logic [39:0] lock_snoop_line [int unsigned];
+  int unsigned lock_snoop_requests [int unsigned];
+  logic [19:0] lock_snoop_tag [int unsigned];
+
+  // request wait behind snoops of the bank; judged by kind: hits, misses, writebacks and releases
+  localparam int unsigned SNOOP_WAIT_MAX = 12;
+  int unsigned wait_judged [3];
+  int unsigned wait_snooped = 0;
+  int unsigned request_wait_max = 0;
+  int unsigned request_wait_last = 0;
+  int unsigned home_request_at [logic [39:0]];
 
   // home request credits as the block counts them
   int unsigned request_grant_cycles [$];
@@ -135,26 +206,33 @@ package iodc_tb_mesh;
     resnoop_lines.delete();
     resnoop_due.delete();
     last_snoop = 0;
-    last_snoop_read = 0;
+    model_clear();
     for (int b = 0; b < 4; b++) begin
-      last_bank_read[b] = 0;
-      previous_bank_read[b] = 0;
+      bank_requests[b].delete();
+      held_now[b] = 0;
     end
+    timed_read.delete();
+    timed_issued.delete();
+    timed_writeback_read.delete();
+    timed_writeback_issued.delete();
+    home_sent_in.delete();
     zero_credit_last = cycle;
     response_cycles.delete();
     response_grant_cycles.delete();
     recall_response_cycles.delete();
     response_credits_seen = 0;
     answered_at.delete();
+    lock_snoop_line.delete();
+    lock_snoop_requests.delete();
+    lock_snoop_tag.delete();
     responses.delete();
     unknown_snoops = 0;
     unknown_last = cycle;
     last_immediate_decision = 0;
     writeback_home_at.delete();
-    for (int b = 0; b < 4; b++)
-      bank_snoop_reads[b].delete();
     request_grant_cycles.delete();
     zero_request_credit_last = cycle;
+    home_request_at.delete();
   endfunction
 
   function automatic int unsigned outstanding();
@@ -196,6 +274,8 @@ package iodc_tb_mesh;
             $sformatf("home request %s for line %h, which the home has granted to this block", opcode_name(opcode),
                       line));
     home_tag_busy[tag] = 1;
+    home_request_at[line] = cycle;
+    note_home_sent();
     request.tag = tag;
     request.line = line;
     request.opcode = opcode;
@@ -213,14 +293,72 @@ package iodc_tb_mesh;
       writeback_latency(line, opcode);
   endfunction
 
-  // No snoop of the bank reads from the request's transfer to eight cycles after it, and none is held by BIST.
+  // No snoop of the bank can be decided from 2 to 10 cycles after the request's transfer, and none is held by
+  // BIST. Decisions come three cycles after the move to S1.
   function automatic bit bank_clear(logic [39:0] line, int unsigned issued);
-    if (unknown_last >= issued)
+    if (unknown_last >= issued || model_stale)
       return 0;
-    foreach (bank_snoop_reads[bank_of(line)][i])
-      if (bank_snoop_reads[bank_of(line)][i] >= issued && bank_snoop_reads[bank_of(line)][i] <= issued + 8)
+    foreach (moves[i])
+      if (moves[i].bank == bank_of(line) && moves[i].low != 0 && moves[i].low <= issued + 7 &&
+          (moves[i].high == 0 || moves[i].high + 1 >= issued))
         return 0;
     return 1;
+  endfunction
+
+  // A request that meets no contention but snoops of its bank starts its bank read at most 12 cycles late, so
+  // its latency exceeds the uncontended one by at most that much.
+  function automatic void judge_wait(int kind, string what, int unsigned latency, int unsigned uncontended);
+    int unsigned waited;
+    if (latency < uncontended)
+      return;
+    waited = latency - uncontended;
+    wait_judged[kind]++;
+    request_wait_last = waited;
+    if (waited > 0)
+      wait_snooped++;
+    if (waited > request_wait_max)
+      request_wait_max = waited;
+    check(waited <= SNOOP_WAIT_MAX,
+          $sformatf("%s met no contention but snoops of its bank and waited %0d cycles behind them, more than %0d",
+                    what, waited, SNOOP_WAIT_MAX));
+  endfunction
+
+  function automatic void note_home_sent();
+    int unsigned oldest;
+    home_sent_in[cycle] = 1;
+    while (home_sent_in.first(oldest) && oldest + HOME_SENT_HISTORY < cycle)
+      home_sent_in.delete(oldest);
+  endfunction
+
+  // A request that the model timed to its bank read keeps its uncontended latency from that read on.
+  function automatic void judge_timed(logic [19:0] tag, int unsigned issued, string what, int unsigned latency,
+                                      int unsigned uncontended, string result, bit home);
+    if (!timed_read.exists(tag))
+      return;
+    if (timed_issued[tag] == issued)
+      judge_read(timed_read[tag], issued, what, latency, uncontended, result, home);
+    timed_read.delete(tag);
+    timed_issued.delete(tag);
+  endfunction
+
+  // A late read can bring a request to the home picker together with a younger entry of another bank. The
+  // picker passes one entry a cycle in an order that is free, so the home request goes in the first cycle, from
+  // the one that its read gives, in which no other home request is sent.
+  function automatic void judge_read(int unsigned read, int unsigned issued, string what, int unsigned latency,
+                                     int unsigned uncontended, string result, bit home);
+    int unsigned expected;
+    int unsigned taken;
+    expected = uncontended + read - (issued + 4);
+    taken = 0;
+    if (home)
+      while (issued + expected + taken < cycle && home_sent_in.exists(issued + expected + taken))
+        taken++;
+    timed_judged++;
+    if (taken > 0 && latency == expected + taken)
+      timed_displaced++;
+    check(latency == expected + taken,
+          $sformatf("%s read its bank at cycle %0d by the snoop model, %0d cycles late, and %s %0d cycles after its transfer, not %0d (%0d cycles taken by other home requests)",
+                    what, read, read - (issued + 4), result, latency, expected + taken, taken));
   endfunction
 
   // the snapshot reads of the bank just before must have missed without contention too
@@ -272,6 +410,11 @@ package iodc_tb_mesh;
             $sformatf("%s of line %h missed without contention (%0d snapshot misses of its bank just before) and sent its home request %0d cycles after its transfer, not %0d",
                       opcode_name(opcode), line, record.chain, latency, MISS_CYCLES));
     end
+    if (record.quiet && zero_request_credit_last < record.issued && record.chain == 0) begin
+      judge_wait(1, $sformatf("%s miss of line %h", opcode_name(opcode), line), latency, MISS_CYCLES);
+      judge_timed(tag, record.issued, $sformatf("%s miss of line %h", opcode_name(opcode), line), latency, MISS_CYCLES,
+                  "sent its home request", 1);
+    end
     iodc_tb_stack::lookups[tag].home_at = cycle;
     iodc_tb_stack::lookups[tag].clear = clear;
   endfunction
@@ -297,11 +440,20 @@ package iodc_tb_mesh;
                       opcode_name(opcode), line, sent.recall ? "recall answer" : "voluntary", latency,
                       WRITEBACK_CYCLES));
     end
+    if (sent.lookup.quiet && zero_request_credit_last < sent.lookup.issued && sent.lookup.chain == 0) begin
+      judge_wait(2, $sformatf("%s of line %h", opcode_name(opcode), line), latency, WRITEBACK_CYCLES);
+      if (timed_writeback_read.exists(line) && timed_writeback_issued[line] == sent.lookup.issued)
+        judge_read(timed_writeback_read[line], sent.lookup.issued, $sformatf("%s of line %h", opcode_name(opcode), line),
+                   latency, WRITEBACK_CYCLES, "sent its home request", 1);
+    end
+    timed_writeback_read.delete(line);
+    timed_writeback_issued.delete(line);
   endfunction
 
   // A completion meets no contention when no other beat is valid on ios_cmp_valid from the request's transfer
   // (or the home completion) until its own. A hit must also have been quiet at the port with its bank free of
-  // snoops, and a completion after the home must meet no snoop of its line.
+  // snoops, and a completion after the home must meet no snoop of its line and no snoop of another request's
+  // line in the two cycles before the home completion.
   function automatic void judge_completions();
     while (iodc_tb_stack::finished.size() > 0) begin
       iodc_tb_stack::finished_t done;
@@ -321,6 +473,11 @@ package iodc_tb_mesh;
                 $sformatf("%s: a directory hit without contention, valid on ios_cmp_valid %0d cycles after the request's transfer, not %0d",
                           done.what, latency, HIT_CYCLES));
         end
+        if (done.looked_up && done.lookup.quiet && done.lookup.chain == 0 && done.idle_before < done.issued) begin
+          judge_wait(0, $sformatf("%s, a directory hit,", done.what), latency, HIT_CYCLES);
+          judge_timed(done.tag, done.issued, $sformatf("%s, a directory hit,", done.what), latency, HIT_CYCLES,
+                      "was valid on ios_cmp_valid", 0);
+        end
       end else if (done.home_done != 0) begin
         latency = done.valid_from - done.home_done;
         if (latency > home_cmp_latency_max)
@@ -329,12 +486,46 @@ package iodc_tb_mesh;
               $sformatf("%s: valid on ios_cmp_valid %0d cycles after its home completion, sooner than %0d", done.what,
                         latency, HOME_CMP_CYCLES));
         if (done.idle_before < done.home_done && !snooped_since(done.line, done.home_done > 8 ? done.home_done - 8 : 0)) begin
-          home_cmp_judged++;
-          check(latency == HOME_CMP_CYCLES,
-                $sformatf("%s: valid on ios_cmp_valid %0d cycles after its home completion without contention, not %0d",
-                          done.what, latency, HOME_CMP_CYCLES));
+          if (lock_snooped(done.tag, done.home_done)) begin
+            home_cmp_exempted++;
+          end else begin
+            home_cmp_judged++;
+            check(latency == HOME_CMP_CYCLES,
+                  $sformatf("%s: valid on ios_cmp_valid %0d cycles after its home completion without contention, not %0d",
+                            done.what, latency, HOME_CMP_CYCLES));
+          end
         end
       end
+    end
+  endfunction
+
+  // A snoop that arrives in the two cycles before a home completion can lock the table entry of another request
+  // of its line as that entry takes the completion pick, which holds the pick a cycle.
+  function automatic bit lock_snooped(logic [19:0] tag, int unsigned home_done);
+    for (int unsigned arrival = home_done > 2 ? home_done - 2 : 0; arrival < home_done; arrival++)
+      if (lock_snoop_line.exists(arrival) && (lock_snoop_requests[arrival] > 1 || lock_snoop_tag[arrival] != tag))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void note_lock_snoop(logic [39:0] line);
+    int unsigned requests = 0;
+    logic [19:0] tag = 0;
+    int unsigned oldest;
+    foreach (iodc_tb_stack::instances[other])
+      if (iodc_tb_stack::instances[other].line == line) begin
+        requests++;
+        tag = 20'(other);
+      end
+    if (requests > 0) begin
+      lock_snoop_line[cycle] = line;
+      lock_snoop_requests[cycle] = requests;
+      lock_snoop_tag[cycle] = tag;
+    end
+    while (lock_snoop_line.first(oldest) && oldest + LOCK_HISTORY < cycle) begin
+      lock_snoop_line.delete(oldest);
+      lock_snoop_requests.delete(oldest);
+      lock_snoop_tag.delete(oldest);
     end
   endfunction
 
@@ -446,6 +637,8 @@ package iodc_tb_mesh;
     logic [39:0] line;
     for (int attempt = 0; attempt < 8; attempt++) begin
       line = iodc_tb_stack::pool_line();
+      if (snoop_bank >= 0)
+        line[1:0] = 2'(snoop_bank);
       if (chance(snoop_owned_per_mille)) begin
         int where;
         where = location(line, below(4));
@@ -485,10 +678,21 @@ package iodc_tb_mesh;
     snoop.line = line;
     snoop.kind = kind;
     snoop.arrival = cycle;
-    snoop.contended = snoop_contended(line, snoop.read);
+    note_lock_snoop(line);
     snoop.known = !bist_running && unknown_snoops == 0;
-    if (!snoop.known)
+    snoop.contended = !snoop.known || (last_snoop != 0 && last_snoop + 1 == cycle);
+    snoop.low = 0;
+    snoop.high = 0;
+    snoop.serial = 0;
+    if (get(snoop_out, line) > 0)
+      same_line_snoops++;
+    if (snoop.known) begin
+      model_add(next_snoop_tag, line);
+      snoop.serial = next_serial - 1;
+    end else begin
       unknown_snoops++;
+      model_stale = 1;
+    end
     snoop.recall_expected = holds(line) || recall_pending.exists(line) || get(writeback_to_block, line) > 0;
     snoops[next_snoop_tag] = snoop;
     snoop_credits--;
@@ -506,30 +710,331 @@ package iodc_tb_mesh;
     next_snoop_tag++;
   endfunction
 
-  // the snoop pipeline as the specification times it: snoops read their bank in arrival order, at the earliest
-  // three cycles after arrival, and a read two cycles after any older read of the same bank would meet that
-  // read's write slot, so it waits; two reads of a bank can be consecutive, so both are kept. A snoop of the
-  // line that read in the cycle before waits a cycle as well.
-  function automatic bit snoop_contended(logic [39:0] line, output int unsigned read_cycle);
-    int bank;
-    bank = bank_of(line);
-    read_cycle = cycle + 3;
-    if (read_cycle <= last_snoop_read)
-      read_cycle = last_snoop_read + 1;
-    while (last_bank_read[bank] + 2 == read_cycle || previous_bank_read[bank] + 2 == read_cycle ||
-           (last_snoop_read + 1 == read_cycle && last_read_line == line))
-      read_cycle++;
-    last_snoop_read = read_cycle;
-    last_read_line = line;
-    note($sformatf("snoop of line %h expected to read its bank at cycle %0d", line, read_cycle));
-    previous_bank_read[bank] = last_bank_read[bank];
-    last_bank_read[bank] = read_cycle;
-    bank_snoop_reads[bank].push_back(read_cycle);
-    while (bank_snoop_reads[bank].size() > 0 && bank_snoop_reads[bank][0] + 64 < cycle)
-      void'(bank_snoop_reads[bank].pop_front());
-    if (get(snoop_out, line) > 0)
-      same_line_snoops++;
-    return bist_running || read_cycle > cycle + 3 || (last_snoop != 0 && last_snoop + 1 == cycle);
+  // snoop model
+  function automatic void model_clear();
+    moves.delete();
+    move_base = next_serial;
+    low_next = next_serial;
+    high_next = next_serial;
+    model_stale = 0;
+    for (int b = 0; b < 4; b++)
+      clear_runs(b);
+  endfunction
+
+  function automatic void clear_runs(int b);
+    bank_exact[b] = 1;
+    run_count[b] = 0;
+    run_age[b] = 0;
+    run_last[b] = 0;
+    slot_left[b] = 0;
+    chain_count[b] = 0;
+    chain_end[b] = 0;
+  endfunction
+
+  // A snoop held by BIST is decided at least six cycles before the next snoop that the model times, so the
+  // model starts again empty then.
+  function automatic void model_add(logic [19:0] tag, logic [39:0] line);
+    move_t entry;
+    if (model_stale)
+      model_clear();
+    entry.tag = tag;
+    entry.bank = bank_of(line);
+    entry.line = line;
+    entry.arrival = cycle;
+    entry.low = 0;
+    entry.high = 0;
+    entry.slot_held = 0;
+    entry.slot_maybe = 0;
+    entry.writes = snoop_writes(line);
+    moves.push_back(entry);
+    next_serial++;
+  endfunction
+
+  // A snoop writes only when it invalidates a way: 0 when the directory holds no way for the line, 1 when it
+  // holds the line owned with nothing else on it and a recall entry of the bank is certainly free, else 2.
+  function automatic int snoop_writes(logic [39:0] line);
+    int unsigned recalls;
+    if (!tracked(line))
+      return 0;
+    if (!holds(line) && !believed(line) && get(request_out, line) == 0 && get(writeback_to_block, line) == 0 &&
+        get(writeback_at_home, line) == 0 && !recall_pending.exists(line) && get(snoop_out, line) == 0)
+      return 0;
+    if (!holds(line) || get(request_out, line) != 0 || get(writeback_to_block, line) != 0 ||
+        recall_pending.exists(line) || get(snoop_out, line) != 0 || set_pending[set_index(line)] != 0)
+      return 2;
+    recalls = 0;
+    foreach (recall_pending[other])
+      if (bank_of(other) == bank_of(line))
+        recalls++;
+    foreach (writeback_to_block[other])
+      if (bank_of(other) == bank_of(line) && writeback_to_block[other] != 0)
+        recalls++;
+    foreach (snoops[tag])
+      if (bank_of(snoops[tag].line) == bank_of(line) && snoops[tag].recall_expected)
+        recalls++;
+    return recalls <= 2 ? 1 : 2;
+  endfunction
+
+  // a request of a tracked line that may read its bank
+  function automatic void take_requests();
+    while (iodc_tb_stack::arrivals.size() > 0) begin
+      iodc_tb_stack::arrival_t arrival;
+      bank_request_t request;
+      arrival = iodc_tb_stack::arrivals.pop_front();
+      if (!tracked(arrival.line) && arrival.opcode <= OP_RELEASE)
+        continue;
+      // a writeback that answers a recall passes its bank without a read
+      if (arrival.writeback && arrival.recall)
+        continue;
+      request.issued = arrival.issued;
+      request.tag = arrival.tag;
+      request.line = arrival.line;
+      request.timed = arrival.timed;
+      request.writeback = arrival.writeback;
+      request.read = 0;
+      bank_requests[bank_of(arrival.line)].push_back(request);
+    end
+  endfunction
+
+  function automatic bit request_passed(bank_request_t request);
+    if (request.timed)
+      return request.read != 0;
+    if (request.writeback) begin
+      foreach (iodc_tb_stack::sent_writebacks[i])
+        if (iodc_tb_stack::sent_writebacks[i].line == request.line &&
+            iodc_tb_stack::sent_writebacks[i].lookup.issued == request.issued)
+          return 0;
+      return 1;
+    end
+    if (!iodc_tb_stack::instances.exists(request.tag))
+      return 1;
+    if (iodc_tb_stack::instances[request.tag].issued != request.issued)
+      return 1;
+    return iodc_tb_stack::passed_bank(iodc_tb_stack::instances[request.tag]);
+  endfunction
+
+  // read_held of the bank in this cycle: 1 when the head wanted its read in the cycle before and did not start
+  // it, 0 when no request can be at the head, 2 when an untimed request may be held
+  function automatic int head_held(int b);
+    int held;
+    while (bank_requests[b].size() > 0 && request_passed(bank_requests[b][0]))
+      void'(bank_requests[b].pop_front());
+    held = 0;
+    foreach (bank_requests[b][i])
+      if (bank_requests[b][i].issued + 5 <= cycle && !request_passed(bank_requests[b][i])) begin
+        if (!bank_requests[b][i].timed)
+          return 2;
+        held = 1;
+      end
+    return held;
+  endfunction
+
+  function automatic void leave_exact(int b);
+    bank_exact[b] = 0;
+    if (slot_left[b] > 0)
+      chain_count[b] = 3;
+    else
+      chain_count[b] = run_count[b];
+    chain_end[b] = run_last[b];
+  endfunction
+
+  function automatic bit slot_possible(int b, int unsigned at);
+    if (bank_exact[b])
+      return slot_left[b] > 0;
+    return chain_count[b] >= 3 && at <= chain_end[b] + 5;
+  endfunction
+
+  // the rules that keep the oldest snoop from moving, as certainly met or as possibly met
+  function automatic bit move_blocked(int i, int unsigned at, bit certain);
+    int b;
+    b = moves[i].bank;
+    for (int k = i - 1; k >= 0; k--) begin
+      if (certain ? moves[k].low + 2 < at : moves[k].high + 2 < at)
+        break;
+      if (moves[k].bank == b && moves[k].low + 2 <= at && moves[k].high != 0 && moves[k].high + 2 >= at &&
+          (!certain || moves[k].low == moves[k].high))
+        return 1;
+    end
+    if (i > 0 && moves[i - 1].line == moves[i].line && moves[i - 1].low + 1 <= at && moves[i - 1].high != 0 &&
+        moves[i - 1].high + 1 >= at && (!certain || moves[i - 1].low == moves[i - 1].high))
+      return 1;
+    // the slot of any bank stops every snoop
+    for (int c = 0; c < 4; c++) begin
+      if (certain && bank_exact[c] && slot_left[c] > 0) begin
+        if (!moves[i].slot_held)
+          slot_delayed++;
+        moves[i].slot_held = 1;
+        slot_delay_cycles++;
+        return 1;
+      end
+      if (!certain && slot_possible(c, at)) begin
+        moves[i].slot_maybe = 1;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // An immediate response leaves after its decision, so the snoop moved at the latest four cycles before it
+  // and every older snoop a cycle earlier each. The latest timing takes that bound where it is lower.
+  function automatic void answered_move(int unsigned serial);
+    int i;
+    int unsigned bound;
+    i = int'(serial - move_base);
+    if (model_stale || serial < move_base || i >= moves.size() || cycle < 4)
+      return;
+    bound = cycle - 4;
+    for (int k = i; k >= 0 && bound >= moves[k].low && moves[k].low != 0; k--) begin
+      if (moves[k].high != 0 && moves[k].high <= bound)
+        break;
+      moves[k].high = bound;
+      note_move(k);
+      bound--;
+    end
+    if (high_next <= serial && moves[i].high != 0)
+      high_next = serial + 1;
+  endfunction
+
+  // a snoop of the bank may have moved, or certainly moved, in the given cycle
+  function automatic bit moved_in(int b, int unsigned at, bit certain, bit writing);
+    for (int k = int'(low_next - move_base) - 1; k >= 0; k--) begin
+      if (moves[k].high != 0 && moves[k].high < at)
+        break;
+      if (moves[k].bank == b && moves[k].low <= at && (moves[k].high == 0 || moves[k].high >= at) &&
+          (!writing || (certain ? moves[k].writes == 1 : moves[k].writes != 0)) &&
+          (!certain || moves[k].low == moves[k].high))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void note_move(int i);
+    if (snoops.exists(moves[i].tag) && snoops[moves[i].tag].arrival == moves[i].arrival) begin
+      snoops[moves[i].tag].low = moves[i].low;
+      snoops[moves[i].tag].high = moves[i].high;
+    end
+  endfunction
+
+  // One cycle of the model: the oldest snoop moves in the earliest timing unless a rule certainly holds it,
+  // and in the latest timing unless one may hold it; then the runs and the timed heads of each bank.
+  function automatic void advance_model();
+    int i;
+    take_requests();
+    for (int b = 0; b < 4; b++) begin
+      held_now[b] = head_held(b);
+      if (held_now[b] == 2 && bank_exact[b])
+        leave_exact(b);
+    end
+
+    i = int'(low_next - move_base);
+    if (i < moves.size() && moves[i].arrival + 2 <= cycle && !move_blocked(i, cycle, 1)) begin
+      moves[i].low = cycle;
+      low_next++;
+      note_move(i);
+    end
+    i = int'(high_next - move_base);
+    if (i < moves.size() && moves[i].arrival + 2 <= cycle && !move_blocked(i, cycle, 0)) begin
+      moves[i].high = cycle;
+      high_next++;
+      note_move(i);
+      if (moves[i].slot_maybe && !moves[i].slot_held)
+        slot_maybe_delayed++;
+      if (moves[i].low == cycle)
+        note($sformatf("snoop of line %h moves to S1 at cycle %0d", moves[i].line, cycle));
+      else
+        note($sformatf("snoop of line %h moves to S1 at cycle %0d at the latest, %0d at the earliest", moves[i].line,
+                       cycle, moves[i].low));
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      count_runs(b);
+      head_read(b);
+    end
+
+    while (moves.size() > 0 && move_base < high_next && moves[0].high + 128 < cycle) begin
+      void'(moves.pop_front());
+      move_base++;
+    end
+  endfunction
+
+  // The runs as the snoop interface keeps them while the head is held: the third snoop of a run within five
+  // cycles of the one before opens the slot for five cycles. A cycle without a held head clears them at its
+  // end, so the slot still holds the cycle after the head's read.
+  function automatic void count_runs(int b);
+    bit moved;
+    bit unsure;
+    if (held_now[b] == 0) begin
+      clear_runs(b);
+      return;
+    end
+    moved = 0;
+    unsure = 0;
+    for (int k = int'(low_next - move_base) - 1; k >= 0; k--) begin
+      if (moves[k].high != 0 && moves[k].high < cycle)
+        break;
+      if (moves[k].bank == b) begin
+        if (moves[k].low == cycle && moves[k].high == cycle)
+          moved = 1;
+        else
+          unsure = 1;
+      end
+    end
+    if (bank_exact[b] && unsure)
+      leave_exact(b);
+    if (bank_exact[b]) begin
+      if (slot_left[b] > 0)
+        slot_left[b]--;
+      if (moved) begin
+        if (run_count[b] != 0 && run_age[b] <= 4) begin
+          if (run_count[b] == 2)
+            slot_left[b] = 5;
+          run_count[b] = (run_count[b] + 1) % 3;
+        end else
+          run_count[b] = 1;
+        run_age[b] = 0;
+        run_last[b] = cycle;
+      end else if (run_count[b] != 0) begin
+        if (run_age[b] == 4)
+          run_count[b] = 0;
+        run_age[b]++;
+      end
+    end else begin
+      int k;
+      k = int'(high_next - move_base) - 1;
+      if (k >= 0 && moves[k].high == cycle && moves[k].bank == b) begin
+        if (chain_count[b] == 0 || moves[k].low > chain_end[b] + 5)
+          chain_count[b] = 1;
+        else
+          chain_count[b]++;
+        chain_end[b] = cycle;
+      end
+    end
+  endfunction
+
+  // A timed head reads in the first cycle from its fourth after the transfer in which no snoop of the bank
+  // moves to S1, none moved two cycles before, and none that moved four cycles before writes. When the model
+  // can't tell, the head is known from then on only by its result.
+  function automatic void head_read(int b);
+    foreach (bank_requests[b][i]) begin
+      if (bank_requests[b][i].timed && bank_requests[b][i].read == 0 && bank_requests[b][i].issued + 4 <= cycle) begin
+        if (!moved_in(b, cycle, 0, 0) && !moved_in(b, cycle - 2, 0, 0) && !moved_in(b, cycle - 4, 0, 1)) begin
+          bank_requests[b][i].read = cycle;
+          if (bank_requests[b][i].writeback) begin
+            timed_writeback_read[bank_requests[b][i].line] = cycle;
+            timed_writeback_issued[bank_requests[b][i].line] = bank_requests[b][i].issued;
+          end else begin
+            timed_read[bank_requests[b][i].tag] = cycle;
+            timed_issued[bank_requests[b][i].tag] = bank_requests[b][i].issued;
+          end
+          timed_reads++;
+          note($sformatf("request of line %h reads its bank at cycle %0d", bank_requests[b][i].line, cycle));
+        end else if (!moved_in(b, cycle, 1, 0) && !moved_in(b, cycle - 2, 1, 0) && !moved_in(b, cycle - 4, 1, 1)) begin
+          bank_requests[b][i].timed = 0;
+          note($sformatf("request of line %h may read its bank at cycle %0d", bank_requests[b][i].line, cycle));
+        end
+        return;
+      end
+    end
   endfunction
 
   // 0 when nothing excuses a late answer, else the first reason found
@@ -547,8 +1052,10 @@ package iodc_tb_mesh;
     return 0;
   endfunction
 
-  // A snoop is decided two cycles after its bank read, and its immediate response is ready then. A deferred
-  // response is ready by the cycle of its writeback's home request at the latest.
+  // A snoop is decided three cycles after its move to S1, and its immediate response is ready then. Where the
+  // model gives a snoop two moves, the earliest is held against early responses and the latest decides which
+  // responses certainly waited. A deferred response is ready by the cycle of its writeback's home request at
+  // the latest.
   function automatic void judge_order(snoop_t snoop, bit deferred, string what);
     response_t current;
     bit crossed;
@@ -557,14 +1064,18 @@ package iodc_tb_mesh;
     current.deferred = deferred;
     current.waited = 0;
     crossed = 0;
-    if (!deferred && snoop.known) begin
+    if (!deferred && snoop.known && snoop.low != 0) begin
       int unsigned decided;
-      decided = snoop.read + 2;
+      decided = snoop.low + 3;
       check(cycle > decided, $sformatf("%s: sent before the cycle after its decision at cycle %0d", what, decided));
       check(decided > last_immediate_decision,
             $sformatf("%s: decided at cycle %0d and sent after an immediate response decided at cycle %0d", what,
                       decided, last_immediate_decision));
       last_immediate_decision = decided;
+      if (snoop.high != 0)
+        decided = snoop.high + 3;
+      else
+        decided = cycle;
       current.waited = cycle > decided + 1;
       if (current.waited) begin
         immediate_waits++;
@@ -630,9 +1141,22 @@ package iodc_tb_mesh;
       check(0, $sformatf("snoop response %s with tag %h matches no snoop", response_name(kind), tag));
       return;
     end
+    if (kind != RSP_IWB && kind != RSP_IREL && snoops[tag].serial != 0)
+      answered_move(snoops[tag].serial);
     snoop = snoops[tag];
     snoops.delete(tag);
     line = snoop.line;
+    if (snoop.high != snoop.arrival + 2)
+      snoop.contended = 1;
+    if (kind != RSP_IWB && kind != RSP_IREL && snoop.serial != 0) begin
+      if (snoop.low == snoop.high)
+        decisions_exact++;
+      else begin
+        decisions_ranged++;
+        if (snoop.high > snoop.low + decision_range_max)
+          decision_range_max = snoop.high - snoop.low;
+      end
+    end
     answered_at[line] = cycle;
     snoop_out[line] = get(snoop_out, line) - 1;
     touch(line);
@@ -715,6 +1239,7 @@ package iodc_tb_mesh;
                                input bit hom_req_valid, input logic [71:0] hom_req_data, input bit hom_cmp_crd,
                                output bit snp_req_valid, output logic [63:0] snp_req_data, output bit snp_rsp_crd,
                                output bit hom_req_crd, output bit hom_cmp_valid, output logic [23:0] hom_cmp_data);
+    advance_model();
     judge_completions();
 
     // credits returned by the block

@@ -136,6 +136,7 @@ package iodc_tb_stack;
   // completions performed without a retry, judged for latency by the mesh stop, which sees the snoops
   typedef struct {
     string what;
+    logic [19:0] tag;
     logic [39:0] line;
     bit hit;
     bit looked_up;
@@ -146,6 +147,19 @@ package iodc_tb_stack;
     int unsigned idle_before;
   } finished_t;
   finished_t finished [$];
+
+  // Requests as they transfer, for the snoop model. A general request is timed when nothing else is in flight
+  // on its line, in its stream or ahead of it, so that it is the head of its bank queue from its fourth cycle.
+  typedef struct {
+    int unsigned issued;
+    logic [19:0] tag;
+    logic [39:0] line;
+    logic [3:0] opcode;
+    bit writeback;
+    bit recall;
+    bit timed;
+  } arrival_t;
+  arrival_t arrivals [$];
 
   // the completion register as seen at the port
   bit cmp_waiting = 0;
@@ -183,6 +197,7 @@ package iodc_tb_stack;
     beat_tag.delete();
     beat_line.delete();
     beat_snapshot.delete();
+    arrivals.delete();
   endfunction
 
   function automatic int unsigned outstanding();
@@ -507,7 +522,22 @@ package iodc_tb_stack;
     accepted_total++;
     accepted_window++;
     if (port_is_writeback) begin
+      arrival_t arrival;
       port_writeback.lookup = quiet_record(port_writeback.line);
+
+      // A voluntary writeback reads its bank unless a recall of the line crosses it, which needs a snoop of
+      // the line or a full set.
+      arrival.issued = cycle;
+      arrival.tag = '0;
+      arrival.line = port_writeback.line;
+      arrival.opcode = port_writeback.opcode;
+      arrival.writeback = 1;
+      arrival.recall = port_writeback.recall;
+      arrival.timed = !port_writeback.recall && tracked(port_writeback.line) && port_writeback.lookup.quiet &&
+                      port_writeback.lookup.chain == 0 && get(snoop_out, port_writeback.line) == 0 &&
+                      !recall_pending.exists(port_writeback.line) && get(request_out, port_writeback.line) == 0 &&
+                      set_held[set_index(port_writeback.line)] + set_pending[set_index(port_writeback.line)] < 4;
+      arrivals.push_back(arrival);
       writeback_accepted(port_writeback.line, port_writeback.opcode);
       recent_writeback[port_writeback.line] = cycle;
       if (!port_writeback.recall && holds_given_up(port_writeback.line))
@@ -538,6 +568,21 @@ package iodc_tb_stack;
       if (inst.opcode <= OP_WRPOSTED && inst.tracked)
         note_lookup(port_data[71:52], inst);
       note_beat(port_data[71:52], inst.line, inst.opcode == OP_RDCUR && inst.tracked);
+      begin
+        arrival_t arrival;
+        arrival.issued = cycle;
+        arrival.tag = port_data[71:52];
+        arrival.line = inst.line;
+        arrival.opcode = inst.opcode;
+        arrival.writeback = 0;
+        arrival.recall = 0;
+        arrival.timed = inst.opcode <= OP_WRPOSTED && inst.tracked && lookups[port_data[71:52]].quiet &&
+                        lookups[port_data[71:52]].chain == 0 && get(request_out, inst.line) == 1 &&
+                        !recall_pending.exists(inst.line) && get(writeback_to_block, inst.line) == 0 &&
+                        get(writeback_at_home, inst.line) == 0 && get(snoop_out, inst.line) == 0 &&
+                        stream_tags[s].size() == 1;
+        arrivals.push_back(arrival);
+      end
       next_free_tag();
     end
     port_valid = 0;
@@ -723,6 +768,7 @@ package iodc_tb_stack;
       end
     instances.delete(tag);
     done.what = what;
+    done.tag = tag;
     done.line = inst.line;
     done.hit = 0;
     done.looked_up = lookups.exists(tag);

@@ -519,9 +519,10 @@ General requests leave two main entries of the table free, so that two
 writebacks or releases can claim entries while general requests fill the
 table. A further writeback or release then waits in the writeback queue
 until a main entry is freed by a completion or a CmpWbAck, and ready falls
-while that queue could be left without room. A general request never waits
-behind a writeback at dispatch, except for one cycle when both need the same
-bank queue.
+while that queue could be left without room. A general request is never
+taken into the table before a writeback or release that transferred before
+it, and it waits for one that transferred after it only in a cycle in which
+that one takes the same bank queue.
 
 ``ios_cmp_valid`` and ``ios_cmp_data`` come from the completion register. Once
 ``ios_cmp_valid`` is high, valid and data hold until the beat transfers.

@@ -73,7 +73,8 @@ cells throughout.
      - 4,897 to 4,972 each
    * - ``iodc_req_queue``
      - general request queue of 64 in both register files, bypass when empty,
-       writeback queue of 8 in flip-flops, served first
+       writeback queue of 8 in flip-flops, order of writebacks against
+       general requests
      - 2 ``fakeregfile_64x64``
      - 2,200
      - 2,525
@@ -227,13 +228,19 @@ Dispatch takes the heads of both queues in one cycle, so a writeback or
 release and a general request can claim together. The general request takes
 the lowest free entry and the writeback the highest. Both are found one cycle
 ahead, and they differ whenever both may claim, since a general request
-claims only with three entries free. When both heads need the same bank
-queue, the writeback enters it and the general request waits a cycle. A
-tracked line has one bank, so a general request for the line of the
-writeback beside it always waits a cycle and then finds the writeback's entry
-in the inbound match, as in earlier releases. Releases 1.0 and
+claims only with three entries free. A general request never claims before
+or beside a writeback or release that reached the port before it. Each
+writeback keeps the count of general requests that reached the port ahead of
+it, and dispatch compares it with the count of general requests dispatched,
+so the general head waits while the head of the writeback queue is older.
+A general request of the line of an older writeback or release therefore
+finds its entry in the inbound match, as in earlier releases. Beside a
+younger writeback, the general request waits a cycle only when both need
+the same bank queue, and the writeback enters it. The I/O stack sends a
+writeback only for a line with no request of its own outstanding, so a
+younger writeback is never of the general request's line. Releases 1.0 and
 1.1 moved one operation a cycle, writebacks first, and release 1.1 kept one
-entry where 2.0 keeps two (see Table depth).
+entry where 2.0 keeps two (see General queue at the full rate).
 
 .. list-table:: Main entry states
    :header-rows: 1
@@ -745,22 +752,27 @@ At the full rate the I/O stack transfers one request a cycle. The general
 queue (the register files, their read stage and the head buffer) grows by one
 in a cycle in which a general request transfers and the head of the queue is
 held, and shrinks by one in a cycle in which the head leaves and none
-transfers. The head is held for one of three causes:
+transfers. The head is held for one of four causes:
 
 (a) fewer than three main entries are free;
 
 (b) its line is tracked and its bank queue is full;
 
-(c) the writeback or release dispatched beside it takes the same bank queue.
+(c) the writeback or release dispatched beside it takes the same bank queue;
+
+(d) a writeback or release that reached the port before it still waits in
+    the writeback queue.
 
 Every writeback or release takes a port cycle in which no general request
-transfers, and cause (c) arises only in a cycle in which a writeback leaves,
-so over any interval the general queue grows by at most the holds of causes
-(a) and (b), less the writebacks and releases whose cycle was not lost to a
-hold, less the cycles in which the stack sent nothing. Releases 1.0 and 1.1
-moved one operation a cycle, so in them a writeback's cycle served the
-writeback and every hold added one request to the queue for good. That
-limited the full rate to runs of some thousands of cycles (review row RV-3).
+transfers, and cause (c) arises only in a cycle in which a writeback leaves.
+Cause (d) arises only while the writeback queue's head itself waits, for a
+free entry or for its bank queue. So over any interval in which the general
+queue is never empty, it grows by at most the holds of causes (a), (b) and
+(d), less the writebacks and releases whose cycle was not lost to a hold,
+less the cycles in which the stack sent nothing. Releases 1.0 and 1.1 moved
+one operation a cycle, so in them a writeback's cycle served the writeback
+and every hold added one request to the queue for good. That limited the
+full rate to runs of some thousands of cycles (review row RV-3).
 
 Cause (a) needs at least 44 live entries. An entry lives at most ``L``
 cycles, ``L = R + 12`` when neither its bank queue nor the completion port
@@ -776,8 +788,8 @@ behind recall beats or an older completion of its stream, or a home request
 that waits for a credit. Cause (b) needs more than 8 operations waiting for
 one bank, which addresses spread across the banks reach only in bursts.
 
-Each hold of cause (a) or (b) is drained by a later writeback or release
-whose cycle is not lost to cause (c). In a mix whose ownership requests miss
+Each hold of cause (a), (b) or (d) is drained by a later writeback or
+release whose cycle is not lost to cause (c). In a mix whose ownership requests miss
 in a full directory, every allocation evicts a line, and its recall is
 answered by a writeback or release, so writebacks come at the rate of
 allocations. A mix with no allocations at all (snapshot reads, hits and

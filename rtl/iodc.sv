@@ -110,6 +110,7 @@ module iodc
   logic                                gq_pop;
   logic                                wq_valid;
   req_t                                wq_req;
+  logic                                wq_older;
   logic                                wq_pop;
   logic                                req_queue_empty;
   logic [6:0]                          gq_peak;
@@ -317,6 +318,7 @@ module iodc
     .gq_pop             (gq_pop),
     .wq_valid           (wq_valid),
     .wq_req             (wq_req),
+    .wq_older           (wq_older),
     .wq_pop             (wq_pop),
     .bist_sel           (bist_sel),
     .bist_rf_wen        (bist_rf_wen),
@@ -343,6 +345,7 @@ module iodc
     .gq_pop             (gq_pop),
     .wq_valid           (wq_valid),
     .wq_req             (wq_req),
+    .wq_older           (wq_older),
     .wq_pop             (wq_pop),
     .c2_addr            (c2_addr),
     .c2_stream          (c2_stream),

@@ -14,6 +14,7 @@ module iodc_dispatch
   output logic                        gq_pop,
   input  logic                        wq_valid,
   input  req_t                        wq_req,
+  input  logic                        wq_older,
   output logic                        wq_pop,
 
   // table match of the general head
@@ -78,9 +79,9 @@ module iodc_dispatch
   logic                   err_gclk;
 
   // A writeback or release and a general request can be dispatched in the same cycle, so that the
-  // general queue drains again after a wait. The writeback is the older of the two and goes first
-  // when both need one bank queue. A tracked line has one bank, so a general request for the line
-  // of the writeback beside it always waits a cycle and then matches the writeback's entry.
+  // general queue drains again after a wait. A general request waits while a writeback that reached
+  // the port before it is still queued, so it always finds an older writeback of its line in the
+  // table. Beside a younger writeback it waits only when both need one bank queue.
 
   // writeback head
   assign wb_tracked = ((wq_req.addr[ADDR_W-1:30] & cfg_home_mask) == cfg_home_match);
@@ -166,7 +167,7 @@ module iodc_dispatch
   // the bank queue is asked for room whenever the line is tracked, so that the claim does not wait for the match;
   // a writeback that takes the same bank queue in this cycle holds the general request to the next one
   assign bank_taken = wb_claim_valid & wb_tracked & (wb_bank == bank);
-  assign room = claim_ok_req & (~tracked | (bank_space[bank] & ~bank_taken));
+  assign room = claim_ok_req & ~wq_older & (~tracked | (bank_space[bank] & ~bank_taken));
   assign claim_valid = gq_valid & room;
   assign claim_req = gq_req;
   assign claim_restart = marker & c2_stream_retrying & ~reserved_opcode & ~gq_parity_err;

@@ -18,6 +18,7 @@ module iodc_req_queue
 
   output logic              wq_valid,
   output req_t              wq_req,
+  output logic              wq_older,
   input  logic              wq_pop,
 
   input  logic              bist_sel,
@@ -80,6 +81,8 @@ module iodc_req_queue
 
   // writeback queue
   req_t              wb_ring [WB_RING];
+  logic [7:0]        wb_ring_order [WB_RING];
+  logic [7:0]        wq_order;
   logic [WB_RING-1:0] wb_ring_clk;
   logic [2:0]        wb_write_ptr;
   logic [2:0]        wb_read_ptr;
@@ -99,6 +102,12 @@ module iodc_req_queue
   // deepest general queue
   logic [6:0]        gq_depth;
   logic              peak_clk;
+
+  // order of writebacks against general requests
+  logic [7:0]        general_in;
+  logic [7:0]        general_out;
+  logic [7:0]        wq_distance;
+  logic              order_clk;
 
   function automatic logic [8:0] byte_parity(req_t value);
     logic [71:0] bits;
@@ -254,6 +263,7 @@ module iodc_req_queue
 
   for (genvar i = 0; i < WB_RING; i++) begin : g_wb
     req_t stored;
+    logic [7:0] stored_order;
 
     iodc_clock_gate u_gate (
       .clk         (clk),
@@ -264,9 +274,11 @@ module iodc_req_queue
 
     always_ff @(posedge wb_ring_clk[i]) begin
       stored <= port_req;
+      stored_order <= general_in;
     end
 
     assign wb_ring[i] = stored;
+    assign wb_ring_order[i] = stored_order;
   end
 
   iodc_clock_gate u_gate_wb (
@@ -285,18 +297,47 @@ module iodc_req_queue
     end else if (wq_pop) begin
       wq_valid <= ~wb_ring_empty | wb_push;
       wq_req <= wb_ring_empty ? port_req : wb_ring[wb_read_ptr];
+      wq_order <= wb_ring_empty ? general_in : wb_ring_order[wb_read_ptr];
       wb_write_ptr <= wb_ring_write_if_pop ? wb_write_next : wb_write_ptr;
       wb_read_ptr <= wb_ring_empty ? wb_read_ptr : wb_read_next;
       wb_ring_count <= wb_ring_count + {2'd0, wb_ring_write_if_pop} - {2'd0, ~wb_ring_empty};
     end else begin
       wq_valid <= wq_valid | wb_push;
       wq_req <= wq_valid ? wq_req : port_req;
+      wq_order <= wq_valid ? wq_order : general_in;
       wb_write_ptr <= wb_ring_write_if_hold ? wb_write_next : wb_write_ptr;
       wb_ring_count <= wb_ring_count + {2'd0, wb_ring_write_if_hold};
     end
   end
 
   assign wb_count = {3'd0, wq_valid} + {1'b0, wb_ring_count};
+
+  // Each writeback keeps the count of general requests that reached the port before it. A general
+  // request may not pass a writeback that reached the port before it, which may be of its own line,
+  // and the queue is in order, so only the head of the writeback queue is compared.
+  iodc_clock_gate u_gate_order (
+    .clk         (clk),
+    .enable      ((port_valid & ~port_is_wb) | gq_pop | rst),
+    .test_enable (scan_en),
+    .gclk        (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (rst) begin
+      general_in <= '0;
+      general_out <= '0;
+    end else begin
+      if (port_valid & ~port_is_wb) begin
+        general_in <= general_in + 8'd1;
+      end
+      if (gq_pop) begin
+        general_out <= general_out + 8'd1;
+      end
+    end
+  end
+
+  assign wq_distance = general_out - wq_order;
+  assign wq_older = wq_valid & ~wq_distance[7];
 
   // ready allows for one writeback in the port register and one more in flight
   // the I/O stack keeps at most 60 general requests outstanding, so the general queue never fills

@@ -24,8 +24,8 @@ PATTERNS = {
     "inbound": re.compile(r"^FIGURE inbound_per_cycle ([0-9.]+)$"),
     "held": re.compile(r"^FIGURE held_cycles (\d+)$"),
     "queue": re.compile(r"^FIGURE general_queue_max (\d+)$"),
-    "probe": re.compile(r"^PROBE dispatch_holds pool (\d+) bank (\d+) shared_bank (\d+) writeback (\d+) "
-                        r"writebacks (\d+) general_queue_max (\d+)$"),
+    "probe": re.compile(r"^PROBE dispatch_holds pool (\d+) bank (\d+) shared_bank (\d+) older_writeback (\d+) "
+                        r"writeback (\d+) writebacks (\d+) general_queue_max (\d+)$"),
     "errors": re.compile(r"^checks \d+, errors (\d+)"),
 }
 
@@ -68,10 +68,11 @@ def run(name, simulator, seed):
     missing = [key for key in PATTERNS if key not in found]
     if status or missing or verdict is None:
         sys.exit(f"{name} seed {seed}: exit {status}, missing {missing or 'verdict'} in {log_path}")
-    pool, bank, shared, writeback, writebacks, depth = found["probe"]
+    pool, bank, shared, older, writeback, writebacks, depth = found["probe"]
     return {"design": name, "seed": seed, "inbound": found["inbound"][0], "held": found["held"][0],
             "general_queue_max": found["queue"][0], "probe_queue_max": depth, "pool_holds": pool,
-            "bank_holds": bank, "shared_bank_holds": shared, "writeback_holds": writeback,
+            "bank_holds": bank, "shared_bank_holds": shared, "older_writeback_holds": older,
+            "writeback_holds": writeback,
             "writebacks": writebacks, "bench_errors": found["errors"][0], "verdict": verdict}
 
 
@@ -97,10 +98,10 @@ for entry in arguments.design:
     rates = [float(row["inbound"]) for row in mine]
     full = [row["seed"] for row in mine if float(row["inbound"]) >= 1.0]
     failed = [row["seed"] for row in mine if row["verdict"] != "PASS"]
-    holds = [int(row["pool_holds"]) + int(row["bank_holds"]) for row in mine]
+    holds = [int(row["pool_holds"]) + int(row["bank_holds"]) + int(row["older_writeback_holds"]) for row in mine]
     depths = [int(row["general_queue_max"]) for row in mine]
     held = [row["seed"] for row in mine if int(row["held"]) > 0]
     print(f"{name}: {len(full)} of {len(mine)} seeds at 1.0, mean {sum(rates) / len(rates):.5f}, "
-          f"lowest {min(rates):.4f}, pool and bank holds {min(holds)} to {max(holds)}, "
+          f"lowest {min(rates):.4f}, pool, bank and older writeback holds {min(holds)} to {max(holds)}, "
           f"deepest general queue {min(depths)} to {max(depths)}, stack held back at seeds {held or 'none'}, "
           f"seed 1 {mine[0]['inbound']}, bench failed at seeds {failed or 'none'}")

@@ -41,15 +41,25 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 # write_timing_model left the clock tree's latency out of the clock-to-output
 # arcs (306 ps for hom_req_data[18], against 588 ps from the clock pin in flat
 # timing), so OpenROAD writes the timing models from the final DEF and each
-# corner's SPEF, also one session a corner.
+# corner's SPEF, also one session a corner: first the edges that the driving
+# cells give the inputs, then the model at those edges, with an early arc for
+# each output and derated setup and hold arcs.
 view_corner = $(word $(2),slow typical fast)
 define view
 $(FINAL_DIR)/$(TOP)_$(1).spef: $(FINAL_ODB) flow/views.tcl scripts/corner_libraries.tcl
 	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(LAYPNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1)
-$(FINAL_DIR)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef flow/timing_model.tcl scripts/corner_libraries.tcl $(FUNC_SDC)
-	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(OPENROAD) -no_init -exit flow/timing_model.tcl \
+$(FINAL_DIR)/model_edges_$(1).txt: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef flow/timing_model_edges.tcl scripts/corner_libraries.tcl \
+		$(FUNC_SDC)
+	VIEW_CORNER=$(call view_corner,$(1),$(2)) MODEL_EDGES=$$@.partial $(OPENROAD) -no_init -exit flow/timing_model_edges.tcl \
+		> $(FLOW_DIR)/logs/timing_model_edges_$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/timing_model_edges_$(1).log; exit 1)
+	mv $$@.partial $$@
+$(FINAL_DIR)/$(TOP)_$(1).lib: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef $(FINAL_DIR)/model_edges_$(1).txt flow/timing_model.tcl \
+		scripts/corner_libraries.tcl $(FUNC_SDC)
+	VIEW_CORNER=$(call view_corner,$(1),$(2)) MODEL_EDGES=$(FINAL_DIR)/model_edges_$(1).txt \
+		$(OPENROAD) -no_init -exit flow/timing_model.tcl \
 		> $(FLOW_DIR)/logs/timing_model_$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/timing_model_$(1).log; exit 1)
+	grep "^model " $(FLOW_DIR)/logs/timing_model_$(1).log
 	test -s $$@
 endef
 $(eval $(call view,ss,1))

@@ -95,19 +95,27 @@ workload-seeds: design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/dispatch_pr
 clean:
 	rm -rf $(BUILD)/*
 
-# The outputs of the timing models beside the block's flat timing (run views-02).
-# For each corner: flat timing of the outputs from the final DEF, the corner's
-# SPEF and the functional constraints; a model written with the edges that
-# sign-off's driving cells give the inputs; the release model and that one, each
-# timed as a chip times it; and the report. It times what FINAL_DIR holds and
-# builds nothing there, so that it runs on any layout, and OUTPUT_TIMING_DIR takes
-# its files elsewhere when FINAL_DIR must stay untouched.
+# The shipped timing models beside the block's flat timing (runs views-02 and
+# views-03). For each corner: flat timing of the ports from the final DEF, the
+# corner's SPEF and the functional constraints; the model of FINAL_DIR timed as
+# a chip times it; and the report, which fails when a port group's worst slack
+# in the chip's timing of the model is more than 5 ps from flat timing at output
+# setup (SS, TT, FF), output hold (FF), input setup (SS) or input hold (FF).
+# OUTPUT_TIMING_DIR takes the files elsewhere when FINAL_DIR must stay untouched.
 STA ?= sta
 OUTPUT_TIMING_DIR ?= $(FINAL_DIR)
 OUTPUT_WORK = $(OUTPUT_TIMING_DIR)/output_timing
-OUTPUT_CORNERS ?= ss tt ff
+OUTPUT_CORNERS := ss tt ff
 output_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 OUTPUT_FLAT_SCRIPTS := scripts/output_timing.tcl scripts/path_terms.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
+# the model as a chip times it: corner, model, result
+define output_chip
+	test -s $(2) && test -s $(FINAL_NETLIST)
+	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(2) NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$(OUTPUT_WORK)/flat_$(1).txt \
+		OUTPUT_RESULT=$(3).partial $(STA) -no_init -exit scripts/output_model.tcl > $(3:.txt=.log) 2>&1 \
+		|| (tail -20 $(3:.txt=.log); exit 1)
+	mv $(3).partial $(3)
+endef
 define output_timing_corner
 $(OUTPUT_WORK)/flat_$(1).txt: $(OUTPUT_FLAT_SCRIPTS)
 	mkdir -p $(OUTPUT_WORK)
@@ -117,29 +125,31 @@ $(OUTPUT_WORK)/flat_$(1).txt: $(OUTPUT_FLAT_SCRIPTS)
 		|| (tail -20 $(OUTPUT_WORK)/flat_$(1).log; exit 1)
 	! grep -q "STA-16[45][0-9]" $(OUTPUT_WORK)/flat_$(1).log || (echo "the SPEF does not fit the DEF"; exit 1)
 	mv $$@.partial $$@
-$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib: $(OUTPUT_WORK)/flat_$(1).txt flow/timing_model_edges.tcl scripts/corner_libraries.tcl $(FLOW_COMMON)
-	FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$(call output_corner,$(1)) MODEL_PORT_EDGES=$$< MODEL_LIB=$$@.partial \
-		$(OPENROAD) -no_init -exit flow/timing_model_edges.tcl > $(OUTPUT_WORK)/model_edges_$(1).log 2>&1 \
-		|| (tail -20 $(OUTPUT_WORK)/model_edges_$(1).log; exit 1)
-	mv $$@.partial $$@
-$(OUTPUT_WORK)/chip_release_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt scripts/output_model.tcl
-	test -s $(FINAL_DIR)/$(TOP)_$(1).lib && test -s $(FINAL_NETLIST)
-	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(FINAL_DIR)/$(TOP)_$(1).lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
-		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_release_$(1).log 2>&1 \
-		|| (tail -20 $(OUTPUT_WORK)/chip_release_$(1).log; exit 1)
-	mv $$@.partial $$@
-$(OUTPUT_WORK)/chip_edges_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt $(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib scripts/output_model.tcl
-	VIEW_CORNER=$(call output_corner,$(1)) MODEL_LIB=$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib NETLIST=$(FINAL_NETLIST) FLAT_RESULT=$$< \
-		OUTPUT_RESULT=$$@.partial $(STA) -no_init -exit scripts/output_model.tcl > $(OUTPUT_WORK)/chip_edges_$(1).log 2>&1 \
-		|| (tail -20 $(OUTPUT_WORK)/chip_edges_$(1).log; exit 1)
-	mv $$@.partial $$@
+$(OUTPUT_WORK)/chip_$(1).txt: $(OUTPUT_WORK)/flat_$(1).txt $(FINAL_DIR)/$(TOP)_$(1).lib scripts/output_model.tcl
+	$(call output_chip,$(1),$(FINAL_DIR)/$(TOP)_$(1).lib,$$@)
 endef
 $(foreach corner,$(OUTPUT_CORNERS),$(eval $(call output_timing_corner,$(corner))))
-output_report_arg = $(1):$(OUTPUT_WORK)/flat_$(1).txt:release=$(OUTPUT_WORK)/chip_release_$(1).txt:$(FINAL_DIR)/$(TOP)_$(1).lib,edges=$(OUTPUT_WORK)/chip_edges_$(1).txt:$(OUTPUT_WORK)/$(TOP)_$(1)_edges.lib
+output_report_arg = $(1):$(OUTPUT_WORK)/flat_$(1).txt:$(2)/chip_$(1).txt:$(3)
+OUTPUT_REPORT_ARGS = $(foreach corner,$(OUTPUT_CORNERS),$(call output_report_arg,$(corner),$(OUTPUT_WORK),$(FINAL_DIR)/$(TOP)_$(corner).lib))
 $(OUTPUT_TIMING_DIR)/output_timing.txt: scripts/output_report.py scripts/port_timing.py \
-		$(foreach corner,$(OUTPUT_CORNERS),$(OUTPUT_WORK)/chip_release_$(corner).txt $(OUTPUT_WORK)/chip_edges_$(corner).txt)
-	$(PYTHON) -B scripts/output_report.py $@.partial $(foreach corner,$(OUTPUT_CORNERS),$(call output_report_arg,$(corner))) > /dev/null
+		$(foreach corner,$(OUTPUT_CORNERS),$(OUTPUT_WORK)/chip_$(corner).txt)
+	$(PYTHON) -B scripts/output_report.py $@.partial $(OUTPUT_REPORT_ARGS) > /dev/null \
+		|| (grep "FAIL\|^output timing" $@.partial; exit 1)
 	mv $@.partial $@
-	cat $@
-.PHONY: output-timing
+	grep -A6 "^Model less flat" $@
+	grep "^output timing" $@
+
+# planted fault: the FF model with its early arcs unmarked, so that sta keeps one
+# arc of each pair, must fail the report
+OUTPUT_BAD = $(OUTPUT_WORK)/bad
+.PHONY: output-timing output-timing-bad
 output-timing: $(OUTPUT_TIMING_DIR)/output_timing.txt
+output-timing-bad: $(foreach corner,$(OUTPUT_CORNERS),$(OUTPUT_WORK)/chip_$(corner).txt)
+	mkdir -p $(OUTPUT_BAD) $(CHECK_DIR)
+	sed '/sdf_cond : "early";/d' $(FINAL_DIR)/$(TOP)_ff.lib > $(OUTPUT_BAD)/$(TOP)_ff.lib
+	grep -q 'sdf_cond : "early";' $(FINAL_DIR)/$(TOP)_ff.lib && ! cmp -s $(FINAL_DIR)/$(TOP)_ff.lib $(OUTPUT_BAD)/$(TOP)_ff.lib
+	$(call output_chip,ff,$(OUTPUT_BAD)/$(TOP)_ff.lib,$(OUTPUT_BAD)/chip_ff.txt)
+	$(call expect_failure,$(PYTHON) -B scripts/output_report.py $(OUTPUT_BAD)/output_timing.txt \
+		$(call output_report_arg,ss,$(OUTPUT_WORK),$(FINAL_DIR)/$(TOP)_ss.lib) \
+		$(call output_report_arg,tt,$(OUTPUT_WORK),$(FINAL_DIR)/$(TOP)_tt.lib) \
+		$(call output_report_arg,ff,$(OUTPUT_BAD),$(OUTPUT_BAD)/$(TOP)_ff.lib),output_timing_bad)

@@ -39,19 +39,12 @@ What the chip sees differently:
   release 1.0 (run seeds-02).
 - 36 flip-flops are added to the scan chains, so chain lengths differ from
   release 1.0's (the scan check reads them from the netlist).
-- The timing models to use are ``output_timing/iodc_ss_edges.lib``,
-  ``iodc_tt_edges.lib`` and ``iodc_ff_edges.lib``, written with the edges
-  that the driving cells give the inputs in flat timing (run views-02).
-  Timed as a chip times them, with its own drivers, derates and
-  uncertainty, their output setup agrees with the block's flat timing
-  within 1 ps at SS, TT and FF on the ECO layout (``make output-timing``
-  on ``build/eco/final``). Output hold reads up to 32 ps optimistic at SS
-  and 17 ps at FF, and inputs up to 30 ps at SS, because each output has
-  one arc from its latest path and setup and hold arcs carry no derate:
-  time hold flat, or from the earliest clock to output of each group
-  (below), and keep the input margins below. ``iodc_ss.lib`` and its
-  siblings are written as in release 1.0, and read the outputs 17 to 18 ps
-  early at SS.
+- ``make eco-final`` writes the ECO's timing models by the same rules as
+  the release's (section Timing the models at chip level), with the
+  inputs' edges, early arcs and derated setup and hold arcs. Their agreement with
+  flat timing was measured on the release 1.0 layout (run views-03), not
+  on the ECO layout, where ``make output-timing`` has not yet run with
+  these models.
 
 Hand-off views
 --------------
@@ -85,12 +78,14 @@ figures below come from the release run signoff-10.
      - all
      - final database
    * - ``iodc_ss.lib``, ``iodc_tt.lib``, ``iodc_ff.lib``
-     - timing model of the ports, each written in a session of its own;
-       its arcs carry no OCV derate, no uncertainty and no driver, and each
-       output has one clock-to-output arc, from its latest path
+     - timing model of the ports, each written in a session of its own at
+       the edges that the driving cells give the inputs; each output has a
+       late clock-to-output arc from its latest path and an early one from
+       its earliest, and the setup and hold arcs carry the block's own OCV
+       derate; the delay arcs carry no derate, no uncertainty and no driver
      - SS, TT, FF; ``func``
      - final DEF, the SPEF of that corner, ``func`` constraints without the
-       driving cells
+       driving cells but with their edges
    * - ``iodc_ss.spef``, ``iodc_tt.spef``, ``iodc_ff.spef``
      - extracted parasitics of the routed block
      - SS, TT, FF
@@ -124,12 +119,14 @@ Port budgets count from the mean clock arrival at the block's registers,
 ps hold uncertainty. Both figures count from the clock port's edge through
 the BUFx2 that sign-off assumes there, 27.7 ps of ``clk``'s and 29.9 ps of
 ``pclk``'s at SS (run views-02). Times are in ps, and each figure is the
-worst of its group. The last two columns give the worst slack of the same
-ports in sign-off's timing of the flat layout at SS (run signoff-09).
+worst of its group. The output hold slack is read from the early arcs. The
+model is that of run views-03. The last two columns give the worst slack of
+the same ports in sign-off's timing of the flat layout at SS (run
+signoff-09).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 9 9 9 11 11 11 11 9 9
+   :widths: 10 8 8 8 9 9 9 9 9 9 9
 
    * - Ports
      - Budget
@@ -139,57 +136,63 @@ ports in sign-off's timing of the flat layout at SS (run signoff-09).
      - Input hold slack
      - Clock to output
      - Output slack
+     - Output hold slack
      - Flat input slack
      - Flat output slack
    * - ``ios_*``
      - 470
-     - 150.9
-     - 192.8
-     - 223.7
-     - 95.6
-     - 544.5
-     - 422.9
+     - 180.3
+     - 209.3
+     - 194.3
+     - 79.1
+     - 560.6
+     - 406.8
+     - 121.3
      - 208.4
      - 356.8
    * - ``snp_*``
      - 640
-     - 21.3
-     - 200.4
-     - 183.3
-     - 88.0
-     - 528.7
-     - 268.7
+     - 32.3
+     - 208.6
+     - 172.3
+     - 79.8
+     - 544.9
+     - 252.5
+     - 74.3
      - 180.0
      - 197.5
    * - ``hom_*``
      - 640
-     - 78.2
-     - 152.1
-     - 126.4
-     - 136.3
-     - 533.6
-     - 263.8
+     - 94.8
+     - 172.6
+     - 109.8
+     - 115.8
+     - 549.7
+     - 247.7
+     - 88.9
      - 116.4
      - 192.3
    * - ``apb_*``
      - 2,000
-     - 48.4
-     - 33.4
-     - 2,788.6
-     - 86.6
-     - 277.4
-     - 2,815.6
+     - 53.9
+     - 45.6
+     - 2,783.1
+     - 74.4
+     - 294.4
+     - 2,798.6
+     - 97.9
      - 2,789.3
      - 2,757.4
 
 This reading of the model cannot be set beside flat timing at the outputs.
-The budget's mean arrival includes the clock port's BUFx2, but the arcs
-leave it out; the arcs leave out the 5% derate; and the table is read at
+The budget's mean arrival includes the clock port's BUFx2, which the arcs
+leave out. The arcs also leave out the 5% derate, and the table is read at
 5 fF, without the output pin's own load, which a chip adds. For
-``hom_req_data[18]`` at SS these are 26.3, 29.3 and 9.2 ps of the 81.8 ps
-between the arc so read (533.6 ps) and the flat arrival (615.3 ps), run
-views-02. The chip applies the first two itself and reads the third; of the
-rest, 15.8 ps is the clock edge (below) and 1.1 ps the model's own error.
+``hom_req_data[18]`` at SS these are 26.3, 29.3 and 9.2 ps of the 65.6 ps
+between the arc so read (549.7 ps) and the flat arrival (615.3 ps), and
+0.8 ps is the model's own error (run views-03). The chip applies the first
+two itself and reads the third, so its timing of the model agrees with flat
+timing (next section).
 
 The first models, written by the layout tool, left the clock tree's latency
 out of the clock-to-output arcs: a chip-level timing run read 306 ps from
@@ -200,17 +203,57 @@ the final DEF and the SPEF of the corner.
 Timing the models at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip applies to the model what its arcs leave out: its own cell
+The chip applies to the model what its delay arcs leave out: its own cell
 derates on the model's instance (late 1.05, early 0.95), its own clock tree
-to ``clk`` and ``pclk``, and the uncertainty (35 ps setup, 8 ps hold). So
-timed, with a BUFx2 on each port as sign-off assumes, the release models
-still read the outputs early. They were written at ideal edges and their
-arcs have no clock transition axis, while the BUFx2's edge (60.9 ps on
-``clk`` at SS) slows the block's clock tree by 15.8 ps to
-``hom_req_data[18]``'s register. The table gives each group's worst slack
-in the chip's timing of the model less that of flat timing, in ps; positive
-means the model is optimistic (``make output-timing``, run views-02, flat
-timing by OpenROAD from the final DEF and SPEF).
+to ``clk`` and ``pclk``, its own drivers on the ports and the uncertainty
+(35 ps setup, 8 ps hold). The rest is written into the model, one corner a
+session (``make views``):
+
+- Edges. ``flow/timing_model_edges.tcl`` measures, in flat timing of the
+  corner with the derates at 1, the edge that sign-off's BUFx2 driving cell
+  gives every input (60.9 ps rising on ``clk`` at SS).
+  ``flow/timing_model.tcl`` writes the model with these edges and without
+  the driving cells, whose delay the chip's own drivers stand for. The arcs
+  have no clock transition axis, so a model written at ideal edges has a
+  faster clock tree than the block (15.8 ps to ``hom_req_data[18]``'s
+  register at SS, run views-02), and the chip cannot put that back.
+- Early arcs. ``write_timing_model`` gives each output one arc, from its
+  latest path. The generator adds a second ``rising_edge`` arc from the same
+  clock, built from the output's earliest path in the same conditions: the
+  late arc's tables moved by the difference between the earliest and the
+  latest arrival, rise and fall apart. The early arc carries
+  ``sdf_cond : "early"``. Two arcs alike in pins, type and conditions are
+  merged into one when sta reads the library, and the mark keeps them
+  apart. sta evaluates no condition from it and takes the later arc for max
+  and the earlier for min (``make output-timing`` checks this for the
+  chosen outputs at every corner).
+- Derated setup and hold. The chip's cell derate reaches the model's delay
+  arcs but not its setup and hold arcs, which are constraints. The
+  generator times each input from a clocked input delay of 0, with the
+  constraints' derates and without (5%, and 10% on the SRAM cells), and
+  moves its setup and hold arcs by the difference in worst slack. Over the
+  four port groups, that makes the setup arcs 6.8 to 28.3 ps larger at SS
+  and the hold arcs 4.1 to 12.9 ps larger at FF (run views-03).
+
+The generator checks its own paths against those of ``write_timing_model``.
+The latest arrival at each output's own load gives back the written late
+arc (worst difference 0.000 ps at every corner), and each input's written
+margin and plain slack add up to the same figure for every input of a clock
+(1,141.0 ps for ``clk`` setup, the period less the uncertainty). The reset
+inputs ``rst_n`` and ``presetn`` stand apart from that sum, because their
+bound ignores the clock latency, and their arcs are moved by the derate of
+their data paths alone.
+
+``make output-timing`` times each model as a chip times it, alone in a
+wrapper with a BUFx2 on every input, 5 fF loads, 5% derates, the
+uncertainty and the budgets counted from the flat timing's reference
+register, and compares every port group with flat timing by OpenROAD from
+the final DEF, the SPEF and the functional constraints. It fails when a
+group's worst slack differs by more than 5 ps, and
+``make output-timing-bad`` shows it failing on the FF model with its early
+arcs unmarked. The table gives the chip's worst slack of each group less
+that of flat timing, in ps, on the release 1.0 layout (run views-03).
+Positive means the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -224,55 +267,50 @@ timing by OpenROAD from the final DEF and SPEF).
      - Input setup, SS
      - Input hold, FF
    * - ``ios_*``
-     - 17.2
-     - 10.6
-     - 6.4
-     - 11.1
-     - 31.4
-     - 8.3
-   * - ``snp_*``
-     - 17.8
-     - 11.2
-     - 7.0
-     - 7.2
-     - 15.7
-     - 6.2
-   * - ``hom_*``
-     - 17.8
-     - 11.3
-     - 7.0
-     - 5.8
-     - 19.4
-     - 10.8
-   * - ``apb_*``
-     - 17.4
-     - 10.3
-     - 5.9
+     - 0.2
+     - 0.2
+     - 0.2
+     - 0.0
+     - 2.0
      - 0.7
-     - 7.8
-     - 4.8
+   * - ``snp_*``
+     - 0.9
+     - 0.8
+     - 0.8
+     - 0.0
+     - 2.0
+     - 0.8
+   * - ``hom_*``
+     - 0.8
+     - 0.9
+     - 0.8
+     - -0.6
+     - 2.0
+     - 0.7
+   * - ``apb_*``
+     - -0.5
+     - -0.4
+     - -0.5
+     - 0.3
+     - 2.3
+     - 0.3
 
-The chip should keep 18 ps at SS, 12 ps at TT and 7 ps at FF on the
-release models' output setup. Models written with the edges that sign-off's
-driving cells give every input (``flow/timing_model_edges.tcl``, after
-release 1.0) agree with flat timing within 1 ps at the outputs of every
-group and corner. At the inputs neither model agrees: their setup and hold
-arcs carry no derate, which a chip's cell delay derate does not reach, so
-the chip should keep 32 ps at SS and 17 ps at FF on input setup, and 24 ps
-at SS and 12 ps at FF on input hold, or time the inputs flat.
+Every group agrees within 2.3 ps, so the chip needs no margin for the model
+beyond its own derates, clock tree, drivers and uncertainty. The release 1.0
+models, written at ideal edges with one arc an output and underated setup
+and hold arcs, differed by up to 17.8 ps at output setup, 11.1 ps at output
+hold and 31.4 ps at input setup in the same comparison.
 
 Hold at the outputs
 ~~~~~~~~~~~~~~~~~~~
 
-The model's one arc for each output comes from the output's latest path, so
-it gives no figure for hold. The chip should time hold at its receivers
-from the earliest clock to output of flat timing at FF, with the early
-derate, over every output of each group. The figures are in ps from the
-clock port's edge with sign-off's BUFx2 on it; the chip counts from its own
-clock arrival at the pin, which leaves out that cell's delay. The model's
-smallest arc of the group, at 5 fF and the pin's own load, and the chip's
-early arrival from it (its BUFx2, derate 0.95) read later, optimistic for
-hold (run views-02).
+The chip times hold at its receivers from the early arcs. The table gives
+each group's earliest clock to output at FF, in ps from the clock port's
+edge, over every output of the group (run views-03). Flat timing has the
+early derates and sign-off's BUFx2 on the clock port, and ``from the pin``
+leaves that cell's delay out. The model's smallest early arc of the group
+is read at 5 fF and the pin's own load, and the chip's early arrival from
+it includes the chip's BUFx2 and the 0.95 derate.
 
 .. list-table::
    :header-rows: 1
@@ -283,36 +321,41 @@ hold (run views-02).
      - Flat, from the port
      - BUFx2
      - Flat, from the pin
-     - Model's smallest arc
+     - Model's early arc
      - Chip from the model
    * - ``ios_*``
      - ``ios_cmp_data[1]``
      - 231.0
      - 10.7
      - 220.4
-     - 243.6
-     - 242.6
+     - 232.0
+     - 231.6
    * - ``snp_*``
      - ``snp_req_crd``
      - 210.6
      - 10.7
      - 199.9
-     - 218.0
-     - 218.3
+     - 210.4
+     - 211.1
    * - ``hom_*``
      - ``hom_req_data[67]``
      - 223.4
      - 10.7
      - 212.8
-     - 230.1
-     - 229.7
+     - 223.3
+     - 223.4
    * - ``apb_*``
      - ``apb_rdata[14]``
      - 125.0
      - 11.6
      - 113.3
-     - 120.0
-     - 125.9
+     - 119.6
+     - 125.5
+
+The early arcs and the input derate were checked with OpenSTA's ``sta``
+only. A chip tool that merges timing groups by other rules, or reads
+``sdf_cond`` as a condition, must be checked against this table before it
+times hold from the model.
 
 Clocks and budgets
 ------------------

@@ -3,7 +3,8 @@
 # loaded as the functional constraints drive and load the block's, and timed
 # twice:
 #   arc    no driving cells and no derates: the model's own arcs at the load
-#          the chip gives them (5 fF and the pin's own capacitance)
+#          the chip gives them (5 fF and the pin's own capacitance), rise and
+#          fall, for max and min analysis
 #   chip   the constraints' BUFx2 driving cells, 5% derates, the uncertainty
 #          and the port budgets, counted as the flat timing counts them from
 #          its reference register (flat result of the same corner)
@@ -152,7 +153,26 @@ proc report_state {state} {
     }
 }
 
+# the arc that max and min analysis each take, rise and fall at the port
+proc report_arcs {} {
+    global ports
+    foreach port $ports {
+        foreach kind {max min} {
+            foreach rf {rise fall} {
+                set ends [find_timing_paths -path_delay $kind -${rf}_to [get_ports $port]]
+                if {![llength $ends]} {
+                    emit arc $kind $port $rf none
+                    continue
+                }
+                set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+                emit arc $kind $port $rf [format %.3f $arrival]
+            }
+        }
+    }
+}
+
 report_state arc
+report_arcs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-# The outputs of the block's timing models beside its flat timing, from the
-# results of scripts/output_timing.tcl (flat) and scripts/output_model.tcl
-# (the model as a chip times it), corner by corner: the terms of one output's
-# path, the chip's view of every group against flat timing, and each group's
-# earliest clock to output at FF for hold at the chip's receivers.
+# The block's timing models beside its flat timing, from the results of
+# scripts/output_timing.tcl (flat) and scripts/output_model.tcl (the model as a
+# chip times it), corner by corner: the terms of the chosen outputs' paths, the
+# arcs that sta takes for max and min, the chip's view of every group against
+# flat timing, and each group's earliest clock to output at FF. It fails when a
+# group's worst slack in the chip's timing of the model differs from flat
+# timing by more than LIMIT, or when a check has no figures.
 #
-# usage: output_report.py OUT CORNER:FLAT:MODEL_NAME=CHIP:LIB[,MODEL_NAME=CHIP:LIB...] ...
+# usage: output_report.py OUT CORNER:FLAT:CHIP:LIB ...
 
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -18,6 +21,17 @@ LOAD = 5.0
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
 GROUPS = ["south", "north_snoop", "north_home", "west_APB"]
 GROUP_PORTS = {"south": "ios_*", "north_snoop": "snp_*", "north_home": "hom_*", "west_APB": "apb_*"}
+LIMIT = 5.0
+ARC_TOLERANCE = 0.5
+# corner, kind, side and name of each check that the models must pass
+CHECKS = [
+    ("ss", "max", "output", "output setup SS"),
+    ("tt", "max", "output", "output setup TT"),
+    ("ff", "max", "output", "output setup FF"),
+    ("ff", "min", "output", "output hold FF"),
+    ("ss", "max", "input", "input setup SS"),
+    ("ff", "min", "input", "input hold FF"),
+]
 
 
 def read_flat(path):
@@ -50,7 +64,7 @@ def read_flat(path):
 
 
 def read_chip(path):
-    chip = {"ports": {}, "groups": {}}
+    chip = {"ports": {}, "groups": {}, "arcs": {}}
     for line in open(path):
         words = line.split()
         if not words:
@@ -63,22 +77,29 @@ def read_chip(path):
             chip["groups"][(state, group, kind, "output")] = {"port": port, "arrival": float(arrival), "slack": float(slack)}
         elif words[0] == "group" and words[4] == "input":
             chip["groups"][(words[1], words[2], words[3], "input")] = {"slack": float(words[6])}
+        elif words[0] == "arc":
+            _, kind, port, rf, arrival = words
+            chip["arcs"][(kind, port, rf)] = None if arrival == "none" else float(arrival)
     return chip
 
 
-def table_arcs(library):
-    """Each output's clock-to-output arc read at 5 fF, as scripts/port_timing.py reads it."""
-    _, pins = read_blocks(open(library).read())
+def table_arcs(library, with_pin=False):
+    """Each output's late and early clock-to-output arcs, read at 5 fF as
+    scripts/port_timing.py reads them, or at 5 fF and the pin's own load."""
+    text = open(library).read()
+    _, pins = read_blocks(text)
+    capacitance = dict(re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;\s*capacitance\s*:\s*([\d.]+);', text))
     arcs = {}
     for name, (direction, timing) in pins.items():
         if direction != "output":
             continue
+        at = LOAD + (float(capacitance[name]) if with_pin else 0.0)
         for kind, related, early, tables in timing:
-            if kind != "rising_edge" or early:
+            if kind != "rising_edge":
                 continue
             for table in ("cell_rise", "cell_fall"):
                 if table in tables:
-                    arcs[(name, table)] = lookup(tables[table], LOAD, LOAD)
+                    arcs[(name, table, "early" if early else "late")] = lookup(tables[table], at, at)
     return arcs
 
 
@@ -86,7 +107,7 @@ def value(terms, key):
     return float(terms[key])
 
 
-def port_section(corner, flat, models, port, lines):
+def port_section(corner, flat, model, port, lines):
     states = ["flat", "driven", "derated", "model"]
     terms = {state: flat["terms"][(state, "max", port)] for state in states}
     edge = terms["flat"]["edge"]
@@ -121,60 +142,82 @@ def port_section(corner, flat, models, port, lines):
                  f" {clock_edge:.1f} ps with the driving cell, 0 ps without)")
     flat_arrival = value(terms["flat"], "arrival")
     driven = value(terms["driven"], "arrival")
-    ideal = value(terms["model"], "arrival")
     driver = value(terms["driven"], "driver")
-    for label, (chip, library) in models.items():
-        arcs = table_arcs(library)
-        at_load = arcs[(port, table)]
-        worst = max(arcs[(port, "cell_rise")], arcs[(port, "cell_fall")])
-        chip_arc = chip["ports"][("arc", "max", port)][0]
-        chip_view = chip["ports"][("chip", "max", port)][0]
-        # the release model is written at an ideal edge, the edges model at the driving cell's
-        with_edges = label == "edges"
-        reference = driven - driver if with_edges else ideal
-        lines.append(f"  model {label} ({'written with the BUFx2 edges' if with_edges else 'written at ideal edges'}):")
-        lines.append(f"    arc read at 5 fF, as port_timing.py reads it     {at_load:8.1f}"
-                     f"   (worst of rise and fall {worst:.1f})")
-        lines.append(f"    arc at 5 fF and the pin's own load, as a chip    {chip_arc:8.1f}")
-        lines.append(f"    arc x 1.05, the chip's late derate               {chip_arc * 1.05:8.1f}")
-        lines.append(f"    and the chip's own BUFx2 on the clock, derated   {chip_view - chip_arc * 1.05:8.1f}")
-        lines.append(f"    chip's arrival                                   {chip_view:8.1f}"
-                     f"   flat - chip {flat_arrival - chip_view:6.1f}")
-        lines.append(f"    flat - arc at 5 fF                               {flat_arrival - at_load:8.1f}, of which")
-        lines.append(f"      derate 5% (flat - no derate)                   {flat_arrival - driven:8.1f}")
-        lines.append(f"      clock port driving cell's delay                {driver:8.1f}")
-        lines.append(f"      that cell's edge on the clock tree             {0.0 if with_edges else driven - driver - ideal:8.1f}")
-        lines.append(f"      model's arc against flat at its conditions     {reference - chip_arc:8.1f}")
-        lines.append(f"      pin's own load, left out of the 5 fF reading   {chip_arc - at_load:8.1f}")
+    chip, library = model
+    arcs = table_arcs(library)
+    at_load = arcs[(port, table, "late")]
+    worst = max(arcs[(port, "cell_rise", "late")], arcs[(port, "cell_fall", "late")])
+    chip_arc = chip["ports"][("arc", "max", port)][0]
+    chip_view = chip["ports"][("chip", "max", port)][0]
+    lines.append("  model, written with the driving cells' edges:")
+    lines.append(f"    arc read at 5 fF, as port_timing.py reads it     {at_load:8.1f}"
+                 f"   (worst of rise and fall {worst:.1f})")
+    lines.append(f"    arc at 5 fF and the pin's own load, as a chip    {chip_arc:8.1f}")
+    lines.append(f"    arc x 1.05, the chip's late derate               {chip_arc * 1.05:8.1f}")
+    lines.append(f"    and the chip's own BUFx2 on the clock, derated   {chip_view - chip_arc * 1.05:8.1f}")
+    lines.append(f"    chip's arrival                                   {chip_view:8.1f}"
+                 f"   flat - chip {flat_arrival - chip_view:6.1f}")
+    lines.append(f"    flat - arc at 5 fF                               {flat_arrival - at_load:8.1f}, of which")
+    lines.append(f"      derate 5% (flat - no derate)                   {flat_arrival - driven:8.1f}")
+    lines.append(f"      clock port driving cell's delay                {driver:8.1f}")
+    lines.append(f"      model's arc against flat at its conditions     {driven - driver - chip_arc:8.1f}")
+    lines.append(f"      pin's own load, left out of the 5 fF reading   {chip_arc - at_load:8.1f}")
     lines.append("")
 
 
-def group_section(corner, flat, models, lines):
+def arc_section(corner, flat, model, lines):
+    """The arcs that sta takes: the late table for max and the early one for min."""
+    chip, library = model
+    arcs = table_arcs(library, with_pin=True)
+    failed = []
+    lines.append(f"Arcs taken by sta at {CORNER_NAMES[corner]}, no driver and no derate, at 5 fF and the pin's own load")
+    lines.append(f"  {'output':20s} {'analysis':8s} {'edge':5s} {'table':>8s} {'sta':>8s} {'late':>8s} {'early':>8s}")
+    for port in flat["ports"]:
+        for kind, label in (("max", "late"), ("min", "early")):
+            for rf in ("rise", "fall"):
+                table = arcs.get((port, f"cell_{rf}", label))
+                late = arcs.get((port, f"cell_{rf}", "late"))
+                early = arcs.get((port, f"cell_{rf}", "early"))
+                found = chip["arcs"].get((kind, port, rf))
+                if table is None or found is None:
+                    failed.append(f"{port} {kind} {rf}: no {label} arc or no {kind} path")
+                    lines.append(f"  {port:20s} {kind:8s} {rf:5s} {'none':>8s} {'none':>8s}")
+                    continue
+                lines.append(f"  {port:20s} {kind:8s} {rf:5s} {table:8.1f} {found:8.1f} {late:8.1f}"
+                             f" {early if early is not None else float('nan'):8.1f}")
+                if abs(found - table) > ARC_TOLERANCE:
+                    failed.append(f"{port} {kind} {rf}: sta reads {found:.1f} ps, the {label} arc {table:.1f} ps")
+    lines.append("  (table: the late arc for max, the early arc for min; sta: the arrival in its own timing)")
+    lines.append("")
+    return [f"FAIL arcs at {CORNER_NAMES[corner]}: {item}" for item in failed]
+
+
+def group_section(corner, flat, model, lines):
     name = CORNER_NAMES[corner]
+    chip = model[0]
     lines.append(f"Worst slack of each group at {name}: flat timing against the model as a chip times it"
                  " (its BUFx2 drivers, 5% derates, budgets from the flat reference register)")
-    lines.append(f"  {'group':12s} {'model':9s} {'out setup':>19s} {'out hold':>19s} {'in setup':>19s} {'in hold':>19s}")
-    lines.append(f"  {'':12s} {'':9s}" + "   flat  model  diff" * 4)
-    for label, (chip, _) in models.items():
-        for group in GROUPS:
-            cells = []
-            for kind, side in (("max", "output"), ("min", "output"), ("max", "input"), ("min", "input")):
-                f = flat["groups"][(group, kind, side)]["slack"]
-                m = chip["groups"][("chip", group, kind, side)]["slack"]
-                cells.append(f"{f:7.1f}{m:7.1f}{m - f:6.1f}")
-            lines.append(f"  {group:12s} {label:9s} " + "".join(cells))
+    lines.append(f"  {'group':12s} {'out setup':>19s} {'out hold':>19s} {'in setup':>19s} {'in hold':>19s}")
+    lines.append(f"  {'':12s}" + "   flat  model  diff" * 4)
+    for group in GROUPS:
+        cells = []
+        for kind, side in (("max", "output"), ("min", "output"), ("max", "input"), ("min", "input")):
+            f = flat["groups"][(group, kind, side)]["slack"]
+            m = chip["groups"][("chip", group, kind, side)]["slack"]
+            cells.append(f"{f:7.1f}{m:7.1f}{m - f:6.1f}")
+        lines.append(f"  {group:12s} " + "".join(cells))
     lines.append("  (diff: model less flat; positive means the model is optimistic)")
     lines.append("")
 
 
-def port_timing_section(corner, flat, models, lines):
+def port_timing_section(corner, flat, model, lines):
     """The models' group slacks as scripts/port_timing.py computes them, beside flat timing."""
     name = CORNER_NAMES[corner]
     lines.append(f"The same groups at {name} as scripts/port_timing.py reads a model (20 ps edges, 5 fF, no derate,"
                  f" budgets from the mean register arrival of flat timing)")
-    lines.append(f"  {'group':12s} {'model':9s} {'out setup':>19s} {'in setup':>19s}")
-    lines.append(f"  {'':12s} {'':9s}" + "   flat  model  diff" * 2)
-    for label, (_, library) in models.items():
+    lines.append(f"  {'group':12s} {'out setup':>19s} {'in setup':>19s}")
+    lines.append(f"  {'':12s}" + "   flat  model  diff" * 2)
+    for library in [model[1]]:
         _, pins = read_blocks(open(library).read())
         for group, prefix, clock, period, budget in PORT_GROUPS:
             key = group.replace(" ", "_")
@@ -193,46 +236,70 @@ def port_timing_section(corner, flat, models, lines):
             in_model = period - SETUP_UNCERTAINTY - setup - mean - budget
             out_flat = flat["groups"][(key, "max", "output")]["slack"]
             in_flat = flat["groups"][(key, "max", "input")]["slack"]
-            lines.append(f"  {key:12s} {label:9s} {out_flat:7.1f}{out_model:7.1f}{out_model - out_flat:6.1f}"
+            lines.append(f"  {key:12s} {out_flat:7.1f}{out_model:7.1f}{out_model - out_flat:6.1f}"
                          f"{in_flat:7.1f}{in_model:7.1f}{in_model - in_flat:6.1f}")
     lines.append("")
 
 
-def hold_section(corner, flat, models, lines):
+def hold_section(corner, flat, model, lines):
     name = CORNER_NAMES[corner]
+    chip = model[0]
     lines.append(f"Earliest clock to output of each group at {name} (hold at the chip's receivers), in ps from the clock port's edge")
-    labels = list(models)
-    head = f"  {'group':12s} {'output':18s} {'flat':>7s} {'driver':>7s} {'from pin':>8s}"
-    for label in labels:
-        head += f" {'arc ' + label:>13s} {'chip':>7s}"
-    lines.append(head)
+    lines.append(f"  {'group':12s} {'output':18s} {'flat':>7s} {'driver':>7s} {'from pin':>8s} {'early arc':>10s} {'chip':>7s}")
     for group in GROUPS:
         f = flat["groups"][(group, "min", "output")]
-        row = f"  {group:12s} {f['port']:18s} {f['arrival']:7.1f} {f['driver']:7.1f} {f['arrival'] - f['driver']:8.1f}"
-        for label in labels:
-            chip = models[label][0]
-            arc = chip["groups"][("arc", group, "min", "output")]
-            view = chip["groups"][("chip", group, "min", "output")]
-            row += f" {arc['arrival']:13.1f} {view['arrival']:7.1f}"
-        lines.append(row)
+        arc = chip["groups"][("arc", group, "min", "output")]
+        view = chip["groups"][("chip", group, "min", "output")]
+        lines.append(f"  {group:12s} {f['port']:18s} {f['arrival']:7.1f} {f['driver']:7.1f} {f['arrival'] - f['driver']:8.1f}"
+                     f" {arc['arrival']:10.1f} {view['arrival']:7.1f}")
     lines.append("  (flat: earliest arrival over every output of the group, early derates, the BUFx2 on the clock port;")
-    lines.append("   from pin: less that cell's delay; arc: the model's smallest arc of the group at 5 fF and the pin's own load;")
+    lines.append("   from pin: less that cell's delay; early arc: the model's smallest arc of the group at 5 fF and the pin's own load;")
     lines.append("   chip: the model with the chip's BUFx2 on the clock and early derate 0.95)")
     lines.append("")
 
 
+def verdict_section(results, lines):
+    """Model less flat for every group and check, against the limit."""
+    failed = []
+    lines.append(f"Model less flat, worst slack of each group in ps (limit {LIMIT:.0f} ps either way)")
+    lines.append(f"  {'ports':8s}" + "".join(f" {label:>16s}" for _, _, _, label in CHECKS))
+    for group in GROUPS:
+        cells = []
+        for corner, kind, side, label in CHECKS:
+            if corner not in results:
+                cells.append(f" {'not run':>16s}")
+                failed.append(f"FAIL {GROUP_PORTS[group]} {label}: corner {CORNER_NAMES[corner]} not timed")
+                continue
+            flat, model = results[corner]
+            f = flat["groups"].get((group, kind, side), {}).get("slack")
+            m = model[0]["groups"].get(("chip", group, kind, side), {}).get("slack")
+            if f is None or m is None:
+                cells.append(f" {'none':>16s}")
+                failed.append(f"FAIL {GROUP_PORTS[group]} {label}: no slack in the flat or the chip result")
+                continue
+            difference = m - f
+            cells.append(f" {difference:16.1f}")
+            if abs(difference) > LIMIT:
+                side_word = "optimistic" if difference > 0 else "pessimistic"
+                failed.append(f"FAIL {GROUP_PORTS[group]} {label}: model {abs(difference):.1f} ps {side_word}"
+                              f" (flat {f:.1f}, model {m:.1f})")
+        lines.append(f"  {GROUP_PORTS[group]:8s}" + "".join(cells))
+    lines.append("  (positive: the model's slack is larger than flat timing's, so the model is optimistic)")
+    lines.append("")
+    return failed
+
+
 def main(out, specs):
     lines = []
+    results = {}
+    failed = []
     for spec in specs:
-        corner, flat_path, rest = spec.split(":", 2)
+        corner, flat_path, chip_path, library = spec.split(":", 3)
         flat = read_flat(flat_path)
-        models = {}
-        for item in rest.split(","):
-            label, paths = item.split("=", 1)
-            chip_path, library = paths.split(":", 1)
-            models[label] = (read_chip(chip_path), library)
+        model = (read_chip(chip_path), library)
+        results[corner] = (flat, model)
         name = CORNER_NAMES[corner]
-        lines.append(f"== {name}: flat {flat_path}")
+        lines.append(f"== {name}: flat {flat_path}, model {library}")
         for clock, pin in sorted(flat["references"].items()):
             lines.append(f"reference register of {clock}: {pin}")
         for clock, mean in sorted(flat["means"].items()):
@@ -243,17 +310,22 @@ def main(out, specs):
             lines.append(f"edge of the BUFx2 at {clock}: rise {rise[0]:.1f}, fall {fall[0]:.1f} ps (late)")
         lines.append("")
         for port in flat["ports"]:
-            port_section(corner, flat, models, port, lines)
-        group_section(corner, flat, models, lines)
-        port_timing_section(corner, flat, models, lines)
-        hold_section(corner, flat, models, lines)
+            port_section(corner, flat, model, port, lines)
+        failed += arc_section(corner, flat, model, lines)
+        group_section(corner, flat, model, lines)
+        port_timing_section(corner, flat, model, lines)
+        hold_section(corner, flat, model, lines)
+    failed += verdict_section(results, lines)
+    lines += failed
+    lines.append(f"output timing: {'FAIL' if failed else 'PASS'}, {len(failed)} failed")
     text = "\n".join(lines) + "\n"
     with open(out, "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
     if len(sys.argv) < 3:
-        sys.exit(__doc__ or "usage: output_report.py OUT CORNER:FLAT:NAME=CHIP:LIB[,...] ...")
-    main(sys.argv[1], sys.argv[2:])
+        sys.exit("usage: output_report.py OUT CORNER:FLAT:CHIP:LIB ...")
+    sys.exit(main(sys.argv[1], sys.argv[2:]))

@@ -282,6 +282,7 @@ module iodc_tb;
     for (int i = 0; i < 400; i++) begin
       reg_access(0, REG_STATUS, '0, status, slverr);
       if (!slverr && status[STATUS_READY]) begin
+        apb.clk_reset_window = 0;
         if (!traffic_off)
           ready_check_from = cycle + 16;
         return;
@@ -295,6 +296,7 @@ module iodc_tb;
     @(posedge clk);
     #0.1;
     rst_n = 0;
+    apb.clk_reset_window = 1;
   endtask
 
   task automatic release_clk_reset();
@@ -307,6 +309,7 @@ module iodc_tb;
 
   task automatic power_on();
     rst_n = 0;
+    apb.clk_reset_window = 1;
     presetn = 0;
     clk_cycles(8);
     release_clk_reset();
@@ -499,6 +502,25 @@ module iodc_tb;
       $finish;
     end
 
+  // The general queue has room for about 27 requests at the full rate with a 31-cycle home round trip before the
+  // I/O stack reaches its limit of 60, so the full-load run holds GQ_PEAK to that room.
+  localparam int GQ_PEAK_FULL_RATE = 27;
+
+  task automatic check_general_queue_peak(bit figure, int unsigned bound);
+    logic [31:0] peak;
+    bit slverr;
+    reg_access(0, REG_GQ_PEAK, '0, peak, slverr);
+    check(!slverr, "GQ_PEAK read ended with apb_slverr");
+    if (slverr) begin
+      $display("general queue peak: GQ_PEAK not readable");
+      return;
+    end
+    check(peak[31:7] == 0, $sformatf("GQ_PEAK reads %h, with bits above 6 set", peak));
+    if (figure)
+      $display("FIGURE general_queue_max %0d", peak[6:0]);
+    check(peak[6:0] <= bound, $sformatf("GQ_PEAK reads %0d, more than %0d", peak[6:0], bound));
+  endtask
+
   // full and quarter load over a directory kept full
   task automatic load_knobs(bit full);
     iodc_tb_stack::stream_count = 16;
@@ -529,10 +551,11 @@ module iodc_tb;
     int unsigned start_holds;
     int unsigned start_idle;
     int unsigned held;
+    int unsigned window_holds;
     real start_ns;
     real inbound;
     real snoop_rate;
-    window = 8000;
+    window = full ? 80000 : 8000;
     power_on();
     configure(13'h0A5, '0, '0);
     load_knobs(full);
@@ -565,14 +588,20 @@ module iodc_tb;
     $display("window: %0d recalls, %0d snoop recalls answered, %0d retries, home round trip %0d to %0d",
              count_recall - start_recalls, count_snoop_recall - start_snoop_recalls, count_retry - start_retries,
              iodc_tb_mesh::home_round_trip_min, iodc_tb_mesh::home_round_trip_max);
+    window_holds = iodc_tb_stack::limit_hold_cycles - start_holds;
     $display("window: %0d cycles with the I/O stack held back at %0d general requests outstanding, %0d with no request offered",
-             iodc_tb_stack::limit_hold_cycles - start_holds, GENERAL_LIMIT, iodc_tb_stack::offer_idle_cycles - start_idle);
+             window_holds, GENERAL_LIMIT, iodc_tb_stack::offer_idle_cycles - start_idle);
     check(count_recall - start_recalls > 0, "no recall in the steady-state window");
     check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
     if (full) begin
       check(cmp_run_max >= 8, $sformatf("completions never ran back to back (longest run %0d)", cmp_run_max));
       $display("FIGURE inbound_per_cycle %0.4f", inbound);
       $display("FIGURE snoop_per_cycle %0.4f", snoop_rate);
+      $display("FIGURE held_cycles %0d", window_holds);
+      check(window_holds == 0,
+            $sformatf("the I/O stack was held back at its limit of %0d in %0d cycles of the full-load window",
+                      GENERAL_LIMIT, window_holds));
+      check_general_queue_peak(1, GQ_PEAK_FULL_RATE);
     end else begin
       $display("FIGURE quarter_inbound_per_cycle %0.4f", inbound);
       $display("FIGURE quarter_snoop_per_cycle %0.4f", snoop_rate);
@@ -615,6 +644,7 @@ module iodc_tb;
   // rst_n alone in mid-traffic, with an APB access under way
   task automatic test_reset_clk();
     logic [31:0] data;
+    logic [31:0] peak_before;
     bit slverr;
     logic [39:0] first_line;
     power_on();
@@ -627,6 +657,8 @@ module iodc_tb;
     reg_write(REG_SCRATCH, 32'h1234_5678);
     clk_cycles(1500 + below(400));
     check(count_inbound != 0, "no traffic before the reset");
+    reg_read(REG_GQ_PEAK, peak_before);
+    $display("general queue peak before the reset: %0d", peak_before);
 
     // an APB write in flight when the reset begins ends with slverr and is lost
     fork
@@ -682,6 +714,9 @@ module iodc_tb;
     reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0, "SOURCE_ID after rst_n");
     reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL after rst_n");
     reg_expect(REG_CNT_REQUEST, 32'hFFFF_FFFF, 32'h1, "CNT_REQUEST after rst_n");
+    reg_read(REG_GQ_PEAK, data);
+    check(data <= 1, $sformatf("GQ_PEAK reads %0d after rst_n and one general request (%0d before the reset)", data,
+                               peak_before));
 
     // traffic again, with a new source id
     drain();
@@ -1155,6 +1190,144 @@ module iodc_tb;
                     iodc_tb_mesh::writeback_judged - iodc_tb_mesh::writeback_recall_judged - voluntary));
   endtask
 
+  // a fresh set of the bank in which the I/O stack holds nothing
+  function automatic int empty_set(int bank);
+    int set;
+    for (int i = 0; i < 256; i++) begin
+      set = fresh_set();
+      if (set_held[set_index(make_line(bank, set, 0))] == 0 && set_pending[set_index(make_line(bank, set, 0))] == 0)
+        return set;
+    end
+    return set;
+  endfunction
+
+  // A writeback meets a general request at dispatch. Twenty allocating misses of one bank, one a cycle, fill its
+  // bank queue, because reads that write go two in four cycles. Then voluntary writebacks and a general request
+  // follow. Kinds: 0, a request for the written-back line; 1, another line of its set; 2, four writebacks of
+  // another bank; 3, as 0 with a snoop of the line while the writeback waits; 4, as 0 with the first six misses
+  // evicting, so that the bank's eviction entries are busy and recall answers meet the misses at dispatch.
+  task automatic race_dispatch_pair(int kind);
+    int bank;
+    int writeback_bank;
+    int base;
+    int full_set [6];
+    int unsigned episodes [16];
+    int unsigned probe_episodes;
+    int unsigned sent;
+    int unsigned at_home;
+    int unsigned responses;
+    int unsigned since;
+    logic [39:0] line [4];
+    logic [39:0] other;
+    logic [39:0] burst [20];
+    logic [3:0] opcode;
+    bank = below(4);
+    writeback_bank = kind == 2 ? (bank + 1 + below(3)) % 4 : bank;
+    base = 70000 + 64 * below(1000);
+
+    // writebacks queued earlier for lines already given back are dropped one a cycle; let them go first
+    for (int i = 0; i < 4000 && iodc_tb_stack::forced_writebacks.size() > 0; i++)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      line[i] = make_line(writeback_bank, empty_set(writeback_bank), base + i);
+      own(20 + i, line[i]);
+    end
+    other = make_line(writeback_bank, set_of(line[0]), base + 4);
+    if (kind == 4)
+      for (int k = 0; k < 6; k++) begin
+        full_set[k] = empty_set(bank);
+        for (int i = 0; i < 4; i++)
+          own(24 + i, make_line(bank, full_set[k], base + 8 + i));
+      end
+    wait_idle();
+
+    for (int s = 0; s < 16; s++)
+      episodes[s] = iodc_tb_stack::epoch[s];
+    probe_episodes = iodc_tb_stack::epoch[28];
+    responses = count_response[RSP_WBPEND] + count_response[RSP_IWB] + count_response[RSP_IREL];
+    for (int i = 0; i < 20; i++) begin
+      burst[i] = make_line(bank, kind == 4 && i < 6 ? full_set[i] : empty_set(bank), base + 16 + i);
+      iodc_tb_stack::direct(8 + i % 8, OP_RDOWN, burst[i]);
+    end
+    wait_accepted(burst[15]);
+    since = cycle;
+    for (int i = 0; i < (kind == 2 ? 4 : 1); i++)
+      iodc_tb_stack::queue_writeback(line[i]);
+    opcode = 4'(below(3));
+    if (kind != 2)
+      iodc_tb_stack::direct(28, opcode, kind == 1 ? other : line[0]);
+
+    // the writeback's transfer and its home request
+    sent = 0;
+    at_home = 0;
+    for (int i = 0; i < 400 && at_home == 0; i++) begin
+      @(posedge clk);
+      if (sent == 0 && last_writeback_time.exists(line[0]) && last_writeback_time[line[0]] >= since) begin
+        sent = last_writeback_time[line[0]];
+        if (kind == 3) begin
+          clk_cycles(1);
+          iodc_tb_mesh::direct_snoop(line[0], 4'(below(3)));
+        end
+      end
+      if (sent != 0 && (get(writeback_at_home, line[0]) > 0 || get(writeback_end, line[0]) >= sent))
+        at_home = cycle;
+    end
+    check(at_home != 0, $sformatf("dispatch pair, kind %0d: the writeback of %h never reached the home", kind, line[0]));
+    $display("dispatch pair, kind %0d: writeback of bank %0d sent its home request %0d cycles after its transfer", kind,
+             writeback_bank, at_home - sent);
+    if (kind != 2)
+      check(at_home > sent + iodc_tb_mesh::WRITEBACK_CYCLES,
+            $sformatf("dispatch pair, kind %0d: the writeback sent its home request %0d cycles after its transfer, so it met no full bank queue",
+                      kind, at_home - sent));
+    wait_idle();
+
+    // outcomes
+    for (int i = 0; i < 20; i++)
+      check(holds(burst[i]), $sformatf("dispatch pair, kind %0d: miss %0d (line %h) was never granted", kind, i,
+                                       burst[i]));
+    if (kind != 4)
+      for (int s = 8; s < 16; s++)
+        check(iodc_tb_stack::epoch[s] == episodes[s],
+              $sformatf("dispatch pair, kind %0d: a miss into an empty set of stream %0d was retried", kind, s));
+    if (kind == 2)
+      for (int i = 0; i < 4; i++)
+        check(!holds(line[i]), $sformatf("dispatch pair: line %h is still held after its writeback", line[i]));
+    if (kind == 1) begin
+      check(iodc_tb_stack::epoch[28] == probe_episodes,
+            $sformatf("dispatch pair: %s of another line of the written-back line's set was retried", opcode_name(opcode)));
+      check(opcode == OP_RDCUR || holds(other),
+            $sformatf("dispatch pair: %s of another line of the written-back line's set was never granted",
+                      opcode_name(opcode)));
+    end else if (kind != 2) begin
+      check(iodc_tb_stack::epoch[28] != probe_episodes,
+            $sformatf("dispatch pair, kind %0d: %s of the line of a writeback sent before it was not retried", kind,
+                      opcode_name(opcode)));
+      check(opcode == OP_RDCUR || holds(line[0]),
+            $sformatf("dispatch pair, kind %0d: %s of the written-back line was never granted after its reissue", kind,
+                      opcode_name(opcode)));
+    end
+    if (kind == 3)
+      check(count_response[RSP_WBPEND] + count_response[RSP_IWB] + count_response[RSP_IREL] == responses + 1,
+            "dispatch pair: the snoop of a line with its writeback in flight was not answered RspWbPend, RspIWb or RspIRel");
+
+    // give the lines back, so that later cases find empty sets
+    for (int round = 0; round < 8; round++) begin
+      int queued;
+      queued = 0;
+      foreach (held_location[held])
+        if (held[9:0] == line[0][9:0] || held[9:0] == line[1][9:0] || held[9:0] == line[2][9:0] ||
+            held[9:0] == line[3][9:0] || held[1:0] == bank[1:0]) begin
+          iodc_tb_stack::queue_writeback(held);
+          queued++;
+        end
+      if (queued == 0)
+        break;
+      for (int i = 0; i < 4000 && iodc_tb_stack::forced_writebacks.size() > 0; i++)
+        @(posedge clk);
+      wait_idle();
+    end
+  endtask
+
   // the pool full of requests while a recall is outstanding
   task automatic race_pool_full_recall();
     logic [39:0] victim;
@@ -1202,6 +1375,8 @@ module iodc_tb;
     int unsigned hold_until;
     int unsigned at_home;
     int unsigned quiet;
+    int unsigned completions;
+    int unsigned first_completion;
     int next_filler;
     base = 1 + below(1000) * 8;
     for (int i = 0; i < 14; i++) begin
@@ -1222,16 +1397,33 @@ module iodc_tb;
     check(iodc_tb_stack::limit_hold_cycles > holds_before,
           "the I/O stack never reached its limit of outstanding general requests");
     sent = cycle;
+    completions = iodc_tb_stack::life_count;
+    first_completion = 0;
     iodc_tb_mesh::answered_at.delete(held[0]);
     iodc_tb_mesh::answered_at.delete(held[1]);
     iodc_tb_mesh::direct_snoop(held[0], SNP_INV);
     iodc_tb_mesh::direct_snoop(held[1], SNP_DATA);
     for (int i = 0; i < 100 && !(iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1]));
-         i++)
+         i++) begin
       @(posedge clk);
+      if (first_completion == 0 && iodc_tb_stack::life_count != completions)
+        first_completion = cycle;
+    end
     check(iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1]) &&
           !holds(held[0]) && !holds(held[1]),
           $sformatf("recalls sent at cycle %0d with the table full were not answered within 100 cycles", sent));
+
+    // both answers claim the two entries kept for writebacks, so neither waits for a general completion
+    if (iodc_tb_mesh::answered_at.exists(held[0]) && iodc_tb_mesh::answered_at.exists(held[1])) begin
+      $display("recalls with the table full: answered %0d and %0d cycles after the snoops, %s",
+               iodc_tb_mesh::answered_at[held[0]] - sent, iodc_tb_mesh::answered_at[held[1]] - sent,
+               first_completion == 0 ? "no general completion before both" :
+               $sformatf("first general completion %0d cycles after the snoops", first_completion - sent));
+      check(first_completion == 0 || (iodc_tb_mesh::answered_at[held[0]] < first_completion &&
+                                      iodc_tb_mesh::answered_at[held[1]] < first_completion),
+            $sformatf("recalls sent at cycle %0d with the table full: an answer waited for the general completion at cycle %0d",
+                      sent, first_completion));
+    end
 
     // The home holds every completion from here, because general requests completing at the 150-cycle round trip
     // would free entries for the writebacks as they arrive. Credits go back to the limit so that every claimed
@@ -2000,6 +2192,8 @@ module iodc_tb;
     race_response_order(3, 3);
     race_response_order(4, 2);
     race_response_order(2, 4);
+    for (int kind = 0; kind < 5; kind++)
+      race_dispatch_pair(kind);
     race_recalls_port_full();
     race_pool_full_recall();
     snoop_storm();
@@ -2020,7 +2214,7 @@ module iodc_tb;
     // register port errors
     reg_read(12'h001, data, 1);
     reg_write(12'h002, 32'h1, 1);
-    reg_read(12'h040, data, 1);
+    reg_read(12'h044, data, 1);
     reg_read(12'hFFC, data, 1);
     // read-only registers refuse writes and keep their value
     reg_write(REG_STATUS, 32'hFFFF_FFFF, 1);
@@ -2029,6 +2223,9 @@ module iodc_tb;
     reg_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after a write");
     reg_write(REG_BIST_ADDR, 32'hFFFF_FFFF, 1);
     reg_expect(REG_BIST_ADDR, 32'hFFFF_FFFF, 32'h0, "BIST_ADDR after a write");
+    reg_expect(REG_GQ_PEAK, 32'hFFFF_FFFF, 32'h0, "GQ_PEAK after rst_n");
+    reg_write(REG_GQ_PEAK, 32'hFFFF_FFFF, 1);
+    reg_expect(REG_GQ_PEAK, 32'hFFFF_FFFF, 32'h0, "GQ_PEAK after a write");
     reg_write(REG_SCRATCH, 32'h8badf00d);
     reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h8badf00d, "SCRATCH");
     for (int k = 0; k < 8; k++) begin
@@ -2039,6 +2236,27 @@ module iodc_tb;
       reg_expect(addr, 32'hFFFF_FFFF, 32'h5A00_0000 | (k << 8) | 32'h3C, "counter load");
       reg_write(addr, saved);
     end
+
+    // GQ_PEAK after a burst: with the home holding every request, the table takes all but its two kept entries
+    // and the rest of the I/O stack's 60 wait in the general queue
+    iodc_tb_mesh::home_round_trip = 300;
+    for (int i = 0; i < GENERAL_LIMIT; i++)
+      iodc_tb_stack::direct(i % 16, OP_RDCUR, make_line(i % 4, fresh_set(), 500 + i));
+    for (int i = 0; i < 400 && iodc_tb_stack::instances.num() < GENERAL_LIMIT; i++)
+      @(posedge clk);
+    clk_cycles(8);
+    check(iodc_tb_stack::instances.num() == GENERAL_LIMIT && iodc_tb_mesh::home_pending.size() <= MAIN_ENTRIES - 2,
+          $sformatf("GQ_PEAK burst: %0d general requests outstanding, %0d home requests", iodc_tb_stack::instances.num(),
+                    iodc_tb_mesh::home_pending.size()));
+    reg_read(REG_GQ_PEAK, saved);
+    $display("general queue peak with %0d snapshot reads held at the home: %0d", GENERAL_LIMIT, saved);
+    check(saved[31:7] == 0 && saved >= GENERAL_LIMIT - (MAIN_ENTRIES - 2),
+          $sformatf("GQ_PEAK reads %0d with %0d general requests outstanding and %0d main entries open to them", saved,
+                    GENERAL_LIMIT, MAIN_ENTRIES - 2));
+    reg_write(REG_GQ_PEAK, 32'h0, 1);
+    reg_expect(REG_GQ_PEAK, 32'hFFFF_FFFF, saved, "GQ_PEAK after a write");
+    wait_idle();
+    iodc_tb_mesh::home_round_trip = 12;
 
     // reserved opcodes
     for (int k = 5; k < 16; k++)

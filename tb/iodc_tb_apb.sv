@@ -79,6 +79,10 @@ module iodc_tb_apb (
   bit rdata_known = 0;
   logic [31:0] rdata_held = '0;
 
+  // set by the top from a clk reset until the block is ready again; an access that the bridge ends with
+  // apb_slverr because of that reset leaves apb_rdata unchanged
+  bit clk_reset_window = 0;
+
   always @(posedge pclk) begin
     reset_edge = test_mode ? !presetn : reset_seen;
     reset_seen = !presetn;
@@ -93,7 +97,8 @@ module iodc_tb_apb (
     if (rdata_known) begin
       if (access_phase && apb_ready === 1) begin
         if (apb_slverr === 1) begin
-          rdata_held = '0;
+          if (!clk_reset_window)
+            rdata_held = '0;
         end else if (apb_write) begin
           check(apb_rdata === 32'd0, $sformatf("APB write to %h completes with apb_rdata %h", apb_addr, apb_rdata));
           rdata_held = '0;

@@ -57,6 +57,7 @@ package iodc_tb_pkg;
   localparam logic [11:0] REG_CNT_HOME_REQUEST = 12'h034;
   localparam logic [11:0] REG_CNT_DIR_HIT = 12'h038;
   localparam logic [11:0] REG_CNT_COMPLETION = 12'h03C;
+  localparam logic [11:0] REG_GQ_PEAK = 12'h040;
 
   localparam int STATUS_READY = 0;
   localparam int STATUS_BIST_BUSY = 1;

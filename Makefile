@@ -43,7 +43,7 @@ handoff: $(HANDOFF_FILES)
 # fails when any fails.
 SIGNOFF_OUT ?= $(BUILD)/signoff/iodc
 SIGNOFF_ARGS ?=
-OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad
+OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad output-timing output-timing-bad
 signoff: final handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D final=$(FINAL_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \

@@ -4,8 +4,10 @@ const
   STREAMS: 2;
   STREAM_LIMIT: 2;
   IOS_LIMIT: 2;
-  MAIN_ENTRIES: 3;
-  WRITEBACK_KEEP: 1;
+  BANKS: 1;
+  WRITEBACK_KEEP: 2;
+  -- the stack can fill every entry that general requests may claim
+  MAIN_ENTRIES: IOS_LIMIT + WRITEBACK_KEEP;
   RECALL_ENTRIES: 2;
   SNOOP_BUFFERS: 1;
   CMP_DEPTH: 1;
@@ -30,10 +32,17 @@ const
   STALE_RECALL_DROP: true;
   -- false lets a request leave the stack ahead of its own writeback of the line
   WRITEBACK_FIRST: true;
+  -- the other agent answers the home only while it has no request of its own outstanding, as a
+  -- second block would whose table holds only general requests
+  OTHER_WAITS: true;
+  -- false lets a general request dispatch beside a writeback of its own bank, with its
+  -- inbound match taken before the writeback's claim (expected to fail)
+  SAME_BANK_HOLD: true;
 
 type
   Line: scalarset(LINES);
   Way: 0..WAYS-1;
+  Bank: 0..BANKS-1;
   Stream: scalarset(STREAMS);
   MainIndex: 0..MAIN_ENTRIES-1;
   MainCount: 0..MAIN_ENTRIES;
@@ -43,6 +52,7 @@ type
   SentCount: 0..STREAM_LIMIT;
 
   Op: enum { RdCur, RdOwn, WrPosted, WbMod, Release };
+  Move: enum { MoveWriteback, MoveRequest, MovePair };
 
   Request: record
     op: Op;
@@ -165,7 +175,8 @@ var
   wbq: array [0..WBQ_DEPTH-1] of Request;
   wbq_count: 0..WBQ_DEPTH;
 
-  -- block
+  -- block; way w belongs to bank w % BANKS
+  line_bank: array [Line] of Bank;
   dir: array [Way] of DirWay;
   main: array [MainIndex] of Entry;
   main_count: MainCount;
@@ -289,19 +300,29 @@ begin
   endexists;
 end;
 
-function has_invalid(): boolean;
+function in_bank(w: Way; l: Line): boolean;
 begin
-  return exists w: Way do !dir[w].valid endexists;
+  return w % BANKS = line_bank[l];
 end;
 
-function first_invalid(): Way;
+function has_invalid(l: Line): boolean;
+begin
+  return exists w: Way do in_bank(w, l) & !dir[w].valid endexists;
+end;
+
+function first_invalid(l: Line): Way;
 begin
   for w: Way do
-    if !dir[w].valid then
+    if in_bank(w, l) & !dir[w].valid then
       return w;
     endif;
   end;
   error "no invalid way";
+end;
+
+function evictable(w: Way; l: Line): boolean;
+begin
+  return in_bank(w, l) & !pinned(w);
 end;
 
 -- retry of entry i: every younger claimed request of its stream follows, and the stream retries
@@ -347,12 +368,18 @@ end;
 -- outcome of the request at the head of the general queue
 type Outcome: enum { OutStreamRetry, OutMatchRetry, OutHit, OutReadMiss, OutAllocate, OutEvict, OutFullRetry };
 
-function classify(r: Request): Outcome;
+function line_busy(l: Line): boolean;
+begin
+  return recall_match(l) | writeback_match(l) | request_match(l);
+end;
+
+-- busy is the inbound match at C2, which does not see a claim made in the same cycle
+function classify(r: Request; busy: boolean): Outcome;
 begin
   if retrying[r.stream] & !r.marker then
     return OutStreamRetry;
   endif;
-  if recall_match(r.line) | writeback_match(r.line) | request_match(r.line) then
+  if busy then
     return OutMatchRetry;
   endif;
   if dir_hit(r.line) then
@@ -361,10 +388,10 @@ begin
   if r.op = RdCur then
     return OutReadMiss;
   endif;
-  if has_invalid() then
+  if has_invalid(r.line) then
     return OutAllocate;
   endif;
-  if forall w: Way do pinned(w) endforall | recall_count > RECALL_ENTRIES - 2 then
+  if !(exists w: Way do evictable(w, r.line) endexists) | recall_count > RECALL_ENTRIES - 2 then
     return OutFullRetry;
   endif;
   return OutEvict;
@@ -539,8 +566,17 @@ begin
          & !home_reply[l].valid & !home_ack[l] endforall);
 end;
 
+-- with two banks the start state puts line first in bank 0 and the other line in bank 1
+ruleset first: Line do
 startstate "reset"
 begin
+  for l: Line do
+    if l = first then
+      line_bank[l] := 0;
+    else
+      line_bank[l] := BANKS - 1;
+    endif;
+  end;
   for w: Way do
     held[w].valid := false;
     undefine held[w].line;
@@ -594,6 +630,7 @@ begin
   other_req.valid := false;
   undefine other_req.line;
 end;
+endruleset;
 
 -- i/o stack: new request
 ruleset s: Stream; op: Op; l: Line do
@@ -758,21 +795,12 @@ begin
   endif;
 end;
 
--- block: writeback queue, served ahead of the general queue
-rule "dispatch writeback"
-  wbq_count > 0 & main_count < MAIN_ENTRIES
-==>
-var r: Request; idx: MainIndex; w: Way;
-begin
-  r := wbq[0];
-  for i := 0 to WBQ_DEPTH - 1 do
-    if i + 1 < WBQ_DEPTH then
-      wbq[i] := wbq[i + 1];
-    endif;
-  end;
-  undefine wbq[WBQ_DEPTH - 1];
-  wbq_count := wbq_count - 1;
+-- block: dispatch of the two queue heads
 
+procedure claim_writeback(r: Request);
+var idx: MainIndex; w: Way; done: boolean;
+begin
+  assert main_count < MAIN_ENTRIES "two claims of one main entry";
   idx := main_count;
   main_count := main_count + 1;
   main[idx].writeback := true;
@@ -788,8 +816,9 @@ begin
   endif;
 
   if recall_match(r.line) then
+    done := false;
     for i: RecallIndex do
-      if i < recall_count then
+      if i < recall_count & !done then
         if recall[i].line = r.line then
           if recall[i].snoop then
             if r.op = WbMod then
@@ -799,7 +828,7 @@ begin
             endif;
           endif;
           pop_recall(i);
-          return;
+          done := true;
         endif;
       endif;
     end;
@@ -813,64 +842,127 @@ begin
   endif;
 end;
 
--- block: general request, dispatch and bank pass in one step
-ruleset v: Way do
-  rule "dispatch request"
-    inq_count > 0 & wbq_count = 0 & MAIN_ENTRIES - main_count > WRITEBACK_KEEP
-    & (classify(inq[0]) = OutEvict -> !pinned(v))
-    & (classify(inq[0]) != OutEvict -> v = 0)
-  ==>
-  var r: Request; idx: MainIndex; w: Way; outcome: Outcome;
-  begin
-    r := inq[0];
-    outcome := classify(r);
-    for i := 0 to INQ_DEPTH - 1 do
-      if i + 1 < INQ_DEPTH then
-        inq[i] := inq[i + 1];
+-- a general request's dispatch and bank pass in one step
+procedure claim_request(r: Request; busy: boolean; v: Way);
+var idx: MainIndex; w: Way; outcome: Outcome;
+begin
+  assert main_count < MAIN_ENTRIES "two claims of one main entry";
+  outcome := classify(r, busy);
+  idx := main_count;
+  main_count := main_count + 1;
+  main[idx].writeback := false;
+  main[idx].op := r.op;
+  main[idx].line := r.line;
+  main[idx].stream := r.stream;
+  main[idx].state := Ready;
+  main[idx].hold := HoldNone;
+  main[idx].retry := false;
+  main[idx].stale := false;
+  main[idx].snoop := false;
+
+  if r.marker then
+    retrying[r.stream] := false;
+  endif;
+
+  switch outcome
+  case OutStreamRetry:
+    main[idx].retry := true;
+  case OutMatchRetry, OutFullRetry:
+    retry_from(idx);
+  case OutHit:
+    main[idx].hold := HoldOld;
+    main[idx].way := hit_way(r.line);
+  case OutReadMiss:
+    main[idx].state := Send;
+  case OutAllocate, OutEvict:
+    if outcome = OutAllocate then
+      w := first_invalid(r.line);
+    else
+      w := v;
+      -- a writeback passed the bank in the same step (probe only), so the chosen way may be taken
+      if !evictable(w, r.line) then
+        for x: Way do
+          if evictable(x, r.line) then
+            w := x;
+          endif;
+        end;
       endif;
-    end;
-    undefine inq[INQ_DEPTH - 1];
-    inq_count := inq_count - 1;
+      push_recall(dir[w].line, w, false);
+    endif;
+    dir[w].valid := true;
+    dir[w].line := r.line;
+    main[idx].state := Send;
+    main[idx].hold := HoldNew;
+    main[idx].way := w;
+  endswitch;
+end;
 
-    idx := main_count;
-    main_count := main_count + 1;
-    main[idx].writeback := false;
-    main[idx].op := r.op;
-    main[idx].line := r.line;
-    main[idx].stream := r.stream;
-    main[idx].state := Ready;
-    main[idx].hold := HoldNone;
-    main[idx].retry := false;
-    main[idx].stale := false;
-    main[idx].snoop := false;
+function writeback_may_claim(): boolean;
+begin
+  return wbq_count > 0 & main_count < MAIN_ENTRIES;
+end;
 
-    if r.marker then
-      retrying[r.stream] := false;
+function request_may_claim(): boolean;
+begin
+  return inq_count > 0 & MAIN_ENTRIES - main_count > WRITEBACK_KEEP;
+end;
+
+-- both heads need the same bank queue; a tracked line has one bank
+function heads_share_bank(): boolean;
+begin
+  return wbq_count > 0 & inq_count > 0 & line_bank[wbq[0].line] = line_bank[inq[0].line];
+end;
+
+-- the writeback and the general request claim from the count at the start of the cycle, and when
+-- both need one bank queue the writeback enters it and the general request waits
+function dispatch_ok(move: Move; v: Way): boolean;
+begin
+  switch move
+  case MoveWriteback:
+    return writeback_may_claim() & v = 0;
+  case MoveRequest:
+    return request_may_claim() & !(writeback_may_claim() & heads_share_bank())
+      & (classify(inq[0], line_busy(inq[0].line)) = OutEvict -> evictable(v, inq[0].line))
+      & (classify(inq[0], line_busy(inq[0].line)) != OutEvict -> v = 0);
+  case MovePair:
+    return writeback_may_claim() & request_may_claim() & (!heads_share_bank() | !SAME_BANK_HOLD) & v = 0;
+  endswitch;
+end;
+
+ruleset move: Move; v: Way do
+  rule "dispatch"
+    dispatch_ok(move, v)
+  ==>
+  var wb: Request; r: Request; busy: boolean;
+  begin
+    if move != MoveWriteback then
+      r := inq[0];
+      busy := line_busy(r.line);
+      for i := 0 to INQ_DEPTH - 1 do
+        if i + 1 < INQ_DEPTH then
+          inq[i] := inq[i + 1];
+        endif;
+      end;
+      undefine inq[INQ_DEPTH - 1];
+      inq_count := inq_count - 1;
     endif;
 
-    switch outcome
-    case OutStreamRetry:
-      main[idx].retry := true;
-    case OutMatchRetry, OutFullRetry:
-      retry_from(idx);
-    case OutHit:
-      main[idx].hold := HoldOld;
-      main[idx].way := hit_way(r.line);
-    case OutReadMiss:
-      main[idx].state := Send;
-    case OutAllocate, OutEvict:
-      if outcome = OutAllocate then
-        w := first_invalid();
-      else
-        w := v;
-        push_recall(dir[w].line, w, false);
-      endif;
-      dir[w].valid := true;
-      dir[w].line := r.line;
-      main[idx].state := Send;
-      main[idx].hold := HoldNew;
-      main[idx].way := w;
-    endswitch;
+    -- the writeback is ahead of the general request in a shared bank queue
+    if move != MoveRequest then
+      wb := wbq[0];
+      for i := 0 to WBQ_DEPTH - 1 do
+        if i + 1 < WBQ_DEPTH then
+          wbq[i] := wbq[i + 1];
+        endif;
+      end;
+      undefine wbq[WBQ_DEPTH - 1];
+      wbq_count := wbq_count - 1;
+      claim_writeback(wb);
+    endif;
+
+    if move != MoveWriteback then
+      claim_request(r, busy, v);
+    endif;
   end;
 endruleset;
 
@@ -1146,7 +1238,7 @@ ruleset l: Line do
   end;
 
   rule "other agent answers home"
-    busy[l] = SnoopOther & !(SNOOP_DEFER & other_write[l])
+    busy[l] = SnoopOther & !(SNOOP_DEFER & other_write[l]) & !(OTHER_WAITS & other_req.valid)
   ==>
   begin
     owner[l] := Nobody;

@@ -20,6 +20,10 @@ const
   C2_WATCH: true;
   -- true keeps the completion picker off an entry that a snoop decided at S3 to take back
   HOLD_HELD_NEW: true;
+  -- true holds the general request a cycle when the writeback beside it takes its bank queue
+  SAME_BANK_HOLD: true;
+  -- false keeps a request and a writeback from reaching C2 in one cycle, to bound the two-snoop run
+  C2_PAIRS: true;
 
 type
   Line: scalarset(LINES);
@@ -104,12 +108,18 @@ type
     line: Line;
   end;
 
-  InKind: enum { InNone, InRequest, InWriteback };
+  -- queue heads at C2
+  Head: record
+    valid: boolean;
+    line: Line;
+  end;
 
 var
   dir: Word;
   main: array [MainIndex] of Entry;
   wbe: array [WbIndex] of WbEntry;
+  general_head: Head;
+  writeback_head: Head;
   recall: array [RecallIndex] of RecallEntry;
   queue: array [0..QUEUE_DEPTH-1] of Op;
   queue_count: 0..QUEUE_DEPTH;
@@ -516,6 +526,10 @@ begin
     undefine wbe[b].line;
     undefine wbe[b].passed;
   end;
+  general_head.valid := false;
+  undefine general_head.line;
+  writeback_head.valid := false;
+  undefine writeback_head.line;
   for r: RecallIndex do
     recall[r].valid := false;
     undefine recall[r].line;
@@ -546,11 +560,22 @@ begin
 end;
 
 -- one clock cycle, with what arrives at C2 and S0 in it
-procedure clock(kind: InKind; l: Line; snoop_in: boolean; sl: Line);
+procedure clock(request_in: boolean; rl: Line; writeback_in: boolean; wl: Line; snoop_in: boolean; sl: Line);
 var now: Effect; c3: Op; next4: Op; word: Word; reads: boolean; writes: boolean;
     idx: MainIndex; b: WbIndex; found: boolean; m: Op; ret: boolean;
-    waiting: 0..QUEUE_DEPTH;
+    waiting: 0..QUEUE_DEPTH; space: 0..QUEUE_DEPTH; wb_go: boolean; request_go: boolean;
 begin
+    -- arrivals at the queue heads
+    if writeback_in then
+      writeback_head.valid := true;
+      writeback_head.line := wl;
+    endif;
+    if request_in then
+      general_head.valid := true;
+      general_head.line := rl;
+    endif;
+    space := QUEUE_DEPTH - queue_count;
+
     -- S0 capture
     if snoop_in then
       s0.valid := true;
@@ -677,10 +702,49 @@ begin
       end;
     endif;
 
-    -- C2 dispatch
+    -- C2 dispatch of both heads. The bank queue takes one operation a cycle, so the writeback
+    -- enters and the general request waits; the general request's match does not see a claim
+    -- made in the same cycle.
     waiting := queue_count;
-    if kind = InRequest then
-      ret := main_of(l) | recall_of(l) | wb_of(l);
+    wb_go := writeback_head.valid & space > 0 & exists x: WbIndex do !wbe[x].valid endexists;
+    request_go := general_head.valid & (exists i: MainIndex do main[i].state = Free endexists)
+      & (wb_go -> (!SAME_BANK_HOLD & space > 1))
+      & (!wb_go -> space > 0);
+    if request_go then
+      ret := main_of(general_head.line) | recall_of(general_head.line) | wb_of(general_head.line);
+    endif;
+
+    if wb_go then
+      found := false;
+      for x: WbIndex do
+        if !found & !wbe[x].valid then
+          found := true;
+          b := x;
+        endif;
+      end;
+      wbe[b].valid := true;
+      wbe[b].line := writeback_head.line;
+      wbe[b].passed := false;
+      returning[writeback_head.line] := false;
+      clear_op(queue[queue_count]);
+      queue[queue_count].valid := true;
+      queue[queue_count].line := writeback_head.line;
+      queue[queue_count].wb := b;
+      queue[queue_count].watch_victim := false;
+      queue[queue_count].watch_freed := false;
+      if recall_of(writeback_head.line) then
+        queue[queue_count].kind := WbEnd;
+        queue[queue_count].reads := false;
+      else
+        queue[queue_count].kind := WbVol;
+        queue[queue_count].reads := true;
+      endif;
+      queue_count := queue_count + 1;
+      writeback_head.valid := false;
+      undefine writeback_head.line;
+    endif;
+
+    if request_go then
       if !ret then
         found := false;
         for i: MainIndex do
@@ -690,43 +754,19 @@ begin
           endif;
         end;
         main[idx].state := Bank;
-        main[idx].line := l;
+        main[idx].line := general_head.line;
         clear_op(queue[queue_count]);
         queue[queue_count].valid := true;
         queue[queue_count].kind := Request;
-        queue[queue_count].line := l;
+        queue[queue_count].line := general_head.line;
         queue[queue_count].entry := idx;
         queue[queue_count].reads := true;
         queue[queue_count].watch_victim := false;
         queue[queue_count].watch_freed := false;
         queue_count := queue_count + 1;
       endif;
-    elsif kind = InWriteback then
-      found := false;
-      for x: WbIndex do
-        if !found & !wbe[x].valid then
-          found := true;
-          b := x;
-        endif;
-      end;
-      wbe[b].valid := true;
-      wbe[b].line := l;
-      wbe[b].passed := false;
-      returning[l] := false;
-      clear_op(queue[queue_count]);
-      queue[queue_count].valid := true;
-      queue[queue_count].line := l;
-      queue[queue_count].wb := b;
-      queue[queue_count].watch_victim := false;
-      queue[queue_count].watch_freed := false;
-      if recall_of(l) then
-        queue[queue_count].kind := WbEnd;
-        queue[queue_count].reads := false;
-      else
-        queue[queue_count].kind := WbVol;
-        queue[queue_count].reads := true;
-      endif;
-      queue_count := queue_count + 1;
+      general_head.valid := false;
+      undefine general_head.line;
     endif;
 
     -- C5 write and table effects
@@ -752,18 +792,27 @@ begin
     reserved_next := reads;
 end;
 
-function input_ok(kind: InKind; l: Line): boolean;
+-- A head arrives only when its entry and bank queue are free, since a later arrival stands for
+-- any wait; a general request may still meet a writeback at C2. A request for a line may follow
+-- the stack's writeback of that line at once.
+function arrivals_ok(request_in: boolean; rl: Line; writeback_in: boolean; wl: Line): boolean;
 begin
-  switch kind
-  case InRequest:
-    return !returning[l] & queue_count < QUEUE_DEPTH
-      & exists i: MainIndex do main[i].state = Free endexists;
-  case InWriteback:
-    return returning[l] & queue_count < QUEUE_DEPTH
-      & exists b: WbIndex do !wbe[b].valid endexists;
-  else
-    return true;
-  endswitch;
+  if writeback_in then
+    if writeback_head.valid | !returning[wl] | queue_count = QUEUE_DEPTH
+       | !(exists x: WbIndex do !wbe[x].valid endexists) then
+      return false;
+    endif;
+  endif;
+  if request_in then
+    if general_head.valid | queue_count = QUEUE_DEPTH
+       | !(exists i: MainIndex do main[i].state = Free endexists) then
+      return false;
+    endif;
+    if returning[rl] & !(writeback_head.valid & writeback_head.line = rl) & !(writeback_in & wl = rl) then
+      return false;
+    endif;
+  endif;
+  return true;
 end;
 
 function snoop_free(): boolean;
@@ -777,38 +826,69 @@ begin
   return !s0.valid & n < SNOOPS & !(SNOOP_SPACING & s2.valid);
 end;
 
--- the unused line arguments repeat the same step, which symmetry reduction folds
+-- one line argument stands for every unused one, and symmetry reduction folds the repeats
+
 ruleset l: Line do
   rule "clock"
     true
   ==>
   begin
-    clock(InNone, l, false, l);
+    clock(false, l, false, l, false, l);
   end;
 
   rule "clock with snoop"
     snoop_free()
   ==>
   begin
-    clock(InNone, l, true, l);
+    clock(false, l, false, l, true, l);
+  end;
+
+  rule "clock with request"
+    arrivals_ok(true, l, false, l)
+  ==>
+  begin
+    clock(true, l, false, l, false, l);
+  end;
+
+  rule "clock with writeback"
+    arrivals_ok(false, l, true, l)
+  ==>
+  begin
+    clock(false, l, true, l, false, l);
   end;
 endruleset;
 
-ruleset kind: InKind; l: Line do
-  rule "clock with request or writeback"
-    kind != InNone & input_ok(kind, l)
+ruleset l: Line; sl: Line do
+  rule "clock with request and snoop"
+    arrivals_ok(true, l, false, l) & snoop_free()
   ==>
   begin
-    clock(kind, l, false, l);
+    clock(true, l, false, l, true, sl);
+  end;
+
+  rule "clock with writeback and snoop"
+    arrivals_ok(false, l, true, l) & snoop_free()
+  ==>
+  begin
+    clock(false, l, true, l, true, sl);
   end;
 endruleset;
 
-ruleset kind: InKind; l: Line; sl: Line do
-  rule "clock with request or writeback and snoop"
-    kind != InNone & input_ok(kind, l) & snoop_free()
+ruleset rl: Line; wl: Line do
+  rule "clock with request and writeback"
+    C2_PAIRS & arrivals_ok(true, rl, true, wl)
   ==>
   begin
-    clock(kind, l, true, sl);
+    clock(true, rl, true, wl, false, rl);
+  end;
+endruleset;
+
+ruleset rl: Line; wl: Line; sl: Line do
+  rule "clock with request, writeback and snoop"
+    C2_PAIRS & arrivals_ok(true, rl, true, wl) & snoop_free()
+  ==>
+  begin
+    clock(true, rl, true, wl, true, sl);
   end;
 endruleset;
 
@@ -857,7 +937,7 @@ endruleset;
 
 ruleset l: Line do
   rule "stack gives up a line"
-    held[l] & !main_of(l)
+    held[l] & !main_of(l) & !(general_head.valid & general_head.line = l)
   ==>
   begin
     held[l] := false;

@@ -6,8 +6,9 @@ requirements and the plan alone, and each finding came with a failing case.
 The first review gave items DR-01 to DR-17, a second review gave cases R2-1 to
 R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
 CH-13, the review of the first full pass gave FP-1 to FP-5, the review of
-release 1.0 gave RV-1 to RV-3, and the review, bench and sign-off of ECO 1
-gave EC-1 to EC-10. Each row gives
+release 1.0 gave RV-1 to RV-3, the review, bench and sign-off of ECO 1
+gave EC-1 to EC-10, the review of release 1.1 gave RV-4 and RV-5, and the
+review of the change of release 2.0 gave R2.0-1 to R2.0-6. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -732,15 +733,16 @@ Release 1.0 review
        rate, so every wait for entries since reset stays in the general
        queue, and runs with more than about 28 held the stack back at its
        limit. The pool was sized on that one seed (row CH-4).
-     - ECO 1 leaves one entry for writebacks instead of two (row EC-8). The
-       rate still rests on the length of the run. Dispatch still waits
-       7 to 25 cycles a run, the deepest general queue of the 40 runs held
-       26 requests of the about 27 it has room for, and a long enough run
-       would fill it. A larger pool, or a dispatch that moves a writeback
-       beside a general request, would remove the limit. Both change the
-       table beyond an ECO and are left to a later release.
-     - ``make workload-seeds``
-     - listed
+     - ECO 1 left one entry for writebacks instead of two (row EC-8), which
+       held the rate over the bench's window but not beyond it: over a
+       window of 80,000 cycles at a round trip of 31, release 1.1 held the
+       stack back 32 to 71 cycles (0.9991 to 0.9996 requests a cycle, seeds 1
+       to 3). Release 2.0 dispatches a writeback or release beside a general
+       request, so that every writeback's port cycle drains the general
+       queue (specification, General queue at the full rate).
+     - test ``workload`` over 80,000 cycles with goals for no held cycle and
+       the deepest general queue; ``make workload-seeds``
+     - fixed in release 2.0
 
 ECO 1 review
 ------------
@@ -892,13 +894,14 @@ bound. It found the following.
        limit of 100 cycles passes by 2, and a round trip of 160 fails it.
        The same test's ten writebacks no longer met a full table, because
        general completions freed entries as they arrived.
-     - The delay is the cost of the full rate and is kept. No deadlock
-       follows, because the kept entry always frees (message model with one
-       entry kept). The test now holds the home's completions and fills the
-       kept entry, so that the ten writebacks meet a full table, and it fails
-       with ``ios_req_ready`` blind to the writeback queue.
+     - The delay was the cost of the full rate in release 1.1. The test
+       holds the home's completions and fills the kept entries, so that the
+       ten writebacks meet a full table, and it fails with
+       ``ios_req_ready`` blind to the writeback queue. Release 2.0 keeps two
+       entries again, since its dispatch drains the general queue, and the
+       interface states that a third writeback waits for a freed entry.
      - test ``races``
-     - listed
+     - fixed in release 2.0
 
 Cases that showed no fault: the failing case itself (with the release RTL,
 no probe request of the flooded bank completed in 20,000 cycles; with the
@@ -913,3 +916,153 @@ line; and the scan and clock gating of the new registers. A snoop and a
 request to one set or line in the same or adjacent cycles around a slot was
 argued, not simulated: the slot only removes snoop moves, so every pattern
 that a bank sees is one that the release rules already allow.
+
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - RV-4
+     - serious
+     - Release 1.1 still shipped ``iodc_ss.lib`` and its siblings as
+       written for release 1.0, with outputs 17 to 18 ps early at SS in a
+       chip's timing, while the models that agreed were a side study, and
+       no model gave a figure for hold at the outputs.
+     - One model for each corner under the views' usual names, written with
+       the inputs' edges, with an early arc for each output from its
+       earliest path and the derate that the chip cannot reach in the setup
+       and hold arcs. ``make output-timing`` compares every port group with
+       flat timing and fails beyond 5 ps, and ``make output-timing-bad``
+       shows it failing. On release 1.0's layout every group agrees within
+       2.3 ps (run views-03), and on release 2.0's within 2.4 ps.
+     - ``make output-timing`` in ``make signoff``
+     - fixed in release 2.0
+   * - RV-5
+     - minor
+     - A fresh clone of the repository had neither ``v1.0`` nor ``v1.1``,
+       so tags alone did not identify a release, and release 1.1's ``make
+       eco-signoff`` patched release 1.0's sources, which release 2.0
+       changes.
+     - The README's table of releases gives each release's commit, make
+       target and run record, and how to build a release from its commit.
+       The ECO machinery of release 1.1 stays in that release's commit.
+     - README
+     - fixed
+
+Release 2.0 review
+------------------
+
+Release 2.0 dispatches a writeback or release beside a general request and
+keeps two entries for writebacks (specification, Main pool and General
+queue at the full rate). Its review, made from the requirements, the
+specification and the change alone, worked the listed cases through the
+specification and the RTL, with a directed bench of its own, the dispatch
+probe over 40 seeds and the message model with the new dispatch. The
+protocol models and the long runs of the bench added rows R2.0-5 and
+R2.0-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R2.0-1
+     - serious
+     - A general request passed a writeback of its own line that waited in
+       the writeback queue behind other writebacks. Twenty-four voluntary
+       writebacks of bank 1 filled that bank's queue, WbMod X of bank 2
+       followed at cycle 637 and RdOwn X at 638. The RdOwn claimed at about
+       640, hit the still-owned way and completed Grant at 646 with no home
+       request, and HomeWbMod X at 653 invalidated the way, so a snoop of X
+       was answered RspI while the I/O stack held X. The message model with
+       the same dispatch and a writeback queue of three failed in about a
+       second.
+     - A general request is never taken into the table before a writeback
+       or release that reached the port before it. Each writeback keeps the
+       count of general requests that reached the port ahead of it, and
+       dispatch holds the general head while the writeback queue's head is
+       older. In 80,000-cycle runs at round trips of 8 to 31 the rule held
+       the general head 0 to 3 cycles.
+     - test ``races`` (a writeback behind a full bank's writebacks, then a
+       request of its line); message model probe
+     - fixed
+   * - R2.0-2
+     - minor
+     - The run ``errors`` probed 0x040 as an unmapped address, where GQ_PEAK
+       now stands, and nothing tested GQ_PEAK.
+     - The run probes 0x044, and GQ_PEAK is checked after reset, against a
+       write and after a burst.
+     - test ``errors``, ``reset_clk``
+     - fixed
+   * - R2.0-3
+     - minor
+     - The specification's bound on the general queue counted every
+       writeback's cycle as draining, also while the queue was empty: ten
+       writebacks on an empty queue, then ten holds, grow it by ten.
+     - The bound is stated over intervals in which the queue is never
+       empty.
+     - specification
+     - fixed
+   * - R2.0-4
+     - minor
+     - The interface said a general request waits behind a writeback for at
+       most one cycle, but it waits a cycle for each writeback that takes its
+       bank queue in consecutive cycles.
+     - The interface states the wait for every writeback that takes the
+       same bank queue, and the order against older writebacks.
+     - interface
+     - fixed
+   * - R2.0-5
+     - minor
+     - The message model's other agent always answered, so the model could
+       not show the deadlock that the kept entries prevent: with no kept
+       entry it passed. The claim of releases 1.0 and 1.1 that the model
+       checks the kept entries had no support.
+     - The other agent answers the home only with no request of its own
+       outstanding. With no kept entry the model deadlocks, and one kept
+       entry is enough at its size; the second serves the rate.
+     - ``make model``, probe ``msg_writeback_keep``
+     - fixed
+   * - R2.0-6
+     - minor
+     - The interface said a deferred response is ready no later than the
+       cycle in which its writeback's home request is valid. When that home
+       request leaves at once, the response is ready one cycle later, so a
+       waited immediate response followed by another immediate in that
+       cycle is legal. The 80,000-cycle runs met the case on release 1.1 and
+       2.0 alike (round trip 28, seed 1).
+     - The interface gives the cycle after the home request's first cycle,
+       and the bench judges the order by it.
+     - test ``workload`` at several seeds and round trips
+     - fixed
+
+Cases of the release 2.0 review that showed no fault: the full rate with
+every main entry busy (thresholds, counting and the kept entries, which a
+CmpWbAck always frees); the free-entry finder with two claims, which never
+gives one entry to both; the generation bit, toggled once for each claim on
+either port; a writeback and a general request of one tracked line or set in
+one cycle, where the general request waits and then completes Retry on the
+writeback's entry; an untracked line, whose two home requests leave in the
+picker's order as in release 1.1; both to one full bank queue; a snoop at S1
+in the cycle of a claim, which matches neither new entry and reads first;
+the recall entries full; the victim compare of the writeback head in C5;
+stream order and the restart mark beside a writeback's claim; a ``clk``
+reset in mid-stream with both queues holding requests; a BIST start, refused
+unless both queues and the table are empty; the two kept entries in the
+message model; the bound of cause (a), with entries living about ``R + 8``
+cycles against the budget's ``R + 12``; GQ_PEAK's decode; and the
+registered slot, equal to the OR of the banks' slots in every cycle.

@@ -220,7 +220,10 @@ The main pool has ``TABLE_DEPTH`` + 14 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
 claims only while at least three entries are free, which keeps two for
-writebacks and releases. A writeback or release claims any free entry and
+writebacks and releases. One kept entry is enough against deadlock (message
+model, probe ``msg_writeback_keep``), and the second lets a second recall
+answer claim at once behind a table full of general requests (review row
+EC-10). A writeback or release claims any free entry and
 holds it until its CmpWbAck. A general request that finds fewer than three
 entries free waits at the head of the general queue.
 

@@ -1328,6 +1328,98 @@ module iodc_tb;
     end
   endtask
 
+  // A general request must not pass an older writeback of its line that still waits in the writeback queue.
+  // Voluntary writebacks of one bank, one a cycle, fill its bank queue, because reads that write go two in four
+  // cycles, and the writeback queue backs up behind them. A writeback of line X of another bank follows, then
+  // at once a request for X from the I/O stack: a RdOwn (kind 0) or a RdCur (kind 1). The directed request is
+  // sent although X was written back within the last 64 cycles, which the stack's own traffic never does.
+  task automatic race_request_behind_writeback(int kind);
+    int bank;
+    int other_bank;
+    int base;
+    logic [39:0] filler [24];
+    logic [39:0] line;
+    logic [3:0] opcode;
+    string what;
+    int unsigned episodes;
+    int unsigned since;
+    int unsigned sent;
+    int unsigned issued;
+    int unsigned at_home;
+    int unsigned recalls;
+    int unsigned invalid;
+    bit held;
+    bank = below(4);
+    other_bank = (bank + 1 + below(3)) % 4;
+    base = 90000 + 64 * below(1000);
+    opcode = kind == 0 ? OP_RDOWN : OP_RDCUR;
+
+    for (int i = 0; i < 4000 && iodc_tb_stack::forced_writebacks.size() > 0; i++)
+      @(posedge clk);
+    for (int i = 0; i < 24; i++) begin
+      filler[i] = make_line(bank, empty_set(bank), base + i);
+      own(i % 8, filler[i]);
+    end
+    line = make_line(other_bank, empty_set(other_bank), base + 32);
+    own(9, line);
+    wait_idle();
+    check(holds(line), $sformatf("writeback backlog: line %h was not granted before the case", line));
+
+    // the backlog, the writeback of X and the request
+    episodes = iodc_tb_stack::epoch[10];
+    since = cycle;
+    for (int i = 0; i < 24; i++)
+      iodc_tb_stack::queue_writeback(filler[i]);
+    iodc_tb_stack::queue_writeback(line);
+    iodc_tb_stack::direct(10, opcode, line);
+    wait_accepted(line);
+    issued = 0;
+    foreach (iodc_tb_stack::instances[tag])
+      if (iodc_tb_stack::instances[tag].line == line && iodc_tb_stack::instances[tag].stream == 10)
+        issued = iodc_tb_stack::instances[tag].issued;
+    sent = last_writeback_time.exists(line) && last_writeback_time[line] >= since ? last_writeback_time[line] : 0;
+    check(issued != 0 && sent != 0 && sent < issued,
+          $sformatf("writeback backlog: the writeback of %h (cycle %0d) and the %s (cycle %0d) did not transfer in that order",
+                    line, sent, opcode_name(opcode), issued));
+    what = $sformatf("writeback backlog: %s of line %h after its %s", opcode_name(opcode), line,
+                     last_writeback_opcode.exists(line) ? opcode_name(last_writeback_opcode[line]) : "writeback");
+
+    at_home = 0;
+    for (int i = 0; i < 400 && at_home == 0; i++) begin
+      @(posedge clk);
+      if (iodc_tb_mesh::writeback_home_at.exists(line) && iodc_tb_mesh::writeback_home_at[line] >= sent)
+        at_home = iodc_tb_mesh::writeback_home_at[line];
+    end
+    check(at_home != 0, $sformatf("%s: the writeback never reached the home", what));
+    $display("%s: the writeback transferred %0d cycles before the request and sent its home request %0d cycles after it",
+             what, issued - sent, at_home - issued);
+    check(at_home > issued + iodc_tb_mesh::WRITEBACK_CYCLES,
+          $sformatf("%s: the writeback sent its home request %0d cycles after the request's transfer, so it no longer waited in the writeback queue",
+                    what, at_home - issued));
+    wait_idle();
+
+    // the request ends in Retry while the writeback is in flight, and its reissue is performed
+    check(iodc_tb_stack::epoch[10] != episodes, $sformatf("%s: the request was not retried", what));
+    if (kind == 0)
+      check(holds(line), $sformatf("%s: the line was never granted after the reissue", what));
+    else
+      check(!holds(line), $sformatf("%s: the I/O stack holds the line after a snapshot read", what));
+
+    // a snoop of X recalls it exactly when the I/O stack holds it
+    held = holds(line);
+    recalls = count_response[RSP_IWB] + count_response[RSP_IREL];
+    invalid = count_response[RSP_I];
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    wait_idle();
+    check(!holds(line), $sformatf("%s: the I/O stack still holds the line after a snoop of it was answered", what));
+    if (held)
+      check(count_response[RSP_IWB] + count_response[RSP_IREL] == recalls + 1,
+            $sformatf("%s: the snoop of a line the I/O stack held was not answered with its recall", what));
+    else
+      check(count_response[RSP_I] == invalid + 1,
+            $sformatf("%s: the snoop of a line that nobody held was not answered RspI", what));
+  endtask
+
   // the pool full of requests while a recall is outstanding
   task automatic race_pool_full_recall();
     logic [39:0] victim;
@@ -2194,6 +2286,8 @@ module iodc_tb;
     race_response_order(2, 4);
     for (int kind = 0; kind < 5; kind++)
       race_dispatch_pair(kind);
+    for (int kind = 0; kind < 2; kind++)
+      race_request_behind_writeback(kind);
     race_recalls_port_full();
     race_pool_full_recall();
     snoop_storm();

@@ -879,20 +879,44 @@ package iodc_tb_mesh;
   // and every older snoop a cycle earlier each. The latest timing takes that bound where it is lower.
   function automatic void answered_move(int unsigned serial);
     int i;
+    int first;
     int unsigned bound;
     i = int'(serial - move_base);
     if (model_stale || serial < move_base || i >= moves.size() || cycle < 4)
       return;
     bound = cycle - 4;
+    first = -1;
     for (int k = i; k >= 0 && bound >= moves[k].low && moves[k].low != 0; k--) begin
       if (moves[k].high != 0 && moves[k].high <= bound)
         break;
+      if (moves[k].high == 0)
+        first = k;
       moves[k].high = bound;
       note_move(k);
       bound--;
     end
     if (high_next <= serial && moves[i].high != 0)
       high_next = serial + 1;
+
+    // Moves placed here were never moved by the latest timing, so they join the chains of their banks now.
+    // Left out, a run that they complete goes unseen and the snoops behind its slot look late.
+    if (first >= 0)
+      for (int k = first; k <= i; k++)
+        chain_add(k);
+  endfunction
+
+  // a move of a bank whose head may be held, in the chain of moves that could form a run
+  function automatic void chain_add(int k);
+    int b;
+    b = moves[k].bank;
+    if (bank_exact[b] || held_now[b] == 0)
+      return;
+    if (chain_count[b] == 0 || moves[k].low > chain_end[b] + 5)
+      chain_count[b] = 1;
+    else
+      chain_count[b]++;
+    if (moves[k].high > chain_end[b])
+      chain_end[b] = moves[k].high;
   endfunction
 
   // a snoop of the bank may have moved, or certainly moved, in the given cycle
@@ -1001,13 +1025,8 @@ package iodc_tb_mesh;
     end else begin
       int k;
       k = int'(high_next - move_base) - 1;
-      if (k >= 0 && moves[k].high == cycle && moves[k].bank == b) begin
-        if (chain_count[b] == 0 || moves[k].low > chain_end[b] + 5)
-          chain_count[b] = 1;
-        else
-          chain_count[b]++;
-        chain_end[b] = cycle;
-      end
+      if (k >= 0 && moves[k].high == cycle && moves[k].bank == b)
+        chain_add(k);
     end
   endfunction
 
@@ -1054,8 +1073,8 @@ package iodc_tb_mesh;
 
   // A snoop is decided three cycles after its move to S1, and its immediate response is ready then. Where the
   // model gives a snoop two moves, the earliest is held against early responses and the latest decides which
-  // responses certainly waited. A deferred response is ready by the cycle of its writeback's home request at
-  // the latest.
+  // responses certainly waited. A deferred response is ready by the cycle after the first cycle of its
+  // writeback's home request at the latest.
   function automatic void judge_order(snoop_t snoop, bit deferred, string what);
     response_t current;
     bit crossed;
@@ -1094,8 +1113,8 @@ package iodc_tb_mesh;
     end
     if (deferred && writeback_home_at.exists(snoop.line)) begin
       int unsigned ready;
-      ready = writeback_home_at[snoop.line];
-      if (ready >= snoop.arrival && cycle > ready + 1) begin
+      ready = writeback_home_at[snoop.line] + 1;
+      if (ready > snoop.arrival && cycle > ready + 1) begin
         deferred_waits++;
         for (int i = 0; i < responses.size(); i++)
           if (!responses[i].deferred && responses[i].at > ready)

@@ -10,41 +10,47 @@ the Kermesite-IODC specification, section Floorplan), and the routed block
 of run final-04 fills 53.9% of the core. The ports, messages, registers and the neighbours'
 obligations are given in the Kermesite-IODC interface.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, the request slot (Kermesite-IODC
-specification, section Request slot) and one table entry kept for writebacks
-instead of two (section Main pool), made on the routed database of release
-1.0. Outline, pins, pin order and the placement of every cell of release 1.0
-are kept, so the LEF abstract, the pin positions and the power grid are those
-of release 1.0. ``make eco-final`` builds the release's database, the ECO and
-every view of it into ``build/eco/final/``, by the rules of release 1.0 that
-the next section describes, and ``make eco-signoff`` signs it off. The
-figures of release 1.1 come from the ECO's sign-off run eco1-03, made from a
-fresh clone.
+Release 2.0 is built from its own RTL (RTL freeze at commit 83c4d1d) and laid
+out again by ``make signoff`` in the frozen outline, with the same pins and
+pin order, placed by the same floorplan script. The LEF abstract, the pin
+positions and the power grid are therefore those of release 1.0, and every
+other view is rebuilt. What the chip sees differently from release 1.1:
 
-What the chip sees differently:
+- Dispatch takes a writeback or release beside a general request in the same
+  cycle (Kermesite-IODC specification, Main pool). A general request that
+  transferred after a writeback no longer waits a cycle behind it at
+  dispatch, unless both need the same bank queue, so its completion can come
+  a cycle earlier than in release 1.1. It is never taken into the table
+  before a writeback or release that transferred before it (Kermesite-IODC
+  interface, Handshakes).
+- The I/O stack is held back at its limit of 60 outstanding general requests
+  in no cycle of the bench's full-load run over 80,000 cycles at a round trip
+  of 31, where release 1.1 held it back 24 to 71 cycles. The deepest general
+  queue since reset is readable in register GQ_PEAK (0x040).
+- Two table entries are kept for writebacks and releases, so two recall
+  answers behind a table full of general requests claim at once (17 to 21
+  cycles from the snoop in the bench, against 98 in release 1.1), and a
+  third waits for a freed entry.
+- The request slot of release 1.1 is ordinary RTL, with the same timing at
+  the ports.
+- The scan chains are nine, as before, over the 13,704 registers of release
+  2.0; their lengths differ from release 1.1's, and the scan check reads them
+  from the netlist.
+- The timing models are one set, one for each corner, each with an early
+  arc for every output and with setup and hold arcs that carry the block's
+  own OCV derate. They agree with flat timing within 2.4 ps in every port
+  group (run views-04), so the chip needs no extra margin for them. The
+  sections below give their figures on release 2.0's layout where marked,
+  and otherwise the figures of release 1.0's, which they match within the
+  differences of the two layouts.
+- Full-load power at TT is 69.2 mW with the SRAMs at the specification's
+  figures (an estimate), against 67.3 mW in release 1.0.
 
-- Snoops of every bank wait while a request slot is open, for at most five
-  cycles, and a slot opens only for a request that has waited for its bank
-  read through three snoops of its bank (Kermesite-IODC interface, section
-  Latency). A request read waits at most 12 cycles behind snoops, where it
-  could wait without bound in release 1.0.
-- A general request claims a table entry while two are free, where
-  release 1.0 needed three. With the table full of general requests, only
-  the first writeback or release finds an entry kept for it, and a second
-  recall answer waits for a general completion (review row EC-10). In
-  return the full-load rate holds in 40 of 40 seeds, against 24 of 40 in
-  release 1.0 (run seeds-02).
-- 36 flip-flops are added to the scan chains, so chain lengths differ from
-  release 1.0's (the scan check reads them from the netlist).
-- ``make eco-final`` writes the ECO's timing models by the same rules as
-  the release's (section Timing the models at chip level), with the
-  inputs' edges, early arcs and derated setup and hold arcs. Their agreement with
-  flat timing was measured on the release 1.0 layout (run views-03), not
-  on the ECO layout, where ``make output-timing`` has not yet run with
-  these models.
+Release 1.1, release 1.0 with ECO 1 on its routed database, is built from its
+own commit (see the README's table of releases).
 
 Hand-off views
 --------------
@@ -115,14 +121,15 @@ Timing model against the port budgets
 
 The SS model was read at 20 ps clock and data transition and a 5 fF load.
 Port budgets count from the mean clock arrival at the block's registers,
-296.4 ps for ``clk`` and 128.0 ps for ``pclk`` at SS, with 35 ps setup and 8
-ps hold uncertainty. Both figures count from the clock port's edge through
-the BUFx2 that sign-off assumes there, 27.7 ps of ``clk``'s and 29.9 ps of
-``pclk``'s at SS (run views-02). Times are in ps, and each figure is the
-worst of its group. The output hold slack is read from the early arcs. The
-model is that of run views-03. The last two columns give the worst slack of
-the same ports in sign-off's timing of the flat layout at SS (run
-signoff-09).
+298.3 ps for ``clk`` and 129.3 ps for ``pclk`` at SS on release 2.0's
+layout, with 35 ps setup and 8 ps hold uncertainty. Both figures count from
+the clock port's edge through the BUFx2 that sign-off assumes there, about
+27 ps of ``clk``'s and 30 ps of ``pclk``'s at SS. Times are in ps, and each
+figure is the worst of its group. The output hold slack is read from the
+early arcs. The model and the figures are those of release 2.0 (run
+views-04). The last two columns give the worst slack of the same ports in
+OpenROAD's timing of the flat layout at SS, with the constraints as they
+stand (run views-04).
 
 .. list-table::
    :header-rows: 1
@@ -141,56 +148,56 @@ signoff-09).
      - Flat output slack
    * - ``ios_*``
      - 470
-     - 180.3
-     - 209.3
-     - 194.3
-     - 79.1
-     - 560.6
-     - 406.8
-     - 121.3
-     - 208.4
-     - 356.8
+     - 193.4
+     - 160.7
+     - 179.3
+     - 129.6
+     - 496.6
+     - 472.7
+     - 73.7
+     - 179.1
+     - 420.6
    * - ``snp_*``
      - 640
-     - 32.3
-     - 208.6
-     - 172.3
-     - 79.8
-     - 544.9
-     - 252.5
-     - 74.3
-     - 180.0
-     - 197.5
+     - 14.6
+     - 170.7
+     - 188.1
+     - 119.6
+     - 463.7
+     - 335.6
+     - 67.2
+     - 192.4
+     - 280.8
    * - ``hom_*``
      - 640
-     - 94.8
-     - 172.6
-     - 109.8
-     - 115.8
-     - 549.7
-     - 247.7
-     - 88.9
-     - 116.4
-     - 192.3
+     - 36.1
+     - 167.2
+     - 166.6
+     - 123.1
+     - 527.2
+     - 272.1
+     - 73.1
+     - 167.8
+     - 211.6
    * - ``apb_*``
      - 2,000
-     - 53.9
-     - 45.6
-     - 2,783.1
-     - 74.4
-     - 294.4
-     - 2,798.6
-     - 97.9
-     - 2,789.3
-     - 2,757.4
+     - 62.8
+     - 46.2
+     - 2,772.9
+     - 75.1
+     - 295.5
+     - 2,798.8
+     - 90.7
+     - 2,778.3
+     - 2,748.4
 
 This reading of the model cannot be set beside flat timing at the outputs.
 The budget's mean arrival includes the clock port's BUFx2, which the arcs
 leave out. The arcs also leave out the 5% derate, and the table is read at
 5 fF, without the output pin's own load, which a chip adds. For
-``hom_req_data[18]`` at SS these are 26.3, 29.3 and 9.2 ps of the 65.6 ps
-between the arc so read (549.7 ps) and the flat arrival (615.3 ps), and
-0.8 ps is the model's own error (run views-03). The chip applies the first
+``hom_req_data[18]`` at SS these are 25.9, 24.0 and 3.0 ps of the 53.3 ps
+between the arc so read (449.7 ps) and the flat arrival (503.0 ps), and
+0.5 ps is the model's own error (run views-04). The chip applies the first
 two itself and reads the third, so its timing of the model agrees with flat
 timing (next section).
 
@@ -252,8 +259,9 @@ the final DEF, the SPEF and the functional constraints. It fails when a
 group's worst slack differs by more than 5 ps, and
 ``make output-timing-bad`` shows it failing on the FF model with its early
 arcs unmarked. The table gives the chip's worst slack of each group less
-that of flat timing, in ps, on the release 1.0 layout (run views-03).
-Positive means the model is optimistic.
+that of flat timing, in ps, on the layout of release 2.0 (run views-04),
+and in brackets on that of release 1.0 (run views-03). Positive means the
+model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -267,35 +275,35 @@ Positive means the model is optimistic.
      - Input setup, SS
      - Input hold, FF
    * - ``ios_*``
-     - 0.2
-     - 0.2
-     - 0.2
-     - 0.0
-     - 2.0
-     - 0.7
+     - 0.0 (0.2)
+     - 0.0 (0.2)
+     - 0.0 (0.2)
+     - -0.3 (0.0)
+     - 1.6 (2.0)
+     - 0.9 (0.7)
    * - ``snp_*``
-     - 0.9
-     - 0.8
-     - 0.8
-     - 0.0
-     - 2.0
-     - 0.8
+     - 0.3 (0.9)
+     - 0.2 (0.8)
+     - 0.3 (0.8)
+     - -0.6 (0.0)
+     - 1.9 (2.0)
+     - 0.9 (0.8)
    * - ``hom_*``
-     - 0.8
-     - 0.9
-     - 0.8
-     - -0.6
-     - 2.0
-     - 0.7
+     - 0.9 (0.8)
+     - 0.8 (0.9)
+     - 0.8 (0.8)
+     - -0.5 (-0.6)
+     - 2.0 (2.0)
+     - 0.8 (0.7)
    * - ``apb_*``
-     - -0.5
-     - -0.4
-     - -0.5
-     - 0.3
-     - 2.3
-     - 0.3
+     - -0.1 (-0.5)
+     - -0.0 (-0.4)
+     - -0.1 (-0.5)
+     - 0.3 (0.3)
+     - 2.4 (2.3)
+     - 0.2 (0.3)
 
-Every group agrees within 2.3 ps, so the chip needs no margin for the model
+Every group agrees within 2.4 ps, so the chip needs no margin for the model
 beyond its own derates, clock tree, drivers and uncertainty. The release 1.0
 models, written at ideal edges with one arc an output and underated setup
 and hold arcs, differed by up to 17.8 ps at output setup, 11.1 ps at output
@@ -306,8 +314,9 @@ Hold at the outputs
 
 The chip times hold at its receivers from the early arcs. The table gives
 each group's earliest clock to output at FF, in ps from the clock port's
-edge, over every output of the group (run views-03). Flat timing has the
-early derates and sign-off's BUFx2 on the clock port, and ``from the pin``
+edge, over every output of the group, on release 2.0's layout (run
+views-04). Flat timing has the early derates and sign-off's BUFx2 on the
+clock port, and ``from the pin``
 leaves that cell's delay out. The model's smallest early arc of the group
 is read at 5 fF and the pin's own load, and the chip's early arrival from
 it includes the chip's BUFx2 and the 0.95 derate.
@@ -324,33 +333,33 @@ it includes the chip's BUFx2 and the 0.95 derate.
      - Model's early arc
      - Chip from the model
    * - ``ios_*``
-     - ``ios_cmp_data[1]``
-     - 231.0
-     - 10.7
-     - 220.4
-     - 232.0
-     - 231.6
+     - ``ios_cmp_data[10]``
+     - 211.3
+     - 10.5
+     - 200.9
+     - 211.2
+     - 211.6
    * - ``snp_*``
      - ``snp_req_crd``
-     - 210.6
-     - 10.7
-     - 199.9
-     - 210.4
-     - 211.1
+     - 210.5
+     - 10.5
+     - 200.1
+     - 209.9
+     - 210.5
    * - ``hom_*``
-     - ``hom_req_data[67]``
-     - 223.4
-     - 10.7
-     - 212.8
-     - 223.3
-     - 223.4
+     - ``hom_cmp_crd``
+     - 210.7
+     - 10.5
+     - 200.2
+     - 210.2
+     - 210.7
    * - ``apb_*``
-     - ``apb_rdata[14]``
-     - 125.0
-     - 11.6
-     - 113.3
-     - 119.6
-     - 125.5
+     - ``apb_rdata[25]``
+     - 122.7
+     - 12.1
+     - 110.6
+     - 116.7
+     - 123.2
 
 The early arcs and the input derate were checked with OpenSTA's ``sta``
 only. A chip tool that merges timing groups by other rules, or reads

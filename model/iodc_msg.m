@@ -12,7 +12,7 @@ const
   SNOOP_BUFFERS: 1;
   CMP_DEPTH: 1;
   INQ_DEPTH: 1;
-  WBQ_DEPTH: 1;
+  WBQ_DEPTH: 3;
   RSP_DEPTH: SNOOP_BUFFERS + RECALL_ENTRIES;
   -- stack writeback buffer: one answer per recall entry besides its own writebacks
   IOS_WB_DEPTH: RECALL_ENTRIES + WAYS;
@@ -36,8 +36,12 @@ const
   -- second block would whose table holds only general requests
   OTHER_WAITS: true;
   -- false lets a general request dispatch beside a writeback of its own bank, with its
-  -- inbound match taken before the writeback's claim (expected to fail)
+  -- inbound match taken before the writeback's claim (expected to fail with WRITEBACK_ORDER
+  -- also false)
   SAME_BANK_HOLD: true;
+  -- false lets a general request dispatch before or beside a writeback that reached the port
+  -- before it, leaving only the same-bank hold (expected to fail with two banks)
+  WRITEBACK_ORDER: true;
 
 type
   Line: scalarset(LINES);
@@ -174,6 +178,8 @@ var
   inq_count: 0..INQ_DEPTH;
   wbq: array [0..WBQ_DEPTH-1] of Request;
   wbq_count: 0..WBQ_DEPTH;
+  -- general requests that reached the port ahead of each queued writeback and are not yet dispatched
+  wbq_ahead: array [0..WBQ_DEPTH-1] of 0..INQ_DEPTH;
 
   -- block; way w belongs to bank w % BANKS
   line_bank: array [Line] of Bank;
@@ -598,6 +604,7 @@ begin
   undefine inq;
   inq_count := 0;
   undefine wbq;
+  undefine wbq_ahead;
   wbq_count := 0;
   undefine main;
   main_count := 0;
@@ -682,6 +689,7 @@ rule "ios writeback to port"
 ==>
 begin
   wbq[wbq_count] := ios_wb[0];
+  wbq_ahead[wbq_count] := inq_count;
   wbq_count := wbq_count + 1;
   for i := 0 to IOS_WB_DEPTH - 1 do
     if i + 1 < IOS_WB_DEPTH then
@@ -907,6 +915,12 @@ begin
   return inq_count > 0 & MAIN_ENTRIES - main_count > WRITEBACK_KEEP;
 end;
 
+-- the general head reached the port before the writeback head
+function request_older(): boolean;
+begin
+  return wbq_count = 0 | wbq_ahead[0] > 0;
+end;
+
 -- both heads need the same bank queue; a tracked line has one bank
 function heads_share_bank(): boolean;
 begin
@@ -922,10 +936,12 @@ begin
     return writeback_may_claim() & v = 0;
   case MoveRequest:
     return request_may_claim() & !(writeback_may_claim() & heads_share_bank())
+      & (WRITEBACK_ORDER -> request_older())
       & (classify(inq[0], line_busy(inq[0].line)) = OutEvict -> evictable(v, inq[0].line))
       & (classify(inq[0], line_busy(inq[0].line)) != OutEvict -> v = 0);
   case MovePair:
-    return writeback_may_claim() & request_may_claim() & (!heads_share_bank() | !SAME_BANK_HOLD) & v = 0;
+    return writeback_may_claim() & request_may_claim() & (!heads_share_bank() | !SAME_BANK_HOLD)
+      & (WRITEBACK_ORDER -> request_older()) & v = 0;
   endswitch;
 end;
 
@@ -955,12 +971,26 @@ ruleset move: Move; v: Way do
           wbq[i] := wbq[i + 1];
         endif;
       end;
+      for i := 0 to WBQ_DEPTH - 1 do
+        if i + 1 < wbq_count then
+          wbq_ahead[i] := wbq_ahead[i + 1];
+        endif;
+      end;
       undefine wbq[WBQ_DEPTH - 1];
+      undefine wbq_ahead[wbq_count - 1];
       wbq_count := wbq_count - 1;
       claim_writeback(wb);
     endif;
 
+    -- a count already at zero belongs to an older writeback, which only the probe passes
     if move != MoveWriteback then
+      for i: 0..WBQ_DEPTH-1 do
+        if i < wbq_count then
+          if wbq_ahead[i] > 0 then
+            wbq_ahead[i] := wbq_ahead[i] - 1;
+          endif;
+        endif;
+      end;
       claim_request(r, busy, v);
     endif;
   end;

@@ -5,7 +5,7 @@ RUMUR ?= rumur
 
 model_checks := msg msg_2way msg_banks msg_keep_one pipe pipe_snoops
 model_probes := msg_snoop_defer msg_restart_marker msg_retry_granted msg_retry_once \
-	msg_stale_recall msg_writeback_first msg_stack_buffer msg_bank_hold msg_writeback_keep \
+	msg_stale_recall msg_writeback_first msg_stack_buffer msg_bank_hold msg_writeback_keep msg_writeback_order \
 	pipe_pin_bypass pipe_forward pipe_c2_watch pipe_hold_held_new pipe_snoop_spacing pipe_recall_bypass \
 	pipe_bank_hold
 
@@ -37,7 +37,6 @@ endef
 
 two_way := -e 's/^  WAYS: 1;/  WAYS: 2;/' -e '/^liveness /d'
 two_banks := -e 's/^  BANKS: 1;/  BANKS: 2;/' -e 's/^  WAYS: 1;/  WAYS: 2;/' -e '/^liveness /d'
-deep_writeback_queue := -e 's/^  WBQ_DEPTH: 1;/  WBQ_DEPTH: 2;/' -e '/^liveness /d'
 two_snoops := -e 's/^  SNOOPS: 1;/  SNOOPS: 2;/' -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 1;/' -e 's/^  C2_PAIRS: true;/  C2_PAIRS: false;/'
 
 $(eval $(call model_variant,msg,model/iodc_msg.m,-e 's/^//',SNOOP_DEFER: false;))
@@ -54,8 +53,9 @@ $(eval $(call model_variant,msg_retry_once,model/iodc_msg.m,$(two_way) -e 's/^  
 $(eval $(call model_variant,msg_stale_recall,model/iodc_msg.m,-e 's/^  STALE_RECALL_DROP: true;/  STALE_RECALL_DROP: false;/',STALE_RECALL_DROP: false;))
 $(eval $(call model_variant,msg_writeback_first,model/iodc_msg.m,-e 's/^  WRITEBACK_FIRST: true;/  WRITEBACK_FIRST: false;/',WRITEBACK_FIRST: false;))
 $(eval $(call model_variant,msg_stack_buffer,model/iodc_msg.m,-e 's/^  IOS_WB_DEPTH: RECALL_ENTRIES + WAYS;/  IOS_WB_DEPTH: WAYS;/',IOS_WB_DEPTH: WAYS;))
-$(eval $(call model_variant,msg_bank_hold,model/iodc_msg.m,$(deep_writeback_queue) -e 's/^  SAME_BANK_HOLD: true;/  SAME_BANK_HOLD: false;/',SAME_BANK_HOLD: false;))
+$(eval $(call model_variant,msg_bank_hold,model/iodc_msg.m,-e '/^liveness /d' -e 's/^  SAME_BANK_HOLD: true;/  SAME_BANK_HOLD: false;/' -e 's/^  WRITEBACK_ORDER: true;/  WRITEBACK_ORDER: false;/',SAME_BANK_HOLD: false;))
 $(eval $(call model_variant,msg_writeback_keep,model/iodc_msg.m,-e 's/^  WRITEBACK_KEEP: 2;/  WRITEBACK_KEEP: 0;/',WRITEBACK_KEEP: 0;))
+$(eval $(call model_variant,msg_writeback_order,model/iodc_msg.m,$(two_banks) -e 's/^  WRITEBACK_ORDER: true;/  WRITEBACK_ORDER: false;/',WRITEBACK_ORDER: false;))
 $(eval $(call model_variant,pipe_pin_bypass,model/iodc_pipe.m,-e 's/^  PIN_BYPASS: true;/  PIN_BYPASS: false;/',PIN_BYPASS: false;))
 $(eval $(call model_variant,pipe_forward,model/iodc_pipe.m,-e 's/^  FORWARD: true;/  FORWARD: false;/',FORWARD: false;))
 $(eval $(call model_variant,pipe_c2_watch,model/iodc_pipe.m,-e 's/^  C2_WATCH: true;/  C2_WATCH: false;/',C2_WATCH: false;))

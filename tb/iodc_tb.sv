@@ -1420,6 +1420,98 @@ module iodc_tb;
             $sformatf("%s: the snoop of a line that nobody held was not answered RspI", what));
   endtask
 
+  // A general request must not be taken into the table before a writeback that transferred before it, even when
+  // the two take different bank queues. Voluntary writebacks of bank 1, 2 or 3 back up in the writeback queue as
+  // above, the last writeback is of a bank 0 line, and a RdCur that hits in another bank follows it. Bank 0 is
+  // otherwise idle, so the last writeback sends its home request 4 cycles after its claim, or 5 when it meets
+  // another entry at the home picker, and the hit, claimed no earlier, completes no sooner than 5 cycles after it.
+  task automatic race_hit_behind_writeback();
+    int bank;
+    int hit_bank;
+    int base;
+    logic [39:0] filler [24];
+    logic [39:0] last;
+    logic [39:0] line;
+    logic [19:0] tag;
+    int unsigned since;
+    int unsigned sent;
+    int unsigned issued;
+    int unsigned at_home;
+    int unsigned completed;
+    bit credit_held;
+    bit shared;
+    bank = 1 + below(3);
+    hit_bank = bank == 3 ? 1 + below(2) : (bank == 1 ? 2 + below(2) : (below(2) == 0 ? 1 : 3));
+    base = 95000 + 64 * below(1000);
+
+    for (int i = 0; i < 4000 && iodc_tb_stack::forced_writebacks.size() > 0; i++)
+      @(posedge clk);
+    for (int i = 0; i < 24; i++) begin
+      filler[i] = make_line(bank, empty_set(bank), base + i);
+      own(i % 8, filler[i]);
+    end
+    last = make_line(0, empty_set(0), base + 32);
+    line = make_line(hit_bank, empty_set(hit_bank), base + 33);
+    own(9, last);
+    own(10, line);
+    wait_idle();
+    check(holds(last) && holds(line), "hit behind a writeback: the lines were not granted before the case");
+
+    // the backlog, the bank 0 writeback and the hit
+    since = cycle;
+    for (int i = 0; i < 24; i++)
+      iodc_tb_stack::queue_writeback(filler[i]);
+    iodc_tb_stack::queue_writeback(last);
+    iodc_tb_stack::direct(11, OP_RDCUR, line);
+    wait_accepted(line);
+    tag = '0;
+    issued = 0;
+    foreach (iodc_tb_stack::instances[t])
+      if (iodc_tb_stack::instances[t].line == line && iodc_tb_stack::instances[t].stream == 11) begin
+        tag = 20'(t);
+        issued = iodc_tb_stack::instances[t].issued;
+      end
+    sent = last_writeback_time.exists(last) && last_writeback_time[last] >= since ? last_writeback_time[last] : 0;
+    check(issued != 0 && sent != 0 && sent < issued,
+          $sformatf("hit behind a writeback: the writeback of %h (cycle %0d) and the RdCur of %h (cycle %0d) did not transfer in that order",
+                    last, sent, line, issued));
+
+    // completion of the hit and home request of the writeback, both at the falling edge
+    completed = 0;
+    at_home = 0;
+    credit_held = 1;
+    for (int i = 0; i < 400 && (completed == 0 || at_home == 0); i++) begin
+      @(negedge clk);
+      if (completed == 0 && ios_cmp_valid === 1 && ios_cmp_data[23:4] == tag)
+        completed = cycle;
+      if (at_home == 0 && iodc_tb_mesh::writeback_home_at.exists(last) && iodc_tb_mesh::writeback_home_at[last] >= sent)
+        at_home = iodc_tb_mesh::writeback_home_at[last];
+      if (at_home == 0 && iodc_tb_mesh::request_credits == 0)
+        credit_held = 0;
+    end
+    check(completed != 0 && at_home != 0,
+          $sformatf("hit behind a writeback: the RdCur of %h or the writeback of %h never ended", line, last));
+    // a home request in the cycle before may have passed the writeback at the home picker
+    shared = 0;
+    foreach (iodc_tb_mesh::home_request_at[other])
+      if (iodc_tb_mesh::home_request_at[other] == at_home - 1)
+        shared = 1;
+    $display("hit behind a writeback: bank %0d backlog, hit in bank %0d completed %0d cycles after its transfer, the writeback's home request %0d cycles after it",
+             bank, hit_bank, completed - issued, at_home - issued);
+    if (shared)
+      $display("hit behind a writeback: another home request went in the cycle before the writeback's");
+    check(credit_held, "hit behind a writeback: a home request credit ran out, so the writeback's home request may have waited");
+    check(at_home > issued + iodc_tb_mesh::WRITEBACK_CYCLES,
+          $sformatf("hit behind a writeback: the writeback of %h sent its home request %0d cycles after the RdCur's transfer, so it did not wait",
+                    last, at_home - issued));
+    check(completed >= at_home + (shared ? 0 : 1),
+          $sformatf("hit behind a writeback: the RdCur of %h completed at cycle %0d, too early for the home request of the writeback of %h that transferred before it (cycle %0d)",
+                    line, completed, last, at_home));
+    wait_idle();
+    iodc_tb_stack::queue_writeback(line);
+    wait_idle();
+  endtask
+
   // the pool full of requests while a recall is outstanding
   task automatic race_pool_full_recall();
     logic [39:0] victim;
@@ -1805,6 +1897,82 @@ module iodc_tb;
     iodc_tb_mesh::slow_extra.delete(slow);
     iodc_tb_mesh::home_round_trip = 30;
     check(holds(posted), "the posted write was not committed after its reissue");
+  endtask
+
+  // As above, with the posted write of a bank 0 line in a chosen main entry. Reads held at the home take the
+  // entries below it, the slow read of its stream last, because general requests take the lowest free entry; the
+  // home tags show the entry each one took.
+  task automatic race_snoop_held_new_entry(int entry);
+    logic [39:0] filler [64];
+    logic [39:0] slow;
+    logic [39:0] posted;
+    logic [19:0] tag;
+    int base;
+    int unsigned earlier;
+    int unsigned episodes;
+    int unsigned recalls;
+    bit seen [64];
+    base = 1 + below(1000) * 8;
+    slow = make_line(below(4), fresh_set(), base + 62);
+    posted = make_line(0, fresh_set(), base + 63);
+    iodc_tb_mesh::home_round_trip = 10;
+
+    // entries 0 to entry - 2 held at the home
+    for (int i = 0; i < entry - 1; i++) begin
+      filler[i] = make_line(i % 4, fresh_set(), base + i);
+      iodc_tb_mesh::slow_extra[filler[i]] = 90;
+      iodc_tb_stack::direct(i % 8, OP_RDCUR, filler[i]);
+    end
+    for (int i = 0; i < entry - 1; i++)
+      wait_accepted(filler[i]);
+
+    // the slow read, then the posted write of its stream
+    iodc_tb_mesh::slow_extra[slow] = 70;
+    episodes = iodc_tb_stack::epoch[15];
+    iodc_tb_stack::direct(15, OP_RDCUR, slow);
+    iodc_tb_stack::direct(15, OP_WRPOSTED, posted);
+    wait_accepted(posted);
+    clk_cycles(30);
+
+    // the entries seen from the home port
+    check(iodc_tb_mesh::home_request_tag.exists(posted),
+          $sformatf("entry %0d: the posted write of %h sent no home request before the snoop", entry, posted));
+    tag = iodc_tb_mesh::home_request_tag.exists(posted) ? iodc_tb_mesh::home_request_tag[posted] : '0;
+    check(int'(tag[TAG_INDEX_BITS-1:0]) == entry,
+          $sformatf("the posted write of %h took main entry %0d, not %0d", posted, tag[TAG_INDEX_BITS-1:0], entry));
+    for (int i = 0; i < entry; i++)
+      seen[i] = 0;
+    for (int i = 0; i < entry; i++) begin
+      logic [39:0] line;
+      line = i < entry - 1 ? filler[i] : slow;
+      if (get(request_out, line) > 0 && iodc_tb_mesh::home_request_tag.exists(line) &&
+          int'(iodc_tb_mesh::home_request_tag[line][TAG_INDEX_BITS-1:0]) < entry)
+        seen[iodc_tb_mesh::home_request_tag[line][TAG_INDEX_BITS-1:0]] = 1;
+    end
+    for (int i = 0; i < entry; i++)
+      check(seen[i], $sformatf("entry %0d: main entry %0d is not held by one of the earlier requests still at the home", entry, i));
+
+    // the snoop takes the granted way back
+    earlier = count_response[RSP_I];
+    iodc_tb_mesh::direct_snoop(posted, SNP_INV);
+    clk_cycles(12);
+    check(count_response[RSP_I] == earlier + 1,
+          $sformatf("entry %0d: a snoop for a line granted but not delivered was not answered RspI at once", entry));
+    wait_idle();
+    for (int i = 0; i < entry - 1; i++)
+      iodc_tb_mesh::slow_extra.delete(filler[i]);
+    iodc_tb_mesh::slow_extra.delete(slow);
+    iodc_tb_mesh::home_round_trip = 30;
+    check(iodc_tb_stack::epoch[15] == episodes + 1,
+          $sformatf("entry %0d: the posted write whose granted way a snoop took back was not retried", entry));
+    check(holds(posted), $sformatf("entry %0d: the posted write was not committed after its reissue", entry));
+
+    // the directory and the I/O stack agree on the line
+    recalls = count_response[RSP_IWB] + count_response[RSP_IREL];
+    iodc_tb_mesh::direct_snoop(posted, SNP_INV);
+    wait_idle();
+    check(!holds(posted) && count_response[RSP_IWB] + count_response[RSP_IREL] == recalls + 1,
+          $sformatf("entry %0d: a snoop of the committed line was not answered with its recall", entry));
   endtask
 
   // a recall of a line whose request waits for stream order, with a younger request already granted
@@ -2259,6 +2427,7 @@ module iodc_tb;
     race_many_waiting_snoops();
     race_five_in_set();
     race_snoop_held_new();
+    race_snoop_held_new_entry(35);
     race_retry_granted();
     race_marker_idle_stream();
     for (int busy = 36; busy <= 40; busy += 2)
@@ -2288,6 +2457,7 @@ module iodc_tb;
       race_dispatch_pair(kind);
     for (int kind = 0; kind < 2; kind++)
       race_request_behind_writeback(kind);
+    race_hit_behind_writeback();
     race_recalls_port_full();
     race_pool_full_recall();
     snoop_storm();

@@ -183,6 +183,7 @@ package iodc_tb_mesh;
   int unsigned request_wait_max = 0;
   int unsigned request_wait_last = 0;
   int unsigned home_request_at [logic [39:0]];
+  logic [19:0] home_request_tag [logic [39:0]];
 
   // home request credits as the block counts them
   int unsigned request_grant_cycles [$];
@@ -233,6 +234,7 @@ package iodc_tb_mesh;
     request_grant_cycles.delete();
     zero_request_credit_last = cycle;
     home_request_at.delete();
+    home_request_tag.delete();
   endfunction
 
   function automatic int unsigned outstanding();
@@ -275,6 +277,7 @@ package iodc_tb_mesh;
                       line));
     home_tag_busy[tag] = 1;
     home_request_at[line] = cycle;
+    home_request_tag[line] = tag;
     note_home_sent();
     request.tag = tag;
     request.line = line;

@@ -43,3 +43,8 @@ seeds-02,RTL 18fdfa3 and ECO 1 with one kept entry under the ECO bench (commit e
 eco1-03,RTL 18fdfa3 with both ECO 1 patches (make eco-signoff from a fresh clone: built at eb55e56; signed off at eaa9354),ECO sign-off: SIGNOFF PASS and every own check with its planted fault,34.4,0.0,7.2,0,0 (sign-off DRC),18900,54.0,62668,,pass,,equivalent (sign-off equiv and rtl; equivalence checker)
 ci-07,RTL 18fdfa3 (CI of 100048b from a fresh clone; both ECO 1 patches in place),CI: source checks beside the flow through placement,,,,,,,,62378,,pass,pass,equivalent
 signoff-12,RTL 18fdfa3 (make signoff at 100048b in the clone of eco1-03; release 1.0 beside release 1.1),make signoff: SIGNOFF PASS and own checks,54.4,0.0,8.3,0,0 (sign-off DRC),18865,53.9,62378,,pass,,equivalent (sign-off equiv and rtl)
+trial-r20-1,RTL c9f10a4 (release 2.0 first form; working build),placed to final and sign-off groups size to slack: all passed; own checks passed,54.4,0.0,10.0,0,,18997,56.7,69952,,pass,,equivalent (sign-off equiv and rtl)
+trial-r20-2,RTL 83c4d1d (release 2.0 with the order rule; working build; bench of c2a2892),final; whole sign-off with --record: SIGNOFF PASS (28 passed),39.0,0.0,8.4,0,0 (sign-off DRC),19054,56.8,70179,,,,equivalent (sign-off equiv and rtl)
+views-04,RTL 83c4d1d (layout of release 2.0),make output-timing: every group within 2.4 ps of flat timing; planted fault caught,,,,,,,,,,,,
+seeds-03,RTL 83c4d1d with the bench of 8e7562a,full-load run over 80000 cycles and 40 seeds with the dispatch probe: 40 of 40 at 1.0; no held cycle; deepest general queue 7 to 18,,,,,,,,,,,,
+units-02,RTL 83c4d1d,synthesis with the units kept apart: 70441 cells (units-01: 64560),,,,,,,,70441,,,,

@@ -37,15 +37,16 @@ Units
 -----
 
 The plan estimated each unit at a table depth of 48. The synthesized column
-gives the cells of each unit at the chosen depth of 32, from a synthesis with
-the units kept apart and optimized across their borders (run units-01,
-``make unit-cells``). That synthesis counts 64,550 cells in all, 3.5% more
-than the flat synthesis of the layout, so the unit figures are slightly high.
-Cell counts here are standard cells, as sign-off counts them: the flat
-synthesis of the layout has 62,378 (run final-04), and the ten macros come on
-top. The synthesis log's own count, 62,388, includes the macros, as do the
-figures in the run records up to run final-04; the run table gives standard
-cells throughout.
+gives the cells of each unit of release 2.0 at the chosen depth of 32, from a
+synthesis with the units kept apart and optimized across their borders (run
+units-02, ``make unit-cells``; run units-01 gives release 1.0's). That
+synthesis counts 70,431 standard cells in all, slightly more than the flat
+synthesis of the layout, so the unit figures are slightly high. Cell counts
+here are standard cells, as sign-off counts them: the flat synthesis of the
+layout has 70,179 in release 2.0 and had 62,378 in release 1.0 (run
+final-04), and the ten macros come on top. The synthesis log's own count
+includes the macros, as do the figures in the run records up to run
+final-04; the run table gives standard cells throughout.
 
 .. list-table::
    :header-rows: 1
@@ -63,32 +64,33 @@ cells throughout.
        responses
      - flip-flops
      - 29,000
-     - 33,654
+     - 38,041
    * - ``iodc_tag_bank`` (4)
      - bank queue of 8, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
      - 1,800 each
-     - 4,897 to 4,972 each
+     - 4,924 to 4,993 each
    * - ``iodc_req_queue``
      - general request queue of 64 in both register files, bypass when empty,
        writeback queue of 8 in flip-flops, order of writebacks against
        general requests
      - 2 ``fakeregfile_64x64``
      - 2,200
-     - 2,525
+     - 2,711
    * - ``iodc_dispatch``
-     - opcode decode, home map, stream state, bank steering, entry claim
+     - opcode decode, home map, stream state, bank steering, entry claims
+       of a general request and a writeback or release
      -
      - 2,000
-     - 767
+     - 1,416
    * - ``iodc_snoop_if``
-     - snoop buffer of 8, credit return, lookup issue, response queue and
-       response credits
+     - snoop buffer of 8, credit return, lookup issue, request slots,
+       response queue and response credits
      -
      - 2,500
-     - 3,603
+     - 3,793
    * - ``iodc_home_if``
      - home request queue of 4, home request register and credit counter,
        completion port register and credit return
@@ -99,7 +101,7 @@ cells throughout.
      - completion queue of 4 and completion register
      -
      - 1,000
-     - 308
+     - 307
    * - ``iodc_apb_if``
      - APB slave on ``pclk``, toggle request and acknowledge handshake into
        ``clk``
@@ -110,13 +112,13 @@ cells throughout.
      - configuration, event counters, error status, BIST control
      -
      - 3,500
-     - 1,683
+     - 1,699
    * - ``iodc_mbist``
      - March C- on all ten macros, directory clear after reset and after a
        test
      -
      - 2,000
-     - 785
+     - 783
    * - wrappers
      - ``iodc_sram_256x128``, ``iodc_sram_256x32``, ``iodc_rf_64x64`` with
        BIST multiplexers, ``iodc_clock_gate``, ``iodc_sync``,
@@ -125,16 +127,16 @@ cells throughout.
      -
      - in their units
    * - ``iodc``
-     - instances and wiring
+     - instances and wiring, selection of each bank's operation
      -
      -
-     - 96
+     - 468
 
 The estimates summed to about 52,500 cells. The first synthesis counted
 64,400 standard cells at a depth of 48 (run placed-01), of which the table took about
 39,000. Of the accepted depths, 32 to 64, 32 brings the count nearest the
-planned 48,000, so ``TABLE_DEPTH`` is 32. The design then grew to its present
-62,378 standard cells (run final-04), because the full-load run
+planned 48,000, so ``TABLE_DEPTH`` is 32. The design of release 1.0 then grew
+to 62,378 standard cells (run final-04), because the full-load run
 reached only 0.988 requests a cycle with a pool of ``TABLE_DEPTH`` + 10 entries
 and bank queues of 4 (review row CH-4). Entries live longer than the home
 round trip plus 8 cycles, and dispatch waited for full bank queues. The pool
@@ -142,8 +144,10 @@ now has ``TABLE_DEPTH`` + 14 entries, which took the table to 33,654 cells
 with the units kept apart, and each bank queue holds 8 whole requests, which with same-set forwarding
 makes each bank about 4,900 cells where the plan had 1,800. The control units
 (dispatch, home port, completion port, registers, BIST) came out at a third to
-a half of their estimates. The consequences for the rate are given under
-Sizes and margins.
+a half of their estimates. Release 2.0 adds about 5,900 cells with the units
+kept apart, most of them for the table's second claim port (run units-02), to
+70,179 standard cells in the flat synthesis. The consequences for the rate
+are given under Sizes and margins.
 
 Directory
 ---------

@@ -802,9 +802,11 @@ answered by a writeback or release, so writebacks come at the rate of
 allocations. A mix with no allocations at all (snapshot reads, hits and
 untracked lines only) has no writebacks to drain a hold. Its entries do not
 wait for recall beats, so only cause (b) and bank or stream delays could hold
-it, and the general queue then keeps what they add. The figures of the
-full-load run and of the seed study are in the run records named by the
-README.
+it, and the general queue then keeps what they add. Over 80,000 cycles at
+a round trip of 31, the full-load run held the general head 522 to 1,858
+cycles a run for causes (a), (b) and (d) and dispatched about 19,700
+writebacks, and the deepest general queue over 40 seeds was 18 (run
+seeds-03). At round trips of 4 to 28 it was at most 10.
 
 The I/O stack is held back when it has 60 general requests outstanding,
 counted from the transfer at the port to the completion's transfer. At the

@@ -998,7 +998,9 @@ R2.0-6.
        older. In 80,000-cycle runs at round trips of 8 to 31 the rule held
        the general head 0 to 3 cycles.
      - test ``races`` (a writeback behind a full bank's writebacks, then a
-       request of its line); message model probe
+       request of its line, which fails on the first form; and a hit sent
+       right after a writeback that waits at the head of the queue); message
+       model probe ``msg_writeback_order``
      - fixed
    * - R2.0-2
      - minor

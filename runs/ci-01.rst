@@ -66,3 +66,15 @@ A seventh run (ci-07) on commit 100048b, with both ECO 1 patches, the seed
 study's make target and release 1.1's records in place, passed all six steps
 in 9 min 45 s beside the release's sign-off run in another clone (place 63 s,
 equivalence 32 s, early 356 s, floorplan 25 s and 29 s, sources 586 s).
+
+Release 2.0 doubles the sources step's work in the bench, because the
+full-load run now measures 80,000 cycles, and the mutant check repeats it. An
+eighth run (ci-08) on commit 7f65ce0 passed all six steps in 10 min 21 s
+(place 52 s, equivalence 25 s, early 247 s, floorplan 22 s and 21 s, sources
+622 s), and a ninth (ci-09) on commit 3c9f7d2, with the bench's cases for
+mutants 91 and 108, in 9 min 55 s beside the release's sign-off run in
+another clone (place 69 s, equivalence 29 s, early 262 s, floorplan 22 s and
+20 s, sources 594 s). In ci-09 the mutant check caught 27 of 30 (90%) and 20
+of 20 in control logic, with survivors 1, 4 and 25, which tb/README.rst
+argues equivalent, and coverage was 99.2% of lines and 98.7% of branches.
+Both ran with an empty home folder.

@@ -48,3 +48,5 @@ trial-r20-2,RTL 83c4d1d (release 2.0 with the order rule; working build; bench o
 views-04,RTL 83c4d1d (layout of release 2.0),make output-timing: every group within 2.4 ps of flat timing; planted fault caught,,,,,,,,,,,,
 seeds-03,RTL 83c4d1d with the bench of 8e7562a,full-load run over 80000 cycles and 40 seeds with the dispatch probe: 40 of 40 at 1.0; no held cycle; deepest general queue 7 to 18,,,,,,,,,,,,
 units-02,RTL 83c4d1d,synthesis with the units kept apart: 70441 cells (units-01: 64560),,,,,,,,70441,,,,
+ci-08,RTL 83c4d1d (CI of 7f65ce0 from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,70179,,pass,pass,equivalent
+ci-09,RTL 83c4d1d (CI of 3c9f7d2 from a fresh clone),CI: source checks beside the flow through placement; mutants 27 of 30 and 20 of 20,,,,,,,,70179,,pass,pass,equivalent

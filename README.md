@@ -10,11 +10,144 @@ It is one flat ASAP7 block at 850 MHz: four address-interleaved tag banks of 256
 inbound queue in two 64x64 register files, credit-based snoop and home channels, an APB register port and a
 March C- BIST controller for all ten SRAMs.
 
-![routed layout](runs/iodc_final.png)
+![routed layout of release 2.0](runs/iodc_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
+
+## Releases
+
+| Release | Commit to build | Make target | Sign-off record | State |
+|---|---|---|---|---|
+| 2.0 | 175d4f6 | `make signoff` | [runs/signoff-13.rst](runs/signoff-13.rst) | signed off (SIGNOFF PASS) |
+| 1.1 | 9464865 | `make eco-signoff` | [runs/eco1-03.rst](runs/eco1-03.rst) | signed off (SIGNOFF PASS) |
+| 1.0 | 1828ae7 | `make signoff` | [runs/signoff-10.rst](runs/signoff-10.rst) | signed off (SIGNOFF PASS) |
+
+A release is built from its own commit: clone the repository, check out the commit (`git checkout 9464865`),
+and run the make target into an empty build folder. The README, run records and sign-off configuration of
+that commit describe that release. Release 1.1 was a functional ECO whose `make eco-signoff` patches release
+1.0's sources, so it builds only from its own commit, and its ECO machinery (`eco/`, `tools/eco.mk`,
+`signoff/iodc_eco1.toml`) is not in later commits. The tags `v1.0`, `v1.1` and `v2.0` name the same commits
+where a clone carries them, but a fresh clone may have none, so this table is the reference.
+
+## Targets
+
+Release 2.0, from its release run signoff-13 unless another run is named. Release 1.0's table stays in
+its commit, and both earlier releases are compared in the Release 2.0 section below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock `clk` at SS | 1.176 ns | sign-off setup 39.0 ps at SS, hold 8.4 ps at FF, 42 of 42 items; flow setup +30.3 ps, hold +9.0 ps | signoff-13 |
+| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles; 40 of 40 seeds | signoff-13, seeds-03 |
+| I/O stack held back at its limit | never (goal) | 0 cycles; deepest general queue 13 against 27 | signoff-13 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-13 |
+| Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
+| Clock insertion on `clk`, macros included | 350 ps | 315.8 ps | signoff-13 |
+| Clock skew on `clk`, macros included | 80 ps | 60.8 ps | signoff-13 |
+| Utilization | 54% | 56.8% in the outline frozen at 53.9% (own check: within 3 points) | signoff-13 |
+| SLVT share | 25% | 0% | signoff-13 |
+| Flip-flops behind clock gates | 90% | 99.9% | signoff-13 |
+| Idle standard-cell power | 15% of full load | 7.9% (1.31 of 16.45 mW; estimate) | signoff-13 |
+| Quarter-load standard-cell power | 40% of full load | 35.5% (5.83 of 16.45 mW; estimate) | signoff-13 |
+| SRAM enables | none at idle, none without an access | none found | signoff-13 |
+| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-13 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.61% on VSS, 1.23% on VDD at 69.2 mW, fed at the bumps' 198 feed points; estimate | signoff-13 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-13 |
+| DRC | no class beyond a stock block's | no marker in the draw of 76 of 378 windows | signoff-13 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-13 |
+| Line and branch coverage | 90% | 99.2%, 98.7% | signoff-13 |
+| Hand-off models | agree with flat timing within 5 ps | within 2.4 ps in every port group, SS, TT and FF | views-04, signoff-13 |
+| Cells | 48,000 planned, 96,000 ceiling | 70,179 synthesized standard cells | signoff-13 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-13 |
+
+Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
+drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run
+records are in [runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
+
+## Release 2.0
+
+Release 2.0 reopens the RTL to remove the limit of review row RV-3: releases 1.0 and 1.1 held one inbound
+request a cycle only over the bench's 8,000-cycle window, because dispatch moved one operation a cycle, so
+every dispatch wait stayed in the general queue for good. Over 80,000 cycles release 1.1 holds the I/O stack
+back 24 to 71 cycles (run seeds-03). The changes:
+- dispatch takes a writeback or release beside a general request in the same cycle, so every writeback's
+  port cycle drains the general queue again (specification, Main pool and General queue at the full rate);
+  a general request is never taken into the table before an older writeback (review row R2.0-1);
+- two table entries are kept for writebacks and releases again, so a second recall answer behind a table
+  full of general requests claims at once (review row EC-10; 17 to 21 cycles in the bench, 98 in release
+  1.1);
+- ECO 1's request slot is ordinary RTL, and the snoop interface takes it from one register, off the path
+  from the snoop buffer to the tag SRAMs that was release 1.1's worst;
+- register GQ_PEAK gives the deepest general queue since reset;
+- the hand-off models are one set, one for each corner, that agree with flat timing within 2.4 ps in every
+  port group, with early output arcs for hold and derated input arcs (review row RV-4, run views-04);
+- the releases are identified by commit in the table above (review row RV-5).
+
+**RTL freeze of release 2.0: commit 83c4d1d.** Later RTL changes need a reason from a report, a review or a
+failing test.
+
+**Release 2.0 is signed off.** `make signoff` in a fresh clone (run signoff-13) built every stage from the RTL
+to GDS and the hand-off views at commit 8e7562a and, at commit 175d4f6, whose further changes are the bench's
+cases for two mutants, the sign-off record and documents, gave **SIGNOFF PASS** (28 checks passed, nothing
+pending) under the locked limits and the goals of no held cycle and a general queue within 27, and every own
+check passed and failed on its planted fault, the hand-off models' comparison among them. The clone had no
+copy of the locked limits to compare; the whole sign-off run of the same layout in the working build (run
+trial-r20-2) compared them and passed. The commits after 175d4f6 change documents and run records only, so
+each of them builds release 2.0. Every figure below comes from run signoff-13 unless a run is named; the record,
+with the worst paths, is [runs/signoff-13.rst](runs/signoff-13.rst).
+
+| Figure | Limit | Release 2.0 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Full-load run | | 80,000 cycles | 8,000 cycles | 8,000 cycles |
+| Sustained inbound rate | 1.0 a cycle | 1.000; 40 of 40 seeds over 80,000 cycles (seeds-03) | 1.000 over 8,000; 0.9991 to 0.9997 over 80,000 | 1.000; 24 of 40 seeds over 8,000 |
+| Cycles the stack was held back | 0 (goal) | 0 in every seed | 24 to 71 over 80,000 cycles | up to 16 over 8,000 |
+| Deepest general queue | 27 (goal) | 13 (sign-off run); 7 to 18 over 40 seeds | 7 to 26 over 8,000 | 14 to 30 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | 0.500 | 0.500 |
+| Second recall answer behind a full table | stated in the interface | 17 to 21 cycles | 98 cycles | 17 to 20 cycles |
+| Sign-off setup, hold | not negative | 39.0 ps at SS, 8.4 ps at FF | 34.4, 7.2 | 54.4, 8.3 |
+| Clock insertion, skew on `clk` (own check) | 350 ps, 80 ps | 315.8 ps, 60.8 ps | 318.7, 65.8 | 315.0, 62.2 |
+| Standard cells (synthesis) | 96,000 ceiling | 70,179 | 62,668 | 62,378 |
+| Utilization (own check) | 54%, within 3 points | 56.8% | 54.0% | 53.9% |
+| Idle, quarter-load power | 15%, 40% of full | 7.9%, 35.5% (1.31, 5.83 of 16.45 mW; estimate) | 8.6%, 36.6% | 8.5%, 36.6% |
+| Static IR drop | 2.4% at full load | 1.61% on VSS, 1.23% on VDD at 69.2 mW (estimate) | 1.59% at 67.3 mW | 1.59% |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 20 of 20; 99.2% lines, 98.7% branches | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Hand-off models against flat timing | 5 ps (review row RV-4) | within 2.4 ps, every group and check (views-04) | 17 to 18 ps early at SS | 17 to 18 ps early at SS |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | same outline | 35,868.5 um2 |
+
+Power, drop and every path that touches an SRAM rest on typical-only SRAM views, so those figures are
+estimates. The new logic (run units-02) is mostly the table's second claim port, 4,387 cells more in
+`iodc_txn_table` with the units kept apart, then 649 in dispatch, 372 in the top level's selection of each
+bank's operation, 190 in the snoop interface (the slot) and 186 in the request queue (the order count and
+GQ_PEAK). It is placed with the table in the centre of the core, between the macro columns (picture above).
+
+The setup slack at SS is 39.0 ps, on the carry chains of the event counters, whose logic did not change.
+Release 1.1's worst path, from the snoop buffer through the slot to the tag SRAMs' enables, now has 88.0 ps,
+the new writeback order and claim path 70.1 ps, and the registered slot's gate 69.5 ps (run signoff-13, Worst
+paths). Hold at FF is 8.4 ps, on scan links.
+
+Closed in release 2.0: RV-3 (the full rate over any run length, shown over 80,000 cycles and 40 seeds, with a
+derivation of the general queue for every round trip below `TABLE_DEPTH` in the specification), EC-10, RV-4
+(hand-off models), RV-5 (release identification), and the review of the change, rows R2.0-1 to R2.0-6 (a
+general request passing an older writeback of its line, the unmapped-address test, the derivation's interval,
+the interface's wait rule, the message model's missing deadlock case and the deferred response's readiness).
+
+Open in release 2.0:
+- a mix with no writebacks at all (snapshot reads, hits and untracked lines only) has nothing to drain a
+  dispatch hold, so the queue keeps what bank-queue holds add; the specification argues that such mixes hold
+  the pool, but no run measures them (run seeds-03 uses the bench's full-load mix only);
+- mutants 1, 4 and 25 of the draw survive and are argued equivalent in [tb/README.rst](tb/README.rst); the
+  argument rests on invariants of the design, whose assertions were run on release 1.1's RTL but not yet on
+  release 2.0's;
+- the pipeline model leaves out the shared pool and the other banks (the message model checks the pool), and
+  `msg_2way` and `msg_banks` check safety and stuck states only (model/README.rst);
+- the early output arcs are told apart by `sdf_cond`, which OpenROAD's sta reads as intended; another timing
+  tool may read it as a condition, and there is still no timing model in mode `shift`;
+- the bench cannot see when a request slot opens under load (row EC-6), and whether the twelve runs now meet
+  two home requests at the picker at once (row EC-9) was not counted; `make workload-seeds` judges that case;
+- sign-off's DRC draws 76 of the 378 windows a run, as in release 1.0, and the whole die has not been checked
+  in one run.
 
 ## Release 1.1
 
@@ -27,15 +160,13 @@ carries two changes:
   EC-8): release 1.0 held the full-load rate only at some seeds (24 of 40, run seeds-01), because dispatch
   has no cycle to spare at the full rate, and ECO 1 holds it at all 40 (run seeds-02).
 
-`make eco-signoff` rebuilds release 1.0's database from a fresh clone, applies the RTL and bench patches of
-`eco/` to a copy of the frozen sources, makes the ECO on the routed database (`flow/eco_snoop_slot.tcl`,
-with the edits computed by `scripts/eco_patch.py`), signs it off under its own configuration
-(`signoff/iodc_eco1.toml`: the same locked limits, a `[frozen]` table that starts from the release's final
-DEF and keeps its outline, pins, pin order and placement, and the ECO's goals), and runs every own check on
-the ECO layout, each also on its planted fault. Release 1.0 still builds and signs off with `make signoff`
-(runs signoff-11 and signoff-12, the second at commit 100048b); its sources are unchanged.
+At its commit (see Releases), `make eco-signoff` rebuilds release 1.0's database from a fresh clone,
+applies the RTL and bench patches of `eco/` to a copy of the frozen sources, makes the ECO on the routed
+database, signs it off under its own configuration (`signoff/iodc_eco1.toml`: the same locked limits, a
+`[frozen]` table that starts from the release's final DEF and keeps its outline, pins, pin order and placement,
+and the ECO's goals), and runs every own check on the ECO layout, each also on its planted fault.
 
-**ECO 1 is signed off and tagged `v1.1`.** `make eco-signoff` in a fresh clone (run eco1-03) built every
+**ECO 1 is signed off.** `make eco-signoff` in a fresh clone (run eco1-03) built every
 stage from commit eb55e56 and, at commit eaa9354, which only removes the first form's pending row, gave
 **SIGNOFF PASS** (29 checks passed, nothing pending), and every own check passed and failed on its planted
 fault. Every figure below comes from that run, on the layout built from commit eb55e56; the record is
@@ -85,9 +216,10 @@ Open in release 1.1:
 - the full-load rate rests on the length of the run (row RV-3): dispatch still waits 7 to 25 cycles a run
   for entries, and the deepest general queue in 40 seeds held 26 of the about 27 requests it has room for;
   a few more pool entries or a dispatch that moves a writeback beside a general request would remove the
-  limit, which is a change of the table beyond an ECO;
+  limit, which is a change of the table beyond an ECO (closed in release 2.0);
 - with one entry kept, the second of two recall answers behind a table full of general requests waits for
-  a general completion, 98 cycles at a home round trip of 150 against the bench's 100 (row EC-10);
+  a general completion, 98 cycles at a home round trip of 150 against the bench's 100 (row EC-10, closed in
+  release 2.0);
 - the bench cannot see when a slot opens under load (review row EC-6), so 11 to 19% of snoop decisions are
   judged within a range of up to 4 cycles; the slot's constants show in no run; and none of the twelve runs
   meets two home requests at the picker at once, which only `make workload-seeds` judges (row EC-9);
@@ -95,18 +227,19 @@ Open in release 1.1:
   takes the completion pick; the interface now states the case (row EC-7);
 - the open items of release 1.0 below, except CH-5 and the timing models.
 
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design, flow and bench are those of commit b0fc4e1, from which the release
+Release 1.0's design, flow and bench are those of commit b0fc4e1, from which the release
 run signoff-10 was built: `make signoff` from a fresh clone into an empty build folder rebuilt every stage
 from the RTL to GDS and the hand-off views, the sign-off command gave **SIGNOFF PASS** (29 checks passed,
 five not applicable, nothing pending) with the frozen outline as a goal in the locked limits, and every own
 check passed and failed on its planted fault. Every figure below comes from that run, and the commits after
-b0fc4e1 up to the tag change documents and run records only. The layout is the same as that of run
+b0fc4e1 up to commit 1828ae7 change documents and run records only. The layout is the same as that of run
 final-04, built from the RTL of commit 18fdfa3 (**RTL freeze**) and the flow of commit c2a992c. The frozen
 outline is a die of 266.76 by 134.46 um (35,869 um2) with a core of 264.60 by 132.30 um at 53.9%
 utilization. Power, drop and every SRAM path rest on typical-only SRAM views, so those figures are
-estimates. The record, with the worst paths, is [runs/signoff-10.rst](runs/signoff-10.rst), and the hand-off
+estimates. Its layout picture is [runs/iodc_release10_final.png](runs/iodc_release10_final.png). The record, with the worst paths, is [runs/signoff-10.rst](runs/signoff-10.rst), and the hand-off
 views are described in [doc/integration.rst](doc/integration.rst). Not part of the release run: the Murphi
 models (`make model`, run outside CI and sign-off), a DRC of the whole die in one run, and a timing model in
 mode `shift`.
@@ -147,34 +280,6 @@ Open:
   left the clock tree's latency out and were replaced by models written from the DEF and SPEF;
 - there is no timing model in mode `shift`; scan shift is timed flat.
 
-## Targets
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | setup +47.3 ps, hold +10.0 ps at FF (flow, extracted); sign-off setup 54.4 ps, hold 8.3 ps, 42 of 42 items | signoff-10 |
-| Sustained inbound rate | 1.0 a cycle | 1.000 (24 of 40 seeds, seeds-01) | bench `workload` |
-| Sustained snoop rate | 0.5 a cycle | 0.500 | bench `workload` |
-| Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 315.0 ps | signoff-10 |
-| Clock skew on `clk`, macros included | 80 ps | 62.2 ps | signoff-10 |
-| Utilization | 54% | 53.9% (core 264.60 x 132.30 um) | signoff-10 |
-| SLVT share | 25% | 0% | signoff-10 |
-| Flip-flops behind clock gates | 90% | 99.9% | signoff-10 |
-| Idle standard-cell power | 15% of full load | 8.5% (1.32 of 15.48 mW; estimate) | signoff-10 |
-| Quarter-load standard-cell power | 40% of full load | 36.6% (5.67 of 15.48 mW; estimate) | signoff-10 |
-| SRAM enables | none at idle, none without an access | none found | signoff-10 |
-| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-10 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.23% on VDD at 67.3 mW, fed at the bumps' 198 feed points; estimate | signoff-10 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-10 |
-| DRC | no class beyond a stock block's | no marker in eight draws of 76 of 378 windows | signoff-10, drc-draws |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-10 |
-| Cells | 48,000 planned, 96,000 ceiling | 62,378 synthesized standard cells | signoff-10 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-10 |
-
-Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
-drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run
-records are in [runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
 
 ## Building
 
@@ -186,7 +291,7 @@ needs Rumur (Debian package `rumur`).
 | Target | What it does |
 |---|---|
 | `make sim` | the twelve bench runs in the four-state simulator and in Verilator |
-| `make model` | the two Murphi models (outside CI, about ten minutes) |
+| `make model`, `make model-probes` | the two Murphi models (outside CI, about eleven minutes), and the probes that must each end in a counterexample |
 | `make unit-cells` | synthesis with the units kept apart, for the cell count of each unit |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement (`build/flow/`) |
 | `make equivalence-place` | equivalence of the placed netlist with the RTL |
@@ -196,31 +301,27 @@ needs Rumur (Debian package `rumur`).
 | `make checks checks-bad` | the own checks on the final layout and netlist, and each on its planted fault |
 | `make sources` | the bumps' feed points of the final layout, written into the sign-off configuration |
 | `make final-picture` | the layout picture above |
-| `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`); fails when any of them fails |
-| `make output-timing` | the timing models' outputs beside flat timing, and models written with the inputs' edges, for the layout in `FINAL_DIR` |
-| `make eco-src` | the ECO 1 patches applied to a copy of the sources (`build/eco/src`), and the bench patch alone to another (`build/eco/release_bench`) |
-| `make eco eco-final` | the ECO on the release's routed database, then its GDS and hand-off views (`build/eco/final/`) |
-| `make eco-checks` | every own check on the ECO layout with its planted fault, the ECO's equivalence, and the snoop storm on the release RTL, which must fail |
-| `make eco-signoff` | release 1.0's database, the ECO, the sign-off command under `signoff/iodc_eco1.toml`, then `eco-checks`; fails when any of them fails |
-| `make workload-seeds` | the full-load run over 40 seeds on the release and ECO RTL under the ECO bench, with the dispatch probe (`build/eco/seeds/`, outside CI) |
+| `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`, `output-timing`, `output-timing-bad`); fails when any of them fails |
+| `make output-timing output-timing-bad` | the hand-off models timed as a chip times them beside flat timing, for every port group at SS, TT and FF, failing beyond 5 ps; and the same on a planted fault |
+| `make workload-seeds` | the full-load run over 40 seeds with the dispatch probe, which counts the dispatch holds by cause (`build/seeds/`, outside CI) |
 
 `.ci/run` runs the source checks of the sign-off command (lock, design, bench, coverage, mutants) on four
 cores beside the flow through placement, then the equivalence check, the early sign-off on the placed DEF and
 the floorplan checks with their planted faults. The layout to GDS and views and the own checks on it run in
 `make signoff`.
 
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file, frozen |
-| `eco/` | the RTL and bench patches of ECO 1 |
+| `rtl/` | the RTL of release 2.0, one module per file, frozen at commit 83c4d1d |
 | `tb/` | the testbench, its neighbour models and reference model; `tb/macros/` the SRAM models |
 | `model/` | the Murphi protocol and pipeline models, and the search for the request slot's bound |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the tools: make includes, synthesis script, versions |
-| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1 with their common part, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration with its shared part, the locked limits and the pending list |
 | `runs/` | the table of runs, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, review table, integration notes |

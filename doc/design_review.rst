@@ -13,7 +13,7 @@ the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-10.
+sign-off runs signoff-01 to signoff-10 and, for release 2.0, signoff-13.
 
 Plan review
 -----------

@@ -7,7 +7,7 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of run final-04 fills 53.9% of the core. The ports, messages, registers and the neighbours'
+of release 2.0 fills 56.8% of the core (run signoff-13; 53.9% in release 1.0). The ports, messages, registers and the neighbours'
 obligations are given in the Kermesite-IODC interface.
 
 Release 2.0
@@ -57,7 +57,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the final database into
 ``build/final/``, and ``make signoff`` builds them as part of its run. The
-figures below come from the release run signoff-10.
+figures below come from the release run signoff-13 and, for the timing
+models, run views-04.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +109,8 @@ figures below come from the release run signoff-10.
        database
 
 There is no timing model in mode ``shift``. Scan shift runs at 100 MHz, its
-paths had at least 7,163 ps of setup slack in sign-off's own timing of the
-flat layout (run signoff-09), and the chip times its scan chains flat from
+paths had at least 6,972 ps of setup slack in sign-off's own timing of the
+flat layout (run signoff-13), and the chip times its scan chains flat from
 the netlist and SPEF.
 
 The macros have abstract and typical-only timing views. Slow-corner timing
@@ -465,8 +466,9 @@ For the drop analysis each bump feeds its rail's M9 straps at every crossing
 with the rail's M8 straps within a 20 um square centred on the bump.
 
 Standard-cell power at TT was measured on the final netlist over the window
-of each of the bench's load runs (release run signoff-10). The figures leave
-out the SRAMs and rest on their typical-only views, so they are estimates.
+of each of the bench's load runs (release run signoff-13; the full-load window
+is 80,000 cycles). The figures leave out the SRAMs and rest on their
+typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -476,22 +478,22 @@ out the SRAMs and rest on their typical-only views, so they are estimates.
      - Share of full load
      - Limit
    * - full load (a request every cycle, a snoop every other)
-     - 15.48 mW
+     - 16.45 mW
      - 100%
      -
    * - quarter load
-     - 5.67 mW
-     - 36.6%
+     - 5.83 mW
+     - 35.5%
      - 40%
    * - idle (clocks running, no traffic)
-     - 1.32 mW
-     - 8.5%
+     - 1.31 mW
+     - 7.9%
      - 15%
 
-Sign-off's power analysis of the full-load run gives 67.3 mW for the whole
+Sign-off's power analysis of the full-load run gives 69.2 mW for the whole
 block, SRAMs included at their Liberty power and the specification's access
-figures, and a static drop of 1.59% on VSS and 1.23% on VDD at that power,
-against 2.4% (run signoff-09). Both are estimates.
+figures, and a static drop of 1.61% on VSS and 1.23% on VDD at that power,
+against 2.4% (run signoff-13). Both are estimates.
 
 The block's static drop is limited to 3% of the supply on each rail at 1.25
 times full-load power, which is 2.4% at full-load power, measured from the
@@ -534,12 +536,12 @@ The block has full scan in nine chains, stitched by location in layout.
      - Polarity at ``scan_out``
    * - 0 and 4
      - ``clk``
-     - 1,683 each
-     - inverted
+     - 1,700 each
+     - true
    * - 1 to 3, 5 to 7
      - ``clk``
-     - 1,684 each
-     - true
+     - 1,701 each
+     - inverted
    * - 8
      - ``pclk``
      - 90
@@ -547,12 +549,14 @@ The block has full scan in nine chains, stitched by location in layout.
 
 Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 and
 ``scan_en`` at 1, and the scan ports have a 2.0 ns budget in mode ``shift``.
-Chains 0 and 4 shift out inverted. Every chain was flushed on the final
-netlist (own scan shift check, run signoff-10). In mode ``func`` both
+Chains 1 to 3 and 5 to 7 shift out inverted in release 2.0 (chains 0 and 4 in
+release 1.0), because every scan flop passes its data inverted and those
+chains hold an odd number of flops. Every chain was flushed on the final netlist (own scan
+shift check, run signoff-13). In mode ``func`` both
 ``test_mode`` and ``scan_en`` must be held at 0.
 
 The BIST controller runs a March C- over all ten SRAMs when software starts
 it (see the Kermesite-IODC interface, section BIST). The bench's BIST test
-passed on the final netlist (run signoff-10, ``make check-bist``), and the
+passed on the final netlist (run signoff-13, ``make check-bist``), and the
 same test on a copy whose tag SRAM model reads one bit stuck at 0 ended with
 ``BIST_FAIL`` naming all four tag macros and ``BIST_ADDR`` at address 255.

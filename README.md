@@ -138,8 +138,8 @@ Open in release 2.0:
   dispatch hold, so the queue keeps what bank-queue holds add; the specification argues that such mixes hold
   the pool, but no run measures them (run seeds-03 uses the bench's full-load mix only);
 - mutants 1, 4 and 25 of the draw survive and are argued equivalent in [tb/README.rst](tb/README.rst); the
-  argument rests on invariants of the design, whose assertions were run on release 1.1's RTL but not yet on
-  release 2.0's;
+  argument rests on invariants that a probe (`scripts/invariant_probe.sv`) found to hold in all twelve runs,
+  which is a check of the runs, not a proof;
 - the pipeline model leaves out the shared pool and the other banks (the message model checks the pool), and
   `msg_2way` and `msg_banks` check safety and stuck states only (model/README.rst);
 - the early output arcs are told apart by `sdf_cond`, which OpenROAD's sta reads as intended; another timing

@@ -78,3 +78,7 @@ another clone (place 69 s, equivalence 29 s, early 262 s, floorplan 22 s and
 of 20 in control logic, with survivors 1, 4 and 25, which tb/README.rst
 argues equivalent, and coverage was 99.2% of lines and 98.7% of branches.
 Both ran with an empty home folder.
+
+A tenth run (ci-10) on commit f90ffc0, with release 2.0's sign-off record,
+README and documents, passed all six steps in 9 min 27 s (place 53 s,
+equivalence 26 s, early 240 s, floorplan 22 s and 24 s, sources 567 s).

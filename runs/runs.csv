@@ -51,3 +51,4 @@ units-02,RTL 83c4d1d,synthesis with the units kept apart: 70441 cells (units-01:
 ci-08,RTL 83c4d1d (CI of 7f65ce0 from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,70179,,pass,pass,equivalent
 ci-09,RTL 83c4d1d (CI of 3c9f7d2 from a fresh clone),CI: source checks beside the flow through placement; mutants 27 of 30 and 20 of 20,,,,,,,,70179,,pass,pass,equivalent
 signoff-13,RTL 83c4d1d (make signoff in a fresh clone: built at 8e7562a; signed off at 175d4f6),make signoff: SIGNOFF PASS (28 passed) and every own check with its planted fault,39.0,0.0,8.4,0,0 (sign-off DRC),19054,56.8,70179,83195,pass,,equivalent (sign-off equiv and rtl)
+ci-10,RTL 83c4d1d (CI of f90ffc0 from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,70179,,pass,pass,equivalent

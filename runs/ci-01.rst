@@ -81,4 +81,4 @@ Both ran with an empty home folder.
 
 A tenth run (ci-10) on commit f90ffc0, with release 2.0's sign-off record,
 README and documents, passed all six steps in 9 min 27 s (place 53 s,
-equivalence 26 s, early 240 s, floorplan 22 s and 24 s, sources 567 s).
+equivalence 25 s, early 240 s, floorplan 22 s and 24 s, sources 567 s).

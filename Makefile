@@ -92,6 +92,13 @@ workload-seeds: design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/dispatch_pr
 	$(PYTHON) scripts/workload_seeds.py --design release2=design.json --probe scripts/dispatch_probe.sv \
 		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(SEEDS_DIR) --threads $(SIM_THREADS)
 
+# standard-cell area of the final layout by cause (run area-01)
+.PHONY: area-report
+area-report: $(FINAL_NETLIST) scripts/area_by_cause.py scripts/netlist.py
+	$(PYTHON) scripts/area_by_cause.py --platform $(FLOW_HOME)/platforms/asap7 --synth $(SYNTH_NETLIST) \
+		--stages $(foreach stage,1_floorplan 2_tapcell 4_scan 5_place 6_cts 7_route 8_eco,$(stage)=$(FLOW_DIR)/$(stage).def) \
+		--final-netlist $(FINAL_NETLIST) | tee $(FINAL_DIR)/area_by_cause.txt
+
 clean:
 	rm -rf $(BUILD)/*
 

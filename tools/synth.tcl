@@ -25,8 +25,11 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 
 # cells left out
 # Flops must have a scan twin for the swap in layout (DFFHQN to SDFH), so the
-# Q-output flops go. Scan flops come only from that swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+# Q-output flops go. Scan flops come only from that swap, and the delay cells
+# are kept for hold repair. The small-drive cells (xp) stay in: they are the
+# library's only small inverting gates, and without them the logic was 12%
+# larger (run area-02).
+set_dont_use {*x1p*_ASAP7* HB*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 # registers as written, for the RTL check of sign-off
 set_register_policy keep
@@ -49,7 +52,7 @@ set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
 # inner stages guide the equivalence check
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 file mkdir $out_dir/reports
 report_results > $out_dir/reports/synth_results.rpt

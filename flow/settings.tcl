@@ -8,10 +8,12 @@ set sdc_func constraints/iodc_func.sdc
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
 # views
-# SLVT stays out until repair needs it, and then at most a quarter of the cells
+# SLVT stays out until repair needs it, and then at most a quarter of the cells.
+# The small-drive cells (xp) are in use; the delay cells (HB) are left to hold
+# repair.
 set flavours {L R}
 set repair_flavours {L R}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* HB*_ASAP7* DFFHQx4* DFFLQx4*}
 set site asap7sc7p5t
 
 # floorplan

@@ -278,6 +278,141 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_sinks clk $flow_dir/reports/6_cts_clock_tree.rpt
 
+# scan chains in clock order
+# Each chain keeps its flops but is walked again leaf net by leaf net, in the
+# order in which placement's walk first meets each leaf. Links inside one leaf
+# see almost no skew, and the flops' own clock-to-output covers their hold,
+# whereas a link between two leaves can need several hold buffers.
+proc scan_driver {net} {
+    # the flop or port behind a scan input, through buffers and inverter pairs
+    set inverted 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return [list port $net $inverted] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm SI] ne "NULL"} { return [list flop $inst $inverted] }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            if {[regexp {^(INV|CKINV)} $master]} { set inverted [expr {!$inverted}] }
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return [list port $net $inverted]
+    }
+}
+
+set predecessor {}
+set heads {}
+foreach inst [[block] getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    lassign [scan_driver [[$inst findITerm SI] getNet]] kind source inverted
+    if {$inverted} { error "scan input of [$inst getName] is inverted" }
+    if {$kind eq "flop"} {
+        dict set predecessor [$inst getName] [$source getName]
+    } else {
+        lappend heads $inst
+    }
+}
+set successor {}
+dict for {name before} $predecessor { dict set successor $before $name }
+set chains [expr [join [dict values $scan_chains] +]]
+if {[llength $heads] != $chains} { error "[llength $heads] scan chain heads found, $chains expected" }
+
+# the pin or port that takes a chain's last output towards its scan_out port
+proc scan_tail_hook {head tail_net} {
+    set net [[$head findITerm SI] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set net [[[$iterm getInst] findITerm A] getNet] }
+        }
+    }
+    regsub {scan_in} [[lindex [$net getBTerms] 0] getName] scan_out port
+    set hook [[block] findBTerm $port]
+    set net [$hook getNet]
+    while {$net ne $tail_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            error "$port is not driven from the chain that starts at [$head getName]"
+        }
+        set hook [[$driver getInst] findITerm A]
+        set net [$hook getNet]
+    }
+    return $hook
+}
+
+set reordered 0
+foreach head $heads {
+    set head_net [[$head findITerm SI] getNet]
+    set order [list $head]
+    set name [$head getName]
+    while {[dict exists $successor $name]} {
+        set name [dict get $successor $name]
+        lappend order [[block] findInst $name]
+    }
+    set tail_net [[[lindex $order end] findITerm QN] getNet]
+    set hook [scan_tail_hook $head $tail_net]
+
+    # groups by leaf net, falling-edge flops ahead of the rest
+    set groups {}
+    foreach inst $order {
+        set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? 0 : 1}]
+        dict lappend groups [list $edge [[[$inst findITerm CLK] getNet] getName]] $inst
+    }
+    set walk {}
+    foreach edge {0 1} {
+        dict for {key members} $groups {
+            if {[lindex $key 0] == $edge} { lappend walk {*}$members }
+        }
+    }
+    for {set index [expr {[llength $walk] - 1}]} {$index > 0} {incr index -1} {
+        if {![string match $sync_first_stage [[lindex $walk $index] getName]]} break
+    }
+    set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
+
+    # rewire: the head's net feeds the first flop, each flop's own output the next
+    set source $head_net
+    foreach inst $walk {
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne $source} {
+            $input disconnect
+            $input connect $source
+            incr reordered
+        }
+        set source [[$inst findITerm QN] getNet]
+    }
+    $hook disconnect
+    $hook connect $source
+    puts "scan chain from [$head getName]: [llength $walk] flops in [dict size $groups] leaf groups"
+}
+
+# buffers that fed only moved scan inputs
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [[block] getInsts] {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        if {[llength [$output getBTerms]]} continue
+        set loads 0
+        foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+}
+puts "scan chains: $reordered scan inputs moved, $removed idle buffers removed"
+
 # timing repair on the built tree
 set ::clock_tree_built 1
 apply_constraints
@@ -287,7 +422,7 @@ repair_design
 set setup_margin 15
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

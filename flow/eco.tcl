@@ -46,7 +46,7 @@ foreach corner {slow fast} tag {SS FF} {
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 timing_summary 8_eco_modes $report
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 

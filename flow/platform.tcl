@@ -46,6 +46,14 @@ proc apply_constraints {} {
     set_dont_use [get_lib_cells $barred]
 }
 
+# hold repair alone may use the delay cells
+proc repair_hold {margin} {
+    global hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
 proc read_stage {name} {
     global flow_dir
     read_libraries

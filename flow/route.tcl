@@ -62,7 +62,7 @@ timing_summary 7_global_route $report
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_hold 8
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

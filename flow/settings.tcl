@@ -15,6 +15,8 @@ set flavours {L R}
 set repair_flavours {L R}
 set dont_use {*x1p*_ASAP7* HB*_ASAP7* DFFHQx4* DFFLQx4*}
 set site asap7sc7p5t
+# the delay cells give more hold delay for their area than buffers
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 # The core holds the standard-cell budget and the ten macros at 54% utilization,

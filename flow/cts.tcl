@@ -124,6 +124,10 @@ detailed_placement
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# Most leaf clusters hold 5 to 20 registers, which a BUFx6f drives well within
+# the slew aim; the smallest cell of the list above cost 120 um2 more there
+# (runs area-01 and area-02).
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_cluster_diameter 40
 # The tree's own skew is held to half the 80 ps limit, which leaves the rest to
@@ -153,6 +157,7 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_tree_skew \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -apply_ndr none \
     -no_gate_clones
 set_propagated_clock [all_clocks]

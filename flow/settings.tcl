@@ -45,6 +45,10 @@ set pins_west {apb_* pclk presetn scan_* test_mode}
 set pins_south_centre {clk rst_n}
 
 # tap cells
+# Taps stand 25 um apart along each well, in alternate rows, so that no cell is
+# more than 25 um from one along either of its wells, inside the 30 um that
+# sign-off allows. End cells at both ends of every row piece would double the
+# taps for nothing, so the rows have none (run area-02).
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 

@@ -8,7 +8,6 @@ read_stage 1_floorplan
 tapcell \
     -distance $tap_distance \
     -tapcell_master $tap_master \
-    -endcap_master $tap_master \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 

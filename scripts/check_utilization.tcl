@@ -34,10 +34,16 @@ if {$cells == 0 || $macro_area == 0.0} {
     puts "FAIL no standard cells or no macros in $layout"
     exit 1
 }
-if {abs($share - $utilization) > $utilization_tolerance} {
-    puts [format "FAIL utilization %.1f%% is not within %.0f points of %.0f%%" \
-        [expr {100 * $share}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+# the specification's figure is a ceiling for the finished layout; the floor keeps
+# the frozen outline from being larger than the design needs
+set figure [format "utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * $share}] $cell_area $macro_area $core_area]
+if {$share > $utilization} {
+    puts [format "FAIL %s is above %.1f%%" $figure [expr {100 * $utilization}]]
     exit 1
 }
-puts [format "PASS utilization %.1f%% is within %.0f points of %.0f%%" \
-    [expr {100 * $share}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+if {$share < $utilization - $utilization_tolerance} {
+    puts [format "FAIL %s is more than %.0f points below %.1f%%" $figure [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+    exit 1
+}
+puts [format "PASS %s is at most %.1f%%" $figure [expr {100 * $utilization}]]

@@ -22,3 +22,10 @@ max = 0
 [[goal]]
 figure = "bench_general_queue_max"
 max = 27
+
+# The specification's 54% utilization is a ceiling for the finished layout in
+# the frozen outline (Floorplan). The own utilization check gives the same
+# figure from the same cells.
+[[goal]]
+figure = "utilisation_pct"
+max = 54.0

@@ -52,3 +52,16 @@ ci-08,RTL 83c4d1d (CI of 7f65ce0 from a fresh clone),CI: source checks beside th
 ci-09,RTL 83c4d1d (CI of 3c9f7d2 from a fresh clone),CI: source checks beside the flow through placement; mutants 27 of 30 and 20 of 20,,,,,,,,70179,,pass,pass,equivalent
 signoff-13,RTL 83c4d1d (make signoff in a fresh clone: built at 8e7562a; signed off at 175d4f6),make signoff: SIGNOFF PASS (28 passed) and every own check with its planted fault,39.0,0.0,8.4,0,0 (sign-off DRC),19054,56.8,70179,83195,pass,,equivalent (sign-off equiv and rtl)
 ci-10,RTL 83c4d1d (CI of f90ffc0 from a fresh clone),CI: source checks beside the flow through placement,,,,,,,,70179,,pass,pass,equivalent
+area-01,RTL 83c4d1d (release 2.0 layout of trial-r20-2),area split by cause of the final layout,30.3,0.0,9.0,0,0,19898,56.8,70179,83195,,,
+area-02-E1,RTL 83c4d1d,final database: placement keeps none of its timing-driven repair,28.2,0.0,9.0,0,0,19934,56.94,70179,82110,,,
+area-02-E2,RTL 83c4d1d,final database: E1 and hold repair with delay cells,51.1,0.0,9.0,0,0,19847,56.69,70179,82265,,,
+area-02-E3,RTL 83c4d1d,final database: E1 with taps every 50 um and BUFx6f leaf buffers,37.7,0.0,9.7,0,0,19751,56.42,70179,81635,,,
+area-02-E4,RTL 83c4d1d,final database: delay cells and chains re-stitched by leaf net,44.4,0.0,12.3,0,0,19619,56.04,70179,79846,,,
+area-02-E5,RTL 83c4d1d,final database: E4 with taps every 50 um and BUFx6f leaf buffers,28.1,0.0,11.9,0,0,19409,55.44,70179,79623,,,
+area-02-E6,RTL 83c4d1d,final database: E5 with slack spent on area,45.1,0.0,11.8,0,0,19420,55.47,70179,80338,,,
+area-02-E7,RTL 83c4d1d,final database: E5 without end cells and with BUFx4f leaf buffers,48.3,0.0,9.4,0,0,19410,55.45,70179,80662,,,
+area-02-E8,RTL 83c4d1d,final database: E5 at placement density 0.75,32.5,0.0,10.2,0,0,19421,55.48,70179,79478,,,
+area-02-E9,RTL 83c4d1d,final database: E7 with synthesis S6 (xp cells and high effort),68.9,0.0,7.7,0,0,18401,52.57,70933,84302,,,
+area-02-E10,RTL 83c4d1d,final database: E9 with BUFx6f leaf buffers,68.5,0.0,10.6,0,0,18371,52.48,70933,83700,,,
+area-02-E11,RTL 83c4d1d,final database: E10 with taps every 25 um (release 2.1 settings),60.7,0.0,8.3,0,0,18406,52.58,70933,83261,,,
+area-02-S,RTL 83c4d1d,synthesis trials S1 to S7 (S6: xp cells freed and high effort: 8661.9 um2 of standard cells),,,,,,,,70933,,,,

@@ -37,14 +37,14 @@ Units
 -----
 
 The plan estimated each unit at a table depth of 48. The synthesized column
-gives the cells of each unit of release 2.0 at the chosen depth of 32, from a
+gives the cells of each unit of release 2.1 at the chosen depth of 32, from a
 synthesis with the units kept apart and optimized across their borders (run
-units-02, ``make unit-cells``; run units-01 gives release 1.0's). That
-synthesis counts 70,431 standard cells in all, slightly more than the flat
-synthesis of the layout, so the unit figures are slightly high. Cell counts
-here are standard cells, as sign-off counts them: the flat synthesis of the
-layout has 70,179 in release 2.0 and had 62,378 in release 1.0 (run
-final-04), and the ten macros come on top. The synthesis log's own count
+units-03, ``make unit-cells``; runs units-02 and units-01 give releases 2.0
+and 1.0). That synthesis counts 71,459 standard cells in all, slightly more
+than the flat synthesis of the layout, so the unit figures are slightly high.
+Cell counts here are standard cells, as sign-off counts them: the flat
+synthesis of the layout has 70,933 in release 2.1, 70,179 in release 2.0 and
+had 62,378 in release 1.0 (run final-04), and the ten macros come on top. The synthesis log's own count
 includes the macros, as do the figures in the run records up to run
 final-04; the run table gives standard cells throughout.
 
@@ -56,7 +56,7 @@ final-04; the run table gives standard cells throughout.
      - Function
      - Memories
      - Planned (depth 48)
-     - Synthesized (depth 32)
+     - Synthesized (depth 32, release 2.1)
    * - ``iodc_txn_table``
      - main pool of ``TABLE_DEPTH`` + 14 entries, 16 recall entries, inbound
        and snoop match ports, set-and-way match for pinned ways, stream order
@@ -64,61 +64,61 @@ final-04; the run table gives standard cells throughout.
        responses
      - flip-flops
      - 29,000
-     - 38,041
+     - 38,252
    * - ``iodc_tag_bank`` (4)
      - bank queue of 8, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
      - 1,800 each
-     - 4,924 to 4,993 each
+     - 5,187 to 5,214 each
    * - ``iodc_req_queue``
      - general request queue of 64 in both register files, bypass when empty,
        writeback queue of 8 in flip-flops, order of writebacks against
        general requests
      - 2 ``fakeregfile_64x64``
      - 2,200
-     - 2,711
+     - 2,879
    * - ``iodc_dispatch``
      - opcode decode, home map, stream state, bank steering, entry claims
        of a general request and a writeback or release
      -
      - 2,000
-     - 1,416
+     - 1,326
    * - ``iodc_snoop_if``
      - snoop buffer of 8, credit return, lookup issue, request slots,
        response queue and response credits
      -
      - 2,500
-     - 3,793
+     - 3,496
    * - ``iodc_home_if``
      - home request queue of 4, home request register and credit counter,
        completion port register and credit return
      -
      - 2,500
-     - 892
+     - 877
    * - ``iodc_cmp_arb``
      - completion queue of 4 and completion register
      -
      - 1,000
-     - 307
+     - 304
    * - ``iodc_apb_if``
      - APB slave on ``pclk``, toggle request and acknowledge handshake into
        ``clk``
      -
      - 600
-     - 516
+     - 489
    * - ``iodc_regs``
      - configuration, event counters, error status, BIST control
      -
      - 3,500
-     - 1,699
+     - 1,729
    * - ``iodc_mbist``
      - March C- on all ten macros, directory clear after reset and after a
        test
      -
      - 2,000
-     - 783
+     - 751
    * - wrappers
      - ``iodc_sram_256x128``, ``iodc_sram_256x32``, ``iodc_rf_64x64`` with
        BIST multiplexers, ``iodc_clock_gate``, ``iodc_sync``,
@@ -130,7 +130,7 @@ final-04; the run table gives standard cells throughout.
      - instances and wiring, selection of each bank's operation
      -
      -
-     - 468
+     - 536
 
 The estimates summed to about 52,500 cells. The first synthesis counted
 64,400 standard cells at a depth of 48 (run placed-01), of which the table took about
@@ -147,7 +147,10 @@ makes each bank about 4,900 cells where the plan had 1,800. The control units
 a half of their estimates. Release 2.0 adds about 5,900 cells with the units
 kept apart, most of them for the table's second claim port (run units-02), to
 70,179 standard cells in the flat synthesis. The consequences for the rate
-are given under Sizes and margins.
+are given under Sizes and margins. Release 2.1 keeps the RTL and maps it with
+the library's small-drive cells, which leaves the counts nearly as they were
+(70,933 in the flat synthesis) and takes 12% off the synthesized area (runs
+units-03 and area-02).
 
 Directory
 ---------
@@ -1041,8 +1044,11 @@ Scan
 
 The design has full scan with nine chains, eight balanced chains on ``clk``
 and one on ``pclk``, stitched by location after the first global placement.
-Only the reset synchronizers stay off the chains, and no chain ends on a
-synchronizer's first stage. In the RTL ``scan_out`` is wired to ``scan_in``,
+Once the clock tree is built, each chain keeps its flip-flops but is stitched
+again leaf net by leaf net of the tree, in the order in which the first walk
+meets each leaf, so that most links join two flip-flops on the same leaf and
+need no hold buffer (run area-02). Only the reset synchronizers stay off the
+chains, and no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is wired to ``scan_in``,
 and the chains are made in the layout. The chains shift at 100 MHz.
 
 Floorplan

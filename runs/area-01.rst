@@ -141,7 +141,7 @@ apart (70,441 cells, Liberty areas, macros taken off):
      - 5,125.9
    * - ``iodc_tag_bank`` (4, each)
      - 4,924 to 4,993
-     - 669.1 to 673.6
+     - 669.1 to 673.1
    * - ``iodc_snoop_if``
      - 3,793
      - 623.2

@@ -326,8 +326,11 @@ dict for {name before} $predecessor { dict set successor $before $name }
 set chains [expr [join [dict values $scan_chains] +]]
 if {[llength $heads] != $chains} { error "[llength $heads] scan chain heads found, $chains expected" }
 
-# the pin or port that takes a chain's last output towards its scan_out port
-proc scan_tail_hook {head tail_net} {
+# The pin that takes a chain's last output to its scan_out port: the input of
+# the port's own buffer, or the port. Repair may have passed the old last
+# output through inverters that also feed logic, so nothing nearer the flop
+# is moved.
+proc scan_tail_hook {head} {
     set net [[$head findITerm SI] getNet]
     while {[llength [$net getBTerms]] == 0} {
         foreach iterm [$net getITerms] {
@@ -335,20 +338,18 @@ proc scan_tail_hook {head tail_net} {
         }
     }
     regsub {scan_in} [[lindex [$net getBTerms] 0] getName] scan_out port
-    set hook [[block] findBTerm $port]
-    set net [$hook getNet]
-    while {$net ne $tail_net} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-            error "$port is not driven from the chain that starts at [$head getName]"
-        }
-        set hook [[$driver getInst] findITerm A]
-        set net [$hook getNet]
+    set bterm [[block] findBTerm $port]
+    set net [$bterm getNet]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
-    return $hook
+    if {$driver ne "" && $loads == 0 && [llength [$net getBTerms]] == 1
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm A]
+    }
+    return $bterm
 }
 
 set reordered 0
@@ -360,8 +361,7 @@ foreach head $heads {
         set name [dict get $successor $name]
         lappend order [[block] findInst $name]
     }
-    set tail_net [[[lindex $order end] findITerm QN] getNet]
-    set hook [scan_tail_hook $head $tail_net]
+    set hook [scan_tail_hook $head]
 
     # groups by leaf net, falling-edge flops ahead of the rest
     set groups {}

@@ -16,7 +16,8 @@ PLACED_DEF := $(FLOW_DIR)/5_place.def
 PLACED_NETLIST := $(FLOW_DIR)/5_place.v
 PLACED_IMAGE := runs/iodc_placed.png
 
-.PHONY: synth floorplan tapcell pdn scan place place-reports irdrop picture check-floorplan check-floorplan-bad equivalence-place
+.PHONY: synth floorplan tapcell pdn scan place place-reports irdrop picture check-floorplan check-floorplan-bad equivalence-place \
+	equivalence-final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -126,3 +127,9 @@ equivalence-place: $(PLACED_ODB)
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > $(EQ_DIR)/eqcheck.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/eqcheck.log; exit $$status
+
+# the final netlist against the RTL by the same job, for changes made after
+# placement (the scan chains are stitched again behind the clock tree)
+equivalence-final: $(PLACED_ODB)
+	test -s $(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence-place PLACED_NETLIST=$(FINAL_DIR)/$(TOP).v

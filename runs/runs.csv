@@ -65,3 +65,4 @@ area-02-E9,RTL 83c4d1d,final database: E7 with synthesis S6 (xp cells and high e
 area-02-E10,RTL 83c4d1d,final database: E9 with BUFx6f leaf buffers,68.5,0.0,10.6,0,0,18371,52.48,70933,83700,,,
 area-02-E11,RTL 83c4d1d,final database: E10 with taps every 25 um (release 2.1 settings),60.7,0.0,8.3,0,0,18406,52.58,70933,83261,,,
 area-02-S,RTL 83c4d1d,synthesis trials S1 to S7 (S6: xp cells freed and high effort: 8661.9 um2 of standard cells),,,,,,,,70933,,,,
+signoff-14,RTL 83c4d1d (flow of efa6367; layout of trial E11),whole sign-off with --record: SIGNOFF FAIL (equiv, rtl, gatesim, power, ir): the chain re-stitch moved a logic inverter,60.7,0.0,8.3,0,0 (sign-off DRC),18406,52.6,70933,83261,,,not equivalent (sign-off equiv: 42 registers)

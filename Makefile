@@ -99,6 +99,16 @@ area-report: $(FINAL_NETLIST) scripts/area_by_cause.py scripts/netlist.py
 		--stages $(foreach stage,1_floorplan 2_tapcell 4_scan 5_place 6_cts 7_route 8_eco,$(stage)=$(FLOW_DIR)/$(stage).def) \
 		--final-netlist $(FINAL_NETLIST) | tee $(FINAL_DIR)/area_by_cause.txt
 
+# worst setup at SS and hold at FF of each unit's endpoints, on sign-off's own
+# extraction of the last sign-off run
+.PHONY: unit-slack
+unit-slack: $(FINAL_DEF) scripts/unit_slack.tcl
+	for corner in slow fast; do \
+		SPEF_DIR=$(SIGNOFF_OUT)/parasitics VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/unit_slack.tcl \
+			> $(FINAL_DIR)/unit_slack_$$corner.log 2>&1 || { tail -5 $(FINAL_DIR)/unit_slack_$$corner.log; exit 1; }; \
+		grep "^unit" $(FINAL_DIR)/unit_slack_$$corner.log; \
+	done
+
 clean:
 	rm -rf $(BUILD)/*
 

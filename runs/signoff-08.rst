@@ -35,7 +35,7 @@ command. The run took 51 minutes on this machine, shared with a CI run.
 Each own check also failed on its planted fault, and the floorplan check
 named each of its four planted faults.
 
-.. image:: iodc_final.png
+.. image:: iodc_release10_final.png
 
 The layout is that of run final-04, rebuilt the same (643,162 um of wire), so
 the picture above, made from final-04, shows it.

@@ -62,7 +62,7 @@ The timing model's ports against the budgets at SS (``make handoff``)::
     north_home 640 78.2 152.1 126.4 136.3 533.6 263.8 none
     west_APB 2000 48.4 33.4 2788.6 86.6 277.4 2815.6 none
 
-.. image:: iodc_final.png
+.. image:: iodc_release10_final.png
 
 The layout is that of run final-04, rebuilt the same (the same DEF), so the
 picture above, made from final-04, shows it.

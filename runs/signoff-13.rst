@@ -165,7 +165,7 @@ from the writeback ring's order stamp to ``u_req_queue.wq_req[68]``. Mode
 ``shift`` has at least 6,972 ps of setup slack. Every slack includes 5% OCV
 and the clock's uncertainty.
 
-.. image:: iodc_final.png
+.. image:: iodc_release20_final.png
 
 Not checked in this run: the DRC deck ran on the default draw of 76 of the
 378 windows; the Murphi models (``make model``, run outside sign-off); the

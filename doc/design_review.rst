@@ -8,12 +8,14 @@ R2-6, the protocol models gave MC-1 to MC-9, the first runs gave CH-1 to
 CH-13, the review of the first full pass gave FP-1 to FP-5, the review of
 release 1.0 gave RV-1 to RV-3, the review, bench and sign-off of ECO 1
 gave EC-1 to EC-10, the review of release 1.1 gave RV-4 and RV-5, and the
-review of the change of release 2.0 gave R2.0-1 to R2.0-6. Each row gives
+review of the change of release 2.0 gave R2.0-1 to R2.0-6, and the area
+recovery of release 2.1 gave R2.1-1 and R2.1-2. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-10 and, for release 2.0, signoff-13.
+sign-off runs signoff-01 to signoff-10 and, for releases 2.0 and 2.1,
+signoff-13 and signoff-15.
 
 Plan review
 -----------
@@ -180,7 +182,8 @@ Plan review
        core (63.2%), so the outline is now sized from the placed area
        (Kermesite-IODC specification, section Floorplan).
      - utilization check of each placed run, and the routed area
-     - passed, 53.9% in run final-04
+     - passed, 53.9% in run final-04; 56.8% in release 2.0 (row R2.1-1),
+       52.6% in release 2.1
    * - DR-17
      - risk
      - With about five bumps a rail a light mesh is expected to drop about 3%
@@ -1068,3 +1071,49 @@ unless both queues and the table are empty; the two kept entries in the
 message model; the bound of cause (a), with entries living about ``R + 8``
 cycles against the budget's ``R + 12``; GQ_PEAK's decode; and the
 registered slot, equal to the OR of the banks' slots in every cycle.
+
+Release 2.1
+-----------
+
+Release 2.1 recovers area in the frozen outline with release 2.0's RTL and
+bench. It changes the synthesis (the small-drive cells and high effort) and
+the layout (the chains stitched again by leaf net after the tree, hold
+repair with delay cells, smaller leaf buffers and taps without end cells),
+not the architecture, so it had no plan review. Its rows come from the area
+split and the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R2.1-1
+     - serious
+     - Release 2.0 filled 56.84% of the frozen core against the
+       specification's 54%, and the own check passed it because it allowed 3
+       points either side (run area-01).
+     - Synthesis maps with the small-drive cells, the chains are stitched
+       by leaf net after the tree, hold repair uses delay cells, the leaves
+       get BUFx6f and the rows no end cells: 52.62% (runs area-02 and
+       signoff-15). The own check fails above 54.0%, and the sign-off
+       configuration holds ``utilisation_pct`` at 54.0 as a goal.
+     - own check ``check-utilization`` and its planted fault at 54.05%;
+       sign-off goal
+     - fixed
+   * - R2.1-2
+     - serious
+     - The first form of the chain re-stitch moved the input of the first
+       cell between a chain's last flop and its ``scan_out`` port. In
+       chains 4 and 7 that cell was an inverter of the logic, so 42
+       registers read the new last flop, and eleven of the twelve bench runs
+       failed on the final netlist, while the scan check, which only flushes
+       the chains, passed (run signoff-14).
+     - Only the input of the port's own buffer, or the port, is moved.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim``; ``make
+       equivalence-final``
+     - fixed

@@ -7,8 +7,44 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of release 2.0 fills 56.8% of the core (run signoff-13; 53.9% in release 1.0). The ports, messages, registers and the neighbours'
-obligations are given in the Kermesite-IODC interface.
+of release 2.1 fills 52.6% of the core (run signoff-15; 56.8% in release 2.0
+and 53.9% in release 1.0). The ports, messages, registers and the
+neighbours' obligations are given in the Kermesite-IODC interface.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's RTL (RTL freeze at commit 83c4d1d) with less
+standard-cell area: 10,930.8 um2 of cells and taps against 12,407.4, so that
+the block fills 52.6% of the frozen core instead of 56.8% (runs area-01,
+area-02 and signoff-15). Synthesis maps with the library's small-drive
+cells, the scan chains are stitched again by leaf net after the clock tree,
+hold repair uses delay cells, the tree's leaf buffers are BUFx6f and the
+rows have no end cells. The outline, the pins and their order, the macros'
+places and the power grid are those of release 2.0, so the LEF abstract
+keeps its outline, pins and obstructions. What the chip sees differently:
+
+- The ports, messages, registers, latencies and order rules are release
+  2.0's. The bench of release 2.0 passes on the RTL and on the final
+  netlist unchanged.
+- The timing models, SPEF and netlist are new. The clock tree is slower by
+  about 15 ps: the mean register clock arrival at SS is 313.7 ps on ``clk``
+  and 130.7 ps on ``pclk`` (298.3 and 129.3 ps in release 2.0), and the
+  insertion on ``clk`` is 333.7 ps with 57.4 ps of skew (315.8 and 60.8 ps).
+  The port budgets count from the new mean arrival, so the tables below
+  give release 2.1's figures. The earliest clock to output at FF is now 222
+  to 229 ps on the ``clk`` groups (210 to 211 ps in release 2.0), which
+  gives the chip's receivers more hold margin.
+- The models agree with flat timing within 2.5 ps in every port group
+  (``make output-timing`` in run signoff-15), as release 2.0's did within
+  2.4 ps.
+- Standard-cell power at TT falls to 14.05 mW at full load (16.45 mW), and
+  the whole block's full-load power to 66.8 mW (69.2 mW); the static drop
+  is 1.58% on VSS and 1.23% on VDD (1.61% and 1.23%). All are estimates.
+- The nine scan chains keep their flip-flops, lengths and polarities, but
+  the order of the flip-flops in each chain is new. A tester's chain
+  description must be read from release 2.1's netlist, as the own scan
+  check does.
 
 Release 2.0
 -----------
@@ -57,8 +93,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the final database into
 ``build/final/``, and ``make signoff`` builds them as part of its run. The
-figures below come from the release run signoff-13 and, for the timing
-models, run views-04.
+figures below come from release 2.1's run signoff-15 unless a run of an
+earlier release is named.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +145,8 @@ models, run views-04.
        database
 
 There is no timing model in mode ``shift``. Scan shift runs at 100 MHz, its
-paths had at least 6,972 ps of setup slack in sign-off's own timing of the
-flat layout (run signoff-13), and the chip times its scan chains flat from
+paths had at least 7,092 ps of setup slack in sign-off's own timing of the
+flat layout (run signoff-15), and the chip times its scan chains flat from
 the netlist and SPEF.
 
 The macros have abstract and typical-only timing views. Slow-corner timing
@@ -122,15 +158,16 @@ Timing model against the port budgets
 
 The SS model was read at 20 ps clock and data transition and a 5 fF load.
 Port budgets count from the mean clock arrival at the block's registers,
-298.3 ps for ``clk`` and 129.3 ps for ``pclk`` at SS on release 2.0's
+313.7 ps for ``clk`` and 130.7 ps for ``pclk`` at SS on release 2.1's
 layout, with 35 ps setup and 8 ps hold uncertainty. Both figures count from
 the clock port's edge through the BUFx2 that sign-off assumes there, about
 27 ps of ``clk``'s and 30 ps of ``pclk``'s at SS. Times are in ps, and each
 figure is the worst of its group. The output hold slack is read from the
-early arcs. The model and the figures are those of release 2.0 (run
-views-04). The last two columns give the worst slack of the same ports in
-OpenROAD's timing of the flat layout at SS, with the constraints as they
-stand (run views-04).
+early arcs. The model and the figures are those of release 2.1 (run
+signoff-15, ``port_timing.txt``). The last two columns give the worst slack
+of the same ports in OpenROAD's timing of the flat layout at SS, with the
+constraints as they stand (the flat timing of ``make output-timing`` in the
+same run).
 
 .. list-table::
    :header-rows: 1
@@ -149,54 +186,54 @@ stand (run views-04).
      - Flat output slack
    * - ``ios_*``
      - 470
-     - 193.4
-     - 160.7
-     - 179.3
-     - 129.6
-     - 496.6
-     - 472.7
-     - 73.7
-     - 179.1
-     - 420.6
+     - 177.5
+     - 171.6
+     - 179.8
+     - 134.1
+     - 508.5
+     - 476.2
+     - 87.5
+     - 184.3
+     - 420.7
    * - ``snp_*``
      - 640
-     - 14.6
-     - 170.7
-     - 188.1
-     - 119.6
-     - 463.7
-     - 335.6
-     - 67.2
-     - 192.4
-     - 280.8
+     - 43.3
+     - 210.9
+     - 144.0
+     - 94.8
+     - 495.7
+     - 319.0
+     - 79.4
+     - 147.4
+     - 256.2
    * - ``hom_*``
      - 640
-     - 36.1
-     - 167.2
-     - 166.6
-     - 123.1
-     - 527.2
-     - 272.1
-     - 73.1
-     - 167.8
-     - 211.6
+     - 0.5
+     - 197.9
+     - 186.8
+     - 107.8
+     - 542.7
+     - 272.0
+     - 82.6
+     - 190.5
+     - 213.6
    * - ``apb_*``
      - 2,000
-     - 62.8
-     - 46.2
-     - 2,772.9
-     - 75.1
-     - 295.5
-     - 2,798.8
-     - 90.7
-     - 2,778.3
-     - 2,748.4
+     - 89.1
+     - 44.3
+     - 2,745.2
+     - 78.4
+     - 310.0
+     - 2,785.7
+     - 107.6
+     - 2,751.2
+     - 2,736.2
 
 This reading of the model cannot be set beside flat timing at the outputs.
 The budget's mean arrival includes the clock port's BUFx2, which the arcs
 leave out. The arcs also leave out the 5% derate, and the table is read at
 5 fF, without the output pin's own load, which a chip adds. For
-``hom_req_data[18]`` at SS these are 25.9, 24.0 and 3.0 ps of the 53.3 ps
+``hom_req_data[18]`` at SS on release 2.0's layout these are 25.9, 24.0 and 3.0 ps of the 53.3 ps
 between the arc so read (449.7 ps) and the flat arrival (503.0 ps), and
 0.5 ps is the model's own error (run views-04). The chip applies the first
 two itself and reads the third, so its timing of the model agrees with flat
@@ -219,7 +256,7 @@ session (``make views``):
 
 - Edges. ``flow/timing_model_edges.tcl`` measures, in flat timing of the
   corner with the derates at 1, the edge that sign-off's BUFx2 driving cell
-  gives every input (60.9 ps rising on ``clk`` at SS).
+  gives every input (62.9 ps rising on ``clk`` at SS in release 2.1).
   ``flow/timing_model.tcl`` writes the model with these edges and without
   the driving cells, whose delay the chip's own drivers stand for. The arcs
   have no clock transition axis, so a model written at ideal edges has a
@@ -260,8 +297,8 @@ the final DEF, the SPEF and the functional constraints. It fails when a
 group's worst slack differs by more than 5 ps, and
 ``make output-timing-bad`` shows it failing on the FF model with its early
 arcs unmarked. The table gives the chip's worst slack of each group less
-that of flat timing, in ps, on the layout of release 2.0 (run views-04),
-and in brackets on that of release 1.0 (run views-03). Positive means the
+that of flat timing, in ps, on the layout of release 2.1 (run signoff-15),
+and in brackets on that of release 2.0 (run views-04). Positive means the
 model is optimistic.
 
 .. list-table::
@@ -276,35 +313,35 @@ model is optimistic.
      - Input setup, SS
      - Input hold, FF
    * - ``ios_*``
-     - 0.0 (0.2)
-     - 0.0 (0.2)
-     - 0.0 (0.2)
-     - -0.3 (0.0)
-     - 1.6 (2.0)
-     - 0.9 (0.7)
+     - -0.2 (0.0)
+     - 0.1 (0.0)
+     - 0.0 (0.0)
+     - -0.1 (-0.3)
+     - 2.0 (1.6)
+     - 0.5 (0.9)
    * - ``snp_*``
-     - 0.3 (0.9)
-     - 0.2 (0.8)
-     - 0.3 (0.8)
-     - -0.6 (0.0)
-     - 1.9 (2.0)
-     - 0.9 (0.8)
+     - 0.6 (0.3)
+     - 0.6 (0.2)
+     - 0.5 (0.3)
+     - -0.1 (-0.6)
+     - 2.1 (1.9)
+     - 0.5 (0.9)
    * - ``hom_*``
-     - 0.9 (0.8)
-     - 0.8 (0.9)
-     - 0.8 (0.8)
-     - -0.5 (-0.6)
-     - 2.0 (2.0)
-     - 0.8 (0.7)
+     - -0.0 (0.9)
+     - 0.2 (0.8)
+     - 0.1 (0.8)
+     - -0.3 (-0.5)
+     - 2.2 (2.0)
+     - 0.5 (0.8)
    * - ``apb_*``
-     - -0.1 (-0.5)
-     - -0.0 (-0.4)
-     - -0.1 (-0.5)
-     - 0.3 (0.3)
-     - 2.4 (2.3)
-     - 0.2 (0.3)
+     - -0.5 (-0.1)
+     - -0.4 (-0.0)
+     - -0.5 (-0.1)
+     - 0.5 (0.3)
+     - 2.5 (2.4)
+     - 0.0 (0.2)
 
-Every group agrees within 2.4 ps, so the chip needs no margin for the model
+Every group agrees within 2.5 ps, so the chip needs no margin for the model
 beyond its own derates, clock tree, drivers and uncertainty. The release 1.0
 models, written at ideal edges with one arc an output and underated setup
 and hold arcs, differed by up to 17.8 ps at output setup, 11.1 ps at output
@@ -315,8 +352,8 @@ Hold at the outputs
 
 The chip times hold at its receivers from the early arcs. The table gives
 each group's earliest clock to output at FF, in ps from the clock port's
-edge, over every output of the group, on release 2.0's layout (run
-views-04). Flat timing has the early derates and sign-off's BUFx2 on the
+edge, over every output of the group, on release 2.1's layout (run
+signoff-15). Flat timing has the early derates and sign-off's BUFx2 on the
 clock port, and ``from the pin``
 leaves that cell's delay out. The model's smallest early arc of the group
 is read at 5 fF and the pin's own load, and the chip's early arrival from
@@ -334,33 +371,33 @@ it includes the chip's BUFx2 and the 0.95 derate.
      - Model's early arc
      - Chip from the model
    * - ``ios_*``
-     - ``ios_cmp_data[10]``
-     - 211.3
-     - 10.5
-     - 200.9
-     - 211.2
-     - 211.6
+     - ``ios_cmp_data[21]``
+     - 228.5
+     - 11.1
+     - 217.3
+     - 228.7
+     - 228.8
    * - ``snp_*``
-     - ``snp_req_crd``
-     - 210.5
-     - 10.5
-     - 200.1
-     - 209.9
-     - 210.5
+     - ``snp_rsp_data[4]``
+     - 222.0
+     - 11.1
+     - 210.9
+     - 221.8
+     - 222.3
    * - ``hom_*``
-     - ``hom_cmp_crd``
-     - 210.7
-     - 10.5
-     - 200.2
-     - 210.2
-     - 210.7
+     - ``hom_req_data[8]``
+     - 226.2
+     - 11.1
+     - 215.1
+     - 226.1
+     - 226.3
    * - ``apb_*``
-     - ``apb_rdata[25]``
-     - 122.7
-     - 12.1
-     - 110.6
-     - 116.7
-     - 123.2
+     - ``apb_rdata[8]``
+     - 130.5
+     - 12.5
+     - 118.0
+     - 124.7
+     - 131.2
 
 The early arcs and the input derate were checked with OpenSTA's ``sta``
 only. A chip tool that merges timing groups by other rules, or reads
@@ -466,8 +503,9 @@ For the drop analysis each bump feeds its rail's M9 straps at every crossing
 with the rail's M8 straps within a 20 um square centred on the bump.
 
 Standard-cell power at TT was measured on the final netlist over the window
-of each of the bench's load runs (release run signoff-13; the full-load window
-is 80,000 cycles). The figures leave out the SRAMs and rest on their
+of each of the bench's load runs (run signoff-15 of release 2.1; the
+full-load window is 80,000 cycles). Release 2.0's figures (run signoff-13)
+are in brackets. The figures leave out the SRAMs and rest on their
 typical-only views, so they are estimates.
 
 .. list-table::
@@ -478,22 +516,24 @@ typical-only views, so they are estimates.
      - Share of full load
      - Limit
    * - full load (a request every cycle, a snoop every other)
-     - 16.45 mW
+     - 14.05 mW (16.45)
      - 100%
      -
    * - quarter load
-     - 5.83 mW
-     - 35.5%
+     - 5.23 mW (5.83)
+     - 37.2% (35.5%)
      - 40%
    * - idle (clocks running, no traffic)
-     - 1.31 mW
-     - 7.9%
+     - 1.37 mW (1.31)
+     - 9.8% (7.9%)
      - 15%
 
-Sign-off's power analysis of the full-load run gives 69.2 mW for the whole
-block, SRAMs included at their Liberty power and the specification's access
-figures, and a static drop of 1.61% on VSS and 1.23% on VDD at that power,
-against 2.4% (run signoff-13). Both are estimates.
+Sign-off's power analysis of the full-load run gives 66.8 mW for the whole
+block (69.2 mW in release 2.0), SRAMs included at their Liberty power and
+the specification's access figures, and a static drop of 1.58% on VSS and
+1.23% on VDD at that power, against 2.4% (run signoff-15). Both are
+estimates. The idle and quarter-load shares rose because full-load power
+fell by 15% while idle power rose by 5%.
 
 The block's static drop is limited to 3% of the supply on each rail at 1.25
 times full-load power, which is 2.4% at full-load power, measured from the
@@ -523,7 +563,8 @@ resets directly, past the synchronizers, so that the tester controls them.
 Scan and test
 -------------
 
-The block has full scan in nine chains, stitched by location in layout.
+The block has full scan in nine chains, stitched by location in layout and
+then again by leaf net of the clock tree.
 ``scan_en`` selects shift and enables every clock gate, and ``test_mode`` at
 1 puts the block's resets under the reset ports.
 
@@ -552,11 +593,11 @@ Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 and
 Chains 1 to 3 and 5 to 7 shift out inverted in release 2.0 (chains 0 and 4 in
 release 1.0), because every scan flop passes its data inverted and those
 chains hold an odd number of flops. Every chain was flushed on the final netlist (own scan
-shift check, run signoff-13). In mode ``func`` both
+shift check, run signoff-15). In mode ``func`` both
 ``test_mode`` and ``scan_en`` must be held at 0.
 
 The BIST controller runs a March C- over all ten SRAMs when software starts
 it (see the Kermesite-IODC interface, section BIST). The bench's BIST test
-passed on the final netlist (run signoff-13, ``make check-bist``), and the
+passed on the final netlist (run signoff-15, ``make check-bist``), and the
 same test on a copy whose tag SRAM model reads one bit stuck at 0 ended with
 ``BIST_FAIL`` naming all four tag macros and ``BIST_ADDR`` at address 255.

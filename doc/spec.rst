@@ -1033,7 +1033,8 @@ are added only if the idle measurement needs them.
 Macro enables are exactly the access strobes, so no macro is enabled at idle
 or in a cycle without an access. The macros' clock pins hang on the register
 tree, not on a tree of their own, so macros and flip-flops share the 80 ps
-skew limit. The tree is built on M5 to M7 with strong LVT buffers.
+skew limit. The tree is built on M5 to M7 with strong LVT buffers, and its
+leaf clusters, which hold 5 to 20 registers, are driven by BUFx6f.
 
 LVT is the base flavour, RVT is used where slack allows, and SLVT only in
 repair and on at most 25% of cells. The macros have typical-only timing views,
@@ -1062,7 +1063,11 @@ macros over the core, the core needs about 34,980 um2. At 2:1 in whole rows
 and sites that is a core of 264.60 by 132.30 um (490 rows of 4,900 sites),
 inside a die of 266.76 by 134.46 um (35,869 um2) with a 1.08 um margin. This
 outline is frozen with the RTL, and the routed block of run final-04 fills
-53.9% of its core.
+53.9% of its core. Release 2.0 filled 56.8% of it with its larger table.
+Release 2.1 maps the same RTL with the library's small-drive cells and needs
+fewer hold, tree and tap cells, and fills 52.6% (runs area-01, area-02 and
+signoff-15), so the specification's 54% is a ceiling that the layout meets
+with 480 um2 to spare.
 
 The first budgets were too small. The plan's 8,500 um2 counted 9,000 scan
 flip-flops where the netlist has about 12,200, so the core of run placed-01

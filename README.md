@@ -10,7 +10,7 @@ It is one flat ASAP7 block at 850 MHz: four address-interleaved tag banks of 256
 inbound queue in two 64x64 register files, credit-based snoop and home channels, an APB register port and a
 March C- BIST controller for all ten SRAMs.
 
-![routed layout of release 2.0](runs/iodc_final.png)
+![routed layout of release 2.1](runs/iodc_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
@@ -20,6 +20,7 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 | Release | Commit to build | Make target | Sign-off record | State |
 |---|---|---|---|---|
+| 2.1 | 977e88f | `make signoff` | [runs/signoff-15.rst](runs/signoff-15.rst) | signed off (SIGNOFF PASS) |
 | 2.0 | 175d4f6 | `make signoff` | [runs/signoff-13.rst](runs/signoff-13.rst) | signed off (SIGNOFF PASS) |
 | 1.1 | 9464865 | `make eco-signoff` | [runs/eco1-03.rst](runs/eco1-03.rst) | signed off (SIGNOFF PASS) |
 | 1.0 | 1828ae7 | `make signoff` | [runs/signoff-10.rst](runs/signoff-10.rst) | signed off (SIGNOFF PASS) |
@@ -28,43 +29,104 @@ A release is built from its own commit: clone the repository, check out the comm
 and run the make target into an empty build folder. The README, run records and sign-off configuration of
 that commit describe that release. Release 1.1 was a functional ECO whose `make eco-signoff` patches release
 1.0's sources, so it builds only from its own commit, and its ECO machinery (`eco/`, `tools/eco.mk`,
-`signoff/iodc_eco1.toml`) is not in later commits. The tags `v1.0`, `v1.1` and `v2.0` name the same commits
+`signoff/iodc_eco1.toml`) is not in later commits. The tags `v1.0`, `v1.1`, `v2.0` and `v2.1` name the same commits
 where a clone carries them, but a fresh clone may have none, so this table is the reference.
 
 ## Targets
 
-Release 2.0, from its release run signoff-13 unless another run is named. Release 1.0's table stays in
-its commit, and both earlier releases are compared in the Release 2.0 section below.
+Release 2.1, from its release run signoff-15 unless another run is named. Earlier releases' tables stay in
+their commits, and the Release 2.1 section below compares release 2.1 with releases 2.0 and 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | sign-off setup 39.0 ps at SS, hold 8.4 ps at FF, 42 of 42 items; flow setup +30.3 ps, hold +9.0 ps | signoff-13 |
-| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles; 40 of 40 seeds | signoff-13, seeds-03 |
-| I/O stack held back at its limit | never (goal) | 0 cycles; deepest general queue 13 against 27 | signoff-13 |
-| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-13 |
+| Clock `clk` at SS | 1.176 ns | sign-off setup 62.1 ps at SS, hold 9.5 ps at FF, 42 of 42 items; flow setup +45.2 ps, hold +9.1 ps | signoff-15 |
+| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles; 40 of 40 seeds on the RTL | signoff-15, seeds-03 |
+| I/O stack held back at its limit | never (goal) | 0 cycles; deepest general queue 13 against 27 | signoff-15 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-15 |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 315.8 ps | signoff-13 |
-| Clock skew on `clk`, macros included | 80 ps | 60.8 ps | signoff-13 |
-| Utilization | 54% | 56.8% in the outline frozen at 53.9% (own check: within 3 points) | signoff-13 |
-| SLVT share | 25% | 0% | signoff-13 |
-| Flip-flops behind clock gates | 90% | 99.9% | signoff-13 |
-| Idle standard-cell power | 15% of full load | 7.9% (1.31 of 16.45 mW; estimate) | signoff-13 |
-| Quarter-load standard-cell power | 40% of full load | 35.5% (5.83 of 16.45 mW; estimate) | signoff-13 |
-| SRAM enables | none at idle, none without an access | none found | signoff-13 |
-| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-13 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.61% on VSS, 1.23% on VDD at 69.2 mW, fed at the bumps' 198 feed points; estimate | signoff-13 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-13 |
-| DRC | no class beyond a stock block's | no marker in the draw of 76 of 378 windows | signoff-13 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-13 |
-| Line and branch coverage | 90% | 99.2%, 98.7% | signoff-13 |
-| Hand-off models | agree with flat timing within 5 ps | within 2.4 ps in every port group, SS, TT and FF | views-04, signoff-13 |
-| Cells | 48,000 planned, 96,000 ceiling | 70,179 synthesized standard cells | signoff-13 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-13 |
+| Clock insertion on `clk`, macros included | 350 ps | 333.7 ps | signoff-15 |
+| Clock skew on `clk`, macros included | 80 ps | 57.4 ps | signoff-15 |
+| Utilization | 54% | 52.62% in the frozen outline (own check and sign-off goal: at most 54.0%) | signoff-15 |
+| SLVT share | 25% | 0% | signoff-15 |
+| Flip-flops behind clock gates | 90% | 99.9% | signoff-15 |
+| Idle standard-cell power | 15% of full load | 9.8% (1.37 of 14.05 mW; estimate) | signoff-15 |
+| Quarter-load standard-cell power | 40% of full load | 37.2% (5.23 of 14.05 mW; estimate) | signoff-15 |
+| SRAM enables | none at idle, none without an access | none found | signoff-15 |
+| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-15 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.58% on VSS, 1.23% on VDD at 66.8 mW, fed at the bumps' 198 feed points; estimate | signoff-15 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-15 |
+| DRC | no class beyond a stock block's | no marker in the draw of 76 of 378 windows | signoff-15 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-15 |
+| Taps | every cell within 30 um along both wells | 24.9 um at most | signoff-15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff-15 |
+| Line and branch coverage | 90% | 99.2%, 98.7% | signoff-15 |
+| Hand-off models | agree with flat timing within 5 ps | within 2.5 ps in every port group, SS, TT and FF | signoff-15 |
+| Cells | 48,000 planned, 96,000 ceiling | 70,933 synthesized standard cells | signoff-15 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-15 |
 
 Power figures are standard-cell power at TT from the bench's runs on the final netlist; they, the static
 drop and every path that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run
 records are in [runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
+
+## Release 2.1
+
+Release 2.1 recovers standard-cell area in the frozen outline, with release 2.0's RTL and bench unchanged.
+Release 2.0 filled 56.84% of the core against the specification's 54% (review row R2.1-1), which the own
+check then passed because it allowed 3 points either side. Run area-01 split release 2.0's 12,407.4 um2 of
+cells and taps by cause, and run area-02 judged each change on a layout of its own:
+- synthesis maps with the library's small-drive cells (`xp`), which the flow had barred with the platform's
+  list, and at high effort: the synthesized logic is 8,661.9 um2 against 9,829.4, for more repair buffers
+  (685 um2 against 515), because the small cells drive less;
+- the scan chains are stitched again leaf net by leaf net once the clock tree stands, so most links join two
+  flops of one leaf, and hold repair uses the delay cells: hold buffers take 73.6 um2 against 374.7, of
+  which 322.6 were on scan links;
+- the tree's leaf buffers are BUFx6f instead of BUFx12f: the tree takes 247 um2 against 398;
+- the rows have no end cells: 2,629 taps against 5,246, every cell within 24.9 um of a tap along both wells;
+- the own utilization check fails above 54.0%, and the sign-off configuration holds `utilisation_pct`, the same
+  figure, with a goal at 54.0.
+
+No RTL changed, so **release 2.0's RTL freeze stands: commit 83c4d1d.** The ports, registers, latencies and
+order rules are release 2.0's; the models, power and drop change (integration notes, Release 2.1).
+
+**Release 2.1 is signed off.** `make signoff` in a fresh clone of commit 977e88f placed so that the lock group
+compares the locked limits and the locked bench (run signoff-15) built every stage from the RTL to GDS and the
+hand-off views, gave **SIGNOFF PASS** (29 checks passed, nothing pending) under the locked limits, with the
+goals of no held cycle, a general queue within 27 and a utilization of at most 54.0%, and every own check
+passed and failed on its planted fault, the hand-off models' comparison among them. The commits after
+977e88f change documents and run records only, so each of them builds release 2.1. Every figure below comes
+from run signoff-15 unless a run is named; the record, with the area by cause and the worst paths, is
+[runs/signoff-15.rst](runs/signoff-15.rst). The first whole run of the change (run signoff-14) failed: the
+first form of the chain re-stitch moved a logic inverter behind a chain's last flop, which sign-off's
+equivalence check found (review row R2.1-2).
+
+| Figure | Limit | Release 2.1 | Release 2.0 | Release 1.0 |
+|---|---|---|---|---|
+| Standard cells and taps (um2) | 11,413.0 at 54% | 10,930.8 | 12,407.4 | 11,374.2 |
+| Utilization (sign-off, own check) | 54% | 52.62% | 56.84% | 53.89% |
+| Synthesized standard cells | 96,000 ceiling | 70,933 (8,661.9 um2) | 70,179 (9,829.4 um2) | 62,378 (9,005.0 um2) |
+| Hold buffers | | 1,225 (73.6 um2) | 4,645 (374.7 um2) | 3,776 (297.7 um2) |
+| Clock tree buffers | | 1,385 (247.2 um2) | 1,444 (398.0 um2) | 1,278 (354.8 um2) |
+| Taps | | 2,629 (76.7 um2) | 5,246 (153.0 um2) | 5,246 (153.0 um2) |
+| Sign-off setup, hold | not negative | 62.1 ps at SS, 9.5 ps at FF | 39.0, 8.4 | 54.4, 8.3 |
+| Clock insertion, skew on `clk` (own check) | 350 ps, 80 ps | 333.7 ps, 57.4 ps | 315.8, 60.8 | 315.0, 62.2 |
+| Full-load standard-cell power | | 14.05 mW | 16.45 mW | 15.48 mW |
+| Idle, quarter-load power | 15%, 40% of full | 9.8%, 37.2% (estimate) | 7.9%, 35.5% | 8.5%, 36.6% |
+| Static IR drop | 2.4% at full load | 1.58% on VSS, 1.23% on VDD at 66.8 mW (estimate) | 1.61%, 1.23% at 69.2 mW | 1.59% |
+| Hand-off models against flat timing | 5 ps | within 2.5 ps | within 2.4 ps | 17 to 18 ps early at SS |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 20 of 20; 99.2%, 98.7% | the same | 27 of 30, 20 of 20 |
+| Full-load run | 1.0, 0.5 a cycle; no held cycle | 1.000, 0.500; 0 held; queue 13 | the same | 1.000 over 8,000 cycles |
+
+Release 1.0's area columns come from the same split of its final layout (run area-02). Setup at SS improved
+because synthesis now meets the clock by 14 ps in its own estimate instead of 5. The worst setup paths are
+still the event counters' carry chains (62.1 ps), and the worst hold ends are an APB input register and scan
+links (9.5 to 9.8 ps).
+
+Closed in release 2.1: R2.1-1 (utilization at most 54.0%, held by the own check and a sign-off goal) and
+R2.1-2 (the re-stitch's first form, found and fixed before the release).
+
+Open in release 2.1: the open items of release 2.0 below, unchanged, since the RTL and bench are those of
+release 2.0. Not tried: RTL changes to the address fan-outs, the duplicated compare and decode logic and the
+second claim port's field selection (run area-02), which the area no longer needs.
 
 ## Release 2.0
 
@@ -120,7 +182,7 @@ Power, drop and every path that touches an SRAM rest on typical-only SRAM views,
 estimates. The new logic (run units-02) is mostly the table's second claim port, 4,387 cells more in
 `iodc_txn_table` with the units kept apart, then 649 in dispatch, 372 in the top level's selection of each
 bank's operation, 190 in the snoop interface (the slot) and 186 in the request queue (the order count and
-GQ_PEAK). It is placed with the table in the centre of the core, between the macro columns (picture above).
+GQ_PEAK). It is placed with the table in the centre of the core, between the macro columns ([runs/iodc_release20_final.png](runs/iodc_release20_final.png)).
 
 The setup slack at SS is 39.0 ps, on the carry chains of the event counters, whose logic did not change.
 Release 1.1's worst path, from the snoop buffer through the slot to the tag SRAMs' enables, now has 88.0 ps,
@@ -294,13 +356,15 @@ needs Rumur (Debian package `rumur`).
 | `make model`, `make model-probes` | the two Murphi models (outside CI, about eleven minutes), and the probes that must each end in a counterexample |
 | `make unit-cells` | synthesis with the units kept apart, for the cell count of each unit |
 | `make place` | synthesis, floorplan, taps, power grid, scan, placement (`build/flow/`) |
-| `make equivalence-place` | equivalence of the placed netlist with the RTL |
+| `make equivalence-place`, `make equivalence-final` | equivalence of the placed netlist, and of the final one, with the RTL |
 | `make cts route eco final views` | clock tree, routing, ECO, GDS and hand-off views (`build/final/`) |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make irdrop` | early static drop of the placed design, fed at the bumps' crossings |
 | `make checks checks-bad` | the own checks on the final layout and netlist, and each on its planted fault |
 | `make sources` | the bumps' feed points of the final layout, written into the sign-off configuration |
 | `make final-picture` | the layout picture above |
+| `make area-report` | standard-cell area of the final layout by cause (runs area-01 and area-02) |
+| `make unit-slack` | worst setup at SS and hold at FF of each unit's endpoints, on the last sign-off run's extraction |
 | `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`, `output-timing`, `output-timing-bad`); fails when any of them fails |
 | `make output-timing output-timing-bad` | the hand-off models timed as a chip times them beside flat timing, for every port group at SS, TT and FF, failing beyond 5 ps; and the same on a planted fault |
 | `make workload-seeds` | the full-load run over 40 seeds with the dispatch probe, which counts the dispatch holds by cause (`build/seeds/`, outside CI) |
@@ -315,7 +379,7 @@ the floorplan checks with their planted faults. The layout to GDS and views and 
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 2.0, one module per file, frozen at commit 83c4d1d |
+| `rtl/` | the RTL of releases 2.0 and 2.1, one module per file, frozen at commit 83c4d1d |
 | `tb/` | the testbench, its neighbour models and reference model; `tb/macros/` the SRAM models |
 | `model/` | the Murphi protocol and pipeline models, and the search for the request slot's bound |
 | `constraints/` | SDC by mode (`func`, `shift`) |

@@ -66,3 +66,6 @@ area-02-E10,RTL 83c4d1d,final database: E9 with BUFx6f leaf buffers,68.5,0.0,10.
 area-02-E11,RTL 83c4d1d,final database: E10 with taps every 25 um (release 2.1 settings),60.7,0.0,8.3,0,0,18406,52.58,70933,83261,,,
 area-02-S,RTL 83c4d1d,synthesis trials S1 to S7 (S6: xp cells freed and high effort: 8661.9 um2 of standard cells),,,,,,,,70933,,,,
 signoff-14,RTL 83c4d1d (flow of efa6367; layout of trial E11),whole sign-off with --record: SIGNOFF FAIL (equiv, rtl, gatesim, power, ir): the chain re-stitch moved a logic inverter,60.7,0.0,8.3,0,0 (sign-off DRC),18406,52.6,70933,83261,,,not equivalent (sign-off equiv: 42 registers)
+signoff-15-build,RTL 83c4d1d (working build of cf24f08),whole sign-off with --record: SIGNOFF PASS (28 passed) and every own check with its planted fault,62.1,0.0,9.5,0,0 (sign-off DRC),18421,52.62,70933,83740,pass,,equivalent (sign-off equiv and rtl)
+signoff-15,RTL 83c4d1d (make signoff in a fresh clone of 977e88f beside the locked files),make signoff: SIGNOFF PASS (29 passed; lock compared) and every own check with its planted fault,62.1,0.0,9.5,0,0 (sign-off DRC),18421,52.62,70933,83740,pass,,equivalent (sign-off equiv and rtl)
+ci-11,RTL 83c4d1d (CI of 2f7698a from a fresh clone with an empty HOME),CI: source checks beside the flow through placement; 8 min 53 s,,,,,,,,70933,,pass,pass,equivalent

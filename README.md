@@ -76,7 +76,7 @@ check then passed because it allowed 3 points either side. Run area-01 split rel
 cells and taps by cause, and run area-02 judged each change on a layout of its own:
 - synthesis maps with the library's small-drive cells (`xp`), which the flow had barred with the platform's
   list, and at high effort: the synthesized logic is 8,661.9 um2 against 9,829.4, for more repair buffers
-  (685 um2 against 515), because the small cells drive less;
+  (714 um2 against 515), because the small cells drive less;
 - the scan chains are stitched again leaf net by leaf net once the clock tree stands, so most links join two
   flops of one leaf, and hold repair uses the delay cells: hold buffers take 73.6 um2 against 374.7, of
   which 322.6 were on scan links;

@@ -211,7 +211,40 @@ All trials but E9 to E11 use release 2.0's synthesis.
      - 334.5
      - 56.7
 
-Every trial routed with no router violation.
+Every trial routed with no router violation. The trials were also read at
+placement and at global route, before routing; the decisive ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed area with macros (um2)
+     - Setup at SS on global routes, before their repair (ps)
+     - Hold at FF there (ps)
+   * - release 2.0
+     - 19,054
+     - -5.1
+     - -2.0
+   * - E4
+     - 19,054
+     - -4.6
+     - -0.5
+   * - E5
+     - 19,041
+     - 10.4
+     - 1.7
+   * - E10
+     - 18,018
+     - 9.4
+     - -3.7
+   * - E11
+     - 18,028
+     - 27.3
+     - 4.5
+
+The placed area already showed the synthesis change (1,026 um2 less), while
+the hold and tree changes, made behind placement, showed first in the tree
+stage's report.
 
 Placement's kept repair (E1) only moved the buffers from timing-driven
 placement to the design repair that follows it: 3,342 buffers for 1,470 slew

@@ -125,7 +125,9 @@ Closed in release 2.1: R2.1-1 (utilization at most 54.0%, held by the own check 
 R2.1-2 (the re-stitch's first form, found and fixed before the release).
 
 Open in release 2.1: the open items of release 2.0 below, unchanged, since the RTL and bench are those of
-release 2.0. Not tried: RTL changes to the address fan-outs, the duplicated compare and decode logic and the
+release 2.0; and continuous integration proves only the placed netlist equal to the RTL, while the chains are
+stitched again after placement, so a fault there shows only in `make signoff` (sign-off's `equiv`, `rtl` and
+`gatesim`) or `make equivalence-final`. Not tried: RTL changes to the address fan-outs, the duplicated compare and decode logic and the
 second claim port's field selection (run area-02), which the area no longer needs.
 
 ## Release 2.0

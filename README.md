@@ -116,8 +116,8 @@ equivalence check found (review row R2.1-2).
 | Mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 20 of 20; 99.2%, 98.7% | the same | 27 of 30, 20 of 20 |
 | Full-load run | 1.0, 0.5 a cycle; no held cycle | 1.000, 0.500; 0 held; queue 13 | the same | 1.000 over 8,000 cycles |
 
-Release 1.0's area columns come from the same split of its final layout (run area-02). Setup at SS improved
-because synthesis now meets the clock by 14 ps in its own estimate instead of 5. The worst setup paths are
+Release 1.0's area columns come from the same split of its final layout (run area-02). Setup at SS improved;
+synthesis now rates its netlist 14 ps inside the clock by its own estimate, against 5 ps in release 2.0. The worst setup paths are
 still the event counters' carry chains (62.1 ps), and the worst hold ends are an APB input register and scan
 links (9.5 to 9.8 ps).
 

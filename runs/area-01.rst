@@ -205,9 +205,11 @@ Repair buffers by driver
 ------------------------
 
 The 6,874 repair buffers of all kinds (543.4 um2, hold and clock buffers not
-included) hang on 2,445 nets. Most are nets with 17 or more loads, which
-synthesis leaves to the layout (its note FLOW-045). Grouped by the driver of
-the net:
+included) hang on 2,445 nets. Most are nets of many loads, whose buffers
+synthesis leaves to the layout, as its log says: in trial E1 of run area-02,
+2,136 of the 2,975 design repair buffers of placement (the scan enable's
+left out) were on nets of 17 loads or more in the synthesized netlist.
+Grouped by the driver of the net:
 
 ::
 

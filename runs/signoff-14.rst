@@ -47,10 +47,9 @@ Fix
 The re-stitch now moves only the input of the port's own buffer, or the port
 (commit 92a2d31); cells nearer the old last flop keep their inputs, and those
 left with no load are removed. On the rebuilt layout ``make
-equivalence-final`` (the placed job on the final netlist) ended::
-
-    [eqcheck] No difference was found.
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+equivalence-final`` (the placed job on the final netlist) proved the final
+netlist equal to the RTL; its verdict line is in the tool notes' log
+excerpts.
 
 Trial E11 of run area-02 passed the scan check, which flushes every chain,
 but no trial ran an equivalence check after placement, so none of them saw

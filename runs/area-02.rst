@@ -28,7 +28,7 @@ Synthesis
      - 9,829.4
      - met by 5 ps
    * - S1
-     - ``-goal area``
+     - area as the goal
      - 70,179
      - 9,829.4
      - the same netlist: area rated no better
@@ -38,7 +38,7 @@ Synthesis
      - 9,669.1
      - met by 0 ps
    * - S3
-     - ``-effort high``
+     - high effort
      - 68,319
      - 9,705.6
      - met by 0 ps
@@ -53,7 +53,7 @@ Synthesis
      - 8,693.2
      - met by 5 ps
    * - S6
-     - small-drive cells freed, ``-effort high``
+     - small-drive cells freed, high effort
      - 70,933
      - 8,661.9
      - met by 14 ps

@@ -33,7 +33,7 @@ Synthesis
      - 9,829.4
      - the same netlist: area rated no better
    * - S2
-     - register policy free
+     - registers free to be merged and recoded
      - 68,732
      - 9,669.1
      - met by 0 ps

@@ -1141,9 +1141,10 @@ rows come from the runs that built and judged it.
      - moderate
      - Release 2.1 had no spare cells, so any logic fix after tapeout needed
        new base layers.
-     - 50 spare groups of 15 gates, two scan flip-flops and two tie cells,
-       one in each tile of a 10 by 5 grid, within 29.8 um of every row place
-       (specification, section Spare cells; run signoff-17).
+     - 50 spare groups of 13 gates, two scan flip-flops and two tie cells
+       (17 cells, 850 in all), one in each tile of a 10 by 5 grid, within
+       29.8 um of every row place (specification, section Spare cells; run
+       signoff-17).
      - own check ``check-spares`` and its three planted faults; sign-off
        ``equiv``, ``rtl``, ``gatesim`` and ``structure``
      - fixed

@@ -2,6 +2,7 @@
 # ECO and the hand-off views; KLayout merges the GDS
 
 FINAL_DIR ?= $(BUILD)/final
+LOG_DIR ?= $(FLOW_DIR)/logs
 PYTHON_EXE ?= /opt/eda/bin/python3
 KLAYOUT ?= klayout
 export FINAL_DIR
@@ -36,10 +37,46 @@ $(FLOW_DIR)/7_route.odb: export ROUTE_HOOK := tools/route_clock_layers.tcl
 $(eval $(call stage,8_eco,eco,$(FLOW_DIR)/7_route.odb $(BACKEND_SCRIPTS)))
 
 # database, DEF, netlist, constraints by mode and the final reports
+ifeq ($(METAL),1)
+# the metal-only change: the routed database of the release before, its macro
+# clock feeds moved and the touched nets routed again
+METAL_BASE ?= $(BUILD)/final/$(TOP).odb
+$(FINAL_ODB): flow/metal.tcl $(METAL_BASE) $(BACKEND_SCRIPTS) constraints/iodc_shift.sdc $(FLOW_COMMON) tools/route_clock_layers.tcl
+	mkdir -p $(FINAL_DIR) $(LOG_DIR)
+	METAL_BASE=$(METAL_BASE) ROUTE_HOOK=tools/route_clock_layers.tcl $(LAYPNR) -exit flow/metal.tcl > $(LOG_DIR)/metal.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/metal.log; exit 1)
+	grep "^feed \|^router violations" $(LOG_DIR)/metal.log
+	grep "^metal_" $(FINAL_DIR)/reports/metal.rpt
+else
 $(FINAL_ODB): flow/final.tcl $(FLOW_DIR)/8_eco.odb $(BACKEND_SCRIPTS) constraints/iodc_shift.sdc $(FLOW_COMMON)
-	mkdir -p $(FINAL_DIR) $(FLOW_DIR)/logs
-	$(LAYPNR) -exit flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final.log; exit 1)
-	grep "^final " $(FLOW_DIR)/logs/final.log
+	mkdir -p $(FINAL_DIR) $(LOG_DIR)
+	$(LAYPNR) -exit flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
+	grep "^final " $(LOG_DIR)/final.log
+endif
+
+# other macro clock feed moves on release 2.2's database, in a folder of their own:
+# make metal-trial TRIAL=name TRIAL_FEEDS="{macro} net ..."
+TRIAL_DIR = $(BUILD)/metal_trials/$(TRIAL)
+.PHONY: metal-trial
+metal-trial: final-layout
+	test -n "$(TRIAL)" && test -n "$(TRIAL_FEEDS)"
+	mkdir -p $(TRIAL_DIR)
+	FINAL_DIR=$(TRIAL_DIR) METAL_BASE=$(FINAL_ODB) ROUTE_HOOK=tools/route_clock_layers.tcl TRIAL_FEEDS="$(TRIAL_FEEDS)" \
+		$(LAYPNR) -exit flow/metal.tcl > $(TRIAL_DIR)/metal.log 2>&1 || (tail -20 $(TRIAL_DIR)/metal.log; exit 1)
+	HOLD_ODB=$(TRIAL_DIR)/$(TOP).odb $(LAYPNR) -exit scripts/hold_endpoints.tcl > $(TRIAL_DIR)/hold.log 2>&1 \
+		|| (tail -20 $(TRIAL_DIR)/hold.log; exit 1)
+	grep "^feed \|^metal_" $(TRIAL_DIR)/metal.log $(TRIAL_DIR)/reports/metal.rpt
+	head -9 $(TRIAL_DIR)/reports/metal_clock_after.rpt
+	grep "^macro_pin" $(TRIAL_DIR)/reports/metal_clock_after.rpt
+	grep "^hold" $(TRIAL_DIR)/hold.log | head -20
+
+# macro clock feeds tried on release 2.2's database with placement estimates
+.PHONY: feed-trials
+feed-trials: final-layout
+	TRIAL_ODB=$(FINAL_ODB) TRIAL_MACROS="$(TRIAL_MACROS)" $(LAYPNR) -exit scripts/feed_trials.tcl > $(BUILD)/feed_trials.log 2>&1 \
+		|| (tail -20 $(BUILD)/feed_trials.log; exit 1)
+	grep "^registers\|^macro\|^  trial\|^choice" $(BUILD)/feed_trials.log
+
 # written by the same session; the recipe makes make read their new dates
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 	test -s $@
@@ -54,23 +91,23 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 view_corner = $(word $(2),slow typical fast)
 define view
 $(FINAL_DIR)/$(TOP)_$(1).spef: $(FINAL_ODB) flow/views.tcl scripts/corner_libraries.tcl
-	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(LAYPNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/logs/views_$(1).log; exit 1)
+	VIEW_CORNER=$(call view_corner,$(1),$(2)) $(LAYPNR) -exit flow/views.tcl > $(LOG_DIR)/views_$(1).log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/views_$(1).log; exit 1)
 endef
 # corner, its index, mode
 define timing_model
 $(FINAL_DIR)/model_edges$(call model_tag,$(3))_$(1).txt: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef flow/timing_model_edges.tcl \
 		scripts/corner_libraries.tcl constraints/$(TOP)_$(3).sdc
 	VIEW_CORNER=$(call view_corner,$(1),$(2)) MODEL_MODE=$(3) MODEL_EDGES=$$@.partial \
-		$(OPENROAD) -no_init -exit flow/timing_model_edges.tcl > $(FLOW_DIR)/logs/timing_model_edges$(call model_tag,$(3))_$(1).log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/logs/timing_model_edges$(call model_tag,$(3))_$(1).log; exit 1)
+		$(OPENROAD) -no_init -exit flow/timing_model_edges.tcl > $(LOG_DIR)/timing_model_edges$(call model_tag,$(3))_$(1).log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/timing_model_edges$(call model_tag,$(3))_$(1).log; exit 1)
 	mv $$@.partial $$@
 $(call model_lib,$(1),$(3)): $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_$(1).spef $(FINAL_DIR)/model_edges$(call model_tag,$(3))_$(1).txt \
 		flow/timing_model.tcl scripts/corner_libraries.tcl constraints/$(TOP)_$(3).sdc
 	VIEW_CORNER=$(call view_corner,$(1),$(2)) MODEL_MODE=$(3) MODEL_EDGES=$(FINAL_DIR)/model_edges$(call model_tag,$(3))_$(1).txt \
-		$(OPENROAD) -no_init -exit flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model$(call model_tag,$(3))_$(1).log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/logs/timing_model$(call model_tag,$(3))_$(1).log; exit 1)
-	grep "^model " $(FLOW_DIR)/logs/timing_model$(call model_tag,$(3))_$(1).log
+		$(OPENROAD) -no_init -exit flow/timing_model.tcl > $(LOG_DIR)/timing_model$(call model_tag,$(3))_$(1).log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/timing_model$(call model_tag,$(3))_$(1).log; exit 1)
+	grep "^model " $(LOG_DIR)/timing_model$(call model_tag,$(3))_$(1).log
 	test -s $$@
 endef
 $(eval $(call view,ss,1))
@@ -82,10 +119,10 @@ $(FINAL_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP)_tt.spef
 
 # scan chains as they are wired in the final database, with spare flip-flops apart
 $(FINAL_SCAN_DEF): $(FINAL_ODB) scripts/scan_def.tcl flow/settings.tcl
-	mkdir -p $(FLOW_DIR)/logs
-	SCAN_ODB=$(FINAL_ODB) SCAN_DEF=$@ $(LAYPNR) -exit scripts/scan_def.tcl > $(FLOW_DIR)/logs/scan_def.log 2>&1 \
-		|| (grep "FAIL\|rror" $(FLOW_DIR)/logs/scan_def.log | head; exit 1)
-	grep "^chain\|^spare" $(FLOW_DIR)/logs/scan_def.log
+	mkdir -p $(LOG_DIR)
+	SCAN_ODB=$(FINAL_ODB) SCAN_DEF=$@ $(LAYPNR) -exit scripts/scan_def.tcl > $(LOG_DIR)/scan_def.log 2>&1 \
+		|| (grep "FAIL\|rror" $(LOG_DIR)/scan_def.log | head; exit 1)
+	grep "^chain\|^spare" $(LOG_DIR)/scan_def.log
 
 # GDS merge
 # The kit has no layout for the fakeram and fakeregfile macros, so their cells
@@ -104,12 +141,12 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
 		-rd in_files="$(GDS_CELL_FILES)" -rd seal_file="" -rd out_file=$(FINAL_DIR)/partial_$(TOP).gds \
 		-rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
-		|| (grep -v INFO $(FLOW_DIR)/logs/gds.log | tail -20; exit 1)
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 \
+		|| (grep -v INFO $(LOG_DIR)/gds.log | tail -20; exit 1)
 	mv $(FINAL_DIR)/partial_$(TOP).gds $@
 
 # own checks on the final layout and netlist, each with a planted fault that it must fail
-CHECK_DIR := $(BUILD)/backend/checks
+CHECK_DIR ?= $(BUILD)/backend/checks
 POPPY ?= poppy
 POPPY_THREADS ?= 4
 CHECK_PYTHON := /usr/bin/python3 -B
@@ -132,15 +169,16 @@ define expect_failure
 endef
 
 # clock insertion and skew at the slow corner
+CLOCK_SKEW_LIMIT ?= 80
 check-clock: $(FINAL_ODB)
 	mkdir -p $(CHECK_DIR)
-	CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) scripts/check_clock.tcl > $(CHECK_DIR)/clock.log 2>&1 \
+	CHECK_ODB=$(FINAL_ODB) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(CHECK_RUN) scripts/check_clock.tcl > $(CHECK_DIR)/clock.log 2>&1 \
 		|| (grep "FAIL\|^clock\|^insertion\|^skew" $(CHECK_DIR)/clock.log; exit 1)
 	grep "PASS\|^insertion\|^skew" $(CHECK_DIR)/clock.log
 check-clock-bad: $(FINAL_ODB)
 	mkdir -p $(CHECK_DIR)
 	$(CHECK_RUN) tests/cases/clock_bad.tcl > $(CHECK_DIR)/clock_plant.log 2>&1
-	$(call expect_failure,env CHECK_ODB=$(FINAL_DIR)/bad/clock_bad.odb $(LAYPNR) -exit scripts/check_clock.tcl,clock_bad)
+	$(call expect_failure,env CHECK_ODB=$(FINAL_DIR)/bad/clock_bad.odb CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYPNR) -exit scripts/check_clock.tcl,clock_bad)
 
 # gated flip-flops and SLVT share, from the final netlist
 check-gating: $(FINAL_NETLIST)
@@ -165,8 +203,9 @@ check-utilization-bad: $(FINAL_ODB)
 	$(CHECK_RUN) tests/cases/utilization_bad.tcl > $(CHECK_DIR)/utilization_plant.log 2>&1
 	$(call expect_failure,env CHECK_ODB=$(FINAL_DIR)/bad/utilization_bad.odb $(LAYPNR) -exit scripts/check_utilization.tcl,utilization_bad)
 
-# spare cell groups of the final layout: content, ties, open outputs, clock and
-# reach; the planted layout must fail on each fault that it lists
+# spare cell groups of the final layout: content, ties, open outputs, clock,
+# used spares apart and reach; the planted layout must fail on each fault that
+# it lists and pass the group of a properly used spare
 CHECK_SPARES = $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 check-spares: $(FINAL_DEF) scripts/check_spares.tcl
 	mkdir -p $(CHECK_DIR)
@@ -181,6 +220,9 @@ check-spares-bad: $(FINAL_ODB)
 		grep -q "^FAIL $$fault" $(CHECK_DIR)/spares_bad.log || { echo "spares_bad: not caught: $$fault"; exit 1; }; \
 	done < $(FINAL_DIR)/bad/spares_planted.txt
 	grep "^FAIL" $(CHECK_DIR)/spares_bad.log
+	grep -q "^spare_used_cell $$(cut -d' ' -f1 $(FINAL_DIR)/bad/spares_used.txt) " $(CHECK_DIR)/spares_bad.log
+	grep -q "^PASS group: spare_07 " $(CHECK_DIR)/spares_bad.log
+	grep "^spare_used" $(CHECK_DIR)/spares_bad.log
 
 # netlist runs of the bench: the cell models in every flavour, the window of
 # each run from its RTL run, then the netlist run with an SRAM trace and the

@@ -54,6 +54,24 @@ signoff: final handoff
 	echo "make signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# Release 2.3: release 2.2's routed database, built from its own sources, and
+# the metal-only change on it, with the change's own configuration, its 60 ps
+# skew target and its own folders. signoff-metal runs the whole of it.
+METAL_DIR := $(BUILD)/final_metal
+METAL_MAKE = $(MAKE) --no-print-directory METAL=1 FINAL_DIR=$(METAL_DIR) LOG_DIR=$(METAL_DIR)/logs \
+	CHECK_DIR=$(BUILD)/backend_metal/checks SIGNOFF_CONFIG=signoff/iodc_metal.toml SIGNOFF_OUT=$(BUILD)/signoff/iodc_metal \
+	CLOCK_SKEW_LIMIT=60
+.PHONY: metal-layout signoff-metal
+metal-layout:
+	$(MAKE) --no-print-directory final-layout
+	$(METAL_MAKE) final-layout
+signoff-metal:
+	$(MAKE) --no-print-directory final-layout
+	$(METAL_MAKE) signoff
+# any other target on the changed layout, such as metal-check-clock
+metal-%:
+	$(METAL_MAKE) $*
+
 # the routed database, DEF and netlist without GDS and views
 .PHONY: final-layout
 final-layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST)
@@ -62,10 +80,10 @@ final-layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST)
 FINAL_IMAGE := runs/iodc_final.png
 .PHONY: final-picture
 final-picture: $(FINAL_DEF) flow/picture.tcl
-	mkdir -p $(FLOW_DIR)/logs
+	mkdir -p $(LOG_DIR)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/final_large.png PICTURE_MARKS=$(FINAL_DIR)/final_marks.txt \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/logs/final_picture.log; exit 1)
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
 	test -s $(FINAL_DIR)/final_marks.txt
 	convert $(FINAL_DIR)/final_large.png -fill none -stroke white -strokewidth 8 \
 		-draw "$$(cat $(FINAL_DIR)/final_marks.txt)" -resize 720x -colors 32 $(FINAL_IMAGE)
@@ -74,9 +92,9 @@ final-picture: $(FINAL_DEF) flow/picture.tcl
 BUMP_SOURCES = BUMP_DEF=$(FINAL_DEF) BUMP_OUT=$(1) $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 .PHONY: sources check-sources check-sources-bad
 sources: $(FINAL_DEF) scripts/bump_sources.tcl
-	$(call BUMP_SOURCES,$(FINAL_DIR)/sources.toml) > $(FLOW_DIR)/logs/sources.log 2>&1 \
-		|| (tail -5 $(FLOW_DIR)/logs/sources.log; exit 1)
-	grep "^bump sources" $(FLOW_DIR)/logs/sources.log
+	$(call BUMP_SOURCES,$(FINAL_DIR)/sources.toml) > $(LOG_DIR)/sources.log 2>&1 \
+		|| (tail -5 $(LOG_DIR)/sources.log; exit 1)
+	grep "^bump sources" $(LOG_DIR)/sources.log
 	$(PYTHON) scripts/splice_sources.py write $(FINAL_DIR)/sources.toml $(COMMON_CONFIG)
 
 # the configuration's feed points against the layout; the planted fault drops one point

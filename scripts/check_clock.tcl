@@ -6,7 +6,8 @@ set_thread_count $threads
 
 set layout $::env(CHECK_ODB)
 set insertion_limit 350.0
-set skew_limit 80.0
+# the specification's 80 ps, or a change's own tighter target
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]
 
 # slow corner alone, on extracted wires
 read_corner_libraries slow

@@ -44,6 +44,9 @@ foreach {master kind count} $spare_group {
 }
 
 set cells 0
+set used 0
+set used_cells {}
+array set unused {}
 set area 0.0
 set flops 0
 set centres {}
@@ -62,7 +65,9 @@ foreach group $groups {
         if {![dict exists $expected $name]} { lappend problems "extra cell $name" }
     }
 
-    # every input on the group's ties, clocks too, and every output open
+    # Every input of an unused spare is on the group's ties, clocks too, and
+    # every output is open. A used spare drives a load, and no input of it is
+    # open or has only the ties behind it.
     set ties {}
     foreach kind {tiehi tielo} {
         if {[dict exists $found $kind]} {
@@ -80,13 +85,42 @@ foreach group $groups {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
         incr cells
         if {[string match tie* $name]} continue
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend loads [$net getName]
+            }
+        }
+        set kind [lindex [split $name _] 0]
+        if {[string match SDF* [$master getName]]} { incr flops }
+        if {[llength $loads]} {
+            incr used
+            lappend used_cells "${prefix}_$name (group $group) drives [join $loads { }]"
+            set inputs 0
+            set tied 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr inputs
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                set driven [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set driven 1 }
+                    }
+                }
+                if {!$driven} { lappend problems "used $name/$pin is open" }
+                if {$net ne "NULL" && [$net getName] in $ties} { incr tied }
+            }
+            if {$tied == $inputs} { lappend problems "used $name has only ties on its inputs" }
+            continue
+        }
+        lappend unused($kind) $group
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
-            if {[$iterm isOutputSignal]} {
-                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend problems "$name/$pin drives [$net getName]" }
-            } elseif {[$iterm isInputSignal]} {
-                if {$pin eq "CLK"} { incr flops }
+            if {[$iterm isInputSignal]} {
                 if {$net eq "NULL" || [$net getName] ni $ties} {
                     lappend problems "$name/$pin is not tied"
                 }
@@ -95,6 +129,7 @@ foreach group $groups {
     }
     set centre [list [expr {$sum_x / [dict size $found]}] [expr {$sum_y / [dict size $found]}]]
     lappend centres $centre
+    set group_centre($group) $centre
     dict for {name inst} $found {
         set box [$inst getBBox]
         set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - [lindex $centre 0]) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - [lindex $centre 1])}]
@@ -121,9 +156,33 @@ foreach row [$block getRows] {
         }
     }
 }
+# reach of the unused spares of each kind, from their groups' centres
+proc kind_reach {centres} {
+    global block spare_sample_step
+    set reach 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        for {set x [expr {[um [$box xMin]] + $spare_sample_step / 2}]} {$x < [um [$box xMax]]} {set x [expr {$x + $spare_sample_step}]} {
+            set nearest 1e9
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+            }
+            set reach [expr {max($reach, $nearest)}]
+        }
+    }
+    return $reach
+}
 puts [format "spare_groups %d" [llength $groups]]
 puts [format "spare_cells %d" $cells]
 puts [format "spare_flops %d" $flops]
+puts [format "spare_used %d" $used]
+foreach line $used_cells { puts "spare_used_cell $line" }
+foreach kind [lsort [array names unused]] {
+    set kind_centres [lmap group [lsort -unique $unused($kind)] { set group_centre($group) }]
+    puts [format "spare_unused %s %d in %d groups, reach %.1f um" $kind [llength $unused($kind)] \
+        [llength $kind_centres] [kind_reach $kind_centres]]
+}
 puts [format "spare_area_um2 %.1f" $area]
 puts [format "spare_reach_um %.1f" $reach]
 puts [format "spare_spread_um %.1f" $spread]

@@ -30,6 +30,25 @@ foreach inst [[block] getInsts] {
 }
 lappend planted "reach:"
 
+# a spare buffer properly used, in front of a flip-flop's data pin, which the
+# check must count apart and pass
+set flop ""
+foreach inst [[block] getInsts] {
+    if {[string match {u_apb_if.*_DFF_P_} [$inst getName]]} { set flop $inst; break }
+}
+set data [$flop findITerm D]
+set source [$data getNet]
+set spare [[block] findInst spare_07_buf_0]
+[$spare findITerm A] disconnect
+[$spare findITerm A] connect $source
+set net [odb::dbNet_create [block] planted_spare_used_net]
+$data disconnect
+$data connect $net
+[$spare findITerm Y] connect $net
+set file [open $::env(FINAL_DIR)/bad/spares_used.txt w]
+puts $file "spare_07_buf_0 [$flop getName]"
+close $file
+
 file mkdir $::env(FINAL_DIR)/bad
 write_def $::env(FINAL_DIR)/bad/spares_bad.def
 set file [open $::env(FINAL_DIR)/bad/spares_planted.txt w]

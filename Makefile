@@ -59,6 +59,7 @@ signoff: final handoff
 # skew target and its own folders. signoff-metal runs the whole of it.
 METAL_DIR := $(BUILD)/final_metal
 METAL_MAKE = $(MAKE) --no-print-directory METAL=1 FINAL_DIR=$(METAL_DIR) LOG_DIR=$(METAL_DIR)/logs \
+	FINAL_IMAGE=runs/iodc_metal.png PICTURE_FEEDS='g_bank[3].u_bank.u_tag.u_ram g_bank[3].u_bank.u_state.u_ram' \
 	CHECK_DIR=$(BUILD)/backend_metal/checks SIGNOFF_CONFIG=signoff/iodc_metal.toml SIGNOFF_OUT=$(BUILD)/signoff/iodc_metal \
 	CLOCK_SKEW_LIMIT=60
 .PHONY: metal-layout signoff-metal
@@ -77,11 +78,14 @@ metal-%:
 final-layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST)
 
 # a small picture of the final layout, with a white circle round each spare group
-FINAL_IMAGE := runs/iodc_final.png
+# and, for the metal-only change, a white line along each moved macro clock feed
+FINAL_IMAGE ?= runs/iodc_final.png
+PICTURE_FEEDS ?=
 .PHONY: final-picture
 final-picture: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p $(LOG_DIR)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/final_large.png PICTURE_MARKS=$(FINAL_DIR)/final_marks.txt \
+		PICTURE_FEEDS="$(PICTURE_FEEDS)" \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
 	test -s $(FINAL_DIR)/final_marks.txt

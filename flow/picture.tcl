@@ -39,5 +39,25 @@ if {[info exists ::env(PICTURE_MARKS)]} {
         puts $stream [format "circle %.0f,%.0f %.0f,%.0f" [expr {$x / $count * $pixels}] [expr {($height - $y / $count) * $pixels}] \
             [expr {$x / $count * $pixels + 30}] [expr {($height - $y / $count) * $pixels}]]
     }
+
+    # a line from each named macro's clock buffer to the driver of its feed
+    if {[info exists ::env(PICTURE_FEEDS)]} {
+        foreach macro $::env(PICTURE_FEEDS) {
+            set buffer [$block findInst ${macro}_clock]
+            if {$buffer eq "NULL"} {
+                set buffer [$block findInst [string map {[ \\[ ] \\]} $macro]_clock]
+            }
+            set ends [list [$buffer getBBox]]
+            foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { lappend ends [[$iterm getInst] getBBox] }
+            }
+            set points {}
+            foreach box $ends {
+                lappend points [format "%.0f,%.0f" [expr {([$box xMin] + [$box xMax]) / 2.0 * $scale * $pixels}] \
+                    [expr {($height - ([$box yMin] + [$box yMax]) / 2.0 * $scale) * $pixels}]]
+            }
+            puts $stream "line [join $points { }]"
+        }
+    }
     close $stream
 }

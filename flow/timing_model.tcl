@@ -24,6 +24,10 @@ while {[gets $source line] >= 0} {
     if {[lindex $line 0] eq "input_edge"} {
         dict set edges [lindex $line 1] [lrange $line 2 5]
     }
+    if {[lindex $line 0] eq "crossing_setup"} {
+        lassign [lrange $line 1 4] name clock rf amount
+        set crossing_setup($name,$clock,$rf) $amount
+    }
 }
 close $source
 if {[dict size $edges] == 0} { error "no input_edge lines in $::env(MODEL_EDGES)" }
@@ -224,7 +228,12 @@ foreach line [split $text \n] {
                 }
                 regexp {values\("([^"]*)"\)} $part -> value
                 lappend implied($clock,$kind) [list [expr {$value + $slack(plain,$pin,$kind,$clock,$rf)}] $pin $rf]
-                set part [shift_values $part [expr {$slack(plain,$pin,$kind,$clock,$rf) - $slack(derated,$pin,$kind,$clock,$rf)}]]
+                set shift [expr {$slack(plain,$pin,$kind,$clock,$rf) - $slack(derated,$pin,$kind,$clock,$rf)}]
+                if {$kind eq "setup_rising" && [info exists crossing_setup($pin,$clock,$rf)]} {
+                    set shift [expr {$shift + $crossing_setup($pin,$clock,$rf)}]
+                    puts "model $pin $clock $rf setup $crossing_setup($pin,$clock,$rf) ps more for the bound between the clocks"
+                }
+                set part [shift_values $part $shift]
             }
             lappend lines $part
         }

@@ -239,7 +239,7 @@ def group_section(mode, corner, flat, model, lines):
             clocks = flat["groups"].get((group, kind, "input"), {}).get("clocks", [])
             if len(clocks) == 2 and clocks[0] != clocks[1]:
                 lines.append(f"  {group}: the worst flat input {label} path runs from {clocks[0]} to {clocks[1]},"
-                             " under the bound between the clocks, which no arc of the model carries")
+                             " under the bound between the clocks; the setup arcs of the capture clock carry the difference")
     lines.append("  (diff: model less flat; positive means the model is optimistic)")
     lines.append("")
 

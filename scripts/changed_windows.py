@@ -18,7 +18,7 @@ WINDOW_UM = 10.0
 parser = argparse.ArgumentParser()
 parser.add_argument("before")
 parser.add_argument("after")
-parser.add_argument("--spares", default="", help="used spare cells, one name a line (a check's spare_used_cell lines)")
+parser.add_argument("--spares", default="", help="the spare check's log, whose spare_used_cell lines name the used spares")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -135,7 +135,7 @@ for name in sorted(set(before) | set(after)):
 spares = []
 if arguments.spares:
     with open(arguments.spares) as stream:
-        spares = [line.split()[0] for line in stream if line.strip()]
+        spares = [line.split()[1] for line in stream if line.startswith("spare_used_cell ")]
 for spare in spares:
     if spare not in components_after:
         sys.exit(f"FAIL used spare {spare} is not in {arguments.after}")

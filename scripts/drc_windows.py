@@ -25,6 +25,7 @@ WIRING = {21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--changed", help="windows that a change touched, one 'column row ...' line each (changed_windows.py)")
 parser.add_argument("runs", nargs="+", help="LABEL=DRC_FOLDER")
 arguments = parser.parse_args()
 
@@ -77,8 +78,9 @@ for run in arguments.runs:
         if window in windows:
             sys.exit(f"FAIL {label}: window {window} drawn twice")
         windows.add(window)
+    added = len(windows - set().union(*drawn.values())) if drawn else len(windows)
     drawn[label] = windows
-    print(f"draw {label}: {len(windows)} windows")
+    print(f"draw {label}: {len(windows)} windows, {added} not drawn before")
 
 every = set().union(*drawn.values())
 print(f"windows {columns * rows} ({columns} by {rows}, {pitch_x:.2f} by {pitch_y:.2f} um)")
@@ -89,3 +91,11 @@ for row in range(rows):
     missed = [column for line, column in never if line == row]
     print(f"never row {row} (y {row * pitch_y:.2f}-{(row + 1) * pitch_y:.2f}): {len(missed)} windows,"
           f" columns {' '.join(str(column) for column in missed) or 'none'}")
+
+if arguments.changed:
+    with open(arguments.changed) as stream:
+        changed = {(int(line.split()[0]), int(line.split()[1])) for line in stream if line.strip()}
+    missed = sorted(changed - every, key=lambda window: (window[1], window[0]))
+    print(f"changed windows {len(changed)}, drawn {len(changed) - len(missed)}, not drawn {len(missed)}")
+    for column, row in missed:
+        print(f"changed window not drawn: column {column} row {row}")

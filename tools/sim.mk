@@ -65,6 +65,18 @@ $(SIM_DIR)/verilator/sim: $(SIM_DIR)/rtl.f
 	  --Mdir $(SIM_DIR)/verilator/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/verilator/build.log 2>&1 || \
 	  (tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1)
 
+# the bench with the dispatch, home picker and window probes bound in, for the seed studies
+SIM_PROBES := scripts/dispatch_probe.sv scripts/home_picker_probe.sv scripts/window_probe.sv
+SIM_PROBE_SIM := $(SIM_DIR)/probes/sim
+
+$(SIM_PROBE_SIM): $(SIM_DIR)/rtl.f $(SIM_PROBES)
+	@mkdir -p $(SIM_DIR)/probes
+	@cat $(SIM_DIR)/rtl.f > $(SIM_DIR)/probes/files.f
+	@printf '%s\n' $(SIM_PROBES) >> $(SIM_DIR)/probes/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) -f $(SIM_DIR)/probes/files.f \
+	  --Mdir $(SIM_DIR)/probes/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/probes/build.log 2>&1 || \
+	  (tail -n 20 $(SIM_DIR)/probes/build.log; exit 1)
+
 sim-verilator: $(SIM_DIR)/verilator/sim
 	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs
 	@total=0; for run in $(SIM_RUNS); do \

@@ -138,6 +138,16 @@ workload-seeds: design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/dispatch_pr
 	$(PYTHON) scripts/workload_seeds.py --design release2=design.json --probe scripts/dispatch_probe.sv \
 		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(SEEDS_DIR) --threads $(SIM_THREADS)
 
+# the full-load run without writebacks over 40 seeds, and the home picker meetings of the full-load run over
+# the same seeds, with the probes built into the bench; each fails on a run below the full rate
+LOAD_SEEDS = $(PYTHON) scripts/load_seeds.py --simulator $(SIM_PROBE_SIM) --threads $(SIM_THREADS)
+.PHONY: no-writeback-seeds picker-seeds
+no-writeback-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
+	$(LOAD_SEEDS) --test no_writeback --out $(BUILD)/no-writeback-seeds
+
+picker-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
+	$(LOAD_SEEDS) --test workload --out $(BUILD)/picker-seeds
+
 # standard-cell area of the final layout by cause (run area-01)
 .PHONY: area-report
 area-report: $(FINAL_NETLIST) scripts/area_by_cause.py scripts/netlist.py

@@ -76,3 +76,4 @@ views-05,release 2.1 layout (working build) and release 2.2 layout,shift-mode mo
 signoff-17,RTL 83c4d1d (make signoff in a fresh clone of cb89e5f beside the locked files),make signoff: SIGNOFF PASS (28 passed; lock compared; record written) and every own check with its planted fault,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
 drc-draws-03,layout of signoff-17 (working build of cb89e5f),sign-off DRC alone with seeds 1 to 4: 3 of 3 items passed in each; 190 of 378 windows drawn over five draws,,,,,0 in judged rules,,,,,,,
 ci-12,RTL 83c4d1d (CI of 6387bf4 from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; 17 min 36 s,,,,,,,,70933,,pass,pass,equivalent
+verify-01,RTL 83c4d1d (release 2.2) under the bench of this record,bench: no_writeback 40 of 40 seeds at 1.0 with no held cycle (queue 6 in the window); request slot cases exact; 256096 home picker meetings over 40 workload seeds with 18 judged; mutant draws: seed 2 29 of 30 and 17 of 20; seed 3 25 of 30 (below 26) and 19 of 20,,,,,,,,,,,,

@@ -450,6 +450,7 @@ module iodc_tb;
     $display("snoop model: %0d immediate responses with the decision timed exactly, %0d within a range (widest %0d cycles); %0d request reads timed, %0d of them judged, %0d of those behind another home request",
              iodc_tb_mesh::decisions_exact, iodc_tb_mesh::decisions_ranged, iodc_tb_mesh::decision_range_max,
              iodc_tb_mesh::timed_reads, iodc_tb_mesh::timed_judged, iodc_tb_mesh::timed_displaced);
+    $display("snoop answers held to the cycle after a decision timed exactly: %0d", iodc_tb_mesh::answers_timed);
     $display("response order: %0d immediate responses waited, %0d of them while deferred ones went; %0d deferred responses waited, %0d of them while immediate ones went",
              iodc_tb_mesh::immediate_waits, iodc_tb_mesh::order_immediate_judged, iodc_tb_mesh::deferred_waits,
              iodc_tb_mesh::order_deferred_judged);
@@ -542,7 +543,35 @@ module iodc_tb;
     iodc_tb_mesh::snoop_owned_per_mille = 100;
   endtask
 
-  task automatic test_load(bit full);
+  // The mix without allocation holds the lines of the load's sets from the start and asks for no other line in
+  // ownership, so that nothing is evicted or written back. Lines whose high address bits differ from these are
+  // untracked.
+  localparam logic [9:0] LOAD_TRACKED_HIGH = 10'h155;
+
+  task automatic take_load_lines();
+    int unsigned taken;
+    iodc_tb_stack::allocate = 0;
+    iodc_tb_stack::untracked_per_mille = 250;
+    iodc_tb_stack::writeback_per_mille = 0;
+    iodc_tb_mesh::snoop_owned_per_mille = 0;
+    taken = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < iodc_tb_stack::pool_sets; k++)
+        for (int way = 0; way < 4; way++) begin
+          own(taken % iodc_tb_stack::stream_count,
+              make_line(bank, iodc_tb_stack::pool_set_base + k * iodc_tb_stack::pool_set_stride,
+                        iodc_tb_stack::pool_tag_base + way));
+          taken++;
+
+          // in groups that the table takes at once, so that GQ_PEAK is the load's own
+          if (taken % 32 == 0)
+            wait_idle();
+        end
+    check(held_location.num() == taken, $sformatf("the I/O stack took %0d of %0d lines before the load",
+                                                  held_location.num(), taken));
+  endtask
+
+  task automatic test_load(bit full, bit allocate = 1);
     int unsigned window;
     int unsigned start_recalls;
     int unsigned start_snoop_recalls;
@@ -550,6 +579,8 @@ module iodc_tb;
     int unsigned start_cycle;
     int unsigned start_holds;
     int unsigned start_idle;
+    int unsigned start_writebacks;
+    int unsigned start_home_grants;
     int unsigned held;
     int unsigned window_holds;
     real start_ns;
@@ -557,10 +588,15 @@ module iodc_tb;
     real snoop_rate;
     window = full ? 80000 : 8000;
     power_on();
-    configure(13'h0A5, '0, '0);
+    if (allocate)
+      configure(13'h0A5, '0, '0);
+    else
+      configure(13'h0A5, 10'h3FF, LOAD_TRACKED_HIGH);
     load_knobs(full);
+    if (!allocate)
+      take_load_lines();
     iodc_tb_stack::issue_on = 1;
-    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_stack::writeback_on = allocate;
     iodc_tb_mesh::snoop_on = 1;
     clk_cycles(2500);
 
@@ -574,6 +610,8 @@ module iodc_tb;
     start_recalls = count_recall;
     start_snoop_recalls = count_snoop_recall;
     start_retries = count_retry;
+    start_writebacks = count_writeback;
+    start_home_grants = home_owned.num();
     iodc_tb_stack::ready_low_cycles = 0;
     start_holds = iodc_tb_stack::limit_hold_cycles;
     start_idle = iodc_tb_stack::offer_idle_cycles;
@@ -591,8 +629,22 @@ module iodc_tb;
     window_holds = iodc_tb_stack::limit_hold_cycles - start_holds;
     $display("window: %0d cycles with the I/O stack held back at %0d general requests outstanding, %0d with no request offered",
              window_holds, GENERAL_LIMIT, iodc_tb_stack::offer_idle_cycles - start_idle);
-    check(count_recall - start_recalls > 0, "no recall in the steady-state window");
-    check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
+    if (allocate) begin
+      check(count_recall - start_recalls > 0, "no recall in the steady-state window");
+      check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
+    end else begin
+      $display("window: %0d writebacks and releases, the home believes %0d lines owned here (%0d at the start)",
+               count_writeback - start_writebacks, home_owned.num(), start_home_grants);
+      check(count_writeback == start_writebacks && count_recall == start_recalls,
+            $sformatf("%0d writebacks and %0d recalls in a window without allocation", count_writeback - start_writebacks,
+                      count_recall - start_recalls));
+      check(home_owned.num() == start_home_grants,
+            $sformatf("the home granted lines in a window without allocation (%0d believed owned, %0d at the start)",
+                      home_owned.num(), start_home_grants));
+      check(iodc_tb_stack::accepted_window >= cycle - start_cycle,
+            $sformatf("%0d requests in the %0d cycles of a full-load window without writebacks",
+                      iodc_tb_stack::accepted_window, cycle - start_cycle));
+    end
     if (full) begin
       check(cmp_run_max >= 8, $sformatf("completions never ran back to back (longest run %0d)", cmp_run_max));
       $display("FIGURE inbound_per_cycle %0.4f", inbound);
@@ -820,6 +872,48 @@ module iodc_tb;
     presetn = 1;
     reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0001, "SCRATCH after presetn in test mode");
     reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn in test mode");
+
+    // presetn in the middle of an APB write in test mode, after an even and after an odd number of accesses
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = 32'h7E57_0010 | round;
+      new_value = 32'h7E57_0020 | round;
+      reg_write(REG_SCRATCH, old_value);
+      if (round == 1)
+        reg_read(REG_SCRATCH, data);
+      fork
+        apb.access(1, REG_SCRATCH, new_value, data, slverr, aborted);
+        begin
+          @(posedge pclk);
+          #0.1;
+          presetn = 0;
+        end
+      join
+      check(aborted, "presetn did not interrupt the APB access in test mode");
+      repeat (2) @(posedge pclk);
+      #0.1;
+      presetn = 1;
+      reg_read(REG_SCRATCH, data);
+      check(data == old_value || data == new_value, $sformatf("SCRATCH reads %h after presetn in test mode", data));
+      reg_write(REG_SCRATCH, 32'h7E57_0030 | round);
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0030 | round, "SCRATCH written after presetn in test mode");
+      reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn in the middle of a write in test mode");
+    end
+
+    // Short presetn pulses in test mode, each over one pclk edge and at least two clk edges, at phases that move
+    // against clk, after one access since the last pulse. Both sides of the handshake must restart together, or
+    // the clk side answers a request that the bridge no longer holds.
+    for (int k = 0; k < 16; k++) begin
+      reg_write(REG_SCRATCH, 32'h7E57_0100 | k);
+      @(posedge pclk);
+      #(pclk_period - 0.3 - 0.1 * k);
+      presetn = 0;
+      #2.8;
+      presetn = 1;
+      reg_write(REG_SCRATCH, 32'h7E57_0200 | k);
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0200 | k, "SCRATCH after a short presetn in test mode");
+    end
     clk_cycles(200);
     test_mode = 0;
     drain();
@@ -865,6 +959,20 @@ module iodc_tb;
     writeback_all();
     drain();
     set_traffic(0);
+    reg_expect(REG_STATUS, 32'h31, 32'h31, "STATUS before BIST");
+
+    // refused while home completions arrive, although the block drops every one of them
+    for (int i = 0; i < 64; i++)
+      iodc_tb_mesh::bad_completions.push_back(0);
+    clk_cycles(8);
+    reg_write(REG_CTRL, 32'h2, 1);
+    check(iodc_tb_mesh::bad_completions.size() > 0, "the home completions ended before the BIST start was decided");
+    reg_expect(REG_STATUS, 32'h0E, 32'h0, "STATUS after a start refused during home completions");
+    for (int i = 0; i < 400 && iodc_tb_mesh::bad_completions.size() > 0; i++)
+      @(posedge clk);
+    clk_cycles(16);
+    reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after the dropped home completions");
+    reg_write(REG_ERROR, 32'h10);
     reg_expect(REG_STATUS, 32'h31, 32'h31, "STATUS before BIST");
     reg_write(REG_CTRL, 32'h2);
     bist_quiet_until = 32'hFFFF_FFFF;
@@ -1742,6 +1850,44 @@ module iodc_tb;
     iodc_tb_mesh::home_round_trip = 30;
   endtask
 
+  // With ios_cmp_ready held low, a hit of a stream waits in the completion pick behind a full completion queue,
+  // a younger hit of the stream follows it, and then a snoop of the first one's line locks it there and recalls
+  // the line. The younger hit must not complete before the older one.
+  task automatic race_pick_held_younger(int stream, logic [39:0] fill [5], logic [39:0] younger);
+    logic [39:0] older;
+    int unsigned saved_ready;
+    older = make_line(stream % 4, fresh_set(), 30'h02B0_0000 + stream);
+    own((stream + 1) % 32, older);
+    wait_idle();
+    saved_ready = iodc_tb_stack::cmp_ready_per_mille;
+    iodc_tb_stack::cmp_ready_per_mille = 0;
+    for (int i = 0; i < 5; i++)
+      iodc_tb_stack::direct((stream + 1) % 32, OP_RDCUR, fill[i]);
+    clk_cycles(24);
+    iodc_tb_stack::direct(stream, OP_RDCUR, older);
+    clk_cycles(12);
+    iodc_tb_stack::direct(stream, OP_RDCUR, younger);
+    clk_cycles(12);
+    iodc_tb_mesh::direct_snoop(older, SNP_INV);
+    clk_cycles(12);
+    iodc_tb_stack::cmp_ready_per_mille = saved_ready;
+    wait_idle();
+  endtask
+
+  task automatic pick_held_cases();
+    logic [39:0] fill [5];
+    logic [39:0] younger;
+    for (int i = 0; i < 5; i++) begin
+      fill[i] = make_line(i % 4, fresh_set(), 30'h02B0_1000 + i);
+      own(0, fill[i]);
+    end
+    younger = make_line(1, fresh_set(), 30'h02B0_1008);
+    own(0, younger);
+    wait_idle();
+    for (int stream = 0; stream < 32; stream++)
+      race_pick_held_younger(stream, fill, younger);
+  endtask
+
   // a snoop of a granted line around the cycle in which the older request of its stream completes, so that the
   // take-back meets the completion picker releasing the grant
   task automatic race_snoop_meets_picker(int offset);
@@ -2399,6 +2545,321 @@ module iodc_tb;
     iodc_tb_stack::pool_tag_base = saved_tag_base;
   endtask
 
+  // The request slot at the ports. A RdCur miss of one bank is the only request in flight, so the snoop model
+  // times its bank read from its transfer, and snoops of that bank hold the read off from its fourth cycle. Two
+  // snoops of another bank follow, which only the slot can hold. Each entry gives a snoop's arrival and its
+  // answer in cycles after the miss's transfer (0 for a recall, whose answer is deferred): the snoop moves to S1
+  // two cycles after it arrives unless held, and is answered four cycles after it moves.
+  //
+  // Form 0: two quiet snoops, then two recalls three cycles later, so that the fourth snoop is the third of a run
+  // (the move in the read's first wanted cycle does not count). The recalls' writes hold the read off to the
+  // slot's last cycle, so the other bank moves only after five slot cycles.
+  // Form 1: three recalls and a quiet snoop, the third five cycles after the second, so that the run goes on
+  // over a five-cycle gap and its fourth snoop opens the slot.
+  typedef struct {
+    int unsigned arrival;
+    int kind;
+    int unsigned answer;
+  } slot_snoop_t;
+
+  localparam int SLOT_QUIET = 0;
+  localparam int SLOT_RECALL = 1;
+  localparam int SLOT_OTHER_BANK = 2;
+
+  task automatic race_request_slot(int form, int bank);
+    slot_snoop_t plan [6];
+    logic [39:0] line [6];
+    logic [39:0] head;
+    int other;
+    int unsigned start;
+    int unsigned transfer;
+    int unsigned home_expected;
+    int unsigned timed_before;
+    int unsigned exact_before;
+    int unsigned saved_delay;
+    int unsigned saved_ready;
+    int unsigned immediate;
+    string where;
+    string answers;
+    if (form == 0) begin
+      plan = '{'{2, SLOT_QUIET, 8}, '{3, SLOT_QUIET, 9}, '{6, SLOT_RECALL, 0}, '{7, SLOT_RECALL, 0},
+               '{8, SLOT_OTHER_BANK, 19}, '{9, SLOT_OTHER_BANK, 20}};
+      home_expected = 17;
+    end else begin
+      plan = '{'{2, SLOT_RECALL, 0}, '{3, SLOT_RECALL, 0}, '{8, SLOT_RECALL, 0}, '{9, SLOT_QUIET, 15},
+               '{10, SLOT_OTHER_BANK, 21}, '{11, SLOT_OTHER_BANK, 22}};
+      home_expected = 18;
+    end
+    other = (bank + 1 + int'(below(3))) % 4;
+    where = $sformatf("request slot, form %0d, bank %0d", form, bank);
+    immediate = 0;
+    for (int i = 0; i < 6; i++)
+      if (plan[i].kind != SLOT_RECALL)
+        immediate++;
+    for (int i = 0; i < 6; i++) begin
+      line[i] = make_line(plan[i].kind == SLOT_OTHER_BANK ? other : bank, fresh_set(),
+                          30'h0270_0000 + 64 * (4 * form + bank) + i);
+      if (plan[i].kind == SLOT_RECALL)
+        own(i % 4, line[i]);
+    end
+    head = make_line(bank, fresh_set(), 30'h0270_0000 + 64 * (4 * form + bank) + 8);
+    wait_idle();
+    clk_cycles(16);
+
+    // Recall beats wait at the completion port until the immediate answers have gone, so that no deferred
+    // answer is ready beside them.
+    saved_delay = iodc_tb_stack::recall_delay_max;
+    saved_ready = iodc_tb_stack::cmp_ready_per_mille;
+    iodc_tb_stack::recall_delay_max = 0;
+    iodc_tb_stack::cmp_ready_per_mille = 0;
+    timed_before = iodc_tb_mesh::timed_judged;
+    exact_before = iodc_tb_mesh::answers_timed;
+
+    // each item goes in at the falling edge before the one whose step sends it
+    @(negedge clk);
+    #0.1;
+    start = cycle;
+    transfer = start + 1;
+    iodc_tb_stack::direct(1, OP_RDCUR, head);
+    for (int unsigned j = 1; j <= 12; j++) begin
+      @(negedge clk);
+      #0.1;
+      if (j == 1) begin
+        bit sent;
+        sent = 0;
+        foreach (iodc_tb_stack::instances[tag])
+          if (iodc_tb_stack::instances[tag].line == head && iodc_tb_stack::instances[tag].issued == transfer)
+            sent = 1;
+        check(sent, $sformatf("%s: the RdCur of line %h did not transfer at cycle %0d", where, head, transfer));
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (plan[i].arrival == j)
+          iodc_tb_mesh::direct_snoop(line[i], SNP_INV);
+        if (plan[i].arrival + 1 == j)
+          check(iodc_tb_mesh::last_snoop == transfer + plan[i].arrival,
+                $sformatf("%s: the snoop of line %h was not sent %0d cycles after the transfer", where, line[i],
+                          plan[i].arrival));
+      end
+    end
+    clk_cycles(30);
+    iodc_tb_stack::cmp_ready_per_mille = 1000;
+    wait_idle();
+    iodc_tb_stack::recall_delay_max = saved_delay;
+    iodc_tb_stack::cmp_ready_per_mille = saved_ready;
+
+    for (int i = 0; i < 6; i++) begin
+      if (plan[i].kind == SLOT_RECALL) begin
+        check(!holds(line[i]), $sformatf("%s: line %h is still held after its snoop", where, line[i]));
+        continue;
+      end
+      check(iodc_tb_mesh::answered_at.exists(line[i]) && iodc_tb_mesh::answered_at[line[i]] == transfer + plan[i].answer,
+            $sformatf("%s: the snoop of line %h (bank %0d), sent %0d cycles after the transfer, was answered %0d cycles after it, not %0d",
+                      where, line[i], bank_of(line[i]), plan[i].arrival,
+                      iodc_tb_mesh::answered_at.exists(line[i]) ? int'(iodc_tb_mesh::answered_at[line[i]] - transfer) : -1,
+                      plan[i].answer));
+    end
+    check(iodc_tb_mesh::home_request_at.exists(head) && iodc_tb_mesh::home_request_at[head] == transfer + home_expected,
+          $sformatf("%s: the RdCur miss of line %h sent its home request %0d cycles after its transfer, not %0d", where,
+                    head, iodc_tb_mesh::home_request_at.exists(head) ? int'(iodc_tb_mesh::home_request_at[head] - transfer) : -1,
+                    home_expected));
+    check(iodc_tb_mesh::timed_judged - timed_before == 1 && iodc_tb_mesh::answers_timed - exact_before == immediate,
+          $sformatf("%s: the snoop model timed %0d reads and %0d answers of the case, not 1 and %0d", where,
+                    iodc_tb_mesh::timed_judged - timed_before, iodc_tb_mesh::answers_timed - exact_before, immediate));
+    answers = "";
+    for (int i = 0; i < 6; i++)
+      if (plan[i].kind != SLOT_RECALL && iodc_tb_mesh::answered_at.exists(line[i]))
+        answers = {answers, $sformatf(" %0d", iodc_tb_mesh::answered_at[line[i]] - transfer)};
+    $display("%s: answers at%s cycles after the miss's transfer (the last two of bank %0d), home request at %0d", where,
+             answers, other, iodc_tb_mesh::home_request_at.exists(head) ? iodc_tb_mesh::home_request_at[head] - transfer : 0);
+  endtask
+
+  task automatic request_slot_cases();
+    for (int form = 0; form < 2; form++)
+      for (int bank = 0; bank < 4; bank++)
+        race_request_slot(form, bank);
+  endtask
+
+  task automatic test_request_slot();
+    power_on();
+    configure(13'(below(8192)), '0, '0);
+    iodc_tb_mesh::home_round_trip = 30;
+    request_slot_cases();
+    drain();
+    check_counters();
+  endtask
+
+  // A request of a stream claims the entry from which the same stream's last completion left, and a hit of the
+  // stream follows it, which must wait for it. The entry is read from the index of the two home requests.
+  task automatic race_entry_reuse(int stream, logic [39:0] held);
+    logic [39:0] first;
+    logic [39:0] second;
+    first = make_line(stream % 4, fresh_set(), 30'h0280_0000 + 2 * stream);
+    second = make_line(stream % 4, fresh_set(), 30'h0280_0001 + 2 * stream);
+    iodc_tb_stack::direct(stream, OP_RDCUR, first);
+    wait_idle();
+    iodc_tb_stack::direct(stream, OP_RDCUR, second);
+    iodc_tb_stack::direct(stream, OP_RDCUR, held);
+    wait_idle();
+    check(iodc_tb_mesh::home_request_tag.exists(first) && iodc_tb_mesh::home_request_tag.exists(second) &&
+          iodc_tb_mesh::home_request_tag[first][TAG_INDEX_BITS-1:0] ==
+          iodc_tb_mesh::home_request_tag[second][TAG_INDEX_BITS-1:0],
+          $sformatf("entry reuse, stream %0d: the two snapshot reads did not use one entry", stream));
+  endtask
+
+  // A request of a line whose snoop recall is being decided, transferred from one cycle before to three cycles
+  // after the snoop arrives. The snoop moves to S1 two cycles after its arrival (m) and reads at m + 2, and
+  // the request wants its read four cycles after its transfer, held off at m, m + 2 and m + 4, because the
+  // recall writes. From one cycle after the snoop's arrival the request reads after the snoop, so the line is
+  // being recalled and the request must end in Retry.
+  task automatic race_read_behind_recall(int bank, logic [3:0] opcode, int offset);
+    logic [39:0] line;
+    int unsigned start;
+    int unsigned arrival;
+    int unsigned transfer;
+    int unsigned retries;
+    int read;
+    line = make_line(bank, fresh_set(), 30'h0290_0000 + 64 * bank + 8 * int'(opcode) + offset + 2);
+    own(20, line);
+    wait_idle();
+    clk_cycles(16);
+    retries = count_retry;
+    @(negedge clk);
+    #0.1;
+    start = cycle;
+    arrival = start + 3;
+    transfer = arrival + offset;
+    for (int unsigned j = 0; j <= 6; j++) begin
+      if (j > 0) begin
+        @(negedge clk);
+        #0.1;
+      end
+      if (start + j + 1 == arrival)
+        iodc_tb_mesh::direct_snoop(line, SNP_INV);
+      if (start + j + 1 == transfer)
+        iodc_tb_stack::direct(21, opcode, line);
+      if (start + j == arrival)
+        check(iodc_tb_mesh::last_snoop == arrival,
+              $sformatf("read behind a recall: the snoop of line %h did not arrive at cycle %0d", line, arrival));
+      if (start + j == transfer)
+        check(get(request_out, line) == 1,
+              $sformatf("read behind a recall: the %s of line %h did not transfer at cycle %0d", opcode_name(opcode),
+                        line, transfer));
+    end
+    wait_idle();
+    read = offset + 4;
+    while (read == 2 || read == 4 || read == 6)
+      read++;
+    if (read > 4)
+      check(count_retry > retries,
+            $sformatf("read behind a recall: the %s of line %h, sent %0d cycles after the snoop of its line, reads its set %0d cycles after the snoop's move, after the snoop's read, and was not retried",
+                      opcode_name(opcode), line, offset, read - 2));
+  endtask
+
+  // Every main entry in turn: an ownership miss of each opcode and then a snapshot read claim it, and the read
+  // stays at the home to fill it, so that the next entry is the lowest free one. A snoop of each ownership miss
+  // at the home must be answered RspConflict. The generation bit of the home tag must differ between the
+  // three uses of an entry. Entries 44 and 45 take only writebacks and releases, the highest free entry first.
+  task automatic entry_use(int stream, logic [3:0] opcode, logic [39:0] line, int entry, inout int generation,
+                           input bit conflict);
+    logic [19:0] tag;
+    int unsigned conflicts;
+    int unsigned since;
+    since = cycle;
+    if (opcode == OP_WBMOD)
+      iodc_tb_stack::queue_writeback(line);
+    else
+      iodc_tb_stack::direct(stream, opcode, line);
+    for (int i = 0; i < 400 && !(iodc_tb_mesh::home_request_at.exists(line) && iodc_tb_mesh::home_request_at[line] >= since);
+         i++)
+      @(posedge clk);
+    if (!iodc_tb_mesh::home_request_at.exists(line) || iodc_tb_mesh::home_request_at[line] < since) begin
+      check(0, $sformatf("entry %0d: %s of line %h sent no home request", entry, opcode_name(opcode), line));
+      return;
+    end
+    tag = iodc_tb_mesh::home_request_tag[line];
+    check(int'(tag[TAG_INDEX_BITS-1:0]) == entry,
+          $sformatf("entry %0d: %s of line %h took entry %0d", entry, opcode_name(opcode), line, tag[TAG_INDEX_BITS-1:0]));
+    check(generation < 0 || int'(tag[TAG_INDEX_BITS]) != generation,
+          $sformatf("entry %0d: the generation of the home tag %h did not change from the entry's last claim", entry, tag));
+    generation = int'(tag[TAG_INDEX_BITS]);
+    if (conflict) begin
+      conflicts = count_response[RSP_CONFLICT];
+      iodc_tb_mesh::direct_snoop(line, SNP_INV);
+      for (int i = 0; i < 200 && get(snoop_out, line) + iodc_tb_mesh::directed_snoops.size() > 0; i++)
+        @(posedge clk);
+      check(count_response[RSP_CONFLICT] == conflicts + 1,
+            $sformatf("entry %0d: a snoop of line %h, whose %s was at the home, was not answered RspConflict", entry,
+                      line, opcode_name(opcode)));
+    end
+  endtask
+
+  // the home answers the requests that it held to fill entries
+  task automatic release_home();
+    foreach (iodc_tb_mesh::home_pending[i])
+      iodc_tb_mesh::home_pending[i].due = cycle;
+    iodc_tb_mesh::slow_extra.delete();
+    wait_idle();
+  endtask
+
+  task automatic race_entry_ladder();
+    logic [39:0] line;
+    logic [39:0] owned [5];
+    int generation;
+
+    // the kept entries, by writebacks on an empty table: two uses of entry 45, then one held there and two
+    // uses of entry 44
+    for (int i = 0; i < 5; i++) begin
+      owned[i] = make_line(i % 4, fresh_set(), 30'h02A0_1000 + i);
+      own(29, owned[i]);
+    end
+    wait_idle();
+    generation = -1;
+    entry_use(0, OP_WBMOD, owned[0], MAIN_ENTRIES - 1, generation, 0);
+    wait_idle();
+    entry_use(0, OP_WBMOD, owned[1], MAIN_ENTRIES - 1, generation, 0);
+    wait_idle();
+    iodc_tb_mesh::slow_extra[owned[2]] = 100000;
+    entry_use(0, OP_WBMOD, owned[2], MAIN_ENTRIES - 1, generation, 0);
+    generation = -1;
+    entry_use(0, OP_WBMOD, owned[3], MAIN_ENTRIES - 2, generation, 0);
+    for (int i = 0; i < 200 && writebacks_at_home > 1; i++)
+      @(posedge clk);
+    entry_use(0, OP_WBMOD, owned[4], MAIN_ENTRIES - 2, generation, 0);
+    release_home();
+
+    // the main entries from the lowest, each filled by its snapshot read before the next
+    for (int entry = 0; entry < MAIN_ENTRIES - 2; entry++) begin
+      generation = -1;
+      for (int k = 0; k < 3; k++) begin
+        line = make_line(entry % 4, fresh_set(), 30'h02A0_0000 + 4 * entry + k);
+        if (k == 2)
+          iodc_tb_mesh::slow_extra[line] = 100000;
+        entry_use(k == 2 ? 30 : 31, k == 0 ? OP_RDOWN : (k == 1 ? OP_WRPOSTED : OP_RDCUR), line, entry, generation,
+                  k < 2);
+        if (k < 2)
+          for (int i = 0; i < 400 && get(request_out, line) > 0; i++)
+            @(posedge clk);
+      end
+    end
+
+    release_home();
+  endtask
+
+  task automatic entry_cases();
+    logic [39:0] held;
+    held = make_line(1, fresh_set(), 30'h0280_1000);
+    own(0, held);
+    wait_idle();
+    for (int stream = 0; stream < 32; stream++)
+      race_entry_reuse(stream, held);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 3; k++)
+        for (int offset = -1; offset <= 3; offset++)
+          race_read_behind_recall(bank, k == 0 ? OP_RDCUR : (k == 1 ? OP_RDOWN : OP_WRPOSTED), offset);
+    pick_held_cases();
+    race_entry_ladder();
+  endtask
+
   task automatic test_snoop_storm();
     power_on();
     configure(13'(below(8192)), '0, '0);
@@ -2461,6 +2922,8 @@ module iodc_tb;
     race_recalls_port_full();
     race_pool_full_recall();
     snoop_storm();
+    request_slot_cases();
+    entry_cases();
     drain();
     check_counters();
   endtask
@@ -2650,12 +3113,14 @@ module iodc_tb;
     case (test)
       "workload": test_load(1);
       "quarter": test_load(0);
+      "no_writeback": test_load(1, 0);
       "idle": test_idle();
       "reset_clk": test_reset_clk();
       "reset_pclk": test_reset_pclk();
       "bist": test_bist();
       "races": test_races();
       "snoop_storm": test_snoop_storm();
+      "request_slot": test_request_slot();
       "errors": test_errors();
       "random": test_random();
       default: check(0, $sformatf("unknown test %s", test));

@@ -116,6 +116,7 @@ package iodc_tb_mesh;
   int unsigned decisions_exact = 0;
   int unsigned decisions_ranged = 0;
   int unsigned decision_range_max = 0;
+  int unsigned answers_timed = 0;
 
   // runs of each bank while its head is held: exact, or only the chain of snoops that could form one
   int held_now [4];
@@ -145,6 +146,7 @@ package iodc_tb_mesh;
   int unsigned timed_judged = 0;
   int unsigned timed_reads = 0;
   int unsigned timed_displaced = 0;
+  int unsigned home_judged_at = 0;
 
   // cycles in which a home request was sent, for the timed requests that another one displaced
   localparam int unsigned HOME_SENT_HISTORY = 256;
@@ -357,6 +359,8 @@ package iodc_tb_mesh;
       while (issued + expected + taken < cycle && home_sent_in.exists(issued + expected + taken))
         taken++;
     timed_judged++;
+    if (home)
+      home_judged_at = cycle;
     if (taken > 0 && latency == expected + taken)
       timed_displaced++;
     check(latency == expected + taken,
@@ -1143,6 +1147,25 @@ package iodc_tb_mesh;
       void'(responses.pop_front());
   endfunction
 
+  // An immediate response is ready in its decision cycle and leaves in the next one when the block holds a
+  // response credit and no other response goes first. Judged only where the model timed the decision exactly,
+  // before the answer itself bounds the latest timing.
+  function automatic void judge_answer_cycle(snoop_t snoop, logic [3:0] kind);
+    int unsigned decided;
+    if (!snoop.known || snoop.low == 0 || snoop.low != snoop.high)
+      return;
+    decided = snoop.low + 3;
+    if (cycle <= decided || zero_credit_last >= snoop.arrival)
+      return;
+    foreach (response_cycles[i])
+      if (response_cycles[i] > decided && response_cycles[i] < cycle)
+        return;
+    answers_timed++;
+    check(cycle == decided + 1,
+          $sformatf("%s for snoop type %0d of line %h (arrived cycle %0d): decided at cycle %0d by the snoop model, with a response credit held and no other response sent since, but sent at cycle %0d",
+                    response_name(kind), snoop.kind, snoop.line, snoop.arrival, decided, cycle));
+  endfunction
+
   function automatic void response_arrived(logic [23:0] data);
     logic [3:0] kind;
     logic [19:0] tag;
@@ -1163,8 +1186,10 @@ package iodc_tb_mesh;
       check(0, $sformatf("snoop response %s with tag %h matches no snoop", response_name(kind), tag));
       return;
     end
-    if (kind != RSP_IWB && kind != RSP_IREL && snoops[tag].serial != 0)
+    if (kind != RSP_IWB && kind != RSP_IREL && snoops[tag].serial != 0) begin
+      judge_answer_cycle(snoops[tag], kind);
       answered_move(snoops[tag].serial);
+    end
     snoop = snoops[tag];
     snoops.delete(tag);
     line = snoop.line;

@@ -30,6 +30,7 @@ package iodc_tb_stack;
   int unsigned pool_tags = 10;
   int unsigned pool_tag_base = 1;
   bit avoid_busy = 1;
+  bit allocate = 1;
   logic [9:0] untracked_high = 10'h3FF;
 
   // per-stream programs, reissued from the oldest retried request
@@ -297,6 +298,11 @@ package iodc_tb_stack;
       logic [39:0] line;
       opcode = pick_opcode();
       line = pick_line();
+
+      // without allocation an ownership request takes a held line, else an untracked one
+      if (!allocate && (opcode == OP_RDOWN || opcode == OP_WRPOSTED) && tracked(line) && !holds(line))
+        if (!pick_held(line))
+          line[39:30] = untracked_high;
       extend_program(s, opcode, line);
     end
     slot = issue_index[s] % PROGRAM_SIZE;

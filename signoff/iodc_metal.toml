@@ -52,3 +52,13 @@ max = 27
 [[goal]]
 figure = "utilisation_pct"
 max = 54.0
+
+# Release 2.2's sign-off setup at SS and hold at FF (run signoff-17), which the
+# change may not trade for the skew
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0640
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0061

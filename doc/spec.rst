@@ -1033,7 +1033,10 @@ are added only if the idle measurement needs them.
 Macro enables are exactly the access strobes, so no macro is enabled at idle
 or in a cycle without an access. The macros' clock pins hang on the register
 tree, not on a tree of their own, so macros and flip-flops share the 80 ps
-skew limit. The tree is built on M5 to M7 with strong LVT buffers, and its
+skew limit. Each macro has its own BUFx6f beside its clock pins, fed from the
+ungated tree net that brings the pin nearest the registers' mean arrival less
+30 ps. The early clock eases the 50 ps hold at the macro inputs and gives the
+read a head start. The tree is built on M5 to M7 with strong LVT buffers, and its
 leaf clusters, which hold 5 to 20 registers, are driven by BUFx6f.
 
 LVT is the base flavour, RVT is used where slack allows, and SLVT only in
@@ -1188,6 +1191,23 @@ band below the tag macros and the corners hold the other eight.
 
 The groups are placed after global placement, when the logic has found its
 places, and detailed placement then legalizes them with the rest.
+
+A fix that uses a spare is written as a stage on the routed database of the
+release that it mends, as ``flow/metal.tcl`` is for release 2.3's clock feed
+moves. The stage takes the
+nearest group that still has the cell it needs, clears the cell's keep flag
+and that of its tie net, disconnects the inputs from the ties and connects
+them and the output to the nets of the fix. It then destroys the wires of
+every net whose pins changed, the tie net included, and routes them again
+with the incremental global router and the detailed router. Cells, places
+and fill stay as they are, so the change is metal-only, and sign-off's
+``frozen`` check with ``base_layers`` kept holds it to that. The spare check
+then counts the used spares apart, names each with its group, and gives the
+reach of the unused ones of each kind, and the DRC draws must cover every
+window that holds a used spare. A used spare is RVT and slow: release 2.3
+tried a spare BUFx2 in the clock feeds of two macros, where it added 45 to
+61 ps at SS against the 12 to 19 ps that they lacked, and moved the feeds
+to other tree nets instead (run metal-01).
 
 Power grid and bumps
 --------------------

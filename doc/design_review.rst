@@ -10,13 +10,14 @@ release 1.0 gave RV-1 to RV-3, the review, bench and sign-off of ECO 1
 gave EC-1 to EC-10, the review of release 1.1 gave RV-4 and RV-5, and the
 review of the change of release 2.0 gave R2.0-1 to R2.0-6, the area
 recovery of release 2.1 gave R2.1-1 and R2.1-2, and the hand-off additions of
-release 2.2 gave R2.2-1 to R2.2-5. Each row gives
+release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
+and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-10 and, for releases 2.0 and 2.1,
-signoff-13 and signoff-15.
+sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.3,
+signoff-13, signoff-15, signoff-17 and signoff-19.
 
 Plan review
 -----------
@@ -839,7 +840,7 @@ bound. It found the following.
        bank during a slot, and an exact check of the response time where
        the model times the decision exactly, would show the constants.
      - bench notes, Limits of the bench
-     - open
+     - fixed in release 2.3's bench (row R2.3-7)
    * - EC-7
      - minor
      - In release 1.0 and 1.1 alike, a home completion's request completed
@@ -888,7 +889,7 @@ bound. It found the following.
        it, and a planted extra cycle at the picker is caught by seeds 7 and
        18 alone.
      - ``make workload-seeds`` (runs seeds-01, seeds-02); bench notes
-     - fixed in the bench; gap listed
+     - fixed in the bench; gap listed and counted (row R2.3-8)
    * - EC-10
      - minor
      - With one entry kept, the second of two snoop recalls behind a table
@@ -1167,7 +1168,7 @@ rows come from the runs that built and judged it.
        signoff-17). The integration notes ask the chip for 5 ps of margin on
        ``scan_en`` in shift.
      - ``output-timing`` in both modes
-     - open
+     - fixed in release 2.3 (row R2.3-10)
    * - R2.2-4
      - minor
      - Each sign-off run draws 76 of the 378 DRC windows. After the default
@@ -1175,7 +1176,7 @@ rows come from the runs that built and judged it.
        among them 21 of the 50 spare groups (run drc-draws-03).
      - None. The draws are sign-off's own. The undrawn windows are listed.
      - sign-off ``drc``, five draws
-     - open
+     - see row R2.3-3
    * - R2.2-5
      - moderate
      - With the spare flip-flops on the ungated clock tree, they and the
@@ -1188,3 +1189,133 @@ rows come from the runs that built and judged it.
      - own checks ``check-power`` and ``check-spares``; ``check-clock``
      - fixed
 
+
+Release 2.3
+-----------
+
+Release 2.3 is a metal-only change on release 2.2's routed database, with the
+same RTL and a bench that gained runs and checks. Its rows come from a reading
+of release 2.2's records and from the runs that built and judged the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R2.3-1
+     - moderate
+     - Release 2.2 left 6.5 ps of the 80 ps skew limit on ``clk``. Tag SRAM
+       T3 took its clock 19.4 ps and state SRAM S3 12.5 ps ahead of the
+       macro target, and the port registers meet neighbours balanced to the
+       same limit (run signoff-17).
+     - T3's and S3's clock buffers take their input from other ungated tree
+       nets, chosen on the routed result with hold at FF. Skew is 57.3 ps
+       and insertion 329.1 ps at SS, macro pins included, with setup, hold,
+       power and utilization as in release 2.2 (runs metal-01, signoff-18
+       and signoff-19).
+     - own ``check-clock`` at 60 ps on the change; sign-off ``frozen``,
+       ``slack`` and goals
+     - fixed
+   * - R2.3-2
+     - moderate
+     - No release had been run with ``signoff run --release``, and the
+       release runs wrote the record instead of comparing it.
+     - The working run writes the record (signoff-18). The release run, in
+       a fresh clone beside the locked files, runs with ``--release`` and
+       compares it (signoff-19).
+     - sign-off ``record`` under ``--release``
+     - fixed
+   * - R2.3-3
+     - moderate
+     - Half the die had never been under the DRC deck (188 of 378 windows,
+       run drc-draws-03), and a metal-only change puts wires where no draw
+       may look.
+     - See the DRC draws of the change (run drc-draws-04).
+     - sign-off ``drc``, 30 draws
+     - see run drc-draws-04
+   * - R2.3-4
+     - minor
+     - The README had grown to 457 lines of release history.
+     - The README gives the design, the picture, the targets with the run of
+       each figure, the releases, what is open, how to build and the
+       repository's layout. The history is in the release history.
+     - reading
+     - fixed
+   * - R2.3-5
+     - minor
+     - The README and row R2.2-1 gave 15 gates to a spare group, and the
+       specification 13 (17 cells with the flip-flops and ties; 850 cells in
+       50 groups).
+     - Every document gives 13 gates and 17 cells.
+     - reading; own ``check-spares`` counts the cells
+     - fixed
+   * - R2.3-6
+     - minor
+     - No run had measured a full-load mix without writebacks, in which
+       nothing drains a general queue hold.
+     - ``no_writeback`` over 40 seeds at a round trip of 31: 1.0 request a
+       cycle, no held cycle, general queue at most 6 in the window (9 from
+       the preload, against 27). Up to five holds a window, each for a full
+       bank queue, stay in the queue, so the run shows margin, not a bound
+       (run verify-01).
+     - ``make no-writeback-seeds``
+     - passed
+   * - R2.3-7
+     - minor
+     - EC-6: the request slot's constants showed in no run.
+     - The request slot cases at the end of ``races`` hold every answer and
+       the home request to the interface's cycle, and every immediate answer
+       that the model times exactly is held to the cycle after its decision.
+       Copies with a slot of 4 or 6 cycles, a 4-cycle run gap, the slot
+       after the second or fourth snoop, or no slot fail. A 6-cycle run gap
+       cannot be seen at the ports (bench notes, Limits of the bench; run
+       verify-01).
+     - ``races``, ``+test=request_slot``
+     - fixed in the bench
+   * - R2.3-8
+     - minor
+     - EC-9: the meeting of two home requests at the picker was not counted.
+     - Over the 40 ``workload`` seeds, 256,096 cycles brought two or more
+       home requests to the picker, and the bench judged 18 of them exactly,
+       6 on the request that went second. The order is free, and none of the
+       twelve runs meets the case (run verify-01).
+     - ``make picker-seeds``
+     - counted; gap listed
+   * - R2.3-9
+     - moderate
+     - Mutants had been drawn once. Seeds 2 and 3 left 7 and 9 survivors,
+       and seed 3 caught 23 of 30, below the 85% bar.
+     - New cases in ``races``, ``bist`` and ``reset_pclk`` kill mutants 1,
+       8, 17, 96, 100 and 106. The others are argued equivalent or of free
+       order in the bench notes. Seed 2 catches 29 of 30 and 17 of 20, the
+       default draw 27 of 30 and 20 of 20, and seed 3 25 of 30 and 19 of 20,
+       one short of the bar (run verify-01).
+     - sign-off ``mutants`` with the default draw and seeds 2 and 3
+     - open for seed 3
+   * - R2.3-10
+     - minor
+     - The shift model of ``scan_en`` was 6.3 ps optimistic at SS on the
+       change's layout, beyond the 5 ps of the model comparison (row
+       R2.2-3): the worst flat path runs from ``pclk`` into ``clk`` under a
+       bound that ignores the capture latency.
+     - The model writer finds such a path in the constraints' own timing and
+       moves the capture clock's setup arcs of the input by the difference.
+       ``scan_en`` agrees within 0.5 ps, and every group of both modes within
+       2.3 ps (run signoff-18).
+     - own ``output-timing`` in both modes
+     - fixed
+   * - R2.3-11
+     - minor
+     - The tree stage chooses macro feeds on arrival alone. On the routed
+       layout the feed nearest the target slowed the clock gates below it
+       and cut the hold of scan links behind them from 11.8 to 2.8 ps at FF
+       (run metal-01).
+     - The change judged its trials by hold at FF. The tree stage of a new
+       layout would need the same judgement.
+     - ``make metal-trial``
+     - open for a new layout

@@ -7,9 +7,40 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of release 2.2 fills 52.9% of the core, spare cells included (run signoff-17;
+of releases 2.2 and 2.3 fills 52.9% of the core, spare cells included (run signoff-17;
 52.6% in release 2.1, 56.8% in release 2.0 and 53.9% in release 1.0). The ports, messages, registers and the
 neighbours' obligations are given in the Kermesite-IODC interface.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's routed database with a metal-only change: the
+clock buffers of tag SRAM T3 and state SRAM S3 take their input from other
+nets of the ungated ``clk`` tree, and 82 nets have new wires (run metal-01).
+The cells, their places, the fill, the pins and the outline are release
+2.2's, and the RTL and netlist function are unchanged. What the chip sees
+differently:
+
+- Skew on ``clk`` at SS is 57.3 ps, macro pins included (73.5 ps in release
+  2.2), with 329.1 ps of insertion (328.6 ps). The macros' clock pins arrive
+  at 271.8 to 284.1 ps (255.1 to 282.8 ps). The port registers' mean clock
+  arrival stays 304.4 ps on ``clk`` and 141.1 ps on ``pclk``.
+- The GDS, netlist, SPEF, timing models and LEF obstructions are new. The
+  port figures move by at most 4.7 ps: the earliest clock to output at FF
+  is 214.3 to 220.3 ps on the ``clk`` groups (214.0 to 221.8 ps), 1.5 ps
+  earlier on the north groups, and the worst output slack at SS is 424.8
+  ps south, 259.0 ps north (snoops) and 204.1 ps north (home) (427.1,
+  257.4 and 203.5 ps). The tables below give release 2.2's figures.
+- The shift models now carry the bound between ``pclk`` and ``clk`` on
+  ``scan_en``, so its setup arcs at SS and TT are a few picoseconds more
+  pessimistic than its own clock's paths need. Every port group of both
+  modes agrees with flat timing within 2.3 ps, and the margin of 5 ps on
+  ``scan_en`` that release 2.2 asked for is no longer needed (``make
+  output-timing`` in run signoff-18).
+- The chain file, the chains and their order are release 2.2's.
+- Standard-cell power at TT is 14.00 mW at full load, 5.17 mW at quarter
+  load and 1.29 mW at idle, the block's full-load power 66.8 mW and the
+  static drop 1.58% on VSS, as in release 2.2. All are estimates.
 
 Release 2.2
 -----------
@@ -370,7 +401,10 @@ session (``make views``):
   and the hold arcs 4.1 to 12.9 ps larger at FF (run views-03). An input
   that both clocks check (``scan_en`` in shift, and the reset inputs) is
   timed to one clock at a time, and the arcs of each clock move by the
-  derate of that clock's own paths.
+  derate of that clock's own paths. From release 2.3, where such an
+  input's worst setup path, with the constraints' own port delays, runs
+  from the other clock under the bound between the clocks, the capture
+  clock's setup arcs of that input also move by the difference.
 
 The generator checks its own paths against those of ``write_timing_model``.
 The latest arrival at each output's own load gives back the written late
@@ -487,9 +521,12 @@ capture clock's latency. A setup arc holds that latency inside its value, so
 no arc of the model can carry the bound, and the model's worst is
 ``scan_en``'s path within ``clk``. On release 2.1's layout that path lay
 3.0 ps above the bounded one, and the model missed the 5 ps limit. On
-release 2.2's it lies 1.5 ps above, and the model agrees within 2.5 ps. A
-chip that times ``scan_en`` from the SS shift model should keep 5 ps of
-setup margin on it, against 7 ns of slack.
+release 2.2's it lies 1.5 ps above, and the model agrees within 2.5 ps. On
+release 2.3's layout it lay 5.9 ps (rising) and 26.7 ps (falling) above, and
+the model was 6.3 ps optimistic. Since release 2.3 the model writer moves
+``scan_en``'s setup arcs of ``clk`` by those differences, found with the
+shift constraints' own port delays, and the model agrees within 0.5 ps (run
+signoff-18). The chip needs no margin of its own on ``scan_en``.
 
 Hold at the outputs
 ~~~~~~~~~~~~~~~~~~~

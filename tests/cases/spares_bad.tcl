@@ -45,6 +45,7 @@ set net [odb::dbNet_create [block] planted_spare_used_net]
 $data disconnect
 $data connect $net
 [$spare findITerm Y] connect $net
+file mkdir $::env(FINAL_DIR)/bad
 set file [open $::env(FINAL_DIR)/bad/spares_used.txt w]
 puts $file "spare_07_buf_0 [$flop getName]"
 close $file

@@ -77,3 +77,7 @@ signoff-17,RTL 83c4d1d (make signoff in a fresh clone of cb89e5f beside the lock
 drc-draws-03,layout of signoff-17 (working build of cb89e5f),sign-off DRC alone with seeds 1 to 4: 3 of 3 items passed in each; 190 of 378 windows drawn over five draws,,,,,0 in judged rules,,,,,,,
 ci-12,RTL 83c4d1d (CI of 6387bf4 from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; 17 min 36 s,,,,,,,,70933,,pass,pass,equivalent
 verify-01,RTL 83c4d1d (release 2.2) under the bench of this record,bench: no_writeback 40 of 40 seeds at 1.0 with no held cycle (queue 6 in the window); request slot cases exact; 256096 home picker meetings over 40 workload seeds with 18 judged; mutant draws: seed 2 29 of 30 and 17 of 20; seed 3 25 of 30 (below 26) and 19 of 20,,,,,,,,,,,,
+metal-01,RTL 83c4d1d (release 2.2's routed database with T3's and S3's clock feeds moved; trials routed with hold at FF),metal-only change routed: 0 router violations; skew 57.3 ps and insertion 329.1 ps at SS; 82 nets rerouted; no cell added or moved,46.3,0.0,11.8,0,0 (router),18521,52.91,70933,84635,,,
+signoff-18,RTL 83c4d1d (working run of release 2.3 in the working build of 131b493),make signoff-metal: SIGNOFF PASS (29 passed; record written) and every own check with its planted fault,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
+drc-draws-04,layout of signoff-18 (DEF MD5 37e78140),sign-off DRC alone: default and seeds 1 to 29 each 3 of 3 items passed; 285 of 378 windows and 89 of the 94 changed windows drawn,,,,,0 in judged rules,,,,,,,
+ci-14,RTL 83c4d1d (CI of 131b493 from a fresh clone with an empty HOME and a bare environment),CI: 10 steps passed; spares and metal-checks failed because the spare check's planted layout wrote into a folder that did not exist yet (fixed); 18 min 18 s,,,,,,,,70933,,pass,pass,equivalent

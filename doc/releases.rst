@@ -1,12 +1,80 @@
 Kermesite-IODC releases
 =======================
 
-Kermesite-IODC has had five releases, from 1.0 to 2.2, and every one of them
+Kermesite-IODC has had six releases, from 1.0 to 2.3, and every one of them
 was signed off with SIGNOFF PASS. Each is built from its own commit, which the
 README's table of releases gives, and the figures of a release come from its
 release run unless another run is named. Power, static drop and every path that
 touches an SRAM rest on typical-only SRAM views in every release, so those
 figures are estimates. The releases are listed newest first.
+
+Release 2.3
+-----------
+
+Release 2.3 is a metal-only change on release 2.2's routed database, which
+make builds from release 2.2's unchanged sources. The RTL (freeze at commit
+83c4d1d), the cells and their places, the spare cells, the fill, the pins,
+the pin order and the outline are release 2.2's, and only wires and vias
+change. ``make signoff-metal`` builds release 2.2's layout, the change and
+its views, and signs it off with its own configuration
+(``signoff/iodc_metal.toml``), whose ``[frozen]`` table keeps the base
+layers, placement, logic, ports, pins, pin order and outline.
+
+- Clock skew. Tag SRAM T3 and state SRAM S3 took their clock 19.4 and 12.5
+  ps ahead of the macro target, and skew on ``clk`` was 73.5 ps of the 80
+  ps limit. Their clock buffers now take their input from other nets of the
+  ungated tree, chosen among routed trials by their arrival and by hold at FF
+  (run metal-01). Skew is 57.3 ps and insertion 329.1 ps at SS, macro pins
+  included, against the change's target of 60 and 350 ps. Two connections
+  change and 82 nets have new wires. No spare cell is used: a spare BUFx2
+  added 45 to 61 ps to a feed, more than either macro lacked.
+- Verification. The bench gained a full-load run without writebacks over 40
+  seeds, the request slot cases, a count of the meetings at the home picker
+  over the workload seeds, and directed cases that kill six survivors of two
+  further mutant draws (run verify-01). No defect of the design was found.
+  The draw with seed 3 catches 25 of 30 mutants, one short of the 85% bar,
+  and its survivors are argued equivalent or of free order in the bench
+  notes.
+- Timing models. The shift model of ``scan_en`` now carries the bound
+  between ``pclk`` and ``clk``, so it agrees with flat timing within 0.5 ps
+  (6.3 ps optimistic before the fix, on this layout).
+- DRC. 30 draws of the deck, the default and seeds 1 to 29, took 285 of the
+  378 windows, 89 of the 94 windows that the change touched among them, and
+  found no marker in a judged rule (run drc-draws-04).
+- Documents. The README became short, and this history took the releases
+  from it.
+
+The working run wrote the record (run signoff-18), and the release run, in a
+fresh clone beside the locked files, compared it under the release bars (run
+signoff-19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - Skew and insertion on ``clk`` at SS, macro pins included
+     - 73.5 ps, 328.6 ps
+     - 57.3 ps, 329.1 ps
+   * - Setup at SS, hold at FF (``shift``)
+     - 64.0 ps, 6.1 ps
+     - 64.0 ps, 6.1 ps
+   * - Utilization
+     - 52.91%
+     - 52.91%
+   * - Standard-cell power, full / quarter / idle (estimates)
+     - 14.00 / 5.17 / 1.29 mW
+     - 14.00 / 5.17 / 1.29 mW
+   * - Models against flat timing, worst group
+     - 2.5 ps
+     - 2.3 ps
+
+Open after release 2.3: five windows that the change touched were not drawn
+in 30 draws, mutant draw seed 3 is one mutant short of the bar, and the tree
+stage of a new layout would need to judge macro feeds by the hold of the
+gated branches below them (rows R2.3-3, R2.3-9 and R2.3-11).
 
 Release 2.2
 -----------

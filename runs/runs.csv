@@ -80,4 +80,4 @@ verify-01,RTL 83c4d1d (release 2.2) under the bench of this record,bench: no_wri
 metal-01,RTL 83c4d1d (release 2.2's routed database with T3's and S3's clock feeds moved; trials routed with hold at FF),metal-only change routed: 0 router violations; skew 57.3 ps and insertion 329.1 ps at SS; 82 nets rerouted; no cell added or moved,46.3,0.0,11.8,0,0 (router),18521,52.91,70933,84635,,,
 signoff-18,RTL 83c4d1d (working run of release 2.3 in the working build of 131b493),make signoff-metal: SIGNOFF PASS (29 passed; record written) and every own check with its planted fault,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
 drc-draws-04,layout of signoff-18 (DEF MD5 37e78140),sign-off DRC alone: default and seeds 1 to 29 each 3 of 3 items passed; 285 of 378 windows and 89 of the 94 changed windows drawn,,,,,0 in judged rules,,,,,,,
-ci-14,RTL 83c4d1d (CI of 131b493 from a fresh clone with an empty HOME and a bare environment),CI: 10 steps passed; spares and metal-checks failed because the spare check's planted layout wrote into a folder that did not exist yet (fixed); 18 min 18 s,,,,,,,,70933,,pass,pass,equivalent
+ci-14,RTL 83c4d1d (CI of 82fd4bd from a fresh clone with an empty HOME and a bare environment),CI: 10 steps passed; spares and metal-checks failed because the spare check's planted layout wrote into a folder that did not exist yet (fixed); 18 min 18 s,,,,,,,,70933,,pass,pass,equivalent

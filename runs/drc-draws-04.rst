@@ -150,6 +150,22 @@ other runs beside each batch.
 Windows drawn
 -------------
 
+The 94 changed windows, by row from the south edge (columns from the west
+edge; ``build/final_metal/changed_windows.txt`` also names their nets)::
+
+    row 2: 12 13 14 15 16 17 18 19
+    row 3: 11 12 13 14 15 16 18 19 20 21
+    row 4: 12 13 16 17 18 19 20 21 22 23
+    row 5: 12 13 15 17 18 23
+    row 6: 11 12 13 14 15 16 17 18 23
+    row 7: 10 11 12 13 14 15 16
+    row 8: 7 8 11 12 13 14 15
+    row 9: 7 8 9 10 12 13 14 15 16 17
+    row 10: 8 9 10 11 12 13 14 15 16 17 18
+    row 11: 15 16 18
+    row 12: 15 16 18
+    row 13: 15 16 17 18 19 20 21 22 23 24
+
 The first draws added most, and every batch of six still added some, so the
 draws ran to the limit of 30:
 

@@ -44,9 +44,14 @@ layers, placement, logic, ports, pins, pin order and outline.
 - Documents. The README became short, and this history took the releases
   from it.
 
-The working run wrote the record (run signoff-18), and the release run, in a
-fresh clone beside the locked files, compared it under the release bars (run
-signoff-19).
+Release 2.3 is signed off under the release bars. The working run wrote the
+record (run signoff-18), and the release run, ``make signoff-metal`` with
+``--release`` in a fresh clone of commit 322368e beside the locked files,
+compared it and gave SIGNOFF PASS with 30 checks passed, the record and the
+frozen table among them, and nothing open (run signoff-19). Every own check
+passed and failed on its planted fault. The commits after 322368e change
+documents and run records, and the spare check's planted layout, which now
+makes its own folder so that the check also runs alone.
 
 .. list-table::
    :header-rows: 1

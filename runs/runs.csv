@@ -81,3 +81,5 @@ metal-01,RTL 83c4d1d (release 2.2's routed database with T3's and S3's clock fee
 signoff-18,RTL 83c4d1d (working run of release 2.3 in the working build of 131b493),make signoff-metal: SIGNOFF PASS (29 passed; record written) and every own check with its planted fault,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
 drc-draws-04,layout of signoff-18 (DEF MD5 37e78140),sign-off DRC alone: default and seeds 1 to 29 each 3 of 3 items passed; 285 of 378 windows and 89 of the 94 changed windows drawn,,,,,0 in judged rules,,,,,,,
 ci-14,RTL 83c4d1d (CI of 82fd4bd from a fresh clone with an empty HOME and a bare environment),CI: 10 steps passed; spares and metal-checks failed because the spare check's planted layout wrote into a folder that did not exist yet (fixed); 18 min 18 s,,,,,,,,70933,,pass,pass,equivalent
+signoff-19,RTL 83c4d1d (release 2.3: make signoff-metal with --release in a fresh clone of 322368e beside the locked files),make signoff-metal: SIGNOFF PASS under the release bars (30 passed; record compared; frozen base layers kept) and every own check with its planted fault; 70 min,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
+ci-15,RTL 83c4d1d (CI of d448bdf from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; release 2.3's change with its skew and spare checks; 12 of 12 steps; 17 min 32 s,,,,,,,,70933,,pass,pass,equivalent

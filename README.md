@@ -18,7 +18,7 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 | Release | Commit to build | Make target | Sign-off record | State |
 |---|---|---|---|---|
-| 2.3 | RELEASE_COMMIT | `make signoff-metal` | [runs/signoff-19.rst](runs/signoff-19.rst) | signed off under the release bars (SIGNOFF PASS with `--release`, record compared) |
+| 2.3 | 322368e | `make signoff-metal` | [runs/signoff-19.rst](runs/signoff-19.rst) | signed off under the release bars (SIGNOFF PASS with `--release`, record compared) |
 | 2.2 | cb89e5f | `make signoff` | [runs/signoff-17.rst](runs/signoff-17.rst) | signed off (SIGNOFF PASS) |
 | 2.1 | 977e88f | `make signoff` | [runs/signoff-15.rst](runs/signoff-15.rst) | signed off (SIGNOFF PASS) |
 | 2.0 | 175d4f6 | `make signoff` | [runs/signoff-13.rst](runs/signoff-13.rst) | signed off (SIGNOFF PASS) |
@@ -27,11 +27,12 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 A release is built from its own commit (`git checkout 9464865` in a fresh clone), with its make target run into an
 empty build folder, and that commit's README, run records and sign-off configuration describe it. The tags `v1.0` to
-`v2.3` name the same commits, but a fresh clone may carry none, so the table is the reference.
+`v2.3` name the same commits, but a fresh clone may carry none, so the table is the reference. The commits after
+322368e change documents and run records, and the spare check's planted layout, which now makes its own folder.
 
 ## Targets
 
-The figures are those of release 2.3 (commit RELEASE_COMMIT) and come from its release run signoff-19 unless another run is
+The figures are those of release 2.3 (commit 322368e) and come from its release run signoff-19 unless another run is
 named. Release 2.3 is release 2.2's layout with a metal-only change, so the figures that the change cannot move are
 release 2.2's, and run signoff-19 measured them again.
 
@@ -115,8 +116,8 @@ package `rumur`). Every target builds into `build/`.
 `.ci/run` runs the sign-off command's source checks (lock, design, bench, coverage, mutants) on four cores beside
 the flow through placement, then equivalence, the early sign-off on the placed DEF and the floorplan checks, then
 the routed layout, its equivalence and the spare and scan chain checks, then release 2.3's change with its skew
-and spare checks, all with their planted faults. It took CI_TIME from a fresh clone with an empty HOME and a bare
-environment (run ci-14).
+and spare checks, all with their planted faults. It took 17 min 32 s from a fresh clone with an empty HOME and a bare
+environment (run ci-15).
 
 ## Layout of the repository
 

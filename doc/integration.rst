@@ -751,7 +751,8 @@ Reset and link reset
 --------------------
 
 ``rst_n`` must reach the block, the I/O stack and the mesh stop together,
-because it is the link reset of all three channels. Each neighbour clears its
+because it is the link reset of all three channels, and it must stay low
+across at least two rising edges of ``clk``. Each neighbour clears its
 side of the channels with it, drops every transfer in flight, drives no valid
 while it is asserted and returns no credit before the fourth ``clk`` edge
 after it rises. The I/O stack drops its ownership of every line tracked

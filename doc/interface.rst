@@ -595,11 +595,10 @@ cycle and only with a response credit. Responses are of two kinds:
 
 - An immediate response (RspI, RspConflict, RspWbPend, RspRetry, RspError) is
   ready in the cycle in which its snoop is decided (see Latency).
-- A deferred response (RspIWb, RspIRel) is ready two cycles after the
-  writeback or release that ends the recall has passed its bank. That is no
-  later than the cycle after the first one in which the home request of that
-  writeback or release (HomeWbMod or HomeRelease) is valid on
-  ``hom_req_valid``.
+- A deferred response (RspIWb, RspIRel) is ready in the cycle after the
+  writeback or release that ends the recall has passed C5 of its bank, which
+  is no later than the first cycle in which its HomeWbMod or HomeRelease is
+  valid on ``hom_req_valid``.
 
 A response leaves no earlier than the cycle after it is ready, and a ready
 response that has not left waits. Immediate responses leave in the order of
@@ -861,9 +860,10 @@ port and both mesh stop channels. It is caught asynchronously, takes effect
 from the first rising edge of ``clk`` after ``rst_n`` falls, and is released
 through a two-stage synchronizer and one more register, so the domain stays
 in reset until the third or fourth rising edge of ``clk`` after ``rst_n``
-rises. A low pulse on ``rst_n`` shorter than a ``clk`` period still resets
-the domain. ``clk`` must run
-for the reset to take effect. A ``clk`` reset clears the table, both queues,
+rises. ``rst_n`` must stay low across at least two rising edges of ``clk``,
+because the registers take their reset values at the second edge and the
+outputs are quiet only from then on. ``clk`` must run for the reset to take
+effect. A ``clk`` reset clears the table, both queues,
 the stream states, the credit counters, every configuration register and
 counter, the BIST results and every directory way. Every ownership record is
 lost. The I/O stack and the mesh stop clear their side of all three channels
@@ -892,7 +892,10 @@ is free. An access that starts while the bridge is still in reset waits with
 ``apb_ready`` low until the reset ends and then completes.
 
 An APB access that the bridge sees while the ``clk`` domain is in reset or in
-its reset sequence ends at once with ``apb_slverr``. During BIST and the
+its reset sequence ends at once with ``apb_slverr``. The bridge learns that
+the sequence has ended through a two-stage synchronizer into ``pclk``, so an
+access that starts up to three ``pclk`` cycles after the end can still end
+this way. During BIST and the
 directory clear after it, accesses are served as usual. An access in progress
 when a ``clk`` reset begins ends the same way, and its write is lost.
 ``apb_rdata`` has no meaning when
@@ -957,7 +960,7 @@ writes.
    * - 0x01C
      - SCRATCH
      - RW
-     - [31:0]
+     - [31:0] (reset 0)
    * - 0x020
      - CNT_REQUEST
      - RW
@@ -985,8 +988,9 @@ writes.
    * - 0x038
      - CNT_DIR_HIT
      - RW
-     - directory lookups by requests or snoops that find the line in an
-       owned way
+     - bank lookups of general requests and of snoops (not of WbMod or
+       Release) that find the line's tag in an owned way, whatever their
+       outcome
    * - 0x03C
      - CNT_COMPLETION
      - RW
@@ -1014,7 +1018,11 @@ of ``1x`` counts as a state parity error and is treated as owned.
 is 1. The block does not check this.
 
 ``CTRL.traffic_enable`` at 0 holds ``ios_req_ready`` low. Requests already
-accepted complete, and snoops and home completions are served as usual.
+accepted complete, and snoops and home completions are served as usual. The
+answer to a Recall is a WbMod or Release on the request port, which
+``traffic_enable`` also holds shut, so a snoop that recalls a line while
+traffic is disabled is answered only after traffic is enabled again, and
+``STATUS.empty`` stays 0 until then.
 
 BIST
 ----
@@ -1022,9 +1030,11 @@ BIST
 BIST runs March C- on all ten macros in parallel (256 addresses for the
 directory macros, 64 for the queue register files), records the failing macros
 and the first failing address, then clears the directory again. A write of
-``CTRL`` with bit 1 set starts it only when ``traffic_enable`` is 0 both before
-the write and in the written data, ``STATUS.empty`` is 1 and
-``STATUS.owned_zero`` is 1. Otherwise the write ends with ``apb_slverr`` and
+``CTRL`` with bit 1 set starts it only when ``STATUS.ready`` is 1,
+``traffic_enable`` is 0 both before the write and in the written data,
+``STATUS.empty`` is 1 and ``STATUS.owned_zero`` is 1. A start during BIST or
+the directory clear after it is refused in the same way, and the running test
+ends as it would have. Otherwise the write ends with ``apb_slverr`` and
 changes nothing. Before a BIST, software has the I/O stack write back or
 release every line it owns.
 
@@ -1051,9 +1061,10 @@ The I/O stack:
 - drops a Recall for a location that it has already given up with its own
   WbMod or Release, which the block takes as the answer (see Where requests
   meet),
-- sends WbMod or Release only for a line it owns with no request of its own
-  outstanding on that line, and sends it before any later request for that
-  line,
+- sends a WbMod or Release of its own accord only for a line it owns with no
+  request of its own outstanding on that line, and sends it before any later
+  request for that line, while it answers a Recall whatever it has
+  outstanding on the line,
 - follows the retry rule, and records the line at the named way on every
   Grant, Commit and RetryGranted,
 - honours ``ios_req_ready``,

@@ -246,9 +246,11 @@ so the general head waits while the head of the writeback queue is older.
 A general request of the line of an older writeback or release therefore
 finds its entry in the inbound match, as in earlier releases. Beside a
 younger writeback, the general request waits a cycle only when both need
-the same bank queue, and the writeback enters it. The I/O stack sends a
-writeback only for a line with no request of its own outstanding, so a
-younger writeback is never of the general request's line. Releases 1.0 and
+the same bank queue, and the writeback enters it. A younger writeback that
+the I/O stack sent of its own accord is never of the general request's line,
+since the stack sends those only for a line with no request of its own
+outstanding. A younger answer to a recall can be, and the general request
+then meets the recall entry at C2 and completes Retry. Releases 1.0 and
 1.1 moved one operation a cycle, writebacks first, and release 1.1 kept one
 entry where 2.0 keeps two (see General queue at the full rate).
 
@@ -720,8 +722,8 @@ Deadlock rules
    responses for other lines. Rule 1 makes this possible, since no response of
    this block waits for the home. The I/O stack accepts completions, recalls
    included, without waiting for its own requests to be accepted, keeps room
-   for an answer to every recall entry, and sends a writeback or release only
-   for a line with no request of its own outstanding.
+   for an answer to every recall entry, and sends a writeback or release of its
+   own accord only for a line with no request of its own outstanding.
 7. The general request queue never fills, because the I/O stack keeps fewer
    general requests outstanding than the queue holds (Kermesite-IODC
    interface, section Obligations on the neighbours). A full general
@@ -953,9 +955,13 @@ reset from that register, because ASAP7 scan flops have no asynchronous
 reset, and no clock-gate enable lies behind the synchronizer's asynchronous
 set. A domain is therefore in reset from the first rising edge of its clock
 after its reset port falls, and its registers take their reset values at the
-edge after that; a reset pulse shorter than a clock period still acts. In test mode the synchronizer output follows the
-reset port. Each reset is also synchronized into the other domain, and the APB
-handshake is held in reset on both sides while either reset is asserted.
+edge after that. ``rst_n`` must stay low across at least two rising edges of
+``clk``, because the outputs are quiet only from the second edge. A
+``presetn`` pulse shorter than a ``pclk`` period still resets the bridge. In
+test mode the synchronizer output follows the reset port. Each reset is also
+synchronized into the other domain, and the APB handshake is held in reset on
+both sides while either reset is asserted.
+
 
 ``rst_n`` is a link reset. After it is released the block goes through this
 sequence:

@@ -37,45 +37,10 @@ $(FLOW_DIR)/7_route.odb: export ROUTE_HOOK := tools/route_clock_layers.tcl
 $(eval $(call stage,8_eco,eco,$(FLOW_DIR)/7_route.odb $(BACKEND_SCRIPTS)))
 
 # database, DEF, netlist, constraints by mode and the final reports
-ifeq ($(METAL),1)
-# the metal-only change: the routed database of the release before, its macro
-# clock feeds moved and the touched nets routed again
-METAL_BASE ?= $(BUILD)/final/$(TOP).odb
-$(FINAL_ODB): flow/metal.tcl $(METAL_BASE) $(BACKEND_SCRIPTS) constraints/iodc_shift.sdc $(FLOW_COMMON) tools/route_clock_layers.tcl
-	mkdir -p $(FINAL_DIR) $(LOG_DIR)
-	METAL_BASE=$(METAL_BASE) ROUTE_HOOK=tools/route_clock_layers.tcl $(LAYPNR) -exit flow/metal.tcl > $(LOG_DIR)/metal.log 2>&1 \
-		|| (tail -20 $(LOG_DIR)/metal.log; exit 1)
-	grep "^feed \|^router violations" $(LOG_DIR)/metal.log
-	grep "^metal_" $(FINAL_DIR)/reports/metal.rpt
-else
 $(FINAL_ODB): flow/final.tcl $(FLOW_DIR)/8_eco.odb $(BACKEND_SCRIPTS) constraints/iodc_shift.sdc $(FLOW_COMMON)
 	mkdir -p $(FINAL_DIR) $(LOG_DIR)
 	$(LAYPNR) -exit flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
 	grep "^final " $(LOG_DIR)/final.log
-endif
-
-# other macro clock feed moves on release 2.2's database, in a folder of their own:
-# make metal-trial TRIAL=name TRIAL_FEEDS="{macro} net ..."
-TRIAL_DIR = $(BUILD)/metal_trials/$(TRIAL)
-.PHONY: metal-trial
-metal-trial: final-layout
-	test -n "$(TRIAL)" && test -n "$(TRIAL_FEEDS)"
-	mkdir -p $(TRIAL_DIR)
-	FINAL_DIR=$(TRIAL_DIR) METAL_BASE=$(FINAL_ODB) ROUTE_HOOK=tools/route_clock_layers.tcl TRIAL_FEEDS="$(TRIAL_FEEDS)" \
-		$(LAYPNR) -exit flow/metal.tcl > $(TRIAL_DIR)/metal.log 2>&1 || (tail -20 $(TRIAL_DIR)/metal.log; exit 1)
-	HOLD_ODB=$(TRIAL_DIR)/$(TOP).odb $(LAYPNR) -exit scripts/hold_endpoints.tcl > $(TRIAL_DIR)/hold.log 2>&1 \
-		|| (tail -20 $(TRIAL_DIR)/hold.log; exit 1)
-	grep "^feed \|^metal_" $(TRIAL_DIR)/metal.log $(TRIAL_DIR)/reports/metal.rpt
-	head -9 $(TRIAL_DIR)/reports/metal_clock_after.rpt
-	grep "^macro_pin" $(TRIAL_DIR)/reports/metal_clock_after.rpt
-	grep "^hold" $(TRIAL_DIR)/hold.log | head -20
-
-# macro clock feeds tried on release 2.2's database with placement estimates
-.PHONY: feed-trials
-feed-trials: final-layout
-	TRIAL_ODB=$(FINAL_ODB) TRIAL_MACROS="$(TRIAL_MACROS)" $(LAYPNR) -exit scripts/feed_trials.tcl > $(BUILD)/feed_trials.log 2>&1 \
-		|| (tail -20 $(BUILD)/feed_trials.log; exit 1)
-	grep "^registers\|^macro\|^  trial\|^choice" $(BUILD)/feed_trials.log
 
 # written by the same session; the recipe makes make read their new dates
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)

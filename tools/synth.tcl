@@ -28,8 +28,9 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
 # Q-output flops go. Scan flops come only from that swap, and the delay cells
 # are kept for hold repair. The small-drive cells (xp) stay in: they are the
 # library's only small inverting gates, and without them the logic was 12%
-# larger (run area-02).
-set_dont_use {*x1p*_ASAP7* HB*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+# larger (run area-02). The x1p5 sizes stay in as well, for the area that the
+# layout needs in its outline (run area-03).
+set_dont_use {HB*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 # registers as written, for the RTL check of sign-off
 set_register_policy keep

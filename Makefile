@@ -54,43 +54,6 @@ signoff: final handoff
 	echo "make signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# Release 2.3: release 2.2's routed database, built from its own sources, and
-# the metal-only change on it, with the change's own configuration, its 60 ps
-# skew target and its own folders. signoff-metal runs the whole of it.
-METAL_DIR := $(BUILD)/final_metal
-METAL_MAKE = $(MAKE) --no-print-directory METAL=1 FINAL_DIR=$(METAL_DIR) LOG_DIR=$(METAL_DIR)/logs \
-	FINAL_IMAGE=runs/iodc_metal.png PICTURE_FEEDS='g_bank[3].u_bank.u_tag.u_ram g_bank[3].u_bank.u_state.u_ram' \
-	CHECK_DIR=$(BUILD)/backend_metal/checks SIGNOFF_CONFIG=signoff/iodc_metal.toml SIGNOFF_OUT=$(BUILD)/signoff/iodc_metal \
-	CLOCK_SKEW_LIMIT=60
-.PHONY: metal-layout signoff-metal
-metal-layout:
-	$(MAKE) --no-print-directory final-layout
-	$(METAL_MAKE) final-layout
-signoff-metal:
-	$(MAKE) --no-print-directory final-layout
-	$(METAL_MAKE) signoff
-# any other target on the changed layout, such as metal-check-clock
-metal-%:
-	$(METAL_MAKE) $*
-
-# DRC of the metal-only change: the windows of the sign-off DRC grid that its
-# wires and used spares touch, seeded draws of the deck alone, and the windows
-# that the draws took
-METAL_CHANGED = $(METAL_DIR)/changed_windows.txt
-METAL_SPARES_LOG = $(BUILD)/backend_metal/checks/spares.log
-$(METAL_CHANGED): $(METAL_DIR)/$(TOP).def $(BUILD)/final/$(TOP).def $(METAL_SPARES_LOG) scripts/changed_windows.py
-	$(PYTHON) -B scripts/changed_windows.py $(BUILD)/final/$(TOP).def $(METAL_DIR)/$(TOP).def --spares $(METAL_SPARES_LOG) --out $@
-$(METAL_SPARES_LOG):
-	$(METAL_MAKE) check-spares
-.PHONY: metal-drc-draw metal-drc-windows
-metal-drc-draw:
-	test -n "$(SEED)"
-	signoff run signoff/iodc_metal.toml --only drc $(if $(filter default,$(SEED)),,--seed $(SEED)) -j 2 --out $(BUILD)/signoff-metal-drc-$(SEED)
-metal-drc-windows: $(METAL_CHANGED)
-	draws=$$(for seed in default $$(ls -d $(BUILD)/signoff-metal-drc-[0-9]* | sed 's/.*-//' | sort -n); do \
-		test -d $(BUILD)/signoff-metal-drc-$$seed/drc && echo $$seed=$(BUILD)/signoff-metal-drc-$$seed/drc; done); \
-	$(PYTHON_EXE) -B scripts/drc_windows.py --die 266.76 134.46 --changed $(METAL_CHANGED) $$draws
-
 # the routed database, DEF and netlist without GDS and views
 .PHONY: final-layout
 final-layout: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST)

@@ -469,7 +469,7 @@ opcode, so that every bit of the field is used.
 
 The tag field carries the home tag. Its low bits hold the table entry index,
 which is ``IDX`` bits wide with ``IDX`` the number of bits needed for
-``TABLE_DEPTH`` + 14 entries (6 bits for a depth up to 50, 7 above). The next
+``TABLE_DEPTH`` + 22 entries (6 bits for a depth up to 42, 7 above). The next
 bit is the entry's generation, which toggles each time the entry is claimed.
 The remaining 19 - ``IDX`` high bits are the low bits of ``SOURCE_ID``.
 

@@ -58,7 +58,7 @@ final-04; the run table gives standard cells throughout.
      - Planned (depth 48)
      - Synthesized (depth 32, release 2.1)
    * - ``iodc_txn_table``
-     - main pool of ``TABLE_DEPTH`` + 14 entries, 16 recall entries, inbound
+     - main pool of ``TABLE_DEPTH`` + 22 entries, 16 recall entries, inbound
        and snoop match ports, set-and-way match for pinned ways, stream order
        links and states, home request and completion pickers, deferred snoop
        responses
@@ -66,7 +66,7 @@ final-04; the run table gives standard cells throughout.
      - 29,000
      - 38,252
    * - ``iodc_tag_bank`` (4)
-     - bank queue of 8, arbitration with reserved write slots, tag and state
+     - bank queue of 6, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
@@ -103,7 +103,7 @@ final-04; the run table gives standard cells throughout.
      - 1,000
      - 304
    * - ``iodc_apb_if``
-     - APB slave on ``pclk``, toggle request and acknowledge handshake into
+     - APB slave on ``pclk``, four-phase request and acknowledge handshake into
        ``clk``
      -
      - 600
@@ -223,7 +223,7 @@ Transaction table
 Main pool
 ~~~~~~~~~
 
-The main pool has ``TABLE_DEPTH`` + 14 entries, and its index has as many bits
+The main pool has ``TABLE_DEPTH`` + 22 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
 claims only while at least three entries are free, which keeps two for
@@ -292,11 +292,15 @@ a tail pointer and a retrying flag.
 Completions of one stream are issued in claim order through the predecessor
 links. The completion picker issues one completion a cycle, recalls first, and
 then any entry whose completion is decided and whose predecessor has issued.
-A main entry that a snoop matches at S1 is locked from the next cycle until
-the snoop's C5, and the completion picker does not issue a locked entry. A
-snoop that decides at S3 to take back a granted way therefore never meets a
-Grant already on its way, and the entry completes Retry. An entry that the
-picker issues in the snoop's S1 cycle is left out of the snoop's match.
+A main entry that holds a way and that a snoop matches at S1 is locked from
+the next cycle until the snoop's C5, and the completion picker does not issue
+a locked entry. A snoop that decides at S3 to take back a granted way
+therefore never meets a Grant already on its way, and the entry completes
+Retry. A tracked line has at most one such entry, so the snoop carries one
+entry index to unlock. Requests of an untracked line hold no way, several of
+them can wait at the home for one line, and the snoop only answers
+RspConflict against them, so they take no lock. An entry that the picker
+issues in the snoop's S1 cycle is left out of the snoop's match.
 The home picker passes one home request a cycle, with its opcode coded as a
 home opcode, to the home request queue of four, which sends while a home
 request credit is held. Writeback and release
@@ -929,7 +933,7 @@ At full load a bank sees a quarter of the inbound requests (0.25 a cycle) and
 a quarter of the snoops (0.125 a cycle). Each takes a read and a reserved
 write slot, so 0.75 of the slots are used. Each snoop also bars one request
 read start in its S0 cycle, which brings the bank to about 0.875 of its slots.
-A writeback that ends a recall takes no slot. The bank queue of eight absorbs
+A writeback that ends a recall takes no slot. The bank queue of six absorbs
 the short-term spread of addresses.
 
 Credit loops
@@ -962,6 +966,18 @@ test mode the synchronizer output follows the reset port. Each reset is also
 synchronized into the other domain, and the APB handshake is held in reset on
 both sides while either reset is asserted.
 
+The APB handshake is four-phase. The ``pclk`` half raises its request level
+only while it sees the acknowledge low, and drops it when it sees the
+acknowledge high, which ends the access. The ``clk`` half performs an access
+when it sees the request rise, raises the acknowledge with the response and
+drops it when it sees the request low. The two halves leave reset at
+different times, and the ``pclk`` half may still hold the request of an
+earlier access when the ``clk`` half is free again. After a reset of either
+domain the ``clk`` half therefore takes a request only once it has seen the
+request low, and the ``pclk`` half raises one only once it has seen the
+acknowledge low. An access is thus performed at most once whatever the width
+and phase of the reset pulse, and the request fields need no reset, since
+they change only while the request is low.
 
 ``rst_n`` is a link reset. After it is released the block goes through this
 sequence:

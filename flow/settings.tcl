@@ -9,11 +9,11 @@ set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
 # views
 # SLVT stays out until repair needs it, and then at most a quarter of the cells.
-# The small-drive cells (xp) are in use; the delay cells (HB) are left to hold
-# repair.
+# The small-drive cells (xp) and the x1p5 sizes are in use; the delay cells
+# (HB) are left to hold repair.
 set flavours {L R}
 set repair_flavours {L R}
-set dont_use {*x1p*_ASAP7* HB*_ASAP7* DFFHQx4* DFFLQx4*}
+set dont_use {HB*_ASAP7* DFFHQx4* DFFLQx4*}
 set site asap7sc7p5t
 # the delay cells give more hold delay for their area than buffers
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

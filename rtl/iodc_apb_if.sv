@@ -34,7 +34,7 @@ module iodc_apb_if (
   logic        enable_q;
   logic        waiting;
   logic        fresh;
-  logic        req_toggle;
+  logic        req_level;
   logic        hold_write;
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -42,6 +42,7 @@ module iodc_apb_if (
   logic        start;
   logic        link_ok;
   logic        forward;
+  logic        raise;
   logic        finish;
 
   logic        bus_clk;
@@ -50,8 +51,8 @@ module iodc_apb_if (
   logic        control_enable;
   logic        hold_clk;
   logic        hold_enable;
-  logic        toggle_clk;
-  logic        toggle_enable;
+  logic        level_clk;
+  logic        level_enable;
   logic        rdata_clk;
   logic        rdata_enable;
 
@@ -60,7 +61,7 @@ module iodc_apb_if (
   logic        req_sync;
   logic        req_seen;
   logic        req_new;
-  logic        ack_toggle;
+  logic        ack_level;
   logic [31:0] rsp_hold_rdata;
   logic        rsp_hold_slverr;
 
@@ -95,10 +96,12 @@ module iodc_apb_if (
     .q   (ready_sync)
   );
 
-  iodc_sync u_ack_sync (
+  // the acknowledge reads high until it is seen low after a reset, so that no request is raised while the
+  // clk half may still acknowledge one from before the reset
+  iodc_sync #(.RESET_VALUE(1'b1)) u_ack_sync (
     .clk (pclk),
     .rst (handshake_rst),
-    .d   (ack_toggle),
+    .d   (ack_level),
     .q   (ack_sync)
   );
 
@@ -127,7 +130,11 @@ module iodc_apb_if (
   assign start = sel_q & ~waiting & ~apb_ready & (~enable_q | fresh);
   assign link_ok = ready_sync & ~link_rst;
   assign forward = start & link_ok;
-  assign finish = waiting & ~link_rst & (ack_sync == req_toggle);
+
+  // four-phase handshake: the request rises only while the acknowledge is low and falls when the
+  // acknowledge is seen high, which ends the access
+  assign raise = ~req_level & ~ack_sync & ~link_rst & (waiting | (start & ready_sync));
+  assign finish = waiting & req_level & ack_sync & ~link_rst;
 
   assign control_enable = bridge_rst | sel_q | waiting | apb_ready;
 
@@ -165,8 +172,8 @@ module iodc_apb_if (
     end
   end
 
-  // request held stable until the acknowledge returns
-  assign hold_enable = bridge_rst | forward;
+  // request fields change only when an access starts, while the request is low, so they need no reset
+  assign hold_enable = forward;
 
   iodc_clock_gate u_hold_gate (
     .clk         (pclk),
@@ -176,31 +183,25 @@ module iodc_apb_if (
   );
 
   always_ff @(posedge hold_clk) begin
-    if (bridge_rst) begin
-      hold_write <= 1'b0;
-      hold_addr <= 12'h000;
-      hold_wdata <= 32'd0;
-    end else begin
-      hold_write <= apb_write;
-      hold_addr <= apb_addr;
-      hold_wdata <= apb_wdata;
-    end
+    hold_write <= apb_write;
+    hold_addr <= apb_addr;
+    hold_wdata <= apb_wdata;
   end
 
-  assign toggle_enable = handshake_rst | forward;
+  assign level_enable = handshake_rst | raise | finish;
 
-  iodc_clock_gate u_toggle_gate (
+  iodc_clock_gate u_level_gate (
     .clk         (pclk),
-    .enable      (toggle_enable),
+    .enable      (level_enable),
     .test_enable (scan_en),
-    .gclk        (toggle_clk)
+    .gclk        (level_clk)
   );
 
-  always_ff @(posedge toggle_clk) begin
+  always_ff @(posedge level_clk) begin
     if (handshake_rst) begin
-      req_toggle <= 1'b0;
+      req_level <= 1'b0;
     end else begin
-      req_toggle <= ~req_toggle;
+      req_level <= raise;
     end
   end
 
@@ -231,15 +232,17 @@ module iodc_apb_if (
 
   assign clk_handshake_rst = clk_rst | clk_bridge_rst;
 
-  iodc_sync u_req_sync (
+  // after a reset of either domain a request counts only once it has been seen low, because the pclk half
+  // may still hold the request of an access from before the reset until its own reset reaches it
+  iodc_sync #(.RESET_VALUE(1'b1)) u_req_sync (
     .clk (clk),
     .rst (clk_handshake_rst),
-    .d   (req_toggle),
+    .d   (req_level),
     .q   (req_sync)
   );
 
-  assign req_new = req_sync ^ req_seen;
-  assign request_enable = clk_handshake_rst | req_new | req_valid;
+  assign req_new = req_sync & ~req_seen;
+  assign request_enable = clk_handshake_rst | (req_sync ^ req_seen) | req_valid;
 
   iodc_clock_gate u_request_gate (
     .clk         (clk),
@@ -250,7 +253,7 @@ module iodc_apb_if (
 
   always_ff @(posedge request_clk) begin
     if (clk_handshake_rst) begin
-      req_seen <= 1'b0;
+      req_seen <= 1'b1;
       req_valid <= 1'b0;
     end else begin
       req_seen <= req_sync;
@@ -279,7 +282,7 @@ module iodc_apb_if (
     end
   end
 
-  assign response_enable = clk_handshake_rst | rsp_valid;
+  assign response_enable = clk_handshake_rst | rsp_valid | (ack_level & ~req_sync);
 
   iodc_clock_gate u_response_gate (
     .clk         (clk),
@@ -290,13 +293,15 @@ module iodc_apb_if (
 
   always_ff @(posedge response_clk) begin
     if (clk_handshake_rst) begin
-      ack_toggle <= 1'b0;
+      ack_level <= 1'b0;
       rsp_hold_rdata <= 32'd0;
       rsp_hold_slverr <= 1'b0;
-    end else begin
-      ack_toggle <= ~ack_toggle;
+    end else if (rsp_valid) begin
+      ack_level <= 1'b1;
       rsp_hold_rdata <= rsp_rdata;
       rsp_hold_slverr <= rsp_slverr;
+    end else begin
+      ack_level <= 1'b0;
     end
   end
 

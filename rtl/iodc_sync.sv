@@ -1,5 +1,6 @@
 module iodc_sync #(
-  parameter int WIDTH = 1
+  parameter int              WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -12,8 +13,8 @@ module iodc_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

@@ -45,7 +45,7 @@ module iodc_tag_bank
   output logic                        read_held
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   // snoop match as it is kept current between S1 and the decision
@@ -399,10 +399,10 @@ module iodc_tag_bank
         end
       end
       if (op_valid) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (head_go) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR_W'(QUEUE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       queue_count <= op_valid ? queue_count_left + 1'b1 : queue_count_left;
       space <= op_valid ? (queue_count_left != (PTR_W+1)'(QUEUE_DEPTH - 1)) : (queue_count_left != (PTR_W+1)'(QUEUE_DEPTH));

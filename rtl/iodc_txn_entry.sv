@@ -68,6 +68,7 @@ module iodc_txn_entry
   output logic                                c2_hit_main,
   output logic                                c2_hit_wb,
   output logic                                snp_hit_general,
+  output logic                                snp_lock_general,
   output logic                                snp_own_wait,
   output logic                                snp_held_new,
   output logic                                snp_held_old,
@@ -186,7 +187,11 @@ module iodc_txn_entry
   assign snp_held_old = valid_q & ~is_wb_q & (phase_q == PH_HELD_OLD);
   assign snp_hit_general = snp_equal & ~cmp_issue & (snp_own_wait | snp_held_new | snp_held_old);
   assign snp_hit_wb = snp_equal & valid_q & is_wb_q;
-  assign lock_set = snp_valid & snp_hit_general;
+
+  // only an entry with a way locks, because several requests of one untracked line can wait at the home
+  // and the snoop carries a single entry index to unlock
+  assign snp_lock_general = snp_hit_general & way_valid_q;
+  assign lock_set = snp_valid & snp_lock_general;
 
   // pinned way of this entry's set
   assign own_bank = req_q.addr[1:0];

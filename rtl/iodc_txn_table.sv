@@ -76,7 +76,7 @@ module iodc_txn_table
   output logic [2:0]                          evt_snoop_recall
 );
 
-  localparam int N_MAIN = TABLE_DEPTH + 14;
+  localparam int N_MAIN = TABLE_DEPTH + 22;
   localparam int NUM_STREAMS = 1 << STREAM_W;
   localparam int INDEX_W = $clog2(N_MAIN);
   localparam int COUNT_W = INDEX_W + 1;
@@ -100,6 +100,7 @@ module iodc_txn_table
   logic [N_MAIN-1:0]                          c2_main;
   logic [N_MAIN-1:0]                          c2_wb;
   logic [N_MAIN-1:0]                          snp_general;
+  logic [N_MAIN-1:0]                          snp_lock;
   logic [N_MAIN-1:0]                          snp_own_wait;
   logic [N_MAIN-1:0]                          snp_held_new;
   logic [N_MAIN-1:0]                          snp_held_old;
@@ -563,6 +564,7 @@ module iodc_txn_table
       .c2_hit_main      (c2_main[i]),
       .c2_hit_wb        (c2_wb[i]),
       .snp_hit_general  (snp_general[i]),
+      .snp_lock_general (snp_lock[i]),
       .snp_own_wait     (snp_own_wait[i]),
       .snp_held_new     (snp_held_new[i]),
       .snp_held_old     (snp_held_old[i]),
@@ -657,12 +659,12 @@ module iodc_txn_table
       snp_s1_match.kind = SM_NONE;
     end
     snp_s1_match.waiter = |(rec_snp_hit & rec_waiter);
-    snp_s1_match.locked = |snp_general;
+    snp_s1_match.locked = |snp_lock;
     for (int r = 0; r < NUM_RECALLS; r++) begin
       snp_s1_match.recall = snp_s1_match.recall | ({4{rec_snp_hit[r]}} & 4'(r));
     end
     for (int i = 0; i < N_MAIN; i++) begin
-      snp_s1_match.entry = snp_s1_match.entry | ({IDX_W{snp_general[i]}} & IDX_W'(i));
+      snp_s1_match.entry = snp_s1_match.entry | ({IDX_W{snp_lock[i]}} & IDX_W'(i));
     end
   end
 
@@ -1063,7 +1065,7 @@ module iodc_txn_table
         assert (claim_index_q != wb_index_q);
       end
       assert ($onehot0(rec_snp_hit));
-      assert ($onehot0(snp_general));
+      assert ($onehot0(snp_lock));
       assert ($onehot0(rec_c2_hit));
       assert ($onehot0(rec_wb_hit));
       assert (free_low_prefix[N_MAIN-1] == (free_count_d != '0));

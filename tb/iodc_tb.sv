@@ -128,6 +128,7 @@ module iodc_tb;
   int unsigned ready_check_from = 32'hFFFF_FFFF;
   int unsigned writeback_busy_until = 0;
   int unsigned ready_checked = 0;
+  int unsigned accesses_since = 0;
 
   // neighbours, once a cycle at the falling edge
   always @(negedge clk) begin
@@ -305,6 +306,7 @@ module iodc_tb;
     rst_n = 1;
     released_at = cycle;
     iodc_tb_mesh::credit_start = cycle + 3;
+    accesses_since = apb.accesses;
   endtask
 
   task automatic power_on();
@@ -779,6 +781,164 @@ module iodc_tb;
     clk_cycles(3000);
     drain();
     check_counters();
+    reset_clk_sweep();
+  endtask
+
+  // time from the nearest rising edge of clk, which first rises half a period after time 0
+  function automatic real from_clk_edge();
+    real offset;
+    offset = $realtime - clk_period / 2.0;
+    offset = offset - clk_period * $floor(offset / clk_period);
+    return offset < clk_period - offset ? offset : clk_period - offset;
+  endfunction
+
+  // Both edges of the pulse are kept 30 ps or more from a rising edge of clk, so that the bench counts the
+  // edges of the pulse and the release cycle exactly.
+  task automatic pulse_clk_reset(real width, output int unsigned fell_edge);
+    int unsigned fell_cycle;
+    if (from_clk_edge() < 0.03)
+      #0.06;
+    rst_n = 0;
+    apb.clk_reset_window = 1;
+    fell_cycle = cycle;
+    fell_edge = apb.rising_edges;
+    #(width);
+    if (from_clk_edge() < 0.03)
+      #0.06;
+    rst_n = 1;
+    released_at = cycle;
+    iodc_tb_mesh::credit_start = cycle + 3;
+    check(cycle - fell_cycle >= 2, $sformatf("rst_n pulse of %0.2f ns held across %0d rising edges of clk, not two",
+                                             width, cycle - fell_cycle));
+  endtask
+
+  // every register at its reset value, with no request since the clk reset
+  task automatic expect_clk_reset_values(string what);
+    for (int address = 0; address <= REG_GQ_PEAK; address += 4) begin
+      logic [31:0] value;
+      value = address == REG_CTRL ? 32'h1 : address == REG_STATUS ? 32'h31 : 32'h0;
+      reg_expect(12'(address), 32'hFFFF_FFFF, value, what);
+    end
+  endtask
+
+  // rst_n alone, after a write as the last APB access, over pulse width and pclk phase
+  int unsigned sweep_points = 0;
+  int unsigned sweep_failed = 0;
+  int unsigned sweep_in_flight = 0;
+
+  task automatic reset_clk_sweep();
+    real widths [4];
+    widths = '{2.0 * clk_period + 0.05, 3.6, 7.3, 21.3};
+    writeback_all();
+    wait_idle();
+    sweep_points = 0;
+    sweep_failed = 0;
+    sweep_in_flight = 0;
+    for (int w = 0; w < 4; w++)
+      for (int k = 0; k < 10; k++)
+        reset_clk_point(w * 10 + k, widths[w], 0.1 + 0.5 * k, (w + k) % 2);
+    $display("rst_n sweep: %0d pulses, %0d failed, %0d writes in progress held to apb_slverr", sweep_points,
+             sweep_failed, sweep_in_flight);
+  endtask
+
+  // one more read when needed, so that the next access is an odd or an even one since the last reset
+  task automatic set_access_parity(bit odd);
+    logic [31:0] data;
+    if ((apb.accesses - accesses_since + 1) % 2 != odd)
+      reg_read(REG_SCRATCH, data);
+  endtask
+
+  function automatic void sweep_result(string reset, int point, string what, int unsigned errors_before);
+    sweep_points++;
+    if (errors > errors_before) begin
+      sweep_failed++;
+      $display("%s sweep point %0d failed: %s (%0d errors, the last: %s)", reset, point, what,
+               errors - errors_before, last_error);
+    end
+  endfunction
+
+  // The last access rotates over the writable registers, and in one point in six a SCRATCH write is still in
+  // progress when rst_n falls. The clk reset ends it with apb_slverr once the bridge has seen the reset, at
+  // the second pclk edge after rst_n falls.
+  task automatic reset_clk_point(int point, real width, real phase, bit odd);
+    string last_names [6] = '{"SCRATCH write", "HOME_MAP write", "SOURCE_ID write", "CTRL write",
+                              "CNT_REQUEST write", "SCRATCH write in progress"};
+    int kind;
+    int unsigned errors_before;
+    logic [31:0] scratch;
+    logic [12:0] source;
+    logic [31:0] count;
+    int unsigned fell_edge;
+    int unsigned ended_edge;
+    bit slverr;
+    string what;
+
+    kind = point % 6;
+    errors_before = errors;
+    scratch = 32'hA100_0000 | 32'(point);
+    source = 13'h155 ^ 13'(point);
+    count = 32'h0300_0000 | 32'(point);
+
+    // configuration and a counter away from their reset values, traffic off as before a link reset
+    set_traffic(0);
+    iodc_tb_mesh::source_id = source;
+    map_mask = 10'h155;
+    map_match = 10'h155;
+    if (kind != 1)
+      reg_write(REG_HOME_MAP, 32'h0155_0155);
+    if (kind != 2)
+      reg_write(REG_SOURCE_ID, 32'(source));
+    if (kind != 4)
+      reg_write(REG_CNT_REQUEST, count);
+    if (kind != 0)
+      reg_write(REG_SCRATCH, scratch);
+    set_access_parity(odd);
+    what = $sformatf("rst_n of %0.2f ns at %0.1f ns after a pclk edge, after a %s (access %0d since rst_n rose)",
+                     width, phase, last_names[kind], apb.accesses - accesses_since + 1);
+    case (kind)
+      0: reg_write(REG_SCRATCH, scratch);
+      1: reg_write(REG_HOME_MAP, 32'h0155_0155);
+      2: reg_write(REG_SOURCE_ID, 32'(source));
+      3: reg_write(REG_CTRL, 32'h0);
+      4: reg_write(REG_CNT_REQUEST, count);
+      default: ;
+    endcase
+    clk_cycles(below(12));
+
+    ended_edge = 0;
+    slverr = 0;
+    fork
+      begin
+        if (kind == 5) begin
+          logic [31:0] rdata;
+          reg_access(1, REG_SCRATCH, ~scratch, rdata, slverr);
+          ended_edge = apb.ended_edge;
+        end
+      end
+      begin
+        if (kind == 5) begin
+          wait (apb_sel === 1);
+          repeat (1 + (point / 6) % 3) @(posedge pclk);
+        end else
+          @(posedge pclk);
+        #(phase);
+        pulse_clk_reset(width, fell_edge);
+        accesses_since = apb.accesses;
+      end
+    join
+    if (kind == 5 && ended_edge >= fell_edge + 2) begin
+      sweep_in_flight++;
+      check(slverr, $sformatf("%s: the write did not end with apb_slverr", what));
+    end
+    wait_ready();
+
+    // cleared, and traffic runs again
+    expect_clk_reset_values(what);
+    check(ios_req_ready === 1, $sformatf("%s: ios_req_ready low after the reset sequence", what));
+    iodc_tb_stack::direct(0, OP_RDCUR, make_line(point % 4, 30 + point, 11));
+    wait_idle();
+    check(count_inbound == 1, $sformatf("%s: %0d requests accepted after the reset, not 1", what, count_inbound));
+    sweep_result("rst_n", point, what, errors_before);
   endtask
 
   // presetn alone between accesses, two pclk cycles long
@@ -918,6 +1078,78 @@ module iodc_tb;
     test_mode = 0;
     drain();
     check_counters();
+    reset_pclk_sweep();
+  endtask
+
+  // presetn alone, after a CNT_REQUEST write as the last APB access and four requests, over pulse width and pclk
+  // phase; edges stay 0.1 ns or more from the pclk edges
+  task automatic reset_pclk_sweep();
+    real widths [12];
+    widths = '{0.3, 0.7, 1.2, 1.8, 2.3, 2.8, 3.3, 4.2, 5.3, 7.8, 11.3, 16.2};
+    writeback_all();
+    wait_idle();
+    configure(13'h0B7, 10'h155, 10'h000);
+    reg_write(REG_SCRATCH, 32'h3C5A_0F0F);
+    sweep_points = 0;
+    sweep_failed = 0;
+    @(posedge pclk);
+    #0.1;
+    presetn = 0;
+    repeat (2) @(posedge pclk);
+    #0.1;
+    presetn = 1;
+    accesses_since = apb.accesses;
+    for (int w = 0; w < 12; w++)
+      for (int k = 0; k < 10; k++)
+        reset_pclk_point(w * 10 + k, widths[w], 0.1 + 0.5 * k, (w + k) % 2);
+    $display("presetn sweep: %0d pulses, %0d failed", sweep_points, sweep_failed);
+
+    // a pulse between two pclk edges after a read still clears apb_rdata, which the APB model checks
+    for (int k = 0; k < 10; k++) begin
+      logic [31:0] data;
+      reg_read(REG_SCRATCH, data);
+      @(posedge pclk);
+      #(0.1 + 0.5 * k);
+      presetn = 0;
+      #0.3;
+      presetn = 1;
+    end
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h3C5A_0F0F, "SCRATCH after short presetn pulses");
+
+    // the sweep loaded CNT_REQUEST, so it gets the bench's own count back before the counters are compared
+    reg_write(REG_CNT_REQUEST, count_inbound);
+    check_counters();
+  endtask
+
+  task automatic reset_pclk_point(int point, real width, real phase, bit odd);
+    int unsigned errors_before;
+    logic [31:0] count;
+    string what;
+
+    errors_before = errors;
+    count = 32'h5A00_0300 + 32'(point << 12);
+    set_access_parity(odd);
+    what = $sformatf("presetn of %0.1f ns at %0.1f ns after a pclk edge, after a write (access %0d since presetn rose)",
+                     width, phase, apb.accesses - accesses_since + 1);
+    reg_write(REG_CNT_REQUEST, count);
+    for (int i = 0; i < 4; i++)
+      iodc_tb_stack::direct(i, OP_RDCUR, make_line(i, 60 + point % 64, 7));
+    wait_idle();
+    @(posedge pclk);
+    #(phase);
+    presetn = 0;
+    #(width);
+    presetn = 1;
+    accesses_since = apb.accesses;
+
+    // the first access waits for the bridge; the write before the pulse is not done again, and nothing else
+    // is written
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, $sformatf("CTRL after %s", what));
+    reg_expect(REG_HOME_MAP, 32'hFFFF_FFFF, 32'h0000_0155, $sformatf("HOME_MAP after %s", what));
+    reg_expect(REG_SOURCE_ID, 32'hFFFF_FFFF, 32'h0B7, $sformatf("SOURCE_ID after %s", what));
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h3C5A_0F0F, $sformatf("SCRATCH after %s", what));
+    reg_expect(REG_CNT_REQUEST, 32'hFFFF_FFFF, count + 4, $sformatf("CNT_REQUEST after %s", what));
+    sweep_result("presetn", point, what, errors_before);
   endtask
 
   // BIST refusals, a passing BIST, and traffic after it

@@ -15,6 +15,8 @@ module iodc_tb_apb (
 
   int unsigned accesses = 0;
   int unsigned last_wait = 0;
+  int unsigned rising_edges = 0;
+  int unsigned ended_edge = 0;
   int unsigned wait_limit = 4000;
 
   initial begin
@@ -49,6 +51,7 @@ module iodc_tb_apb (
       if (apb_ready) begin
         rdata = apb_rdata;
         slverr = apb_slverr;
+        ended_edge = rising_edges;
         break;
       end
       waited++;
@@ -70,11 +73,13 @@ module iodc_tb_apb (
   endtask
 
   // apb_rdata once a presetn reset has acted: 0, then the read data of the last completed read, or 0 after a
-  // write or an error. It has no meaning while apb_slverr is high, so that cycle is not judged. The bridge is
-  // in reset from the first pclk edge that sees presetn low, so its registers take their reset values at the
-  // edge after that; in test mode presetn drives the bridge reset directly, and they take them at that edge.
+  // write or an error. It has no meaning while apb_slverr is high, so that cycle is not judged. presetn is
+  // caught asynchronously, so a pulse between two pclk edges counts too. The bridge is in reset from the first
+  // pclk edge after presetn falls, so its registers take their reset values at the edge after that; in test
+  // mode presetn drives the bridge reset directly, and they take them at an edge that sees it low.
   bit reset_edge = 0;
   bit reset_seen = 0;
+  bit reset_caught = 0;
   bit access_phase = 0;
   bit rdata_known = 0;
   logic [31:0] rdata_held = '0;
@@ -83,9 +88,14 @@ module iodc_tb_apb (
   // apb_slverr because of that reset leaves apb_rdata unchanged
   bit clk_reset_window = 0;
 
+  always @(negedge presetn)
+    reset_caught = 1;
+
   always @(posedge pclk) begin
+    rising_edges++;
     reset_edge = test_mode ? !presetn : reset_seen;
-    reset_seen = !presetn;
+    reset_seen = !presetn || reset_caught;
+    reset_caught = 0;
     access_phase = apb_sel && apb_enable;
   end
 

@@ -69,9 +69,9 @@ package iodc_tb_pkg;
   localparam int ERROR_OPCODE = 3;
   localparam int ERROR_HOME_CMP = 4;
 
-  // home tag {source id, generation, entry index}; the index covers TABLE_DEPTH + 14 main entries
+  // home tag {source id, generation, entry index}; the index covers TABLE_DEPTH + 22 main entries
   localparam int TABLE_DEPTH = 32;
-  localparam int MAIN_ENTRIES = TABLE_DEPTH + 14;
+  localparam int MAIN_ENTRIES = TABLE_DEPTH + 22;
   localparam int TAG_INDEX_BITS = $clog2(MAIN_ENTRIES);
   localparam int TAG_SOURCE_BITS = 19 - TAG_INDEX_BITS;
 
@@ -95,10 +95,13 @@ package iodc_tb_pkg;
       $display("%0d: %s", cycle, what);
   endfunction
 
+  string last_error = "";
+
   function automatic void check(bit ok, string what);
     checks++;
     if (!ok) begin
       errors++;
+      last_error = what;
       if (errors <= 30)
         $display("BENCH ERROR cycle %0d: %s", cycle, what);
     end

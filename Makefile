@@ -43,7 +43,7 @@ handoff: $(HANDOFF_FILES)
 # fails when any fails.
 SIGNOFF_OUT ?= $(BUILD)/signoff/iodc
 SIGNOFF_ARGS ?=
-OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad output-timing output-timing-bad
+OWN_CHECKS := checks checks-bad check-floorplan check-floorplan-bad output-timing output-timing-bad all-miss-seeds
 signoff: final handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -D final=$(FINAL_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
@@ -110,6 +110,12 @@ no-writeback-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
 
 picker-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
 	$(LOAD_SEEDS) --test workload --out $(BUILD)/picker-seeds
+
+# the load in which every request misses, in both mixes, over 40 seeds; each fails on a run below the full rate
+.PHONY: all-miss-seeds
+all-miss-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
+	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --out $(BUILD)/all-miss-seeds
+	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --plusarg mix=rdcur --out $(BUILD)/all-miss-rdcur-seeds
 
 # standard-cell area of the final layout by cause (run area-01)
 .PHONY: area-report

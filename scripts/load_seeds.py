@@ -18,12 +18,15 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--home-rt", type=int, default=31)
 parser.add_argument("--period-ns", default="1.176")
 parser.add_argument("--queue-limit", type=int, default=27, help="room of the general queue at this round trip")
+parser.add_argument("--figure-prefix", default="", help="prefix of the run's rate figures, such as all_miss_")
+parser.add_argument("--plusarg", action="append", default=[], help="another plusarg for every run, such as mix=rdcur")
 arguments = parser.parse_args()
+prefix = re.escape(arguments.figure_prefix)
 
 PATTERNS = {
-    "inbound": re.compile(r"^FIGURE inbound_per_cycle ([0-9.]+)$"),
-    "held": re.compile(r"^FIGURE held_cycles (\d+)$"),
-    "queue": re.compile(r"^FIGURE general_queue_max (\d+)$"),
+    "inbound": re.compile(rf"^FIGURE {prefix}inbound_per_cycle ([0-9.]+)$"),
+    "held": re.compile(rf"^FIGURE {prefix}held_cycles (\d+)$"),
+    "queue": re.compile(rf"^FIGURE {prefix}general_queue_max (\d+)$"),
     "window": re.compile(r"^window: cycles (\d+) to (\d+), (\d+) requests, (\d+) snoops"),
     "dispatch": re.compile(r"^PROBE dispatch_holds pool (\d+) bank (\d+) shared_bank (\d+) older_writeback (\d+) "
                            r"writeback (\d+) writebacks (\d+) general_queue_max (\d+)$"),
@@ -39,7 +42,8 @@ def run(seed):
     start = time.monotonic()
     with open(log_path, "w") as log:
         status = subprocess.call([arguments.simulator, f"+test={arguments.test}", f"+home_rt={arguments.home_rt}",
-                                  f"+seed={seed}", f"+period_ns={arguments.period_ns}"],
+                                  f"+seed={seed}"] + [f"+{plusarg}" for plusarg in arguments.plusarg] +
+                                 [f"+period_ns={arguments.period_ns}"],
                                  stdout=log, stderr=subprocess.STDOUT)
     wall = time.monotonic() - start
     found = {}
@@ -99,7 +103,7 @@ def spread(key, digits=0):
 
 failed = [row for row in rows if row["failed"]]
 summary = [
-    f"test {arguments.test}, home round trip {arguments.home_rt}, seeds 1 to {arguments.seeds}",
+    f"test {arguments.test} {' '.join(arguments.plusarg)}, home round trip {arguments.home_rt}, seeds 1 to {arguments.seeds}",
     "figure: min / mean / max",
     f"inbound per cycle: {spread('inbound', 4)}",
     f"held cycles: {spread('held')}",

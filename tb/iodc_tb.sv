@@ -114,6 +114,7 @@ module iodc_tb;
   string test = "workload";
   int unsigned seed = 1;
   int unsigned home_rt = TABLE_DEPTH - 1;
+  string load_mix = "mixed";
   int unsigned released_at = 0;
   bit in_reset = 1;
   int unsigned reset_cycles = 0;
@@ -477,6 +478,8 @@ module iodc_tb;
              iodc_tb_stack::life_count,
              real'(iodc_tb_stack::life_sum) / real'(iodc_tb_stack::life_count > 0 ? iodc_tb_stack::life_count : 1),
              iodc_tb_stack::life_max, iodc_tb_stack::life_over_limit, GENERAL_LIMIT);
+    $display("longest wait of a stream's oldest request after its home completion, read every 64 cycles: %0d (%s)",
+             iodc_tb_stack::stall_wait_max, iodc_tb_stack::stall_wait_what);
     $display("ios_req_ready required high in %0d cycles", ready_checked);
     $display("checks %0d, errors %0d, APB accesses %0d", checks, errors, apb.accesses);
     $display("FIGURE cycles %0d", cycle);
@@ -509,7 +512,7 @@ module iodc_tb;
   // I/O stack reaches its limit of 60, so the full-load run holds GQ_PEAK to that room.
   localparam int GQ_PEAK_FULL_RATE = 27;
 
-  task automatic check_general_queue_peak(bit figure, int unsigned bound);
+  task automatic check_general_queue_peak(string figure, int unsigned bound);
     logic [31:0] peak;
     bit slverr;
     reg_access(0, REG_GQ_PEAK, '0, peak, slverr);
@@ -519,8 +522,8 @@ module iodc_tb;
       return;
     end
     check(peak[31:7] == 0, $sformatf("GQ_PEAK reads %h, with bits above 6 set", peak));
-    if (figure)
-      $display("FIGURE general_queue_max %0d", peak[6:0]);
+    if (figure != "")
+      $display("FIGURE %s %0d", figure, peak[6:0]);
     check(peak[6:0] <= bound, $sformatf("GQ_PEAK reads %0d, more than %0d", peak[6:0], bound));
   endtask
 
@@ -543,6 +546,30 @@ module iodc_tb;
     iodc_tb_mesh::home_round_trip = home_rt;
     iodc_tb_mesh::snoop_period = full ? 2 : 8;
     iodc_tb_mesh::snoop_owned_per_mille = 100;
+  endtask
+
+  // Every request misses: lines over all four banks and all 256 sets with tags drawn from 2^28, so that once the
+  // directory has filled every ownership miss evicts. Recalls are answered 1 to 4 cycles after their transfer, and
+  // the mesh stop returns each credit 2 cycles after its use. With +mix=rdcur only snapshot reads are sent.
+  localparam int unsigned MISS_WINDOW = 40000;
+  localparam int unsigned MISS_WARM_UP = 6000;
+
+  task automatic miss_knobs();
+    iodc_tb_stack::stream_count = 32;
+    iodc_tb_stack::mix_rdcur = load_mix == "rdcur" ? 1000 : 250;
+    iodc_tb_stack::mix_rdown = load_mix == "rdcur" ? 0 : 500;
+    iodc_tb_stack::mix_wrposted = load_mix == "rdcur" ? 0 : 250;
+    iodc_tb_stack::hit_per_mille = 0;
+    iodc_tb_stack::recall_delay_min = 1;
+    iodc_tb_stack::recall_delay_max = 4;
+    iodc_tb_stack::pool_sets = 256;
+    iodc_tb_stack::pool_set_base = 0;
+    iodc_tb_stack::pool_set_stride = 1;
+    iodc_tb_stack::pool_tags = 1 << 28;
+    iodc_tb_stack::pool_tag_base = 1;
+    iodc_tb_mesh::credit_delay = 2;
+    $display("all misses: %0d RdCur, %0d RdOwn and %0d WrPosted in 1000, on %0d streams", iodc_tb_stack::mix_rdcur,
+             iodc_tb_stack::mix_rdown, iodc_tb_stack::mix_wrposted, iodc_tb_stack::stream_count);
   endtask
 
   // The mix without allocation holds the lines of the load's sets from the start and asks for no other line in
@@ -573,7 +600,7 @@ module iodc_tb;
                                                   held_location.num(), taken));
   endtask
 
-  task automatic test_load(bit full, bit allocate = 1);
+  task automatic test_load(bit full, bit allocate = 1, bit miss = 0);
     int unsigned window;
     int unsigned start_recalls;
     int unsigned start_snoop_recalls;
@@ -585,28 +612,33 @@ module iodc_tb;
     int unsigned start_home_grants;
     int unsigned held;
     int unsigned window_holds;
+    int unsigned ways;
+    string prefix;
     real start_ns;
     real inbound;
     real snoop_rate;
-    window = full ? 80000 : 8000;
+    window = miss ? MISS_WINDOW : (full ? 80000 : 8000);
     power_on();
     if (allocate)
       configure(13'h0A5, '0, '0);
     else
       configure(13'h0A5, 10'h3FF, LOAD_TRACKED_HIGH);
     load_knobs(full);
+    if (miss)
+      miss_knobs();
     if (!allocate)
       take_load_lines();
     iodc_tb_stack::issue_on = 1;
-    iodc_tb_stack::writeback_on = allocate;
+    iodc_tb_stack::writeback_on = allocate && !miss;
     iodc_tb_mesh::snoop_on = 1;
-    clk_cycles(2500);
+    clk_cycles(miss ? MISS_WARM_UP : 2500);
 
     // steady-state window
     held = iodc_tb_ref::held_location.num();
-    $display("window: the I/O stack holds %0d lines of the %0d ways of the sets in use", held, 4 * 16 * 4);
-    if (full)
-      check(held * 10 >= 4 * 16 * 4 * 8, $sformatf("directory not full at the window: the I/O stack holds %0d lines", held));
+    ways = 4 * iodc_tb_stack::pool_sets * 4;
+    $display("window: the I/O stack holds %0d lines of the %0d ways of the sets in use", held, ways);
+    if (full && !miss)
+      check(held * 10 >= ways * 8, $sformatf("directory not full at the window: the I/O stack holds %0d lines", held));
     iodc_tb_stack::accepted_window = 0;
     iodc_tb_mesh::snoops_window = 0;
     start_recalls = count_recall;
@@ -631,7 +663,17 @@ module iodc_tb;
     window_holds = iodc_tb_stack::limit_hold_cycles - start_holds;
     $display("window: %0d cycles with the I/O stack held back at %0d general requests outstanding, %0d with no request offered",
              window_holds, GENERAL_LIMIT, iodc_tb_stack::offer_idle_cycles - start_idle);
-    if (allocate) begin
+    if (miss) begin
+      held = iodc_tb_ref::held_location.num();
+      $display("window: the I/O stack holds %0d lines at the end", held);
+      if (load_mix != "rdcur")
+        check(held * 10 >= ways * 8, $sformatf("directory not full at the window's end: the I/O stack holds %0d lines", held));
+      check(iodc_tb_stack::accepted_window >= cycle - start_cycle,
+            $sformatf("%0d requests in the %0d cycles of a full-load window in which every request misses",
+                      iodc_tb_stack::accepted_window, cycle - start_cycle));
+      if (load_mix != "rdcur")
+        check(count_recall - start_recalls > 0, "no recall in the steady-state window");
+    end else if (allocate) begin
       check(count_recall - start_recalls > 0, "no recall in the steady-state window");
       check(count_snoop_recall - start_snoop_recalls > 0, "no snoop recall in the steady-state window");
     end else begin
@@ -648,20 +690,23 @@ module iodc_tb;
                       iodc_tb_stack::accepted_window, cycle - start_cycle));
     end
     if (full) begin
+      prefix = miss ? "all_miss_" : "";
       check(cmp_run_max >= 8, $sformatf("completions never ran back to back (longest run %0d)", cmp_run_max));
-      $display("FIGURE inbound_per_cycle %0.4f", inbound);
-      $display("FIGURE snoop_per_cycle %0.4f", snoop_rate);
-      $display("FIGURE held_cycles %0d", window_holds);
+      $display("FIGURE %sinbound_per_cycle %0.4f", prefix, inbound);
+      $display("FIGURE %ssnoop_per_cycle %0.4f", prefix, snoop_rate);
+      $display("FIGURE %sheld_cycles %0d", prefix, window_holds);
       check(window_holds == 0,
             $sformatf("the I/O stack was held back at its limit of %0d in %0d cycles of the full-load window",
                       GENERAL_LIMIT, window_holds));
-      check_general_queue_peak(1, GQ_PEAK_FULL_RATE);
+      check_general_queue_peak({prefix, "general_queue_max"}, GQ_PEAK_FULL_RATE);
     end else begin
       $display("FIGURE quarter_inbound_per_cycle %0.4f", inbound);
       $display("FIGURE quarter_snoop_per_cycle %0.4f", snoop_rate);
     end
-    $display("FIGURE window_start_ns %0.1f", start_ns);
-    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (!miss) begin
+      $display("FIGURE window_start_ns %0.1f", start_ns);
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+    end
     drain();
     check_counters();
     begin
@@ -3092,6 +3137,102 @@ module iodc_tb;
     race_entry_ladder();
   endtask
 
+  // Two ownership requests of one untracked line, one cycle apart on two streams, both held at the home, and a
+  // snoop of the line eight cycles after the first. Untracked lines never retry on one another, so both wait at
+  // the home together. The snoop must be answered RspConflict, and each request must complete Done exactly once
+  // after its home completion.
+  task automatic race_untracked_pair(int stream, logic [3:0] first, logic [3:0] second);
+    logic [39:0] line;
+    logic [19:0] tag [2];
+    logic [3:0] opcode [2];
+    int unsigned sent;
+    int unsigned snoop_at;
+    int unsigned conflicts;
+    int unsigned done;
+    int unsigned released;
+    int waiting;
+    string what;
+    line = make_line(below(4), fresh_set(), 30'h0030_0000 + int'(first) * 2 + int'(second));
+    opcode[0] = first;
+    opcode[1] = second;
+    what = $sformatf("untracked %s and %s of line %h", opcode_name(first), opcode_name(second), line);
+    check(!tracked(line), $sformatf("%s: the line is tracked", what));
+    iodc_tb_mesh::slow_extra[line] = 100000;
+    done = count_kind[CMP_DONE];
+    @(negedge clk);
+    #0.1;
+    iodc_tb_stack::direct(stream, first, line);
+    iodc_tb_stack::direct(stream + 1, second, line);
+    for (int i = 0; i < 40 && get(request_out, line) < 2; i++) begin
+      @(negedge clk);
+      #0.1;
+    end
+    if (get(request_out, line) < 2) begin
+      check(0, $sformatf("%s: the requests did not transfer", what));
+      return;
+    end
+    for (int k = 0; k < 2; k++)
+      tag[k] = iodc_tb_stack::stream_tags[stream + k][iodc_tb_stack::stream_tags[stream + k].size() - 1];
+    sent = iodc_tb_stack::instances[tag[0]].issued;
+    check(iodc_tb_stack::instances[tag[1]].issued == sent + 1,
+          $sformatf("%s: the second request transferred at cycle %0d, not in the cycle after the first (%0d)", what,
+                    iodc_tb_stack::instances[tag[1]].issued, sent));
+
+    // the snoop at cycle 8, once both home requests have left
+    waiting = 0;
+    for (int i = 0; i < 60; i++) begin
+      waiting = 0;
+      foreach (iodc_tb_mesh::home_pending[k])
+        if (iodc_tb_mesh::home_pending[k].line == line)
+          waiting++;
+      if (waiting == 2 && cycle + 1 >= sent + 8)
+        break;
+      @(negedge clk);
+      #0.1;
+    end
+    check(waiting == 2, $sformatf("%s: %0d home requests at the home before the snoop, not 2", what, waiting));
+    conflicts = count_response[RSP_CONFLICT];
+    snoop_at = cycle + 1 - sent;
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    for (int i = 0; i < 200 && get(snoop_out, line) + iodc_tb_mesh::directed_snoops.size() > 0; i++)
+      @(posedge clk);
+    check(get(snoop_out, line) == 0, $sformatf("%s: the snoop sent at cycle %0d was never answered", what, snoop_at));
+    check(count_response[RSP_CONFLICT] == conflicts + 1,
+          $sformatf("%s: the snoop sent at cycle %0d, with both requests at the home, was not answered RspConflict",
+                    what, snoop_at));
+
+    // the home grants both, and each completes once
+    iodc_tb_mesh::slow_extra.delete(line);
+    foreach (iodc_tb_mesh::home_pending[k])
+      if (iodc_tb_mesh::home_pending[k].line == line)
+        iodc_tb_mesh::home_pending[k].due = cycle;
+    released = cycle;
+    for (int i = 0; i < 200 && (iodc_tb_stack::instances.exists(tag[0]) || iodc_tb_stack::instances.exists(tag[1]));
+         i++)
+      @(posedge clk);
+    for (int k = 0; k < 2; k++)
+      check(!iodc_tb_stack::instances.exists(tag[k]),
+            $sformatf("%s: the %s of stream %0d (tag %h, sent at cycle %0d) has not completed 200 cycles after the home was let answer it at cycle %0d",
+                      what, opcode_name(opcode[k]), stream + k, tag[k], sent + k, released));
+    check(count_kind[CMP_DONE] == done + 2,
+          $sformatf("%s: %0d Done completions, not 2", what, count_kind[CMP_DONE] - done));
+    $display("%s: snoop at cycle %0d answered RspConflict %0d, Done %0d", what, snoop_at,
+             count_response[RSP_CONFLICT] - conflicts, count_kind[CMP_DONE] - done);
+    wait_idle();
+  endtask
+
+  // each pair on a block fresh from reset, with lines whose address bit 30 is set untracked
+  task automatic untracked_pair_cases();
+    for (int k = 0; k < 3; k++) begin
+      assert_clk_reset();
+      clk_cycles(8);
+      release_clk_reset();
+      wait_ready();
+      configure(13'(below(8192)), 10'h001, 10'h000);
+      race_untracked_pair(1, k < 2 ? OP_RDOWN : OP_WRPOSTED, k == 0 ? OP_RDOWN : OP_WRPOSTED);
+    end
+  endtask
+
   task automatic test_snoop_storm();
     power_on();
     configure(13'(below(8192)), '0, '0);
@@ -3156,6 +3297,7 @@ module iodc_tb;
     snoop_storm();
     request_slot_cases();
     entry_cases();
+    untracked_pair_cases();
     drain();
     check_counters();
   endtask
@@ -3327,6 +3469,39 @@ module iodc_tb;
     clk_cycles(6000);
     drain(40000);
     check_counters();
+
+    // Then part of the pool untracked (address bit 30 set), requests sent whatever is in flight on their line,
+    // and snoops of those lines, so that several ownership requests of one untracked line meet a snoop at the home.
+    writeback_all();
+    drain();
+    configure(iodc_tb_mesh::source_id, 10'h001, 10'h000);
+    iodc_tb_stack::pool_tag_base = iodc_tb_stack::pool_tag_base & ~(1 << 20);
+    iodc_tb_stack::untracked_high = 10'h001 | 10'(below(512) << 1);
+    iodc_tb_stack::untracked_per_mille = 500 + below(401);
+    iodc_tb_stack::avoid_busy = 0;
+    iodc_tb_stack::pool_sets = 1 + below(2);
+    iodc_tb_stack::pool_tags = 2 + below(3);
+    iodc_tb_stack::mix_rdcur = below(300);
+    iodc_tb_stack::mix_rdown = 300 + below(500);
+    iodc_tb_stack::mix_wrposted = below(500);
+    iodc_tb_stack::issue_per_mille = 600 + below(401);
+    iodc_tb_stack::cmp_ready_per_mille = 500 + below(501);
+    iodc_tb_mesh::home_round_trip = 20 + below(50);
+    iodc_tb_mesh::snoop_period = 1 + below(3);
+    iodc_tb_mesh::snoop_untracked_per_mille = 500 + below(401);
+    $display("random, untracked: %0d/1000 of requests and %0d/1000 of snoops untracked, pool %0d banks x %0d sets x %0d tags, home round trip %0d",
+             iodc_tb_stack::untracked_per_mille, iodc_tb_mesh::snoop_untracked_per_mille, iodc_tb_stack::pool_banks,
+             iodc_tb_stack::pool_sets, iodc_tb_stack::pool_tags, iodc_tb_mesh::home_round_trip);
+    iodc_tb_stack::issue_on = 1;
+    iodc_tb_stack::writeback_on = 1;
+    iodc_tb_mesh::snoop_on = 1;
+    clk_cycles(4000);
+    drain(40000);
+    $display("random, untracked: %0d snoops met two or more ownership requests of their line at the home",
+             iodc_tb_mesh::untracked_pair_snoops);
+    check(iodc_tb_mesh::untracked_pair_snoops > 0,
+          "no snoop of an untracked line met two ownership requests of the line at the home");
+    check_counters();
   endtask
 
   initial begin
@@ -3334,6 +3509,8 @@ module iodc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("home_rt=%d", home_rt));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("mix=%s", load_mix));
+    check(load_mix == "mixed" || load_mix == "rdcur", $sformatf("unknown mix %s", load_mix));
     trace = $test$plusargs("trace");
     seed_rng(seed);
 
@@ -3346,6 +3523,7 @@ module iodc_tb;
       "workload": test_load(1);
       "quarter": test_load(0);
       "no_writeback": test_load(1, 0);
+      "all_miss": test_load(1, 1, 1);
       "idle": test_idle();
       "reset_clk": test_reset_clk();
       "reset_pclk": test_reset_pclk();

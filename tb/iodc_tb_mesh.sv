@@ -14,6 +14,8 @@ package iodc_tb_mesh;
   int unsigned response_credit_limit = CREDIT_MAX;
   int unsigned request_credit_limit = CREDIT_MAX;
   int unsigned credit_per_mille = 1000;
+  int unsigned credit_delay = 0;
+  int unsigned snoop_untracked_per_mille = 0;
   bit [12:0] source_id = 0;
   int unsigned slow_extra [logic [39:0]];
 
@@ -25,6 +27,8 @@ package iodc_tb_mesh;
   int unsigned credit_start = 0;
   int unsigned snoop_credit_pulses = 0;
   int unsigned home_cmp_credit_pulses = 0;
+  int unsigned response_credit_used [$];
+  int unsigned request_credit_used [$];
 
   // home
   typedef struct {
@@ -199,6 +203,8 @@ package iodc_tb_mesh;
     credit_start = 32'hFFFF_FFFF;
     snoop_credit_pulses = 0;
     home_cmp_credit_pulses = 0;
+    response_credit_used.delete();
+    request_credit_used.delete();
     home_pending.delete();
     home_tag_busy.delete();
     home_round_trip_min = 32'hFFFF_FFFF;
@@ -261,8 +267,11 @@ package iodc_tb_mesh;
     count_home_request++;
     note($sformatf("hom_req %s line %h stream %0d tag %h", opcode_name(opcode), line, data[48:44], tag));
     check(request_credits > 0, "home request sent without a credit");
-    if (request_credits > 0)
+    if (request_credits > 0) begin
       request_credits--;
+      if (credit_delay > 0)
+        request_credit_used.push_back(cycle);
+    end
     check(opcode != 4'hF, $sformatf("home request with code %b, which is no home opcode", data[43:40]));
     check((tag & home_tag_source_mask()) == home_tag_source(source_id),
           $sformatf("home request tag %h does not carry source id %h in its high bits", tag, source_id));
@@ -653,10 +662,27 @@ package iodc_tb_mesh;
           line = held_line[where];
       end else if (!snoop_whole_pool)
         line[39:10] = 30'(iodc_tb_stack::pool_tag_base + iodc_tb_stack::pool_tags + below(64));
+      if (snoop_untracked_per_mille > 0 && chance(snoop_untracked_per_mille))
+        line[39:30] = iodc_tb_stack::untracked_high;
       if (!snoop_one_per_line || get(snoop_out, line) == 0)
         return line;
     end
     return line;
+  endfunction
+
+  // snoops of an untracked line that found two or more ownership requests of the line at the home
+  int unsigned untracked_pair_snoops = 0;
+
+  function automatic void note_untracked_snoop(logic [39:0] line);
+    int unsigned waiting;
+    if (tracked(line))
+      return;
+    waiting = 0;
+    foreach (home_pending[i])
+      if (home_pending[i].line == line && (home_pending[i].opcode == OP_RDOWN || home_pending[i].opcode == OP_WRPOSTED))
+        waiting++;
+    if (waiting >= 2)
+      untracked_pair_snoops++;
   endfunction
 
   function automatic void send_snoop(output bit valid, output logic [63:0] data);
@@ -701,6 +727,7 @@ package iodc_tb_mesh;
       model_stale = 1;
     end
     snoop.recall_expected = holds(line) || recall_pending.exists(line) || get(writeback_to_block, line) > 0;
+    note_untracked_snoop(line);
     snoops[next_snoop_tag] = snoop;
     snoop_credits--;
     last_snoop = cycle;
@@ -1180,8 +1207,11 @@ package iodc_tb_mesh;
     count_response[kind]++;
     note($sformatf("snp_rsp %s tag %h", response_name(kind), tag));
     check(response_credits > 0, "snoop response sent without a credit");
-    if (response_credits > 0)
+    if (response_credits > 0) begin
       response_credits--;
+      if (credit_delay > 0)
+        response_credit_used.push_back(cycle);
+    end
     if (!snoops.exists(tag)) begin
       check(0, $sformatf("snoop response %s with tag %h matches no snoop", response_name(kind), tag));
       return;
@@ -1282,6 +1312,18 @@ package iodc_tb_mesh;
     end
   endfunction
 
+  // A credit that the block has used goes back credit_delay cycles after the use. Credits not yet granted
+  // since the reset go at once.
+  function automatic bit credit_returns(int unsigned held, int unsigned limit, ref int unsigned used [$]);
+    if (credit_delay == 0 || held + used.size() < limit)
+      return 1;
+    if (used.size() > 0 && used[0] + credit_delay <= cycle) begin
+      void'(used.pop_front());
+      return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void step(input bit snp_req_crd, input bit snp_rsp_valid, input logic [23:0] snp_rsp_data,
                                input bit hom_req_valid, input logic [71:0] hom_req_data, input bit hom_cmp_crd,
                                output bit snp_req_valid, output logic [63:0] snp_req_data, output bit snp_rsp_crd,
@@ -1321,12 +1363,14 @@ package iodc_tb_mesh;
     snp_rsp_crd = 0;
     hom_req_crd = 0;
     if (cycle >= credit_start) begin
-      if (!hold_response_credits && response_credits < response_credit_limit && chance(credit_per_mille)) begin
+      if (!hold_response_credits && response_credits < response_credit_limit &&
+          chance(credit_per_mille) && credit_returns(response_credits, response_credit_limit, response_credit_used)) begin
         snp_rsp_crd = 1;
         response_credits++;
         note("snp_rsp_crd");
       end
-      if (request_credits < request_credit_limit && chance(credit_per_mille)) begin
+      if (request_credits < request_credit_limit &&
+          chance(credit_per_mille) && credit_returns(request_credits, request_credit_limit, request_credit_used)) begin
         hom_req_crd = 1;
         request_credits++;
         note("hom_req_crd");

@@ -162,6 +162,17 @@ package iodc_tb_stack;
   } arrival_t;
   arrival_t arrivals [$];
 
+  // The oldest request of a stream waits for nothing but the completion port once the home has answered it, so
+  // one that has not completed long after that has hung. The wait counts from the later of its home completion
+  // and the first check that found it oldest.
+  localparam int unsigned STALL_CYCLES = 2000;
+  bit stall_reported [logic [19:0]];
+  logic [19:0] oldest_tag [STREAMS];
+  int unsigned oldest_from [STREAMS];
+  bit oldest_known [STREAMS];
+  int unsigned stall_wait_max = 0;
+  string stall_wait_what = "";
+
   // the completion register as seen at the port
   bit cmp_waiting = 0;
   int unsigned cmp_valid_from = 0;
@@ -176,6 +187,7 @@ package iodc_tb_stack;
       epoch[s] = 0;
       need_marker[s] = 0;
       stream_tags[s].delete();
+      oldest_known[s] = 0;
     end
     for (int i = 0; i < 4096; i++) begin
       given_up_valid[i] = 0;
@@ -191,6 +203,7 @@ package iodc_tb_stack;
     port_valid = 0;
     port_is_writeback = 0;
     lookups.delete();
+    stall_reported.delete();
     finished.delete();
     cmp_waiting = 0;
     cmp_last_valid = 0;
@@ -882,10 +895,46 @@ package iodc_tb_stack;
     settle_records(inst, what);
   endfunction
 
+  function automatic void check_stalls();
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [19:0] tag;
+      int record;
+      int unsigned waited;
+      if (stream_tags[s].size() == 0)
+        continue;
+      tag = stream_tags[s][0];
+      if (!oldest_known[s] || oldest_tag[s] != tag) begin
+        oldest_known[s] = 1;
+        oldest_tag[s] = tag;
+        oldest_from[s] = cycle;
+      end
+      if (!instances.exists(tag) || stall_reported.exists(tag))
+        continue;
+      record = own_record(instances[tag], 0);
+      if (record < 0)
+        continue;
+      waited = cycle - (home_records[record].answered_at > oldest_from[s] ? home_records[record].answered_at :
+                        oldest_from[s]);
+      if (waited > stall_wait_max) begin
+        stall_wait_max = waited;
+        stall_wait_what = $sformatf("%s of line %h stream %0d at cycle %0d", opcode_name(instances[tag].opcode),
+                                    instances[tag].line, s, cycle);
+      end
+      if (waited > STALL_CYCLES) begin
+        stall_reported[tag] = 1;
+        check(0, $sformatf("%s of line %h stream %0d tag %h (sent at cycle %0d), the oldest of its stream, has not completed %0d cycles after its home completion at cycle %0d or its turn in the stream",
+                           opcode_name(instances[tag].opcode), instances[tag].line, s, tag, instances[tag].issued,
+                           waited, home_records[record].answered_at));
+      end
+    end
+  endfunction
+
   // one cycle, at the falling edge: outputs seen are those the next rising edge acts on
   function automatic void step(input bit req_ready, input bit cmp_valid, input logic [23:0] cmp_data,
                                output bit req_valid, output logic [71:0] req_data, output bit cmp_ready);
     cmp_ready = chance(cmp_ready_per_mille);
+    if (cycle % 64 == 0)
+      check_stalls();
     if (cmp_valid && !cmp_waiting) begin
       cmp_valid_from = cycle;
       cmp_idle_before = cmp_last_valid;

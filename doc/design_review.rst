@@ -11,7 +11,8 @@ gave EC-1 to EC-10, the review of release 1.1 gave RV-4 and RV-5, and the
 review of the change of release 2.0 gave R2.0-1 to R2.0-6, the area
 recovery of release 2.1 gave R2.1-1 and R2.1-2, and the hand-off additions of
 release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
-and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11. Each row gives
+and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
+defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1319,3 +1320,66 @@ of release 2.2's records and from the runs that built and judged the change.
        layout would need the same judgement.
      - ``make metal-trial``
      - open for a new layout
+   * - R2.4-1
+     - serious
+     - Two ownership requests of one untracked line wait at the home, and a
+       snoop of the line arrives. Both entries matched and locked themselves,
+       but the snoop carried one entry index, the OR of both, and unlocked
+       only that one at its C5, so the other request never completed (the
+       OR of two indices could also name a third entry).
+     - Only an entry that holds a way takes the snoop's lock and index. A
+       tracked line has at most one such entry, and untracked entries need
+       no lock, since the snoop only answers RspConflict against them
+       (specification, Main pool).
+     - ``races``: three directed pairs with exact answers; ``random``:
+       several requests of one untracked line at the home with snoops of it
+     - fixed
+   * - R2.4-2
+     - serious
+     - The last APB write before a reset of either domain was performed
+       again after it (SCRATCH, HOME_MAP or CTRL restored after ``rst_n``, a
+       counter write repeated after a short ``presetn``). The ``clk`` half of
+       the toggle handshake left reset before the ``pclk`` half had cleared
+       its toggle and took the old parity for a new request.
+     - The handshake is four-phase. After a reset the ``clk`` half takes a
+       request only once it has seen it low, and the ``pclk`` half raises one
+       only once it has seen the acknowledge low, for any pulse width and
+       phase (specification, Reset and link reset).
+     - ``reset_clk`` and ``reset_pclk`` sweeps (160 pulses)
+     - fixed
+   * - R2.4-3
+     - moderate
+     - With every request a miss at a round trip of 31, the I/O stack waited
+       at its limit in about 100 of 40,000 cycles: the pool of
+       ``TABLE_DEPTH`` + 14 left one entry beyond an entry's life.
+     - The pool has ``TABLE_DEPTH`` + 22 entries (specification, Table
+       depth), and the bank queues hold 6 operations, so that the layout
+       keeps within 54% of its frozen outline (run area-03). In that load
+       every transfer brings one beat to the completion port, which then runs
+       at its capacity, so a larger pool only puts the loss off: 30 of 40
+       seeds hold 1.0, the others lose one or two cycles (run seeds-04).
+     - ``make all-miss-seeds``, ``make workload-seeds`` (runs area-03,
+       seeds-04)
+     - open (signoff/pending)
+   * - R2.4-4
+     - moderate
+     - Bank queues of 6 in place of 8 leave less room for a burst of
+       requests of one bank behind snoops, and cause (b) of General queue at
+       the full rate holds the general head sooner.
+     - Measured over 40 seeds of the full-load run and the all-miss runs
+       (run seeds-04). With queues of 8 the all-miss load lost cycles in 3
+       of 40 seeds, with 6 in 10 (run area-03).
+     - ``make workload-seeds``, ``make all-miss-seeds``
+     - accepted for the area
+   * - R2.4-5
+     - minor
+     - The documents let ``rst_n`` pulses shorter than a ``clk`` period act,
+       gave a deferred snoop response one cycle late, bound recall answers by
+       the rule for the stack's own writebacks, claimed the full rate at
+       depths above 32, and left out SCRATCH's reset, CNT_DIR_HIT's exact
+       count, the ``apb_slverr`` window after the reset sequence, the BIST
+       start's ``STATUS.ready`` and the recall answers that
+       ``traffic_enable`` holds.
+     - Interface, specification and integration notes corrected.
+     - reading; the ``rst_n`` sweep checks the two-edge minimum
+     - fixed

@@ -744,7 +744,8 @@ Table depth
 ~~~~~~~~~~~
 
 The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
-12 for the table's own cycles around it and 2 kept for writebacks and
+12 for the table's own cycles around it, 8 for the delays that entries meet
+when every request goes to the home, and 2 kept for writebacks and
 releases. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
 home is held from its claim at C2 until C6 (4 cycles when its bank queue is
@@ -755,11 +756,25 @@ beat). An entry freed in one cycle can be claimed in the next. The first
 count with 8 entries for the table's own cycles and 4-deep bank queues gave
 0.988 requests a cycle in the full-load run, and 0.997 with 12 entries; the
 remaining stalls were dispatch waiting for a full bank queue, so the bank
-queues hold 8 operations.
+queues then held 8 operations.
 
-``TABLE_DEPTH`` is 32 (see Units), so the main pool has 46 entries, the index
-of the home tag is 6 bits wide, and the full rate holds for home round trips
-below 32 cycles.
+A mix in which every request misses sends every entry to the home, and each
+transfer also brings one beat to the completion port (its completion, or the
+recall that its writeback answers). With 14 entries beyond the round trip,
+any cycle that an entry lost to its bank queue, to stream order or to the
+completion port then held the general head, and at a round trip of 31 the
+I/O stack waited at its limit in about 100 of 40,000 cycles. The all-miss
+run over three seeds held the full rate with 20 entries beyond the round
+trip (deepest general queue 24 to 27) and with 22 (18 to 22), and missed it
+with 16 and 18 (run area-03). The pool takes 22, and the bank queues hold 6
+operations, which keeps the layout inside its outline at 54% (see Units).
+
+``TABLE_DEPTH`` is 32 (see Units), so the main pool has 54 entries and the
+index of the home tag is 6 bits wide. The full rate is claimed at this depth
+for home round trips below 32 cycles. A general request lives at least
+``R`` + 12 cycles from its transfer to its completion, and the I/O stack keeps
+at most 60 outstanding, so at a greater depth the rate is capped at
+60/(``R`` + 12) requests a cycle whatever the depth.
 
 General queue at the full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -790,18 +805,19 @@ one operation a cycle, so in them a writeback's cycle served the writeback
 and every hold added one request to the queue for good. That limited the
 full rate to runs of some thousands of cycles (review row RV-3).
 
-Cause (a) needs at least 44 live entries. An entry lives at most ``L``
+Cause (a) needs at least 52 live entries. An entry lives at most ``L``
 cycles, ``L = R + 12`` when neither its bank queue nor the completion port
 delays it, and at most ``L`` claims plus the requests waiting at dispatch
 ``L`` cycles earlier can fall within any ``L`` cycles, because requests
 transfer one a cycle. With ``R`` at most 31, ``L`` is at most 43, so the pool
 holds a general request only when requests were already waiting at dispatch,
-or when some entry lived longer than ``R + 12``. Starting from an empty
+or when entries lived longer than ``R + 12`` by more than the 9 entries to
+spare. Starting from an empty
 queue, cause (a) therefore follows only from cause (b) or from an entry
 delayed past its budget: a bank queue that drains slowly behind snoops (at
 most 12 cycles for each read, see Request slot), a completion that waits
 behind recall beats or an older completion of its stream, or a home request
-that waits for a credit. Cause (b) needs more than 8 operations waiting for
+that waits for a credit. Cause (b) needs more than 6 operations waiting for
 one bank, which addresses spread across the banks reach only in bursts.
 
 Each hold of cause (a), (b) or (d) is drained by a later writeback or

@@ -7,9 +7,46 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of releases 2.2 and 2.3 fills 52.9% of the core, spare cells included (run signoff-17;
-52.6% in release 2.1, 56.8% in release 2.0 and 53.9% in release 1.0). The ports, messages, registers and the
+of release 2.4 fills 53.7% of the core, spare cells included (run signoff-21;
+52.9% in releases 2.2 and 2.3, 52.6% in release 2.1, 56.8% in release 2.0 and
+53.9% in release 1.0). The ports, messages, registers and the
 neighbours' obligations are given in the Kermesite-IODC interface.
+
+Release 2.4
+-----------
+
+Release 2.4 mends three defects of the RTL and is a new layout in the same
+outline, with the same pins and pin order. What the chip sees differently:
+
+- A snoop of an untracked line with two ownership requests of this block at
+  the home is answered RspConflict, and both requests complete (release 2.3
+  could leave one for ever).
+- No APB access is performed again after a reset of either domain. The
+  handshake between the bridge and the ``clk`` domain is four-phase, so an
+  access that follows another at once may wait up to about three ``pclk``
+  cycles longer for its ``apb_ready`` (from the design, not measured).
+  ``rst_n`` must stay low across at least two rising edges of ``clk``.
+- The main pool has ``TABLE_DEPTH`` + 22 entries, and the home tag's index
+  stays 6 bits wide at depth 32. The full-load rate holds as before; with
+  every request a miss the block loses up to two cycles in 40,000 in a
+  quarter of the seeds (see Kermesite-IODC specification, General queue at
+  the full rate), which stays open.
+- Every view is new: GDS, netlist, LEF, SPEF, timing models, SDC and the scan
+  chain file. Skew on ``clk`` at SS is 70.4 ps with 325.4 ps of insertion,
+  macro pins included. The port registers' mean clock arrival is 300.0 ps
+  on ``clk`` and 145.4 ps on ``pclk``. The earliest clock to output at FF
+  is 211.8 to 235.1 ps on the ``clk`` groups, and the worst output slack at
+  SS is 333.6 ps south, 270.8 ps north (snoops) and 201.3 ps north (home)
+  (run signoff-20).
+- The timing models of both modes agree with flat timing within 3.4 ps in
+  every port group except ``scan_en`` in mode ``shift``, whose setup model
+  at SS is 9.1 ps optimistic; the chip should keep 10 ps more on that input
+  in shift, where its slack is about 7 ns.
+- The chains hold 1,733 flip-flops each (1,734 in chains 3 and 7) and 90 on
+  ``pclk``; see Scan and test.
+- Standard-cell power at TT is 14.33 mW at full load, 5.21 mW at quarter
+  load and 1.30 mW at idle, the block's full-load power 67.2 mW and the
+  static drop 1.59% on VSS. All are estimates.
 
 Release 2.3
 -----------
@@ -159,7 +196,9 @@ Hand-off views
 ``make handoff`` builds every view from the final database into
 ``build/final/``, and ``make signoff`` builds them as part of its run. The
 figures below come from release 2.2's run signoff-17 unless a run of an
-earlier release is named.
+earlier release is named. Release 2.4's views are new, and its figures that
+a chip needs first are given in section Release 2.4; the tables were not
+redone for it.
 
 .. list-table::
    :header-rows: 1
@@ -780,14 +819,14 @@ then again by leaf net of the clock tree.
      - Clock
      - Flip-flops
      - Polarity at ``scan_out``
-   * - 0 and 4
+   * - 0 to 2, 4 to 6
      - ``clk``
-     - 1,700 each
-     - true
-   * - 1 to 3, 5 to 7
-     - ``clk``
-     - 1,701 each
+     - 1,733 each
      - inverted
+   * - 3 and 7
+     - ``clk``
+     - 1,734 each
+     - true
    * - 8
      - ``pclk``
      - 90
@@ -795,12 +834,11 @@ then again by leaf net of the clock tree.
 
 Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 and
 ``scan_en`` at 1, and the scan ports have a 2.0 ns budget in mode ``shift``.
-Chains 1 to 3 and 5 to 7 shift out inverted in release 2.0 (chains 0 and 4 in
-release 1.0), because every scan flop passes its data inverted and those
-chains hold an odd number of flops, and so they do in releases 2.1 and 2.2.
-Every chain was shifted through on the final netlist of release 2.2, each
-flip-flop's state checked after every load (own scan shift check, run
-signoff-17). In mode ``func`` both
+Chains 0 to 2 and 4 to 6 shift out inverted in release 2.4, because every
+scan flop passes its data inverted and those chains hold an odd number of
+flops (chains 1 to 3 and 5 to 7 in releases 2.0 to 2.3). Every chain was
+shifted through on the final netlist of release 2.4, each flip-flop's state
+checked after every load (own scan shift check, run signoff-20). In mode ``func`` both
 ``test_mode`` and ``scan_en`` must be held at 0.
 
 The BIST controller runs a March C- over all ten SRAMs when software starts

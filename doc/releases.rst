@@ -1,12 +1,51 @@
 Kermesite-IODC releases
 =======================
 
-Kermesite-IODC has had six releases, from 1.0 to 2.3, and every one of them
-was signed off with SIGNOFF PASS. Each is built from its own commit, which the
+Kermesite-IODC has had seven releases, from 1.0 to 2.4. Releases 1.0 to 2.3
+were signed off with SIGNOFF PASS; release 2.4 passes the sign-off command
+with two own targets open. Each is built from its own commit, which the
 README's table of releases gives, and the figures of a release come from its
 release run unless another run is named. Power, static drop and every path that
 touches an SRAM rest on typical-only SRAM views in every release, so those
 figures are estimates. The releases are listed newest first.
+
+Release 2.4
+-----------
+
+Release 2.4 mends three defects of release 2.3's RTL, found in simulation,
+and is a new layout in the frozen outline, built by ``make signoff`` from its
+own commit. Release 2.3's metal-only change is not needed on it; its scripts
+stay in the tree and run at release 2.3's commit.
+
+- Untracked lines. Two ownership requests of one untracked line could wait
+  at the home together, and a snoop of the line locked both entries but
+  unlocked one, so the other never completed. Only an entry that holds a way
+  now takes a snoop's lock (review row R2.4-1).
+- APB handshake. The last APB write before a reset of either domain could be
+  performed again after it, because the ``clk`` half of the toggle
+  handshake left reset before the ``pclk`` half had cleared its toggle. The
+  handshake is four-phase, and each half takes a new level only after seeing
+  the other's low after a reset (row R2.4-2).
+- Full rate with every request a miss. The pool of ``TABLE_DEPTH`` + 14 left
+  one entry beyond an entry's life at a round trip of 31, and the I/O stack
+  waited at its limit in about 140 of 40,000 cycles. The pool has
+  ``TABLE_DEPTH`` + 22 entries, and the bank queues hold 6 operations in
+  place of 8, and synthesis uses the x1p5 sizes, so that the layout fills
+  53.74% of the core (run area-03). In that load the completion port runs at
+  its capacity, and 10 of 40 seeds still lose one or two cycles (run
+  seeds-04); the item is open (rows R2.4-3 and R2.4-4).
+- Verification. The bench gained the untracked pairs and untracked random
+  traffic, sweeps of each reset alone over width and ``pclk`` phase, a hang
+  check, and the all-miss load; each new case failed on release 2.3 and
+  passes on 2.4 (run verify-02).
+- Documents. The interface, specification and integration notes give the
+  minimum width of ``rst_n``, the cycle in which a deferred snoop response is
+  ready, the rule for recall answers, the rate above depth 32, SCRATCH's
+  reset, CNT_DIR_HIT's count, the ``apb_slverr`` window after the reset
+  sequence, the BIST start's ``STATUS.ready`` and the recall answers that
+  ``traffic_enable`` holds (row R2.4-5).
+- Timing models. The shift model of ``scan_en`` is 9.1 ps optimistic at SS
+  on this layout, over the 5 ps limit, and stands open.
 
 Release 2.3
 -----------

@@ -140,9 +140,9 @@ to 62,378 standard cells (run final-04), because the full-load run
 reached only 0.988 requests a cycle with a pool of ``TABLE_DEPTH`` + 10 entries
 and bank queues of 4 (review row CH-4). Entries live longer than the home
 round trip plus 8 cycles, and dispatch waited for full bank queues. The pool
-now has ``TABLE_DEPTH`` + 14 entries, which took the table to 33,654 cells
-with the units kept apart, and each bank queue holds 8 whole requests, which with same-set forwarding
-makes each bank about 4,900 cells where the plan had 1,800. The control units
+then had ``TABLE_DEPTH`` + 14 entries, which took the table to 33,654 cells
+with the units kept apart, and each bank queue held 8 whole requests, which with same-set forwarding
+made each bank about 4,900 cells where the plan had 1,800. The control units
 (dispatch, home port, completion port, registers, BIST) came out at a third to
 a half of their estimates. Release 2.0 adds about 5,900 cells with the units
 kept apart, most of them for the table's second claim port (run units-02), to
@@ -150,7 +150,10 @@ kept apart, most of them for the table's second claim port (run units-02), to
 are given under Sizes and margins. Release 2.1 keeps the RTL and maps it with
 the library's small-drive cells, which leaves the counts nearly as they were
 (70,933 in the flat synthesis) and takes 12% off the synthesized area (runs
-units-03 and area-02).
+units-03 and area-02). Release 2.4 grows the pool to ``TABLE_DEPTH`` + 22 entries and
+takes the bank queues to 6 operations (see Table depth), and frees the x1p5
+sizes in synthesis, for 72,858 standard cells in the flat synthesis (run
+area-03). The synthesized counts in the table are those of release 2.1.
 
 Directory
 ---------
@@ -828,10 +831,21 @@ allocations. A mix with no allocations at all (snapshot reads, hits and
 untracked lines only) has no writebacks to drain a hold. Its entries do not
 wait for recall beats, so only cause (b) and bank or stream delays could hold
 it, and the general queue then keeps what they add. Over 80,000 cycles at
-a round trip of 31, the full-load run held the general head 522 to 1,858
-cycles a run for causes (a), (b) and (d) and dispatched about 19,700
-writebacks, and the deepest general queue over 40 seeds was 18 (run
-seeds-03). At round trips of 4 to 28 it was at most 10.
+a round trip of 31, the full-load run held the general head 26 to 257
+cycles a run for causes (a), (b) and (d) and dispatched about 19,800
+writebacks, and the deepest general queue over 40 seeds was 17 (run
+seeds-04).
+
+In a mix in which every request misses, every transfer brings exactly one
+beat to the completion port, a completion or the Recall that a writeback
+answers. The port then runs at its capacity, and a cycle in which it has
+nothing to send, because the next completion waits for stream order or for
+the home, is lost for good. The pool and the general queue put off the
+point at which the I/O stack reaches its limit, but do not prevent it. Over
+40 seeds of 40,000 cycles at a round trip of 31, 30 held the full rate and
+10 lost one or two cycles, with the deepest general queue at 19 to 27; with
+snapshot reads alone one seed lost 8 cycles after its bank queues filled
+(run seeds-04).
 
 The I/O stack is held back when it has 60 general requests outstanding,
 counted from the transfer at the port to the completion's transfer. At the

@@ -58,6 +58,12 @@ room of 27, so the pool takes 22. With bank queues of 6, ``workload``,
 and ``make workload-seeds`` gave 40 of 40 seeds at 1.0 with the deepest
 general queue at 3 to 17.
 
+Over 40 seeds, with the bench's final form (``make all-miss-seeds``), the pool
+of + 22 lost one or two cycles of 40,000 in 3 seeds with bank queues of 8
+(``GQ_PEAK`` 17 to 26) and in 10 seeds with 6 (19 to 27; run seeds-04). No
+pool size removes the loss: in this load the completion port runs at its
+capacity, so every cycle it idles is lost for good (run seeds-04).
+
 Area
 ----
 

@@ -83,3 +83,7 @@ drc-draws-04,layout of signoff-18 (DEF MD5 37e78140),sign-off DRC alone: default
 ci-14,RTL 83c4d1d (CI of 82fd4bd from a fresh clone with an empty HOME and a bare environment),CI: 10 steps passed; spares and metal-checks failed because the spare check's planted layout wrote into a folder that did not exist yet (fixed); 18 min 18 s,,,,,,,,70933,,pass,pass,equivalent
 signoff-19,RTL 83c4d1d (release 2.3: make signoff-metal with --release in a fresh clone of 322368e beside the locked files),make signoff-metal: SIGNOFF PASS under the release bars (30 passed; record compared; frozen base layers kept) and every own check with its planted fault; 70 min,64.0,0.0,6.1,0,0 (sign-off DRC),18521,52.91,70933,84635,pass,,equivalent (sign-off equiv and rtl)
 ci-15,RTL 83c4d1d (CI of d448bdf from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; release 2.3's change with its skew and spare checks; 12 of 12 steps; 17 min 32 s,,,,,,,,70933,,pass,pass,equivalent
+area-03,RTL of release 2.4 (trials of pool size and bank queue depth),final database of each trial: pool + 22 with bank queues of 6 and the x1p5 sizes taken (53.74%); + 22 with 8 at 55.08%,42.5,0.0,7.2,0,0 (router),18813,53.74,72858,88318,,,
+verify-02,RTL 83c4d1d (release 2.3) and release 2.4's RTL under the bench of commit 4ccb66c,bench: untracked pairs hang on release 2.3 and pass after; reset sweeps fail 8 of 40 (rst_n) and 12 of 120 (presetn) points on release 2.3 and none after; all_miss 0.9960 to 0.9967 on release 2.3,,,,,,,,,,,
+signoff-20,RTL of release 2.4 (working build of e25da37),make signoff with --record: SIGNOFF PASS (28 passed; record written); own checks pass but output-timing (scan_en in shift 9.1 ps optimistic at SS),54.9,0.0,6.1,0,0 (sign-off DRC),18813,53.74,72858,88318,pass,,equivalent (sign-off equiv and rtl)
+seeds-04,RTL of release 2.4 (tree of commit 4ccb66c),workload 40 of 40 seeds at 1.0 (general queue 3 to 17); all_miss 30 of 40 (worst 0.99995); all_miss RdCur alone 39 of 40 (worst 0.9998),,,,,,,,,,,

@@ -17,8 +17,8 @@ the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.3,
-signoff-13, signoff-15, signoff-17 and signoff-19.
+sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.4,
+signoff-13, signoff-15, signoff-17, signoff-19 and signoff-21.
 
 Plan review
 -----------
@@ -1297,7 +1297,7 @@ of release 2.2's records and from the runs that built and judged the change.
        default draw 27 of 30 and 20 of 20, and seed 3 25 of 30 and 19 of 20,
        one short of the bar (run verify-01).
      - sign-off ``mutants`` with the default draw and seeds 2 and 3
-     - open for seed 3
+     - open for seed 3 (21 of 30 on release 2.4, run mutants-03)
    * - R2.3-10
      - minor
      - The shift model of ``scan_en`` was 6.3 ps optimistic at SS on the
@@ -1309,7 +1309,8 @@ of release 2.2's records and from the runs that built and judged the change.
        ``scan_en`` agrees within 0.5 ps, and every group of both modes within
        2.3 ps (run signoff-18).
      - own ``output-timing`` in both modes
-     - fixed
+     - open again on release 2.4's layout: 9.1 ps optimistic (runs
+       signoff-20 and signoff-21, signoff/pending)
    * - R2.3-11
      - minor
      - The tree stage chooses macro feeds on arrival alone. On the routed
@@ -1318,8 +1319,9 @@ of release 2.2's records and from the runs that built and judged the change.
        (run metal-01).
      - The change judged its trials by hold at FF. The tree stage of a new
        layout would need the same judgement.
-     - ``make metal-trial``
-     - open for a new layout
+     - ``make metal-trial`` at release 2.3's commit
+     - open: release 2.4's tree stage chose on arrival alone; skew 70.4 ps,
+       hold 6.1 ps at FF (run signoff-21)
    * - R2.4-1
      - serious
      - Two ownership requests of one untracked line wait at the home, and a

@@ -87,3 +87,5 @@ area-03,RTL of release 2.4 (trials of pool size and bank queue depth),final data
 verify-02,RTL 83c4d1d (release 2.3) and release 2.4's RTL under the bench of commit 4ccb66c,bench: untracked pairs hang on release 2.3 and pass after; reset sweeps fail 8 of 40 (rst_n) and 12 of 120 (presetn) points on release 2.3 and none after; all_miss 0.9960 to 0.9967 on release 2.3,,,,,,,,,,,
 signoff-20,RTL of release 2.4 (working build of e25da37),make signoff with --record: SIGNOFF PASS (28 passed; record written); own checks pass but output-timing (scan_en in shift 9.1 ps optimistic at SS),54.9,0.0,6.1,0,0 (sign-off DRC),18813,53.74,72858,88318,pass,,equivalent (sign-off equiv and rtl)
 seeds-04,RTL of release 2.4 (tree of commit 4ccb66c),workload 40 of 40 seeds at 1.0 (general queue 3 to 17); all_miss 30 of 40 (worst 0.99995); all_miss RdCur alone 39 of 40 (worst 0.9998),,,,,,,,,,,
+signoff-21,RTL of release 2.4 (make signoff with --release in a fresh clone of a940e8f beside the locked files),make signoff: SIGNOFF PASS under the release bars (29 passed; record compared); own checks pass but output-timing (scan_en in shift) and all-miss-seeds (10 of 40 seeds); 82 min,54.9,0.0,6.1,0,0 (sign-off DRC),18813,53.74,72858,88318,pass,,equivalent (sign-off equiv and rtl)
+mutants-03,RTL of release 2.4 (tree of 4ccb66c),sign-off mutants with seeds 2 and 3: seed 2 29 of 30 and 18 of 20; seed 3 21 of 30 (below 26) and 19 of 20,,,,,,,,,,,

@@ -89,3 +89,4 @@ signoff-20,RTL of release 2.4 (working build of e25da37),make signoff with --rec
 seeds-04,RTL of release 2.4 (tree of commit 4ccb66c),workload 40 of 40 seeds at 1.0 (general queue 3 to 17); all_miss 30 of 40 (worst 0.99995); all_miss RdCur alone 39 of 40 (worst 0.9998),,,,,,,,,,,
 signoff-21,RTL of release 2.4 (make signoff with --release in a fresh clone of a940e8f beside the locked files),make signoff: SIGNOFF PASS under the release bars (29 passed; record compared); own checks pass but output-timing (scan_en in shift) and all-miss-seeds (10 of 40 seeds); 82 min,54.9,0.0,6.1,0,0 (sign-off DRC),18813,53.74,72858,88318,pass,,equivalent (sign-off equiv and rtl)
 mutants-03,RTL of release 2.4 (tree of 4ccb66c),sign-off mutants with seeds 2 and 3: seed 2 29 of 30 and 18 of 20; seed 3 21 of 30 (below 26) and 19 of 20,,,,,,,,,,,
+ci-16,RTL of release 2.4 (CI of 4321b32 from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; 10 of 10 steps; 16 min 9 s (beside the end of run signoff-21),,,,,,,,72858,,pass,pass,equivalent

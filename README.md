@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 850 MHz: four address-interleaved tag banks of 256
 tag SRAM and a 256x32 state SRAM, a transaction table with full-address match, a 64-entry inbound queue in two 64x64
 register files, credit-based snoop and home channels, an APB register port and a March C- BIST for all ten SRAMs.
 
-![routed layout of release 2.3, with a white circle round each spare cell group and a white line along each moved macro clock feed](runs/iodc_metal.png)
+![routed layout of release 2.4, with a white circle round each spare cell group](runs/iodc_final.png)
 
 Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst),
 [integration notes](doc/integration.rst) and [release history](doc/releases.rst).
@@ -18,6 +18,7 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 | Release | Commit to build | Make target | Sign-off record | State |
 |---|---|---|---|---|
+| 2.4 | a940e8f | `make signoff` | [runs/signoff-21.rst](runs/signoff-21.rst) | not signed off: the sign-off command passes under the release bars (SIGNOFF PASS with `--release`, record compared), two own targets open (below) |
 | 2.3 | 322368e | `make signoff-metal` | [runs/signoff-19.rst](runs/signoff-19.rst) | signed off under the release bars (SIGNOFF PASS with `--release`, record compared) |
 | 2.2 | cb89e5f | `make signoff` | [runs/signoff-17.rst](runs/signoff-17.rst) | signed off (SIGNOFF PASS) |
 | 2.1 | 977e88f | `make signoff` | [runs/signoff-15.rst](runs/signoff-15.rst) | signed off (SIGNOFF PASS) |
@@ -27,42 +28,42 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 A release is built from its own commit (`git checkout 9464865` in a fresh clone), with its make target run into an
 empty build folder, and that commit's README, run records and sign-off configuration describe it. The tags `v1.0` to
-`v2.3` name the same commits, but a fresh clone may carry none, so the table is the reference. The commits after
-322368e change documents and run records, and the spare check's planted layout, which now makes its own folder.
+`v2.3` name the same commits, but a fresh clone may carry none, so the table is the reference. Release 2.3's
+metal-only change (`flow/metal.tcl` and its trial scripts) is not needed on release 2.4's layout; it stays in the tree
+and runs with the make targets of commit 322368e. The commits after a940e8f change documents and run records.
 
 ## Targets
 
-The figures are those of release 2.3 (commit 322368e) and come from its release run signoff-19 unless another run is
-named. Release 2.3 is release 2.2's layout with a metal-only change, so the figures that the change cannot move are
-release 2.2's, and run signoff-19 measured them again.
+The figures are those of release 2.4 (commit a940e8f) and come from its release run signoff-21 unless another
+run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | sign-off setup 64.0 ps at SS, hold 6.1 ps at FF, 42 of 42 items; flow setup +46.3 ps, hold +11.8 ps | signoff-19 |
-| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles; 40 of 40 seeds on the RTL, with and without writebacks | signoff-19, seeds-03, verify-01 |
-| I/O stack held back at its limit | never (goal) | 0 cycles; deepest general queue 13 against 27 | signoff-19 |
-| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-19 |
+| Clock `clk` at SS | 1.176 ns | sign-off setup 54.9 ps at SS, hold 6.1 ps at FF, 42 of 42 items; flow setup +42.5 ps, hold +7.2 ps | signoff-21 |
+| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles in the full-load run, 40 of 40 seeds | signoff-21, seeds-04 |
+| Full rate with every request a miss | 1.0 a cycle, never held | **open**: 30 of 40 seeds at 1.0, the others lose 1 or 2 of 40,000 cycles (0.99995); with RdCur alone 39 of 40 (0.9998) | seeds-04 |
+| I/O stack held back at its limit | never (goal) | 0 cycles in the full-load run; deepest general queue 13 against 27 (17 over 40 seeds) | signoff-21, seeds-04 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-21 |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 329.1 ps (release 2.2: 328.6 ps) | signoff-19 |
-| Clock skew on `clk`, macros included | 80 ps (the change's target: 60 ps) | 57.3 ps (release 2.2: 73.5 ps) | signoff-19, metal-01 |
-| Utilization | 54% | 52.91% in the frozen outline, spare cells included (own check and sign-off goal: at most 54.0%) | signoff-19 |
-| SLVT share | 25% | 0% | signoff-19 |
-| Flip-flops behind clock gates | 90% | 99.9%, spare flip-flops counted apart | signoff-19 |
-| Idle standard-cell power | 15% of full load | 9.2% (1.29 of 14.00 mW; estimate) | signoff-19 |
-| Quarter-load standard-cell power | 40% of full load | 36.9% (5.17 of 14.00 mW; estimate) | signoff-19 |
-| SRAM enables | none at idle, none without an access | none found | signoff-19 |
-| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-19 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.58% on VSS, 1.23% on VDD at 66.8 mW, fed at the bumps' 198 feed points; estimate | signoff-19 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items | signoff-19 |
-| DRC | no class beyond a stock block's | no marker in 30 draws, which covered 285 of the 378 windows and 89 of the 94 that the change touched; 93 never drawn | signoff-19, drc-draws-04 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-19 |
-| Taps | every cell within 30 um along both wells | 24.9 um at most | signoff-19 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (default draw); seed 2: 29 of 30, 17 of 20; seed 3: 25 of 30, 19 of 20 | signoff-19, verify-01 |
-| Line and branch coverage | 90% | 99.2%, 98.7% | signoff-19 |
-| Hand-off models | agree with flat timing within 5 ps | within 2.3 ps in every port group of both modes, SS, TT and FF | signoff-19 |
-| Spare cells | a group within a stated distance of every region | 50 groups of 17 cells, 850 in all, 88.9 um2, none used; every row place within 29.8 um of an unused spare of each kind (stated: 32 um) | signoff-19 |
-| Cells | 48,000 planned, 96,000 ceiling | 70,933 synthesized standard cells | signoff-19 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-19 |
+| Clock insertion on `clk`, macros included | 350 ps | 325.4 ps | signoff-21 |
+| Clock skew on `clk`, macros included | 80 ps | 70.4 ps | signoff-21 |
+| Utilization | 54% | 53.74% in the frozen outline, spare cells included (own check and sign-off goal: at most 54.0%) | signoff-21, area-03 |
+| SLVT share | 25% | 0% | signoff-21 |
+| Flip-flops behind clock gates | 90% | 99.9%, spare flip-flops counted apart | signoff-21 |
+| Idle standard-cell power | 15% of full load | 9.1% (1.30 of 14.33 mW; estimate) | signoff-21 |
+| Quarter-load standard-cell power | 40% of full load | 36.3% (5.21 of 14.33 mW; estimate) | signoff-21 |
+| SRAM enables | none at idle, none without an access | none found | signoff-21 |
+| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-21 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.24% on VDD at 67.2 mW, fed at the bumps' 198 feed points; estimate | signoff-21 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items, the four-phase APB handshake included | signoff-21 |
+| DRC | no class beyond a stock block's | no marker in the default draw | signoff-21 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (default draw); seed 2: 29 of 30, 18 of 20; seed 3: 21 of 30 (below 26), 19 of 20 | signoff-21, mutants-03 |
+| Line and branch coverage | 90% | 99.5%, 98.9% | signoff-21 |
+| Hand-off models | agree with flat timing within 5 ps | **open**: within 3.4 ps in every port group of both modes at SS, TT and FF, but `scan_en` in shift is 9.1 ps optimistic at SS | signoff-21 |
+| Spare cells | a group within a stated distance of every region | 50 groups of 17 cells, 850 in all, 88.9 um2, none used; every row place within 30.2 um of a group (stated: 32 um) | signoff-21 |
+| Cells | 48,000 planned, 96,000 ceiling | 72,858 synthesized standard cells | signoff-21 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-21 |
 
 Power is standard-cell power at TT from the bench's runs on the final netlist. It, the static drop and every path
 that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run records are in [runs/](runs/),
@@ -70,17 +71,22 @@ with the table of runs in [runs/runs.csv](runs/runs.csv).
 
 ## Open items
 
-Release 2.3 is signed off under the release bars, with these items open (release history, sections Release 2.3 and
-Release 2.0):
-- Five of the 94 DRC windows that the change touched were not drawn in the 30 draws that the change allows, and 93 of
-  the 378 windows have never been drawn on this layout (review row R2.3-3, run drc-draws-04).
-- The mutant draw with seed 3 catches 25 of 30, one short of the 85% bar. Its survivors, and mutants 1, 4 and 25 of
-  the default draw, are argued equivalent or of free order in the bench notes, not proved (review row R2.3-9).
-- No fix has used a spare cell yet; a spare buffer was tried in a macro clock feed and was too slow (run metal-01).
-  The tree stage of a new layout would also have to judge macro feeds by the hold of the gated branches below them
-  (review row R2.3-11).
-- Two home requests at the picker at once are judged exactly in 18 of 256,096 meetings over 40 seeds, and in none of
-  the twelve runs (review row R2.3-8). The full-load run without writebacks shows margin, not a bound (row R2.3-6).
+Release 2.4 is not signed off. The sign-off command passes, and two own targets stand in `signoff/pending`:
+- With every request a miss at a round trip of 31, 10 of 40 seeds lose one or two cycles of 40,000, and with RdCur
+  alone one seed loses 8. In that load every transfer brings one beat to the completion port, which then runs at its
+  capacity, so a larger pool only puts the loss off (runs area-03 and seeds-04; review rows R2.4-3 and R2.4-4). Bank
+  queues of 8 lost cycles in 3 of 40 seeds but took the layout to 55.08% of the core.
+- The shift-mode timing model of `scan_en` is 9.1 ps optimistic at SS against flat timing, over the 5 ps limit; the
+  integration notes ask the chip for 10 ps more on that input in shift.
+
+Also open, from earlier releases:
+- The mutant draw with seed 3 catches 21 of 30 on release 2.4, below the 85% bar (25 on release 2.3). Its nine
+  survivors, among them two in the new APB bridge, have no better test yet (review row R2.3-9, run mutants-03).
+- The DRC deck was drawn once on release 2.4's layout (the default draw); release 2.3's extra draws covered its own
+  layout only (review row R2.3-3).
+- No fix has used a spare cell yet. The tree stage still chooses macro clock feeds on arrival alone (review row
+  R2.3-11); skew is 70.4 ps of the 80 ps limit.
+- Two home requests at the picker at once are judged exactly only rarely (review row R2.3-8).
 - The pipeline model leaves out the shared pool and the other banks, and `msg_2way` and `msg_banks` check safety
   and stuck states only. A timing tool other than OpenROAD's sta may misread the `sdf_cond` arcs.
 
@@ -103,27 +109,22 @@ package `rumur`). Every target builds into `build/`.
 | `make check-floorplan`, `make irdrop` | the floorplan and scan targets, and the early static drop fed at the bumps' crossings, on the placed design |
 | `make checks checks-bad` | the own checks on the final layout and netlist (the spare groups and the scan chain file among them), and each on its planted fault |
 | `make output-timing output-timing-bad` | the hand-off models of both modes timed as a chip times them beside flat timing, for every port group at SS, TT and FF, failing beyond 5 ps, and the same on a planted fault of each mode |
-| `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`, `output-timing`, `output-timing-bad`); fails when any of them fails |
+| `make signoff` | every stage to GDS and views, the sign-off command, then the own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`, `output-timing`, `output-timing-bad`, `all-miss-seeds`); fails when any of them fails |
 | `make sources`, `make final-picture` | the bumps' feed points of the final layout, written into the sign-off configuration, and the layout picture above |
 | `make unit-cells`, `make area-report`, `make unit-slack` | synthesis with the units kept apart for each unit's cell count, the final layout's standard-cell area by cause (runs area-01 and area-02), and the worst setup at SS and hold at FF of each unit's endpoints on the last sign-off run's extraction |
 | `make workload-seeds` | the full-load run over 40 seeds with the dispatch probe, which counts the dispatch holds by cause (`build/seeds/`, outside CI) |
-| `make no-writeback-seeds`, `make picker-seeds` | the full-load run without writebacks over 40 seeds, and the home picker meetings of the full-load run over the same seeds (run verify-01) |
-| `make signoff-metal` | release 2.3: release 2.2's layout from its own sources, the metal-only change on it (`build/final_metal/`), its views, the sign-off command with `signoff/iodc_metal.toml`, and the own checks with the 60 ps skew target |
-| `make metal-layout`, `make metal-TARGET` | the change's routed database only, and any other target (such as `metal-checks`) on the change |
-| `make feed-trials`, `make metal-trial TRIAL=... TRIAL_FEEDS=...` | macro clock feeds tried on release 2.2's database with estimates, and routed with hold at FF (run metal-01) |
-| `make metal-drc-draw SEED=N`, `make metal-drc-windows` | a seeded draw of the DRC deck alone on the change, and the windows that the draws and the change cover (run drc-draws-04) |
+| `make no-writeback-seeds`, `make all-miss-seeds`, `make picker-seeds` | the full-load run without writebacks, the load in which every request misses (both mixes), and the home picker meetings of the full-load run, each over 40 seeds (runs verify-01 and seeds-04) |
 
 `.ci/run` runs the sign-off command's source checks (lock, design, bench, coverage, mutants) on four cores beside
 the flow through placement, then equivalence, the early sign-off on the placed DEF and the floorplan checks, then
-the routed layout, its equivalence and the spare and scan chain checks, then release 2.3's change with its skew
-and spare checks, all with their planted faults. It took 17 min 32 s from a fresh clone with an empty HOME and a bare
-environment (run ci-15).
+the routed layout, its equivalence and the spare and scan chain checks, all with their planted faults. It took
+16 min 9 s from a fresh clone with an empty HOME and a bare environment (run ci-16).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of releases 2.0 to 2.3, one module per file, frozen at commit 83c4d1d |
+| `rtl/` | the RTL of release 2.4, one module per file |
 | `tb/` | the testbench, its neighbour models and reference model; `tb/macros/` the SRAM models |
 | `model/` | the Murphi protocol and pipeline models, and the search for the request slot's bound |
 | `constraints/` | SDC by mode (`func`, `shift`) |
@@ -131,7 +132,7 @@ environment (run ci-15).
 | `scripts/` | the project's own checks |
 | `tests/` | `tests/cases/` the planted faults of the own checks |
 | `tools/` | everything that names the tools: make includes, synthesis script, versions |
-| `signoff/` | the sign-off configurations of release 2.2's layout (`iodc.toml`) and of release 2.3's change (`iodc_metal.toml`), their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of the layout (`iodc.toml`), that of release 2.3's change (`iodc_metal.toml`, run at commit 322368e), their shared part, the locked limits and the pending list |
 | `runs/` | the table of runs, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, review table, integration notes, release history |
 | `.ci/` | the continuous integration script |

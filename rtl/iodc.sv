@@ -437,7 +437,8 @@ module iodc
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     iodc_tag_bank #(
-      .BANK (b[1:0])
+      .BANK    (b[1:0]),
+      .ENTRY_W ($clog2(main_entries(TABLE_DEPTH)))
     ) u_bank (
       .clk              (clk),
       .rst              (rst),

@@ -60,6 +60,8 @@ module iodc_dispatch
   logic                   reserved_opcode;
   logic                   marker;
   logic                   c5_victim_hit;
+  logic [NUM_BANKS-1:0]   c5_recall_new;
+  logic [ADDR_W-1:2]      c5_recall_line [NUM_BANKS];
   logic [1:0]             c5_victim_recall;
   logic                   line_busy;
   logic                   recall_hit;
@@ -96,26 +98,24 @@ module iodc_dispatch
   assign c2_addr = gq_req.addr;
   assign c2_stream = gq_req.stream;
 
-  // a recall made in C5 in this cycle reaches the table only in the next one, so its line is compared here
+  // A recall made in C5 in this cycle reaches the table only in the next one, so its line is compared here. A
+  // bank's recall in C5 is for the victim of an allocation or for the line of a snoop, never both, and every line
+  // of bank b has b in its two low bits.
   always_comb begin
     c5_victim_hit = 1'b0;
     c5_victim_recall = '0;
     wb_c5_hit = 1'b0;
     wb_c5_recall = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid & (c5_event[b].victim == gq_req.addr)) begin
+      c5_recall_new[b] = ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid) |
+                         (c5_event[b].kind == EV_SNP_RECALL);
+      c5_recall_line[b] = (c5_event[b].kind == EV_SNP_RECALL) ? c5_event[b].line[ADDR_W-1:2] :
+                                                                 c5_event[b].victim[ADDR_W-1:2];
+      if (c5_recall_new[b] & (gq_req.addr[1:0] == 2'(b)) & (c5_recall_line[b] == gq_req.addr[ADDR_W-1:2])) begin
         c5_victim_hit = 1'b1;
         c5_victim_recall = c5_event[b].recall;
       end
-      if ((c5_event[b].kind == EV_SNP_RECALL) & (c5_event[b].line == gq_req.addr)) begin
-        c5_victim_hit = 1'b1;
-        c5_victim_recall = c5_event[b].recall;
-      end
-      if ((c5_event[b].kind == EV_REQ_ALLOC) & c5_event[b].victim_valid & (c5_event[b].victim == wq_req.addr)) begin
-        wb_c5_hit = 1'b1;
-        wb_c5_recall = c5_event[b].recall;
-      end
-      if ((c5_event[b].kind == EV_SNP_RECALL) & (c5_event[b].line == wq_req.addr)) begin
+      if (c5_recall_new[b] & (wq_req.addr[1:0] == 2'(b)) & (c5_recall_line[b] == wq_req.addr[ADDR_W-1:2])) begin
         wb_c5_hit = 1'b1;
         wb_c5_recall = c5_event[b].recall;
       end

@@ -12,6 +12,13 @@ package iodc_pkg;
   localparam int NUM_RECALLS = 16;
   localparam int IDX_W = 7;
 
+  // main entries of the transaction table at a table depth: the home round trip, 12 for the table's own cycles,
+  // 8 for the delays of a load in which every request goes to the home, 2 kept for writebacks (specification,
+  // Table depth)
+  function automatic int main_entries(int table_depth);
+    return table_depth + 22;
+  endfunction
+
   // inbound opcodes
   localparam logic [3:0] OP_RDCUR = 4'd0;
   localparam logic [3:0] OP_RDOWN = 4'd1;

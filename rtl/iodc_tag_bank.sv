@@ -1,7 +1,9 @@
 module iodc_tag_bank
   import iodc_pkg::*;
 #(
-  parameter logic [1:0] BANK = 2'd0
+  parameter logic [1:0] BANK = 2'd0,
+  // width of a main entry's index, which the bank queue stores
+  parameter int ENTRY_W = IDX_W
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -45,7 +47,7 @@ module iodc_tag_bank
   output logic                        read_held
 );
 
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   // snoop match as it is kept current between S1 and the decision
@@ -80,15 +82,6 @@ module iodc_tag_bank
   } stage_t;
 
   // a snoop or a request meets the victim or the recalled line of an operation in C5
-  function automatic logic recall_created(c5_event_e kind, logic victim_valid, logic [ADDR_W-1:0] victim,
-                                          logic [ADDR_W-1:0] event_line, logic [ADDR_W-1:0] line);
-    logic victim_equal;
-    logic recall_equal;
-    victim_equal = (kind == EV_REQ_ALLOC) & victim_valid & (victim == line);
-    recall_equal = (kind == EV_SNP_RECALL) & (event_line == line);
-    return victim_equal | recall_equal;
-  endfunction
-
   function automatic watch_t watch_update(watch_t current, c5_event_e kind, logic victim_valid,
                                           logic [ADDR_W-1:0] victim, logic [ADDR_W-1:0] event_line,
                                           logic [1:0] recall, logic [ADDR_W-1:0] line);
@@ -176,6 +169,14 @@ module iodc_tag_bank
   endfunction
 
   // bank queue
+  typedef struct packed {
+    bank_op_kind_e         kind;
+    logic [2:0]            opcode;
+    logic [STREAM_W-1:0]   stream;
+    logic [ENTRY_W-1:0]    entry;
+    logic [ADDR_W-1:2]     line;
+  } queued_op_t;
+
   bank_op_t                 queue_op [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]   queue_valid;
   logic [QUEUE_DEPTH-1:0]   queue_retry;
@@ -192,6 +193,8 @@ module iodc_tag_bank
   logic                     queue_state_enable;
   logic [QUEUE_DEPTH-1:0]   queue_slot_open;
   logic [PTR_W:0]           queue_count_left;
+  logic                     c5_recall_new;
+  logic [ADDR_W-1:2]        c5_recall_line;
 
   // snoop in S2
   logic                     snoop_valid;
@@ -265,6 +268,7 @@ module iodc_tag_bank
 
   // C5
   c5_event_t                c5_event_next;
+  c5_event_t                c5_event_q;
   logic [127:0]             c5_tag_word;
   logic [30:0]              c5_state_word;
   logic [31:0]              c5_state_full;
@@ -295,10 +299,16 @@ module iodc_tag_bank
   logic [127:0]             tag_read;
   logic [31:0]              state_read;
 
+  // A recall created in C5 is for the victim of an allocation or for the line of a snoop, never both, so each
+  // watcher of the bank queue and of C4 compares one line. Every line of the bank has the bank's number in its
+  // two low bits.
+  assign c5_recall_new = ((c5_event.kind == EV_REQ_ALLOC) & c5_event.victim_valid) | (c5_event.kind == EV_SNP_RECALL);
+  assign c5_recall_line = (c5_event.kind == EV_SNP_RECALL) ? c5_event.line[ADDR_W-1:2] : c5_event.victim[ADDR_W-1:2];
+
   // bank queue watchers
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_watch_hit[i] = queue_valid[i] & recall_created(c5_event.kind, c5_event.victim_valid, c5_event.victim, c5_event.line, queue_op[i].addr);
+      queue_watch_hit[i] = queue_valid[i] & c5_recall_new & (c5_recall_line == queue_op[i].addr[ADDR_W-1:2]);
     end
   end
 
@@ -354,13 +364,18 @@ module iodc_tag_bank
       .gclk        (queue_clk[i])
     );
 
-    bank_op_t stored;
+    // Every operation of the bank has the bank's number in its two low address bits, an opcode below 8
+    // (dispatch sends a reserved opcode to no bank) and an entry index of the main pool's width, so no more is
+    // stored.
+    queued_op_t stored;
 
     always_ff @(posedge queue_clk[i]) begin
-      stored <= op;
+      stored <= '{kind: op.kind, opcode: op.opcode[2:0], stream: op.stream, entry: op.entry[ENTRY_W-1:0],
+                  line: op.addr[ADDR_W-1:2]};
     end
 
-    assign queue_op[i] = stored;
+    assign queue_op[i] = '{kind: stored.kind, opcode: {1'b0, stored.opcode}, stream: stored.stream,
+                           entry: IDX_W'(stored.entry), recall: queue_recall[i], addr: {stored.line, BANK}};
   end
 
   iodc_clock_gate u_gate_queue_state (
@@ -384,6 +399,11 @@ module iodc_tag_bank
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_watch_hit[i] & (queue_op[i].kind == BOP_LOOKUP)) begin
           queue_retry[i] <= 1'b1;
+        end
+        // an operation's recall index is kept with its flags, where a watcher that turns a writeback into a
+        // recall's answer replaces it; a free slot takes it with the operation
+        if (queue_slot_open[i] & op_offer) begin
+          queue_recall[i] <= op.recall;
         end
         if (queue_watch_hit[i] & (queue_op[i].kind == BOP_WB_VOL) & ~queue_to_recall[i]) begin
           queue_to_recall[i] <= 1'b1;
@@ -460,12 +480,10 @@ module iodc_tag_bank
       c4_next.opcode = head_op.opcode;
       c4_next.stream = head_op.stream;
       c4_next.entry = head_op.entry;
-      c4_next.recall = head_op.recall;
+      c4_next.recall = head_recall;
       c4_next.retry = head_retry | (head_watch_hit & (head_op.kind == BOP_LOOKUP));
       c4_next.to_recall = head_to_recall | (head_watch_hit & (head_op.kind == BOP_WB_VOL));
-      if (head_to_recall) begin
-        c4_next.recall = head_recall;
-      end else if (head_watch_hit & (head_op.kind == BOP_WB_VOL)) begin
+      if (~head_to_recall & head_watch_hit & (head_op.kind == BOP_WB_VOL)) begin
         c4_next.recall = c5_event.recall;
       end
     end
@@ -521,7 +539,7 @@ module iodc_tag_bank
 
   assign c4_watch = watch_update(c4.watch, c5_event.kind, c5_event.victim_valid, c5_event.victim,
                                  c5_event.line, c5_event.recall, c4.addr);
-  assign c4_watch_hit = recall_created(c5_event.kind, c5_event.victim_valid, c5_event.victim, c5_event.line, c4.addr);
+  assign c4_watch_hit = c5_recall_new & (c5_recall_line == c4.addr[ADDR_W-1:2]);
   assign c4_snapshot = c4.opcode == OP_RDCUR;
   assign new_tag = c4.addr[39:10];
   assign new_tag_parity = {^new_tag[29:15], ^new_tag[14:0]};
@@ -675,6 +693,14 @@ module iodc_tag_bank
   assign err_tag_next = c4.read & ~(&way_parity_ok);
   assign err_state_next = c4.read & (~state_parity_ok | (|way_illegal));
 
+  // A victim lies in the set of the line that evicts it, and every line of the bank has the bank's number in its
+  // two low bits, so the victim's set and the low bits are taken from the line's set and the bank's number.
+  always_comb begin
+    c5_event = c5_event_q;
+    c5_event.line = {c5_event_q.line[ADDR_W-1:2], BANK};
+    c5_event.victim = {c5_event_q.victim[ADDR_W-1:10], c5_event_q.line[9:2], BANK};
+  end
+
   // C5 registers
   iodc_clock_gate u_gate_c5 (
     .clk         (clk),
@@ -686,7 +712,7 @@ module iodc_tag_bank
   always_ff @(posedge c5_clk) begin
     if (rst) begin
       c5_valid <= 1'b0;
-      c5_event <= '0;
+      c5_event_q <= '0;
       c5_tag_we <= 1'b0;
       c5_state_we <= 1'b0;
       owned_inc <= 1'b0;
@@ -696,7 +722,7 @@ module iodc_tag_bank
       evt_dir_hit <= 1'b0;
     end else begin
       c5_valid <= c4.valid;
-      c5_event <= c5_event_next;
+      c5_event_q <= c5_event_next;
       c5_tag_we <= c5_tag_we_next;
       c5_state_we <= c5_state_we_next;
       owned_inc <= owned_inc_next;

@@ -1,6 +1,8 @@
 module iodc_txn_recall
   import iodc_pkg::*;
-(
+#(
+  parameter logic [1:0] BANK = 2'd0
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -40,7 +42,7 @@ module iodc_txn_recall
   logic                 state_gclk;
   logic                 state_we;
 
-  logic [ADDR_W-1:0]    addr_q;
+  logic [ADDR_W-1:2]    addr_q;
   logic [1:0]           way_q;
   logic [STREAM_W-1:0]  stream_q;
   logic                 by_snoop_q;
@@ -70,7 +72,7 @@ module iodc_txn_recall
   );
 
   always_ff @(posedge payload_gclk) begin
-    addr_q <= alloc_addr;
+    addr_q <= alloc_addr[ADDR_W-1:2];
     way_q <= alloc_way;
     stream_q <= alloc_stream;
     by_snoop_q <= alloc_waiter;
@@ -78,9 +80,10 @@ module iodc_txn_recall
 
   // once the writeback has arrived only the waiting response is left, so the line no longer matches
   assign visible = valid_q & ~rsp_pending_q;
-  assign c2_hit = visible & (addr_q == c2_addr);
-  assign wb_hit = visible & (addr_q == wb_addr);
-  assign snp_hit = visible & (addr_q == snp_addr);
+  // the entry serves one bank, whose number every line of the bank has in its two low bits
+  assign c2_hit = visible & (c2_addr[1:0] == BANK) & (addr_q == c2_addr[ADDR_W-1:2]);
+  assign wb_hit = visible & (wb_addr[1:0] == BANK) & (addr_q == wb_addr[ADDR_W-1:2]);
+  assign snp_hit = visible & (snp_addr[1:0] == BANK) & (addr_q == snp_addr[ADDR_W-1:2]);
   assign beat_eligible = visible & ~beat_sent_q;
   assign rsp_eligible = valid_q & rsp_pending_q;
 
@@ -154,7 +157,7 @@ module iodc_txn_recall
 
   assign valid = valid_q;
   assign waiter = waiter_q;
-  assign addr = addr_q;
+  assign addr = {addr_q, BANK};
   assign way = way_q;
   assign stream = stream_q;
   assign by_snoop = by_snoop_q;

@@ -76,7 +76,7 @@ module iodc_txn_table
   output logic [2:0]                          evt_snoop_recall
 );
 
-  localparam int N_MAIN = TABLE_DEPTH + 22;
+  localparam int N_MAIN = main_entries(TABLE_DEPTH);
   localparam int NUM_STREAMS = 1 << STREAM_W;
   localparam int INDEX_W = $clog2(N_MAIN);
   localparam int COUNT_W = INDEX_W + 1;
@@ -589,7 +589,9 @@ module iodc_txn_table
     assign wb_done = (c5_event[BANK].kind == EV_WB_DONE) & c5_event[BANK].recall_valid & (c5_event[BANK].recall == LOCAL);
     assign rec_alloc[r] = alloc_victim | alloc_snoop;
 
-    iodc_txn_recall u_recall (
+    iodc_txn_recall #(
+      .BANK (2'(BANK))
+    ) u_recall (
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),

@@ -115,6 +115,7 @@ module iodc_tb;
   int unsigned seed = 1;
   int unsigned home_rt = TABLE_DEPTH - 1;
   string load_mix = "mixed";
+  int unsigned miss_window = 40000;
   int unsigned released_at = 0;
   bit in_reset = 1;
   int unsigned reset_cycles = 0;
@@ -550,8 +551,10 @@ module iodc_tb;
 
   // Every request misses: lines over all four banks and all 256 sets with tags drawn from 2^28, so that once the
   // directory has filled every ownership miss evicts. Recalls are answered 1 to 4 cycles after their transfer, and
-  // the mesh stop returns each credit 2 cycles after its use. With +mix=rdcur only snapshot reads are sent.
-  localparam int unsigned MISS_WINDOW = 40000;
+  // the mesh stop returns each credit 2 cycles after its use. With +mix=rdcur only snapshot reads are sent. The
+  // window is 40,000 cycles unless +window sets it; a long window reports the held cycles after every 50,000, so
+  // that a loss that grows with the run shows as a trend.
+  localparam int unsigned MISS_STEP = 50000;
   localparam int unsigned MISS_WARM_UP = 6000;
 
   task automatic miss_knobs();
@@ -617,7 +620,7 @@ module iodc_tb;
     real start_ns;
     real inbound;
     real snoop_rate;
-    window = miss ? MISS_WINDOW : (full ? 80000 : 8000);
+    window = miss ? miss_window : (full ? 80000 : 8000);
     power_on();
     if (allocate)
       configure(13'h0A5, '0, '0);
@@ -651,7 +654,15 @@ module iodc_tb;
     start_idle = iodc_tb_stack::offer_idle_cycles;
     start_cycle = cycle;
     start_ns = $realtime;
-    clk_cycles(window);
+    if (miss && window > MISS_STEP) begin
+      for (int unsigned done = 0; done < window; done += MISS_STEP) begin
+        clk_cycles(window - done < MISS_STEP ? window - done : MISS_STEP);
+        $display("window: after %0d cycles, %0d requests, %0d cycles with the I/O stack held back, %0d with a request waiting on ready",
+                 cycle - start_cycle, iodc_tb_stack::accepted_window, iodc_tb_stack::limit_hold_cycles - start_holds,
+                 iodc_tb_stack::ready_low_cycles);
+      end
+    end else
+      clk_cycles(window);
     inbound = real'(iodc_tb_stack::accepted_window) / real'(cycle - start_cycle);
     snoop_rate = real'(iodc_tb_mesh::snoops_window) / real'(cycle - start_cycle);
     $display("window: cycles %0d to %0d, %0d requests, %0d snoops, %0d cycles with a request waiting on ready",
@@ -3510,6 +3521,7 @@ module iodc_tb;
     void'($value$plusargs("home_rt=%d", home_rt));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("mix=%s", load_mix));
+    void'($value$plusargs("window=%d", miss_window));
     check(load_mix == "mixed" || load_mix == "rdcur", $sformatf("unknown mix %s", load_mix));
     trace = $test$plusargs("trace");
     seed_rng(seed);

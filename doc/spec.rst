@@ -66,7 +66,7 @@ final-04; the run table gives standard cells throughout.
      - 29,000
      - 38,252
    * - ``iodc_tag_bank`` (4)
-     - bank queue of 6, arbitration with reserved write slots, tag and state
+     - bank queue of 7, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
@@ -153,7 +153,9 @@ the library's small-drive cells, which leaves the counts nearly as they were
 units-03 and area-02). Release 2.4 grows the pool to ``TABLE_DEPTH`` + 22 entries and
 takes the bank queues to 6 operations (see Table depth), and frees the x1p5
 sizes in synthesis, for 72,858 standard cells in the flat synthesis (run
-area-03). The synthesized counts in the table are those of release 2.1.
+area-03). Release 2.5 takes the bank queues to 7 operations and stores less
+in each slot and recall entry, for 70,766 standard cells (run area-04). The
+synthesized counts in the table are those of release 2.1.
 
 Directory
 ---------
@@ -769,8 +771,9 @@ completion port then held the general head, and at a round trip of 31 the
 I/O stack waited at its limit in about 100 of 40,000 cycles. The all-miss
 run over three seeds held the full rate with 20 entries beyond the round
 trip (deepest general queue 24 to 27) and with 22 (18 to 22), and missed it
-with 16 and 18 (run area-03). The pool takes 22, and the bank queues hold 6
-operations, which keeps the layout inside its outline at 54% (see Units).
+with 16 and 18 (run area-03). The pool takes 22. The bank queues hold 7
+operations, since with 6 a load without writebacks kept holds of the general
+head for full bank queues for good (see General queue at the full rate).
 
 ``TABLE_DEPTH`` is 32 (see Units), so the main pool has 54 entries and the
 index of the home tag is 6 bits wide. The full rate is claimed at this depth
@@ -820,7 +823,7 @@ queue, cause (a) therefore follows only from cause (b) or from an entry
 delayed past its budget: a bank queue that drains slowly behind snoops (at
 most 12 cycles for each read, see Request slot), a completion that waits
 behind recall beats or an older completion of its stream, or a home request
-that waits for a credit. Cause (b) needs more than 6 operations waiting for
+that waits for a credit. Cause (b) needs more than 7 operations waiting for
 one bank, which addresses spread across the banks reach only in bursts.
 
 Each hold of cause (a), (b) or (d) is drained by a later writeback or
@@ -836,16 +839,32 @@ cycles a run for causes (a), (b) and (d) and dispatched about 19,800
 writebacks, and the deepest general queue over 40 seeds was 17 (run
 seeds-04).
 
-In a mix in which every request misses, every transfer brings exactly one
-beat to the completion port, a completion or the Recall that a writeback
-answers. The port then runs at its capacity, and a cycle in which it has
-nothing to send, because the next completion waits for stream order or for
-the home, is lost for good. The pool and the general queue put off the
-point at which the I/O stack reaches its limit, but do not prevent it. Over
-40 seeds of 40,000 cycles at a round trip of 31, 30 held the full rate and
-10 lost one or two cycles, with the deepest general queue at 19 to 27; with
-snapshot reads alone one seed lost 8 cycles after its bank queues filled
-(run seeds-04).
+With snapshot reads alone, every one a miss, a snoop every other cycle and a
+round trip of 31, cause (b) is the only hold. Bank queues of 6 held the
+general head for a full bank queue about 40 times in 400,000 cycles, and the
+I/O stack waited at its limit from about 150,000 cycles on, 12 to 32 cycles
+in each of 6 seeds. Bank queues of 7 hold it 2 to 6 times in 400,000 cycles,
+the deepest general queue is 4 to 8 against the room of 27, and no cycle is
+lost in 8 seeds of 400,000 cycles or in 40 of 40,000 (run seeds-05). The
+holds still stay in the queue, so at this rate such a load would reach the
+room after some millions of cycles; the rate of holds is measured, not
+bounded.
+
+In a mix in which every request misses and every ownership miss evicts,
+every transfer brings exactly one beat to the completion port: the
+completion of a general request, or the Recall that a writeback answers. The
+port then sends a beat in every cycle, and nothing drains a backlog there.
+At a round trip of 31 about 15 general completions wait for the port at any
+time, each holding its main entry about 25 cycles past its home completion,
+and the pool is full in about a third of the cycles; the backlog grows into
+whatever room the pool gives it, and a pool of ``TABLE_DEPTH`` + 24 was full
+as often. The general queue then grows by the pool's holds and shrinks by
+the writebacks, which balance, so its depth wanders without drift and a long
+enough run reaches the room of 27. Over 40 seeds of 40,000 cycles 35 held
+the full rate, and over 8 seeds of 400,000 cycles one did; the others lost 1
+to 9 cycles, at the stack's limit or at a full writeback queue (run
+seeds-05). A larger pool or general queue only puts the loss off; a
+completion port that carried more than one beat a cycle would end it.
 
 The I/O stack is held back when it has 60 general requests outstanding,
 counted from the transfer at the port to the completion's transfer. At the

@@ -840,10 +840,10 @@ writebacks, and the deepest general queue over 40 seeds was 17 (run
 seeds-04).
 
 With snapshot reads alone, every one a miss, a snoop every other cycle and a
-round trip of 31, cause (b) is the only hold. Bank queues of 6 held the
-general head for a full bank queue about 40 times in 400,000 cycles, and the
-I/O stack waited at its limit from about 150,000 cycles on, 12 to 32 cycles
-in each of 6 seeds. Bank queues of 7 hold it 2 to 6 times in 400,000 cycles,
+round trip of 31, cause (b) is nearly the only hold. Bank queues of 6 held
+the general head for a full bank queue 19 to 42 times in 400,000 cycles, and
+the I/O stack waited at its limit in 12 to 32 cycles in each of 6 seeds, in
+seed 1 from 150,000 cycles on. Bank queues of 7 hold it 2 to 6 times in 400,000 cycles,
 the deepest general queue is 4 to 8 against the room of 27, and no cycle is
 lost in 8 seeds of 400,000 cycles or in 40 of 40,000 (run seeds-05). The
 holds still stay in the queue, so at this rate such a load would reach the

@@ -90,3 +90,5 @@ seeds-04,RTL of release 2.4 (tree of commit 4ccb66c),workload 40 of 40 seeds at 
 signoff-21,RTL of release 2.4 (make signoff with --release in a fresh clone of a940e8f beside the locked files),make signoff: SIGNOFF PASS under the release bars (29 passed; record compared); own checks pass but output-timing (scan_en in shift) and all-miss-seeds (10 of 40 seeds); 82 min,54.9,0.0,6.1,0,0 (sign-off DRC),18813,53.74,72858,88318,pass,,equivalent (sign-off equiv and rtl)
 mutants-03,RTL of release 2.4 (tree of 4ccb66c),sign-off mutants with seeds 2 and 3: seed 2 29 of 30 and 18 of 20; seed 3 21 of 30 (below 26) and 19 of 20,,,,,,,,,,,
 ci-16,RTL of release 2.4 (CI of 4321b32 from a fresh clone with an empty HOME and a bare environment),CI: source checks beside the flow through placement; routed layout with equivalence; spare and scan checks; 10 of 10 steps; 16 min 9 s (beside the end of run signoff-21),,,,,,,,72858,,pass,pass,equivalent
+seeds-05,RTL of release 2.4 and of commit 438688e (release 2.5) with bank queue and pool trials; bench of 51c0d65,all_miss over long windows: RdCur alone 400000 cycles: release 2.4 0 of 6 seeds (12 to 32 held cycles); queues of 7 8 of 8; release 2.5 40 of 40 (40000) and 8 of 8 (400000); mixed: release 2.5 35 of 40 (40000) and 1 of 8 (400000); pool + 24 39 of 40 and 3 of 8; completion port busy in every cycle with about 15 completions waiting,,,,,,,,,,,
+area-04,RTL of release 2.4 with smaller bank queue slots (trials A to E; E is commit 438688e),final database of trials A (queues of 8; 54.40%) B (queues of 8; 54.00%) and E (queues of 7; 53.27%),29.4,0.0,8.0,0,0 (router),,53.27,70766,,,,

@@ -12,13 +12,14 @@ review of the change of release 2.0 gave R2.0-1 to R2.0-6, the area
 recovery of release 2.1 gave R2.1-1 and R2.1-2, and the hand-off additions of
 release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
 and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
-defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5. Each row gives
+defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
+long runs of the all-miss load on release 2.4 gave R2.5-1 and R2.5-2. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
-sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.4,
-signoff-13, signoff-15, signoff-17, signoff-19 and signoff-21.
+sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.5,
+signoff-13, signoff-15, signoff-17, signoff-19, signoff-21 and signoff-23.
 
 Plan review
 -----------
@@ -1362,7 +1363,8 @@ of release 2.2's records and from the runs that built and judged the change.
        seeds hold 1.0, the others lose one or two cycles (run seeds-04).
      - ``make all-miss-seeds``, ``make workload-seeds`` (runs area-03,
        seeds-04)
-     - open (signoff/pending)
+     - split on release 2.5 into rows R2.5-1 (without writebacks, fixed)
+       and R2.5-2 (with them, open)
    * - R2.4-4
      - moderate
      - Bank queues of 6 in place of 8 leave less room for a burst of
@@ -1372,7 +1374,7 @@ of release 2.2's records and from the runs that built and judged the change.
        (run seeds-04). With queues of 8 the all-miss load lost cycles in 3
        of 40 seeds, with 6 in 10 (run area-03).
      - ``make workload-seeds``, ``make all-miss-seeds``
-     - accepted for the area
+     - withdrawn on release 2.5: its bank queues hold 7 (row R2.5-1)
    * - R2.4-5
      - minor
      - The documents let ``rst_n`` pulses shorter than a ``clk`` period act,
@@ -1385,3 +1387,34 @@ of release 2.2's records and from the runs that built and judged the change.
      - Interface, specification and integration notes corrected.
      - reading; the ``rst_n`` sweep checks the two-edge minimum
      - fixed
+   * - R2.5-1
+     - moderate
+     - With RdCur alone, every one a miss, a snoop every other cycle and a
+       round trip of 31, bank queues of 6 held the general head for a full
+       bank queue 19 to 42 times in 400,000 cycles. Without writebacks
+       nothing drains such a hold, and the I/O stack waited at its limit in
+       12 to 32 cycles of every 400,000-cycle run, more the longer the run.
+     - Bank queues of 7, with a smaller slot and one line compared by each
+       watcher, so that the layout fills 53.27% of its outline (runs
+       seeds-05 and area-04). The holds come 2 to 6 times in 400,000 cycles
+       and stay in the general queue, which the room of 27 would meet after
+       some millions of cycles (specification, General queue at the full
+       rate).
+     - ``make all-miss-seeds``: RdCur alone over 8 seeds of 400,000 cycles
+       fails in every seed on release 2.4
+     - fixed in the runs made (8 of 8 and 40 of 40 seeds, run seeds-05); the
+       rate of holds is measured, not bounded
+   * - R2.5-2
+     - moderate
+     - In the mixed all-miss load every transfer brings exactly one beat to
+       the completion port, which then sends a beat in every cycle with
+       about 15 completions waiting in their main entries. The pool is full
+       in a third of the cycles, and the general queue wanders between the
+       pool's holds and the writebacks, so a long run reaches its room: 35
+       of 40 seeds of 40,000 cycles and 1 of 8 of 400,000 hold the rate.
+     - None in the design. Bank queues of 8 and a pool of ``TABLE_DEPTH`` +
+       24 left the pool full as often (run seeds-05); a completion port with
+       more than one beat a cycle would end it, which the interface does not
+       have.
+     - ``make all-miss-seeds`` (mixed sets), run seeds-05
+     - open (signoff/pending)

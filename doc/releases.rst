@@ -1,13 +1,40 @@
 Kermesite-IODC releases
 =======================
 
-Kermesite-IODC has had seven releases, from 1.0 to 2.4. Releases 1.0 to 2.3
-were signed off with SIGNOFF PASS; release 2.4 passes the sign-off command
-with two own targets open. Each is built from its own commit, which the
+Kermesite-IODC has had eight releases, from 1.0 to 2.5. Releases 1.0 to 2.3
+were signed off with SIGNOFF PASS; releases 2.4 and 2.5 pass the sign-off
+command with two own targets open. Each is built from its own commit, which the
 README's table of releases gives, and the figures of a release come from its
 release run unless another run is named. Power, static drop and every path that
 touches an SRAM rest on typical-only SRAM views in every release, so those
 figures are estimates. The releases are listed newest first.
+
+Release 2.5
+-----------
+
+Release 2.5 mends the loss of the full rate in a load without writebacks and
+is a new layout in the frozen outline, built by ``make signoff`` from its own
+commit.
+
+- Bank queues. With RdCur alone, every one a miss, and a snoop every other
+  cycle, release 2.4's bank queues of 6 filled in bursts behind snoops, and
+  each hold of the general head for a full queue stayed in the general queue
+  for good: the I/O stack waited at its limit in 12 to 32 cycles of every
+  400,000-cycle run. The bank queues hold 7 operations, and the holds come 2
+  to 6 times in 400,000 cycles with no cycle lost in the runs made (row
+  R2.5-1, run seeds-05).
+- Area. Each watcher of a bank queue and of C4, and dispatch's check of the
+  recalls made in C5, compare one line instead of two; bank queue slots,
+  recall entries and the C5 register keep no bits that the bank's number or
+  the line's set fixes, and a slot keeps a 3-bit opcode and a 6-bit entry
+  index. The layout fills 53.27% of the core (run area-04).
+- Verification. ``all_miss`` takes its window from ``+window``, and ``make
+  all-miss-seeds`` runs both mixes over 8 seeds of 400,000 cycles beside the
+  40 of 40,000. The long RdCur set fails in every seed on release 2.4 and
+  passes on 2.5.
+- Open. The mixed all-miss load, whose completion port carries a beat in
+  every cycle, still loses cycles in long runs (row R2.5-2), and the shift
+  model of ``scan_en`` stays open.
 
 Release 2.4
 -----------

@@ -28,7 +28,22 @@ module iodc_reset_sync (
     stage3 <= stage2;
   end
 
-  // in test mode the reset port drives the domain directly for scan control
-  assign rst = test_mode ? ~arst_n : stage3;
+  // In test mode the reset port drives the domain directly for scan control. The select is a kit cell, kept
+  // as it is through synthesis and layout, so that with test_mode low the port reaches the domain only through
+  // the synchronizer: mapped freely, the select was merged into the logic it drives with a redundant term in
+  // the port, which a structural search of the crossings follows.
+  logic arst;
+  logic func_mode;
+
+  assign arst = ~arst_n;
+  assign func_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_test_select (
+    .A1 (test_mode),
+    .A2 (arst),
+    .B1 (func_mode),
+    .B2 (stage3),
+    .Y  (rst)
+  );
 
 endmodule

@@ -50,7 +50,8 @@ sim: sim-fourstate sim-verilator
 
 $(SIM_DIR)/rtl.f: $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) > $@
+	@printf '%s\n' $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) > $@
 
 sim-fourstate: $(SIM_DIR)/rtl.f
 	@rm -rf $(SIM_DIR)/poppy && mkdir -p $(SIM_DIR)/poppy

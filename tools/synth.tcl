@@ -52,6 +52,12 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
+# the reset synchronizers' test-mode selects stay as instantiated, so that no
+# mapping merges the reset port into the logic that the domain's reset drives
+set reset_selects [get_cells -hierarchical -filter {ref_name =~ AO22x1*}]
+set_dont_touch $reset_selects
+puts "reset selects kept: [llength $reset_selects]"
+
 # inner stages guide the equivalence check
 synthesize -effort high -stages $out_dir/stages
 

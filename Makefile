@@ -99,7 +99,8 @@ SEEDS_DIR ?= $(BUILD)/seeds
 .PHONY: workload-seeds
 workload-seeds: design.json $(RTL_FILES) $(wildcard tb/*.sv) scripts/dispatch_probe.sv scripts/workload_seeds.py
 	$(PYTHON) scripts/workload_seeds.py --design release2=design.json --probe scripts/dispatch_probe.sv \
-		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(SEEDS_DIR) --threads $(SIM_THREADS)
+		--cells $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --cells $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+		--out $(SEEDS_DIR) --threads $(SIM_THREADS)
 
 # the full-load run without writebacks over 40 seeds, and the home picker meetings of the full-load run over
 # the same seeds, with the probes built into the bench; each fails on a run below the full rate

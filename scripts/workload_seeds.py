@@ -12,7 +12,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", action="append", required=True, help="NAME=design.json")
 parser.add_argument("--probe", required=True)
-parser.add_argument("--cells", required=True, help="sequential cell models")
+parser.add_argument("--cells", required=True, action="append", help="models of the kit cells that the RTL names")
 parser.add_argument("--out", required=True)
 parser.add_argument("--seeds", type=int, default=40)
 parser.add_argument("--threads", type=int, default=4)
@@ -37,7 +37,7 @@ def build(name, design_path):
     macros = sorted(os.path.join(os.path.dirname(design_path), "tb", "macros", f)
                     for f in os.listdir(os.path.join(os.path.dirname(design_path), "tb", "macros"))
                     if f.endswith(".sv"))
-    files = [arguments.cells] + design["files"] + macros + design["bench"]["files"] + [arguments.probe]
+    files = arguments.cells + design["files"] + macros + design["bench"]["files"] + [arguments.probe]
     with open(os.path.join(folder, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
     log = open(os.path.join(folder, "build.log"), "w")

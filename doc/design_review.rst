@@ -13,7 +13,8 @@ recovery of release 2.1 gave R2.1-1 and R2.1-2, and the hand-off additions of
 release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
 and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
 defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
-long runs of the all-miss load on release 2.4 gave R2.5-1 and R2.5-2. Each row gives
+long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
+gave R2.5-1 to R2.5-3. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1418,3 +1419,17 @@ of release 2.2's records and from the runs that built and judged the change.
        have.
      - ``make all-miss-seeds`` (mixed sets), run seeds-05
      - open (signoff/pending)
+   * - R2.5-3
+     - moderate
+     - Sign-off's crossing search on the first layout of release 2.5 found
+       ``rst_n`` reaching 4,531 registers and clock-gate enables of the
+       ``clk`` domain in functional mode. Synthesis had merged the reset
+       synchronizer's test-mode select into the logic that the domain's reset
+       drives, as an AOI222 with a redundant term in the port, which no case
+       analysis of ``test_mode`` blocks. Logically the port did not reach the
+       domain, but nothing in the netlist showed it.
+     - The select is an instantiated ``AO22x1`` that synthesis keeps
+       (specification, Reset and link reset), in each of the four reset
+       synchronizers.
+     - sign-off ``crossings`` (``reset/rst_n``, ``reset/presetn``)
+     - fixed (run signoff-23)

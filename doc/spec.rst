@@ -1011,7 +1011,11 @@ after its reset port falls, and its registers take their reset values at the
 edge after that. ``rst_n`` must stay low across at least two rising edges of
 ``clk``, because the outputs are quiet only from the second edge. A
 ``presetn`` pulse shorter than a ``pclk`` period still resets the bridge. In
-test mode the synchronizer output follows the reset port. Each reset is also
+test mode the synchronizer output follows the reset port. The select between
+the two is an instantiated kit cell (``AO22x1``) that synthesis keeps as it
+is, so that in functional mode the reset port reaches the domain only through
+the synchronizer; mapped freely, the select was merged into the logic behind
+it with a redundant term in the port (review row R2.5-3). Each reset is also
 synchronized into the other domain, and the APB handshake is held in reset on
 both sides while either reset is asserted.
 

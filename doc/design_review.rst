@@ -20,7 +20,7 @@ none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
 sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.5,
-signoff-13, signoff-15, signoff-17, signoff-19, signoff-21 and signoff-23.
+signoff-13, signoff-15, signoff-17, signoff-19, signoff-21 and signoff-24.
 
 Plan review
 -----------

@@ -87,3 +87,9 @@ queues of 7 give back about 150 um2 in synthesis and 250 um2 in the layout,
 and seeds-05 measured them as holding the load without writebacks, so
 release 2.5 takes E. Its layout is 0.73 points below the ceiling, with flow
 setup slack 13 ps less than release 2.4's.
+
+Trial E failed sign-off's crossing search (run signoff-22). Release 2.5 is
+E with the reset synchronizers' select kept as a kit cell (commit 556b84e),
+whose synthesis maps differently: 68,354 cells (13,974 registers), 8,461.9
+um2 without macros, and a final layout at 52.87% (11,018.6 um2 of cells and
+taps) with flow setup +45.3 ps at SS and hold +8.5 ps at FF.

@@ -5,8 +5,17 @@ set_thread_count $threads
 read_stage 4_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a buffer at every switching port, which sign-off asks for
+# a buffer at every switching port, which sign-off asks for; the port nets are
+# then kept as they are, since a later repair took the buffer off presetn and
+# left the port driving its synchronizers and an inverter (run signoff-23)
 buffer_ports -inputs -outputs
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk VDD VSS}} {
+        continue
+    }
+    set_dont_touch [get_nets $name]
+}
 
 # global placement, timing driven, from the places of the first one
 global_placement -timing_driven -skip_initial_place -density $place_density

@@ -5,16 +5,23 @@ set_thread_count $threads
 read_stage 4_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a buffer at every switching port, which sign-off asks for; the port nets are
-# then kept as they are, since a later repair took the buffer off presetn and
-# left the port driving its synchronizers and an inverter (run signoff-23)
+# A buffer at every switching port, which sign-off asks for. The nets between
+# the ports and these buffers are then kept as they are, since a later repair
+# took the buffer off presetn and left the port driving its synchronizers and
+# an inverter (run signoff-23). A port that got no buffer (test_mode, constant
+# in both modes) stays free for repair: held, its inverter's load went over
+# the slew limit (run signoff-24).
 buffer_ports -inputs -outputs
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in {clk pclk VDD VSS}} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
         continue
     }
-    set_dont_touch [get_nets $name]
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 1 && [regexp {^(input|output)[0-9]+$} [get_full_name [get_cells -of_objects $pins]]]} {
+        set_dont_touch $net
+    }
 }
 
 # global placement, timing driven, from the places of the first one

@@ -20,7 +20,7 @@ none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
 four-state simulator, the own netlist checks of run final-04, and the whole
 sign-off runs signoff-01 to signoff-10 and, for releases 2.0 to 2.5,
-signoff-13, signoff-15, signoff-17, signoff-19, signoff-21 and signoff-25.
+signoff-13, signoff-15, signoff-17, signoff-19, signoff-21 and signoff-26.
 
 Plan review
 -----------
@@ -1432,4 +1432,4 @@ of release 2.2's records and from the runs that built and judged the change.
        (specification, Reset and link reset), in each of the four reset
        synchronizers.
      - sign-off ``crossings`` (``reset/rst_n``, ``reset/presetn``)
-     - fixed (runs signoff-23 and signoff-25)
+     - fixed (runs signoff-23 and signoff-26)

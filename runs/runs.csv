@@ -93,4 +93,5 @@ ci-16,RTL of release 2.4 (CI of 4321b32 from a fresh clone with an empty HOME an
 seeds-05,RTL of release 2.4 and of commit 438688e (release 2.5) with bank queue and pool trials; bench of 51c0d65,all_miss over long windows: RdCur alone 400000 cycles: release 2.4 0 of 6 seeds (12 to 32 held cycles); queues of 7 8 of 8; release 2.5 40 of 40 (40000) and 8 of 8 (400000); mixed: release 2.5 35 of 40 (40000) and 1 of 8 (400000); pool + 24 39 of 40 and 3 of 8; completion port busy in every cycle with about 15 completions waiting,,,,,,,,,,,
 area-04,RTL of release 2.4 with smaller bank queue slots (trials A to E; E is commit 438688e),final database of trials A (queues of 8; 54.40%) B (queues of 8; 54.00%) and E (queues of 7; 53.27%),29.4,0.0,8.0,0,0 (router),,53.27,70766,,,,
 signoff-22,RTL of commit 438688e (first layout of release 2.5; working build),make signoff with --record and no own checks: SIGNOFF FAIL on crossings (rst_n reached 4531 registers and clock-gate enables through a redundant term of the mapped reset select); 27 passed,,,,,,,53.27,70766,,,,
-signoff-23,RTL of commit 94f2df2 (release 2.5 with the kept reset select; working build),make signoff with --record and no own checks; stopped after 23 groups: crossings pass; electrical fails port_buffers (presetn drives its synchronizers and an inverter after the tree stage's repair),45.3,0.0,8.5,0,0 (router),,52.87,68354,,,,
+signoff-23,RTL of commit 94f2df2 (release 2.5 with the kept reset select; working build),make signoff with --record and no own checks; stopped after 23 groups: crossings pass; electrical fails port_buffers (presetn drives its synchronizers and an inverter after the tree stage's repair),,,,0,0 (router),,52.87,68354,,,,
+signoff-24,RTL of commit 94f2df2 with the port nets held (working build of b0e2907),signoff run --only electrical and crossings: crossings pass; electrical fails slew at SS on the reset selects' B1 pins (0.362 ns against 0.32) behind test_mode's held net,64.4,0.0,9.1,0,0 (router),,53.02,68354,,,,

@@ -30,4 +30,4 @@ Fix. Placement marks every port net but the clocks and supplies dont_touch
 as soon as the buffers go in, so that no later repair changes them (commit
 b0e2907). A first form that took the supplies as well stopped the tree
 stage (ODB-0372, a dont_touch VDD). The record this run would have written
-was not kept; run signoff-24 recorded the layout with the fix.
+was not kept; run signoff-25 recorded the layout with the fix.

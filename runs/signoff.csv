@@ -1,32 +1,32 @@
 name,figure,value
 iodc,bench_cycles,83517
-iodc,bench_evictions,15606
-iodc,bench_general_queue_max,13
+iodc,bench_evictions,15563
+iodc,bench_general_queue_max,7
 iodc,bench_held_cycles,0
 iodc,bench_inbound_per_cycle,1
 iodc,bench_quarter_inbound_per_cycle,0.2993
 iodc,bench_quarter_snoop_per_cycle,0.125
 iodc,bench_request_wait_max,8
-iodc,bench_retries,3453
+iodc,bench_retries,3783
 iodc,bench_snoop_per_cycle,0.5
-iodc,bench_snoop_recalls,3906
-iodc,bench_snoop_storm_slot_delayed,75
-iodc,bench_snoop_storm_snoops,961
+iodc,bench_snoop_recalls,3837
+iodc,bench_snoop_storm_slot_delayed,66
+iodc,bench_snoop_storm_snoops,965
 iodc,bench_window_end_ns,97661.4
 iodc,bench_window_start_ns,3546.2
-iodc,cell_area_um2,11246.2
+iodc,cell_area_um2,10982.2
 iodc,core_area_um2,35006.6
 iodc,die_area_um2,35868.5
-iodc,excepted_endpoints,48192
+iodc,excepted_endpoints,48126
 iodc,exceptions,19
-iodc,hold_slack_ns,0.006083
+iodc,hold_slack_ns,0.005098
 iodc,max_delays_ns,16.176
 iodc,period_ns,1.176
-iodc,power_mw,67.1997
-iodc,setup_slack_ns,0.054869
-iodc,synth_cells,72858
-iodc,timed_endpoints,72828
-iodc,wire_length_um,790448
+iodc,power_mw,66.6499
+iodc,setup_slack_ns,0.059672
+iodc,synth_cells,68344
+iodc,timed_endpoints,72939
+iodc,wire_length_um,728574
 iodc-metal,bench_cycles,83522
 iodc-metal,bench_evictions,15351
 iodc-metal,bench_general_queue_max,13

@@ -14,7 +14,7 @@ release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
 and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
 defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
 long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
-gave R2.5-1 to R2.5-3. Each row gives
+gave R2.5-1 to R2.5-4. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1312,7 +1312,8 @@ of release 2.2's records and from the runs that built and judged the change.
        2.3 ps (run signoff-18).
      - own ``output-timing`` in both modes
      - open again on release 2.4's layout: 9.1 ps optimistic (runs
-       signoff-20 and signoff-21, signoff/pending)
+       signoff-20 and signoff-21); within 5 ps on release 2.5's, whose
+       models miss at FF on the outputs instead (row R2.5-4)
    * - R2.3-11
      - minor
      - The tree stage chooses macro feeds on arrival alone. On the routed
@@ -1322,8 +1323,9 @@ of release 2.2's records and from the runs that built and judged the change.
      - The change judged its trials by hold at FF. The tree stage of a new
        layout would need the same judgement.
      - ``make metal-trial`` at release 2.3's commit
-     - open: release 2.4's tree stage chose on arrival alone; skew 70.4 ps,
-       hold 6.1 ps at FF (run signoff-21)
+     - open: the tree stages of releases 2.4 and 2.5 chose on arrival
+       alone; skew 62.9 ps on release 2.5, hold 5.1 ps at FF (run
+       signoff-26)
    * - R2.4-1
      - serious
      - Two ownership requests of one untracked line wait at the home, and a
@@ -1433,3 +1435,15 @@ of release 2.2's records and from the runs that built and judged the change.
        synchronizers.
      - sign-off ``crossings`` (``reset/rst_n``, ``reset/presetn``)
      - fixed (runs signoff-23 and signoff-26)
+   * - R2.5-4
+     - moderate
+     - On release 2.5's layout the hand-off models are off at FF alone: the
+       output hold of every functional group is 8.5 to 15.3 ps optimistic,
+       and the scan outputs in shift 9.6 to 13.0 ps optimistic in setup and
+       8.9 to 13.4 ps pessimistic in hold, beyond the 5 ps limit. SS and TT
+       agree in both modes, ``scan_en`` included.
+     - None yet; the cause was not found. The layout before the port nets
+       were held gave the same figures. The integration notes ask the chip
+       for 16 ps more output hold margin at FF.
+     - own ``output-timing`` in both modes
+     - open (signoff/pending)

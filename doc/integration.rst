@@ -7,10 +7,42 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of release 2.4 fills 53.7% of the core, spare cells included (run signoff-21;
-52.9% in releases 2.2 and 2.3, 52.6% in release 2.1, 56.8% in release 2.0 and
+of release 2.5 fills 53.0% of the core, spare cells included (run signoff-26;
+53.7% in release 2.4, 52.9% in releases 2.2 and 2.3, 52.6% in release 2.1, 56.8% in release 2.0 and
 53.9% in release 1.0). The ports, messages, registers and the
 neighbours' obligations are given in the Kermesite-IODC interface.
+
+Release 2.5
+-----------
+
+Release 2.5 is a new layout in the same outline, with the same pins and pin
+order, on RTL whose bank queues hold 7 operations. What the chip sees
+differently:
+
+- With snapshot reads alone, every one a miss, the block keeps the full
+  rate in every run made, 400,000 cycles long included. With every request
+  a miss and a writeback answering each eviction it still loses a few
+  cycles in long runs (see Kermesite-IODC specification, General queue at
+  the full rate), which stays open.
+- In test mode the reset ports still drive the domains directly; the select
+  is now a kit cell, and the functional reset reaches the domain only
+  through its synchronizer.
+- Every view is new: GDS, netlist, LEF, SPEF, timing models, SDC and the scan
+  chain file. Skew on ``clk`` at SS is 62.9 ps with 326.8 ps of insertion,
+  macro pins included. The port registers' mean clock arrival is 301.4 ps
+  on ``clk`` and 139.1 ps on ``pclk``. The worst output slack of the SS model
+  is 387.9 ps south, 276.2 ps north (snoops) and 221.2 ps north (home).
+- The timing models of both modes agree with flat timing within 5 ps at SS
+  and TT in every port group, ``scan_en`` in shift included. At FF the
+  output hold of the functional groups is 8.5 to 15.3 ps optimistic and the
+  scan outputs in shift 9.6 to 13.0 ps optimistic in setup; the chip should
+  keep 16 ps more output hold margin at FF on every group, and 14 ps more
+  setup margin on the scan outputs in shift.
+- The chains hold 1,734 flip-flops (chains 0, 2, 4 and 6) or 1,735 (chains
+  1, 3, 5 and 7) and 90 on ``pclk``; see Scan and test.
+- Standard-cell power at TT is 13.43 mW at full load, 5.05 mW at quarter
+  load and 1.30 mW at idle, the block's full-load power 66.65 mW and the
+  static drop 1.58% on VSS. All are estimates.
 
 Release 2.4
 -----------
@@ -819,14 +851,14 @@ then again by leaf net of the clock tree.
      - Clock
      - Flip-flops
      - Polarity at ``scan_out``
-   * - 0 to 2, 4 to 6
-     - ``clk``
-     - 1,733 each
-     - inverted
-   * - 3 and 7
+   * - 0, 2, 4 and 6
      - ``clk``
      - 1,734 each
      - true
+   * - 1, 3, 5 and 7
+     - ``clk``
+     - 1,735 each
+     - inverted
    * - 8
      - ``pclk``
      - 90
@@ -834,11 +866,12 @@ then again by leaf net of the clock tree.
 
 Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 and
 ``scan_en`` at 1, and the scan ports have a 2.0 ns budget in mode ``shift``.
-Chains 0 to 2 and 4 to 6 shift out inverted in release 2.4, because every
-scan flop passes its data inverted and those chains hold an odd number of
-flops (chains 1 to 3 and 5 to 7 in releases 2.0 to 2.3). Every chain was
-shifted through on the final netlist of release 2.4, each flip-flop's state
-checked after every load (own scan shift check, run signoff-20). In mode ``func`` both
+Chains 1, 3, 5 and 7 shift out inverted in release 2.5, because every scan
+flop passes its data inverted and those chains hold an odd number of flops
+(chains 0 to 2 and 4 to 6 in release 2.4, chains 1 to 3 and 5 to 7 in
+releases 2.0 to 2.3). Every chain was shifted through on the final netlist
+of release 2.5, each flip-flop's state checked after every load (own scan
+shift check, run signoff-26). In mode ``func`` both
 ``test_mode`` and ``scan_en`` must be held at 0.
 
 The BIST controller runs a March C- over all ten SRAMs when software starts

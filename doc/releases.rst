@@ -27,14 +27,23 @@ commit.
   recalls made in C5, compare one line instead of two; bank queue slots,
   recall entries and the C5 register keep no bits that the bank's number or
   the line's set fixes, and a slot keeps a 3-bit opcode and a 6-bit entry
-  index. The layout fills 53.27% of the core (run area-04).
+  index. The layout fills 52.99% of the core (runs area-04 and
+  signoff-26).
+- Reset selects. Sign-off's crossing search found ``rst_n`` reaching the
+  ``clk`` domain in functional mode through a redundant term that synthesis
+  had given the reset synchronizer's test-mode select (run signoff-22). The
+  select is an instantiated kit cell that synthesis keeps (row R2.5-3).
+- Port buffers. The tree stage's repair had taken the buffer off
+  ``presetn`` (run signoff-23). Placement now holds the nets between the
+  ports and their buffers (runs signoff-24 and signoff-26).
 - Verification. ``all_miss`` takes its window from ``+window``, and ``make
   all-miss-seeds`` runs both mixes over 8 seeds of 400,000 cycles beside the
   40 of 40,000. The long RdCur set fails in every seed on release 2.4 and
   passes on 2.5.
 - Open. The mixed all-miss load, whose completion port carries a beat in
-  every cycle, still loses cycles in long runs (row R2.5-2), and the shift
-  model of ``scan_en`` stays open.
+  every cycle, still loses cycles in long runs (row R2.5-2). The shift model
+  of ``scan_en`` now agrees with flat timing, but at FF the output arcs of
+  both modes are off by up to 15.3 ps (row R2.5-4).
 
 Release 2.4
 -----------

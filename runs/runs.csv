@@ -95,3 +95,4 @@ area-04,RTL of release 2.4 with smaller bank queue slots (trials A to E; E is co
 signoff-22,RTL of commit 438688e (first layout of release 2.5; working build),make signoff with --record and no own checks: SIGNOFF FAIL on crossings (rst_n reached 4531 registers and clock-gate enables through a redundant term of the mapped reset select); 27 passed,,,,,,,53.27,70766,,,,
 signoff-23,RTL of commit 94f2df2 (release 2.5 with the kept reset select; working build),make signoff with --record and no own checks; stopped after 23 groups: crossings pass; electrical fails port_buffers (presetn drives its synchronizers and an inverter after the tree stage's repair),,,,0,0 (router),,52.87,68354,,,,
 signoff-24,RTL of commit 94f2df2 with the port nets held (working build of b0e2907),signoff run --only electrical and crossings: crossings pass; electrical fails slew at SS on the reset selects' B1 pins (0.362 ns against 0.32) behind test_mode's held net,64.4,0.0,9.1,0,0 (router),,53.02,68354,,,,
+signoff-25,RTL of commit 94f2df2 with the flow of 0e3c629 (release 2.5; working build of 689ea8d),make signoff with --record and no own checks: SIGNOFF PASS (28 passed; record written); final DEF MD5 bb9b68f6,59.7,0.0,5.1,0,0 (sign-off DRC),18549,52.99,68344,83100,,,equivalent (sign-off equiv and rtl)

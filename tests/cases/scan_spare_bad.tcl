@@ -11,9 +11,12 @@ set gate [$block findInst spare_01_nand2_0]
 $flop setDoNotTouch 0
 $gate setDoNotTouch 0
 
+# placement holds the net from the scan_en port to its buffer as well
+set scan_en_net [[$block findBTerm scan_en] getNet]
+$scan_en_net setDoNotTouch 0
 set enable [$flop findITerm SE]
 $enable disconnect
-$enable connect [[$block findBTerm scan_en] getNet]
+$enable connect $scan_en_net
 set output [odb::dbNet_create $block planted_spare_01_qn]
 [$flop findITerm QN] connect $output
 set input [$gate findITerm A]

@@ -14,7 +14,7 @@ release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
 and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
 defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
 long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
-gave R2.5-1 to R2.5-4. Each row gives
+gave R2.5-1 to R2.5-3. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1312,8 +1312,9 @@ of release 2.2's records and from the runs that built and judged the change.
        2.3 ps (run signoff-18).
      - own ``output-timing`` in both modes
      - open again on release 2.4's layout: 9.1 ps optimistic (runs
-       signoff-20 and signoff-21); within 5 ps on release 2.5's, whose
-       models miss at FF on the outputs instead (row R2.5-4)
+       signoff-20 and signoff-21); fixed on release 2.5's, where ``scan_en``
+       agrees within 0.9 ps and every group of both modes within 3.9 ps (run
+       signoff-26)
    * - R2.3-11
      - minor
      - The tree stage chooses macro feeds on arrival alone. On the routed
@@ -1435,15 +1436,3 @@ of release 2.2's records and from the runs that built and judged the change.
        synchronizers.
      - sign-off ``crossings`` (``reset/rst_n``, ``reset/presetn``)
      - fixed (runs signoff-23 and signoff-26)
-   * - R2.5-4
-     - moderate
-     - On release 2.5's layout the hand-off models are off at FF alone: the
-       output hold of every functional group is 8.5 to 15.3 ps optimistic,
-       and the scan outputs in shift 9.6 to 13.0 ps optimistic in setup and
-       8.9 to 13.4 ps pessimistic in hold, beyond the 5 ps limit. SS and TT
-       agree in both modes, ``scan_en`` included.
-     - None yet; the cause was not found. The layout before the port nets
-       were held gave the same figures. The integration notes ask the chip
-       for 16 ps more output hold margin at FF.
-     - own ``output-timing`` in both modes
-     - open (signoff/pending)

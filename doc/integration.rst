@@ -32,12 +32,10 @@ differently:
   macro pins included. The port registers' mean clock arrival is 301.4 ps
   on ``clk`` and 139.1 ps on ``pclk``. The worst output slack of the SS model
   is 387.9 ps south, 276.2 ps north (snoops) and 221.2 ps north (home).
-- The timing models of both modes agree with flat timing within 5 ps at SS
-  and TT in every port group, ``scan_en`` in shift included. At FF the
-  output hold of the functional groups is 8.5 to 15.3 ps optimistic and the
-  scan outputs in shift 9.6 to 13.0 ps optimistic in setup; the chip should
-  keep 16 ps more output hold margin at FF on every group, and 14 ps more
-  setup margin on the scan outputs in shift.
+- The timing models of both modes agree with flat timing within 3.9 ps in
+  every port group at SS, TT and FF, ``scan_en`` in shift within 0.9 ps, so
+  the 10 ps that release 2.4 asked for on ``scan_en`` in shift is no longer
+  needed.
 - The chains hold 1,734 flip-flops (chains 0, 2, 4 and 6) or 1,735 (chains
   1, 3, 5 and 7) and 90 on ``pclk``; see Scan and test.
 - Standard-cell power at TT is 13.43 mW at full load, 5.05 mW at quarter

@@ -3,7 +3,7 @@ Kermesite-IODC releases
 
 Kermesite-IODC has had eight releases, from 1.0 to 2.5. Releases 1.0 to 2.3
 were signed off with SIGNOFF PASS; releases 2.4 and 2.5 pass the sign-off
-command with two own targets open. Each is built from its own commit, which the
+command, release 2.4 with two own targets open and release 2.5 with one. Each is built from its own commit, which the
 README's table of releases gives, and the figures of a release come from its
 release run unless another run is named. Power, static drop and every path that
 touches an SRAM rest on typical-only SRAM views in every release, so those
@@ -41,9 +41,10 @@ commit.
   40 of 40,000. The long RdCur set fails in every seed on release 2.4 and
   passes on 2.5.
 - Open. The mixed all-miss load, whose completion port carries a beat in
-  every cycle, still loses cycles in long runs (row R2.5-2). The shift model
-  of ``scan_en`` now agrees with flat timing, but at FF the output arcs of
-  both modes are off by up to 15.3 ps (row R2.5-4).
+  every cycle, still loses cycles in long runs (row R2.5-2).
+- Timing models. On this layout the shift model of ``scan_en`` agrees with
+  flat timing within 0.9 ps, and every port group of both modes within 3.9
+  ps, which closes release 2.4's open item (row R2.3-10).
 
 Release 2.4
 -----------

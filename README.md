@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 850 MHz: four address-interleaved tag banks of 256
 tag SRAM and a 256x32 state SRAM, a transaction table with full-address match, a 64-entry inbound queue in two 64x64
 register files, credit-based snoop and home channels, an APB register port and a March C- BIST for all ten SRAMs.
 
-![routed layout of release 2.4, with a white circle round each spare cell group](runs/iodc_final.png)
+![routed layout of release 2.5, with a white circle round each spare cell group](runs/iodc_final.png)
 
 Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst),
 [integration notes](doc/integration.rst) and [release history](doc/releases.rst).
@@ -18,6 +18,7 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 | Release | Commit to build | Make target | Sign-off record | State |
 |---|---|---|---|---|
+| 2.5 | 0b0a572 | `make signoff` | [runs/signoff-26.rst](runs/signoff-26.rst) | not signed off: the sign-off command passes under the release bars (SIGNOFF PASS with `--release`, record compared), one own target open (below) |
 | 2.4 | a940e8f | `make signoff` | [runs/signoff-21.rst](runs/signoff-21.rst) | not signed off: the sign-off command passes under the release bars (SIGNOFF PASS with `--release`, record compared), two own targets open (below) |
 | 2.3 | 322368e | `make signoff-metal` | [runs/signoff-19.rst](runs/signoff-19.rst) | signed off under the release bars (SIGNOFF PASS with `--release`, record compared) |
 | 2.2 | cb89e5f | `make signoff` | [runs/signoff-17.rst](runs/signoff-17.rst) | signed off (SIGNOFF PASS) |
@@ -28,42 +29,43 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 A release is built from its own commit (`git checkout 9464865` in a fresh clone), with its make target run into an
 empty build folder, and that commit's README, run records and sign-off configuration describe it. The tags `v1.0` to
-`v2.3` name the same commits, but a fresh clone may carry none, so the table is the reference. Release 2.3's
-metal-only change (`flow/metal.tcl` and its trial scripts) is not needed on release 2.4's layout; it stays in the tree
-and runs with the make targets of commit 322368e. The commits after a940e8f change documents and run records.
+`v2.5` name the same commits, but a fresh clone may carry none, so the table is the reference. Release 2.3's
+metal-only change (`flow/metal.tcl` and its trial scripts) is not needed on the layouts of releases 2.4 and 2.5; it
+stays in the tree and runs with the make targets of commit 322368e. The commits after 0b0a572 change documents and
+run records.
 
 ## Targets
 
-The figures are those of release 2.4 (commit a940e8f) and come from its release run signoff-21 unless another
+The figures are those of release 2.5 (commit 0b0a572) and come from its release run signoff-26 unless another
 run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 1.176 ns | sign-off setup 54.9 ps at SS, hold 6.1 ps at FF, 42 of 42 items; flow setup +42.5 ps, hold +7.2 ps | signoff-21 |
-| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles in the full-load run, 40 of 40 seeds | signoff-21, seeds-04 |
-| Full rate with every request a miss | 1.0 a cycle, never held | **open**: 30 of 40 seeds at 1.0, the others lose 1 or 2 of 40,000 cycles (0.99995); with RdCur alone 39 of 40 (0.9998) | seeds-04 |
-| I/O stack held back at its limit | never (goal) | 0 cycles in the full-load run; deepest general queue 13 against 27 (17 over 40 seeds) | signoff-21, seeds-04 |
-| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-21 |
+| Clock `clk` at SS | 1.176 ns | sign-off setup 59.7 ps at SS, hold 5.1 ps at FF, 42 of 42 items; flow setup +42.2 ps, hold +8.3 ps | signoff-26 |
+| Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles in the full-load run; 40 of 40 seeds on release 2.4, not run again on 2.5 | signoff-26, seeds-04 |
+| Full rate with every request a miss | 1.0 a cycle, never held | RdCur alone: 40 of 40 seeds of 40,000 cycles and 8 of 8 of 400,000 at 1.0. **Open** with writebacks: 35 of 40 and 1 of 8 hold it, the others lose 1 to 9 cycles or reach a general queue of 28 or 29 | signoff-26, seeds-05 |
+| I/O stack held back at its limit | never (goal) | 0 cycles in the full-load run; deepest general queue 7 against 27 | signoff-26 |
+| Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-26 |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
-| Clock insertion on `clk`, macros included | 350 ps | 325.4 ps | signoff-21 |
-| Clock skew on `clk`, macros included | 80 ps | 70.4 ps | signoff-21 |
-| Utilization | 54% | 53.74% in the frozen outline, spare cells included (own check and sign-off goal: at most 54.0%) | signoff-21, area-03 |
-| SLVT share | 25% | 0% | signoff-21 |
-| Flip-flops behind clock gates | 90% | 99.9%, spare flip-flops counted apart | signoff-21 |
-| Idle standard-cell power | 15% of full load | 9.1% (1.30 of 14.33 mW; estimate) | signoff-21 |
-| Quarter-load standard-cell power | 40% of full load | 36.3% (5.21 of 14.33 mW; estimate) | signoff-21 |
-| SRAM enables | none at idle, none without an access | none found | signoff-21 |
-| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-21 |
-| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.59% on VSS, 1.24% on VDD at 67.2 mW, fed at the bumps' 198 feed points; estimate | signoff-21 |
-| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items, the four-phase APB handshake included | signoff-21 |
-| DRC | no class beyond a stock block's | no marker in the default draw | signoff-21 |
-| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (default draw); seed 2: 29 of 30, 18 of 20; seed 3: 21 of 30 (below 26), 19 of 20 | signoff-21, mutants-03 |
-| Line and branch coverage | 90% | 99.5%, 98.9% | signoff-21 |
-| Hand-off models | agree with flat timing within 5 ps | **open**: within 3.4 ps in every port group of both modes at SS, TT and FF, but `scan_en` in shift is 9.1 ps optimistic at SS | signoff-21 |
-| Spare cells | a group within a stated distance of every region | 50 groups of 17 cells, 850 in all, 88.9 um2, none used; every row place within 30.2 um of a group (stated: 32 um) | signoff-21 |
-| Cells | 48,000 planned, 96,000 ceiling | 72,858 synthesized standard cells | signoff-21 |
-| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-21 |
+| Clock insertion on `clk`, macros included | 350 ps | 326.8 ps | signoff-26 |
+| Clock skew on `clk`, macros included | 80 ps | 62.9 ps | signoff-26 |
+| Utilization | 54% | 52.99% in the frozen outline, spare cells included (own check and sign-off goal: at most 54.0%) | signoff-26, area-04 |
+| SLVT share | 25% | 0% | signoff-26 |
+| Flip-flops behind clock gates | 90% | 99.9%, spare flip-flops counted apart | signoff-26 |
+| Idle standard-cell power | 15% of full load | 9.7% (1.30 of 13.43 mW; estimate) | signoff-26 |
+| Quarter-load standard-cell power | 40% of full load | 37.6% (5.05 of 13.43 mW; estimate) | signoff-26 |
+| SRAM enables | none at idle, none without an access | none found | signoff-26 |
+| BIST on the final netlist | all ten SRAMs pass | passes; a stuck bit in a tag SRAM model fails it | signoff-26 |
+| Static IR drop | 2.4% at full load (3% at 1.25 times) | 1.58% on VSS, 1.23% on VDD at 66.65 mW, fed at the bumps' 198 feed points; estimate | signoff-26 |
+| Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items, the reset selects kept as kit cells | signoff-26 |
+| DRC | no class beyond a stock block's | no marker in the default draw | signoff-26 |
+| LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-26 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (default draw); seeds 2 and 3 were drawn on release 2.4 only (29 and 21 of 30) | signoff-26, mutants-03 |
+| Line and branch coverage | 90% | 99.5%, 98.9% | signoff-26 |
+| Hand-off models | agree with flat timing within 5 ps | within 3.9 ps in every port group of both modes at SS, TT and FF; `scan_en` in shift within 0.9 ps | signoff-26 |
+| Spare cells | a group within a stated distance of every region | 50 groups of 17 cells, 850 in all, 88.9 um2, none used; every row place within 30.0 um of a group (stated: 32 um) | signoff-26 |
+| Cells | 48,000 planned, 96,000 ceiling | 68,344 synthesized standard cells | signoff-26 |
+| Die area (frozen outline) | 35,868 to 35,869 um2 | 35,868.5 um2 | signoff-26 |
 
 Power is standard-cell power at TT from the bench's runs on the final netlist. It, the static drop and every path
 that touches an SRAM rest on typical-only SRAM views, so they are estimates. The run records are in [runs/](runs/),
@@ -71,22 +73,26 @@ with the table of runs in [runs/runs.csv](runs/runs.csv).
 
 ## Open items
 
-Release 2.4 is not signed off. The sign-off command passes, and two own targets stand in `signoff/pending`:
-- With every request a miss at a round trip of 31, 10 of 40 seeds lose one or two cycles of 40,000, and with RdCur
-  alone one seed loses 8. In that load every transfer brings one beat to the completion port, which then runs at its
-  capacity, so a larger pool only puts the loss off (runs area-03 and seeds-04; review rows R2.4-3 and R2.4-4). Bank
-  queues of 8 lost cycles in 3 of 40 seeds but took the layout to 55.08% of the core.
-- The shift-mode timing model of `scan_en` is 9.1 ps optimistic at SS against flat timing, over the 5 ps limit; the
-  integration notes ask the chip for 10 ps more on that input in shift.
+Release 2.5 is not signed off. The sign-off command passes under the release bars, and one own target stands in
+`signoff/pending`:
+- With every request a miss and a writeback answering every eviction, 35 of 40 seeds of 40,000 cycles and 1 of 8 of
+  400,000 hold the full rate; the others lose 1 to 9 cycles. Every transfer then brings exactly one beat to the
+  completion port, which sends one in every cycle, so about 15 completions always wait in their main entries and the
+  pool is full in a third of the cycles whatever its size (a pool of `TABLE_DEPTH` + 24 was full as often), and the
+  general queue wanders without drift (run seeds-05, review row R2.5-2). With RdCur alone, the load that release 2.4
+  lost for good to full bank queues of 6, the bank queues of 7 hold the rate in every run made (row R2.5-1); its
+  holds for a full bank queue come 2 to 6 times in 400,000 cycles and are not bounded.
 
 Also open, from earlier releases:
-- The mutant draw with seed 3 catches 21 of 30 on release 2.4, below the 85% bar (25 on release 2.3). Its nine
-  survivors, among them two in the new APB bridge, have no better test yet (review row R2.3-9, run mutants-03).
-- The DRC deck was drawn once on release 2.4's layout (the default draw); release 2.3's extra draws covered its own
+- The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the
+  85% bar, and its nine survivors have no better test yet (review row R2.3-9, run mutants-03).
+- The DRC deck was drawn once on release 2.5's layout (the default draw); release 2.3's extra draws covered its own
   layout only (review row R2.3-3).
 - No fix has used a spare cell yet. The tree stage still chooses macro clock feeds on arrival alone (review row
-  R2.3-11); skew is 70.4 ps of the 80 ps limit.
+  R2.3-11); skew is 62.9 ps of the 80 ps limit.
 - Two home requests at the picker at once are judged exactly only rarely (review row R2.3-8).
+- The invariant probe (`scripts/invariant_probe.sv`) names release 2.2's kept entries and was not run on releases
+  2.4 and 2.5.
 - The pipeline model leaves out the shared pool and the other banks, and `msg_2way` and `msg_banks` check safety
   and stuck states only. A timing tool other than OpenROAD's sta may misread the `sdf_cond` arcs.
 
@@ -113,18 +119,19 @@ package `rumur`). Every target builds into `build/`.
 | `make sources`, `make final-picture` | the bumps' feed points of the final layout, written into the sign-off configuration, and the layout picture above |
 | `make unit-cells`, `make area-report`, `make unit-slack` | synthesis with the units kept apart for each unit's cell count, the final layout's standard-cell area by cause (runs area-01 and area-02), and the worst setup at SS and hold at FF of each unit's endpoints on the last sign-off run's extraction |
 | `make workload-seeds` | the full-load run over 40 seeds with the dispatch probe, which counts the dispatch holds by cause (`build/seeds/`, outside CI) |
-| `make no-writeback-seeds`, `make all-miss-seeds`, `make picker-seeds` | the full-load run without writebacks, the load in which every request misses (both mixes), and the home picker meetings of the full-load run, each over 40 seeds (runs verify-01 and seeds-04) |
+| `make no-writeback-seeds`, `make all-miss-seeds`, `make picker-seeds` | the full-load run without writebacks, the load in which every request misses (both mixes, also over 8 seeds of 400,000 cycles), and the home picker meetings of the full-load run, each over 40 seeds (runs verify-01, seeds-04 and seeds-05) |
 
 `.ci/run` runs the sign-off command's source checks (lock, design, bench, coverage, mutants) on four cores beside
 the flow through placement, then equivalence, the early sign-off on the placed DEF and the floorplan checks, then
 the routed layout, its equivalence and the spare and scan chain checks, all with their planted faults. It took
-16 min 9 s from a fresh clone with an empty HOME and a bare environment (run ci-16).
+16 min 9 s from a fresh clone with an empty HOME and a bare environment on release 2.4 (run ci-16); it was not run by
+hand on release 2.5.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 2.4, one module per file |
+| `rtl/` | the RTL of release 2.5, one module per file |
 | `tb/` | the testbench, its neighbour models and reference model; `tb/macros/` the SRAM models |
 | `model/` | the Murphi protocol and pipeline models, and the search for the request slot's bound |
 | `constraints/` | SDC by mode (`func`, `shift`) |

@@ -112,21 +112,29 @@ no-writeback-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
 picker-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
 	$(LOAD_SEEDS) --test workload --out $(BUILD)/picker-seeds
 
-# The load in which every request misses, in both mixes: 40 seeds of 40,000 cycles, then 8 seeds of 400,000
-# cycles, since a loss at the full rate grows with the length of the run. Each set fails on a run below the
-# full rate; every set runs, and the target fails when any failed.
+# The load in which every request misses, in both mixes: 40 seeds of 40,000 cycles, then 16 seeds of the mix
+# and 24 of snapshot reads alone over 400,000 cycles, since a loss at the full rate grows with the length of the
+# run. Each set fails on a run below the full rate; every set runs, and the target fails when any failed.
 LONG_WINDOW := window=400000 --plusarg watchdog_us=4000
+LONG_SEEDS = $(PYTHON) scripts/load_seeds.py --simulator $(SIM_PROBE_SIM) --threads 8
 .PHONY: all-miss-seeds
 all-miss-seeds: $(SIM_PROBE_SIM) scripts/load_seeds.py
 	@failed=""; \
 	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --out $(BUILD)/all-miss-seeds || failed="$$failed mixed"; \
 	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --plusarg mix=rdcur --out $(BUILD)/all-miss-rdcur-seeds \
 		|| failed="$$failed rdcur"; \
-	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --seeds 8 --plusarg $(LONG_WINDOW) \
+	$(LONG_SEEDS) --test all_miss --figure-prefix all_miss_ --seeds 16 --plusarg $(LONG_WINDOW) \
 		--out $(BUILD)/all-miss-long-seeds || failed="$$failed mixed-long"; \
-	$(LOAD_SEEDS) --test all_miss --figure-prefix all_miss_ --seeds 8 --plusarg mix=rdcur --plusarg $(LONG_WINDOW) \
+	$(LONG_SEEDS) --test all_miss --figure-prefix all_miss_ --seeds 24 --plusarg mix=rdcur --plusarg $(LONG_WINDOW) \
 		--out $(BUILD)/all-miss-rdcur-long-seeds || failed="$$failed rdcur-long"; \
 	echo "all-miss-seeds: failed:$${failed:- none}"; test -z "$$failed"
+
+# snapshot reads alone at a table depth of 64, where the I/O stack's limit of 60 and not the pool bounds the
+# requests in flight
+.PHONY: all-miss-depth64
+all-miss-depth64: $(SIM_PROBE64_SIM) scripts/load_seeds.py
+	$(PYTHON) scripts/load_seeds.py --simulator $(SIM_PROBE64_SIM) --threads 4 --test all_miss --figure-prefix all_miss_ \
+		--seeds 4 --plusarg mix=rdcur --plusarg $(LONG_WINDOW) --out $(BUILD)/all-miss-depth64
 
 # standard-cell area of the final layout by cause (run area-01)
 .PHONY: area-report

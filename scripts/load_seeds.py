@@ -14,6 +14,7 @@ parser.add_argument("--simulator", required=True, help="the bench built with the
 parser.add_argument("--test", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--seeds", type=int, default=40)
+parser.add_argument("--first-seed", type=int, default=1)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--home-rt", type=int, default=31)
 parser.add_argument("--period-ns", default="1.176")
@@ -32,6 +33,8 @@ PATTERNS = {
                            r"writeback (\d+) writebacks (\d+) general_queue_max (\d+)$"),
     "picker": re.compile(r"^PROBE home_picker meetings (\d+) entries_behind (\d+) judged (\d+) judged_behind (\d+)$"),
     "window_probe": re.compile(r"^PROBE window 1 general_queue_max (\d+) pool (\d+) other (\d+)$"),
+    "pool_probe": re.compile(r"^PROBE pool cycles (\d+) full (\d+) home_wait ([0-9.]+) completion_wait ([0-9.]+) "
+                            r"parked ([0-9.]+) other ([0-9.]+)$"),
     "timed": re.compile(r"^snoop model: .*; (\d+) request reads timed, (\d+) of them judged, (\d+) of those behind"),
     "errors": re.compile(r"^checks (\d+), errors (\d+)"),
 }
@@ -63,10 +66,14 @@ def run(seed):
     pool, bank, shared, older, _, writebacks, probe_depth = (int(value) for value in found["dispatch"])
     meetings, behind, judged, judged_behind = (int(value) for value in found["picker"])
     window_depth, window_pool, window_other = (int(value) for value in found["window_probe"])
+    pool_cycles, pool_full = (int(value) for value in found["pool_probe"][:2])
+    home_wait, completion_wait, parked, other = (float(value) for value in found["pool_probe"][2:])
     row = {"seed": seed, "inbound": found["inbound"][0], "requests": requests, "cycles": window_end - window_start,
            "held": int(found["held"][0]), "general_queue_max": int(found["queue"][0]),
            "probe_queue_max": probe_depth, "window_queue_max": window_depth, "window_pool_holds": window_pool,
-           "window_other_holds": window_other, "pool_holds": pool, "bank_holds": bank, "shared_bank_holds": shared,
+           "window_other_holds": window_other, "pool_full_share": round(pool_full / pool_cycles, 4),
+           "home_wait": home_wait, "completion_wait": completion_wait, "parked": parked, "pipeline_and_home": other,
+           "pool_holds": pool, "bank_holds": bank, "shared_bank_holds": shared,
            "older_writeback_holds": older, "writebacks": writebacks, "picker_meetings": meetings,
            "picker_behind": behind, "picker_judged": judged, "picker_judged_behind": judged_behind,
            "reads_judged": int(found["timed"][1]), "reads_judged_behind": int(found["timed"][2]),
@@ -87,7 +94,7 @@ def run(seed):
 
 os.makedirs(arguments.out, exist_ok=True)
 with concurrent.futures.ThreadPoolExecutor(arguments.threads) as pool:
-    rows = list(pool.map(run, range(1, arguments.seeds + 1)))
+    rows = list(pool.map(run, range(arguments.first_seed, arguments.first_seed + arguments.seeds)))
 
 columns = list(rows[0])
 with open(os.path.join(arguments.out, "seeds.csv"), "w") as handle:
@@ -103,7 +110,8 @@ def spread(key, digits=0):
 
 failed = [row for row in rows if row["failed"]]
 summary = [
-    f"test {arguments.test} {' '.join(arguments.plusarg)}, home round trip {arguments.home_rt}, seeds 1 to {arguments.seeds}",
+    f"test {arguments.test} {' '.join(arguments.plusarg)}, home round trip {arguments.home_rt}, "
+    f"seeds {arguments.first_seed} to {arguments.first_seed + arguments.seeds - 1}",
     "figure: min / mean / max",
     f"inbound per cycle: {spread('inbound', 4)}",
     f"held cycles: {spread('held')}",
@@ -114,6 +122,9 @@ summary = [
     f"general head held over the run for the pool: {spread('pool_holds')}, bank queue full: {spread('bank_holds')}, "
     f"shared bank: {spread('shared_bank_holds')}, older writeback: {spread('older_writeback_holds')}",
     f"writebacks and releases dispatched: {spread('writebacks')}",
+    f"main entries on average, waiting for the home request port: {spread('home_wait', 2)}, for the completion port: "
+    f"{spread('completion_wait', 2)}, parked: {spread('parked', 2)}, in the pipeline, at the home or behind their "
+    f"stream: {spread('pipeline_and_home', 2)}; share of cycles with the pool full: {spread('pool_full_share', 4)}",
     f"home picker meetings of two or more bank results: {spread('picker_meetings')}, "
     f"total {sum(row['picker_meetings'] for row in rows)}",
     f"meetings with a home request judged exactly: {spread('picker_judged')}, "

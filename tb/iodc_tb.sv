@@ -40,7 +40,14 @@ module iodc_tb;
   logic [8:0]  scan_in = '0;
   logic [8:0]  scan_out;
 
+  // a netlist has no parameter, so the depth is passed only when a define sets it
+`ifdef IODC_TABLE_DEPTH
+  iodc #(
+    .TABLE_DEPTH (TABLE_DEPTH)
+  ) dut (
+`else
   iodc dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .ios_req_valid (ios_req_valid),
@@ -116,6 +123,7 @@ module iodc_tb;
   int unsigned home_rt = TABLE_DEPTH - 1;
   string load_mix = "mixed";
   int unsigned miss_window = 40000;
+  int unsigned miss_warm_up = 6000;
   int unsigned released_at = 0;
   bit in_reset = 1;
   int unsigned reset_cycles = 0;
@@ -552,10 +560,10 @@ module iodc_tb;
   // Every request misses: lines over all four banks and all 256 sets with tags drawn from 2^28, so that once the
   // directory has filled every ownership miss evicts. Recalls are answered 1 to 4 cycles after their transfer, and
   // the mesh stop returns each credit 2 cycles after its use. With +mix=rdcur only snapshot reads are sent. The
-  // window is 40,000 cycles unless +window sets it; a long window reports the held cycles after every 50,000, so
-  // that a loss that grows with the run shows as a trend.
+  // window is 40,000 cycles unless +window sets it, after 6,000 cycles of warm-up unless +warm_up sets them; a
+  // long window reports the held cycles after every 50,000, so that a loss that grows with the run shows as a
+  // trend.
   localparam int unsigned MISS_STEP = 50000;
-  localparam int unsigned MISS_WARM_UP = 6000;
 
   task automatic miss_knobs();
     iodc_tb_stack::stream_count = 32;
@@ -634,7 +642,7 @@ module iodc_tb;
     iodc_tb_stack::issue_on = 1;
     iodc_tb_stack::writeback_on = allocate && !miss;
     iodc_tb_mesh::snoop_on = 1;
-    clk_cycles(miss ? MISS_WARM_UP : 2500);
+    clk_cycles(miss ? miss_warm_up : 2500);
 
     // steady-state window
     held = iodc_tb_ref::held_location.num();
@@ -2141,7 +2149,7 @@ module iodc_tb;
   // With ios_cmp_ready held low, a hit of a stream waits in the completion pick behind a full completion queue,
   // a younger hit of the stream follows it, and then a snoop of the first one's line locks it there and recalls
   // the line. The younger hit must not complete before the older one.
-  task automatic race_pick_held_younger(int stream, logic [39:0] fill [5], logic [39:0] younger);
+  task automatic race_pick_held_younger(int stream, logic [39:0] fill [COMPLETION_ROOM], logic [39:0] younger);
     logic [39:0] older;
     int unsigned saved_ready;
     older = make_line(stream % 4, fresh_set(), 30'h02B0_0000 + stream);
@@ -2149,7 +2157,7 @@ module iodc_tb;
     wait_idle();
     saved_ready = iodc_tb_stack::cmp_ready_per_mille;
     iodc_tb_stack::cmp_ready_per_mille = 0;
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < COMPLETION_ROOM; i++)
       iodc_tb_stack::direct((stream + 1) % 32, OP_RDCUR, fill[i]);
     clk_cycles(24);
     iodc_tb_stack::direct(stream, OP_RDCUR, older);
@@ -2163,9 +2171,9 @@ module iodc_tb;
   endtask
 
   task automatic pick_held_cases();
-    logic [39:0] fill [5];
+    logic [39:0] fill [COMPLETION_ROOM];
     logic [39:0] younger;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < COMPLETION_ROOM; i++) begin
       fill[i] = make_line(i % 4, fresh_set(), 30'h02B0_1000 + i);
       own(0, fill[i]);
     end
@@ -2266,7 +2274,7 @@ module iodc_tb;
 
   // completions that fill the completion queue while ready is held low
   task automatic fill_completions(int tag_base);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < COMPLETION_ROOM + 3; i++)
       iodc_tb_stack::direct(i, OP_RDCUR, make_line(i % 4, fresh_set(), tag_base + i));
     clk_cycles(30);
   endtask
@@ -3522,6 +3530,7 @@ module iodc_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("mix=%s", load_mix));
     void'($value$plusargs("window=%d", miss_window));
+    void'($value$plusargs("warm_up=%d", miss_warm_up));
     check(load_mix == "mixed" || load_mix == "rdcur", $sformatf("unknown mix %s", load_mix));
     trace = $test$plusargs("trace");
     seed_rng(seed);

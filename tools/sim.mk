@@ -66,8 +66,8 @@ $(SIM_DIR)/verilator/sim: $(SIM_DIR)/rtl.f
 	  --Mdir $(SIM_DIR)/verilator/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/verilator/build.log 2>&1 || \
 	  (tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1)
 
-# the bench with the dispatch, home picker and window probes bound in, for the seed studies
-SIM_PROBES := scripts/dispatch_probe.sv scripts/home_picker_probe.sv scripts/window_probe.sv
+# the bench with the dispatch, home picker, window and pool probes bound in, for the seed studies
+SIM_PROBES := scripts/dispatch_probe.sv scripts/home_picker_probe.sv scripts/window_probe.sv scripts/pool_probe.sv
 SIM_PROBE_SIM := $(SIM_DIR)/probes/sim
 
 $(SIM_PROBE_SIM): $(SIM_DIR)/rtl.f $(SIM_PROBES)
@@ -77,6 +77,17 @@ $(SIM_PROBE_SIM): $(SIM_DIR)/rtl.f $(SIM_PROBES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) -f $(SIM_DIR)/probes/files.f \
 	  --Mdir $(SIM_DIR)/probes/obj -o ../sim -j $(SIM_THREADS) > $(SIM_DIR)/probes/build.log 2>&1 || \
 	  (tail -n 20 $(SIM_DIR)/probes/build.log; exit 1)
+
+# the same bench at a table depth of 64
+SIM_PROBE64_SIM := $(SIM_DIR)/probes64/sim
+
+$(SIM_PROBE64_SIM): $(SIM_DIR)/rtl.f $(SIM_PROBES)
+	@mkdir -p $(SIM_DIR)/probes64
+	@cat $(SIM_DIR)/rtl.f > $(SIM_DIR)/probes64/files.f
+	@printf '%s\n' $(SIM_PROBES) >> $(SIM_DIR)/probes64/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) +define+IODC_TABLE_DEPTH=64 \
+	  -f $(SIM_DIR)/probes64/files.f --Mdir $(SIM_DIR)/probes64/obj -o ../sim -j $(SIM_THREADS) \
+	  > $(SIM_DIR)/probes64/build.log 2>&1 || (tail -n 20 $(SIM_DIR)/probes64/build.log; exit 1)
 
 sim-verilator: $(SIM_DIR)/verilator/sim
 	@rm -rf $(SIM_DIR)/verilator/runs && mkdir -p $(SIM_DIR)/verilator/runs

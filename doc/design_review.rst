@@ -14,7 +14,8 @@ release 2.2 gave R2.2-1 to R2.2-5, and the reading of release 2.2's records
 and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
 defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
 long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
-gave R2.5-1 to R2.5-3. Each row gives
+gave R2.5-1 to R2.5-3, and longer runs of the all-miss load on release 2.5
+and the parked-request trial gave R2.6-1 to R2.6-3. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1406,8 +1407,8 @@ of release 2.2's records and from the runs that built and judged the change.
        rate).
      - ``make all-miss-seeds``: RdCur alone over 8 seeds of 400,000 cycles
        fails in every seed on release 2.4
-     - fixed in the runs made (8 of 8 and 40 of 40 seeds, run seeds-05); the
-       rate of holds is measured, not bounded
+     - not fixed: over 24 seeds of 400,000 cycles release 2.5 lost cycles in
+       5 (run seeds-06); continued as row R2.6-1
    * - R2.5-2
      - moderate
      - In the mixed all-miss load every transfer brings exactly one beat to
@@ -1421,7 +1422,7 @@ of release 2.2's records and from the runs that built and judged the change.
        more than one beat a cycle would end it, which the interface does not
        have.
      - ``make all-miss-seeds`` (mixed sets), run seeds-05
-     - open (signoff/pending)
+     - continued as row R2.6-2, whose analysis replaces this one
    * - R2.5-3
      - moderate
      - Sign-off's crossing search on the first layout of release 2.5 found
@@ -1436,3 +1437,50 @@ of release 2.2's records and from the runs that built and judged the change.
        synchronizers.
      - sign-off ``crossings`` (``reset/rst_n``, ``reset/presetn``)
      - fixed (runs signoff-23 and signoff-26)
+   * - R2.6-1
+     - serious
+     - With RdCur alone, every one a miss, a snoop every other cycle and a
+       round trip of 31, release 2.5's bank queues of 7 still hold the
+       general head for a full queue, 0 to 16 times in 400,000 cycles.
+       Dispatch claims one general request a cycle and the load has no
+       writebacks, so each hold stays in the general queue, and the I/O
+       stack waited at its limit in 5 of 24 seeds of 400,000 cycles.
+     - None adopted. The parked-request trial claims such a request and
+       parks it in its entry, with bank queues of 4 and a pool of
+       ``TABLE_DEPTH`` + 25 (``trials/parked-requests``); it holds 24 of 24
+       seeds and 4 of 4 at a depth of 64 (run seeds-06), but is not adopted
+       (row R2.6-3).
+     - ``make all-miss-seeds``: snapshot reads alone over 24 seeds of
+       400,000 cycles, which fails on release 2.5 (run seeds-06)
+     - open (signoff/pending)
+   * - R2.6-2
+     - serious
+     - In the mixed all-miss load the inbound, home request and completion
+       ports each carry one beat a cycle, and a cycle that one of them had
+       nothing to send is never made up, so the entries that wait for the
+       home request and completion ports stay in the pool. Recall beats go
+       first, so about 11 completions wait in their entries (pool probe, run
+       seeds-06), and the pool is full in about a third of the cycles. A
+       writeback then finds no free entry, the writeback queue fills and
+       ``ios_req_ready`` falls.
+     - None that fits the frozen outline. Parked requests with a pool of
+       ``TABLE_DEPTH`` + 25 held 1 of 16 seeds of 400,000 cycles; a
+       completion queue of 12 that recall beats pass took 11 completions out
+       of the pool and still lost cycles in 3 of 4 seeds, and it and the
+       larger pool together would pass the 54% ceiling (runs seeds-06 and
+       area-05).
+     - ``make all-miss-seeds`` (mixed sets), runs seeds-05 and seeds-06
+     - open (signoff/pending)
+   * - R2.6-3
+     - moderate
+     - The sign-off command's mutant draw on the parked-request trial's RTL
+       caught 25 of 30 (``make ci-signoff``), below 85%. Three survivors sit
+       in logic that no input reaches (a writeback entry's held-new match,
+       and the general-request logic of the two top entries, which a general
+       request never claims since it claims only with three entries free);
+       two need cases the bench lacks (the test-mode reset of the APB
+       bridge's clk half, an illegal state code in a directory way).
+     - The trial stays out of the design until the bench has those cases.
+     - ``make ci-signoff`` on the trial's RTL
+     - open
+

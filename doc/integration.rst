@@ -19,8 +19,9 @@ Release 2.5 is a new layout in the same outline, with the same pins and pin
 order, on RTL whose bank queues hold 7 operations. What the chip sees
 differently:
 
-- With snapshot reads alone, every one a miss, the block keeps the full
-  rate in every run made, 400,000 cycles long included. With every request
+- With snapshot reads alone, every one a miss, the block kept the full
+  rate in the first 8 seeds of 400,000 cycles, but lost 3 to 8 cycles in 5
+  of seeds 9 to 24 (run seeds-06). With every request
   a miss and a writeback answering each eviction it still loses a few
   cycles in long runs (see Kermesite-IODC specification, General queue at
   the full rate), which stays open.

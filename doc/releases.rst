@@ -12,17 +12,17 @@ figures are estimates. The releases are listed newest first.
 Release 2.5
 -----------
 
-Release 2.5 mends the loss of the full rate in a load without writebacks and
-is a new layout in the frozen outline, built by ``make signoff`` from its own
-commit.
+Release 2.5 makes the loss of the full rate in a load without writebacks
+rarer and is a new layout in the frozen outline, built by ``make signoff``
+from its own commit.
 
 - Bank queues. With RdCur alone, every one a miss, and a snoop every other
   cycle, release 2.4's bank queues of 6 filled in bursts behind snoops, and
   each hold of the general head for a full queue stayed in the general queue
   for good: the I/O stack waited at its limit in 12 to 32 cycles of every
-  400,000-cycle run. The bank queues hold 7 operations, and the holds come 2
-  to 6 times in 400,000 cycles with no cycle lost in the runs made (row
-  R2.5-1, run seeds-05).
+  400,000-cycle run. The bank queues hold 7 operations, and the holds come 0
+  to 16 times in 400,000 cycles; 8 seeds lost no cycle (run seeds-05), but
+  seeds 9 to 24 lost cycles in 5 (row R2.5-1, run seeds-06).
 - Area. Each watcher of a bank queue and of C4, and dispatch's check of the
   recalls made in C5, compare one line instead of two; bank queue slots,
   recall entries and the C5 register keep no bits that the bank's number or
@@ -38,8 +38,9 @@ commit.
   ports and their buffers (runs signoff-24 and signoff-26).
 - Verification. ``all_miss`` takes its window from ``+window``, and ``make
   all-miss-seeds`` runs both mixes over 8 seeds of 400,000 cycles beside the
-  40 of 40,000. The long RdCur set fails in every seed on release 2.4 and
-  passes on 2.5.
+  40 of 40,000. The long RdCur set of 8 seeds fails in every seed on
+  release 2.4 and passed on 2.5; the set is now 24 seeds, which fails on
+  2.5.
 - Open. The mixed all-miss load, whose completion port carries a beat in
   every cycle, still loses cycles in long runs (row R2.5-2).
 - Timing models. On this layout the shift model of ``scan_en`` agrees with

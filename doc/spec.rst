@@ -843,28 +843,30 @@ With snapshot reads alone, every one a miss, a snoop every other cycle and a
 round trip of 31, cause (b) is nearly the only hold. Bank queues of 6 held
 the general head for a full bank queue 19 to 42 times in 400,000 cycles, and
 the I/O stack waited at its limit in 12 to 32 cycles in each of 6 seeds, in
-seed 1 from 150,000 cycles on. Bank queues of 7 hold it 2 to 6 times in 400,000 cycles,
-the deepest general queue is 4 to 8 against the room of 27, and no cycle is
-lost in 8 seeds of 400,000 cycles or in 40 of 40,000 (run seeds-05). The
-holds still stay in the queue, so at this rate such a load would reach the
-room after some millions of cycles; the rate of holds is measured, not
-bounded.
+seed 1 from 150,000 cycles on. Bank queues of 7 hold it 0 to 16 times in
+400,000 cycles, and the holds stay in the queue, so the I/O stack still
+waited at its limit in 5 of 24 seeds of 400,000 cycles (runs seeds-05 and
+seeds-06). This load is not held (signoff/pending).
 
-In a mix in which every request misses and every ownership miss evicts,
-every transfer brings exactly one beat to the completion port: the
-completion of a general request, or the Recall that a writeback answers. The
-port then sends a beat in every cycle, and nothing drains a backlog there.
-At a round trip of 31 about 15 general completions wait for the port at any
-time, each holding its main entry about 25 cycles past its home completion,
-and the pool is full in about a third of the cycles; the backlog grows into
-whatever room the pool gives it, and a pool of ``TABLE_DEPTH`` + 24 was full
-as often. The general queue then grows by the pool's holds and shrinks by
-the writebacks, which balance, so its depth wanders without drift and a long
-enough run reaches the room of 27. Over 40 seeds of 40,000 cycles 35 held
-the full rate, and over 8 seeds of 400,000 cycles one did; the others lost 1
-to 9 cycles, at the stack's limit or at a full writeback queue (run
-seeds-05). A larger pool or general queue only puts the loss off; a
-completion port that carried more than one beat a cycle would end it.
+In the all-miss loads three ports carry one beat a cycle: the inbound port,
+the home request port (every general request and every writeback or release
+goes to the home) and the completion port (every transfer brings one beat,
+the completion of a general request or the Recall that a writeback answers).
+A port that sends in every cycle in which it has something to send never
+makes up a cycle in which it had nothing, so each such cycle leaves one more
+entry waiting for it for good. The entries waiting for the two outbound ports
+stay in the main pool. In a mix in which every ownership miss evicts, the
+recall beats go first, so the completions wait for the port longer: about 11
+completions and 2 home requests waited on average beside about 40 entries in
+the pipeline and at the home, and the pool was full in about a third of the
+cycles (pool probe, run seeds-06). A writeback then finds no free entry, the
+writeback queue fills and ``ios_req_ready`` falls. Over 40 seeds of 40,000
+cycles 35 held the full rate, and over 8 seeds of 400,000 cycles one did
+(run seeds-05). The loss comes from the room in the pool, not from the
+port's rate: a pool of ``TABLE_DEPTH`` + 24 was full as often, and the load
+would need both room for the waits of the two ports and completions that
+leave their entries before the port takes them, which the frozen outline
+does not hold (runs seeds-06 and area-05).
 
 The I/O stack is held back when it has 60 general requests outstanding,
 counted from the transfer at the port to the completion's transfer. At the

@@ -31,8 +31,10 @@ A release is built from its own commit (`git checkout 9464865` in a fresh clone)
 empty build folder, and that commit's README, run records and sign-off configuration describe it. The tags `v1.0` to
 `v2.5` name the same commits, but a fresh clone may carry none, so the table is the reference. Release 2.3's
 metal-only change (`flow/metal.tcl` and its trial scripts) is not needed on the layouts of releases 2.4 and 2.5; it
-stays in the tree and runs with the make targets of commit 322368e. The commits after 0b0a572 change documents and
-run records.
+stays in the tree and runs with the make targets of commit 322368e. The commits after 0b0a572 change the bench's
+seed studies (more seeds of the all-miss load, the pool probe), documents and run records, and add the
+parked-request trial in `trials/parked-requests`, outside the build and CI; the RTL and flow of release 2.5 are
+unchanged.
 
 ## Targets
 
@@ -43,7 +45,7 @@ run is named.
 |---|---|---|---|
 | Clock `clk` at SS | 1.176 ns | sign-off setup 59.7 ps at SS, hold 5.1 ps at FF, 42 of 42 items; flow setup +42.2 ps, hold +8.3 ps | signoff-26 |
 | Sustained inbound rate | 1.0 a cycle | 1.000 over 80,000 cycles in the full-load run; 40 of 40 seeds on release 2.4, not run again on 2.5 | signoff-26, seeds-04 |
-| Full rate with every request a miss | 1.0 a cycle, never held | RdCur alone: 40 of 40 seeds of 40,000 cycles and 8 of 8 of 400,000 at 1.0. **Open** with writebacks: 35 of 40 and 1 of 8 hold it, the others lose 1 to 9 cycles or reach a general queue of 28 or 29 | signoff-26, seeds-05 |
+| Full rate with every request a miss | 1.0 a cycle, never held | **Open.** RdCur alone: 40 of 40 seeds of 40,000 cycles, but 19 of 24 of 400,000 (the others lose 3 to 8 cycles). With writebacks: 35 of 40 and 1 of 8 hold it, the others lose 1 to 9 cycles or reach a general queue of 28 or 29 | seeds-05, seeds-06 |
 | I/O stack held back at its limit | never (goal) | 0 cycles in the full-load run; deepest general queue 7 against 27 | signoff-26 |
 | Sustained snoop rate | 0.5 a cycle | 0.500 | signoff-26 |
 | Snoop answer without recall or contention | 6 cycles | held in every run (bench check) | bench |
@@ -74,14 +76,18 @@ with the table of runs in [runs/runs.csv](runs/runs.csv).
 ## Open items
 
 Release 2.5 is not signed off. The sign-off command passes under the release bars, and one own target stands in
-`signoff/pending`:
-- With every request a miss and a writeback answering every eviction, 35 of 40 seeds of 40,000 cycles and 1 of 8 of
-  400,000 hold the full rate; the others lose 1 to 9 cycles. Every transfer then brings exactly one beat to the
-  completion port, which sends one in every cycle, so about 15 completions always wait in their main entries and the
-  pool is full in a third of the cycles whatever its size (a pool of `TABLE_DEPTH` + 24 was full as often), and the
-  general queue wanders without drift (run seeds-05, review row R2.5-2). With RdCur alone, the load that release 2.4
-  lost for good to full bank queues of 6, the bank queues of 7 hold the rate in every run made (row R2.5-1); its
-  holds for a full bank queue come 2 to 6 times in 400,000 cycles and are not bounded.
+`signoff/pending`, the full rate with every request a miss (review rows R2.6-1 and R2.6-2):
+- With RdCur alone, 5 of 24 seeds of 400,000 cycles lose 3 to 8 cycles: each hold of the general head for a full
+  bank queue stays in the general queue, since the load has no writebacks (run seeds-06).
+- With a writeback answering every eviction, 35 of 40 seeds of 40,000 cycles and 1 of 8 of 400,000 hold the rate.
+  The inbound, home request and completion ports each carry one beat a cycle, the entries waiting for the two
+  outbound ports stay in the pool, which is full in about a third of the cycles, and a writeback then finds no entry
+  (runs seeds-05 and seeds-06).
+- The parked-request trial (`trials/parked-requests`: requests whose bank queue is full are parked in their entries,
+  bank queues of 4, pool of `TABLE_DEPTH` + 25) holds RdCur alone in 24 of 24 seeds and 4 of 4 at a depth of 64,
+  but the mix in only 1 of 16, and its layout fills 53.86% of the outline. It is not adopted: the sign-off command's
+  mutant draw on its RTL caught 25 of 30, below 85%, and two of the survivors need bench cases that do not exist yet
+  (review row R2.6-3, runs seeds-06 and area-05).
 
 Also open, from earlier releases:
 - The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the
@@ -119,7 +125,7 @@ package `rumur`). Every target builds into `build/`.
 | `make sources`, `make final-picture` | the bumps' feed points of the final layout, written into the sign-off configuration, and the layout picture above |
 | `make unit-cells`, `make area-report`, `make unit-slack` | synthesis with the units kept apart for each unit's cell count, the final layout's standard-cell area by cause (runs area-01 and area-02), and the worst setup at SS and hold at FF of each unit's endpoints on the last sign-off run's extraction |
 | `make workload-seeds` | the full-load run over 40 seeds with the dispatch probe, which counts the dispatch holds by cause (`build/seeds/`, outside CI) |
-| `make no-writeback-seeds`, `make all-miss-seeds`, `make picker-seeds` | the full-load run without writebacks, the load in which every request misses (both mixes, also over 8 seeds of 400,000 cycles), and the home picker meetings of the full-load run, each over 40 seeds (runs verify-01, seeds-04 and seeds-05) |
+| `make no-writeback-seeds`, `make all-miss-seeds`, `make picker-seeds` | the full-load run without writebacks, the load in which every request misses (both mixes, also over 16 and 24 seeds of 400,000 cycles; `make all-miss-depth64` at a table depth of 64), and the home picker meetings of the full-load run, each over 40 seeds (runs verify-01, seeds-04, seeds-05 and seeds-06) |
 
 `.ci/run` runs the sign-off command's source checks (lock, design, bench, coverage, mutants) on four cores beside
 the flow through placement, then equivalence, the early sign-off on the placed DEF and the floorplan checks, then

@@ -4,7 +4,7 @@ seeds-06: the all-miss load over more seeds, and the parked-request trial
 Run seeds-05 had judged release 2.5's bank queues of 7 on 8 seeds of 400,000
 cycles with snapshot reads alone. Seeds 9 to 24 of the same load, run with
 release 2.5's probe bench (commit 0b0a572) and ``scripts/load_seeds.py
---first-seed`` of commit 0929d80, lost 3 to 8 cycles in seeds 10, 13, 17, 18
+--first-seed`` of commit c53196a, lost 3 to 8 cycles in seeds 10, 13, 17, 18
 and 21, and the general head was held for a full bank queue 0 to 16 times a
 run (``seeds-06-release-2.5-rdcur-long.csv``). The load has no writebacks,
 and dispatch claims one general request a cycle, so every hold stays in the

@@ -15,7 +15,8 @@ and the metal-only change of release 2.3 gave R2.3-1 to R2.3-11, and the
 defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
 long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
 gave R2.5-1 to R2.5-3, and longer runs of the all-miss load on release 2.5
-and the parked-request trial gave R2.6-1 to R2.6-3. Each row gives
+and the parked-request trial gave R2.6-1 to R2.6-3, and two one-line faults
+put into release 2.5's RTL that passed every bench run gave R2.6-4. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1483,4 +1484,22 @@ of release 2.2's records and from the runs that built and judged the change.
      - The trial stays out of the design until the bench has those cases.
      - ``make ci-signoff`` on the trial's RTL
      - open
+   * - R2.6-4
+     - moderate
+     - Two one-line faults put into release 2.5's RTL passed all twelve
+       bench runs. One, in the tag bank, sets the right bit of the pseudo-LRU
+       tree from the wrong way bit, so that after a touch of way 2 the right
+       half points at way 2 itself; no run checked the victim after hits.
+       The other, in the snoop interface, leaves the register that samples
+       ``snp_rsp_crd`` out of the ``clk`` reset, so that a pulse sampled at
+       the first edge after ``rst_n`` falls becomes a response credit after
+       the reset; no run sent a credit pulse in that cycle.
+     - No RTL change: release 2.5 follows the specification in both. Two
+       bench cases from the specification and the interface: the victim tree
+       cases of ``races`` (16 ordered pairs of hits on a full set, victim
+       checked against the tree rule) and a response credit pulse in the
+       cycle in which ``rst_n`` falls, at the end of ``reset_clk``. Each
+       fault fails its case and release 2.5 passes both (run verify-03).
+     - tests ``races`` and ``reset_clk``
+     - closed
 

@@ -846,6 +846,57 @@ module iodc_tb;
     drain();
     check_counters();
     reset_clk_sweep();
+    reset_clk_credit_pulse();
+  endtask
+
+  // rst_n falls in the cycle in which the mesh stop pulses a response credit, so that the pulse is sampled at
+  // the first clk edge after rst_n falls, before the domain's reset acts. The reset clears the counter, and
+  // the mesh stop clears its side, so after the reset the block holds no response credit: a snoop waits
+  // for the first credit granted after the reset.
+  task automatic reset_clk_credit_pulse();
+    logic [39:0] line;
+    bit pulsed;
+    iodc_tb_stack::issue_on = 0;
+    iodc_tb_stack::writeback_on = 0;
+    iodc_tb_mesh::snoop_on = 0;
+    iodc_tb_mesh::credit_per_mille = 1000;
+    set_traffic(0);
+    wait_idle();
+    iodc_tb_mesh::hold_response_credits = 1;
+    assert_clk_reset();
+    clk_cycles(4);
+    release_clk_reset();
+    wait_ready();
+    clk_cycles(8);
+    check(iodc_tb_mesh::response_credits == 0, "a response credit was granted while the bench held them");
+
+    // one credit pulse, driven at a falling edge of clk; rst_n falls 0.1 ns later
+    @(posedge clk);
+    #0.1;
+    iodc_tb_mesh::response_credit_limit = 1;
+    iodc_tb_mesh::hold_response_credits = 0;
+    @(negedge clk);
+    #0.1;
+    pulsed = snp_rsp_crd === 1;
+    iodc_tb_mesh::hold_response_credits = 1;
+    rst_n = 0;
+    apb.clk_reset_window = 1;
+    check(pulsed, "no response credit pulse in the cycle in which rst_n fell");
+    clk_cycles(4);
+    release_clk_reset();
+    wait_ready();
+
+    // a snoop to a line the block does not hold, with no response credit granted since the reset
+    line = make_line(2, 91, 13);
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    clk_cycles(120);
+    check(iodc_tb_mesh::snoops.num() == 1 && count_snoop == 1,
+          $sformatf("a snoop after the reset was answered with no response credit granted since the reset (%0d sent, %0d waiting)",
+                    count_snoop, iodc_tb_mesh::snoops.num()));
+    iodc_tb_mesh::response_credit_limit = CREDIT_MAX;
+    iodc_tb_mesh::hold_response_credits = 0;
+    wait_idle();
+    check(iodc_tb_mesh::snoops.num() == 0, "the snoop after the reset was not answered once a credit was granted");
   endtask
 
   // time from the nearest rising edge of clk, which first rises half a period after time 0
@@ -1422,6 +1473,61 @@ module iodc_tb;
     iodc_tb_mesh::slow_extra.delete(other);
     check(!holds(line[3]), $sformatf("victim race, offset %0d: the snooped line is still held", offset));
     check(holds(line[4]), $sformatf("victim race, offset %0d: the new line was never granted", offset));
+  endtask
+
+  // The victim of a full set follows the pseudo-LRU tree: the set is filled in way order, two of its lines are
+  // hit in turn, and a fifth line takes the way that the tree then points to. The expected tree is kept here
+  // from the specification's rule: every allocation and every hit of a general request sets the bits on the
+  // way's path to point away from it (root 0 picks ways 0 and 1, left 0 picks way 0, right 0 picks way 2).
+  function automatic void tree_touch(ref bit [2:0] tree, input int way);
+    tree[0] = way < 2;
+    if (way < 2)
+      tree[1] = way == 0;
+    else
+      tree[2] = way == 2;
+  endfunction
+
+  function automatic int tree_victim(bit [2:0] tree);
+    return tree[0] ? (tree[2] ? 3 : 2) : (tree[1] ? 1 : 0);
+  endfunction
+
+  task automatic victim_tree_case(int first, int second);
+    int bank;
+    int set;
+    int base;
+    int victim;
+    logic [39:0] line [5];
+    bit [2:0] tree;
+    string what;
+    bank = below(4);
+    set = empty_set(bank);
+    base = 1 + below(1000) * 8;
+    for (int i = 0; i < 5; i++)
+      line[i] = make_line(bank, set, base + i);
+    tree = '0;
+    for (int i = 0; i < 4; i++) begin
+      own(0, line[i]);
+      tree_touch(tree, i);
+    end
+    wait_idle();
+    expect_ways(line, 4);
+    own(1 + below(3), line[first]);
+    wait_idle();
+    tree_touch(tree, first);
+    own(4 + below(3), line[second]);
+    wait_idle();
+    tree_touch(tree, second);
+    victim = tree_victim(tree);
+    what = $sformatf("set filled in way order, hits on ways %0d then %0d", first, second);
+    own(7, line[4]);
+    wait_idle();
+    check(holds(line[4]) && held_location[line[4]] == location(line[4], 2'(victim)),
+          $sformatf("%s: the new line is not at way %0d", what, victim));
+    for (int i = 0; i < 4; i++)
+      if (i == victim)
+        check(!holds(line[i]), $sformatf("%s: the line of way %0d is still held", what, i));
+      else
+        check(holds(line[i]), $sformatf("%s: the line of way %0d is no longer held", what, i));
   endtask
 
   // two requests to one set, and a snoop, 0 to 3 cycles apart
@@ -3279,6 +3385,11 @@ module iodc_tb;
     race_completion_port();
     race_many_waiting_snoops();
     race_five_in_set();
+    // the 16 ordered pairs of ways, a third in each seed, so that seeds 1 to 3 take them all
+    for (int first = 0; first < 4; first++)
+      for (int second = 0; second < 4; second++)
+        if ((first * 4 + second) % 3 == seed % 3)
+          victim_tree_case(first, second);
     race_snoop_held_new();
     race_snoop_held_new_entry(35);
     race_retry_granted();

@@ -32,9 +32,10 @@ empty build folder, and that commit's README, run records and sign-off configura
 `v2.5` name the same commits, but a fresh clone may carry none, so the table is the reference. Release 2.3's
 metal-only change (`flow/metal.tcl` and its trial scripts) is not needed on the layouts of releases 2.4 and 2.5; it
 stays in the tree and runs with the make targets of commit 322368e. The commits after 0b0a572 change the bench's
-seed studies (more seeds of the all-miss load, the pool probe), documents and run records, and add the
-parked-request trial in `trials/parked-requests`, outside the build and CI; the RTL and flow of release 2.5 are
-unchanged.
+seed studies (more seeds of the all-miss load, the pool probe), documents and run records, add two bench cases
+(the victim tree cases of `races` and a response credit pulse as `rst_n` falls at the end of `reset_clk`, each
+failing on a one-line fault that had passed every run; run verify-03), and add the parked-request trial in
+`trials/parked-requests`, outside the build and CI; the RTL and flow of release 2.5 are unchanged.
 
 ## Targets
 
@@ -62,7 +63,7 @@ run is named.
 | Clock-domain crossings | every crossing by a listed scheme | 11 of 11 items, the reset selects kept as kit cells | signoff-26 |
 | DRC | no class beyond a stock block's | no marker in the default draw | signoff-26 |
 | LVS, routing, antenna | clean | pass, pass, not applicable (the kit has no antenna rules) | signoff-26 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (default draw); seeds 2 and 3 were drawn on release 2.4 only (29 and 21 of 30) | signoff-26, mutants-03 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (default draw), also with the bench of commit 9c8555c; seeds 2 and 3 were drawn on release 2.4 only (29 and 21 of 30) | signoff-26, verify-03, mutants-03 |
 | Line and branch coverage | 90% | 99.5%, 98.9% | signoff-26 |
 | Hand-off models | agree with flat timing within 5 ps | within 3.9 ps in every port group of both modes at SS, TT and FF; `scan_en` in shift within 0.9 ps | signoff-26 |
 | Spare cells | a group within a stated distance of every region | 50 groups of 17 cells, 850 in all, 88.9 um2, none used; every row place within 30.0 um of a group (stated: 32 um) | signoff-26 |
@@ -90,6 +91,9 @@ Release 2.5 is not signed off. The sign-off command passes under the release bar
   (review row R2.6-3, runs seeds-06 and area-05).
 
 Also open, from earlier releases:
+- The sign-off command's bench check notes that the twelve runs took 41 s together on the bench of commit 9c8555c,
+  over its aim of 40 s, which makes its mutant and gate-level checks slower; the run shared the machine with three
+  simulator builds (run verify-03).
 - The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the
   85% bar, and its nine survivors have no better test yet (review row R2.3-9, run mutants-03).
 - The DRC deck was drawn once on release 2.5's layout (the default draw); release 2.3's extra draws covered its own

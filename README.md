@@ -90,10 +90,11 @@ Release 2.5 is not signed off. The sign-off command passes under the release bar
   mutant draw on its RTL caught 25 of 30, below 85%, and two of the survivors need bench cases that do not exist yet
   (review row R2.6-3, runs seeds-06 and area-05).
 
+The sign-off command's bench check notes that the twelve runs took 41 s together on the bench of commit 9c8555c,
+over its aim of 40 s, which makes its mutant and gate-level checks slower; that run shared the machine with three
+simulator builds (run verify-03).
+
 Also open, from earlier releases:
-- The sign-off command's bench check notes that the twelve runs took 41 s together on the bench of commit 9c8555c,
-  over its aim of 40 s, which makes its mutant and gate-level checks slower; the run shared the machine with three
-  simulator builds (run verify-03).
 - The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the
   85% bar, and its nine survivors have no better test yet (review row R2.3-9, run mutants-03).
 - The DRC deck was drawn once on release 2.5's layout (the default draw); release 2.3's extra draws covered its own

@@ -91,8 +91,8 @@ Release 2.5 is not signed off. The sign-off command passes under the release bar
   (review row R2.6-3, runs seeds-06 and area-05).
 
 The sign-off command's bench check notes that the twelve runs took 41 s together on the bench of commit 9c8555c,
-over its aim of 40 s, which makes its mutant and gate-level checks slower; that run shared the machine with three
-simulator builds (run verify-03).
+over its aim of 40 s, which makes its mutant and gate-level checks slower. It noted 41 s both beside three simulator
+builds (run verify-03) and in `.ci/run` on commit 33ced9e, which passed 10 of 10 steps.
 
 Also open, from earlier releases:
 - The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the

@@ -137,6 +137,17 @@ module iodc
   logic                                wb_claim_valid;
   req_t                                wb_claim_req;
   logic                                wb_claim_tracked;
+  logic                                claim_park;
+  logic                                park_borrow;
+  logic                                park_check;
+  logic [ADDR_W-1:0]                   park_addr;
+  logic [3:0]                          park_opcode;
+  logic [STREAM_W-1:0]                 park_stream;
+  logic [IDX_W-1:0]                    park_index;
+  logic                                park_hit_wb;
+  logic                                park_hit_recall;
+  logic                                park_go;
+  logic                                s1_free;
 
   // banks
   logic [NUM_BANKS-1:0]                bank_space;
@@ -368,6 +379,15 @@ module iodc
     .wb_claim_valid     (wb_claim_valid),
     .wb_claim_req       (wb_claim_req),
     .wb_claim_tracked   (wb_claim_tracked),
+    .park_check         (park_check),
+    .park_addr          (park_addr),
+    .park_opcode        (park_opcode),
+    .park_stream        (park_stream),
+    .park_index         (park_index),
+    .park_hit_wb        (park_hit_wb),
+    .park_hit_recall    (park_hit_recall),
+    .park_go            (park_go),
+    .claim_park         (claim_park),
     .bank_space         (bank_space),
     .c5_event           (c5_event),
     .bank_op_valid      (bank_op_valid),
@@ -405,6 +425,18 @@ module iodc
     .wb_claim_valid     (wb_claim_valid),
     .wb_claim_req       (wb_claim_req),
     .wb_claim_tracked   (wb_claim_tracked),
+    .claim_park         (claim_park),
+    .bank_space         (bank_space),
+    .s1_free            (s1_free),
+    .park_borrow        (park_borrow),
+    .park_check         (park_check),
+    .park_addr          (park_addr),
+    .park_opcode        (park_opcode),
+    .park_stream        (park_stream),
+    .park_index         (park_index),
+    .park_hit_wb        (park_hit_wb),
+    .park_hit_recall    (park_hit_recall),
+    .park_go            (park_go),
     .snp_s1_valid       (snp_s1_valid),
     .snp_s1_addr        (snp_s1_addr),
     .snp_s1_match       (snp_s1_match),
@@ -445,7 +477,7 @@ module iodc
       .scan_en          (scan_en),
       .cfg_home_mask    (cfg_home_mask),
       .cfg_home_match   (cfg_home_match),
-      .op_offer         (gq_valid | wq_valid),
+      .op_offer         (gq_valid | wq_valid | park_check),
       .op_valid         (bank_op_valid[b] | wb_op_valid[b]),
       .op               (wb_op_valid[b] ? wb_op : bank_op),
       .space            (bank_space[b]),
@@ -495,6 +527,9 @@ module iodc
     .snp_rsp_crd       (snp_rsp_crd),
     .snp_s1_valid      (snp_s1_valid),
     .snp_s1_addr       (snp_s1_addr),
+    .park_borrow       (park_borrow),
+    .park_addr         (park_addr),
+    .s1_free           (s1_free),
     .snp_s1_bank_valid (snp_s1_bank_valid),
     .snp_s1_op         (snp_s1_op),
     .snp_s0_notice     (snp_s0_notice),

@@ -44,6 +44,17 @@ module iodc_dispatch
   output req_t                        wb_claim_req,
   output logic                        wb_claim_tracked,
 
+  // parked operation whose line the snoop match port compares in this cycle
+  input  logic                        park_check,
+  input  logic [ADDR_W-1:0]           park_addr,
+  input  logic [3:0]                  park_opcode,
+  input  logic [STREAM_W-1:0]         park_stream,
+  input  logic [IDX_W-1:0]            park_index,
+  input  logic                        park_hit_wb,
+  input  logic                        park_hit_recall,
+  output logic                        park_go,
+  output logic                        claim_park,
+
   // banks
   input  logic [NUM_BANKS-1:0]        bank_space,
   input  c5_event_t [NUM_BANKS-1:0]   c5_event,
@@ -76,14 +87,21 @@ module iodc_dispatch
   logic                   wb_recall;
   logic [1:0]             wb_recall_index;
   logic                   wb_room;
+  logic                   wb_direct;
+
+  logic [1:0]             park_bank;
+  logic                   park_c5_hit;
+  logic                   direct;
 
   logic                   err_opcode_q;
   logic                   err_gclk;
 
-  // A writeback or release and a general request can be dispatched in the same cycle, so that the
-  // general queue drains again after a wait. A general request waits while a writeback that reached
-  // the port before it is still queued, so it always finds an older writeback of its line in the
-  // table. Beside a younger writeback it waits only when both need one bank queue.
+  // A writeback or release and a general request can be dispatched in the same cycle. A general
+  // request whose bank queue is full, or taken in this cycle by the lane beside it, is claimed and
+  // parked in its entry instead of waiting at the head of the general queue, and the table injects
+  // it later through the writeback lane, so that no bank queue holds the general queue back. A
+  // general request still waits while a writeback that reached the port before it is queued, so it
+  // always finds an older writeback of its line in the table.
 
   // writeback head
   assign wb_tracked = ((wq_req.addr[ADDR_W-1:30] & cfg_home_mask) == cfg_home_match);
@@ -122,10 +140,19 @@ module iodc_dispatch
     end
   end
 
+  // parked request; the match port saw the recall entries as of the last cycle, so a recall made in
+  // C5 now is compared here, as for the queue heads
+  assign park_bank = park_addr[1:0];
+  assign park_c5_hit = c5_recall_new[park_bank] & (c5_recall_line[park_bank] == park_addr[ADDR_W-1:2]);
+  assign park_go = park_check & bank_space[park_bank];
+
   // writebacks and releases are never retried
   assign wb_recall = wb_hit_recall | wb_c5_hit;
   assign wb_recall_index = wb_hit_recall ? wb_recall_idx[1:0] : wb_c5_recall;
-  assign wb_room = claim_ok_wb & (~wb_tracked | bank_space[wb_bank]);
+
+  // a parked request takes the writeback lane first
+  assign wb_direct = bank_space[wb_bank] & ~park_go;
+  assign wb_room = claim_ok_wb & (~wb_tracked | wb_direct);
   assign wb_claim_valid = wq_valid & wb_room;
   assign wb_claim_req = wq_req;
   assign wb_claim_tracked = wb_tracked;
@@ -133,16 +160,33 @@ module iodc_dispatch
 
   always_comb begin
     wb_op_valid = '0;
-    wb_op_valid[wb_bank] = wb_claim_valid & wb_tracked;
+    if (park_go) begin
+      wb_op_valid[park_bank] = 1'b1;
+    end else begin
+      wb_op_valid[wb_bank] = wb_claim_valid & wb_tracked & wb_direct;
+    end
   end
 
+  // a parked request retries if its line was recalled or written back since its claim, as a queued one
+  // does when its watcher sees the recall
   always_comb begin
-    wb_op.addr = wq_req.addr;
-    wb_op.opcode = wq_req.opcode;
-    wb_op.stream = wq_req.stream;
-    wb_op.entry = wb_claim_index;
-    wb_op.recall = wb_recall_index;
-    wb_op.kind = wb_recall ? BOP_WB_RECALL : BOP_WB_VOL;
+    if (park_go) begin
+      wb_op.addr = park_addr;
+      wb_op.opcode = park_opcode;
+      wb_op.stream = park_stream;
+      wb_op.entry = park_index;
+      wb_op.recall = '0;
+      wb_op.retry = park_hit_recall | park_c5_hit | park_hit_wb;
+      wb_op.kind = BOP_LOOKUP;
+    end else begin
+      wb_op.addr = wq_req.addr;
+      wb_op.opcode = wq_req.opcode;
+      wb_op.stream = wq_req.stream;
+      wb_op.entry = wb_claim_index;
+      wb_op.recall = wb_recall_index;
+      wb_op.retry = 1'b0;
+      wb_op.kind = wb_recall ? BOP_WB_RECALL : BOP_WB_VOL;
+    end
   end
 
   // general request; every one takes an entry, whatever its outcome, so that it completes in stream order
@@ -164,18 +208,19 @@ module iodc_dispatch
     end
   end
 
-  // the bank queue is asked for room whenever the line is tracked, so that the claim does not wait for the match;
-  // a writeback that takes the same bank queue in this cycle holds the general request to the next one
-  assign bank_taken = wb_claim_valid & wb_tracked & (wb_bank == bank);
-  assign room = claim_ok_req & ~wq_older & (~tracked | (bank_space[bank] & ~bank_taken));
+  // a request for a bank queue that is full or taken by the second lane is parked
+  assign bank_taken = park_go ? (park_bank == bank) : (wb_claim_valid & wb_tracked & wb_direct & (wb_bank == bank));
+  assign direct = bank_space[bank] & ~bank_taken;
+  assign room = claim_ok_req & ~wq_older;
   assign claim_valid = gq_valid & room;
   assign claim_req = gq_req;
   assign claim_restart = marker & c2_stream_retrying & ~reserved_opcode & ~gq_parity_err;
+  assign claim_park = (claim_outcome == CL_BANK) & ~direct;
   assign gq_pop = claim_valid;
 
   always_comb begin
     bank_op_valid = '0;
-    bank_op_valid[bank] = claim_valid & (claim_outcome == CL_BANK);
+    bank_op_valid[bank] = claim_valid & (claim_outcome == CL_BANK) & direct;
   end
 
   always_comb begin
@@ -184,6 +229,7 @@ module iodc_dispatch
     bank_op.stream = gq_req.stream;
     bank_op.entry = claim_index;
     bank_op.recall = recall_index;
+    bank_op.retry = 1'b0;
     bank_op.kind = BOP_LOOKUP;
   end
 

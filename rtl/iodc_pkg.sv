@@ -11,12 +11,13 @@ package iodc_pkg;
   localparam int RECALLS_PER_BANK = 4;
   localparam int NUM_RECALLS = 16;
   localparam int IDX_W = 7;
+  localparam int BANK_QUEUE_DEPTH = 4;
 
   // main entries of the transaction table at a table depth: the home round trip, 12 for the table's own cycles,
-  // 8 for the delays of a load in which every request goes to the home, 2 kept for writebacks (specification,
-  // Table depth)
+  // 11 for the requests waiting for the home and completion ports, 2 kept for writebacks (specification, Table
+  // depth)
   function automatic int main_entries(int table_depth);
-    return table_depth + 22;
+    return table_depth + 25;
   endfunction
 
   // inbound opcodes
@@ -87,6 +88,7 @@ package iodc_pkg;
     logic [STREAM_W-1:0] stream;
     logic [IDX_W-1:0] entry;
     logic [1:0] recall;
+    logic retry;
     logic [ADDR_W-1:0] addr;
   } bank_op_t;
 

@@ -15,6 +15,9 @@ module iodc_snoop_if
 
   output logic                         snp_s1_valid,
   output logic [3:0][ADDR_W-1:0]       snp_s1_addr,
+  input  logic                         park_borrow,
+  input  logic [ADDR_W-1:0]            park_addr,
+  output logic                         s1_free,
   output logic [NUM_BANKS-1:0]         snp_s1_bank_valid,
   output snoop_op_t                    snp_s1_op,
   output logic [NUM_BANKS-1:0]         snp_s0_notice,
@@ -408,10 +411,13 @@ module iodc_snoop_if
     s2_bank <= snp_s1_op.addr[1:0];
   end
 
-  // S1 registers, with four address copies for the table match and one for the banks
+  // S1 registers, with four address copies for the table match and one for the banks; in a cycle with no
+  // snoop to issue, the table's copies take the line of a parked operation instead
+  assign s1_free = ~issue;
+
   iodc_clock_gate u_gate_s1 (
     .clk         (clk),
-    .enable      (issue | snp_s1_valid | rst),
+    .enable      (issue | snp_s1_valid | park_borrow | rst),
     .test_enable (scan_en),
     .gclk        (s1_clk)
   );
@@ -427,7 +433,7 @@ module iodc_snoop_if
       end
     end
     for (int c = 0; c < 4; c++) begin
-      snp_s1_addr[c] <= candidate.addr;
+      snp_s1_addr[c] <= issue ? candidate.addr : park_addr;
     end
     snp_s1_op.addr <= candidate.addr;
     snp_s1_op.tag <= candidate.tag;

@@ -47,7 +47,7 @@ module iodc_tag_bank
   output logic                        read_held
 );
 
-  localparam int QUEUE_DEPTH = 7;
+  localparam int QUEUE_DEPTH = BANK_QUEUE_DEPTH;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   // snoop match as it is kept current between S1 and the decision
@@ -375,7 +375,8 @@ module iodc_tag_bank
     end
 
     assign queue_op[i] = '{kind: stored.kind, opcode: {1'b0, stored.opcode}, stream: stored.stream,
-                           entry: IDX_W'(stored.entry), recall: queue_recall[i], addr: {stored.line, BANK}};
+                           entry: IDX_W'(stored.entry), recall: queue_recall[i], retry: 1'b0,
+                           addr: {stored.line, BANK}};
   end
 
   iodc_clock_gate u_gate_queue_state (
@@ -416,6 +417,10 @@ module iodc_tag_bank
         end
         if (queue_load[i]) begin
           queue_valid[i] <= 1'b1;
+        end
+        // a parked request whose line was recalled meanwhile arrives marked for retry
+        if (queue_load[i] & op.retry) begin
+          queue_retry[i] <= 1'b1;
         end
       end
       if (op_valid) begin

@@ -1,7 +1,8 @@
 module iodc_txn_entry
   import iodc_pkg::*;
 #(
-  parameter int INDEX_W = 6
+  parameter int INDEX_W = 6,
+  parameter bit GENERAL = 1'b1
 ) (
   input  logic                                clk,
   input  logic                                rst,
@@ -17,6 +18,8 @@ module iodc_txn_entry
   input  logic                                claim_restart,
   input  logic [INDEX_W-1:0]                  claim_prev,
   input  logic                                claim_prev_valid,
+  input  logic                                claim_park,
+  input  logic                                park_issue,
 
   // restart mark
   input  logic                                mark_valid,
@@ -52,6 +55,7 @@ module iodc_txn_entry
   input  logic [NUM_BANKS-1:0][SET_W-1:0]     pin_set,
 
   output logic                                valid,
+  output logic                                parked,
   output req_t                                req,
   output logic                                generation,
   output logic                                retry,
@@ -99,6 +103,7 @@ module iodc_txn_entry
   logic                 lock_q;
   logic                 home_sent_q;
   logic                 restart_q;
+  logic                 parked_q;
 
   logic                 valid_d;
   logic                 is_wb_d;
@@ -113,6 +118,7 @@ module iodc_txn_entry
   logic                 lock_d;
   logic                 home_sent_d;
   logic                 restart_d;
+  logic                 parked_d;
 
   req_t                 req_q;
   logic                 generation_q;
@@ -131,8 +137,34 @@ module iodc_txn_entry
   logic [1:0]           own_bank;
   logic                 claimed;
 
+  logic                 is_wb;
+  logic                 general_claim;
+  logic                 dir_hit;
+  logic                 read_miss;
+  logic                 alloc;
+  logic                 req_retry;
+  logic                 drop_new;
+  logic                 snoop_recall;
+  logic                 unlock;
+  logic                 issued;
+  logic                 park_done;
+
+  // A general request claims only with three entries free, so it never takes one of the two highest;
+  // their general-request logic is left out.
+  assign is_wb = ~GENERAL | is_wb_q;
+  assign general_claim = GENERAL & claim_hit;
+  assign dir_hit = GENERAL & event_dir_hit;
+  assign read_miss = GENERAL & event_read_miss;
+  assign alloc = GENERAL & event_alloc;
+  assign req_retry = GENERAL & event_retry;
+  assign drop_new = GENERAL & event_drop_new;
+  assign snoop_recall = GENERAL & event_snoop_recall;
+  assign unlock = GENERAL & unlock_hit;
+  assign issued = GENERAL & cmp_issue;
+  assign park_done = GENERAL & park_issue;
+
   // request fields, written once at claim
-  assign claimed = claim_hit | wb_claim_hit;
+  assign claimed = general_claim | wb_claim_hit;
 
   iodc_clock_gate u_payload_gate (
     .clk         (clk),
@@ -157,10 +189,10 @@ module iodc_txn_entry
   // decoded state
   assign ownership = (req_q.opcode == OP_RDOWN) | (req_q.opcode == OP_WRPOSTED);
   assign wait_home = valid_q & (phase_q == PH_WAIT_HOME);
-  assign held = (phase_q == PH_HELD_NEW) | (phase_q == PH_HELD_OLD);
+  assign held = GENERAL & ((phase_q == PH_HELD_NEW) | (phase_q == PH_HELD_OLD));
 
   always_comb begin
-    if (is_wb_q) begin
+    if (is_wb) begin
       expected_type = (hcmp_type == HCMP_WB_ACK);
     end else if (req_q.opcode == OP_RDCUR) begin
       expected_type = (hcmp_type == HCMP_DATA);
@@ -170,23 +202,23 @@ module iodc_txn_entry
   end
 
   assign hcmp_apply = hcmp_hit & (hcmp_generation == generation_q) & wait_home & home_sent_q & expected_type;
-  assign wb_free = hcmp_apply & is_wb_q;
+  assign wb_free = hcmp_apply & is_wb;
   assign inherit = issue_valid & valid_q & prev_valid_q & (prev_q == issue_index);
-  assign marked = mark_valid & valid_q & ~is_wb_q & ~restart_q & (req_q.stream == mark_stream);
+  assign marked = mark_valid & valid_q & ~is_wb & ~restart_q & (req_q.stream == mark_stream);
 
   // address matches
   assign c2_equal = (req_q.addr == c2_addr);
   assign snp_equal = (snp_addr == req_q.addr);
 
-  assign c2_hit_main = valid_q & ~is_wb_q & (phase_q != PH_DONE) & c2_equal;
-  assign c2_hit_wb = valid_q & is_wb_q & c2_equal;
+  assign c2_hit_main = valid_q & ~is_wb & (phase_q != PH_DONE) & c2_equal;
+  assign c2_hit_wb = valid_q & is_wb & c2_equal;
 
   // a completion leaving this cycle takes the entry out of the snoop's view
-  assign snp_own_wait = wait_home & ~is_wb_q & ownership;
-  assign snp_held_new = valid_q & ~is_wb_q & (phase_q == PH_HELD_NEW);
-  assign snp_held_old = valid_q & ~is_wb_q & (phase_q == PH_HELD_OLD);
-  assign snp_hit_general = snp_equal & ~cmp_issue & (snp_own_wait | snp_held_new | snp_held_old);
-  assign snp_hit_wb = snp_equal & valid_q & is_wb_q;
+  assign snp_own_wait = wait_home & ~is_wb & ownership;
+  assign snp_held_new = GENERAL & valid_q & (phase_q == PH_HELD_NEW);
+  assign snp_held_old = GENERAL & valid_q & (phase_q == PH_HELD_OLD);
+  assign snp_hit_general = snp_equal & ~issued & (snp_own_wait | snp_held_new | snp_held_old);
+  assign snp_hit_wb = snp_equal & valid_q & is_wb;
 
   // only an entry with a way locks, because several requests of one untracked line can wait at the home
   // and the snoop carries a single entry index to unlock
@@ -196,7 +228,7 @@ module iodc_txn_entry
   // pinned way of this entry's set
   assign own_bank = req_q.addr[1:0];
   assign own_pin_set = pin_set[own_bank];
-  assign pinning = valid_q & ~is_wb_q & way_valid_q & ((phase_q == PH_WAIT_HOME) | held);
+  assign pinning = valid_q & ~is_wb & way_valid_q & ((phase_q == PH_WAIT_HOME) | held);
 
   always_comb begin
     pin_hit = '0;
@@ -207,13 +239,14 @@ module iodc_txn_entry
 
   // picker requests; an entry that its home completion makes ready at the end of this cycle may be picked now,
   // since the pick is only acted on in the next cycle, when the entry's state and lock are read again
-  assign cmp_eligible = valid_q & ~is_wb_q & ((phase_q == PH_DONE) | held) & ~prev_valid_q & ~lock_q;
-  assign cmp_soon = hcmp_apply & ~is_wb_q & ~prev_valid_q;
+  assign cmp_eligible = valid_q & ~is_wb & ((phase_q == PH_DONE) | held) & ~prev_valid_q & ~lock_q;
+  assign cmp_soon = hcmp_apply & ~is_wb & ~prev_valid_q;
   assign home_eligible = wait_home & ~home_sent_q;
 
   // next state
-  assign event_hit = event_dir_hit | event_read_miss | event_alloc | event_retry | event_wb_done | event_drop_new | event_snoop_recall;
-  assign state_we = rst | claimed | event_hit | unlock_hit | hcmp_apply | cmp_issue | inherit | marked | lock_set | home_issue;
+  assign event_hit = dir_hit | read_miss | alloc | req_retry | event_wb_done | drop_new | snoop_recall;
+  assign state_we = rst | claimed | event_hit | unlock | hcmp_apply | issued | inherit | marked | lock_set | home_issue |
+                    park_done;
 
   always_comb begin
     valid_d = valid_q;
@@ -229,6 +262,7 @@ module iodc_txn_entry
     lock_d = lock_q;
     home_sent_d = home_sent_q;
     restart_d = restart_q;
+    parked_d = parked_q;
 
     if (wb_claim_hit) begin
       valid_d = 1'b1;
@@ -243,8 +277,9 @@ module iodc_txn_entry
       lock_d = 1'b0;
       home_sent_d = 1'b0;
       restart_d = 1'b0;
+      parked_d = 1'b0;
       phase_d = wb_claim_tracked ? PH_CLAIMED : PH_WAIT_HOME;
-    end else if (claim_hit) begin
+    end else if (general_claim) begin
       valid_d = 1'b1;
       is_wb_d = 1'b0;
       way_d = 2'd0;
@@ -257,6 +292,7 @@ module iodc_txn_entry
       lock_d = 1'b0;
       home_sent_d = 1'b0;
       restart_d = claim_restart;
+      parked_d = claim_park;
       case (claim_outcome)
         CL_BANK: phase_d = PH_CLAIMED;
         CL_HOME: phase_d = PH_WAIT_HOME;
@@ -264,34 +300,34 @@ module iodc_txn_entry
       endcase
     end else begin
       // bank result; a hit, snapshot reads included, holds the way until its completion leaves
-      if (event_dir_hit) begin
+      if (dir_hit) begin
         phase_d = PH_HELD_OLD;
         way_d = event_way;
         way_valid_d = 1'b1;
       end
 
-      if (event_read_miss | event_wb_done) begin
+      if (read_miss | event_wb_done) begin
         phase_d = PH_WAIT_HOME;
       end
 
-      if (event_alloc) begin
+      if (alloc) begin
         phase_d = PH_WAIT_HOME;
         way_d = event_way;
         way_valid_d = 1'b1;
       end
 
-      if (event_retry | event_drop_new | event_snoop_recall) begin
+      if (req_retry | drop_new | snoop_recall) begin
         phase_d = PH_DONE;
         retry_d = 1'b1;
       end
 
-      if (event_drop_new) begin
+      if (drop_new) begin
         granted_d = 1'b0;
       end
 
       // home completion; untracked and snapshot requests are done, allocations now hold the line
       if (hcmp_apply) begin
-        if (is_wb_q) begin
+        if (is_wb) begin
           valid_d = 1'b0;
         end else if (way_valid_q) begin
           phase_d = PH_HELD_NEW;
@@ -305,7 +341,11 @@ module iodc_txn_entry
         home_sent_d = 1'b1;
       end
 
-      if (cmp_issue) begin
+      if (park_done) begin
+        parked_d = 1'b0;
+      end
+
+      if (issued) begin
         valid_d = 1'b0;
       end
 
@@ -319,7 +359,7 @@ module iodc_txn_entry
         retry_d = 1'b1;
       end
 
-      if (unlock_hit) begin
+      if (unlock) begin
         lock_d = 1'b0;
       end
 
@@ -351,6 +391,7 @@ module iodc_txn_entry
       lock_q <= 1'b0;
       home_sent_q <= 1'b0;
       restart_q <= 1'b0;
+      parked_q <= 1'b0;
     end else begin
       valid_q <= valid_d;
       is_wb_q <= is_wb_d;
@@ -365,10 +406,12 @@ module iodc_txn_entry
       lock_q <= lock_d;
       home_sent_q <= home_sent_d;
       restart_q <= restart_d;
+      parked_q <= parked_d;
     end
   end
 
   assign valid = valid_q;
+  assign parked = valid_q & parked_q;
   assign req = req_q;
   assign generation = generation_q;
   assign retry = retry_q;

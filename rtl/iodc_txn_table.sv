@@ -32,6 +32,20 @@ module iodc_txn_table
   input  logic                                wb_claim_valid,
   input  req_t                                wb_claim_req,
   input  logic                                wb_claim_tracked,
+  input  logic                                claim_park,
+
+  // parked requests, checked on the snoop match port and injected through dispatch
+  input  logic [NUM_BANKS-1:0]                bank_space,
+  input  logic                                s1_free,
+  output logic                                park_borrow,
+  output logic                                park_check,
+  output logic [ADDR_W-1:0]                   park_addr,
+  output logic [3:0]                          park_opcode,
+  output logic [STREAM_W-1:0]                 park_stream,
+  output logic [IDX_W-1:0]                    park_index,
+  output logic                                park_hit_wb,
+  output logic                                park_hit_recall,
+  input  logic                                park_go,
 
   // snoop match at S1
   input  logic                                snp_s1_valid,
@@ -84,6 +98,8 @@ module iodc_txn_table
 
   // per-entry signals
   logic [N_MAIN-1:0]                          entry_valid;
+  logic [N_MAIN-1:0]                          entry_parked;
+  logic [N_MAIN-1:0]                          park_issue;
   req_t                                       entry_req [N_MAIN];
   logic [N_MAIN-1:0]                          entry_generation;
   logic [N_MAIN-1:0]                          entry_retry;
@@ -204,6 +220,19 @@ module iodc_txn_table
   logic                                       hcmp_source_ok;
   logic                                       hcmp_generation;
   logic [INDEX_W-1:0]                      hcmp_index;
+
+  // parked requests
+  logic                                       ppick_valid_q;
+  logic [N_MAIN-1:0]                          ppick_q;
+  logic [INDEX_W-1:0]                         ppick_index_q;
+  logic                                       park_check_q;
+  logic                                       ppick_free;
+  logic                                       ppick_we;
+  logic                                       ppick_gclk;
+  logic [N_MAIN-1:0]                          park_request;
+  logic [N_MAIN-1:0]                          park_grant;
+  logic                                       park_any;
+  logic [INDEX_W-1:0]                         park_grant_index;
 
   // completion picker
   logic                                       cpick_valid_q;
@@ -510,7 +539,8 @@ module iodc_txn_table
   // main entries
   for (genvar i = 0; i < N_MAIN; i++) begin : g_entry
     iodc_txn_entry #(
-      .INDEX_W (INDEX_W)
+      .INDEX_W (INDEX_W),
+      .GENERAL (i < N_MAIN - 2)
     ) u_entry (
       .clk              (clk),
       .rst              (rst),
@@ -524,6 +554,8 @@ module iodc_txn_table
       .claim_restart    (claim_restart),
       .claim_prev       (claim_prev),
       .claim_prev_valid (claim_prev_valid),
+      .claim_park       (claim_park),
+      .park_issue       (park_issue[i]),
       .mark_valid       (restart_mark_q),
       .mark_stream      (restart_stream_q),
       .event_dir_hit    (event_dir_hit[i]),
@@ -548,6 +580,7 @@ module iodc_txn_table
       .snp_valid        (snp_s1_valid),
       .pin_set          (pin_set),
       .valid            (entry_valid[i]),
+      .parked           (entry_parked[i]),
       .req              (entry_req[i]),
       .generation       (entry_generation[i]),
       .retry            (entry_retry[i]),
@@ -892,6 +925,76 @@ module iodc_txn_table
         cpick_main_q <= cmp_soon;
       end
       cpick_index_q <= main_any ? main_grant_index : hcmp_index;
+    end
+  end
+
+  // Parked requests. One at a time is picked among those whose bank queue has room, its line is put on
+  // the snoop match port in a cycle that no snoop takes, and in the next cycle dispatch injects it
+  // through the writeback lane if its bank queue still has room. Either way the pick is then made again.
+  always_comb begin
+    for (int i = 0; i < N_MAIN; i++) begin
+      park_request[i] = entry_parked[i] & ~ppick_q[i] & bank_space[entry_req[i].addr[1:0]];
+    end
+  end
+
+  iodc_txn_picker #(.N(N_MAIN)) u_park_picker (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .request    (park_request),
+    .last       (ppick_q),
+    .last_valid (ppick_valid_q),
+    .grant      (park_grant),
+    .any        (park_any)
+  );
+
+  always_comb begin
+    park_grant_index = '0;
+    for (int i = 0; i < N_MAIN; i++) begin
+      park_grant_index = park_grant_index | ({INDEX_W{park_grant[i]}} & INDEX_W'(i));
+    end
+  end
+
+  always_comb begin
+    park_addr = '0;
+    park_opcode = '0;
+    park_stream = '0;
+    for (int i = 0; i < N_MAIN; i++) begin
+      park_addr = park_addr | ({ADDR_W{ppick_q[i]}} & entry_req[i].addr);
+      park_opcode = park_opcode | ({4{ppick_q[i]}} & entry_req[i].opcode);
+      park_stream = park_stream | ({STREAM_W{ppick_q[i]}} & entry_req[i].stream);
+    end
+  end
+
+  assign ppick_free = ~ppick_valid_q | park_check_q;
+  assign park_borrow = ppick_valid_q & ~park_check_q;
+  assign park_check = park_check_q;
+  assign park_index = IDX_W'(ppick_index_q);
+  assign park_issue = {N_MAIN{park_go}} & ppick_q;
+  assign park_hit_wb = |snp_wb;
+  assign park_hit_recall = |rec_snp_hit;
+  assign ppick_we = rst | (ppick_free & (ppick_valid_q | park_any)) | park_borrow | park_check_q;
+
+  iodc_clock_gate u_ppick_gate (
+    .clk         (clk),
+    .enable      (ppick_we),
+    .test_enable (scan_en),
+    .gclk        (ppick_gclk)
+  );
+
+  always_ff @(posedge ppick_gclk) begin
+    if (rst) begin
+      ppick_valid_q <= 1'b0;
+      ppick_q <= '0;
+      ppick_index_q <= '0;
+      park_check_q <= 1'b0;
+    end else begin
+      if (ppick_free) begin
+        ppick_valid_q <= park_any;
+        ppick_q <= park_grant;
+        ppick_index_q <= park_grant_index;
+      end
+      park_check_q <= park_borrow & s1_free;
     end
   end
 

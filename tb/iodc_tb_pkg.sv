@@ -69,13 +69,13 @@ package iodc_tb_pkg;
   localparam int ERROR_OPCODE = 3;
   localparam int ERROR_HOME_CMP = 4;
 
-  // home tag {source id, generation, entry index}; the index covers TABLE_DEPTH + 22 main entries
+  // home tag {source id, generation, entry index}; the index covers TABLE_DEPTH + 25 main entries
 `ifdef IODC_TABLE_DEPTH
   localparam int TABLE_DEPTH = `IODC_TABLE_DEPTH;
 `else
   localparam int TABLE_DEPTH = 32;
 `endif
-  localparam int MAIN_ENTRIES = TABLE_DEPTH + 22;
+  localparam int MAIN_ENTRIES = TABLE_DEPTH + 25;
 
   // completions that the completion queue and register hold while ios_cmp_ready is low
   localparam int COMPLETION_ROOM = 4 + 1;

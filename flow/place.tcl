@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # took the buffer off presetn and left the port driving its synchronizers and
 # an inverter (run signoff-23). A port that got no buffer (test_mode, constant
 # in both modes) stays free for repair: held, its inverter's load went over
-# the slew limit (run signoff-24).
+# the slew limit (run signoff-24). The constant is lifted for the first repair,
+# which else leaves the nets it drives alone, since the inverted select reaches
+# the clk domain's reset synchronizer across the core (run area-05).
 buffer_ports -inputs -outputs
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -30,7 +32,9 @@ source flow/spares.tcl
 
 # repair and legalization
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -1176,6 +1176,30 @@ module iodc_tb;
       reg_expect(REG_SOURCE_ID, 32'h1FFF, 32'h0B7, "SOURCE_ID after presetn in the middle of a write in test mode");
     end
 
+    // presetn from just after the first pclk edge of a write's access phase over the next pclk edge. The request
+    // can rise no earlier than that edge, and the clk half needs two clk edges to act on it, but in test mode it is
+    // held in reset from the first clk edge at which presetn is low, so the write must not take effect.
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] old_value;
+      old_value = 32'h7E57_0040 | round;
+      reg_write(REG_SCRATCH, old_value);
+      fork
+        apb.access(1, REG_SCRATCH, 32'h7E57_0050 | round, data, slverr, aborted);
+        begin
+          @(posedge apb_enable);
+          @(posedge pclk);
+          #0.1;
+          presetn = 0;
+          @(posedge pclk);
+          #0.1;
+          presetn = 1;
+        end
+      join
+      check(aborted, "presetn did not interrupt the APB write in its access phase in test mode");
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, old_value,
+                 "SCRATCH after presetn fell 0.1 ns after the first pclk edge of a write's access phase in test mode");
+    end
+
     // Short presetn pulses in test mode, each over one pclk edge and at least two clk edges, at phases that move
     // against clk, after one access since the last pulse. Both sides of the handshake must restart together, or
     // the clk side answers a request that the bridge no longer holds.
@@ -3528,6 +3552,9 @@ module iodc_tb;
                  "ERROR after a completion of the other generation");
       reg_write(REG_ERROR, 32'h10);
     end
+    // an illegal state code in each way of a set in each bank
+    for (int way = 0; way < 4; way++)
+      illegal_state_case(way);
     drain();
     check_counters();
 
@@ -3555,6 +3582,65 @@ module iodc_tb;
     clk_cycles(800);
     drain();
     check_counters();
+  endtask
+
+  // Ways below the given way hold lines, and the state macro of each bank turns that way's code to 10, with good
+  // parity, as the ownership miss into the set reads it. The way counts as owned, so the miss takes the next way,
+  // or for way 3 evicts the pseudo-LRU victim (way 0 after ways 0 to 2 were allocated in order), and ERROR shows a
+  // state parity error. Afterwards the lines are given back and a snoop's read clears the word.
+  task automatic illegal_state_case(int way);
+    int set [4];
+    logic [39:0] line [4][4];
+    int expected;
+    bit [2:0] tree;
+    for (int bank = 0; bank < 4; bank++) begin
+      set[bank] = empty_set(bank);
+      for (int i = 0; i <= way; i++)
+        line[bank][i] = make_line(bank, set[bank], 32'h3A00 + 16 * way + i);
+    end
+    tree = '0;
+    for (int i = 0; i < way; i++) begin
+      for (int bank = 0; bank < 4; bank++)
+        own(6, line[bank][i]);
+      tree_touch(tree, i);
+    end
+    wait_idle();
+    expected = way < 3 ? way + 1 : tree_victim(tree);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      fakeram7_256x32_upset::keep[set[bank]] = 32'hFFFF_FFFF;
+      fakeram7_256x32_upset::flip[set[bank]] = (32'h1 << (7 * way + 1)) | (32'h1 << 31);
+      fakeram7_256x32_upset::armed[set[bank]] = 1;
+      own(7, line[bank][way]);
+    end
+    wait_idle();
+    for (int bank = 0; bank < 4; bank++) begin
+      check(!fakeram7_256x32_upset::armed[set[bank]],
+            $sformatf("illegal state: bank %0d never read the state word of set %0d", bank, set[bank]));
+      check(holds(line[bank][way]) && held_location[line[bank][way]] == location(line[bank][way], 2'(expected)),
+            $sformatf("illegal state in way %0d of bank %0d set %0d: the ownership miss of line %h did not take way %0d",
+                      way, bank, set[bank], line[bank][way], expected));
+      for (int i = 0; i < way; i++)
+        check(holds(line[bank][i]) == (i != expected || way < 3),
+              $sformatf("illegal state in way %0d of bank %0d set %0d: the line of way %0d is %s held", way, bank,
+                        set[bank], i, holds(line[bank][i]) ? "still" : "no longer"));
+    end
+    reg_expect(REG_ERROR, 32'h1F, 32'h2, $sformatf("ERROR after an illegal state in way %0d", way));
+
+    writeback_all();
+    wait_idle();
+    for (int bank = 0; bank < 4; bank++) begin
+      fakeram7_256x32_upset::keep[set[bank]] = '0;
+      fakeram7_256x32_upset::flip[set[bank]] = '0;
+      fakeram7_256x32_upset::armed[set[bank]] = 1;
+      iodc_tb_mesh::direct_snoop(make_line(bank, set[bank], 32'h3AFF), SNP_INV);
+    end
+    wait_idle();
+    for (int bank = 0; bank < 4; bank++)
+      check(!fakeram7_256x32_upset::armed[set[bank]],
+            $sformatf("illegal state: the snoop of bank %0d did not read set %0d", bank, set[bank]));
+    reg_write(REG_ERROR, 32'h2);
+    reg_expect(REG_ERROR, 32'h1F, 32'h0, "ERROR after the illegal states were cleared");
   endtask
 
   // everything drawn at random, with heavy contention

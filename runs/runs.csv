@@ -99,3 +99,4 @@ signoff-25,RTL of commit 94f2df2 with the flow of 0e3c629 (release 2.5; working 
 signoff-26,RTL of release 2.5 (fresh clone of 689ea8d beside the locked files; sign-off at b5ebdcf and checks-bad again at 0b0a572),signoff run --release: SIGNOFF PASS under the release bars (29 passed; record compared 30 of 30); own checks pass but all-miss-seeds (mixed load: 35 of 40 and 1 of 8) and a planted fault's script (fixed at 0b0a572 and passed); output timing within 3.9 ps,59.7,0.0,5.1,0,0 (sign-off DRC),18549,52.99,68344,83100,pass,,equivalent (sign-off equiv and rtl)
 area-05,RTL of the parked-request trial (trials/parked-requests on commit 336dcdb; working build),final layout with placement repair of test_mode's nets; not adopted,41.9,0.0,7.5,,,,53.86,72593,,,,
 verify-03,release 2.5's RTL and two copies with one fault each under the bench of commit 9c8555c,bench: victim tree cases (races) and a response credit pulse as rst_n falls (reset_clk) fail on their faults and pass on release 2.5 in both simulators; sign-off source checks pass (mutants 27 of 30 and 19 of 20),,,,,,,,,,,,
+verify-04,release 2.5's RTL and copies with one fault each under the bench of commit b1ac4cc,bench: test mode writes met by presetn (reset_pclk) and illegal state codes in every bank and way (errors) fail on their faults and pass on release 2.5 in both simulators; about 0.18 s added to the twelve runs; sign-off not run,,,,,,,,,,,,

@@ -93,6 +93,9 @@ Release 2.5 is not signed off. The sign-off command passes under the release bar
 The sign-off command's bench check notes that the twelve runs took 41 s together on the bench of commit 9c8555c,
 over its aim of 40 s, which makes its mutant and gate-level checks slower. It noted 41 s both beside three simulator
 builds (run verify-03) and in `.ci/run` on commit 33ced9e, which passed 10 of 10 steps.
+The bench cases of commit b1ac4cc (test mode writes met by `presetn`, illegal state codes) add about 0.18 s to
+the twelve runs in Verilator, timed run by run against the bench before them; the sign-off command's check was not
+run on them (run verify-04).
 
 Also open, from earlier releases:
 - The mutant draws with seeds 2 and 3 were not run on release 2.5. On release 2.4 seed 3 caught 21 of 30, below the

@@ -130,7 +130,8 @@ Time
 ----
 
 The Verilator bench was built twice, from commit 5e4c7ce and from this bench,
-and each run was timed alone on an otherwise idle machine, five times.
+and each run was timed alone, five times, while none of the builds of this
+record was running.
 
 .. list-table::
    :header-rows: 1

@@ -3391,6 +3391,134 @@ module iodc_tb;
     check_counters();
   endtask
 
+  // the first completion of the request that a stream sent for a line while followed, or -1 if none came
+  function automatic int followed_outcome(int stream, logic [39:0] line);
+    int found;
+    int unsigned first;
+    found = -1;
+    first = 0;
+    foreach (iodc_tb_stack::followed[tag])
+      if (iodc_tb_stack::followed[tag].stream == stream && iodc_tb_stack::followed[tag].line == line &&
+          (found < 0 || iodc_tb_stack::followed[tag].issued < first)) begin
+        found = int'(tag);
+        first = iodc_tb_stack::followed[tag].issued;
+      end
+    if (found < 0 || !iodc_tb_stack::followed_kind.exists(found))
+      return -1;
+    return int'(iodc_tb_stack::followed_kind[found]);
+  endfunction
+
+  // allowed is a mask of completion codes
+  function automatic void expect_outcome(string what, int stream, logic [39:0] line, logic [15:0] allowed,
+                                         string expected);
+    int kind;
+    kind = followed_outcome(stream, line);
+    if (kind < 0)
+      check(0, $sformatf("%s: the request of stream %0d for line %h never completed", what, stream, line));
+    else
+      check(allowed[kind], $sformatf("%s: the request of stream %0d for line %h completed %s, not %s", what, stream,
+                                     line, completion_name(4'(kind)), expected));
+  endfunction
+
+  localparam logic [15:0] ONLY_GRANT = 16'h000F;
+  localparam logic [15:0] ONLY_DONE = 16'h1000;
+  localparam logic [15:0] ONLY_RETRY = 16'h2000;
+  localparam logic [15:0] RETRY_OR_GRANTED = 16'h2F00;
+
+  // Fill one bank's queue of 4: snoops of that bank hold its reads off while ownership misses of it arrive one a
+  // cycle, so the later ones must be parked. Snapshot reads of the other banks follow on the same streams, and
+  // a read of the last line comes from another stream while that line's request is in the table. Called first
+  // after reset, so that GQ_PEAK is this burst's own: the general queue moves one request a cycle whatever the
+  // bank queues hold, so it never fills behind the blocked bank.
+  task automatic race_parked_burst();
+    int bank;
+    int base;
+    logic [39:0] blocked [12];
+    logic [39:0] flowing [12];
+    string what;
+    bank = below(4);
+    base = 1 + below(1000) * 64;
+    what = $sformatf("parked burst, bank %0d", bank);
+    for (int i = 0; i < 12; i++) begin
+      blocked[i] = make_line(bank, fresh_set(), base + i);
+      flowing[i] = make_line((bank + 1 + i % 3) % 4, fresh_set(), base + 16 + i);
+    end
+    iodc_tb_stack::follow_on = 1;
+    for (int k = 0; k < 6; k++)
+      iodc_tb_mesh::direct_snoop(make_line(bank, fresh_set(), base + 32 + k), SNP_INV);
+    clk_cycles(3);
+    for (int i = 0; i < 12; i++)
+      iodc_tb_stack::direct(i % 4, OP_RDOWN, blocked[i]);
+    iodc_tb_stack::direct(4, OP_RDCUR, blocked[11]);
+    for (int i = 0; i < 12; i++)
+      iodc_tb_stack::direct(i % 4, OP_RDCUR, flowing[i]);
+    wait_idle();
+    iodc_tb_stack::follow_on = 0;
+    for (int i = 0; i < 12; i++) begin
+      expect_outcome(what, i % 4, blocked[i], ONLY_GRANT, "Grant");
+      expect_outcome(what, i % 4, flowing[i], ONLY_DONE, "Done");
+    end
+    expect_outcome({what, ", a read of a line whose request is in the table"}, 4, blocked[11], ONLY_RETRY, "Retry");
+    check_general_queue_peak("parked_burst_gq_peak", PARKED_GQ_PEAK);
+  endtask
+
+  // Requests arrive at most one a cycle and the general queue moves one a cycle while entries are free and no
+  // older writeback waits, so it holds a request only for the cycle after its transfer.
+  localparam int PARKED_GQ_PEAK = 2;
+
+  // A snapshot read of a line that the I/O stack owns is parked behind a full bank queue, and a snoop of the
+  // line recalls it while the read waits. An older read of its stream waits long at the home, so the read
+  // cannot complete before the snoop's decision: parked or not, it must complete Retry, and the younger
+  // ownership request of its stream Retry or RetryGranted.
+  task automatic race_parked_recall();
+    int bank;
+    int base;
+    logic [39:0] blocked [10];
+    logic [39:0] line;
+    logic [39:0] slow;
+    logic [39:0] younger;
+    int unsigned recalls;
+    string what;
+    bank = below(4);
+    base = 1 + below(1000) * 64;
+    line = make_line(bank, fresh_set(), base + 40);
+    slow = make_line((bank + 1) % 4, fresh_set(), base + 41);
+    younger = make_line((bank + 2) % 4, fresh_set(), base + 42);
+    what = $sformatf("parked read of line %h, recalled", line);
+    own(8, line);
+    wait_idle();
+    check(holds(line), $sformatf("%s: the line was not granted before the case", what));
+    for (int i = 0; i < 10; i++)
+      blocked[i] = make_line(bank, fresh_set(), base + 48 + i);
+    recalls = count_response[RSP_IWB] + count_response[RSP_IREL];
+    iodc_tb_mesh::slow_extra[slow] = 120;
+    iodc_tb_stack::follow_on = 1;
+    iodc_tb_stack::direct(9, OP_RDCUR, slow);
+    for (int k = 0; k < 12; k++)
+      iodc_tb_mesh::direct_snoop(make_line(bank, fresh_set(), base + 60 + k), SNP_INV);
+    clk_cycles(3);
+    for (int i = 0; i < 10; i++) begin
+      iodc_tb_stack::direct(i % 4, OP_RDOWN, blocked[i]);
+      if (i == 6) begin
+        iodc_tb_stack::direct(9, OP_RDCUR, line);
+        iodc_tb_stack::direct(9, OP_RDOWN, younger);
+      end
+    end
+    wait_accepted(line);
+    iodc_tb_mesh::direct_snoop(line, SNP_INV);
+    wait_idle();
+    iodc_tb_stack::follow_on = 0;
+    iodc_tb_mesh::slow_extra.delete(slow);
+    expect_outcome(what, 9, slow, ONLY_DONE, "Done");
+    expect_outcome(what, 9, line, ONLY_RETRY, "Retry");
+    expect_outcome(what, 9, younger, RETRY_OR_GRANTED, "Retry or RetryGranted");
+    for (int i = 0; i < 10; i++)
+      expect_outcome(what, i % 4, blocked[i], ONLY_GRANT, "Grant");
+    check(count_response[RSP_IWB] + count_response[RSP_IREL] == recalls + 1,
+          $sformatf("%s: the snoop was not answered with the recall", what));
+    check(!holds(line), $sformatf("%s: the I/O stack still holds the line", what));
+  endtask
+
   task automatic test_races();
     power_on();
     configure(13'(below(8192)), '0, '0);
@@ -3398,6 +3526,8 @@ module iodc_tb;
     iodc_tb_stack::recall_delay_max = seed % 4;
     if (seed == 2)
       iodc_tb_stack::cmp_ready_per_mille = 600;
+    race_parked_burst();
+    race_parked_recall();
     for (int offset = -2; offset <= 9; offset++)
       race_victim_snoop(offset, 1);
     for (int offset = 0; offset <= 6; offset += 2)

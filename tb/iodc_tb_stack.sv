@@ -60,6 +60,11 @@ package iodc_tb_stack;
   instance_t instances [int unsigned];
   int unsigned next_tag = 0;
 
+  // general requests that a test follows, by tag, with the completion of each
+  bit follow_on = 0;
+  instance_t followed [int unsigned];
+  logic [3:0] followed_kind [int unsigned];
+
   // home requests of general requests; the home tag names a table entry, so a record is tied to a request only
   // when that request completes: the oldest record of the same line, opcode, stream and attributes sent after it
   typedef struct {
@@ -195,6 +200,9 @@ package iodc_tb_stack;
       given_up_line[i] = '0;
     end
     instances.delete();
+    follow_on = 0;
+    followed.delete();
+    followed_kind.delete();
     home_records.delete();
     recall_answers.delete();
     forced_writebacks.delete();
@@ -576,6 +584,8 @@ package iodc_tb_stack;
       inst.issued = cycle;
       inst.tracked = tracked(port_data[39:0]);
       instances[port_data[71:52]] = inst;
+      if (follow_on)
+        followed[port_data[71:52]] = inst;
       if (instances.num() > general_out_max)
         general_out_max = instances.num();
       check(instances.num() <= GENERAL_LIMIT, $sformatf("the I/O stack has %0d general requests outstanding",
@@ -774,6 +784,8 @@ package iodc_tb_stack;
       return;
     end
     inst = instances[tag];
+    if (followed.exists(tag))
+      followed_kind[tag] = kind;
     s = inst.stream;
     what = $sformatf("%s of %s line %h stream %0d tag %h", completion_name(kind), opcode_name(inst.opcode),
                      inst.line, s, tag);

@@ -100,3 +100,4 @@ signoff-26,RTL of release 2.5 (fresh clone of 689ea8d beside the locked files; s
 area-05,RTL of the parked-request trial (trials/parked-requests on commit 336dcdb; working build),final layout with placement repair of test_mode's nets; not adopted,41.9,0.0,7.5,,,,53.86,72593,,,,
 verify-03,release 2.5's RTL and two copies with one fault each under the bench of commit 9c8555c,bench: victim tree cases (races) and a response credit pulse as rst_n falls (reset_clk) fail on their faults and pass on release 2.5 in both simulators; sign-off source checks pass (mutants 27 of 30 and 19 of 20),,,,,,,,,,,,
 verify-04,release 2.5's RTL and copies with one fault each under the bench of commit b1ac4cc,bench: test mode writes met by presetn (reset_pclk) and illegal state codes in every bank and way (errors) fail on their faults and pass on release 2.5 in both simulators; about 0.18 s added to the twelve runs; sign-off not run,,,,,,,,,,,,
+verify-05,release 2.6 RTL (commit 5c2d672) and two copies with one fault each under the bench of this commit,bench: parked burst and parked recall cases (races) fail on their faults and pass in both simulators; added time not measured; sign-off not run,,,,,,,,,,,,

@@ -16,7 +16,9 @@ defects found in release 2.3's RTL and documents gave R2.4-1 to R2.4-5, and the
 long runs of the all-miss load on release 2.4 and the sign-off of release 2.5
 gave R2.5-1 to R2.5-3, and longer runs of the all-miss load on release 2.5
 and the parked-request trial gave R2.6-1 to R2.6-3, and two one-line faults
-put into release 2.5's RTL that passed every bench run gave R2.6-4. Each row gives
+put into release 2.5's RTL that passed every bench run gave R2.6-4, and the
+parked requests of release 2.6 and the bench cases added for them gave
+R2.6-5 and R2.6-6. Each row gives
 the case, its severity, the fix adopted in the specification or the reason for
 none, and the test or run that covers it. A state names what was run: the two
 Murphi models (``make model``), the bench's twelve runs in Verilator and the
@@ -1446,14 +1448,13 @@ of release 2.2's records and from the runs that built and judged the change.
        Dispatch claims one general request a cycle and the load has no
        writebacks, so each hold stays in the general queue, and the I/O
        stack waited at its limit in 5 of 24 seeds of 400,000 cycles.
-     - None adopted. The parked-request trial claims such a request and
-       parks it in its entry, with bank queues of 4 and a pool of
-       ``TABLE_DEPTH`` + 25 (``trials/parked-requests``); it holds 24 of 24
-       seeds and 4 of 4 at a depth of 64 (run seeds-06), but is not adopted
-       (row R2.6-3).
-     - ``make all-miss-seeds``: snapshot reads alone over 24 seeds of
-       400,000 cycles, which fails on release 2.5 (run seeds-06)
-     - open (signoff/pending)
+     - Release 2.6 claims such a request and parks it in its entry, and
+       injects it later through the writeback lane, with bank queues of 4
+       and a pool of ``TABLE_DEPTH`` + 25 (specification, Parked requests).
+     - ``make all-miss-seeds`` (snapshot reads alone over 40 seeds of 40,000
+       cycles and 24 of 400,000) and ``make all-miss-depth64`` (runs seeds-06
+       and seeds-07)
+     - closed
    * - R2.6-2
      - serious
      - In the mixed all-miss load the inbound, home request and completion
@@ -1464,13 +1465,19 @@ of release 2.2's records and from the runs that built and judged the change.
        seeds-06), and the pool is full in about a third of the cycles. A
        writeback then finds no free entry, the writeback queue fills and
        ``ios_req_ready`` falls.
-     - None that fits the frozen outline. Parked requests with a pool of
-       ``TABLE_DEPTH`` + 25 held 1 of 16 seeds of 400,000 cycles; a
-       completion queue of 12 that recall beats pass took 11 completions out
-       of the pool and still lost cycles in 3 of 4 seeds, and it and the
-       larger pool together would pass the 54% ceiling (runs seeds-06 and
-       area-05).
-     - ``make all-miss-seeds`` (mixed sets), runs seeds-05 and seeds-06
+     - None that fits the frozen outline. The I/O stack offers a request in
+       every cycle and the completion port sends one beat a cycle, so the
+       general requests outstanding never fall below the count reached as
+       the run starts, and about 28 completions wait for the port once a
+       third of the inbound beats are writebacks. Parked requests alone
+       hold 1 of 16 seeds of 400,000 cycles (run seeds-07). A completion
+       queue that recall beats pass, with a location check that keeps the
+       interface's order, held every seed run with 16 beats and a pool of
+       ``TABLE_DEPTH`` + 25, but needs 245 um2 of synthesized area beyond
+       release 2.6, whose layout leaves about 80 um2 below the 54% ceiling
+       (``trials/completion-queue``, run area-06).
+     - ``make all-miss-seeds`` (mixed sets), runs seeds-05 to seeds-07 and
+       area-06
      - open (signoff/pending)
    * - R2.6-3
      - moderate
@@ -1481,9 +1488,14 @@ of release 2.2's records and from the runs that built and judged the change.
        request never claims since it claims only with three entries free);
        two need cases the bench lacks (the test-mode reset of the APB
        bridge's clk half, an illegal state code in a directory way).
-     - The trial stays out of the design until the bench has those cases.
-     - ``make ci-signoff`` on the trial's RTL
-     - open
+     - Release 2.6 leaves the general-request logic out of the two highest
+       entries and the writeback test out of the held-phase matches. The
+       bench has a test-mode write that ``presetn`` meets in its access
+       phase (``reset_pclk``) and illegal state codes in every bank and way
+       (``errors``); each fails on its fault (run verify-04).
+     - the sign-off command's mutant check on release 2.6: 30 of 30 and 19
+       of 20 (run signoff-27)
+     - closed
    * - R2.6-4
      - moderate
      - Two one-line faults put into release 2.5's RTL passed all twelve
@@ -1502,4 +1514,26 @@ of release 2.2's records and from the runs that built and judged the change.
        fault fails its case and release 2.5 passes both (run verify-03).
      - tests ``races`` and ``reset_clk``
      - closed
+   * - R2.6-5
+     - moderate
+     - Parked requests are a new path. No bench case filled a bank queue on
+       purpose, and the all-miss loads never recall or write back the line
+       of a parked request, so its retry mark was never set in them (run
+       seeds-07).
+     - Two cases in ``races``: a burst that fills one bank queue, with the
+       outcomes and ``GQ_PEAK`` checked, and a parked read whose line is
+       recalled and written back, which must complete Retry with the younger
+       requests of its stream. Each fails on a one-line fault of the parking
+       logic (run verify-05).
+     - test ``races``
+     - closed
+   * - R2.6-6
+     - minor
+     - In test mode a ``presetn`` pulse that holds no rising ``pclk`` edge
+       resets the ``clk`` half of the APB bridge but not the ``pclk`` half;
+       in a bench probe the next access never ended (run verify-04).
+     - None yet. The documents do not say what such a pulse does, and in
+       functional mode both resets pass through their synchronizers.
+     - none
+     - open
 

@@ -7,10 +7,28 @@ It is a flat ASAP7 block with ten SRAM macros, a rectangle twice as wide as
 tall at 54% utilization. The die is 266.76 by 134.46 um (35,869 um2) with a
 core of 264.60 by 132.30 um. The outline is frozen with the RTL (derived in
 the Kermesite-IODC specification, section Floorplan), and the routed block
-of release 2.5 fills 53.0% of the core, spare cells included (run signoff-26;
-53.7% in release 2.4, 52.9% in releases 2.2 and 2.3, 52.6% in release 2.1, 56.8% in release 2.0 and
+of release 2.6 fills 53.8% of the core, spare cells included (run area-06;
+53.0% in release 2.5, 53.7% in release 2.4, 52.9% in releases 2.2 and 2.3, 52.6% in release 2.1, 56.8% in release 2.0 and
 53.9% in release 1.0). The ports, messages, registers and the
 neighbours' obligations are given in the Kermesite-IODC interface.
+
+Release 2.6
+-----------
+
+Release 2.6 is a new layout in the same outline, with the same pins and pin
+order, on RTL that parks a general request whose bank queue is full. What
+the chip sees differently:
+
+- A request behind a full bank queue no longer holds the requests behind
+  it; its completion still leaves in stream order, later than its younger
+  requests would otherwise allow. With snapshot reads alone, every one a
+  miss, the block holds the full rate in every seed run (run seeds-07). The
+  mixed all-miss load still loses a few cycles in long runs, which stays
+  open.
+- A general request never waits for a younger writeback at dispatch
+  (Kermesite-IODC interface, Handshakes).
+- Every view is rebuilt. Skew on ``clk`` at SS is 65.4 ps with 320.0 ps of
+  insertion, macro pins included (own check on the layout of run area-06).
 
 Release 2.5
 -----------

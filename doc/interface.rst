@@ -469,7 +469,7 @@ opcode, so that every bit of the field is used.
 
 The tag field carries the home tag. Its low bits hold the table entry index,
 which is ``IDX`` bits wide with ``IDX`` the number of bits needed for
-``TABLE_DEPTH`` + 22 entries (6 bits for a depth up to 42, 7 above). The next
+``TABLE_DEPTH`` + 25 entries (6 bits for a depth up to 39, 7 above). The next
 bit is the entry's generation, which toggles each time the entry is claimed.
 The remaining 19 - ``IDX`` high bits are the low bits of ``SOURCE_ID``.
 
@@ -521,8 +521,7 @@ table. A further writeback or release then waits in the writeback queue
 until a main entry is freed by a completion or a CmpWbAck, and ready falls
 while that queue could be left without room. A general request is never
 taken into the table before a writeback or release that transferred before
-it, and it waits for one that transferred after it only in a cycle in which
-that one takes the same bank queue.
+it, and it never waits for one that transferred after it.
 
 ``ios_cmp_valid`` and ``ios_cmp_data`` come from the completion register. Once
 ``ios_cmp_valid`` is high, valid and data hold until the beat transfers.

@@ -1,13 +1,37 @@
 Kermesite-IODC releases
 =======================
 
-Kermesite-IODC has had eight releases, from 1.0 to 2.5. Releases 1.0 to 2.3
-were signed off with SIGNOFF PASS; releases 2.4 and 2.5 pass the sign-off
-command, release 2.4 with two own targets open and release 2.5 with one. Each is built from its own commit, which the
+Kermesite-IODC has had nine releases, from 1.0 to 2.6. Releases 1.0 to 2.3
+were signed off with SIGNOFF PASS; releases 2.4 to 2.6 pass the sign-off
+command's checks, release 2.4 with two own targets open and releases 2.5 and
+2.6 with one. Each is built from its own commit, which the
 README's table of releases gives, and the figures of a release come from its
 release run unless another run is named. Power, static drop and every path that
 touches an SRAM rest on typical-only SRAM views in every release, so those
 figures are estimates. The releases are listed newest first.
+
+Release 2.6
+-----------
+
+Release 2.6 holds the full rate with snapshot reads alone, every one a miss,
+and is a new layout in the frozen outline.
+
+- Parked requests. A tracked general request whose bank queue is full is
+  claimed and parked in its entry, and injected later through the writeback
+  lane, so no bank queue holds the general queue back. Bank queues hold 4
+  operations and the pool ``TABLE_DEPTH`` + 25 entries (rows R2.6-1 and
+  R2.6-5). Snapshot reads alone hold 1.0 in every seed of 40,000 and
+  400,000 cycles and at a depth of 64 (run seeds-07).
+- Logic that no input reaches. The two highest main entries, which a general
+  request never claims, have no general-request logic (row R2.6-3).
+- Verification. Bench cases for parked requests, for a test-mode write that
+  ``presetn`` meets and for illegal state codes (runs verify-04 and
+  verify-05).
+- Area and timing. The layout fills 53.77% of the core, with flow setup
+  +69.3 ps at SS and hold +8.8 ps at FF (run area-06).
+- Open. The mixed all-miss load still loses cycles in long runs (row
+  R2.6-2); a completion queue that holds it does not fit the outline (run
+  area-06).
 
 Release 2.5
 -----------

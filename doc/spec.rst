@@ -58,15 +58,15 @@ final-04; the run table gives standard cells throughout.
      - Planned (depth 48)
      - Synthesized (depth 32, release 2.1)
    * - ``iodc_txn_table``
-     - main pool of ``TABLE_DEPTH`` + 22 entries, 16 recall entries, inbound
+     - main pool of ``TABLE_DEPTH`` + 25 entries, 16 recall entries, inbound
        and snoop match ports, set-and-way match for pinned ways, stream order
-       links and states, home request and completion pickers, deferred snoop
-       responses
+       links and states, home request, completion and parked-request
+       pickers, deferred snoop responses
      - flip-flops
      - 29,000
      - 38,252
    * - ``iodc_tag_bank`` (4)
-     - bank queue of 7, arbitration with reserved write slots, tag and state
+     - bank queue of 4, arbitration with reserved write slots, tag and state
        read, same-set forwarding, 4-way compare, parity check, pseudo-LRU,
        victim choice among unpinned ways, read-modify-write
      - ``fakeram_256x128``, ``fakeram7_256x32``
@@ -154,8 +154,11 @@ units-03 and area-02). Release 2.4 grows the pool to ``TABLE_DEPTH`` + 22 entrie
 takes the bank queues to 6 operations (see Table depth), and frees the x1p5
 sizes in synthesis, for 72,858 standard cells in the flat synthesis (run
 area-03). Release 2.5 takes the bank queues to 7 operations and stores less
-in each slot and recall entry, for 70,766 standard cells (run area-04). The
-synthesized counts in the table are those of release 2.1.
+in each slot and recall entry, for 70,766 standard cells (run area-04).
+Release 2.6 parks a general request whose bank queue is full (see Parked
+requests), which lets the bank queues go back to 4 operations, and grows the
+pool to ``TABLE_DEPTH`` + 25 entries, for 72,974 standard cells (run area-06).
+The synthesized counts in the table are those of release 2.1.
 
 Directory
 ---------
@@ -228,7 +231,7 @@ Transaction table
 Main pool
 ~~~~~~~~~
 
-The main pool has ``TABLE_DEPTH`` + 22 entries, and its index has as many bits
+The main pool has ``TABLE_DEPTH`` + 25 entries, and its index has as many bits
 as that count needs. Every general request claims an entry at C2 and holds it
 until its completion is issued, Retry and Error included. A general request
 claims only while at least three entries are free, which keeps two for
@@ -237,7 +240,9 @@ model, probe ``msg_writeback_keep``), and the second lets a second recall
 answer claim at once behind a table full of general requests (review row
 EC-10). A writeback or release claims any free entry and
 holds it until its CmpWbAck. A general request that finds fewer than three
-entries free waits at the head of the general queue.
+entries free waits at the head of the general queue. Since it takes the
+lowest free entry, a general request never reaches the two highest entries,
+which therefore have no general-request logic.
 
 Dispatch takes the heads of both queues in one cycle, so a writeback or
 release and a general request can claim together. The general request takes
@@ -250,8 +255,8 @@ it, and dispatch compares it with the count of general requests dispatched,
 so the general head waits while the head of the writeback queue is older.
 A general request of the line of an older writeback or release therefore
 finds its entry in the inbound match, as in earlier releases. Beside a
-younger writeback, the general request waits a cycle only when both need
-the same bank queue, and the writeback enters it. A younger writeback that
+younger writeback that needs the same bank queue, the writeback enters it
+and the general request is parked (see Parked requests). A younger writeback that
 the I/O stack sent of its own accord is never of the general request's line,
 since the stack sends those only for a line with no request of its own
 outstanding. A younger answer to a recall can be, and the general request
@@ -323,6 +328,27 @@ entry retried by a snoop, which takes back its granted way or recalls its
 line, completes Retry whether or not it was marked before. RetryGranted
 therefore answers only an entry marked because an older request of its stream
 was retried, and never the request whose own retry marks its stream.
+
+Parked requests
+~~~~~~~~~~~~~~~
+
+A tracked general request whose bank queue is full, or is taken in the same
+cycle by the writeback or release dispatched beside it, claims its entry as
+usual and is parked in it instead of waiting at the head of the general
+queue. The entry stays in state bank. The table picks one parked entry at a
+time among those whose bank queue has room and puts its line on the snoop
+match port in a cycle in which no snoop moves to S1. In the next cycle
+dispatch injects it into its bank queue through the writeback lane, ahead of
+the head of the writeback queue, if the queue still has room; otherwise the
+pick is made again. The injected operation carries a retry mark, and
+completes Retry at its C5, when that match found a recall entry or a
+writeback entry of its line, or when the operation in its bank's C5 makes a
+recall of it in that cycle. This is the check that a queued request's
+watcher makes (see Keeping matches current). A request of the same line that
+arrives later meets the parked entry in the inbound match and completes
+Retry, and the parked request keeps its place in stream order. The general
+queue therefore moves one request a cycle whatever the bank queues hold, and
+the bank queues hold 4 operations.
 
 Recall entries
 ~~~~~~~~~~~~~~
@@ -749,9 +775,9 @@ Table depth
 ~~~~~~~~~~~
 
 The main pool holds ``TABLE_DEPTH`` entries for the home round trip itself,
-12 for the table's own cycles around it, 8 for the delays that entries meet
-when every request goes to the home, and 2 kept for writebacks and
-releases. The round trip ``R`` is counted at the ports, from the cycle of
+12 for the table's own cycles around it, 11 for the requests that wait for
+the home request and completion ports when every request goes to the home,
+and 2 kept for writebacks and releases. The round trip ``R`` is counted at the ports, from the cycle of
 ``hom_req_valid`` to the cycle of ``hom_cmp_valid``. An entry that goes to the
 home is held from its claim at C2 until C6 (4 cycles when its bank queue is
 empty, more while older operations of the bank drain), for the ``R`` cycles of
@@ -771,11 +797,14 @@ completion port then held the general head, and at a round trip of 31 the
 I/O stack waited at its limit in about 100 of 40,000 cycles. The all-miss
 run over three seeds held the full rate with 20 entries beyond the round
 trip (deepest general queue 24 to 27) and with 22 (18 to 22), and missed it
-with 16 and 18 (run area-03). The pool takes 22. The bank queues hold 7
-operations, since with 6 a load without writebacks kept holds of the general
-head for full bank queues for good (see General queue at the full rate).
+with 16 and 18 (run area-03), and release 2.4 took 22. With snapshot reads
+alone about 7.6 entries wait for the home request port and 5.9 for the
+completion port beside about 37 in the pipeline and at the home, and the pool
+of ``TABLE_DEPTH`` + 22 was still full now and then; each such cycle holds the
+general head for good in that load (runs seeds-06 and area-06). The pool
+takes 25.
 
-``TABLE_DEPTH`` is 32 (see Units), so the main pool has 54 entries and the
+``TABLE_DEPTH`` is 32 (see Units), so the main pool has 57 entries and the
 index of the home tag is 6 bits wide. The full rate is claimed at this depth
 for home round trips below 32 cycles. A general request lives at least
 ``R`` + 12 cycles from its transfer to its completion, and the I/O stack keeps
@@ -789,84 +818,82 @@ At the full rate the I/O stack transfers one request a cycle. The general
 queue (the register files, their read stage and the head buffer) grows by one
 in a cycle in which a general request transfers and the head of the queue is
 held, and shrinks by one in a cycle in which the head leaves and none
-transfers. The head is held for one of four causes:
+transfers. The head is held for one of two causes:
 
 (a) fewer than three main entries are free;
-
-(b) its line is tracked and its bank queue is full;
-
-(c) the writeback or release dispatched beside it takes the same bank queue;
 
 (d) a writeback or release that reached the port before it still waits in
     the writeback queue.
 
-Every writeback or release takes a port cycle in which no general request
-transfers, and cause (c) arises only in a cycle in which a writeback leaves.
-Cause (d) arises only while the writeback queue's head itself waits, for a
-free entry or for its bank queue. So over any interval in which the general
-queue is never empty, it grows by at most the holds of causes (a), (b) and
-(d), less the writebacks and releases whose cycle was not lost to a hold,
-less the cycles in which the stack sent nothing. Releases 1.0 and 1.1 moved
+Until release 2.5 the head was also held while its line was tracked and its
+bank queue was full (cause b), or while the writeback dispatched beside it
+took the same bank queue (cause c). Such a request is now parked (see Parked
+requests). Every writeback or release takes a port cycle in which no general
+request transfers, and cause (d) arises only while the writeback queue's head
+itself waits, for a free entry or for its bank queue. So over any interval in
+which the general queue is never empty, it grows by at most the holds of
+causes (a) and (d), less the writebacks and releases that dispatch beside a
+general request, less the cycles in which the stack sent nothing. Releases 1.0 and 1.1 moved
 one operation a cycle, so in them a writeback's cycle served the writeback
 and every hold added one request to the queue for good. That limited the
 full rate to runs of some thousands of cycles (review row RV-3).
 
-Cause (a) needs at least 52 live entries. An entry lives at most ``L``
+Cause (a) needs at least 55 live entries. An entry lives at most ``L``
 cycles, ``L = R + 12`` when neither its bank queue nor the completion port
 delays it, and at most ``L`` claims plus the requests waiting at dispatch
 ``L`` cycles earlier can fall within any ``L`` cycles, because requests
 transfer one a cycle. With ``R`` at most 31, ``L`` is at most 43, so the pool
 holds a general request only when requests were already waiting at dispatch,
-or when entries lived longer than ``R + 12`` by more than the 9 entries to
+or when entries lived longer than ``R + 12`` by more than the 12 entries to
 spare. Starting from an empty
-queue, cause (a) therefore follows only from cause (b) or from an entry
-delayed past its budget: a bank queue that drains slowly behind snoops (at
-most 12 cycles for each read, see Request slot), a completion that waits
-behind recall beats or an older completion of its stream, or a home request
-that waits for a credit. Cause (b) needs more than 7 operations waiting for
-one bank, which addresses spread across the banks reach only in bursts.
+queue, cause (a) therefore follows only from an entry delayed past its
+budget: a request parked or waiting in a bank queue that drains slowly
+behind snoops (at most 12 cycles for each read, see Request slot), a
+completion that waits behind recall beats or an older completion of its
+stream, or a home request that waits for the port or a credit.
 
-Each hold of cause (a), (b) or (d) is drained by a later writeback or
-release whose cycle is not lost to cause (c). In a mix whose ownership requests miss
+Each hold of cause (a) or (d) is drained by a later writeback or release
+that dispatches beside a general request. In a mix whose ownership requests miss
 in a full directory, every allocation evicts a line, and its recall is
 answered by a writeback or release, so writebacks come at the rate of
 allocations. A mix with no allocations at all (snapshot reads, hits and
 untracked lines only) has no writebacks to drain a hold. Its entries do not
-wait for recall beats, so only cause (b) and bank or stream delays could hold
-it, and the general queue then keeps what they add. Over 80,000 cycles at
-a round trip of 31, the full-load run held the general head 26 to 257
-cycles a run for causes (a), (b) and (d) and dispatched about 19,800
+wait for recall beats, so only bank, port and stream delays could hold it,
+through cause (a), and the general queue then keeps what they add. Over 80,000 cycles at
+a round trip of 31, release 2.4's full-load run held the general head 26 to
+257 cycles a run for causes (a) to (d) and dispatched about 19,800
 writebacks, and the deepest general queue over 40 seeds was 17 (run
 seeds-04).
 
 With snapshot reads alone, every one a miss, a snoop every other cycle and a
-round trip of 31, cause (b) is nearly the only hold. Bank queues of 6 held
-the general head for a full bank queue 19 to 42 times in 400,000 cycles, and
-the I/O stack waited at its limit in 12 to 32 cycles in each of 6 seeds, in
-seed 1 from 150,000 cycles on. Bank queues of 7 hold it 0 to 16 times in
-400,000 cycles, and the holds stay in the queue, so the I/O stack still
-waited at its limit in 5 of 24 seeds of 400,000 cycles (runs seeds-05 and
-seeds-06). This load is not held (signoff/pending).
+round trip of 31, release 2.5's bank queues of 7 held the general head for a
+full bank queue 0 to 16 times in 400,000 cycles, and with no writebacks to
+drain them the I/O stack waited at its limit in 5 of 24 seeds (run seeds-06).
+With parked requests no request waits for its bank queue at the head of the
+general queue, the pool is never full, and the load holds the full rate in
+40 of 40 seeds of 40,000 cycles, 24 of 24 of 400,000 and 4 of 4 at a depth
+of 64 (run seeds-07).
 
 In the all-miss loads three ports carry one beat a cycle: the inbound port,
 the home request port (every general request and every writeback or release
 goes to the home) and the completion port (every transfer brings one beat,
 the completion of a general request or the Recall that a writeback answers).
 A port that sends in every cycle in which it has something to send never
-makes up a cycle in which it had nothing, so each such cycle leaves one more
-entry waiting for it for good. The entries waiting for the two outbound ports
-stay in the main pool. In a mix in which every ownership miss evicts, the
-recall beats go first, so the completions wait for the port longer: about 11
-completions and 2 home requests waited on average beside about 40 entries in
-the pipeline and at the home, and the pool was full in about a third of the
-cycles (pool probe, run seeds-06). A writeback then finds no free entry, the
-writeback queue fills and ``ios_req_ready`` falls. Over 40 seeds of 40,000
-cycles 35 held the full rate, and over 8 seeds of 400,000 cycles one did
-(run seeds-05). The loss comes from the room in the pool, not from the
-port's rate: a pool of ``TABLE_DEPTH`` + 24 was full as often, and the load
-would need both room for the waits of the two ports and completions that
-leave their entries before the port takes them, which the frozen outline
-does not hold (runs seeds-06 and area-05).
+makes up a cycle in which it had nothing, and while the I/O stack offers a
+request in every cycle the general requests outstanding never fall below the
+count reached as the run starts. In the mix in which every ownership miss
+evicts, a third of the inbound beats are writebacks, whose Recall left
+before them, so only about 27 general requests are in the pipeline and at
+the home, and the rest wait, decided, for the completion port in their main
+entries: about 11 completions and 2 home requests beside about 40 entries in
+the pipeline and at the home, with the pool full in about 38% of the cycles.
+A writeback then finds no free entry, the writeback queue fills and
+``ios_req_ready`` falls. Over 40 seeds of 40,000 cycles 33 hold the full
+rate, and over 16 seeds of 400,000 cycles one does (run seeds-07). This load
+is not held (signoff/pending). A completion queue that recall beats pass,
+with 16 beats and the present pool, held it in every seed run, but needs
+245 um2 of synthesized area that the frozen outline does not have (run
+area-06).
 
 The I/O stack is held back when it has 60 general requests outstanding,
 counted from the transfer at the port to the completion's transfer. At the
@@ -984,8 +1011,9 @@ At full load a bank sees a quarter of the inbound requests (0.25 a cycle) and
 a quarter of the snoops (0.125 a cycle). Each takes a read and a reserved
 write slot, so 0.75 of the slots are used. Each snoop also bars one request
 read start in its S0 cycle, which brings the bank to about 0.875 of its slots.
-A writeback that ends a recall takes no slot. The bank queue of six absorbs
-the short-term spread of addresses.
+A writeback that ends a recall takes no slot. The bank queue of four absorbs
+the short-term spread of addresses, and a request that finds it full is
+parked (see Parked requests).
 
 Credit loops
 ~~~~~~~~~~~~

@@ -101,3 +101,6 @@ area-05,RTL of the parked-request trial (trials/parked-requests on commit 336dcd
 verify-03,release 2.5's RTL and two copies with one fault each under the bench of commit 9c8555c,bench: victim tree cases (races) and a response credit pulse as rst_n falls (reset_clk) fail on their faults and pass on release 2.5 in both simulators; sign-off source checks pass (mutants 27 of 30 and 19 of 20),,,,,,,,,,,,
 verify-04,release 2.5's RTL and copies with one fault each under the bench of commit b1ac4cc,bench: test mode writes met by presetn (reset_pclk) and illegal state codes in every bank and way (errors) fail on their faults and pass on release 2.5 in both simulators; about 0.18 s added to the twelve runs; sign-off not run,,,,,,,,,,,,
 verify-05,release 2.6 RTL (commit 5c2d672) and two copies with one fault each under the bench of this commit,bench: parked burst and parked recall cases (races) fail on their faults and pass in both simulators; added time not measured; sign-off not run,,,,,,,,,,,,
+area-06,RTL of commit 723a3a6 (release 2.6) and the completion-queue trials (trials/completion-queue),final layout of release 2.6; trials in synthesis and in the mixed and RdCur all-miss loads over 400000 cycles; no trial fits the outline,69.3,0.0,8.8,,0 (router),11334,53.77,72974,,,,
+seeds-07,RTL of commit 723a3a6 (release 2.6),make all-miss-seeds and all-miss-depth64: RdCur 40 of 40 and 24 of 24 and 4 of 4 at depth 64; mixed 33 of 40 and 1 of 16,,,,,,,,,,,,
+signoff-27,RTL of commit 723a3a6 on the layout of area-06 (working tree of 9235232; bench merged during the run),signoff run: every check passes but record (compared with release 2.5's); own checks pass but all-miss-seeds (mixed sets),87.6,0.0,9.4,0,0 (sign-off DRC),11257,53.77,72964,,,,equivalent (sign-off equiv and rtl)

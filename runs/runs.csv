@@ -104,3 +104,4 @@ verify-05,release 2.6 RTL (commit 5c2d672) and two copies with one fault each un
 area-06,RTL of commit 723a3a6 (release 2.6) and the completion-queue trials (trials/completion-queue),final layout of release 2.6; trials in synthesis and in the mixed and RdCur all-miss loads over 400000 cycles; no trial fits the outline,69.3,0.0,8.8,,0 (router),11334,53.77,72974,,,,
 seeds-07,RTL of commit 723a3a6 (release 2.6),make all-miss-seeds and all-miss-depth64: RdCur 40 of 40 and 24 of 24 and 4 of 4 at depth 64; mixed 33 of 40 and 1 of 16,,,,,,,,,,,,
 signoff-27,RTL of commit 723a3a6 on the layout of area-06 (working tree of 9235232; bench merged during the run),signoff run: every check passes but record (compared with release 2.5's); own checks pass but all-miss-seeds (mixed sets),87.6,0.0,9.4,0,0 (sign-off DRC),11257,53.77,72964,,,,equivalent (sign-off equiv and rtl)
+signoff-28,RTL of commit 723a3a6 on the layout of area-06 with the bench of commit 932a727,signoff run --record: SIGNOFF PASS (28 passed; record written to runs/signoff.csv); own checks as in signoff-27,87.6,0.0,9.4,0,0 (sign-off DRC),11257,53.77,72964,,,,equivalent (sign-off equiv and rtl)

@@ -1,32 +1,33 @@
 name,figure,value
-iodc,bench_cycles,83517
-iodc,bench_evictions,15563
-iodc,bench_general_queue_max,7
+iodc,bench_cycles,83551
+iodc,bench_evictions,15651
+iodc,bench_general_queue_max,6
 iodc,bench_held_cycles,0
 iodc,bench_inbound_per_cycle,1
+iodc,bench_parked_burst_gq_peak,1
 iodc,bench_quarter_inbound_per_cycle,0.2993
 iodc,bench_quarter_snoop_per_cycle,0.125
 iodc,bench_request_wait_max,8
-iodc,bench_retries,3783
+iodc,bench_retries,3602
 iodc,bench_snoop_per_cycle,0.5
-iodc,bench_snoop_recalls,3837
-iodc,bench_snoop_storm_slot_delayed,66
-iodc,bench_snoop_storm_snoops,965
+iodc,bench_snoop_recalls,3872
+iodc,bench_snoop_storm_slot_delayed,72
+iodc,bench_snoop_storm_snoops,962
 iodc,bench_window_end_ns,97661.4
 iodc,bench_window_start_ns,3546.2
-iodc,cell_area_um2,10982.2
+iodc,cell_area_um2,11257.4
 iodc,core_area_um2,35006.6
 iodc,die_area_um2,35868.5
-iodc,excepted_endpoints,48126
+iodc,excepted_endpoints,48312
 iodc,exceptions,19
-iodc,hold_slack_ns,0.005098
+iodc,hold_slack_ns,0.009442
 iodc,max_delays_ns,16.176
 iodc,period_ns,1.176
-iodc,power_mw,66.6499
-iodc,setup_slack_ns,0.059672
-iodc,synth_cells,68344
-iodc,timed_endpoints,72939
-iodc,wire_length_um,728574
+iodc,power_mw,66.4876
+iodc,setup_slack_ns,0.087639
+iodc,synth_cells,72964
+iodc,timed_endpoints,71686
+iodc,wire_length_um,776360
 iodc-metal,bench_cycles,83522
 iodc-metal,bench_evictions,15351
 iodc-metal,bench_general_queue_max,13

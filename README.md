@@ -18,7 +18,7 @@ Documents: the [specification](doc/spec.rst), [interface](doc/interface.rst), [d
 
 | Release | Commit to build | Make target | Sign-off record | State |
 |---|---|---|---|---|
-| 2.6 | see below | `make signoff` | [runs/signoff-27.rst](runs/signoff-27.rst) | not signed off: every check of the sign-off command passes but `record`, which compares with release 2.5's record; no release run yet; one own target open (below) |
+| 2.6 | see below | `make signoff` | [runs/signoff-28.rst](runs/signoff-28.rst) | not signed off: the sign-off command passes (SIGNOFF PASS with `--record`); no release run yet; one own target open (below) |
 | 2.5 | 0b0a572 | `make signoff` | [runs/signoff-26.rst](runs/signoff-26.rst) | not signed off: the sign-off command passes under the release bars (SIGNOFF PASS with `--release`, record compared), one own target open (below) |
 | 2.4 | a940e8f | `make signoff` | [runs/signoff-21.rst](runs/signoff-21.rst) | not signed off: the sign-off command passes under the release bars (SIGNOFF PASS with `--release`, record compared), two own targets open (below) |
 | 2.3 | 322368e | `make signoff-metal` | [runs/signoff-19.rst](runs/signoff-19.rst) | signed off under the release bars (SIGNOFF PASS with `--release`, record compared) |
@@ -39,8 +39,8 @@ it stays in the tree and runs with the make targets of commit 322368e. The parke
 
 ## Targets
 
-The figures are those of release 2.6 and come from its sign-off run signoff-27 and the own checks on the same
-layout unless another run is named.
+The figures are those of release 2.6 and come from its sign-off runs signoff-27 and signoff-28 (the same layout,
+the same figures) and the own checks on that layout unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,10 +83,9 @@ main entries, so the pool is full in about 38% of the cycles and a writeback the
 of 16 beats that recall beats pass held the load in every seed run but needs 245 um2 of synthesized area that the
 frozen outline does not have (`trials/completion-queue`, run area-06).
 
-Sign-off run signoff-27 ran every check of the sign-off command on this layout, started on the working tree of
-commit 9235232: all pass except `record`, which compared the figures with release 2.5's record. The bench cases of
-commits b1ac4cc and 552c22e were merged while it ran, so which bench its bench and mutant checks read is not
-known. No run with `--record` or `--release` has finished on release 2.6, and `.ci/run` was not run by hand on it.
+Sign-off run signoff-28 gave SIGNOFF PASS with `--record` on this layout and the bench of commit 932a727, and wrote
+release 2.6's record; the release run with `--release` was not made. `.ci/run` passed 10 of 10 steps from a fresh
+clone of commit da0454e with an empty HOME.
 The own checks (`checks`, `checks-bad`, `check-floorplan`, `check-floorplan-bad`, `output-timing`,
 `output-timing-bad`) passed on the layout of run area-06; `all-miss-seeds` fails in its mixed sets only.
 
